@@ -1,0 +1,124 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors,
+mode changes, and the area, pin, timing, clock and power budgets. A second review of the plan added cases 1 to 6. Each fault
+below was fixed in the plan or in the interface document before the RTL was written, except where the table says why not.
+The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv``) or the script that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - HL, LH and HH blocks at 12, 6 and 3 decisions a sample: with two fixed slots per tile, the tile that finishes its HH
+       block idles until the HL block elsewhere is coded, giving 0.87 to 0.95 decisions per tile per cycle
+     - serious
+     - records form one pool of 128 and the output buffer one ring; a block starts when its 3P - 2 records fit; coding in
+       load order; a block waits for output space only behind an older precinct
+     - top run ``workload`` (throughput figure); top run ``three_tiles``
+   * - R2
+     - one sweep forms refinement of column j before significance propagation of column j + 1 (case A, context 14 for 15),
+       and magnitude-derived significance puts a cleanup-significant neighbour into significance propagation (cases B and C)
+     - serious
+     - refinement and cleanup of column j follow significance propagation of column j + 1 across stripes and planes; the
+       row above keeps the significance propagation flag
+     - vectors ``review_a``, ``review_b``, ``review_c`` in top run ``edges`` and the tile bench; the model's decoder and an
+       open JPEG 2000 decoder in the model tests
+   * - R3
+     - a gate enable taken from a busy flag cleared at the first reset edge stops the group's clock, and a done flop left
+       at 1 sends false credits
+     - serious
+     - every gate enable includes its group's reset
+     - four-state reset run with the gated groups at X; top run ``core_reset``
+   * - R4
+     - a core reset alone returns the core's shadows to defaults while the ring still reads the programmed values
+     - serious
+     - at core reset release the core asks for a full reload and ``coef_ready`` stays low until it is taken; at ring reset
+       release the node sends its whole configuration
+     - top runs ``core_reset`` and ``ring_reset``
+   * - R5
+     - M_b lowered for the next frame is picked up by the header builder for a precinct of the old frame
+     - serious
+     - two shadow sets; each precinct is tagged at its descriptor and every unit reads that set
+     - top run ``config_change``
+   * - R6
+     - two enabled tiles cannot hold a six-block precinct, and ``coef_ready`` stays low for good
+     - serious
+     - a tile enable with fewer than three tiles is refused (error flag, old value kept)
+     - top run ``three_tiles``
+   * - R7
+     - ``coef_ready`` high when the reset pin falls lets a beat be accepted and lost, and a ready computed from the empty
+       FIFO stays high through the reset
+     - serious
+     - handshake outputs are cleared one stage of the reset synchronizer before the logic enters reset and rise no earlier
+       than the cycle after release; after a core reset the distributor drops beats up to the next descriptor and counts them
+     - top runs ``core_reset`` and ``ring_reset``
+   * - R8
+     - in a plain row of five macros every pin edge faces the next macro, with 3 um gaps for 139 pins and their hold buffers
+     - serious
+     - macros mirrored in pairs so that pin edges face shared channels open to the logic
+     - floorplan check script; tile placement without global-route overflow at the macro channels
+   * - R9
+     - with seven tiles, two rows of N/2 are undefined, and hold buffers push a tile from 24,000 to about 26,000 placed cells
+     - serious
+     - the upper row takes the odd tile; the count uses placed instances with hold buffers
+     - cell count at first synthesis and placement, recorded in the run table
+   * - m1
+     - 0.972 x 8 x 0.9 GHz is 6.998 G/s, under 7.0 G/s
+     - minor
+     - goal 0.973; an assertion holds that the coder never idles while its FIFO holds an entry
+     - top run ``workload``; assertion in the coder
+   * - m2
+     - slopes 900, 500, 60 and 300: a threshold of 200 keeps the pass at 60 and drops another block's pass at 150
+     - minor
+     - the estimator keeps the records on the convex hull
+     - model unit test of the hull; tile bench records
+   * - m3
+     - with 28 free words, a plane needing 10, 12 and 15 words fills the ring before any of its passes ends
+     - minor
+     - no change: with the shared ring a block overflows only beyond about 14 bits a coefficient; the cut is counted
+     - top run ``edges`` (overflowing block and ``CUTS``)
+   * - 1
+     - with ``pkt_ready`` low, precinct P is allocated and its records are freed; two more sparse 15-plane blocks wrap the
+       pool and overwrite P's first record before the header builder reads P's pass lengths
+     - serious
+     - records are freed only after the header builder has read the block's pass lengths (INFO), in stream order
+     - top run ``backpressure``; tile bench run ``records``
+   * - 2
+     - a block that is all significant after its first cleanup has empty significance propagation and cleanup passes with
+       no decision to carry an end-of-pass mark, so 16 passes never end
+     - serious
+     - end-of-pass is a FIFO entry of its own; an empty pass ends with length zero and a record
+     - vector ``all_mrp`` in the tile bench and top run ``edges``
+   * - 3
+     - the raw reset pulled ``coef_ready`` low between clock edges, 300 ps before an edge, inside the wavelet engine's
+       722 ps budget
+     - serious
+     - handshake outputs come from flops only and are cleared by the synchronized reset one cycle before the logic enters
+       reset; the raw-reset gating was removed
+     - bench checks that handshake outputs change only at clock edges; top runs ``core_reset`` and ``ring_reset``
+   * - 4
+     - two dense LL blocks of one precinct fit when they go to two tiles and one is cut when both go to one tile, so the
+       packets depend on output stalls
+     - serious
+     - with six or more tiles each block of a precinct goes to its own tile; with three to five, blocks k and k + 3 always
+       share a tile
+     - model tests of the assignment; top runs ``three_tiles`` and ``backpressure`` compare packets with the model
+   * - 5
+     - the ring port had no ready, so a write sent in the first ring cycle after ``ring_rst_n`` is released is lost
+     - serious
+     - ``ring_in_ready`` and ``ring_out_ready`` added; ``ring_in_ready`` stays low until the node has left its reset
+     - top run ``ring_reset`` (an access in the first cycle after release)
+   * - 6
+     - after a core reset in mid-packet the packetizer joins the unfinished packet to the next one, because only the last
+       word is marked
+     - serious
+     - ``pkt_first`` added; the packetizer discards an unfinished packet when ``pkt_first`` arrives
+     - top run ``core_reset`` checks the framing after the reset

@@ -1,0 +1,252 @@
+===============
+Fergana-T1 plan
+===============
+
+Fergana-T1 is the tier-1 encoder cluster of a UHD contribution encoder. It takes quantized wavelet coefficients from the
+wavelet engine on its west edge, codes every code-block with the EBCOT bit-plane coder and the MQ arithmetic coder,
+truncates each precinct to its byte budget and sends one packet per precinct to the transport packetizer on its east edge.
+It is built on ASAP7 at 0.9 GHz as ``N_TILES`` hardened coder tiles (``t1_tile``) and a top level (``fergana_t1``).
+The ports, formats and registers are specified in the interface document; this document describes the units, the coding
+rules, the memories, the floorplan and the clocking, and derives the main sizes.
+
+Levels and clocks
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - sign-off configuration
+     - instances
+   * - tile
+     - ``t1_tile``
+     - ``signoff/t1_tile.toml``
+     - ``N_TILES`` (6 to 8; 8 planned)
+   * - top
+     - ``fergana_t1``
+     - ``signoff/fergana_t1.toml``
+     - 1
+
+``core_clk`` runs at 1.111 ns in the functional mode ``func`` and at 10 ns in the scan shift mode ``shift``.
+``ring_clk`` runs at 10 ns in both modes and clocks only the ring node and the configuration registers. The two clocks are
+asynchronous. Tiles have only ``core_clk``. Every flop is a scan flop, so every reset behind a synchronizer is synchronous,
+and every clock-gate enable includes its group's reset so that gated groups are clocked through the whole reset.
+
+Data flow
+=========
+
+::
+
+   coef_* (west) -> distributor -> load chain, one per tile row -> tiles
+   tiles -> response chain, one per tile row -> rate allocator and header builder -> pkt_* (east)
+   rate allocator and header builder -> request chain, one per tile row -> tiles
+   ring_* (south) -> ring node (ring_clk) -> configuration handshake -> core units and tiles
+
+The tiles stand in two rows. Inside a row they are chained: the load chain and the response chain run west to east and the
+request chain east to west, with one register stage in each tile. Credits and done events leave each tile on its own
+status wires. All top-level traffic between tiles is therefore one short hop across a channel.
+
+Coding
+======
+
+Every code-block is coded with RESET, RESTART, CAUSAL and ERTERM and without bypass. Each pass is then its own codeword
+segment with fresh contexts, so one sweep of the stripes can form the significance propagation, refinement and cleanup
+decisions of a bit-plane together, and the MQ coder can interleave the three segments decision by decision. CAUSAL removes
+the dependence on the stripe below, so the modeler keeps only one stripe's visited flags and one row of the stripe above
+in flops. Termination of every pass gives the rate allocator exact pass lengths.
+
+The sweep visits stripe columns one at a time. Refinement and cleanup of a column follow the significance propagation of the
+next column, because both need to know which right-hand neighbours became significant in that pass. The lag carries across
+stripe and plane changes, which is safe because significance before a plane is derived from the stored magnitudes and does
+not depend on the order of the passes. The row above keeps, for each column, the coefficient's sign, its significance and
+whether it became significant in the significance propagation pass. Refinement and significance propagation of stripe s
+then see the row above as it stood after significance propagation, and cleanup sees it as it stood after cleanup. The exact
+order of decisions and end-of-pass entries is given in the interface document; the reference model follows it, so the
+output ring's word order and the cut point are exact.
+
+An end-of-pass is its own entry in the decision FIFO. A pass without decisions (for example the significance propagation
+and cleanup passes of every plane below the first, when the first cleanup made all coefficients significant) still ends,
+gets a zero-length record and is counted in the header.
+
+Tile
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - load
+     - takes its beats off the load chain, writes stripe columns into the free coefficient bank and finds the block's
+       number of magnitude planes P
+   * - coefficient buffer
+     - two ``fakeram_256x64`` banks, one block each; the load side writes one while the modeler reads the other
+   * - context modeler
+     - sweeps the stripes of each plane once, at most one stripe column a cycle, and writes decisions and end-of-pass
+       entries into a short FIFO
+   * - MQ coder
+     - one entry a cycle; A, C, CT, B and 19 contexts for each of the three live segments; byte output with carry and bit
+       stuffing; predictable termination at each end-of-pass
+   * - output packer
+     - packs each segment's bytes seven to a word with the pass number and the block's load parity
+   * - output ring
+     - one ``fakeram_256x64`` used as a ring of 256 words shared by the blocks the tile holds
+   * - pass estimator
+     - forms each pass's distortion reduction and slope, keeps the block's records on the convex hull and writes them
+   * - record pool
+     - two ``fakeram7_64x28`` addressed as one store of 128 records; a block takes 3P - 2 contiguous records
+   * - block table
+     - six entries in load order, credits, record allocation and the start of coding
+   * - readback
+     - answers threshold, information and data requests from the request chain onto the response chain
+
+A tile codes its blocks in load order. A block starts when it is loaded and its records fit in the pool, so three typical
+blocks are held at once and a tile that holds a short block of an unfinished precinct keeps coding. Records are freed when
+the header builder has read the block's pass lengths, and output words when the block's body has been read. A block waits
+for output space only while a block of an older precinct holds words in the ring; otherwise it is cut after its last
+complete pass and the cut is counted, so a precinct never waits on itself.
+
+The coefficient read path is address register, macro (clock to data 218 ps typical), bank select multiplexer and data
+register, two cycles against the four allowed. The select and the wires from both banks to the modeler share one cycle and
+cannot be pipelined away, so the banks stand next to the modeler, facing each other across the channel that holds the
+multiplexer and the data register.
+
+Throughput
+----------
+
+The target is 0.973 decisions per tile per cycle sustained, which is 7.0 G decisions/s at eight tiles and 0.9 GHz
+(1.0 G samples/s at seven decisions a sample). Every stripe column gives at least one decision in every plane, so a modeler
+that visits one column a cycle keeps the coder fed. What is left is overhead at block starts, plane changes and
+end-of-pass entries: a 15-plane block has 43 end-of-pass entries, under 1.5% of a block with 3,000 decisions, and block
+starts overlap the previous block's last plane.
+
+Top level
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - place
+     - function
+   * - distributor
+     - west strip
+     - registers the coefficient pins, holds a skid FIFO, cuts precincts into blocks, assigns tiles against credits and
+       drives both load chains
+   * - rate allocator
+     - east strip
+     - tracks done events and searches each precinct's slope threshold over both request chains
+   * - header builder
+     - east strip
+     - reads pass lengths and bodies over the chains, codes the packet header and packs bytes onto ``pkt_data``
+   * - ring node
+     - south margin
+     - register ring node, configuration registers and the configuration and status handshakes
+   * - configuration
+     - south margin
+     - two shadow sets in ``core_clk``, tagged per precinct
+   * - reset synchronizers
+     - south margin
+     - one three-stage synchronizer for each reset pin
+
+``coef_ready`` comes from a flop that depends only on the skid FIFO's fill level, so neither the 722 ps input budget nor
+the ready output reaches beyond the first register. With three to five tiles enabled, blocks k and k + 3 of a precinct
+always share a tile, and with six or more every block has its own, so whether a block is cut depends only on the data.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - shape
+     - per tile
+     - at eight tiles
+     - power for IR (estimate)
+   * - coefficient banks
+     - ``fakeram_256x64``
+     - 2
+     - 16
+     - 3 mW each
+   * - output ring
+     - ``fakeram_256x64``
+     - 1
+     - 8
+     - 3 mW each
+   * - record pool
+     - ``fakeram7_64x28``
+     - 2
+     - 16
+     - 1 mW each
+
+The former single 256x128 buffer macro is withdrawn. A build script writes the released macro set (LEF, Liberty and the
+project's simulation models) under ``build/`` without it, and the flow reads only that set. Each coefficient bank now holds
+one block: 8 stripes of 32 columns, one 64-bit word per stripe column. The kit ships no model for ``fakeram7_64x28`` and
+its ``fakeram_256x64`` model merges writes into the old word, so the project keeps its own simulation models of both.
+The fakeram Liberty views are typical only, so a 10% derate applies to them and every figure that rests on them is an
+estimate.
+
+Floorplan
+=========
+
+Tile size
+---------
+
+A tile holds about 24,000 cells of about 0.11 um2 (2,640 um2) and 2,282 um2 of macros (three 16.72 x 42 um and two
+14.63 x 6 um). At 54% utilization that is about 9,100 um2, near 96 x 96 um. The macros stand along the north edge, away
+from the channel. The two coefficient banks are mirrored so that their pin edges face each other across a channel that
+holds the bank select and the modeler's read register. The output ring faces the two stacked record macros across a
+second channel. Every fakeram has all its pins on one side on M4, which runs horizontally, so macros are only mirrored,
+never turned. About five hold buffers stand at each macro input (294 inputs a tile), and they are counted in the tile's
+placed instances. Load and request ports sit on the west and east edges, status, scan, clock and reset on the south edge.
+
+Die
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+   * - tiles
+     - two rows of four at eight tiles; the upper row takes the odd tile at seven
+   * - channels
+     - 12 um at most between tiles and between the rows
+   * - row width at eight tiles
+     - 4 x 96 + 3 x 12 = 420 um
+   * - tile block height
+     - 2 x 96 + 12 = 204 um
+   * - west and east strips
+     - about 20 um each, for the distributor and for the allocator and header builder
+   * - south margin
+     - about 20 um, ring node, reset synchronizers and scan ports
+   * - die
+     - about 460 x 230 um, 2:1
+
+The lower row is mirrored about the x axis so that both rows face the central channel, where the status wires and the clock
+trunk run. These figures are estimates from the cell count of the plan; the flow derives the outline from the first
+synthesis and the chosen ``N_TILES``.
+
+Routing and power
+-----------------
+
+Tiles route signals on M1 to M6 and bring their supply pins out on M6. The top routes signals on M1 to M7, with M7 over
+the tiles, and its supply mesh on M8 and M9, fed from a bump array. The static IR-drop budget of 3% per rail is split into
+1.0% inside a tile and 2.0% at the top, because the drops of the two levels add. The IR analysis takes 3 mW for each
+``fakeram_256x64`` and 1 mW for each ``fakeram7_64x28``, as estimates. SLVT cells are held to 28% of all cells; LVT is free.
+
+Test and clock gating
+=====================
+
+Full scan. Each tile has two chains, one on its west half and one on its east half; the top has one chain in each clock
+domain, and no chain mixes domains or ends on a synchronizer's first stage. ASAP7 scan flops have only QN, so the chains
+invert. Each tile gates the clocks of its load group, its modeler and coder group and its estimator group with integrated
+clock gates behind a wrapper, whose test enable is ``scan_en``.
+
+Sizing
+======
+
+``N_TILES`` is set after the first synthesis so that the tiles and the top come nearest 208,000 placed instances,
+counting macro hold buffers; the count and the choice are recorded with the run that gave them.

@@ -1,0 +1,32 @@
+# Fergana-T1 coder tile: the specification's limits for one hardened tile.
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the 24,000-cell estimate, a ceiling
+
+[limits]
+ir_drop_pct = 1.0                  # the tile's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0      # coefficient bank or output buffer
+macro_mw.fakeram7_64x28 = 1.0      # pass record
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "decisions_per_tile_cycle"
+value = "bench_decisions_per_cycle / bench_tiles"
+min = 0.973                        # 7.0 G decisions/s over the 7.2 G/s peak (0.9722), rounded up
