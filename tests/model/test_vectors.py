@@ -1,0 +1,42 @@
+import filecmp
+from pathlib import Path
+
+import pytest
+
+import model.gen_vectors as gen_vectors
+
+CASES = Path(__file__).resolve().parents[1] / "cases"
+QUICK_CASES = ["top_review", "top_edges", "top_config_change", "top_cut", "tile_sequence"]
+
+# file: (digits, summary key)
+TOP_FILES = {"input.hex": (17, "beats"), "ring.hex": (16, "ring_writes"), "packets.hex": (18, "packet_words"),
+             "status.hex": (10, "status_reads")}
+TILE_FILES = {"load.hex": (17, "beats"), "blocks.hex": (8, "blocks"), "lengths.hex": (4, "passes"),
+              "records.hex": (7, "records"), "words.hex": (16, "words"), "body.hex": (2, "body_bytes"),
+              "entries.hex": (4, "entries"), "thresh.hex": (14, "queries")}
+
+
+def summary(folder):
+    lines = (folder / "summary.txt").read_text().splitlines()
+    return dict(line.split("=", 1) for line in lines if not line.startswith("#"))
+
+
+@pytest.mark.parametrize("name", QUICK_CASES)
+def test_committed_vectors_are_current(name, tmp_path, monkeypatch):
+    monkeypatch.setattr(gen_vectors, "CASES", tmp_path)
+    gen_vectors.CASE_WRITERS[name]()
+    written = sorted(path.name for path in (tmp_path / name).iterdir())
+    assert written == sorted(path.name for path in (CASES / name).iterdir())
+    for file_name in written:
+        assert filecmp.cmp(tmp_path / name / file_name, CASES / name / file_name, shallow=False), file_name
+
+
+@pytest.mark.parametrize("name", sorted(gen_vectors.CASE_WRITERS))
+def test_vector_files_follow_the_formats(name):
+    folder = CASES / name
+    counts = summary(folder)
+    formats = TOP_FILES if name.startswith("top_") else TILE_FILES
+    for file_name, (digits, key) in formats.items():
+        lines = (folder / file_name).read_text().splitlines()
+        assert len(lines) == int(counts[key]), file_name
+        assert all(len(line) == digits and int(line, 16) >= 0 for line in lines), file_name
