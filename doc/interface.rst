@@ -292,7 +292,9 @@ P - 1 down), stripe, column. At each visit the modeler emits, in this order:
 After the last visit, a final step emits MRP and CUP of the last column and the last end-of-pass entries. Each pass's own
 decisions are thus in the standard's order, and each segment sees significance exactly as in three separate passes.
 The MQ coder takes the entries in this order, one a cycle, and words enter the output ring in the order of the entries that
-complete them. The reference model follows the same order, so the cut point below is exact.
+complete them. A byte counts as produced when the coder starts the next byte of its segment, or at the segment's
+termination; a trailing 0xFF that termination removes is never produced. The reference model follows the same order, so
+the cut point below is exact.
 
 Pass estimator and records
 --------------------------
@@ -333,12 +335,13 @@ Output ring and cut
 
 The tile's output ring holds 256 words of 64 bits. Each segment's bytes are packed seven to a word; bits 55:0 hold the bytes,
 first byte in bits 55:48, and bits 63:56 hold the pass number within the block (bits 61:56) and the block's load parity
-(bit 62). A pass ends with a partly filled word unless its length is a multiple of seven; a pass of length zero writes no
+(bit 62, which is n mod 2 for the n-th block loaded into the tile since reset). A pass ends with a partly filled word unless its length is a multiple of seven; a pass of length zero writes no
 word. A pass is complete when its last word is in the ring.
 
 When a word must be written and the ring is full, the tile waits if any word of a block of an older precinct is still in
 the ring. Otherwise the block is cut: it keeps the passes that are complete at that moment, the rest of its decisions are
-dropped, the cut is counted (``CUTS``) and reported with its done event. With six or more tiles enabled a block shares a
+dropped, the cut is counted (``CUTS``) and reported with its done event. The words that the cut block wrote for its
+unfinished passes stay in the ring until the block's body has been read, and they count against the ring's space. With six or more tiles enabled a block shares a
 ring only with older precincts, so it is cut only beyond 256 words (about 14 bits a coefficient); with pairs, the two
 blocks of a pair share 256 words.
 
@@ -423,7 +426,8 @@ ring cycle; a status read holds ``ring_in_ready`` low until the core has answere
      - ``DECISIONS[t]``
      - RO
      - 0
-     - decisions coded by tile t, modulo 2^32
+     - decisions taken by tile t's coder, modulo 2^32 (a cut block counts the decisions already in the coder when it
+       was cut)
    * - 0x28 + t
      - ``BUSY[t]``
      - RO
@@ -457,7 +461,7 @@ Configuration sets
 ------------------
 
 A configuration update carries ``TILE_ENABLE``, ``BUDGET``, ``MB`` and ``WEIGHT``. The node starts one after every
-accepted write to these registers, after its own reset, and when the core asks for a reload. Updates travel by a
+accepted write to these registers (a refused ``TILE_ENABLE`` write starts none), after its own reset, and when the core asks for a reload. Updates travel by a
 request/acknowledge handshake with the data held stable, and writes made while one is in flight are carried by the next.
 The core keeps two sets. An update is written into the set that is not in effect, once no precinct tagged with that set is
 still in the cluster, and then takes effect; until then its acknowledge waits. The distributor tags each precinct with the
