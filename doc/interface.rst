@@ -631,7 +631,9 @@ ready. INFO and DATA are answered by the named tile only. INFO returns a beat wi
 (10:5), the cut flag (11) and the number of complete passes (17:12), then ceil(n/4) beats with four pass lengths each in
 16-bit fields, first pass in bits 15:0. DATA returns up to the given number of beats of the block's body, each with a byte
 count (bits 58:56, 0 to 7) and up to seven bytes (first byte in bits 55:48). ``rs_last`` marks the final beat of a response;
-for DATA it marks the end of the body, and a block without body bytes answers with one beat of count 0. The header builder
+the one-beat answer to THRESH or FINAL carries it too. For DATA it marks the end of the body. A block without body bytes,
+or one that the tile no longer holds, answers DATA with one beat of count 0. A block whose truncation point is 0 is
+released at its INFO, and the header builder sends no DATA for it. The header builder
 sends a row its next request only after the last beat of the previous response.
 
 Status wires
@@ -657,7 +659,7 @@ Meeting points
      - the write goes first; the read waits one cycle
    * - record pool
      - estimator write and THRESH, FINAL or INFO read in one cycle
-     - the write goes first; the read waits one cycle
+     - the write goes first; the read waits until no write is pending
    * - record pool
      - record allocation against freeing
      - in order on both sides; a block waits to start until its records are free
