@@ -263,7 +263,10 @@ ITU-T T.800, Annex B.10, describes for a single quality layer, one component and
   would be 0xFF gets one more byte 0x00.
 - The body holds, for each included block in the same order, the bytes of its passes 0 to n - 1 in pass order.
 
-Words on ``pkt_data`` carry eight bytes, most significant first. ``pkt_first`` marks a packet's first word and
+A block with more magnitude planes than its M_b (P > M_b) is a configuration error: it sets ``ERROR`` bit 2 and is coded
+with zero missing bit-planes, so the packet is not decodable.
+
+Words on ``pkt_data`` carry eight bytes, most significant first; the bytes after the valid ones in a last word are zero. ``pkt_first`` marks a packet's first word and
 ``pkt_last`` its last; a one-word packet has both.
 
 Code-block coding
@@ -633,8 +636,11 @@ ready. INFO and DATA are answered by the named tile only. INFO returns a beat wi
 count (bits 58:56, 0 to 7) and up to seven bytes (first byte in bits 55:48). ``rs_last`` marks the final beat of a response;
 the one-beat answer to THRESH or FINAL carries it too. For DATA it marks the end of the body. A block without body bytes,
 or one that the tile no longer holds, answers DATA with one beat of count 0. A block whose truncation point is 0 is
-released at its INFO, and the header builder sends no DATA for it. The header builder
-sends a row its next request only after the last beat of the previous response.
+released at its INFO, and the header builder sends no DATA for it. A DATA answer
+ends after the number of beats asked for, or earlier at ``rs_last``. Each row has at most one request outstanding: the
+top sends a row its next request only after the last beat of the previous answer. Requests of different precincts may
+follow each other on a row in any order (the allocator may search the next precinct while the header builder reads the
+current one).
 
 Status wires
 ------------
