@@ -339,10 +339,12 @@ Output ring and cut
 The tile's output ring holds 256 words of 64 bits. Each segment's bytes are packed seven to a word; bits 55:0 hold the bytes,
 first byte in bits 55:48, and bits 63:56 hold the pass number within the block (bits 61:56) and the block's load parity
 (bit 62, which is n mod 2 for the n-th block loaded into the tile since reset). A pass ends with a partly filled word unless its length is a multiple of seven; a pass of length zero writes no
-word. A pass is complete when its last word is in the ring.
+word. A pass is complete when the coder has taken its end-of-pass entry and all its words are in the ring.
 
 When a word must be written and the ring is full, the tile waits if any word of a block of an older precinct is still in
-the ring. Otherwise the block is cut: it keeps the passes that are complete at that moment, the rest of its decisions are
+the ring. Otherwise the block is cut: it keeps the leading passes, in pass order, that are complete at that moment (in a
+single-column plane the significance propagation pass of plane p can end before the cleanup pass of plane p + 1, and
+is then not kept), the rest of its decisions are
 dropped, the cut is counted (``CUTS``) and reported with its done event. The words that the cut block wrote for its
 unfinished passes stay in the ring until the block's body has been read, and they count against the ring's space. With six or more tiles enabled a block shares a
 ring only with older precincts, so it is cut only beyond 256 words (about 14 bits a coefficient); with pairs, the two

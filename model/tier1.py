@@ -360,11 +360,17 @@ def encode_block(coefficients, band, parity=0):
 
 def cut_block(block, capacity):
     """Passes kept when the block may write at most `capacity` words, or None when it fits.
-    A pass counts as kept when its end-of-pass entry came before the word that found the ring full."""
+    A pass is complete when its end-of-pass entry came before the word that found the ring full, and the
+    block keeps the leading complete passes in pass order. In a single-column plane the significance
+    pass of plane p ends before the cleanup of plane p + 1, so a complete pass can follow an incomplete one."""
     if len(block.words) <= capacity:
         return None
     overflow_entry = block.words[capacity].entry
-    return sum(1 for entry in block.entries[:overflow_entry] if entry.end)
+    ended = {entry.pass_index for entry in block.entries[:overflow_entry] if entry.end}
+    kept = 0
+    while kept in ended:
+        kept += 1
+    return kept
 
 
 def decode_block(width, height, band, planes, segments, midpoint=False):
