@@ -22,21 +22,20 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
      - serious
      - records form one pool of 128 and the output buffer one ring; a block starts when its 3P - 2 records fit; coding in
        load order; a block waits for output space only behind an older precinct
-     - top run ``workload`` (throughput figure); top run ``three_tiles``
+     - top runs ``workload`` (throughput figure) and ``three_tiles``
    * - R2
      - one sweep forms refinement of column j before significance propagation of column j + 1 (case A, context 14 for 15),
        and magnitude-derived significance puts a cleanup-significant neighbour into significance propagation (cases B and C)
      - serious
      - refinement and cleanup of column j follow significance propagation of column j + 1 across stripes and planes; the
        row above keeps the significance propagation flag
-     - vectors ``review_a``, ``review_b``, ``review_c`` in top run ``edges`` and the tile bench; the model's decoder and an
-       open JPEG 2000 decoder in the model tests
+     - top run ``review``; tile run ``sequence``; the model's decoder and an open JPEG 2000 decoder in the model tests
    * - R3
      - a gate enable taken from a busy flag cleared at the first reset edge stops the group's clock, and a done flop left
        at 1 sends false credits
      - serious
      - every gate enable includes its group's reset
-     - four-state reset run with the gated groups at X; top run ``core_reset``
+     - top run ``core_reset``; tile run ``reset``; four-state reset run with the gated groups at X
    * - R4
      - a core reset alone returns the core's shadows to defaults while the ring still reads the programmed values
      - serious
@@ -47,7 +46,7 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
      - M_b lowered for the next frame is picked up by the header builder for a precinct of the old frame
      - serious
      - two shadow sets; each precinct is tagged at its descriptor and every unit reads that set
-     - top run ``config_change``
+     - top runs ``config_change`` and ``core_reset``
    * - R6
      - two enabled tiles cannot hold a six-block precinct, and ``coef_ready`` stays low for good
      - serious
@@ -79,24 +78,24 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
      - slopes 900, 500, 60 and 300: a threshold of 200 keeps the pass at 60 and drops another block's pass at 150
      - minor
      - the estimator keeps the records on the convex hull
-     - model unit test of the hull; tile bench records
+     - model unit test of the hull; top run ``review``; tile run ``sequence``
    * - m3
      - with 28 free words, a plane needing 10, 12 and 15 words fills the ring before any of its passes ends
      - minor
      - no change: with the shared ring a block overflows only beyond about 14 bits a coefficient; the cut is counted
-     - top run ``edges`` (overflowing block and ``CUTS``)
+     - top run ``backpressure`` (overflowing blocks and ``CUTS``); tile run ``sequence``
    * - 1
      - with ``pkt_ready`` low, precinct P is allocated and its records are freed; two more sparse 15-plane blocks wrap the
        pool and overwrite P's first record before the header builder reads P's pass lengths
      - serious
      - records are freed only after the header builder has read the block's pass lengths (INFO), in stream order
-     - top run ``backpressure``; tile bench run ``records``
+     - top run ``backpressure``; tile run ``records``
    * - 2
      - a block that is all significant after its first cleanup has empty significance propagation and cleanup passes with
        no decision to carry an end-of-pass mark, so 16 passes never end
      - serious
      - end-of-pass is a FIFO entry of its own; an empty pass ends with length zero and a record
-     - vector ``all_mrp`` in the tile bench and top run ``edges``
+     - the all-refinement block in top run ``review`` and tile run ``sequence``
    * - 3
      - the raw reset pulled ``coef_ready`` low between clock edges, 300 ps before an edge, inside the wavelet engine's
        722 ps budget

@@ -431,8 +431,8 @@ ring cycle; a status read holds ``ring_in_ready`` low until the core has answere
      - ``DECISIONS[t]``
      - RO
      - 0
-     - decisions taken by tile t's coder, modulo 2^32 (a cut block counts the decisions already in the coder when it
-       was cut)
+     - decisions taken by tile t's coder, modulo 2^32 (a cut block counts those its coder took before it was stopped,
+       at least the decisions before the entry whose word found the ring full and at most all of the block's)
    * - 0x28 + t
      - ``BUSY[t]``
      - RO

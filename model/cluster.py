@@ -304,6 +304,7 @@ class ClusterResult:
     packets: list
     words: list
     decisions: int
+    decisions_max: int
     blocks: int
     cuts: int
     configuration: Configuration
@@ -334,8 +335,9 @@ def run_cluster(beats, writes, n_tiles=8):
     words = [word for packet in packets for word in packet_words(packet.data)]
     all_blocks = [block for packet in packets for block in packet.blocks]
     decisions = sum(decisions_taken(block) for block in all_blocks)
+    decisions_max = sum(block.coded.decisions() for block in all_blocks)
     cuts = sum(block.cut for block in all_blocks)
-    return ClusterResult(packets, words, decisions, len(all_blocks), cuts, configuration)
+    return ClusterResult(packets, words, decisions, decisions_max, len(all_blocks), cuts, configuration)
 
 
 def decisions_taken(block):

@@ -143,7 +143,7 @@ def write_top_case(name, description, precincts, writes, n_tiles=8):
         ("case", name), ("description", description), ("n_tiles", n_tiles), ("beats", len(beats)),
         ("ring_writes", len(beat_writes)), ("packet_words", len(result.words)), ("status_reads", len(status)),
         ("precincts", len(result.packets)), ("blocks", result.blocks), ("cuts", result.cuts),
-        ("decisions", result.decisions)])
+        ("decisions", result.decisions), ("decisions_max", result.decisions_max)])
     return result
 
 

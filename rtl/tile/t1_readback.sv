@@ -270,8 +270,9 @@ module t1_readback (
   assign pass_length = record_cumulative - previous_cumulative;
 
   always_comb begin
-    beat_lanes = lanes;
-    beat_lanes[16*lane +: 16] = {5'b0, pass_length};
+    for (int index = 0; index < 4; index++) begin
+      beat_lanes[16*index +: 16] = lane == 2'(index) ? {5'b0, pass_length} : lanes[16*index +: 16];
+    end
   end
 
   // word evaluation for DATA

@@ -1,0 +1,47 @@
+# Testbench runs and the coefficient-buffer latency check
+
+ifndef SIM_TOOL
+include tools/tools.mk
+endif
+
+LATENCY_DIR := build/latency
+LATENCY_NETLIST ?= build/t1_tile/synth/t1_tile.v
+LATENCY_HARNESS := tests/latency/coef_buffer_latency_tb.sv
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+.PHONY: bench bench-top bench-tile latency latency-rtl
+
+bench:
+	scripts/run_bench.sh top tile
+
+bench-top:
+	scripts/run_bench.sh top
+
+bench-tile:
+	scripts/run_bench.sh tile
+
+# The kit models only the regular threshold, so the netlist's other flavours get renamed copies
+$(LATENCY_DIR)/cells/stamp: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	for flavour in L SL; do for file in $(KIT_CELL_MODELS); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(@D)/$${flavour}_$$(basename $$file); done; done
+	touch $@
+
+# On the synthesized tile, which must keep t1_coef_buffer as a module of its own
+latency: $(LATENCY_NETLIST) $(LATENCY_DIR)/cells/stamp $(LATENCY_HARNESS)
+	$(if $(simulate),,$(error the simulator's command is not set: tools/tools.mk defines no simulate))
+	@grep -Eq '^\s*module\s+t1_coef_buffer\b' $< || { echo "LATENCY FAIL: $< has no module t1_coef_buffer"; exit 1; }
+	printf '%s\n' $< $(KIT_CELL_MODELS) $$(ls $(LATENCY_DIR)/cells/*.v) tb/models/fakeram_256x64.sv \
+	    $(LATENCY_HARNESS) > $(LATENCY_DIR)/netlist.f
+	$(call simulate,$(LATENCY_DIR)/netlist.f,coef_buffer_latency_tb,$(LATENCY_DIR)/netlist.log) || true
+	@grep -E '^(FIGURE|LATENCY|ERROR)' $(LATENCY_DIR)/netlist.log
+	@grep -q '^LATENCY PASS$$' $(LATENCY_DIR)/netlist.log
+
+latency-rtl: $(LATENCY_HARNESS)
+	$(if $(simulate),,$(error the simulator's command is not set: tools/tools.mk defines no simulate))
+	@mkdir -p $(LATENCY_DIR)
+	printf '%s\n' rtl/common/t1_sram_256x64.sv rtl/tile/t1_coef_buffer.sv tb/models/fakeram_256x64.sv \
+	    $(LATENCY_HARNESS) > $(LATENCY_DIR)/rtl.f
+	$(call simulate,$(LATENCY_DIR)/rtl.f,coef_buffer_latency_tb,$(LATENCY_DIR)/rtl.log) || true
+	@grep -E '^(FIGURE|LATENCY|ERROR)' $(LATENCY_DIR)/rtl.log
+	@grep -q '^LATENCY PASS$$' $(LATENCY_DIR)/rtl.log

@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Builds the top and tile testbenches with Verilator as the sign-off command does and runs every listed run.
+# usage: scripts/run_bench.sh [top|tile]...
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+levels=("$@")
+[ ${#levels[@]} -eq 0 ] && levels=(top tile)
+out=build/bench
+period=1.111
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+failed=0
+total_cpu=0
+
+design_files() {
+    python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' "$1"
+}
+
+# The verdict as the sign-off command reads it: the bench's last line before Verilator's closing lines
+verdict() {
+    python3 - "$1" "$2" <<'PY'
+import re, sys
+text = open(sys.argv[1], errors="replace").read()
+code = int(sys.argv[2])
+body = re.split(r"^- (?:.*: Verilog \$finish|S i m u l a t i o n)", text, maxsplit=1, flags=re.M)[0]
+lines = [l.strip() for l in body.split("\n") if l.strip() and not re.match(r"FIGURE |- (Verilator|S i m|.*: Verilog )", l)]
+if "BENCH FAIL" in text:
+    print(re.search("BENCH FAIL.*", text)[0])
+elif re.search(r"%(Error|Fatal)", text) or code:
+    print(f"exit {code}: " + (re.search(r"%(Error|Fatal).*", text) or ["no verdict"])[0])
+elif lines[-1:] != ["BENCH PASS"]:
+    print("last line: " + (lines[-1] if lines else "(none)"))
+else:
+    print("BENCH PASS")
+PY
+}
+
+for level in "${levels[@]}"; do
+    case $level in
+        top) design=designs/fergana_t1.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
+        tile) design=designs/t1_tile.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
+        *) echo "unknown level $level"; exit 2 ;;
+    esac
+    folder=$out/$level
+    mkdir -p "$folder"
+
+    # build
+    start=$(date +%s)
+    if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+            -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+            --top-module "$top" --prefix Vbench -o bench --Mdir "$folder/obj" -Itb \
+            $(design_files "$design") tb/models/*.sv "$cells" "$bench" > "$folder/build.log" 2>&1 ||
+       ! make -s -C "$folder/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$folder/compile.log" 2>&1; then
+        echo "$level: the bench does not build, see $folder/build.log and compile.log"
+        grep -m3 '%Error' "$folder/build.log"
+        failed=1
+        continue
+    fi
+    echo "$level: built in $(( $(date +%s) - start )) s"
+
+    # runs, one plusarg set each, as the design description lists them
+    index=0
+    level_seconds=0
+    while read -r line; do
+        [ -z "$line" ] && continue
+        index=$((index + 1))
+        log=$folder/run$index.log
+        start=$(date +%s.%N)
+        # shellcheck disable=SC2086
+        timeout 600 "$folder/obj/bench" +verilator+seed+1 $line +period_ns=$period > "$log" 2>&1
+        code=$?
+        seconds=$(echo "$(date +%s.%N) - $start" | bc)
+        total_cpu=$(echo "$total_cpu + $seconds" | bc)
+        level_seconds=$(echo "$level_seconds + $seconds" | bc)
+        result=$(verdict "$log" $code)
+        [ "$result" = "BENCH PASS" ] || failed=1
+        figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+        printf '%-5s %-60s %6.1f s  %s  %s\n' "$level" "$line" "$seconds" "$result" "$figures"
+    done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+    printf '%s: %d runs took %.1f s together\n' "$level" "$index" "$level_seconds"
+done
+
+printf 'all runs took %.1f s\n' "$total_cpu"
+exit $failed
