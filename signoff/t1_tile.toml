@@ -17,12 +17,10 @@ model = ["tb/models/fakeram7_64x28.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/t1_tile.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/t1_tile.sdc"]
-vars = { MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0 }

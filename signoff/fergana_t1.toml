@@ -1,0 +1,42 @@
+include = "signoff/fergana_t1.limits.toml"
+design = "designs/fergana_t1.json"
+patience = 4
+
+[files]
+synth = "build/fergana_t1/synth/fergana_t1.v"
+def = "build/fergana_t1/final/fergana_t1.def"
+gds = "build/fergana_t1/final/fergana_t1.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "t1_tile"
+lef = "build/t1_tile/views/t1_tile.lef"
+gds = "build/t1_tile/final/t1_tile.gds"
+lib = { slow = "build/t1_tile/views/t1_tile_SS.lib", typical = "build/t1_tile/views/t1_tile_TT.lib", fast = "build/t1_tile/views/t1_tile_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fergana_t1.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fergana_t1.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset pins, sampled by a three-stage synchronizer in their own domain"
