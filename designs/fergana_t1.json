@@ -55,7 +55,8 @@
   "model": "model/cluster.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "t1_tile"
   ],
   "platform": "asap7",
   "flow": {
