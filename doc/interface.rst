@@ -242,10 +242,45 @@ Tile assignment
 
 At each descriptor the distributor assigns every block of the precinct to a tile, using the configuration set in effect
 for that precinct. With six or more tiles enabled, each block goes to a different tile. With three to five tiles enabled,
-blocks k and k + 3 always go to the same tile and every other pair goes to different tiles. A tile takes a block only when
-the distributor holds a credit for it (one credit for each block the tile is to take). The distributor waits at the
-descriptor until enough enabled tiles have credits, then chooses them in increasing tile number starting after the last
-tile it chose. Because the pairing depends only on the block numbers, the packets do not depend on which tile was free.
+blocks k and k + 3 always go to the same tile and every other pair goes to different tiles. Because the pairing depends
+only on the block numbers, the packets do not depend on which tile was chosen.
+
+The blocks are taken in block order, block k + 3 together with block k when they are paired. Each takes, among the
+enabled tiles not yet chosen for the precinct, the one with the least outstanding work. On equal work it takes the first
+in increasing tile number after the tile chosen just before, which for the first block of a precinct is the last tile
+chosen for the previous precinct, and tile ``N_TILES`` - 1 after a core reset. The precinct is queued for the packet side
+as soon as all its blocks have tiles, whether or not those tiles hold credits yet.
+
+Credits are taken block by block. A tile takes a block only when the distributor holds a credit for it, so the block
+descriptors of a slot, and with them the slot's data beats, wait until each of the slot's tiles holds one. A tile that
+lacks the credits for the blocks it is to take can be chosen only while the blocks sent to it and not yet credited back,
+its recent credit pulses and the blocks it is to take add up to four at most. The recent pulses are counted up to four
+and the count returns to zero at the third tick, after the tile's last pulse, of a 1,024-cycle timer started at the
+release of the core reset. A tile reports a block done no later than the credit that the block's bank returns, so this
+keeps within four the blocks of one tile that the allocator holds and that have not reported done.
+
+The outstanding work of a tile is a count in units of about four coder cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - count
+   * - the last beat of the slot of a block sent to the tile has been on the load chain for three cycles
+     - rises by (P + 1) x beats of the block, where P is the number of magnitude planes of its coefficients, and by
+       nothing when P is 0 or the block has already been credited back
+   * - every fourth core cycle, counted from the release of the core reset
+     - falls by one, down to zero, except in a cycle in which it rises
+   * - the distributor holds both credits of the tile, counting a pulse that arrives in that cycle
+     - is zero
+   * - a rise beyond 8,191
+     - stays at 8,191
+
+A tile codes about one decision a cycle and a block has about one decision per coefficient and plane, so the count
+follows the time until the tile's coder runs out of blocks. The sign decision makes it an overestimate, which the
+credits correct. For example, with eight tiles and precincts whose HL blocks take four times as long as their HH blocks,
+the HL blocks of a precinct go to the tiles that will be free first and its HH blocks to tiles that are busy longer, so
+the blocks of a precinct finish close together and its words leave the output rings early.
 
 Packets
 =======
@@ -542,7 +577,7 @@ the edge that faces the central channel at the south.
      - out
      - 1
      - south
-     - pulse: the oldest block not yet coded is done
+     - pulse: the oldest block not yet coded is done (never later than the credit that its bank returns)
    * - ``st_cut``
      - out
      - 1
@@ -684,5 +719,5 @@ Meeting points
      - credits, done and cut pulses of several tiles in one cycle
      - each tile has its own wires; the top counts all of them in that cycle
    * - distributor
-     - descriptor against missing credits
-     - the descriptor waits and ``coef_ready`` falls; beats are never dropped outside a core reset
+     - a slot's block descriptor against a missing credit
+     - the slot waits and ``coef_ready`` falls; beats are never dropped outside a core reset

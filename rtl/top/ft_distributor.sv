@@ -1,7 +1,7 @@
-// Precinct distributor. Each descriptor is held until enabled tiles with enough credits are found for its
-// code-blocks, in increasing tile number from the one after the last tile chosen; the precinct is then tagged with
-// the set in effect and queued for the packet side. Each slot's block descriptors and data beats go down the load
-// chain of the row that holds the block's tile, counted from the descriptor alone, so an early descriptor is
+// Precinct distributor. At each descriptor we give every code-block a tile, the one with the least coding work
+// outstanding by our own estimate, then tag the precinct with the set in effect and queue it for the packet side.
+// Credits are taken per slot: a slot's block descriptors wait until their tiles hold credits, and its data beats
+// follow down the load chain of each block's row, counted from the descriptor alone, so an early descriptor is
 // preceded by zero beats that complete the open precinct.
 module ft_distributor #(
   parameter int N_TILES = 8
@@ -145,11 +145,10 @@ module ft_distributor #(
   logic [1:0]          need_q        [6];
   logic [5:0]          needy_q;
   logic [2:0]          group_q;
-  logic [4:0]          cursor_q;
+  logic [2:0]          cursor_q;
+  logic [N_TILES-1:0]  taken_q;
   logic [2:0]          last_tile_q;
-  logic [2:0]          last_pick_q;
   logic [2:0]          pick_q        [6];
-  logic [1:0]          debit_q       [N_TILES];
   logic [1:0]          credit_q      [N_TILES];
   logic [2:0]          next_slot_q;
   logic [2:0]          this_slot_q;
@@ -193,34 +192,78 @@ module ft_distributor #(
     end
   end
 
-  // tile search: the window runs from the tile after the last chosen once around
-  logic [1:0]            need_now;
+  // Outstanding work of each tile, in planes times stripe columns, so one unit is about four coder cycles. A
+  // block adds (P + 1) times its beats when its slot has been sent, the count falls by one every fourth cycle,
+  // and it is cleared whenever both credits of the tile are home. The sign decision rounds the estimate up on
+  // purpose: a count that is too high is cleared by the credits, one that is too low makes a busy tile look free.
+  localparam int WORK_W = 13;
+
+  logic [WORK_W-1:0]  work_q [N_TILES];
+  logic [1:0]         prescale_q;
+  logic [1:0]         cost_valid_q;
+  logic [2:0]         cost_tile_q [2];
+  logic [WORK_W-1:0]  cost_q [2];
+
+  // The allocator queues at most four blocks a tile that are not yet done. A tile chosen without the credits
+  // its blocks need can still hold two blocks that are not coded, and blocks coded shortly before may not
+  // have reported done, so we count each tile's credit pulses until it has been quiet for at least 2,048
+  // cycles and choose such a tile only while its debt, its recent pulses and the blocks asked for add up to
+  // four at most. A tile that holds the credits is always a candidate.
+  logic [9:0]         tick_q;
+  logic [2:0]         recent_q [N_TILES];
+  logic [1:0]         age_q    [N_TILES];
+
+  // tile search: least work first, ties to the first tile after the previous pick
+  logic                  need_two_q;
+  logic [N_TILES-1:0]    fits_one_q;
+  logic [N_TILES-1:0]    fits_two_q;
   logic [N_TILES-1:0]    candidate;
-  logic [2*N_TILES-1:0]  window;
-  logic [4:0]            window_end;
+  logic [WORK_W+2:0]     key      [N_TILES];
+  logic [3:0]            rank     [N_TILES];
   logic                  found;
-  logic [4:0]            hit;
   logic [2:0]            hit_tile;
+  logic                  searched_q;
+  logic                  sizing;
+  logic                  found_q;
+  logic [2:0]            hit_q;
   logic [2:0]            next_group;
   logic [2:0]            first_group;
 
+  // minimum of up to eight keys, as a tree
+  logic [7:0]            level_valid [4];
+  logic [WORK_W+2:0]     level_key   [4][8];
+  logic [2:0]            level_tile  [4][8];
+
   always_comb begin
-    need_now = (group_q < 3'd6) ? need_q[group_q] : 2'd0;
     for (int t = 0; t < N_TILES; t++) begin
-      candidate[t] = enable_q[t] && (credit_q[t] >= need_now);
+      rank[t] = (4'(t) > 4'(cursor_q)) ? 4'(t) - 4'(cursor_q) - 4'd1 : 4'(t) + 4'(N_TILES) - 4'(cursor_q) - 4'd1;
+      candidate[t] = enable_q[t] && !taken_q[t] && (need_two_q ? fits_two_q[t] : fits_one_q[t]);
+      key[t] = {work_q[t], rank[t][2:0]};
     end
-    window_end = 5'(last_tile_q) + 5'(N_TILES);
-    for (int i = 0; i < 2 * N_TILES; i++) begin
-      window[i] = candidate[i % N_TILES] && (5'(i) >= cursor_q) && (5'(i) <= window_end);
+    for (int i = 0; i < 8; i++) begin
+      level_valid[0][i] = (i < N_TILES) ? candidate[i % N_TILES] : 1'b0;
+      level_key[0][i] = key[i % N_TILES];
+      level_tile[0][i] = 3'(i);
     end
-    found = |window;
-    hit = '0;
-    for (int i = 2 * N_TILES - 1; i >= 0; i--) begin
-      if (window[i]) begin
-        hit = 5'(i);
+    for (int l = 1; l < 4; l++) begin
+      level_valid[l] = '0;
+      for (int i = 0; i < 8; i++) begin
+        level_key[l][i] = '0;
+        level_tile[l][i] = '0;
+      end
+      for (int i = 0; i < (8 >> l); i++) begin
+        if (level_valid[l-1][2*i+1] && (!level_valid[l-1][2*i] || level_key[l-1][2*i+1] < level_key[l-1][2*i])) begin
+          level_key[l][i] = level_key[l-1][2*i+1];
+          level_tile[l][i] = level_tile[l-1][2*i+1];
+        end else begin
+          level_key[l][i] = level_key[l-1][2*i];
+          level_tile[l][i] = level_tile[l-1][2*i];
+        end
+        level_valid[l][i] = level_valid[l-1][2*i] || level_valid[l-1][2*i+1];
       end
     end
-    hit_tile = (hit >= 5'(N_TILES)) ? 3'(hit - 5'(N_TILES)) : 3'(hit);
+    found = level_valid[3][0];
+    hit_tile = level_tile[3][0];
     next_group = 3'd6;
     for (int g = 5; g >= 0; g--) begin
       if (needy_q[g] && 3'(g) > group_q) begin
@@ -343,6 +386,23 @@ module ft_distributor #(
   assign final_beat = column_end && stripe_end && last_sub;
   assign band_expected = (level_q == 3'd0) ? 2'd0 : sub_q + 2'd1;
 
+  // credits of the slot's tiles
+  logic left_credit;
+  logic right_credit;
+
+  always_comb begin
+    left_credit = 1'b0;
+    right_credit = 1'b0;
+    for (int t = 0; t < N_TILES; t++) begin
+      if (left_tile == 3'(t) && credit_q[t] != 2'd0) begin
+        left_credit = 1'b1;
+      end
+      if (right_tile == 3'(t) && credit_q[t] != 2'd0) begin
+        right_credit = 1'b1;
+      end
+    end
+  end
+
   // block descriptor beats of the current slot
   logic [63:0] block_desc [2];
 
@@ -404,13 +464,13 @@ module ft_distributor #(
 
       SLOT: begin
         for (int r = 0; r < 2; r++) begin
-          if (pending_q[0] && left_row == r[0]) begin
+          if (pending_q[0] && left_row == r[0] && left_credit) begin
             send[r] = 1'b1;
             send_desc[r] = 1'b1;
             send_tile[r] = left_tile;
             send_data[r] = block_desc[0];
             pending_next[0] = 1'b0;
-          end else if (pending_q[1] && right_row == r[0]) begin
+          end else if (pending_q[1] && right_row == r[0] && right_credit) begin
             send[r] = 1'b1;
             send_desc[r] = 1'b1;
             send_tile[r] = right_tile;
@@ -447,8 +507,12 @@ module ft_distributor #(
       pad_q <= 1'b0;
       group_q <= '0;
       cursor_q <= '0;
+      taken_q <= '0;
+      need_two_q <= 1'b0;
+      searched_q <= 1'b0;
+      found_q <= 1'b0;
+      hit_q <= '0;
       last_tile_q <= 3'(N_TILES - 1);
-      last_pick_q <= '0;
       needy_q <= '0;
       next_slot_q <= '0;
       this_slot_q <= '0;
@@ -458,9 +522,6 @@ module ft_distributor #(
       column_q <= '0;
       pending_q <= '0;
       set_q <= 1'b0;
-      for (int t = 0; t < N_TILES; t++) begin
-        debit_q[t] <= '0;
-      end
     end else begin
       inflight_q <= inflight_q + 4'(commit) - 4'(emitted_valid);
 
@@ -476,31 +537,40 @@ module ft_distributor #(
           set_q <= cfg_active;
           needy_q <= needy_new;
           group_q <= first_group_new;
-          cursor_q <= 5'(last_tile_q) + 5'd1;
-          for (int t = 0; t < N_TILES; t++) begin
-            debit_q[t] <= '0;
-          end
+          need_two_q <= first_group_new < 3'd6 && need_new[first_group_new] == 2'd2;
+          searched_q <= 1'b0;
+          cursor_q <= last_tile_q;
+          taken_q <= '0;
           state <= (needy_new == 6'd0) ? COMMIT : ASSIGN;
         end
 
         ASSIGN: begin
+          // The search result is registered, so each group takes two cycles. The first search waits for the
+          // sizes of the last slot sent, which reach the work counters four cycles after its final beat.
           if (set_changed) begin
+            searched_q <= 1'b0;
             state <= PREPARE;
-          end else if (found) begin
-            debit_q[hit_tile] <= need_now;
-            last_pick_q <= hit_tile;
-            cursor_q <= hit + 5'd1;
+          end else if (!searched_q) begin
+            searched_q <= !sizing;
+            found_q <= found;
+            hit_q <= hit_tile;
+          end else if (found_q) begin
+            searched_q <= 1'b0;
+            taken_q[hit_q] <= 1'b1;
+            cursor_q <= hit_q;
             group_q <= next_group;
+            need_two_q <= next_group < 3'd6 && need_q[next_group] == 2'd2;
             if (next_group == 3'd6) begin
               state <= COMMIT;
             end
           end else begin
-            // credits only grow while we search, so a fresh pass from the first group can succeed later
-            cursor_q <= 5'(last_tile_q) + 5'd1;
+            // a tile is held back only while it lacks credits and has given recent pulses, which age, so a
+            // fresh pass can succeed later
+            searched_q <= 1'b0;
+            cursor_q <= last_tile_q;
+            taken_q <= '0;
             group_q <= first_group;
-            for (int t = 0; t < N_TILES; t++) begin
-              debit_q[t] <= '0;
-            end
+            need_two_q <= first_group < 3'd6 && need_q[first_group] == 2'd2;
           end
         end
 
@@ -511,7 +581,7 @@ module ft_distributor #(
             this_slot_q <= next_slot_q;
             next_slot_q <= next_slot_q + 3'd1;
             if (needy_q != 6'd0) begin
-              last_tile_q <= last_pick_q;
+              last_tile_q <= cursor_q;
             end
             if (blocks_q == 6'd0) begin
               state <= IDLE;
@@ -580,19 +650,24 @@ module ft_distributor #(
         need_q[g] <= need_new[g];
       end
     end
-    if (state == ASSIGN && !set_changed && found) begin
-      pick_q[group_q] <= hit_tile;
+    if (state == ASSIGN && !set_changed && searched_q && found_q) begin
+      pick_q[group_q] <= hit_q;
     end
   end
 
-  // credits: both sums ready before the commit decision, which only selects
-  logic [1:0] credit_keep [N_TILES];
-  logic [1:0] credit_take [N_TILES];
+  // credits: taken as each block descriptor leaves
+  logic [1:0] credit_used [N_TILES];
+  logic [2:0] credit_sum  [N_TILES];
 
   always_comb begin
     for (int t = 0; t < N_TILES; t++) begin
-      credit_keep[t] = credit_q[t] + 2'(credit[t]);
-      credit_take[t] = credit_keep[t] - debit_q[t];
+      credit_sum[t] = 3'(credit_q[t]) + 3'(credit[t]);
+      credit_used[t] = '0;
+      for (int r = 0; r < 2; r++) begin
+        if (send_desc[r] && send_tile[r] == 3'(t)) begin
+          credit_used[t] = credit_used[t] + 2'd1;
+        end
+      end
     end
   end
 
@@ -601,7 +676,186 @@ module ft_distributor #(
       if (!rst_n) begin
         credit_q[t] <= 2'd2;
       end else begin
-        credit_q[t] <= commit ? credit_take[t] : credit_keep[t];
+        credit_q[t] <= credit_q[t] + 2'(credit[t]) - credit_used[t];
+      end
+    end
+  end
+
+  // Recent credit pulses; age counts ticks of 1,024 cycles since the last pulse and clears the count at three.
+  // The fits are registered. No block leaves while we search, and a pulse lowers the debt as it raises the
+  // count, so a fit one cycle old is never too generous.
+  logic [3:0] debt_recent [N_TILES];
+
+  always_comb begin
+    for (int t = 0; t < N_TILES; t++) begin
+      debt_recent[t] = 4'(2'd2 - credit_q[t]) + 4'(recent_q[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < N_TILES; t++) begin
+      fits_one_q[t] <= credit_q[t] != 2'd0 || debt_recent[t] <= 4'd3;
+      fits_two_q[t] <= credit_q[t] == 2'd2 || debt_recent[t] <= 4'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_q <= '0;
+      for (int t = 0; t < N_TILES; t++) begin
+        recent_q[t] <= '0;
+        age_q[t] <= '0;
+      end
+    end else begin
+      tick_q <= tick_q + 10'd1;
+      for (int t = 0; t < N_TILES; t++) begin
+        if (credit[t]) begin
+          recent_q[t] <= (recent_q[t] == 3'd4) ? 3'd4 : recent_q[t] + 3'd1;
+          age_q[t] <= '0;
+        end else if (tick_q == '1 && recent_q[t] != '0) begin
+          if (age_q[t] == 2'd2) begin
+            recent_q[t] <= '0;
+            age_q[t] <= '0;
+          end else begin
+            age_q[t] <= age_q[t] + 2'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Block sizes: planes from the magnitudes, beats from the descriptor. The magnitudes are taken from the
+  // load chain registers a cycle after each beat leaves, which keeps the OR tree off the FIFO read path.
+  logic        beat_q;
+  logic        beat_half_q;
+  logic        beat_row_q;
+  logic        slot_end_q;
+  logic [14:0] beat_magnitude;
+  logic [14:0] or_q [2];
+  logic [14:0] or_next [2];
+  logic [3:0]  stripes;
+  logic [8:0]  block_beats [2];
+  logic        slot_done;
+
+  logic [1:0]  size_blocks_q;
+  logic [14:0] size_or_q [2];
+  logic [8:0]  size_beats_q [2];
+  logic [1:0]  size_valid_q;
+  logic [2:0]  size_tile_q [2];
+  logic [3:0]  size_planes [2];
+
+  always_comb begin
+    beat_magnitude = ld_data[beat_row_q][14:0] | ld_data[beat_row_q][30:16] | ld_data[beat_row_q][46:32]
+                   | ld_data[beat_row_q][62:48];
+    for (int h = 0; h < 2; h++) begin
+      or_next[h] = or_q[h] | ((beat_q && beat_half_q == h[0]) ? beat_magnitude : 15'd0);
+    end
+    stripes = 4'(slot_stripe_last) + 4'd1;
+    block_beats[0] = 9'(stripes) * ((slot_width > 7'd32) ? 9'd32 : 9'(slot_width));
+    block_beats[1] = (slot_width > 7'd32) ? 9'(stripes) * 9'(slot_width - 7'd32) : 9'd0;
+    slot_done = state == DATA && beat_out && column_end && stripe_end;
+    for (int h = 0; h < 2; h++) begin
+      size_planes[h] = '0;
+      for (int b = 0; b < 15; b++) begin
+        if (size_or_q[h][b]) begin
+          size_planes[h] = 4'(b + 1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_q <= 1'b0;
+      slot_end_q <= 1'b0;
+      size_valid_q <= '0;
+      cost_valid_q <= '0;
+      or_q[0] <= '0;
+      or_q[1] <= '0;
+    end else begin
+      beat_q <= state == DATA && beat_out;
+      slot_end_q <= slot_done;
+      size_valid_q <= slot_end_q ? size_blocks_q : 2'b00;
+      cost_valid_q <= size_valid_q;
+      for (int h = 0; h < 2; h++) begin
+        or_q[h] <= slot_end_q ? 15'd0 : or_next[h];
+      end
+    end
+  end
+
+  assign sizing = slot_end_q || size_valid_q != '0 || cost_valid_q != '0;
+
+  always_ff @(posedge clk) begin
+    beat_half_q <= column_q[5];
+    beat_row_q <= data_row;
+    if (slot_done) begin
+      size_blocks_q <= {slot_width > 7'd32, 1'b1};
+      size_beats_q <= block_beats;
+      size_tile_q[0] <= left_tile;
+      size_tile_q[1] <= right_tile;
+    end
+    if (slot_end_q) begin
+      size_or_q <= or_next;
+    end
+    for (int h = 0; h < 2; h++) begin
+      cost_q[h] <= (size_planes[h] == 4'd0) ? '0 : WORK_W'(size_planes[h] + 4'd1) * WORK_W'(size_beats_q[h]);
+      cost_tile_q[h] <= size_tile_q[h];
+    end
+  end
+
+  // Work counters. A block's size arrives a few cycles after its slot, and a small block may be credited back
+  // before that, so we count per tile the blocks sent and not yet sized, and the sized ones still to come
+  // that belong to blocks already credited back. Tiles code in load order, so a credit pulse belongs to a
+  // block not yet sized exactly when every block not credited back is unsized. Such a size is dropped.
+  logic [1:0]          unsized_q [N_TILES];
+  logic [1:0]          stale_q   [N_TILES];
+  logic [1:0]          stale_new [N_TILES];
+  logic [N_TILES-1:0]  size_in;
+  logic [N_TILES-1:0]  work_add;
+  logic [WORK_W:0]     work_sum  [N_TILES];
+
+  always_comb begin
+    for (int t = 0; t < N_TILES; t++) begin
+      size_in[t] = 1'b0;
+      work_sum[t] = {1'b0, work_q[t]};
+      for (int h = 0; h < 2; h++) begin
+        if (cost_valid_q[h] && cost_tile_q[h] == 3'(t)) begin
+          size_in[t] = 1'b1;
+          work_sum[t] = {1'b0, work_q[t]} + {1'b0, cost_q[h]};
+        end
+      end
+      stale_new[t] = stale_q[t];
+      if (credit[t] && unsized_q[t] - stale_q[t] == 2'd2 - credit_q[t]) begin
+        stale_new[t] = stale_new[t] + 2'd1;
+      end
+      work_add[t] = size_in[t] && stale_new[t] == '0;
+      if (size_in[t] && stale_new[t] != '0) begin
+        stale_new[t] = stale_new[t] - 2'd1;
+      end
+    end
+  end
+
+  // a cycle that adds a block skips its decrement
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale_q <= '0;
+      for (int t = 0; t < N_TILES; t++) begin
+        work_q[t] <= '0;
+        unsized_q[t] <= '0;
+        stale_q[t] <= '0;
+      end
+    end else begin
+      prescale_q <= prescale_q + 2'd1;
+      for (int t = 0; t < N_TILES; t++) begin
+        unsized_q[t] <= unsized_q[t] + credit_used[t] - 2'(size_in[t]);
+        stale_q[t] <= stale_new[t];
+        if (credit_sum[t] == 3'd2) begin
+          work_q[t] <= '0;
+        end else if (work_add[t]) begin
+          work_q[t] <= work_sum[t][WORK_W] ? '1 : work_sum[t][WORK_W-1:0];
+        end else if (prescale_q == 2'd3 && work_q[t] != '0) begin
+          work_q[t] <= work_q[t] - 1'b1;
+        end
       end
     end
   end
@@ -654,16 +908,12 @@ module ft_distributor #(
   end
 
   // checks
-  logic [2:0] credit_sum [N_TILES];
-
-  always_comb begin
-    for (int t = 0; t < N_TILES; t++) begin
-      credit_sum[t] = 3'(credit_q[t]) + 3'(credit[t]);
-    end
-  end
 
   for (genvar t = 0; t < N_TILES; t++) begin : g_credit_check
     credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_sum[t] <= 3'd2);
+    credit_for_block: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_used[t] <= 2'(credit_q[t]));
+    unsized_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      unsized_q[t] <= 2'd2 && stale_q[t] <= unsized_q[t] && !(size_in[t] && unsized_q[t] == '0));
   end
 
   inflight_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

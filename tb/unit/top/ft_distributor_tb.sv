@@ -16,6 +16,7 @@ module ft_distributor_tb;
   int    code_delay;
   int    fault_pct;
   int    emit_delay;
+  bit    coding_time = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -290,8 +291,12 @@ module ft_distributor_tb;
 
     index = 0;
     for (int s = 0; s < 3; s++) begin
+      // with coding times, each slot's magnitudes stay below a plane count of its own
+      logic [15:0] field_mask;
+      field_mask = coding_time ? {1'b1, 15'((32'd1 << random_range(0, 15)) - 1)} : 16'hFFFF;
       for (int beat = 0; beat < p.slot_beats(s); beat++) begin
-        logic [63:0] word = {random_word(), random_word()};
+        logic [63:0] word;
+        word = {random_word(), random_word()} & {4{field_mask}};
         if (index < sent) begin
           b.desc = 1'b0;
           b.band = 2'(p.band(s));
@@ -357,6 +362,29 @@ module ft_distributor_tb;
   // tile models: load chains, credit return after a coding delay (arrays sized for the largest cluster)
   int  outstanding [8];
   int  remaining [8];
+  int  block_beats [8];
+  int  coded_at [8];
+  bit  all_home [8];
+  int  block_key [8];
+  logic [14:0] block_magnitudes [8];
+
+  // sizes of each slot's blocks, handed to the work model when the slot's last block is complete
+  typedef struct {
+    int due;
+    int tile;
+    int cost;
+    int order;
+  } cost_t;
+
+  // blocks of each tile in load order, and the cycle each was credited back
+  int      sent_count [8];
+  int      credited_count [8];
+  int      block_sequence [8];
+  int      credited_at [8][int];
+
+  int      slot_left [32];
+  cost_t   slot_costs [32][$];
+  cost_t   costs_due [$];
   int  release_at [8][$];
   int  cycle = 0;
 
@@ -379,6 +407,11 @@ module ft_distributor_tb;
       for (int t = 0; t < N_TILES; t++) begin
         outstanding[t] = 0;
         remaining[t] = 0;
+        coded_at[t] = 0;
+        all_home[t] = 1'b1;
+        sent_count[t] = 0;
+        credited_count[t] = 0;
+        credited_at[t].delete();
         release_at[t].delete();
         arrived[t].delete();
         current[t] = null;
@@ -406,13 +439,48 @@ module ft_distributor_tb;
                 fail($sformatf("tile %0d: block sent without a credit", t));
               end
               remaining[t] = int'(ld_data[r][5:0]) * ((int'(ld_data[r][11:6]) + 3) / 4);
+              block_beats[t] = remaining[t];
+              block_key[t] = int'({ld_data[r][30:28], ld_data[r][27:26]});
+              block_sequence[t] = sent_count[t]++;
+              block_magnitudes[t] = '0;
             end else begin
               if (remaining[t] == 0) begin
                 fail($sformatf("tile %0d: data beat outside a block", t));
               end else begin
                 remaining[t]--;
+                block_magnitudes[t] |= ld_data[r][14:0] | ld_data[r][30:16] | ld_data[r][46:32] | ld_data[r][62:48];
                 if (remaining[t] == 0) begin
-                  release_at[t].push_back(cycle + random_range(1, code_delay));
+                  int planes;
+                  planes = 0;
+                  for (int i = 0; i < 15; i++) begin
+                    if (block_magnitudes[t][i]) planes = i + 1;
+                  end
+                  begin
+                    cost_t c;
+                    int    key;
+                    key = block_key[t];
+                    c.tile = t;
+                    c.order = block_sequence[t];
+                    c.cost = (planes == 0) ? 0 : (planes + 1) * block_beats[t];
+                    slot_costs[key].push_back(c);
+                    slot_left[key]--;
+                    if (slot_left[key] == 0) begin
+                      foreach (slot_costs[key][i]) begin
+                        c = slot_costs[key][i];
+                        c.due = cycle + 2;
+                        costs_due.push_back(c);
+                      end
+                      slot_costs[key].delete();
+                    end
+                  end
+                  if (coding_time) begin
+                    // one tile codes its blocks in order, about four cycles a beat and plane
+                    coded_at[t] = ((coded_at[t] > cycle) ? coded_at[t] : cycle) +
+                                  ((planes == 0) ? 1 : (planes + 1) * block_beats[t] * random_range(3, 5));
+                    release_at[t].push_back(coded_at[t]);
+                  end else begin
+                    release_at[t].push_back(cycle + random_range(1, code_delay));
+                  end
                 end
               end
             end
@@ -423,10 +491,13 @@ module ft_distributor_tb;
         if (release_at[t].size() > 0 && release_at[t][0] <= cycle) begin
           void'(release_at[t].pop_front());
           outstanding[t]--;
+          credited_at[t][credited_count[t]++] = cycle;
           credit[t] <= 1'b1;
         end else begin
           credit[t] <= 1'b0;
         end
+        // the distributor sees every block sent so far credited back, if only for a cycle
+        if (outstanding[t] == 0) all_home[t] = 1'b1;
       end
     end
   end
@@ -474,7 +545,6 @@ module ft_distributor_tb;
   tag_t    tags [$];
   Precinct flight [$];
   int      accepted_index [$];
-  int      last_tile;
   int      slot_counter;
   int      emitted_count = 0;
   int      commits = 0;
@@ -487,7 +557,6 @@ module ft_distributor_tb;
     if (!rst_n) begin
       tags.delete();
       flight.delete();
-      last_tile = N_TILES - 1;
       slot_counter = 0;
       set_count[0] = 0;
       set_count[1] = 0;
@@ -562,8 +631,7 @@ module ft_distributor_tb;
   // tile choice and block expectations of one precinct
   task automatic check_precinct(input Precinct p, input tag_t tg);
     int         groups;
-    int         position;
-    int         previous;
+    int         picks_seen [$];
     bit         paired;
     logic [2:0] tile [6];
     int         group_tile [6];
@@ -573,6 +641,7 @@ module ft_distributor_tb;
     p.weights = tg.weight[24 * p.level +: 24];
     p.blocks_done = 0;
     p.emit_at = -1;
+
     slot_counter = (slot_counter + 1) % 8;
 
     if (prec_set !== 1'(tg.set)) fail("precinct set differs from its tag");
@@ -600,23 +669,27 @@ module ft_distributor_tb;
       end
     end
 
-    // blocks take tiles in block order, increasing after the last tile chosen; block k + 3 follows block k
+    // the choices seen one by one must be the blocks' tiles, in block order
     groups = 0;
     for (int k = 0; k < 6; k++) begin
       if (p.block(k) && !(paired && k >= 3 && p.block(k - 3))) begin
         group_tile[groups++] = tile[k];
       end
     end
-    previous = -1;
-    for (int g = 0; g < groups; g++) begin
-      position = (group_tile[g] - last_tile - 1 + 2 * N_TILES) % N_TILES;
-      if (position <= previous) fail("tiles not chosen in increasing order after the last");
-      previous = position;
+    if (committed_picks.size() == 0) begin
+      fail("precinct entry without the choices that made it");
+    end else begin
+      picks_seen = committed_picks.pop_front();
+      if (picks_seen.size() != groups) begin
+        fail($sformatf("%0d choices seen for %0d groups", picks_seen.size(), groups));
+      end else begin
+        for (int g = 0; g < groups; g++) begin
+          if (picks_seen[g] != group_tile[g]) begin
+            fail($sformatf("group %0d on tile %0d, chosen %0d", g, group_tile[g], picks_seen[g]));
+          end
+        end
+      end
     end
-    if (groups > 0) begin
-      last_tile = group_tile[groups - 1];
-    end
-
     for (int k = 0; k < 6; k++) begin
       if (p.block(k)) begin
         Block b = new();
@@ -625,6 +698,227 @@ module ft_distributor_tb;
         expected[tile[k]].push_back(b);
       end
     end
+  endtask
+
+  // Choice rule. Each group of a precinct takes, among the enabled tiles not yet taken, the one with the least
+  // outstanding work: (P + 1) times the beats of each block sent and not credited back, added when its slot's
+  // last beat has left, less one every fourth cycle, zero while both credits are home. A tile qualifies when
+  // it holds the credits the group needs, or while blocks sent and not credited back, its recent credit
+  // pulses and the blocks asked for stay within four. Ties go to the first tile after the previous choice.
+  real work_model [8];
+  real work_then [8];
+  int  adds_since_clear [8];
+  int  adds_then [8];
+  int  idle_cycles [8];
+  int  idle_then [8];
+  int  last_change [8];
+  int  changed_then [8];
+  bit  uncertain [8];
+  bit  uncertain_then [8];
+  int  outstanding_then [8];
+  int  pulse_times [8][$];
+  int  descriptor_order [$];
+  int  assigned_count;
+  int  current_picks [$];
+  int  committed_picks [$][$];
+  int  previous_pick;
+  int  committed_last;
+  int  choices_checked = 0;
+  int  ties_checked = 0;
+  int  loads_checked = 0;
+  int  loads_ordered = 0;
+  int  credits_lent = 0;
+
+  // pulses of tile t since the last quiet gap of at least the given length
+  function automatic int pulses_since_gap(input int t, input int gap);
+    int count = 0;
+    int later = cycle;
+    for (int i = pulse_times[t].size() - 1; i >= 0; i--) begin
+      if (later - pulse_times[t][i] >= gap) break;
+      count++;
+      later = pulse_times[t][i];
+    end
+    return count;
+  endfunction
+
+  function automatic int pulses_within(input int t, input int span);
+    int count = 0;
+    foreach (pulse_times[t][i]) begin
+      if (cycle - pulse_times[t][i] < span) count++;
+    end
+    return count;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < 8; t++) begin
+        work_model[t] = 0.0;
+        adds_since_clear[t] = 0;
+        idle_cycles[t] = 0;
+        last_change[t] = 0;
+        uncertain[t] = 1'b0;
+        pulse_times[t].delete();
+      end
+      costs_due.delete();
+      for (int i = 0; i < 32; i++) begin
+        slot_left[i] = 0;
+        slot_costs[i].delete();
+      end
+      descriptor_order.delete();
+      assigned_count = 0;
+      current_picks.delete();
+      committed_picks.delete();
+      previous_pick = N_TILES - 1;
+      committed_last = N_TILES - 1;
+    end else begin
+      check_choice();
+      for (int t = 0; t < N_TILES; t++) begin
+        work_then[t] = work_model[t];
+        adds_then[t] = adds_since_clear[t];
+        idle_then[t] = idle_cycles[t];
+        changed_then[t] = last_change[t];
+        uncertain_then[t] = uncertain[t];
+        if (credit[t]) pulse_times[t].push_back(cycle);
+        while (pulse_times[t].size() > 8) void'(pulse_times[t].pop_front());
+        idle_cycles[t] = (outstanding[t] == 0) ? idle_cycles[t] + 1 : 0;
+        if (outstanding[t] != outstanding_then[t]) last_change[t] = cycle;
+        for (int i = 0; i < costs_due.size(); i++) begin
+          if (costs_due[i].tile == t && costs_due[i].due <= cycle) begin
+            int back;
+            back = credited_at[t].exists(costs_due[i].order) ? credited_at[t][costs_due[i].order] : cycle + 100;
+            // a block credited back before its size arrives adds nothing; too close to call, the tile is left out
+            if (back > cycle - 4 && back < cycle + 4) uncertain[t] = 1'b1;
+            if (back >= cycle) begin
+              work_model[t] += costs_due[i].cost;
+              if (work_model[t] > 8191.0) work_model[t] = 8191.0;
+              adds_since_clear[t]++;
+            end
+            last_change[t] = cycle;
+            costs_due.delete(i);
+            i--;
+          end
+        end
+        outstanding_then[t] = outstanding[t];
+        if (all_home[t]) begin
+          all_home[t] = 1'b0;
+          uncertain[t] = 1'b0;
+          if (work_model[t] != 0.0) last_change[t] = cycle;
+          work_model[t] = 0.0;
+          adds_since_clear[t] = 0;
+        end else if (work_model[t] > 0.0) begin
+          work_model[t] = (work_model[t] > 0.25) ? work_model[t] - 0.25 : 0.0;
+        end
+      end
+    end
+  end
+
+  // A choice becomes visible in the cycle after its search, which saw the model as it stood a cycle earlier.
+  task automatic check_choice();
+    Precinct p;
+    int      chosen;
+    int      group;
+    int      need;
+    bit      paired;
+    bit      eligible;
+    real     least;
+    int      least_tile;
+    int      expected;
+    int      tolerance;
+
+    if (int'(dut.state) == 1) begin
+      current_picks.delete();
+      previous_pick = committed_last;
+    end
+    if (tag_valid) begin
+      Precinct q;
+      q = generated[descriptor_order[assigned_count]];
+      for (int u = 0; u < 3; u++) begin
+        slot_left[(assigned_count % 8) * 4 + u] = q.block(2 * u) + q.block(2 * u + 1);
+        slot_costs[(assigned_count % 8) * 4 + u].delete();
+      end
+      committed_picks.push_back(current_picks);
+      if (current_picks.size() > 0) committed_last = current_picks[current_picks.size() - 1];
+      current_picks.delete();
+      assigned_count++;
+    end
+    if (int'(dut.state) != 2 || !dut.searched_q || cfg_active != dut.set_q) return;
+    if (!dut.found_q) begin
+      current_picks.delete();
+      previous_pick = committed_last;
+      return;
+    end
+    if (assigned_count >= descriptor_order.size()) begin
+      fail("a tile chosen with no descriptor accepted");
+      return;
+    end
+
+    p = generated[descriptor_order[assigned_count]];
+    chosen = int'(dut.hit_q);
+    group = int'(dut.group_q);
+    paired = $countones(set_enable[cfg_active]) < 6;
+    need = (paired && group < 3 && p.block(group + 3)) ? 2 : 1;
+
+    // the allocator's done queue: without the credits, blocks not credited back, recent pulses and this group
+    // stay within four
+    if (outstanding_then[chosen] + need > 2) credits_lent++;
+    if (outstanding_then[chosen] + need > 2 && cycle - changed_then[chosen] >= 16 &&
+        outstanding_then[chosen] + pulses_within(chosen, 2048) + need > 4) begin
+      fail($sformatf("tile %0d chosen with %0d blocks out and %0d recent credits for %0d more", chosen,
+                     outstanding_then[chosen], pulses_within(chosen, 2048), need));
+    end
+
+    // least work among the tiles that surely qualify
+    least = 1.0e9;
+    least_tile = -1;
+    expected = -1;
+    for (int i = 1; i <= N_TILES; i++) begin
+      int t = (previous_pick + i) % N_TILES;
+      if (!set_enable[cfg_active][t] || t inside {current_picks}) continue;
+      eligible = outstanding_then[t] + need <= 2 || outstanding_then[t] + pulses_since_gap(t, 3072) + need <= 4;
+      if (!eligible) continue;
+      if (cycle - changed_then[t] < 16 || uncertain_then[t]) continue;
+      if (work_then[t] < least) begin
+        least = work_then[t];
+        least_tile = t;
+      end
+      if (expected < 0 && outstanding_then[t] == 0 && idle_then[t] > 4) expected = t;
+    end
+    if (least_tile >= 0 && cycle - changed_then[chosen] >= 16 && !uncertain_then[chosen]) begin
+      tolerance = 2 + adds_then[chosen] + adds_then[least_tile];
+      loads_checked++;
+      for (int t = 0; t < N_TILES; t++) begin
+        if (t != least_tile && set_enable[cfg_active][t] && !(t inside {current_picks}) &&
+            work_then[t] > least + tolerance) begin
+          loads_ordered++;
+          break;
+        end
+      end
+      if (work_then[chosen] > least + tolerance) begin
+        fail($sformatf("tile %0d chosen with work %0.1f, tile %0d had %0.1f", chosen, work_then[chosen],
+                       least_tile, least));
+      end
+    end
+
+    // between idle tiles the first after the previous choice wins, unless a busy tile ahead of it may tie
+    if (expected >= 0) begin
+      bit ambiguous = 0;
+      for (int i = 1; i <= N_TILES; i++) begin
+        int t = (previous_pick + i) % N_TILES;
+        if (t == expected) break;
+        if (set_enable[cfg_active][t] && !(t inside {current_picks}) && work_then[t] <= 2.0 + adds_then[t]) begin
+          ambiguous = 1;
+        end
+      end
+      if (!ambiguous) begin
+        ties_checked++;
+        if (chosen != expected) fail($sformatf("tile %0d chosen, idle tile %0d comes first after %0d", chosen,
+                                                expected, previous_pick));
+      end
+    end
+
+    choices_checked++;
+    current_picks.push_back(chosen);
+    previous_pick = chosen;
   endtask
 
   // coefficient driver
@@ -655,6 +949,7 @@ module ft_distributor_tb;
       if (b.desc) begin
         dropping = 1'b0;
         accepted_index.push_back(b.precinct);
+        descriptor_order.push_back(b.precinct);
       end else if (dropping) begin
         dropped_expected++;
       end
@@ -732,6 +1027,12 @@ module ft_distributor_tb;
         code_delay = 30;
         emit_delay = 3000;
       end
+      "coding": begin
+        precinct_total = 30;
+        valid_pct = 100;
+        ready_pct = 100;
+        coding_time = 1'b1;
+      end
       default: begin
       end
     endcase
@@ -786,6 +1087,12 @@ module ft_distributor_tb;
     $display("FIGURE distributor_most_in_flight %0d", most_in_flight);
     if (test_name == "backlog" && most_in_flight != 8) fail("backlog run never reached eight precincts in flight");
     $display("FIGURE distributor_set_switches %0d", switches);
+    $display("FIGURE distributor_choices_checked %0d", choices_checked);
+    $display("FIGURE distributor_load_checks %0d", loads_checked);
+    $display("FIGURE distributor_tie_checks %0d", ties_checked);
+    $display("FIGURE distributor_ordered_load_checks %0d", loads_ordered);
+    $display("FIGURE distributor_choices_ahead_of_credits %0d", credits_lent);
+    if (choices_checked == 0 || loads_checked == 0) fail("no tile choice was checked");
     $display("FIGURE distributor_format_errors %0d", errors_seen);
     $display("FIGURE distributor_dropped %0d", dropped_seen);
     $display("FIGURE distributor_beats_per_cycle %0.3f", real'(beats_taken) / real'(last_take - first_take + 1));

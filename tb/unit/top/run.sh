@@ -51,7 +51,7 @@ done
 for tiles in 8 7 6; do
   build distributor$tiles -GN_TILES=$tiles --top-module ft_distributor_tb \
     "$root"/tb/unit/top/ft_distributor_tb.sv "${distributor[@]}"
-  for test in normal throughput faults reset backlog; do
+  for test in normal throughput faults reset backlog coding; do
     for seed in $(seq 1 "$seeds"); do
       run "$out/distributor${tiles}_${test}_seed$seed.log" "$out/distributor$tiles/Vft_distributor_tb" +test=$test +seed=$seed
     done
