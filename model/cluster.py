@@ -209,8 +209,9 @@ def precinct_blocks(precinct):
 
 
 def assign_tiles(block_numbers, tile_enable, last_tile):
-    """Tile of each block when every enabled tile holds credits: tiles are taken in increasing
-    number after the last one chosen. Below six tiles, block k + 3 follows block k."""
+    """A tile for each block by plain rotation after the last one chosen, keeping the pairing rule:
+    below six tiles, block k + 3 follows block k. The distributor chooses by outstanding work instead;
+    the packets depend only on the pairing, so either choice gives the same stream."""
     enabled = [tile for tile in range(8) if tile_enable >> tile & 1]
     order = sorted(enabled, key=lambda tile: (tile <= last_tile, tile))
     assignment = {}
