@@ -1,0 +1,18 @@
+# Team tools and their options; the rest of the build names only the variables below
+
+# synthesis: gatesyn runs a Tcl script whose settings come from the environment
+SYNTH_TOOL := gatesyn
+SYNTH_THREADS := 4
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# layout: laypnr takes OpenROAD's commands; $(call layout,SCRIPT,LOG)
+LAYOUT_TOOL := laypnr
+LAYOUT_THREADS := 4
+layout = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null
+
+# simulation
+SIM_TOOL := poppy
+
+# equivalence: the reference from gatesyn, the proof by eqcheck (tools/equivalence.py)
+EQUIV_THREADS := 4
+equivalence = python3 tools/equivalence.py --threads $(EQUIV_THREADS)
