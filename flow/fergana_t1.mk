@@ -1,0 +1,58 @@
+# Cluster top: settings by stage
+
+TOP := fergana_t1
+TOP_DIR := build/$(TOP)
+TOP_SDC := constraints/$(TOP).sdc
+TOP_RTL := $(call design_files,designs/$(TOP).json)
+
+# Chosen after the first tile placement so that the tiles and the top come nearest 208,000
+# placed instances; the RTL's default must agree.
+N_TILES := 6
+
+# synthesis
+TOP_SYNTH_VTS := L R
+TOP_SYNTH_DONT_USE := $(KIT_DONT_USE) SDF*
+TOP_SYNTH_KEEP := ft_distributor ft_allocator ft_header_builder ft_chain_master ft_status ft_config ft_ring_node
+
+# layout
+TOP_LAYOUT_VTS := L R SL
+TOP_SIGNAL_LAYERS := M2-M7
+TOP_CLOCK_LAYERS := M4-M7
+
+# floorplan
+# Tiles stand in two rows facing a central channel, the lower row mirrored about the x axis.
+# The distributor takes a strip along the west edge, the allocator and header builder one
+# along the east edge, and the ring node, configuration and reset synchronizers the middle of
+# the south margin, where the configuration sets are equally far from both strips. The strips
+# are widened until the die is about twice as wide as it is high, and share that width by the
+# size of their units: the allocator and header builder have about two and a half times the
+# distributor's cells and far more wires.
+TOP_FLOORPLAN_SETTINGS := \
+    N_TILES=$(N_TILES) \
+    TILE_CHANNEL=10.0 \
+    TILE_CHANNEL_MAX=12.0 \
+    CENTRAL_CHANNEL=12.0 \
+    SOUTH_MARGIN=20.0 \
+    SOUTH_FENCE_WIDTH=160.0 \
+    NORTH_MARGIN=4.0 \
+    STRIP_MIN=10.0 \
+    WEST_STRIP_SHARE=0.3 \
+    DIE_ASPECT=2.0 \
+    MACRO_HALO=1.0 \
+    WEST_UNITS=u_distributor \
+    EAST_UNITS=u_allocator|u_header_builder|u_chain_master \
+    SOUTH_UNITS=u_ring_node|u_config|u_status|u_core_reset|u_ring_reset \
+    PIN_PITCH=0.96 \
+    TAP_DISTANCE=25 \
+    M5_STRAP_PITCH=10.8 \
+    M6_STRAP_PITCH=10.8 \
+    M7_STRAP_PITCH=21.6 \
+    MESH_PITCH=43.2
+
+# placement
+TOP_PLACE_SETTINGS := \
+    PLACE_DENSITY=0.55 \
+    PLACE_SEED=1 \
+    SYNC_FIRST_STAGE=_sync[.]stage\[0\] \
+    SCAN_BAND=5.4 \
+    SCAN_DRIFT=10.8

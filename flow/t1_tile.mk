@@ -1,0 +1,46 @@
+# Coder tile: settings by stage
+
+TILE := t1_tile
+TILE_DIR := build/$(TILE)
+TILE_SDC := constraints/$(TILE).sdc
+TILE_RTL := $(call design_files,designs/$(TILE).json)
+
+# synthesis
+TILE_SYNTH_VTS := L R
+TILE_SYNTH_DONT_USE := $(KIT_DONT_USE) SDF*
+
+# layout
+TILE_LAYOUT_VTS := L R SL
+TILE_SIGNAL_LAYERS := M2-M6
+TILE_CLOCK_LAYERS := M4-M6
+
+# floorplan
+# The area at the starting utilization and the aspect set the outline. Six tiles stand three to a
+# row, so a die of 2:1 with strips of about 20 um wants tiles about 1.35 times as wide as high.
+# A channel between facing pin edges takes the bank select, the read register and the memories'
+# hold buffers.
+TILE_FLOORPLAN_SETTINGS := \
+    CORE_UTILIZATION=0.54 \
+    UTILIZATION_MARGIN=0.08 \
+    TILE_ASPECT=1.35 \
+    MACRO_HALO=1.5 \
+    MACRO_EDGE_GAP=1.5 \
+    BANK_CHANNEL=14.0 \
+    RING_CHANNEL=14.0 \
+    BANK_PATTERN=*bank* \
+    RING_PATTERN=*ring* \
+    PIN_PITCH=0.192 \
+    SOUTH_PIN_PITCH=0.96 \
+    TAP_DISTANCE=25 \
+    M5_STRAP_PITCH=5.4 \
+    M6_STRAP_PITCH=5.4
+
+# placement
+# Chains are stitched after the first global placement; the timing-driven placement that follows
+# may carry a few flops across the cut between the two chains.
+TILE_PLACE_SETTINGS := \
+    PLACE_DENSITY=0.62 \
+    PLACE_SEED=1 \
+    SCAN_BAND=5.4 \
+    SCAN_DRIFT=10.8 \
+    SCAN_DRIFT_SHARE=0.005

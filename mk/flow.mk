@@ -1,0 +1,146 @@
+# Implementation flow of the tile and the top
+
+include tools/tools.mk
+include flow/kit.mk
+
+# RTL files of a level, in the order of its design description
+design_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(1))
+
+include flow/t1_tile.mk
+include flow/fergana_t1.mk
+
+# settings words, quoted for the shell
+quote = $(foreach word,$(1),'$(word)')
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+FORCE:
+.PHONY: FORCE macros synth-tile floorplan-tile place-tile views-tile early-tile check-tile equiv-tile \
+        synth-top floorplan-top place-top early-top check-top place-all
+
+# A stage's stamp holds the hashes of its inputs and the words of its settings, and is rewritten
+# only when these change, so a stage is redone when its inputs' content changes, not their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# views and settings of a layout session at one corner: $(call layout_env,CORNER,VTS,MACRO_LEFS,MACRO_LIBS,SIGNAL,CLOCK)
+layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_CORNER=$(1) TECH_LEF=$(TECH_LEF) \
+    CELL_LEFS="$(call kit_lefs,$(2))" CELL_LIBS="$(call kit_libs,$(1),$(2))" \
+    MACRO_LEFS="$(3)" MACRO_LIBS="$(4)" SIGNAL_LAYERS=$(5) CLOCK_LAYERS=$(6) \
+    LAYOUT_DONT_USE="$(KIT_DONT_USE)" LAYOUT_MAY_USE="$(KIT_MAY_USE)"
+
+# released macro set
+KIT_MACRO_VIEWS := $(wildcard $(PLATFORM_DIR)/lef/fake*.lef $(KIT_LIB_DIR)/fake*.lib $(PLATFORM_DIR)/verilog/fake*)
+macros: $(MACRO_SET)
+build/macros.sha: flow/release_macros.py $(KIT_MACRO_VIEWS) FORCE
+	$(call stamp,)
+$(MACRO_SET): build/macros.sha
+	$(PYTHON) flow/release_macros.py --platform $(PLATFORM_DIR) --out $(MACRO_DIR)
+
+# coder tile
+TILE_NETLIST := $(TILE_DIR)/synth/$(TILE).v
+TILE_FLOORPLAN := $(TILE_DIR)/floorplan/$(TILE)
+TILE_PLACED := $(TILE_DIR)/place/$(TILE)
+TILE_VIEWS := $(TILE_DIR)/views
+TILE_LAYOUT_ENV = $(call layout_env,$(1),$(TILE_LAYOUT_VTS),$(MEMORY_LEFS),$(MEMORY_LIBS),$(TILE_SIGNAL_LAYERS),$(TILE_CLOCK_LAYERS))
+
+synth-tile: $(TILE_NETLIST)
+$(TILE_DIR)/synth/inputs.sha: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(MACRO_SET) FORCE
+	$(call stamp,$(TILE_SYNTH_VTS) $(TILE_SYNTH_DONT_USE))
+$(TILE_NETLIST): $(TILE_DIR)/synth/inputs.sha
+	rm -rf $(@D)/source && mkdir -p $(@D)/source && cp --parents $(TILE_RTL) $(@D)/source
+	SYNTH_TOP=$(TILE) SYNTH_OUT=$(@D) SYNTH_FILES="$(addprefix $(@D)/source/,$(TILE_RTL))" SYNTH_SDC=$(TILE_SDC) \
+	SYNTH_LIBS="$(call kit_libs,SS,$(TILE_SYNTH_VTS))" SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" \
+	SYNTH_DONT_USE="$(TILE_SYNTH_DONT_USE)" SYNTH_MAY_USE="$(KIT_MAY_USE)" \
+	$(synthesize) > $(@D)/synth.log 2>&1
+
+floorplan-tile: $(TILE_FLOORPLAN).def
+$(TILE_DIR)/floorplan/inputs.sha: $(TILE_NETLIST) $(TILE_SDC) flow/setup.tcl flow/scan.tcl \
+        flow/t1_tile/floorplan.tcl flow/t1_tile/grid.tcl $(MACRO_SET) FORCE
+	$(call stamp,$(call quote,$(TILE_FLOORPLAN_SETTINGS)) $(TILE_LAYOUT_VTS))
+$(TILE_FLOORPLAN).def: $(TILE_DIR)/floorplan/inputs.sha
+	env $(call quote,$(TILE_FLOORPLAN_SETTINGS)) $(call TILE_LAYOUT_ENV,SS) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) \
+	OUT=$(TILE_FLOORPLAN) $(call layout,flow/t1_tile/floorplan.tcl,$(@D)/floorplan.log)
+
+place-tile: $(TILE_PLACED).def
+$(TILE_DIR)/place/inputs.sha: $(TILE_FLOORPLAN).def $(TILE_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
+        flow/t1_tile/stitch.tcl FORCE
+	$(call stamp,$(call quote,$(TILE_PLACE_SETTINGS)) $(TILE_LAYOUT_VTS))
+$(TILE_PLACED).def: $(TILE_DIR)/place/inputs.sha
+	env $(call quote,$(TILE_PLACE_SETTINGS)) $(call TILE_LAYOUT_ENV,SS) FLOORPLAN=$(TILE_FLOORPLAN) SDC=$(TILE_SDC) \
+	OUT=$(TILE_PLACED) $(call layout,flow/place.tcl,$(@D)/place.log)
+
+# Block views for the top, one session per corner, from the placed tile; the slow session also
+# writes the abstract.
+TILE_VIEW_LIBS := $(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).lib)
+views-tile: $(TILE_VIEW_LIBS)
+$(TILE_VIEWS)/inputs.sha: $(TILE_PLACED).def $(TILE_SDC) flow/setup.tcl flow/views.tcl FORCE
+	$(call stamp,$(TILE_LAYOUT_VTS))
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_VIEWS)/inputs.sha
+	env $(call TILE_LAYOUT_ENV,$*) PLACED=$(TILE_PLACED) SDC=$(TILE_SDC) OUT=$(TILE_VIEWS) \
+	$(call layout,flow/views.tcl,$(TILE_VIEWS)/views_$*.log)
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/$(TILE)_SS.lib
+
+early-tile: $(TILE_PLACED).def
+	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_PLACED).def
+
+check-tile: $(TILE_PLACED).def
+	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PLACED).def \
+	    --lef $(TECH_LEF) $(call kit_lefs,$(TILE_LAYOUT_VTS)) $(MEMORY_LEFS) \
+	    --settings $(call quote,$(TILE_FLOORPLAN_SETTINGS) $(TILE_PLACE_SETTINGS)) SIGNAL_LAYERS=$(TILE_SIGNAL_LAYERS) SUPPLY_LAYER=M6
+
+# The placed netlist against the RTL it was built from (as copied at synthesis), with scan held
+# off and the scan outputs left out.
+equiv-tile: $(TILE_PLACED).def
+	$(equivalence) --top $(TILE) --netlist $(TILE_PLACED).v --rtl $(addprefix $(TILE_DIR)/synth/source/,$(TILE_RTL)) \
+	    --lib $(call kit_libs,SS,$(TILE_LAYOUT_VTS)) $(MEMORY_LIBS) --stages $(TILE_DIR)/synth/stages \
+	    --clock core_clk --reset rst_n=0 --hold scan_en=0 --remove-port scan_out --ignore-cells TAPCELL_ASAP7_75t_L \
+	    --work $(TILE_DIR)/equiv
+
+# cluster top
+TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
+TOP_FLOORPLAN := $(TOP_DIR)/floorplan/$(TOP)
+TOP_PLACED := $(TOP_DIR)/place/$(TOP)
+TOP_BLOCK_LEFS := $(TILE_VIEWS)/$(TILE).lef
+top_block_libs = $(TILE_VIEWS)/$(TILE)_$(1).lib
+TOP_LAYOUT_ENV = $(call layout_env,$(1),$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(call top_block_libs,$(1)),$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS))
+
+synth-top: $(TOP_NETLIST)
+$(TOP_DIR)/synth/inputs.sha: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEW_LIBS) FORCE
+	$(call stamp,$(TOP_SYNTH_VTS) $(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_KEEP) N_TILES=$(N_TILES))
+$(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
+	rm -rf $(@D)/source && mkdir -p $(@D)/source && cp --parents $(TOP_RTL) $(@D)/source
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(addprefix $(@D)/source/,$(TOP_RTL))" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(call kit_libs,SS,$(TOP_SYNTH_VTS))" SYNTH_MACRO_LIBS="$(call top_block_libs,SS)" \
+	SYNTH_BLACKBOXES=$(TILE) SYNTH_PARAMETERS="N_TILES=$(N_TILES)" SYNTH_KEEP="$(TOP_SYNTH_KEEP)" \
+	SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_MAY_USE="$(KIT_MAY_USE)" \
+	$(synthesize) > $(@D)/synth.log 2>&1
+
+floorplan-top: $(TOP_FLOORPLAN).def
+$(TOP_DIR)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_SDC) flow/setup.tcl flow/scan.tcl \
+        flow/fergana_t1/floorplan.tcl flow/fergana_t1/grid.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEW_LIBS) FORCE
+	$(call stamp,$(call quote,$(TOP_FLOORPLAN_SETTINGS)) $(TOP_LAYOUT_VTS) N_TILES=$(N_TILES))
+$(TOP_FLOORPLAN).def: $(TOP_DIR)/floorplan/inputs.sha
+	env $(call quote,$(TOP_FLOORPLAN_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+	OUT=$(TOP_FLOORPLAN) $(call layout,flow/fergana_t1/floorplan.tcl,$(@D)/floorplan.log)
+
+place-top: $(TOP_PLACED).def
+$(TOP_DIR)/place/inputs.sha: $(TOP_FLOORPLAN).def $(TOP_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
+        flow/fergana_t1/stitch.tcl FORCE
+	$(call stamp,$(call quote,$(TOP_PLACE_SETTINGS)) $(TOP_LAYOUT_VTS))
+$(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
+	env $(call quote,$(TOP_PLACE_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) FLOORPLAN=$(TOP_FLOORPLAN) SDC=$(TOP_SDC) \
+	OUT=$(TOP_PLACED) $(call layout,flow/place.tcl,$(@D)/place.log)
+
+early-top: $(TOP_PLACED).def
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_PLACED).def
+
+check-top: $(TOP_PLACED).def
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_PLACED).def \
+	    --lef $(TECH_LEF) $(call kit_lefs,$(TOP_LAYOUT_VTS)) $(TOP_BLOCK_LEFS) \
+	    --settings $(call quote,$(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS)) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) SUPPLY_LAYER=M9
+
+place-all: place-tile place-top

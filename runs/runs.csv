@@ -1,0 +1,12 @@
+run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
+tile-1,t1_tile,placement,first placement; outline 98.82 x 129.60 um from the memory band,45.2,0,-8.7,not run,not run,7064,31726
+tile-2,t1_tile,placement,outline 129.33 x 95.85 um for a 2:1 die; port buffers,79.0,0,12.2,none,not run,6868,30321
+tile-3,t1_tile,placement,chains start near their scan input,98.9,0,12.6,none,not run,6867,30307
+top-1,fergana_t1,placement,first placement at six tiles; south fence over the whole margin,-374.7,-47220.5,26.3,not run,not run,81992,62063
+top-2,fergana_t1,placement,south fence 160 um wide in the middle of the margin,52.9,0,27.5,not run,not run,80302,46178
+top-3,fergana_t1,placement,no rows in the channels between tiles,11.8,0,35.0,26% of the die,not run,80253,43751
+top-4,fergana_t1,placement,rebuilt logic joins its unit's fence again,65.1,0,27.8,10% of the die,not run,80233,43217
+top-5,fergana_t1,placement,strips 14.36 um west and 33.43 um east,-32.5,-117.9,5.6,11% of the die,not run,80210,43333
+top-6,fergana_t1,placement,buffers inside one unit join its fence,-199.3,-4803.2,7.0,none,not run,80206,43243
+top-7,fergana_t1,placement,status counters fenced in the south margin,-110.8,-515.7,9.9,not run,not run,80403,44859
+top-8,fergana_t1,placement,chains start near their scan input,-203.9,-1597.9,9.1,none,not run,80412,45136
