@@ -27,3 +27,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Every tile port is registered inside the tile and each chain is one hop across a channel, which
+# leaves 40% of the period to each side and 20% to the channel wire and the skew between tiles.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
