@@ -143,3 +143,11 @@ puts $file [format "slvt share %.1f%% of %d cells" [expr {100.0 * [dict get $cou
 close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 check_setup -verbose > $reports/check_setup.txt
+
+# gates: every supply pin reaches its grid, and the constraints leave no endpoint untimed
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+if {[file size $reports/check_setup.txt] > 0} {
+    error "constraints leave gaps, listed in $reports/check_setup.txt"
+}

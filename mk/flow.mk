@@ -32,6 +32,10 @@ layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_CORNER=$(1) TECH_LEF=$(TECH_LEF
     MACRO_LEFS="$(3)" MACRO_LIBS="$(4)" SIGNAL_LAYERS=$(5) CLOCK_LAYERS=$(6) \
     LAYOUT_DONT_USE="$(KIT_DONT_USE)" LAYOUT_MAY_USE="$(KIT_MAY_USE)"
 
+# A layout stage fails on any warning or error in its log, such as a constraint that matches
+# nothing, and its result is removed so that the next make redoes it.
+clean_log = if grep -n -E '^\[(WARNING|ERROR) ' $(1); then rm -f $@; echo "$(1): the stage warned"; exit 1; fi
+
 # released macro set
 KIT_MACRO_VIEWS := $(wildcard $(PLATFORM_DIR)/lef/fake*.lef $(KIT_LIB_DIR)/fake*.lib $(PLATFORM_DIR)/verilog/fake*)
 macros: $(MACRO_SET)
@@ -64,6 +68,7 @@ $(TILE_DIR)/floorplan/inputs.sha: $(TILE_NETLIST) $(TILE_SDC) flow/setup.tcl flo
 $(TILE_FLOORPLAN).def: $(TILE_DIR)/floorplan/inputs.sha
 	env $(call quote,$(TILE_FLOORPLAN_SETTINGS)) $(call TILE_LAYOUT_ENV,SS) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) \
 	OUT=$(TILE_FLOORPLAN) $(call layout,flow/t1_tile/floorplan.tcl,$(@D)/floorplan.log)
+	$(call clean_log,$(@D)/floorplan.log)
 
 place-tile: $(TILE_PLACED).def
 $(TILE_DIR)/place/inputs.sha: $(TILE_FLOORPLAN).def $(TILE_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
@@ -72,6 +77,7 @@ $(TILE_DIR)/place/inputs.sha: $(TILE_FLOORPLAN).def $(TILE_SDC) flow/setup.tcl f
 $(TILE_PLACED).def: $(TILE_DIR)/place/inputs.sha
 	env $(call quote,$(TILE_PLACE_SETTINGS)) $(call TILE_LAYOUT_ENV,SS) FLOORPLAN=$(TILE_FLOORPLAN) SDC=$(TILE_SDC) \
 	OUT=$(TILE_PLACED) $(call layout,flow/place.tcl,$(@D)/place.log)
+	$(call clean_log,$(@D)/place.log)
 
 # Block views for the top, one session per corner, from the placed tile; the slow session also
 # writes the abstract.
@@ -126,6 +132,7 @@ $(TOP_DIR)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_SDC) flow/setup.tcl flow/s
 $(TOP_FLOORPLAN).def: $(TOP_DIR)/floorplan/inputs.sha
 	env $(call quote,$(TOP_FLOORPLAN_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
 	OUT=$(TOP_FLOORPLAN) $(call layout,flow/fergana_t1/floorplan.tcl,$(@D)/floorplan.log)
+	$(call clean_log,$(@D)/floorplan.log)
 
 place-top: $(TOP_PLACED).def
 $(TOP_DIR)/place/inputs.sha: $(TOP_FLOORPLAN).def $(TOP_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
@@ -134,6 +141,7 @@ $(TOP_DIR)/place/inputs.sha: $(TOP_FLOORPLAN).def $(TOP_SDC) flow/setup.tcl flow
 $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 	env $(call quote,$(TOP_PLACE_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) FLOORPLAN=$(TOP_FLOORPLAN) SDC=$(TOP_SDC) \
 	OUT=$(TOP_PLACED) $(call layout,flow/place.tcl,$(@D)/place.log)
+	$(call clean_log,$(@D)/place.log)
 
 early-top: $(TOP_PLACED).def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_PLACED).def
