@@ -46,3 +46,16 @@ CI_STEPS := model-test bench signoff-fast-tile signoff-fast-top place-all check-
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# layout pictures for the README, drawn by OpenROAD from the placed DEFs
+picture_env = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(call kit_lefs,$(1))" MACRO_LEFS="$(2)" WIDTH=480
+
+pictures: runs/t1_tile_placed.png runs/fergana_t1_placed.png
+
+runs/t1_tile_placed.png: $(TILE_PLACED).def flow/picture.tcl
+	$(call picture_env,$(TILE_LAYOUT_VTS),$(MEMORY_LEFS)) DEF=$< PICTURE=$@ \
+	openroad -no_splash -exit flow/picture.tcl > build/picture_tile.log 2>&1
+
+runs/fergana_t1_placed.png: $(TOP_PLACED).def flow/picture.tcl
+	$(call picture_env,$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS)) DEF=$< PICTURE=$@ \
+	openroad -no_splash -exit flow/picture.tcl > build/picture_top.log 2>&1

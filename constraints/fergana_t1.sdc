@@ -46,6 +46,10 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_period
 # Hold from an asynchronous pin has no meaning; the bounds above stay in force.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# A zero input delay in the pin's own domain gives the bound above a launching clock, so that
+# the synchronizer's first stage counts as constrained; the bound still replaces the period.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
