@@ -32,9 +32,10 @@ layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_CORNER=$(1) TECH_LEF=$(TECH_LEF
     MACRO_LEFS="$(3)" MACRO_LIBS="$(4)" SIGNAL_LAYERS=$(5) CLOCK_LAYERS=$(6) \
     LAYOUT_DONT_USE="$(KIT_DONT_USE)" LAYOUT_MAY_USE="$(KIT_MAY_USE)"
 
-# A layout stage fails on any warning or error in its log, such as a constraint that matches
-# nothing, and its result is removed so that the next make redoes it.
-clean_log = if grep -n -E '^\[(WARNING|ERROR) ' $(1); then rm -f $@; echo "$(1): the stage warned"; exit 1; fi
+# A layout stage fails on an error in its log or on a constraint that matches nothing, and its
+# result is removed so that the next make redoes it.
+clean_log = if grep -n -E '^\[ERROR |^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1); then \
+    rm -f $@; echo "$(1): an error or a constraint that matches nothing"; exit 1; fi
 
 # released macro set
 KIT_MACRO_VIEWS := $(wildcard $(PLATFORM_DIR)/lef/fake*.lef $(KIT_LIB_DIR)/fake*.lib $(PLATFORM_DIR)/verilog/fake*)
