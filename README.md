@@ -1,0 +1,71 @@
+# Fergana-T1
+
+Fergana-T1 is the JPEG 2000 tier-1 encoder cluster of a UHD contribution encoder. It takes quantized wavelet coefficients
+on its west edge, codes every 32x32 code-block with the EBCOT bit-plane coder and the MQ arithmetic coder in one of its
+hardened coder tiles (`t1_tile`), truncates each precinct to its byte budget, and sends one packet per precinct on its east
+edge. It is built on ASAP7 at 0.9 GHz as six tiles and a top level (`fergana_t1`). Configuration and status ride a
+daisy-chained register ring.
+
+![Placed coder tile](runs/t1_tile_placed.png)
+
+The placed tile: two coefficient banks facing each other across the bank-select channel, the output ring facing the two
+stacked record memories, logic below and the chain ports on the west and east edges.
+
+## Targets and results
+
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the memories and 33 ps setup uncertainty, with
+ideal clocks, since the clock tree is not built yet. Figures that rest on the memories' typical-only timing views are
+estimates.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| throughput | 0.973 decisions per tile per cycle | 0.9937 (7.949 a cycle over 8 tiles) | top bench run `workload`, RTL |
+| tile setup, placed | WNS no worse than -56 ps | +98.9 ps | `tile-3` in runs/runs.csv |
+| top setup, placed | WNS no worse than -56 ps | -203.9 ps (missed) | `top-8` in runs/runs.csv |
+| tile count | 6 to 8, nearest 208,000 placed instances | 6 (about 235,800 with hold buffers) | runs/n_tiles.rst |
+| tile size | 48,000 cells at most | 26,957 cells, 30,307 placed instances | `tile-3` |
+| top size | 32,000 cells at most | 28,613 cells | `top-8` |
+| tile utilization | 54% at start | 55.4% placed | `tile-3` |
+| die | about 2:1, channels of 12 um at most | 455.8 x 227.9 um, channels of 10 and 12 um | `top-8` |
+| SLVT share | 28% at most | tile 0.2%, top 2.0% | `tile-3`, `top-8` |
+| coefficient read latency | 4 cycles at most | 2 cycles on the RTL | tests/latency |
+| benches | BENCH PASS at both levels | 11 top runs and 5 tile runs pass | `make bench` |
+| equivalence | placed tile equal to the RTL | proved, with X in the RTL as don't-care | runs/tile_equivalence.rst |
+
+The design is not signed off. Clock trees, routing, GDS and the whole sign-off run are still to come; every open item stands
+in `signoff/pending` with its figure.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `doc/` | the specification (`plan.rst`, `interface.rst`), the review table, micro-architecture notes, the test plan |
+| `rtl/` | SystemVerilog: `common/` wrappers, `tile/` the coder tile, `top/` the cluster top |
+| `model/` | bit-exact Python reference model and the vector generator |
+| `tb/` | the top and tile testbenches, memory models and unit benches |
+| `tests/` | model tests, generated vectors (`tests/cases/`), the read-latency test |
+| `constraints/` | SDC by level, both modes |
+| `flow/` | macro set, floorplan, grid, scan, placement and view scripts, settings by level |
+| `signoff/` | sign-off configurations, locked limits, open items |
+| `runs/` | run table, run records, pictures |
+| `tools/` | the synthesis, layout, simulation and equivalence tools' commands; see `tools/README.rst` |
+
+## Building and testing
+
+The test command is `make test`, which CI runs through `.ci/run`. It runs the model tests, both testbenches in Verilator,
+`signoff run --only lock,design,bench` on both levels, the flow of both levels through placement (which stops on any
+warning, on a constraint gap and on an unconnected supply), the floorplan checks, equivalence of the placed tile with the
+RTL, `signoff run --early` on both levels, and the mutants check of both levels.
+
+| command | result |
+| --- | --- |
+| `make test` | the CI set above |
+| `make place-all` | both levels synthesized, floorplanned and placed under `build/` |
+| `make bench` | every run of both testbenches |
+| `make vectors` | regenerate `tests/cases/` from the model |
+| `make unit` | the unit benches of the RTL units |
+| `make pictures` | the layout pictures in `runs/` |
+
+The project needs the sign-off command `signoff`, Verilator, Python 3.11 with the packages in `model/requirements.txt`,
+OpenROAD for pictures, the ASAP7 platform of OpenROAD-flow-scripts, and the team's synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`.
