@@ -32,7 +32,8 @@
       "+test=sequence +tile_id=0 +gaps=30 +seed=2",
       "+test=records +seed=3",
       "+test=reset +seed=4",
-      "+test=workload +repeat=4 +seed=5"
+      "+test=workload +repeat=4 +seed=5",
+      "+test=wait +seed=6"
     ]
   },
   "spec": "doc/interface.rst",

@@ -51,7 +51,9 @@ These checks are active in every run:
        coded nothing, and ``ERROR`` reads 0
 
 After a core reset the bench expects no packet for a precinct whose descriptor came before the release, and computes
-``BLOCKS``, ``DROPPED`` and ``PRECINCTS`` itself from what it saw.
+``BLOCKS``, ``DROPPED`` and ``PRECINCTS`` itself from what it saw. Every process of the bench judges a transfer by the
+reset state that the bench had worked out at the edge before it, so the order in which the processes of one edge run
+never moves a transfer into or out of the reset window.
 
 Throughput
 ----------
@@ -121,6 +123,26 @@ Runs
      - ``top_review``
      - review cases A, B and C, the all-refinement block, and a precinct whose threshold depends on the convex hull
      - R2, m2
+   * - ``corners``
+     - ``top_corners``
+     - headers of about 180 bytes, precincts whose budget is below the header bound so that no pass is kept, 16 and
+       more zero bit-planes under M_b 31 in bands of one and two blocks, then three groups of three enabled tiles
+       that each take three precincts with passes and three all-zero precincts, so every table entry of every tile
+       holds an all-zero block right after a block with passes; last, bands whose left block is empty or has fewer
+       bit-planes than the right one
+     -
+   * - ``core_reset``, header
+     - ``top_corners``
+     - ``core_rst_n`` while the header builder is inside a header: ``pkt_ready`` is held low from the moment the
+       packet of precinct 1 is offered, for 300 cycles, so the packet queue fills with header bytes, and the input
+       is parked in the middle of precinct 3; the first packet after the release has a header with passes
+     - R3
+   * - ``ring_wait``
+     - ``top_ring_wait``
+     - ``pkt_ready`` low from the start until 8,000 cycles after the first packet word is offered, so the blocks of
+       the next precincts find their tiles' rings full of unread words; at the end of the hold no coder may take
+       an entry for 1,000 cycles while blocks remain uncoded, and no block may be cut
+     -
 
 Tile testbench
 ==============
@@ -177,6 +199,11 @@ its own sums against the model's ``thresh.hex``:
    * - ``workload``
      - the full-size blocks of the case that are alone in their slot, four times over; ``decisions_per_cycle`` between
        the first and the second-to-last done pulse, with ``tiles`` 1
+   * - ``wait``
+     - the block with the most ring words (208 in ``tile_sequence``) seven times, each in its own slot; a slot is read
+       back only after the next block has taken no entry for 2,000 cycles, so every block but the first waits for the
+       body of the block before it, and the waited-for block sits once in each of the six table entries; no block may
+       finish or be cut before that body has been read
 
 Coefficient buffer latency
 ==========================
@@ -195,6 +222,35 @@ Running
 ``scripts/run_bench.sh`` builds both benches as the sign-off command does and runs every run that the design
 descriptions (``designs/fergana_t1.json``, ``designs/t1_tile.json``) list with ``+period_ns=1.111``, printing each verdict, the figures and the time of all runs together.
 The runs of each bench must stay under 40 seconds together.
+
+Mutation check
+==============
+
+The sign-off command's mutants check runs every run of both benches on mutants of the RTL. A few kinds of mutant change
+nothing that a legal stimulus can show, and are left as survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why no run shows it
+   * - one place of the hull stack below its top five points (``t1_hull_stack``)
+     - a place matters only once merges pop the stack back to it. Distortions fall by a factor of four with each
+       bit-plane, so a late pass cannot outweigh more than a few earlier hull points. Over about 140,000 random and
+       hill-climbed blocks, no pass popped more than four points.
+   * - the linger count of the coder's clock gate (``t1_tile``)
+     - it only keeps the gate open longer, and the coder does the same work on a free-running clock
+   * - the descriptor term of the load unit's beat strobe (``t1_load``)
+     - it matters only for a descriptor of this tile while its block is still loading, which the distributor never
+       sends
+   * - the end-of-pass reset of a cleanup context applied without the valid and stall terms (``t1_mq_coder``)
+     - the stage then holds the same end entry, or a stale copy of it, and no entry can have changed that context
+       since
+   * - the work estimate by which the distributor picks a tile (``ft_distributor``)
+     - packets do not depend on the tile, and the bench checks only the sum of ``DECISIONS``
+   * - the ring scan bound that the readback loads for DATA (``t1_readback``), when flops start at all ones
+     - the bound then stays at 511, which a correct scan never reaches; from a start of zeros every DATA run fails
 
 Not covered
 ===========

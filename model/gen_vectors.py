@@ -235,6 +235,69 @@ def cut_case():
                           writes)
 
 
+def corner_case():
+    rng = random.Random(909)
+
+    def six_blocks(sequence, level, planes, zero_fraction):
+        return level_precinct(rng, sequence, level, [(64, 4, planes, zero_fraction)] * 3)
+
+    def long_header(sequence):
+        return fixed_precinct(sequence, 3, [dense_block(rng, 64, 4, 15) for _ in range(3)])
+
+    def all_zero(sequence):
+        return fixed_precinct(sequence, 4, [zeros(64, 4)] * 3)
+
+    # Level 1 has a budget below the header bound of six blocks, so its precincts keep no pass at all. Level 2
+    # has M_b 31, so every block has 16 or more zero bit-planes.
+    precincts = [
+        long_header(0),
+        long_header(1),
+        six_blocks(2, 1, 6, 0.2),
+        level_precinct(rng, 3, 2, [(64, 4, 3, 0.3), (64, 8, 5, 0.3), (32, 4, 2, 0.2)]),
+        six_blocks(4, 5, 6, 0.3),
+        six_blocks(5, 1, 4, 0.3),
+        six_blocks(6, 5, 6, 0.3),
+        all_zero(7),
+        six_blocks(8, 5, 5, 0.3),
+    ]
+    writes = [(0, BUDGET + 3, 0xFFFF), (0, MB + 3, 15 | (15 << 5) | (15 << 10)), (0, BUDGET + 1, 20),
+              (0, BUDGET + 2, 0xFFFF), (0, MB + 2, 31 | (31 << 5) | (31 << 10)), (0, BUDGET + 5, 300)]
+
+    # With three tiles enabled every tile takes one pair of blocks from each precinct, so three precincts fill
+    # its six table entries once whatever entry it starts at. Three all-zero precincts then put a zero block
+    # into every entry of every enabled tile right after a block with passes.
+    for group in (0b0000_0111, 0b0011_1000, 0b1110_0000):
+        writes.append((len(precincts), TILE_ENABLE, group))
+        precincts += [six_blocks(len(precincts), 5, 4, 0.3), six_blocks(len(precincts) + 1, 1, 4, 0.3),
+                      six_blocks(len(precincts) + 2, 5, 3, 0.3)]
+        precincts += [all_zero(sequence) for sequence in range(len(precincts), len(precincts) + 3)]
+    writes.append((len(precincts), TILE_ENABLE, 0xFF))
+    precincts.append(six_blocks(len(precincts), 5, 5, 0.2))
+
+    # bands whose left block is empty or has fewer planes than the right one
+    def halves(left, right):
+        return [row_left + row_right for row_left, row_right in zip(left, right)]
+
+    precincts.append(fixed_precinct(len(precincts), 6, [
+        halves(zeros(32, 4), random_block(rng, 32, 4, 6, 0.2)),
+        halves(random_block(rng, 32, 4, 2, 0.2), random_block(rng, 32, 4, 6, 0.2)),
+        halves(random_block(rng, 32, 4, 5, 0.2), zeros(32, 4)),
+    ]))
+    return write_top_case("top_corners", "headers of about 180 bytes, precincts that keep no pass at all, 16 and "
+                          "more zero bit-planes (M_b 31), all-zero blocks in every table entry of every tile",
+                          precincts, writes)
+
+
+def ring_wait_case():
+    rng = random.Random(1010)
+    precincts = [fixed_precinct(sequence, 1, [dense_block(rng, 64, 32, 8) for _ in range(3)])
+                 for sequence in range(3)]
+    writes = [(0, BUDGET + 1, 0xFFFF)]
+    return write_top_case("top_ring_wait", "three precincts of six blocks of about 180 ring words each, so that a "
+                          "tile's block of a newer precinct fills the ring while an older body is unread",
+                          precincts, writes)
+
+
 # hull case: a precinct whose threshold keeps fewer passes than per-pass slopes would
 def per_pass_records(block, weight):
     """Records without merging, the estimator that the hull replaced."""
@@ -361,6 +424,8 @@ CASE_WRITERS = {
     "top_edges": edge_case,
     "top_review": review_case,
     "top_cut": cut_case,
+    "top_corners": corner_case,
+    "top_ring_wait": ring_wait_case,
     "tile_sequence": tile_case,
 }
 

@@ -83,6 +83,8 @@ module fergana_t1_tb;
   int ring_ready_percent = 100;
   int stall_cycles = 0;
   int reset_left = 300;
+  int hold_cycles = 0;
+  int reset_precinct = -1;
 
   int errors = 0;
   int reported = 0;
@@ -229,6 +231,20 @@ module fergana_t1_tb;
   logic ring_rst_n_s;
   bit clocks_run = 0;
 
+  // reset state of each domain as the bench saw it at the last edge; transfers are judged by the state before
+  // their edge, so the order of the edge's processes does not matter
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_in_reset = 0;
+  bit core_in_reset_s = 0;
+  bit core_checks = 0;
+  int core_reset_count = 0;
+  int ring_low_edges = 0;
+  int ring_high_edges = 0;
+  bit ring_in_reset = 0;
+  bit ring_in_reset_s = 0;
+  bit ring_checks = 0;
+
   initial begin : core_clock
     realtime high;
     realtime low;
@@ -247,6 +263,7 @@ module fergana_t1_tb;
       pkt_last_s = pkt_last;
       pkt_bytes_s = pkt_bytes;
       core_rst_n_s = core_rst_n;
+      core_in_reset_s = core_in_reset;
       core_edge_time = $realtime;
       core_cycle++;
       core_clk = 1'b1;
@@ -271,6 +288,7 @@ module fergana_t1_tb;
       ring_out_ready_s = ring_out_ready;
       ring_out_data_s = ring_out_data;
       ring_rst_n_s = ring_rst_n;
+      ring_in_reset_s = ring_in_reset;
       ring_edge_time = $realtime;
       ring_cycle++;
       ring_clk = 1'b1;
@@ -283,16 +301,6 @@ module fergana_t1_tb;
   // -------------------------------------------------------------------------
   // Resets: outputs behind a reset are low from the third edge after the pin falls
   // until the second edge after it rises
-
-  int core_low_edges = 0;
-  int core_high_edges = 0;
-  bit core_in_reset = 0;
-  bit core_checks = 0;
-  int core_reset_count = 0;
-  int ring_low_edges = 0;
-  int ring_high_edges = 0;
-  bit ring_in_reset = 0;
-  bit ring_checks = 0;
 
   always @(posedge core_clk) begin
     if (core_in_reset && (coef_ready_s || pkt_valid_s))
@@ -430,7 +438,7 @@ module fergana_t1_tb;
     logic [31:0] mask;
     if (ring_in_valid_s && ring_in_ready_s) begin
       expect_entry.id = ring_offered_id;
-      if (ring_in_reset) begin
+      if (ring_in_reset_s) begin
         fail($sformatf("ring node took %s while in reset", ring_text(ring_in_data_s)));
         ring_lost[ring_offered_id] = 1;
       end else begin
@@ -485,7 +493,7 @@ module fergana_t1_tb;
 
   // Messages taken before a ring reset are lost with the node's state
   always @(posedge ring_clk)
-    if (ring_in_reset && ring_expect_q.size() > 0) begin
+    if (ring_in_reset_s && ring_expect_q.size() > 0) begin
       foreach (ring_expect_q[i])
         if (ring_expect_q[i].id != 0)
           ring_lost[ring_expect_q[i].id] = 1;
@@ -607,6 +615,7 @@ module fergana_t1_tb;
 
   int next_beat = 0;            // next beat to offer
   int beat_limit = 0;           // beats below this index may be offered
+  int beat_cap = MAX_BEATS;     // and below this one, where a test parks the input
   int offered_beat = -1;
   bit hold_descriptors = 0;
   int beats_accepted = 0;
@@ -631,8 +640,9 @@ module fergana_t1_tb;
     bit taken;
     taken = coef_valid_s && coef_ready_s;
     if (taken) begin
-      if (core_in_reset)
-        fail("coef beat taken while the core is in reset");
+      if (core_in_reset_s)
+        fail($sformatf("coef beat taken while the core is in reset (edge %0d after the pin fell, %0d after it rose)",
+                       core_low_edges, core_high_edges));
       if (beats_accepted == 0)
         first_beat_time = $realtime;
       beats_accepted++;
@@ -655,7 +665,7 @@ module fergana_t1_tb;
     if (taken)
       coef_valid = 1'b0;
     if (!coef_valid) begin
-      if (next_beat < beat_limit && next_beat < beat_count && $urandom_range(99) >= gap_percent &&
+      if (next_beat < beat_limit && next_beat < beat_cap && next_beat < beat_count && $urandom_range(99) >= gap_percent &&
           !(hold_descriptors && input_beats[next_beat][67])) begin
         {coef_desc, coef_band, coef_last, coef_data} = input_beats[next_beat];
         offered_beat = next_beat;
@@ -689,10 +699,13 @@ module fergana_t1_tb;
   bit packets_free = 0;       // after a format error the output is undefined
   int stall_left = 0;
   bit force_ready = 0;
+  bit hold_ready = 0;
 
   always @(posedge core_clk) begin : pkt_ready_driver
     #(core_period_ns * 0.43);
-    if (force_ready) begin
+    if (hold_ready) begin
+      pkt_ready = 1'b0;
+    end else if (force_ready) begin
       pkt_ready = 1'b1;
     end else if (stall_cycles > 0) begin
       if (stall_left > 0) begin
@@ -736,8 +749,9 @@ module fergana_t1_tb;
     if (pkt_valid_s && pkt_ready_s) begin
       words_seen++;
       last_word_time = $realtime;
-      if (core_in_reset)
-        fail("packet word taken while the core is in reset");
+      if (core_in_reset_s)
+        fail($sformatf("packet word taken while the core is in reset (edge %0d after the pin fell, %0d after it rose)",
+                       core_low_edges, core_high_edges));
       if (!pkt_last_s && pkt_bytes_s != 0)
         fail($sformatf("pkt_bytes %0d on a word without pkt_last", pkt_bytes_s));
       if (pkt_first_s && in_packet)
@@ -800,7 +814,7 @@ module fergana_t1_tb;
 
   // A core reset loses every precinct in the cluster and any packet cut short
   always @(posedge core_clk)
-    if (core_in_reset) begin
+    if (core_in_reset_s) begin
       if (expect_q.size() > 0) begin
         lost_precincts += expect_q.size();
         expect_q.delete();
@@ -1047,6 +1061,58 @@ module fergana_t1_tb;
     check_error_register(0);
   endtask
 
+  // Blocks of the precincts whose descriptors were taken
+  function automatic longint blocks_accepted();
+    longint blocks = 0;
+    for (int p = 0; p < precincts_accepted; p++)
+      blocks += precinct_blocks_of[p];
+    return blocks;
+  endfunction
+
+  // pkt_ready low from the start until hold_cycles after the first packet word is offered. The first bodies stay
+  // in the rings, so a tile's block of a newer precinct finds its ring full and must wait for them, not be cut.
+  task automatic test_ring_wait();
+    logic [31:0] blocks_before;
+    logic [31:0] blocks_after;
+    longint busy_before [TILES];
+    longint busy_after [TILES];
+    realtime times [TILES];
+    longint moved = 0;
+    longint waiting;
+
+    load_case();
+    hold_ready = 1;
+    power_up();
+    initial_configuration();
+    fork
+      stream_case();
+      begin
+        wait (pkt_valid_s);
+        repeat (hold_cycles) @(posedge core_clk);
+
+        // every coder has stopped with blocks left to code
+        ring_read(REG_BLOCKS, blocks_before);
+        read_tiles(REG_BUSY, busy_before, times);
+        repeat (1000) @(posedge core_clk);
+        read_tiles(REG_BUSY, busy_after, times);
+        ring_read(REG_BLOCKS, blocks_after);
+        for (int t = 0; t < TILES; t++)
+          moved += busy_after[t] - busy_before[t];
+        waiting = blocks_accepted() - blocks_after;
+        note($sformatf("end of the hold: %0d of %0d accepted blocks coded, %0d entries taken in the last 1000 cycles",
+                       blocks_after, blocks_accepted(), moved));
+        if (moved != 0 || blocks_after != blocks_before || waiting <= 0)
+          fail($sformatf("no tile waits for ring space at the end of the hold (%0d blocks not coded, %0d entries taken)",
+                         waiting, moved));
+        hold_ready = 0;
+      end
+    join
+    drain(2_000_000);
+    check_case_status();
+    check_decisions(case_decisions, reg_tile_enable);
+    check_error_register(0);
+  endtask
+
   task automatic check_error_register(logic [31:0] expected);
     logic [31:0] value;
     ring_read(REG_ERROR, value);
@@ -1073,6 +1139,37 @@ module fergana_t1_tb;
     end
   endtask
 
+  // Parks the input in the middle of the data beats of precinct p
+  task automatic park_input(int p);
+    int first;
+    int last;
+    if (p >= precinct_count) begin
+      fail($sformatf("the case has no precinct %0d to park the input in", p));
+      return;
+    end
+    first = precinct_first_beat[p];
+    last = (p + 1 < precinct_count) ? precinct_first_beat[p + 1] : beat_count;
+    beat_cap = first + (last - first) / 2;
+  endtask
+
+  // Waits until the packet of precinct p is offered, then holds pkt_ready low so that the header builder stops
+  // inside that precinct's header, whose bytes outlast the packet queue
+  task automatic wait_inside_header(output int p);
+    longint start = core_cycle;
+    p = reset_precinct;
+    while (!(pkt_valid_s && pkt_first_s && !in_packet && expect_q.size() > 0 && expect_q[0] == reset_precinct)) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 400000 || packets_checked > reset_precinct) begin
+        fail($sformatf("the packet of %s was never offered first in line", precinct_name(reset_precinct)));
+        return;
+      end
+    end
+    hold_ready = 1;
+    repeat (300) @(posedge core_clk);
+    if (next_beat != beat_cap)
+      fail($sformatf("input at beat %0d instead of its parking place %0d", next_beat, beat_cap));
+  endtask
+
   // Core reset alone in mid-traffic, with every port offering a transfer in the first cycle after release
   task automatic test_core_reset();
     int p;
@@ -1088,10 +1185,15 @@ module fergana_t1_tb;
     load_case();
     power_up();
     initial_configuration();
+    if (reset_precinct >= 0)
+      park_input(reset_precinct + 2);
     fork
       stream_case();
       begin
-        wait_mid_precinct(reset_left, p);
+        if (reset_precinct >= 0)
+          wait_inside_header(p);
+        else
+          wait_mid_precinct(reset_left, p);
         lock_config();
         ring_read(REG_EPOCH, epoch_before);
         packets_before = packets_checked;
@@ -1102,6 +1204,8 @@ module fergana_t1_tb;
         @(posedge core_clk);
         #(core_period_ns * 0.62);
         core_rst_n = 1'b0;
+        hold_ready = 0;
+        beat_cap = MAX_BEATS;
         repeat (11) @(posedge core_clk);
 
         // release just after the ring offer point, so that a status read is up at the next ring edge
@@ -1390,15 +1494,18 @@ module fergana_t1_tb;
     void'($value$plusargs("ring_ready=%d", ring_ready_percent));
     void'($value$plusargs("stall=%d", stall_cycles));
     void'($value$plusargs("reset_left=%d", reset_left));
+    void'($value$plusargs("hold=%d", hold_cycles));
+    void'($value$plusargs("reset_precinct=%d", reset_precinct));
     void'($urandom(seed));
     note($sformatf("test %s, case %s, core %.3f ns, ring %.3f ns, seed %0d", test_name, case_name, core_period_ns,
                    ring_period_ns, seed));
 
     case (test_name)
       "workload": test_workload();
-      "config_change", "backpressure", "review", "stream": test_stream();
+      "config_change", "backpressure", "review", "corners", "stream": test_stream();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "ring_wait": test_ring_wait();
       "three_tiles": test_three_tiles();
       "edges": test_edges();
       default: fail($sformatf("unknown test %s", test_name));

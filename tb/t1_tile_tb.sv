@@ -778,7 +778,9 @@ module t1_tile_tb;
   int queries_used = 0;
   int groups_read = 0;
   bit hold_readback = 0;
+  int groups_allowed = MAX_JOBS;
   realtime info_time [MAX_JOBS];
+  longint body_read_cycle [MAX_JOBS];
 
   task automatic read_group(int g);
     int slot = group_slot[g];
@@ -796,7 +798,7 @@ module t1_tile_tb;
       if (job_group[j] == g)
         members.push_back(j);
     last_job = members[members.size() - 1];
-    while (jobs_done <= last_job || hold_readback) begin
+    while (jobs_done <= last_job || hold_readback || g >= groups_allowed) begin
       if (abort_jobs)
         return;
       @(posedge core_clk);
@@ -867,6 +869,7 @@ module t1_tile_tb;
     foreach (members[i])
       if (!abort_jobs) begin
         data_request(members[i], point[members[i]]);
+        body_read_cycle[members[i]] = cycle;
         blocks_read++;
       end
     if (abort_jobs)
@@ -1032,6 +1035,67 @@ module t1_tile_tb;
       fail("the sixth block finished before the first block's records were freed");
   endtask
 
+  // Ring words of a case block that is not cut, seven bytes a word and a partial word at the end of each pass
+  function automatic int ring_words(int b);
+    int words = 0;
+    for (int k = 0; k < block_passes[b]; k++)
+      words += (pass_lengths[block_first_pass[b] + k] + 6) / 7;
+    return words;
+  endfunction
+
+  // The largest block seven times, each in its own slot, and each slot read back only once the next block has
+  // found the ring full of its words. Every block but the first must wait for the body before it to be read,
+  // not be cut, and the older block takes each of the six table entries once.
+  task automatic test_wait();
+    int pattern[$];
+    int candidates[$];
+    int b = -1;
+    longint quiet_from;
+    longint entries_before;
+    load_case();
+    alone_blocks(candidates);
+    foreach (candidates[i])
+      if (b < 0 || ring_words(candidates[i]) > ring_words(b))
+        b = candidates[i];
+    if (b < 0 || 2 * ring_words(b) <= 256) begin
+      fail("the case has no block large enough to fill the ring twice over");
+      return;
+    end
+    for (int i = 0; i < 7; i++)
+      pattern.push_back(b);
+    jobs_repeated(pattern, 1);
+    note($sformatf("case block %0d seven times, %0d ring words each", b, ring_words(b)));
+    reset_tile(6);
+    groups_allowed = 0;
+    fork
+      load_jobs();
+      read_all();
+      begin
+        for (int j = 1; j < job_count; j++) begin
+          wait (jobs_done == j && jobs_loaded > j);
+          quiet_from = cycle;
+          entries_before = entries_seen;
+          while (cycle - quiet_from < 2000 && jobs_done == j) begin
+            @(posedge core_clk);
+            if (entries_seen != entries_before) begin
+              entries_before = entries_seen;
+              quiet_from = cycle;
+            end
+          end
+          if (jobs_done != j)
+            fail($sformatf("block %0d finished while the words of block %0d filled the ring", j, j - 1));
+          groups_allowed = j;
+        end
+        groups_allowed = MAX_JOBS;
+      end
+    join
+    finish_jobs();
+    check_counts();
+    for (int j = 1; j < job_count; j++)
+      if (job_done_cycle[j] <= body_read_cycle[j - 1])
+        fail($sformatf("block %0d was done before the body of block %0d had been read", j, j - 1));
+  endtask
+
   // Full-size blocks repeated with the coder kept busy; decisions a cycle from the first to the second-to-last done
   task automatic test_workload();
     int pattern[$];
@@ -1095,6 +1159,7 @@ module t1_tile_tb;
       "sequence": test_sequence();
       "reset": test_reset();
       "records": test_records();
+      "wait": test_wait();
       "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
