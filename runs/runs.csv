@@ -10,3 +10,6 @@ top-5,fergana_t1,placement,strips 14.36 um west and 33.43 um east,-32.5,-117.9,5
 top-6,fergana_t1,placement,buffers inside one unit join its fence,-199.3,-4803.2,7.0,none,not run,80206,43243
 top-7,fergana_t1,placement,status counters fenced in the south margin,-110.8,-515.7,9.9,not run,not run,80403,44859
 top-8,fergana_t1,placement,chains start near their scan input,-203.9,-1597.9,9.1,none,not run,80412,45136
+tile-4,t1_tile,placement,reads at the block table's pointers and of the coder's three segments kept inside their arrays (zeros past the end),65.2,0,12.4,not run,not run,6922,31267
+tile-5,t1_tile,placement,pointers of 6 or 7 read entries 4 and 5 instead of zeros,72.9,0,11.7,none,not run,6857,30441
+top-9,fergana_t1,placement,allocator ready kept out of the commit; tile search by pairwise compares; reset logic stage repeated beside each strip unit; tile-5 views,8.6,0,9.7,none,not run,80366,45332

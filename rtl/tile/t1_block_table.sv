@@ -119,12 +119,78 @@ module t1_block_table (
   logic        free_records;
   logic        retire;
 
-  assign can_start = (!coding || done) && !start && entry_valid[code_ptr] && loaded[code_ptr] && !started[code_ptr]
-                  && ({2'b0, records_used} + {4'b0, records[code_ptr]} <= 10'd128);
-  assign start_now = can_start && entry_planes[code_ptr] != '0;
-  assign start_empty = can_start && entry_planes[code_ptr] == '0;
-  assign free_records = entry_valid[free_ptr] && info_done[free_ptr] && !records_freed[free_ptr];
-  assign retire = entry_valid[retire_ptr] && released[retire_ptr] && records_freed[retire_ptr];
+  // Entries at the pointers. A pointer of 6 or 7 never occurs and would read entry 4 or 5, so that no read
+  // passes the end of the table.
+  typedef struct packed {
+    logic       valid;
+    logic       loaded;
+    logic       started;
+    logic       ready;
+    logic       closed;
+    logic       info_done;
+    logic       records_freed;
+    logic       released;
+    logic       cut;
+    logic       parity;
+    logic [5:0] width;
+    logic [5:0] height;
+    logic [1:0] band;
+    logic [7:0] weight;
+    logic [2:0] slot;
+    logic [4:0] planes;
+    logic [5:0] records;
+    logic [5:0] kept;
+    logic [6:0] base;
+    logic [8:0] ring_count;
+  } view_t;
+
+  view_t entries [6];
+  // each pointer uses only some of the fields
+  // verilator lint_off UNUSEDSIGNAL
+  view_t code_view;
+  view_t free_view;
+  view_t retire_view;
+  view_t est_view;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    for (int e = 0; e < 6; e++) begin
+      entries[e].valid = entry_valid[e];
+      entries[e].loaded = loaded[e];
+      entries[e].started = started[e];
+      entries[e].ready = entry_ready[e];
+      entries[e].closed = closed[e];
+      entries[e].info_done = info_done[e];
+      entries[e].records_freed = records_freed[e];
+      entries[e].released = released[e];
+      entries[e].cut = entry_cut[e];
+      entries[e].parity = entry_parity[e];
+      entries[e].width = width[e];
+      entries[e].height = height[e];
+      entries[e].band = band[e];
+      entries[e].weight = weight[e];
+      entries[e].slot = entry_slot[e];
+      entries[e].planes = entry_planes[e];
+      entries[e].records = records[e];
+      entries[e].kept = entry_kept[e];
+      entries[e].base = entry_base[e];
+      entries[e].ring_count = entry_ring_count[e];
+    end
+  end
+
+  always_comb begin
+    code_view = code_ptr[2] ? entries[{2'b10, code_ptr[0]}] : entries[{1'b0, code_ptr[1:0]}];
+    free_view = free_ptr[2] ? entries[{2'b10, free_ptr[0]}] : entries[{1'b0, free_ptr[1:0]}];
+    retire_view = retire_ptr[2] ? entries[{2'b10, retire_ptr[0]}] : entries[{1'b0, retire_ptr[1:0]}];
+    est_view = est_ptr[2] ? entries[{2'b10, est_ptr[0]}] : entries[{1'b0, est_ptr[1:0]}];
+  end
+
+  assign can_start = (!coding || done) && !start && code_view.valid && code_view.loaded && !code_view.started
+                  && ({2'b0, records_used} + {4'b0, code_view.records} <= 10'd128);
+  assign start_now = can_start && code_view.planes != '0;
+  assign start_empty = can_start && code_view.planes == '0;
+  assign free_records = free_view.valid && free_view.info_done && !free_view.records_freed;
+  assign retire = retire_view.valid && retire_view.released && retire_view.records_freed;
 
   assign credit = {1'b0, credits_out} + {1'b0, banks_busy} < 3'd2
                && {2'b0, credits_out} + {1'b0, entries_used} < 4'd6;
@@ -256,7 +322,7 @@ module t1_block_table (
       if (can_start) begin
         code_ptr <= next_entry(code_ptr);
         code_entry <= code_ptr;
-        records_next <= records_next + {1'b0, records[code_ptr]};
+        records_next <= records_next + {1'b0, code_view.records};
       end
       if (close_valid) begin
         close_ptr <= next_entry(close_ptr);
@@ -272,8 +338,8 @@ module t1_block_table (
       end
       // The pool count follows starts and frees one cycle late. A start that takes records is followed by
       // a cycle without start, and a late free only delays a start, so the fit check stays safe.
-      records_taken <= can_start ? records[code_ptr] : 6'd0;
-      records_given <= free_records ? records[free_ptr] : 6'd0;
+      records_taken <= can_start ? code_view.records : 6'd0;
+      records_given <= free_records ? free_view.records : 6'd0;
       records_used <= records_used + {2'b0, records_taken} - {2'b0, records_given};
       credits_out <= credits_out + {1'b0, credit} - {1'b0, desc_valid};
       banks_busy <= banks_busy + {1'b0, desc_valid} - {1'b0, done} - {1'b0, start_empty};
@@ -292,15 +358,15 @@ module t1_block_table (
   // block being coded
   always_ff @(posedge clk) begin
     if (can_start) begin
-      start_width <= width[code_ptr];
-      start_height <= height[code_ptr];
-      start_band <= band[code_ptr];
-      start_planes <= entry_planes[code_ptr];
-      start_parity <= entry_parity[code_ptr];
-      code_bank <= entry_parity[code_ptr];
+      start_width <= code_view.width;
+      start_height <= code_view.height;
+      start_band <= code_view.band;
+      start_planes <= code_view.planes;
+      start_parity <= code_view.parity;
+      code_bank <= code_view.parity;
       code_base <= records_next;
-      code_weight <= weight[code_ptr];
-      code_slot <= entry_slot[code_ptr];
+      code_weight <= code_view.weight;
+      code_slot <= code_view.slot;
     end
   end
 
@@ -321,18 +387,18 @@ module t1_block_table (
   end
 
   assign free_valid = retire;
-  assign free_count = entry_ring_count[retire_ptr];
+  assign free_count = retire_view.ring_count;
 
   // estimator view
   // With all six entries held, the estimator's pointer comes round to the oldest entry, which is already ready.
-  assign est_started = entry_valid[est_ptr] && started[est_ptr] && !entry_ready[est_ptr];
-  assign est_closed = closed[est_ptr];
-  assign est_base = entry_base[est_ptr];
-  assign est_kept = entry_kept[est_ptr];
+  assign est_started = est_view.valid && est_view.started && !est_view.ready;
+  assign est_closed = est_view.closed;
+  assign est_base = est_view.base;
+  assign est_kept = est_view.kept;
 
   // status
   assign block_done = estimate_done;
-  assign block_cut = entry_cut[est_ptr];
+  assign block_cut = est_view.cut;
 
   // the pointers count modulo 6, so the reads of the six entries never pass the end
   pointers_in_range: assert property (@(posedge clk) disable iff (!rst_n)

@@ -69,10 +69,26 @@ module t1_mq_bytes (
   logic [3:0]  ct_stored;
   logic [7:0]  b_stored;
   logic        open_stored;
-  logic [1:0]  next_slot;
+  logic [11:0] high_of_kind;
+  logic [3:0]  ct_of_kind;
+  logic [7:0]  b_of_kind;
+  logic        open_of_kind;
 
-  // the coder never sends kind 3
-  assign next_slot = next_kind == 2'd2 ? 2'd2 : (next_kind == 2'd1 ? 2'd1 : 2'd0);
+  // segment state of the next entry's kind; the coder never sends kind 3, which reads segment 0
+  always_comb begin
+    high_of_kind = high[0];
+    ct_of_kind = counter[0];
+    b_of_kind = open_byte[0];
+    open_of_kind = byte_open[0];
+    for (int k = 1; k < 3; k++) begin
+      if (next_kind == 2'(k)) begin
+        high_of_kind = high[k];
+        ct_of_kind = counter[k];
+        b_of_kind = open_byte[k];
+        open_of_kind = byte_open[k];
+      end
+    end
+  end
 
   assign b_full = b_now == 8'hFF;
   assign b_below_full = b_now == 8'hFE;
@@ -232,10 +248,10 @@ module t1_mq_bytes (
         b_now <= b_stored;
         open_now <= open_stored;
       end else begin
-        high_now <= high[next_slot];
-        ct_now <= counter[next_slot];
-        b_now <= open_byte[next_slot];
-        open_now <= byte_open[next_slot];
+        high_now <= high_of_kind;
+        ct_now <= ct_of_kind;
+        b_now <= b_of_kind;
+        open_now <= open_of_kind;
       end
     end
   end

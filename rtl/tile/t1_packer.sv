@@ -64,9 +64,32 @@ module t1_packer (
   logic [10:0] length_now;
   logic [23:0] new_bytes;
   logic [1:0]  slot;
+  logic [47:0] pending_of_kind;
+  logic [2:0]  count_of_kind;
+  logic [10:0] length_of_kind;
+  logic [5:0]  index_of_kind;
+  logic [3:0]  plane_of_kind;
 
-  // the coder never sends kind 3
+  // the coder never sends kind 3, which goes to segment 0
   assign slot = in_kind == 2'd2 ? 2'd2 : (in_kind == 2'd1 ? 2'd1 : 2'd0);
+
+  always_comb begin
+    pending_of_kind = pending[0];
+    count_of_kind = pending_count[0];
+    length_of_kind = length[0];
+    index_of_kind = index[0];
+    plane_of_kind = plane[0];
+    for (int k = 1; k < 3; k++) begin
+      if (in_kind == 2'(k)) begin
+        pending_of_kind = pending[k];
+        count_of_kind = pending_count[k];
+        length_of_kind = length[k];
+        index_of_kind = index[k];
+        plane_of_kind = plane[k];
+      end
+    end
+  end
+
   item_t       first_item;
   item_t       second_item;
   item_t       held_item;
@@ -89,9 +112,9 @@ module t1_packer (
     end
   end
 
-  assign gathered = {pending[slot], 24'd0} | ({new_bytes, 48'd0} >> (7'd8 * 7'(pending_count[slot])));
-  assign total = 4'(pending_count[slot]) + 4'(in_count);
-  assign length_now = length[slot] + 11'(in_count);
+  assign gathered = {pending_of_kind, 24'd0} | ({new_bytes, 48'd0} >> (7'd8 * 7'(count_of_kind)));
+  assign total = 4'(count_of_kind) + 4'(in_count);
+  assign length_now = length_of_kind + 11'(in_count);
 
   // an SPP pass that ends before the CUP pass of the plane above
   assign hold_back = in_end && in_kind == KIND_SPP && index[2] < index[0];
@@ -101,8 +124,8 @@ module t1_packer (
     first_item.has_word = 1'b1;
     first_item.last = in_end && total <= 4'd7 && !hold_back;
     first_item.bytes = gathered[71:16];
-    first_item.index = index[slot];
-    first_item.plane = plane[slot];
+    first_item.index = index_of_kind;
+    first_item.plane = plane_of_kind;
     first_item.kind = in_kind;
     first_item.significant = in_significant;
     first_item.refined = in_refined;
@@ -188,8 +211,8 @@ module t1_packer (
       plane[1] <= 4'(planes - 5'd2);
       plane[2] <= 4'(planes - 5'd1);
     end else if (in_valid && !stall && in_end) begin
-      index[slot] <= index[slot] + 6'd3;
-      plane[slot] <= plane[slot] - 4'd1;
+      index[slot] <= index_of_kind + 6'd3;
+      plane[slot] <= plane_of_kind - 4'd1;
     end
   end
 

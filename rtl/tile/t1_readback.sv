@@ -195,6 +195,14 @@ module t1_readback (
   logic [2:0]  match_entry;
   logic        lookup_found;
   logic [2:0]  lookup_entry;
+  logic [4:0]  lookup_planes;
+  logic [5:0]  lookup_point;
+  logic        lookup_cut;
+  logic [5:0]  lookup_kept;
+  logic [6:0]  lookup_base;
+  logic        lookup_parity;
+  logic [7:0]  lookup_ring_start;
+  logic [8:0]  lookup_ring_count;
 
   // body scan
   logic        scan_valid;
@@ -256,6 +264,36 @@ module t1_readback (
         match_found = 1'b1;
         match_entry = 3'(e);
       end
+    end
+  end
+
+  // Fields of the looked-up entry. An entry number of 6 or 7 never occurs and would read entry 4 or 5, so that
+  // no read passes the end of the table.
+  logic [2:0] lookup_upper;
+  logic [2:0] lookup_lower;
+
+  assign lookup_upper = {2'b10, lookup_entry[0]};
+  assign lookup_lower = {1'b0, lookup_entry[1:0]};
+
+  always_comb begin
+    if (lookup_entry[2]) begin
+      lookup_planes = entry_planes[lookup_upper];
+      lookup_point = entry_point[lookup_upper];
+      lookup_cut = entry_cut[lookup_upper];
+      lookup_kept = entry_kept[lookup_upper];
+      lookup_base = entry_base[lookup_upper];
+      lookup_parity = entry_parity[lookup_upper];
+      lookup_ring_start = entry_ring_start[lookup_upper];
+      lookup_ring_count = entry_ring_count[lookup_upper];
+    end else begin
+      lookup_planes = entry_planes[lookup_lower];
+      lookup_point = entry_point[lookup_lower];
+      lookup_cut = entry_cut[lookup_lower];
+      lookup_kept = entry_kept[lookup_lower];
+      lookup_base = entry_base[lookup_lower];
+      lookup_parity = entry_parity[lookup_lower];
+      lookup_ring_start = entry_ring_start[lookup_lower];
+      lookup_ring_count = entry_ring_count[lookup_lower];
     end
   end
 
@@ -346,28 +384,28 @@ module t1_readback (
         if (req_op == OP_INFO) begin
           own_valid = 1'b1;
           if (lookup_found) begin
-            own_data[4:0] = entry_planes[lookup_entry];
-            own_data[10:5] = entry_point[lookup_entry];
-            own_data[11] = entry_cut[lookup_entry];
-            own_data[17:12] = entry_kept[lookup_entry];
-            own_last = entry_point[lookup_entry] == '0;
-            info_valid = entry_point[lookup_entry] == '0;
+            own_data[4:0] = lookup_planes;
+            own_data[10:5] = lookup_point;
+            own_data[11] = lookup_cut;
+            own_data[17:12] = lookup_kept;
+            own_last = lookup_point == '0;
+            info_valid = lookup_point == '0;
             info_entry = lookup_entry;
-            reader_start = entry_point[lookup_entry] != '0;
-            reader_first = entry_base[lookup_entry];
-            reader_count = entry_point[lookup_entry];
+            reader_start = lookup_point != '0;
+            reader_first = lookup_base;
+            reader_count = lookup_point;
           end else begin
             own_last = 1'b1;
           end
-        end else if (!lookup_found || entry_point[lookup_entry] == '0) begin
+        end else if (!lookup_found || lookup_point == '0) begin
           own_valid = 1'b1;
           own_last = 1'b1;
         end else if (scan_valid && scan_entry == lookup_entry) begin
           reader_start = !in_pass;
-          reader_first = entry_base[lookup_entry] + {1'b0, scan_pass};
+          reader_first = lookup_base + {1'b0, scan_pass};
         end else begin
           reader_start = 1'b1;
-          reader_first = entry_base[lookup_entry] + {1'b0, entry_point[lookup_entry]} - 7'd1;
+          reader_first = lookup_base + {1'b0, lookup_point} - 7'd1;
         end
       end
 
@@ -570,8 +608,8 @@ module t1_readback (
 
       LOOKUP: begin
         work_entry <= lookup_entry;
-        work_base <= entry_base[lookup_entry];
-        work_count <= entry_point[lookup_entry];
+        work_base <= lookup_base;
+        work_count <= lookup_point;
         work_done <= '0;
         lane <= '0;
         lanes <= '0;
@@ -581,9 +619,9 @@ module t1_readback (
         end
         if (req_op == OP_DATA && lookup_found && !(scan_valid && scan_entry == lookup_entry)) begin
           scan_entry <= lookup_entry;
-          scan_parity <= entry_parity[lookup_entry];
-          scan_ring_start <= entry_ring_start[lookup_entry];
-          scan_ring_count <= entry_ring_count[lookup_entry];
+          scan_parity <= lookup_parity;
+          scan_ring_start <= lookup_ring_start;
+          scan_ring_count <= lookup_ring_count;
         end
         if (scan_valid && scan_entry == lookup_entry) begin
           issue_position <= resume_position;

@@ -61,6 +61,39 @@ module fergana_t1 #(
     .logic_rst_n     (core_logic_rst_n)
   );
 
+  // Each unit in a strip takes its logic reset from its own copy of the third stage, fed by the second stage as
+  // the third stage is, so that the reset crosses the die between two flops and each reset tree starts beside
+  // its unit. The configuration and the status counters stand beside the synchronizer, and every tile
+  // registers its reset at its port.
+  logic distributor_rst_n;
+  logic allocator_rst_n;
+  logic header_builder_rst_n;
+  logic chain_master_rst_n;
+
+  ft_reset_stage u_distributor_reset (
+    .clk         (core_clk),
+    .synced_n    (core_handshake_rst_n),
+    .logic_rst_n (distributor_rst_n)
+  );
+
+  ft_reset_stage u_allocator_reset (
+    .clk         (core_clk),
+    .synced_n    (core_handshake_rst_n),
+    .logic_rst_n (allocator_rst_n)
+  );
+
+  ft_reset_stage u_header_builder_reset (
+    .clk         (core_clk),
+    .synced_n    (core_handshake_rst_n),
+    .logic_rst_n (header_builder_rst_n)
+  );
+
+  ft_reset_stage u_chain_master_reset (
+    .clk         (core_clk),
+    .synced_n    (core_handshake_rst_n),
+    .logic_rst_n (chain_master_rst_n)
+  );
+
   t1_reset_sync u_ring_reset (
     .clk             (ring_clk),
     .rst_pin_n       (ring_rst_n),
@@ -256,7 +289,7 @@ module fergana_t1 #(
 
   ft_distributor #(.N_TILES(N_TILES)) u_distributor (
     .clk             (core_clk),
-    .rst_n           (core_logic_rst_n),
+    .rst_n           (distributor_rst_n),
     .handshake_rst_n (core_handshake_rst_n),
     .coef_valid      (coef_valid),
     .coef_desc       (coef_desc),
@@ -303,7 +336,7 @@ module fergana_t1 #(
 
   ft_allocator #(.N_TILES(N_TILES)) u_allocator (
     .clk             (core_clk),
-    .rst_n           (core_logic_rst_n),
+    .rst_n           (allocator_rst_n),
     .prec_valid      (prec_valid),
     .prec_ready      (prec_ready),
     .prec_slot       (prec_slot),
@@ -342,7 +375,7 @@ module fergana_t1 #(
 
   ft_header_builder #(.N_TILES(N_TILES)) u_header_builder (
     .clk             (core_clk),
-    .rst_n           (core_logic_rst_n),
+    .rst_n           (header_builder_rst_n),
     .handshake_rst_n (core_handshake_rst_n),
     .build_valid     (build_valid),
     .build_slot      (build_slot),
@@ -375,7 +408,7 @@ module fergana_t1 #(
   // request and response chains
   ft_chain_master u_chain_master (
     .clk             (core_clk),
-    .rst_n           (core_logic_rst_n),
+    .rst_n           (chain_master_rst_n),
     .search_req      (search_req),
     .search_rq       (search_rq),
     .search_grant    (search_grant),

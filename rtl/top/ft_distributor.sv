@@ -220,6 +220,8 @@ module ft_distributor #(
   logic [N_TILES-1:0]    candidate;
   logic [WORK_W+2:0]     key      [N_TILES];
   logic [3:0]            rank     [N_TILES];
+  logic [N_TILES-1:0]    below    [N_TILES];
+  logic [N_TILES-1:0]    least;
   logic                  found;
   logic [2:0]            hit_tile;
   logic                  searched_q;
@@ -229,41 +231,35 @@ module ft_distributor #(
   logic [2:0]            next_group;
   logic [2:0]            first_group;
 
-  // minimum of up to eight keys, as a tree
-  logic [7:0]            level_valid [4];
-  logic [WORK_W+2:0]     level_key   [4][8];
-  logic [2:0]            level_tile  [4][8];
-
+  // The ranks differ from tile to tile, so no two keys are equal, and the least key among the candidates is
+  // the one below every other candidate's. All pairs are compared at once, so that the candidate flags, and
+  // need_two_q behind them, reach hit_q through one AND instead of three compare-and-select levels.
   always_comb begin
     for (int t = 0; t < N_TILES; t++) begin
       rank[t] = (4'(t) > 4'(cursor_q)) ? 4'(t) - 4'(cursor_q) - 4'd1 : 4'(t) + 4'(N_TILES) - 4'(cursor_q) - 4'd1;
       candidate[t] = enable_q[t] && !taken_q[t] && (need_two_q ? fits_two_q[t] : fits_one_q[t]);
       key[t] = {work_q[t], rank[t][2:0]};
     end
-    for (int i = 0; i < 8; i++) begin
-      level_valid[0][i] = (i < N_TILES) ? candidate[i % N_TILES] : 1'b0;
-      level_key[0][i] = key[i % N_TILES];
-      level_tile[0][i] = 3'(i);
-    end
-    for (int l = 1; l < 4; l++) begin
-      level_valid[l] = '0;
-      for (int i = 0; i < 8; i++) begin
-        level_key[l][i] = '0;
-        level_tile[l][i] = '0;
+    for (int t = 0; t < N_TILES; t++) begin
+      below[t] = '0;
+      for (int u = 0; u < t; u++) begin
+        below[t][u] = key[t] < key[u];
+        below[u][t] = !below[t][u];
       end
-      for (int i = 0; i < (8 >> l); i++) begin
-        if (level_valid[l-1][2*i+1] && (!level_valid[l-1][2*i] || level_key[l-1][2*i+1] < level_key[l-1][2*i])) begin
-          level_key[l][i] = level_key[l-1][2*i+1];
-          level_tile[l][i] = level_tile[l-1][2*i+1];
-        end else begin
-          level_key[l][i] = level_key[l-1][2*i];
-          level_tile[l][i] = level_tile[l-1][2*i];
+    end
+    for (int t = 0; t < N_TILES; t++) begin
+      least[t] = candidate[t];
+      for (int u = 0; u < N_TILES; u++) begin
+        if (u != t && candidate[u] && !below[t][u]) begin
+          least[t] = 1'b0;
         end
-        level_valid[l][i] = level_valid[l-1][2*i] || level_valid[l-1][2*i+1];
       end
     end
-    found = level_valid[3][0];
-    hit_tile = level_tile[3][0];
+    found = |candidate;
+    hit_tile = '0;
+    for (int t = 0; t < N_TILES; t++) begin
+      hit_tile = hit_tile | (least[t] ? 3'(t) : 3'd0);
+    end
     next_group = 3'd6;
     for (int g = 5; g >= 0; g--) begin
       if (needy_q[g] && 3'(g) > group_q) begin
@@ -300,8 +296,11 @@ module ft_distributor #(
   logic room;
   logic commit;
 
+  // The allocator's ready comes from the far strip, so it only clears prec_valid, and a precinct commits only
+  // into an empty queue register. The allocator has room for all eight precincts that may be in flight and
+  // takes each one in the cycle after its commit, which is never a COMMIT state, so this costs no cycle.
   assign set_changed = cfg_active != set_q;
-  assign room = (inflight_q < 4'(MAX_PRECINCTS)) && (!prec_valid || prec_ready);
+  assign room = (inflight_q < 4'(MAX_PRECINCTS)) && !prec_valid;
   assign commit = (state == COMMIT) && !set_changed && room;
 
   assign tag_valid = commit;
