@@ -49,7 +49,7 @@ Ring reset alone
 Ports of the top
 ================
 
-``fergana_t1`` has the parameters ``N_TILES`` (6 to 8, default 8) and ``NODE_ID`` (the ring node number, default 1).
+``fergana_t1`` has the parameters ``N_TILES`` (6 to 8, default 6) and ``NODE_ID`` (the ring node number, default 1).
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ The outstanding work of a tile is a count in units of about four coder cycles:
 
 A tile codes about one decision a cycle and a block has about one decision per coefficient and plane, so the count
 follows the time until the tile's coder runs out of blocks. The sign decision makes it an overestimate, which the
-credits correct. For example, with eight tiles and precincts whose HL blocks take four times as long as their HH blocks,
+credits correct. For example, with six tiles and precincts whose HL blocks take four times as long as their HH blocks,
 the HL blocks of a precinct go to the tiles that will be free first and its HH blocks to tiles that are busy longer, so
 the blocks of a precinct finish close together and its words leave the output rings early.
 

@@ -22,7 +22,7 @@ Levels and clocks
    * - tile
      - ``t1_tile``
      - ``signoff/t1_tile.toml``
-     - ``N_TILES`` (6 to 8; 8 planned)
+     - ``N_TILES`` (6 to 8 accepted; 6 chosen)
    * - top
      - ``fergana_t1``
      - ``signoff/fergana_t1.toml``
@@ -115,8 +115,9 @@ multiplexer and the data register.
 Throughput
 ----------
 
-The target is 0.973 decisions per tile per cycle sustained, which is 7.0 G decisions/s at eight tiles and 0.9 GHz
-(1.0 G samples/s at seven decisions a sample). Every stripe column gives at least one decision in every plane, so a modeler
+The target is 0.973 decisions per tile per cycle sustained, which would be 7.0 G decisions/s at eight tiles and 0.9 GHz
+(1.0 G samples/s at seven decisions a sample). Throughput scales with the tile count, so the six tiles chosen below give
+5.25 G decisions/s at that rate. Every stripe column gives at least one decision in every plane, so a modeler
 that visits one column a cycle keeps the coder fed. What is left is overhead at block starts, plane changes and
 end-of-pass entries: a 15-plane block has 43 end-of-pass entries, under 1.5% of a block with 3,000 decisions, and block
 starts overlap the previous block's last plane.
@@ -163,22 +164,22 @@ Memories
    * - use
      - shape
      - per tile
-     - at eight tiles
+     - at six tiles
      - power for IR (estimate)
    * - coefficient banks
      - ``fakeram_256x64``
      - 2
-     - 16
+     - 12
      - 3 mW each
    * - output ring
      - ``fakeram_256x64``
      - 1
-     - 8
+     - 6
      - 3 mW each
    * - record pool
      - ``fakeram7_64x28``
      - 2
-     - 16
+     - 12
      - 1 mW each
 
 The former single 256x128 buffer macro is withdrawn. A build script writes the released macro set (LEF, Liberty and the
@@ -195,7 +196,8 @@ Tile size
 ---------
 
 A tile holds about 24,000 cells of about 0.11 um2 (2,640 um2) and 2,282 um2 of macros (three 16.72 x 42 um and two
-14.63 x 6 um). At 54% utilization that is about 9,100 um2, near 96 x 96 um. The macros stand along the north edge, away
+14.63 x 6 um). At 54% utilization that is about 9,100 um2; synthesis gave 26,957 cells, and the outline is
+129.33 x 95.85 um (see Die). The macros stand along the north edge, away
 from the channel. The two coefficient banks are mirrored so that their pin edges face each other across a channel that
 holds the bank select and the modeler's read register. The output ring faces the two stacked record macros across a
 second channel. Every fakeram has all its pins on one side on M4, which runs horizontally, so macros are only mirrored,
@@ -205,29 +207,35 @@ placed instances. Load and request ports sit on the west and east edges, status,
 Die
 ---
 
+At six tiles the die holds two rows of three tiles. The tile takes an aspect of 1.35 (129.33 x 95.85 um, 55% utilized
+once placed) rather than a square, so that three tiles, two channels and the two strips make a die of 2:1.
+
 .. list-table::
    :header-rows: 1
 
    * - item
-     - estimate
+     - size
    * - tiles
-     - two rows of four at eight tiles; the upper row takes the odd tile at seven
+     - two rows of three; at seven tiles the upper row would take the odd one
    * - channels
-     - 12 um at most between tiles and between the rows
-   * - row width at eight tiles
-     - 4 x 96 + 3 x 12 = 420 um
+     - 10 um between the tiles of a row, 12 um between the rows
+   * - row width
+     - 3 x 129.33 + 2 x 10 = 408 um
    * - tile block height
-     - 2 x 96 + 12 = 204 um
-   * - west and east strips
-     - about 20 um each, for the distributor and for the allocator and header builder
+     - 2 x 95.85 + 12 = 203.7 um
+   * - west strip
+     - 14.4 um, distributor
+   * - east strip
+     - 33.4 um, allocator, chain master and header builder
    * - south margin
-     - about 20 um, ring node, reset synchronizers and scan ports
+     - 20 um, ring node, configuration, status, reset synchronizers and scan ports
    * - die
-     - about 460 x 230 um, 2:1
+     - 455.8 x 227.9 um, 2:1
 
 The lower row is mirrored about the x axis so that both rows face the central channel, where the status wires and the clock
-trunk run. These figures are estimates from the cell count of the plan; the flow derives the outline from the first
-synthesis and the chosen ``N_TILES``.
+trunk run. The distributor, allocator, header builder and chain master each have their own copy of the reset
+synchronizer's last stage beside them, so that the reset does not cross the die in one cycle. The run records give the
+placements that set these sizes.
 
 Routing and power
 -----------------

@@ -15,7 +15,8 @@ The bench plays the wavelet engine, the packetizer and both neighbours on the re
 ``$readmemh`` and sends the beats of ``input.hex`` in order, each held until ``coef_ready`` takes it. The writes of
 ``ring.hex`` go in before the beat they are tagged with. Each write is preceded by a read of ``EPOCH`` and followed by
 polling until ``EPOCH`` has advanced by exactly one, so every later descriptor is tagged with the new set. The initial
-writes are sent once ``EPOCH`` has stayed the same for 100 ring cycles after reset.
+writes are sent once ``EPOCH`` has stayed the same for 100 ring cycles after reset. The bench and the cluster cases are
+for six tiles, the default ``N_TILES``, and a case written for another tile count fails when it is loaded.
 
 ``core_clk`` runs at the period given by ``+period_ns`` (1.111 ns from the sign-off command) and ``ring_clk`` near 10 ns
 with a phase offset, at 10.037 ns unless a run sets ``+ring_ns``, so the two clocks drift through every phase. Inputs change
@@ -80,7 +81,8 @@ Runs
      - review items
    * - ``workload``
      - ``top_workload``
-     - 16 precincts of six blocks at about 12, 6 and 3 decisions a sample; throughput figure; all packets and counters
+     - 16 precincts of six blocks at about 12, 6 and 3 decisions a sample over six tiles; throughput figure; all
+       packets and counters
      - R1, m1
    * - ``config_change``
      - ``top_config_change``
@@ -126,7 +128,7 @@ Runs
    * - ``corners``
      - ``top_corners``
      - headers of about 180 bytes, precincts whose budget is below the header bound so that no pass is kept, 16 and
-       more zero bit-planes under M_b 31 in bands of one and two blocks, then three groups of three enabled tiles
+       more zero bit-planes under M_b 31 in bands of one and two blocks, then two groups of three enabled tiles
        that each take three precincts with passes and three all-zero precincts, so every table entry of every tile
        holds an all-zero block right after a block with passes; last, bands whose left block is empty or has fewer
        bit-planes than the right one

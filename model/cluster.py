@@ -311,7 +311,7 @@ class ClusterResult:
     configuration: Configuration
 
 
-def run_cluster(beats, writes, n_tiles=8):
+def run_cluster(beats, writes, n_tiles=6):
     """beats: (desc, band, last, data); writes: (beat index, address, data), applied in order
     before the beat with that index. Each precinct uses the configuration in effect at its
     descriptor; the configuration number counts the write groups with a non-zero beat index."""

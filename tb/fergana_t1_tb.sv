@@ -5,7 +5,7 @@
 module fergana_t1_tb;
   import fergana_tb_pkg::*;
 
-  localparam int TILES = 8;
+  localparam int TILES = 6;
   localparam int SCAN_BITS = 2 * TILES + 2;
   localparam logic [5:0] NODE = 6'd1;
   localparam int MAX_BEATS = 1 << 16;

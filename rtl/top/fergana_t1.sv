@@ -3,7 +3,7 @@
 // FINAL request that leaves the westmost tile comes back into its response input as a beat with zero sums.
 // Configuration and status cross between the ring node (ring_clk) and the core units by handshakes.
 module fergana_t1 #(
-  parameter int         N_TILES = 8,
+  parameter int         N_TILES = 6,
   parameter logic [5:0] NODE_ID = 6'd1
 ) (
   input  logic                  core_clk,
