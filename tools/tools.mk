@@ -10,8 +10,9 @@ LAYOUT_TOOL := laypnr
 LAYOUT_THREADS := 4
 layout = $(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -no_init -exit -log $(2) $(1) > /dev/null
 
-# simulation
+# simulation: $(call simulate,FILE_LIST,TOP,LOG) runs a bench at zero delay
 SIM_TOOL := poppy
+simulate = $(SIM_TOOL) sim -nospecify --top $(2) -f $(1) > $(3) 2>&1
 
 # equivalence: the reference from gatesyn, the proof by eqcheck (tools/equivalence.py)
 EQUIV_THREADS := 4
