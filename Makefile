@@ -40,9 +40,10 @@ unit:
 	for bench in tb/unit/*/run.sh; do bash $$bench || exit 1; done
 
 # the continuous-integration set: model, benches, the flow through placement with its gates,
-# equivalence of the placed tile, early sign-off of both levels, floorplan checks and mutants
+# equivalence of the placed tile, the read latency on the synthesized buffer, early sign-off of
+# both levels, floorplan checks and mutants
 CI_STEPS := model-test bench signoff-fast-tile signoff-fast-top place-all check-tile check-top \
-            equiv-tile early-tile early-top mutants-tile mutants-top
+            equiv-tile latency early-tile early-top mutants-tile mutants-top
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)

@@ -5,7 +5,9 @@ include tools/tools.mk
 endif
 
 LATENCY_DIR := build/latency
-LATENCY_NETLIST ?= build/t1_tile/synth/t1_tile.v
+LATENCY_NETLIST := $(LATENCY_DIR)/synth/t1_coef_buffer.v
+LATENCY_RTL := rtl/common/t1_sram_256x64.sv rtl/tile/t1_coef_buffer.sv
+LATENCY_SDC := tests/latency/t1_coef_buffer.sdc
 LATENCY_HARNESS := tests/latency/coef_buffer_latency_tb.sv
 KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
@@ -27,7 +29,16 @@ $(LATENCY_DIR)/cells/stamp: $(KIT_CELL_MODELS)
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(@D)/$${flavour}_$$(basename $$file); done; done
 	touch $@
 
-# On the synthesized tile, which must keep t1_coef_buffer as a module of its own
+# The buffer is synthesized alone with the tile's libraries and settings, since the tile's own
+# netlist is flat; the latency in cycles is set by its registers, which synthesis keeps by name.
+$(LATENCY_NETLIST): $(LATENCY_RTL) $(LATENCY_SDC) tools/synth.tcl $(MACRO_SET)
+	@mkdir -p $(@D)
+	SYNTH_TOP=t1_coef_buffer SYNTH_OUT=$(@D) SYNTH_FILES="$(LATENCY_RTL)" SYNTH_SDC=$(LATENCY_SDC) \
+	SYNTH_LIBS="$(call kit_libs,SS,$(TILE_SYNTH_VTS))" SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" \
+	SYNTH_DONT_USE="$(TILE_SYNTH_DONT_USE)" SYNTH_MAY_USE="$(KIT_MAY_USE)" \
+	$(synthesize) > $(@D)/synth.log 2>&1
+
+# On the synthesized buffer
 latency: $(LATENCY_NETLIST) $(LATENCY_DIR)/cells/stamp $(LATENCY_HARNESS)
 	$(if $(simulate),,$(error the simulator's command is not set: tools/tools.mk defines no simulate))
 	@grep -Eq '^\s*module\s+t1_coef_buffer\b' $< || { echo "LATENCY FAIL: $< has no module t1_coef_buffer"; exit 1; }
