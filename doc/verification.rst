@@ -6,7 +6,7 @@ Two self-checking testbenches check the RTL against the interface specification 
 writes into ``tests/cases``: ``tb/fergana_t1_tb.sv`` drives the cluster top and ``tb/t1_tile_tb.sv`` drives one coder
 tile. Both were written from the specification alone, without reading the RTL. Both run in Verilator (``--binary
 --timing``) exactly as the sign-off command builds them, each run ending in ``BENCH PASS`` or ``BENCH FAIL``, with a
-watchdog on every run. A separate harness measures the read latency of the coefficient buffer on the synthesized tile.
+watchdog on every run. A separate harness measures the read latency of the coefficient buffer on its synthesized netlist.
 
 Top testbench
 =============
@@ -213,8 +213,10 @@ Coefficient buffer latency
 ``tests/latency/coef_buffer_latency_tb.sv`` fills both banks of ``t1_coef_buffer``, finds the number of edges from the
 edge that takes ``rd_en`` to the edge after which the word stands on ``rd_data``, then reads one bank every cycle while
 the load side rewrites the other, swaps the banks three times, and checks every word at that latency. It prints
-``FIGURE coef_read_latency_cycles`` and fails above four cycles. ``make -f mk/bench.mk latency`` runs it in the four-state
-simulator on the synthesized tile netlist with the kit's cell models and our macro models, and ``latency-rtl`` on the RTL.
+``FIGURE coef_read_latency_cycles`` and fails above four cycles. ``make latency`` synthesizes ``t1_coef_buffer`` alone
+with the tile's libraries and settings (the tile's own netlist is flat) and runs the harness in the four-state simulator on
+that netlist with the kit's cell models and our macro models; ``make latency-rtl`` runs it on the RTL. Both give two
+cycles.
 The netlist must keep ``t1_coef_buffer`` as a module of its own. Verilator cannot run the kit's flip-flop models, whose
 edge tables it does not support.
 

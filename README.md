@@ -56,8 +56,9 @@ in `signoff/pending` with its figure.
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model tests, both testbenches in Verilator,
 `signoff run --only lock,design,bench` on both levels, the flow of both levels through placement (which stops on any
-warning, on a constraint gap and on an unconnected supply), the floorplan checks, equivalence of the placed tile with the
-RTL, `signoff run --early` on both levels, and the mutants check of both levels.
+error, on a constraint that matches nothing, on a constraint gap and on an unconnected supply), the floorplan checks,
+equivalence of the placed tile with the RTL, the read latency on the synthesized coefficient buffer, `signoff run --early`
+on both levels, and the mutants check of both levels.
 
 | command | result |
 | --- | --- |
