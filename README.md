@@ -6,10 +6,12 @@ hardened coder tiles (`t1_tile`), truncates each precinct to its byte budget, an
 edge. It is built on ASAP7 at 0.9 GHz as six tiles and a top level (`fergana_t1`). Configuration and status ride a
 daisy-chained register ring.
 
-![Placed coder tile](runs/t1_tile_placed.png)
+![Placed cluster top](runs/fergana_t1_placed.png)
 
-The placed tile: two coefficient banks facing each other across the bank-select channel, the output ring facing the two
-stacked record memories, logic below and the chain ports on the west and east edges.
+The placed top (run `top-9`): six tiles in two rows, the lower row mirrored so that both face the central channel, the
+distributor in the west strip, the allocator and header builder in the east strip, the ring node in the south margin. Inside
+each tile (`runs/t1_tile_placed.png`, run `tile-5`) the two coefficient banks face each other across the bank-select
+channel and the output ring faces the two stacked record memories.
 
 ## Targets and results
 
