@@ -252,6 +252,22 @@ Throughput
 
 Between blocks the coder idles for about 21 cycles: 11 of start-up and the way of the last end entry through the
 coder, the packer and the ring to ``done``. End entries take a coder cycle but are no decisions, 3P - 2 of them per
-block. On 32x32 blocks with the statistics of HL, LH and HH subbands (about 7 decisions a coefficient) the unit
-testbench measures 0.995 decisions a cycle with blocks started back to back, and 0.95 on a mix of small and edge
-blocks.
+block. The unit testbench (``tb/unit/coder/run.sh``, blocks started back to back) gives these rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - vector set
+     - blocks
+     - decisions a cycle
+   * - ``workload`` (32x32 with the statistics of HL, LH and HH subbands, about 7 decisions a coefficient)
+     - 60
+     - 0.995
+   * - ``random`` (a mix of small and edge blocks, some cut)
+     - 200
+     - 0.95
+   * - ``directed`` (corner cases)
+     - 20
+     - 0.98
+
+Each rate holds within 0.002 when the ring takes words only 55% of the time.

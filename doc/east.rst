@@ -10,8 +10,9 @@ the pass lengths and bodies of the precinct's blocks, codes the packet header an
 the two request chains and the two response chains. Precincts are allocated and emitted in queue order, and the
 allocator may run one or more precincts ahead of the header builder.
 
-All three run on ``core_clk`` with the synchronous logic reset. Only ``pkt_valid`` is also cleared by the
-handshake reset.
+All three run on ``core_clk``. Each takes its synchronous logic reset from its own copy of the core reset
+synchronizer's third stage, placed beside it in the strip, and leaves reset in the same cycle as the rest of the core.
+Only ``pkt_valid`` is also cleared by the handshake reset.
 
 Connections
 ===========
@@ -72,12 +73,15 @@ is the precinct number modulo 8 and must follow the allocator's own count. In th
 block k is appended to the done FIFO of its tile as the pair (slot, k). A tile can take two blocks of one
 precinct (k and k + 3 with fewer than six tiles), so each FIFO accepts two entries a cycle. The ``st_done``
 pulses are registered once at the allocator's input, and a pulse of tile t pops the head of t's FIFO and sets
-that block's bit in the precinct's coded mask. A tile holds at most two uncoded blocks, one in each coefficient
-bank, and the FIFOs are four deep. ``st_cut`` is not needed here, because the header builder reads the cut
+that block's bit in the precinct's coded mask. The distributor queues a precinct before its tiles hold credits, but it
+chooses a tile without credits only while that keeps within four the tile's blocks that are queued here and have not
+reported done, so the FIFOs are four deep. ``st_cut`` is not needed here, because the header builder reads the cut
 flag with INFO.
 
-``prec_ready`` comes from a flop and falls only when eight precincts are held. A table entry is released by the
-emitted pulse of its packet, so the table and the distributor's count of precincts in flight agree.
+``prec_ready`` comes from a flop and falls only when eight precincts are held. The distributor commits a precinct
+only into its empty queue register, so ``prec_ready`` only clears that register and never reaches the commit. A table
+entry is released by the emitted pulse of its packet, so the table and the distributor's count of precincts in flight
+agree.
 
 Threshold search
 ================
@@ -91,9 +95,8 @@ Every step goes out on both rows in the same cycle. A row without a block of the
 because the west end loops THRESH and FINAL back as a zero answer. The two answers may arrive in different
 cycles and are held until both are in. One step takes the row's round trip R (from the request leaving the east
 end to the answer arriving there) plus five cycles: request register, response register, the wait state, the sum
-of the two rows and the comparison. The search therefore takes at most 18 (R + 5) cycles. In the cluster
-testbench's workload run a step took about 54 cycles and a search about 970, overlapped with the previous
-precinct's packet. When both FINAL answers are in, the precinct is offered to the header builder.
+of the two rows and the comparison. The search therefore takes at most 18 (R + 5) cycles, and it overlaps the
+previous precinct's packet. When both FINAL answers are in, the precinct is offered to the header builder.
 
 Chain master
 ============
@@ -196,10 +199,8 @@ input register, one from the bytes the funnel keeps, one for the lag of the spac
 beat (7 bytes or fewer each). A request therefore asks for min(8, f - 3) beats and goes out only when f is 4 or
 more. An assertion checks that no body beat ever finds the funnel unable to take it.
 
-One DATA request moves at most 56 bytes and takes the row's round trip plus the beats and about three cycles.
-In the cluster testbench's workload run a request took about 40 cycles, so the body came in at about 1.4 bytes a
-cycle. A six-block precinct of that run carries about 3,800 bytes, and its header and body kept the header
-builder busy for about 3,000 of the 7,000 cycles between precincts.
+One DATA request moves at most 56 bytes and takes the row's round trip R plus the beats and about three cycles, so
+the body comes in at no more than 56 bytes every R + 11 cycles.
 
 Events
 ------
@@ -212,8 +213,9 @@ entry and the configuration set, counts ``PRECINCTS`` and tells the distributor 
 Sizes and timing
 ================
 
-Synthesis of each unit on its own at the slow corner (LVT and RVT cells, 1.111 ns, ideal clocks, ports given
-200 ps and the ``pkt_`` ports 500 ps) gave these figures. They are estimates before placement.
+When this was written, synthesis of each unit on its own at the slow corner (LVT and RVT cells, 1.111 ns, ideal
+clocks, ports given 200 ps and the ``pkt_`` ports 500 ps) gave these figures. They are estimates before placement. The
+placed top is given in the run records.
 
 .. list-table::
    :header-rows: 1

@@ -249,7 +249,8 @@ The blocks are taken in block order, block k + 3 together with block k when they
 enabled tiles not yet chosen for the precinct, the one with the least outstanding work. On equal work it takes the first
 in increasing tile number after the tile chosen just before, which for the first block of a precinct is the last tile
 chosen for the previous precinct, and tile ``N_TILES`` - 1 after a core reset. The precinct is queued for the packet side
-as soon as all its blocks have tiles, whether or not those tiles hold credits yet.
+as soon as all its blocks have tiles, whether or not those tiles hold credits yet, once the previous precinct has left the
+queue register and fewer than eight precincts are in the cluster.
 
 Credits are taken block by block. A tile takes a block only when the distributor holds a credit for it, so the block
 descriptors of a slot, and with them the slot's data beats, wait until each of the slot's tiles holds one. A tile that
@@ -720,4 +721,5 @@ Meeting points
      - each tile has its own wires; the top counts all of them in that cycle
    * - distributor
      - a slot's block descriptor against a missing credit
-     - the slot waits and ``coef_ready`` falls; beats are never dropped outside a core reset
+     - the slot waits, and ``coef_ready`` falls once the skid FIFO has filled; beats are never dropped outside a core
+       reset

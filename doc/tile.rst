@@ -71,7 +71,8 @@ which is why its gate stays open a few cycles after the block ends. An assertion
 quiet whenever its gate is shut. The hull engine shuts its own gate while it waits for the next raw record of the block
 being coded, and reopens it through the event pipeline's valid bits when that record arrives.
 
-In the tile bench the load gate was open in 3.5% of the cycles, the estimator gate in 3.6% and the coder gate in 96%.
+In the tile bench on the ``tile_sequence`` case (``tb/unit/tile/run.sh``) the load gate was open in 3.5% of the cycles,
+the estimator gate in 3.6% and the coder gate in 96%.
 
 Loading
 =======
@@ -149,6 +150,9 @@ block in this very cycle, and its records fit: the records in use plus 3P - 2 mu
 at the pool's next free record and freed in the same order, so the records of every block are contiguous modulo 128. A
 block with P = 0 never reaches the coder. It is marked coded with no pass and no cut in the cycle it would start, and
 goes through the estimator as an empty block so that its ``st_done`` keeps its place in load order.
+
+The table's pointers count modulo 6. A read at a pointer of 6 or 7, which never occurs, returns entry 4 or 5, so that
+no read passes the end of the table. The readback looks up an entry number in the same way.
 
 The coder's ``start`` comes from a flop and is high at the earliest in the cycle after the previous ``done``, when the
 coder's ``busy`` has fallen, so a block change costs the coder one cycle at the interface.
@@ -291,7 +295,7 @@ it has not looked at before, and it keeps the frontier, one past the furthest wo
 starts at its noted first word, or at the frontier when none was seen. When the scanner moves on, it begins to note pass
 j + 4, and by the second fact none of its words lies behind the frontier. For example, the three passes of a plane are
 each scanned over the plane's window of words, so a plane costs about three reads a word, and no pass goes back to
-earlier planes. In the tile case the bodies of 631 ring words took 1,495 ring reads.
+earlier planes. In the tile bench run on ``tile_sequence`` the bodies of 631 ring words took 1,495 ring reads.
 
 The ring reads are pipelined one a cycle, and reads still in flight when a pass ends are dropped. A DATA request asks
 for 1 to 8 beats. When that many are sent the scanner stops and keeps its place, and the next DATA request for the same
@@ -327,10 +331,10 @@ Meeting points inside the tile
 Size and timing
 ===============
 
-Synthesis at the slow corner with the tile's constraints gave these figures for the whole tile, coder included. With the
-default goal the synthesis builds ripple adders, and paths in the coder's MQ coder and in the estimator's partial
-products miss the clock. With the speed goal every path closes. Slacks are by ideal clocks; the period is the synthesis
-estimate with wires, clock tree and port buffers.
+When this was written, before the tile was placed, synthesis at the slow corner with the tile's constraints gave these
+figures for the whole tile, coder included. With the default goal the synthesis builds ripple adders, and paths in the
+coder's MQ coder and in the estimator's partial products miss the clock. With the speed goal every path closes. Slacks
+are by ideal clocks, and the period is the synthesis estimate with wires, clock tree and port buffers.
 
 .. list-table::
    :header-rows: 1
@@ -382,9 +386,9 @@ estimate with wires, clock tree and port buffers.
      - 312
      - 72
 
-The worst path of these units with the speed goal has 119 ps of slack, from the readback's held-beat flag to its
-controller state. The worst path of the tile runs from a load chain register to its output port, because a port is due
-at 60% of the period.
+The worst path of these units with the speed goal had 119 ps of slack, from the readback's held-beat flag to its
+controller state. The placed tile is given in the run records. In run tile-5 it has +72.9 ps of worst slack and 30,441
+placed instances, and its worst path is in the MQ coder's interval stage.
 
 Verification
 ============

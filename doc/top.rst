@@ -2,10 +2,11 @@
 Cluster top: integration, west and south
 ==========================================
 
-The cluster top ``fergana_t1`` holds the ``N_TILES`` coder tiles in two rows, the distributor on the west edge, the
-allocator, header builder and chain master on the east edge, and the ring node, the configuration sets, the status
-counters and both reset synchronizers in the south margin. This document describes the integration and the units of the
-west edge and the south margin. The ports, beat formats and registers are given in the interface document.
+The cluster top ``fergana_t1`` holds the ``N_TILES`` coder tiles (six to eight, six by default) in two rows, the
+distributor on the west edge, the allocator, header builder and chain master on the east edge, and the ring node, the
+configuration sets, the status counters and both reset synchronizers in the south margin. This document describes the
+integration and the units of the west edge and the south margin. The ports, beat formats and registers are given in the
+interface document.
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +17,12 @@ west edge and the south margin. The ports, beat formats and registers are given 
    * - ``fergana_t1``
      - tile rows and chains, west-end turn-round, status wire registers, reset synchronizers, straps, scan ports
      - both
+   * - ``ft_reset_stage``
+     - a copy of the core reset synchronizer's third stage, one beside each unit of the west and east strips
+     - core
    * - ``ft_distributor``, ``ft_coef_skid``
-     - coefficient pin registers and skid FIFO, block cutting, tile choice, credits, both load chains, precinct queue
+     - coefficient pin registers and skid FIFO, block cutting, tile choice by outstanding work, credits, both load
+       chains, precinct queue register
      - core
    * - ``ft_config``
      - two configuration sets, precincts per set, update acknowledge, reload request
@@ -51,34 +56,57 @@ Inside a row the tiles are numbered west to east. Each tile's ``tile_id`` is tie
      - ``rs_in`` from the turn-round
      - ``rs_out`` to the chain master
 
-The turn-round is a few gates between two tile flops: a request leaving the westmost tile with operation THRESH or FINAL
-enters the same tile's ``rs_in`` as a one-beat response (``rs_in_last`` high) with both sums zero. INFO and DATA requests
-that reach the west end are dropped there, since the named tile has already answered them.
+The turn-round is a few gates between two tile flops. A request leaving the westmost tile with operation THRESH or FINAL
+enters the same tile's ``rs_in`` as a one-beat response (``rs_in_last`` high) with both sums zero. INFO and DATA
+requests that reach the west end are dropped there, since the named tile has already answered them.
 
-The five status wires of every tile pass one register stage at the top, reset by the core logic reset. The credit pulses go
-to the distributor, the done pulses to the allocator and the status counters, the cut, decision and busy pulses to the
-status counters. Tile t takes ``scan_in[2t+1:2t]`` and drives ``scan_out[2t+1:2t]``. The top's own chains (bits 2N and
-2N+1) are stitched in the layout, so in the RTL their outputs are tied low and their inputs are unused.
+The five status wires of every tile pass one register stage at the top, reset by the core logic reset. The credit pulses
+go to the distributor, the done pulses to the allocator and the status counters, the cut, decision and busy pulses to
+the status counters. Tile t takes ``scan_in[2t+1:2t]`` and drives ``scan_out[2t+1:2t]``. The top's own chains (bits 2N
+and 2N+1) are stitched in the layout, so in the RTL their outputs are tied low and their inputs are unused.
 
 Resets
 ------
 
-Each reset pin has its own ``t1_reset_sync``. Its second stage is the handshake reset and its third stage the logic reset.
-A handshake flop is cleared while either reset is low, so it falls one cycle before the logic enters reset and rises no
-earlier than the cycle after the logic leaves it.
+Each reset pin has its own ``t1_reset_sync``. Its second stage is the handshake reset and its third stage the logic
+reset. The distributor, allocator, header builder and chain master stand in the strips, far from the synchronizer in the
+south margin, so each takes its logic reset from its own copy of the third stage (``ft_reset_stage``) placed beside it.
+A copy is fed by the second stage, as the synchronizer's own third stage is, so these units enter and leave reset in the
+same cycle as the configuration and status units, and the reset crosses the die between two flops rather than inside one
+cycle. Every tile registers the logic reset once more at its port, so the tiles follow one cycle later. A handshake flop
+is cleared while either its handshake reset or its unit's logic reset is low, so it falls one cycle before the logic
+enters reset and rises no earlier than the cycle after the logic leaves it.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
+     - source
      - goes to
    * - core handshake
-     - ``coef_ready`` flop (``ft_coef_skid``), ``pkt_valid`` flop (header builder's packet FIFO)
+     - second stage of the core synchronizer
+     - ``coef_ready`` flop (``ft_coef_skid``), ``pkt_valid`` flop (header builder's packet FIFO), the four local
+       third stages
    * - core logic
-     - tiles, status wire registers, distributor, configuration, status, allocator, header builder, chain master
+     - third stage of the core synchronizer
+     - tiles, status wire registers, configuration, status counters
+   * - distributor logic
+     - ``u_distributor_reset``, in the west strip
+     - distributor and its skid FIFO
+   * - allocator logic
+     - ``u_allocator_reset``, in the east strip
+     - allocator
+   * - header builder logic
+     - ``u_header_builder_reset``, in the east strip
+     - header builder
+   * - chain master logic
+     - ``u_chain_master_reset``, in the east strip
+     - chain master
    * - ring handshake
+     - second stage of the ring synchronizer
      - ``ring_in_ready`` and ``ring_out_valid`` flops
    * - ring logic
+     - third stage of the ring synchronizer
      - ring node
 
 Distributor
@@ -89,15 +117,15 @@ Pins and skid FIFO
 
 Every coefficient pin goes straight into a flop. The flop after ``coef_ready`` remembers whether the beat in the pin
 registers was taken, and the beat is written into an eight-entry FIFO in the next cycle. ``coef_ready`` is a flop whose
-input depends only on the FIFO fill count (and on the configuration being loaded): it is high in the next cycle when the
-count is at most five. Three beats can still arrive after the count reaches the threshold (those taken at the last three
-edges before the lowered ready is seen), so the FIFO never overflows. Neither the 722 ps input budget nor the ready output
-reaches past the first register.
+input depends only on the FIFO fill count and on the configuration being loaded, and it is high in the next cycle when
+the count is at most five. Three beats can still arrive after the count reaches the threshold (those taken at the last
+three edges before the lowered ready is seen), so the FIFO never overflows. Neither the 722 ps input budget nor the
+ready output reaches past the first register.
 
 Descriptors
 -----------
 
-The head of the FIFO is read by one state machine:
+The head of the FIFO is read by one state machine.
 
 .. list-table::
    :header-rows: 1
@@ -105,65 +133,134 @@ The head of the FIFO is read by one state machine:
    * - state
      - work
    * - idle
-     - a descriptor is taken and its sizes registered; a data beat is dropped
+     - a descriptor is taken and its sizes registered, and a data beat is dropped
    * - prepare
      - the set in effect, its tile enables and the level's weights are captured, and the credit groups are formed
    * - assign
-     - one group a cycle gets its tile
+     - the tile search, two cycles per group (one to register the search result, one to give the group its tile),
+       starting only once the sizes of the last slot sent have reached the work counters
    * - commit
-     - the precinct is tagged and queued, the credits are taken
+     - the precinct is tagged, given its slot and loaded into the empty precinct queue register, and no credit is taken
    * - slot
-     - the block descriptors of the current slot go out
+     - each block descriptor of the current slot goes out once its tile holds a credit, which it takes
    * - data
      - one data beat a cycle goes to the row of its block's tile
 
+A precinct without blocks goes from prepare straight to commit and then back to idle. After the last beat of a slot the
+state machine returns to slot for the next present slot, and to idle after the precinct's last beat.
+
 A slot is present when its width is not zero, and at level 0 only slot 0 can be present. The distributor also flags a
-present slot wider than 64 or with a height of 0 or above 32, and a level-0 descriptor with a width in slot 1 or 2. Such a
-descriptor sets ``ERROR`` bit 1 like the faults of the interface document, and the sizes are clipped (width 64, height 1
-to 32) so that the load chain stays consistent.
+present slot wider than 64 or with a height of 0 or above 32, and a level-0 descriptor with a width in slot 1 or 2. Such
+a descriptor sets ``ERROR`` bit 1 like the faults of the interface document, and the sizes are clipped (width 64, height
+1 to 32) so that the load chain stays consistent.
 
 Tile choice
 -----------
 
-Tiles are handed out in block order, each block to a tile with a credit. With six or more tiles enabled each block is a
-group of its own. With three to five, block k + 3 goes with block k: the group of block k needs two credits when both
-exist, and block k + 3 forms a group of its own only when block k is absent. The groups take tiles in increasing number,
-starting after the last tile chosen, each the first enabled tile in that window with enough credits, and the last group's
-tile becomes the new starting point. When every enabled tile holds its credits this is exactly the assignment of the
-reference model.
+Tiles are handed out in block order. With six or more tiles enabled each block is a group of its own. With three to
+five, block k + 3 goes with block k, so the group of block k needs two credits when both exist, and block k + 3 forms a
+group of its own only when block k is absent. Each group takes, among the enabled tiles that no earlier group of the
+precinct has taken, the candidate with the least outstanding work. On equal work it takes the first tile after the
+previous group's tile, and the first group starts after the last tile of the previous precinct (tile ``N_TILES`` - 1
+after a reset). The packets do not depend on the choice, so the reference model uses a rotation of its own and the
+distributor bench checks the choice against the rule above.
 
-The search runs over the tile list written out twice, from the tile after the last chosen to the last chosen itself. When
-a group finds no tile, the search starts again from the first group in the next cycle. Credits only grow while a
-descriptor waits, so the search succeeds as soon as enough credits are back. For example, with tiles 0 to 4 enabled, tile
-1 last chosen and a precinct of blocks 0, 1, 3 and 4, the groups are {0, 3} and {1, 4}, both needing two credits. If tile
-2 holds one credit and tiles 3 and 4 hold two, blocks 0 and 3 go to tile 3, blocks 1 and 4 to tile 4, and tile 4 becomes
-the starting point.
+A tile is a candidate when it holds the credits that the group needs. A tile without them is still a candidate while the
+blocks sent to it and not credited back, its recent credit pulses and the group's blocks add up to four at most. This
+keeps within four the blocks of one tile that the allocator's done FIFO holds. The recent pulses are counted up to four,
+and the count is cleared at the third tick, after the tile's last pulse, of a 1,024-cycle timer that runs from the
+release of reset. Both candidate flags are registered, so the search sees them one cycle old. That is safe, because no
+block leaves during the search and a credit pulse lowers the blocks out as it raises the recent count.
 
-The precinct is committed when the set in effect is still the one captured, fewer than eight precincts are in the cluster
-and the precinct queue register is free. A set change during the search sends the state machine back to prepare, so the
-tag, the tile enables and the weights of a precinct always come from one set. At the commit the credits of the chosen
-tiles are taken, the precinct slot (a count modulo 8) is given, and the tag goes to ``ft_config``. The count of precincts
-in the cluster falls with the emitted pulse of the header builder.
+The outstanding work of a tile counts in units of about four coder cycles. The magnitudes of every data beat are ORed
+from the load chain register in the cycle after the beat leaves, which keeps the OR tree off the FIFO read path. At the
+end of a slot we register P and the beats of its one or two blocks, form (P + 1) x beats in the next cycle and add it to
+the tile's count in the cycle after that, so the count has it four cycles after the slot's final beat, and the search
+does not start before then. Every fourth cycle each count falls by one, except in a cycle in which it rises, and a count
+is zero whenever the tile holds both credits. A small block can be credited back before its size arrives, so we track
+per tile the blocks sent and not yet sized and, of those, the ones already credited back. Tiles code in load order, so a
+credit pulse belongs to an unsized block exactly when every block not yet credited back is unsized, and the size of such
+a block is dropped.
+
+.. list-table:: Tile choice registers
+   :header-rows: 1
+
+   * - register
+     - bits
+     - content
+   * - ``credit_q``
+     - 2 per tile
+     - credits held, two after reset
+   * - ``work_q``
+     - 13 per tile
+     - outstanding work, held at 8,191 on a rise beyond it
+   * - ``recent_q``, ``age_q``
+     - 3 and 2 per tile
+     - recent credit pulses, timer ticks since the last one
+   * - ``unsized_q``, ``stale_q``
+     - 2 and 2 per tile
+     - blocks sent and not yet sized, and those among them already credited back
+   * - ``fits_one_q``, ``fits_two_q``
+     - 1 and 1 per tile
+     - candidate for a group of one or of two blocks
+   * - ``tick_q``, ``prescale_q``
+     - 10 and 2
+     - the 1,024-cycle timer and the four-cycle decrement
+   * - ``last_tile_q``
+     - 3
+     - last tile of the previous precinct, ``N_TILES`` - 1 after reset
+
+The search key of a tile is its work count with its rank after the previous group's tile below it. The ranks differ, so
+no two keys are equal, and we compare all pairs of keys at once. The least candidate is the one whose key is below that
+of every other candidate, so the candidate flags reach the result register through one AND instead of the three
+compare-and-select levels of a tree. When a group finds no candidate, the search starts again from the first group in
+the next cycle. Credits return and recent pulses age while a descriptor waits, so a later pass succeeds.
+
+For example, take six enabled tiles that all hold a credit, tile 2 chosen last, and a precinct of blocks 0, 2 and 4
+(three slots of width 32 or less). Tiles 1, 2, 3 and 5 are idle (work 0), tile 0 has work 40 and tile 4 has 120. Block 0
+takes tile 3, the first idle tile after tile 2. Block 2 takes tile 5, the first idle tile after tile 3. Block 4 takes
+tile 1, because tile 0 has more work and tile 1 comes before tile 2 after tile 5. Tile 1 is then the starting point of
+the next precinct.
+
+Precinct queue register
+-----------------------
+
+The precinct is committed when the set in effect is still the one captured, fewer than eight precincts are in the
+cluster and the precinct queue register is empty. A set change during the search or the commit wait sends the state
+machine back to prepare, so the tag, the tile enables and the weights of a precinct always come from one set. At the
+commit the precinct slot (a count modulo 8) is given, the tag goes to ``ft_config``, and the register takes the slot,
+level, set, block mask and the tile of every block. The count of precincts in the cluster falls with the emitted pulse
+of the header builder.
+
+The allocator's ``prec_ready`` comes from the east strip, so it only clears ``prec_valid`` and never reaches the commit.
+The allocator has room for all eight precincts that can be in the cluster and takes each one in the cycle after its
+commit. That cycle is never a commit state, so waiting for the empty register costs no cycle. The commit takes no
+credits. A precinct is therefore queued as soon as its blocks have tiles, and the credits are taken slot by slot.
 
 Load chains
 -----------
 
 Each row has one output register, so each row carries one beat a cycle. The block descriptors of a slot are sent at the
-start of that slot, both in one cycle when their tiles are in different rows. Sending them there, rather than all at the
-precinct's descriptor, keeps the order that a tile expects when it takes a pair: block k's data ends before block k + 3's
-descriptor arrives. A data beat goes to the block of column 0 to 31 or 32 to 63 of its slot. A descriptor of 64 x 32 in
-all three slots therefore costs one cycle for prepare, six for the search, one for the commit and three for the slot
-starts, against 1,536 data beats; the unit bench measures 0.99 beats a cycle on such precincts.
+start of that slot, each as soon as its tile holds a credit, and both in one cycle when their tiles are in different
+rows. Sending them there, rather than all at the precinct's descriptor, keeps the order that a tile expects when it
+takes a pair (block k's data ends before block k + 3's descriptor arrives). While a slot waits for a credit, the FIFO
+fills and ``coef_ready`` falls. A data beat goes to the block of column 0 to 31 or 32 to 63 of its slot.
+
+A descriptor of 64 x 32 in all three slots that follows the previous precinct's last beat, with six tiles enabled and
+credits to spare, costs one cycle in idle, one in prepare, 13 in the search (one wait for the previous slot's sizes and
+two for each of six groups), one for the commit and three to six for the slot starts (two when both blocks of a slot go
+to one row), against 1,536 data beats. With pairs there are three groups and the search takes seven cycles.
 
 Format faults and resets
 ------------------------
 
-The beat count comes from the descriptor alone. A data beat whose ``coef_band`` or ``coef_last`` disagrees with the count
-sets ``ERROR`` bit 1 and is sent on as it is. A descriptor that arrives while data beats are expected sets the bit and
-stays at the head, and the distributor completes the open precinct with zero beats before it takes the descriptor, so the
-tiles and the packet side see a whole precinct. A data beat found in the idle state is dropped. After a core reset the
-distributor drops data beats until the next descriptor and counts them (``DROPPED``); outside that window a dropped data
-beat is a format fault. After a core reset ``coef_ready`` stays low until ``ft_config`` has taken its first update.
+The beat count comes from the descriptor alone. A data beat whose ``coef_band`` or ``coef_last`` disagrees with the
+count sets ``ERROR`` bit 1 and is sent on as it is. A descriptor that arrives while data beats are expected sets the bit
+and stays at the head, and the distributor completes the open precinct with zero beats before it takes the descriptor,
+so the tiles and the packet side see a whole precinct. A data beat found in the idle state is dropped. After a core
+reset the distributor drops data beats until the next descriptor and counts them (``DROPPED``). Outside that window a
+dropped data beat is a format fault. After a core reset ``coef_ready`` stays low until ``ft_config`` has taken its first
+update.
 
 Configuration
 =============
@@ -184,18 +281,18 @@ The ring node offers an update as one bus of ``N_TILES + 440`` bits:
    * - 440 + N - 1 : 440
      - ``TILE_ENABLE``
 
-``ft_config`` synchronizes the request and takes the bus into the set not in effect once its precinct count is zero, then
-makes that set the one in effect and raises the acknowledge. The count of a set rises with the distributor's tag and falls
-with the header builder's emitted pulse. Both sets start from the register reset values. After a core reset the reload
-request is high until the first update is taken, and the distributor's input stays closed until then. The budgets and
-M_b of both sets go to the allocator and the header builder, which select by the precinct's tag. The tile enables and
-weights of the set in effect go to the distributor.
+``ft_config`` synchronizes the request and takes the bus into the set not in effect once its precinct count is zero,
+then makes that set the one in effect and raises the acknowledge. The count of a set rises with the distributor's tag
+and falls with the header builder's emitted pulse. Both sets start from the register reset values. After a core reset
+the reload request is high until the first update is taken, and the distributor's input stays closed until then. The
+budgets and M_b of both sets go to the allocator and the header builder, which select by the precinct's tag. The tile
+enables and weights of the set in effect go to the distributor.
 
 Ring node
 =========
 
-Messages enter a two-entry queue and leave through one output register, so the node passes one message a ring cycle
-when the downstream node keeps taking them. ``ring_in_ready`` is a flop: it is high when the queue will have a free entry
+Messages enter a two-entry queue and leave through one output register, so the node passes one message a ring cycle when
+the downstream node keeps taking them. ``ring_in_ready`` is a flop that is high when the queue will have a free entry
 and holds no status access. A read or write of addresses 0x20 to 0x33 for this node is a status access. It waits at the
 head of the queue while the node asks the core for the counter, and the input stays closed until it is answered. A write
 there changes nothing and is answered with the counter, like a read. Every other access is answered in the cycle it
@@ -249,9 +346,9 @@ The data buses must settle within one core period, which the constraints bound.
 Status counters
 ===============
 
-``ft_status`` registers every pulse once more before it is counted, so each 32-bit increment starts at a flop. The done and
-cut pulses of all tiles are added up in one cycle and added to ``BLOCKS`` and ``CUTS`` in the next. A status request is
-answered with the addressed counter, held in a register until the request falls, and addresses without a counter
+``ft_status`` registers every pulse once more before it is counted, so each 32-bit increment starts at a flop. The done
+and cut pulses of all tiles are added up in one cycle and added to ``BLOCKS`` and ``CUTS`` in the next. A status request
+is answered with the addressed counter, held in a register until the request falls, and addresses without a counter
 (``DECISIONS`` and ``BUSY`` of absent tiles) read 0. A format fault or an M_b fault is kept pending and sent to the ring
 node when its four-phase channel is free.
 
@@ -266,18 +363,61 @@ closed input during status reads, every status counter after random pulses, the 
 flags, the wait of an update for the precincts of the free set, ``EPOCH``, and the set in effect in the core after
 programming, after a core reset (reloaded values) and after a ring reset (reset values).
 
-The distributor bench models the tiles (credits returned after a random coding time), the packet side and the
-configuration sets. It checks each tile's block descriptors and data beats against the precinct that was sent, the row of
-every beat, the tile rules (enabled tiles, distinct tiles or pairs, increasing order after the last tile chosen, no block
-without a credit), the set tag and weights, at most eight precincts in flight, the count of format faults (five kinds
-injected in turn), the count of dropped beats after mid-precinct resets, and the input rate.
+The distributor bench models the tiles, the packet side and configuration sets that change during the run. A tile model
+returns each credit after a random coding time, or in the ``coding`` test after a time that follows the tile's blocks in
+load order at three to five cycles per beat and plane. The bench checks each tile's block descriptors and data beats
+against the precinct that was sent, the row of every beat, that no descriptor arrives inside a block and no block
+without a credit, the tile rules (enabled tiles, distinct tiles or pairs), the set tag and weights, at most eight
+precincts in flight, the count of format faults and the count of dropped beats after mid-precinct resets.
+
+It also keeps its own model of each tile's outstanding work and judges every choice in the cycle it is made. The group's
+tile must be the one that reaches the queue register. A tile chosen without the credits must keep its blocks out, its
+recent pulses and the group within four. The chosen tile's work must be within a small tolerance (two units, and one
+for every size added to either tile since its last clear) of the least work among the tiles that surely qualify. A tile
+whose model changed in the last 16 cycles, or whose block size and credit came within four cycles of each other, is left
+out of that comparison. Among idle tiles the first after the previous choice must win, unless a tile before it has so
+little work that it may tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - traffic
+     - extra check
+   * - ``normal``
+     - 60 precincts of random sizes, 70% valid and ready, credits back within 400 cycles
+     -
+   * - ``throughput``
+     - 24 precincts with every slot 64 x 32, full rate, credits back within 20 cycles
+     - at least 0.97 beats a cycle
+   * - ``faults``
+     - 30% of the precincts with a format fault, five kinds in turn
+     - one ``ERROR`` event per fault
+   * - ``reset``
+     - 40 precincts, three core resets inside a precinct's data
+     - the dropped beats are counted
+   * - ``backlog``
+     - 40 precincts at full rate, each emitted up to 3,000 cycles after its blocks
+     - eight precincts in flight are reached
+   * - ``coding``
+     - 30 precincts at full rate, slot magnitudes limited to random plane counts, coding times from the blocks' sizes
+     - choices ahead of credits are made and judged
+
+The table gives ``tb/unit/top/run.sh`` with three seeds on the RTL that made six tiles the default.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
-   * - ring node, 3 seeds
-     - about 950 messages checked, 80 status reads, 0.995 messages a ring cycle at full rate
-   * - distributor, 6 to 8 tiles, normal, faults, reset, backlog, throughput, 3 seeds each
-     - all pass; 0.99 beats a cycle on full precincts; eight precincts in flight reached in the backlog run
+   * - lint, four units and the top at 6, 7 and 8 tiles
+     - clean
+   * - ring node, seeds 1 to 3
+     - all pass, 1,089 to 1,096 messages and 100 status reads checked a seed, 0.995 messages a ring cycle at full rate
+   * - distributor, 8, 7 and 6 tiles, six tests, seeds 1 to 3 (54 runs)
+     - all pass, 11,012 choices judged (10,092 against the least work, 8,047 between idle tiles), 975 choices ahead of
+       credits (836 of them in ``coding``)
+   * - distributor ``throughput``, 9 runs
+     - 0.988 to 0.990 beats a cycle
+   * - distributor ``backlog``, 9 runs
+     - eight precincts in flight in every run

@@ -1,6 +1,6 @@
 // Blocks of one tile that are dispatched and not yet coded, as precinct slot and block number, oldest first.
-// A precinct can give one tile two blocks, so two entries can enter in one cycle. A tile holds at most two
-// uncoded blocks, one in each coefficient bank.
+// A precinct can give one tile two blocks, so two entries can enter in one cycle. The distributor keeps at
+// most four blocks of one tile that have not reported done, which the four entries hold.
 module ft_done_fifo #(
   parameter int DEPTH = 4
 ) (

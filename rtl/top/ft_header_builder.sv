@@ -115,7 +115,7 @@ module ft_header_builder #(
   logic [3:0]  packet_level;
   logic        packet_space;
 
-  // block order helpers
+  // block order lookups
   logic [5:0]  included;
   logic [2:0]  first_block;
   logic [2:0]  info_after;

@@ -41,13 +41,13 @@ for tiles in 8 7 6; do
         done
     done
 done
-# cluster cases of the reference model, coded blocks and all, at eight tiles
+# cluster cases of the reference model, coded blocks and all, at the six tiles they are made for
 for model_case in workload config_change three_tile edge review cut; do
     case_file="$out/model_$model_case.hex"
-    python3 "$root/tb/unit/east/east_cases.py" --model-case $model_case --out "$case_file" > "$case_file.txt"
+    python3 "$root/tb/unit/east/east_cases.py" --model-case $model_case --tiles 6 --out "$case_file" > "$case_file.txt"
     for ready in 0 1 2; do
         log="$out/run_model_${model_case}_${ready}.log"
-        if "$out/obj_8/tb_east" +case="$case_file" +seed=5 +ready=$ready > "$log" 2>&1 \
+        if "$out/obj_6/tb_east" +case="$case_file" +seed=5 +ready=$ready > "$log" 2>&1 \
             && grep -q "^1 passed, 0 failed" "$log"; then
             passed=$((passed + 1))
         else
