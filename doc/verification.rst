@@ -256,6 +256,11 @@ nothing that a legal stimulus can show, and are left as survivors:
    * - the ring scan bound that the readback loads for DATA (``t1_readback``), when flops start at all ones
      - the bound then stays at 511, which a correct scan never reaches; from a start of zeros every DATA run fails
 
+One survivor of the six-tile draw is not of these kinds and still wants a better test: bit 2 of
+``packet_free - 3`` stuck at 0 in the header builder's DATA request size (``ft_header_builder``, line 160). It asks a tile
+for fewer or more beats than the packet queue can take while ``pkt_ready`` is low; no run yet holds ``pkt_ready`` low at
+the moment a DATA request is sized with five to seven free words.
+
 Not covered
 ===========
 

@@ -24,7 +24,7 @@ estimates.
 | throughput | 0.973 decisions per tile per cycle | 0.9950 (5.970 a cycle over 6 tiles) | top bench run `workload`, RTL |
 | tile setup, placed | WNS no worse than -56 ps | +72.9 ps | `tile-5` in runs/runs.csv |
 | top setup, placed | WNS no worse than -56 ps | +8.6 ps | `top-9` in runs/runs.csv |
-| tile count | 6 to 8, nearest 208,000 placed instances | 6 (about 235,800 with hold buffers) | runs/n_tiles.rst |
+| tile count | 6 to 8, nearest 208,000 placed instances | 6: 6 x (30,441 + 1,470 estimated hold buffers) + 45,332 = 236,798 | runs/n_tiles.rst, `tile-5`, `top-9` |
 | tile size | 48,000 cells at most | 26,957 cells at first synthesis; 30,441 placed instances | `tile-5` |
 | top size | 32,000 cells at most | 28,613 cells at first synthesis; 45,332 placed instances | `top-9` |
 | tile utilization | 54% at start | 55% placed | `tile-5` |
@@ -32,8 +32,8 @@ estimates.
 | SLVT share | 28% at most | tile 0.1%, top 1.9% | `tile-5`, `top-9` |
 | coefficient read latency | 4 cycles at most | 2 cycles on the synthesized buffer | `make latency` |
 | benches | BENCH PASS at both levels | 11 top runs and 6 tile runs pass | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20 | `signoff run --only mutants`, eight-tile RTL before the switch to six |
-| coverage | 90% of lines and branches | top 98.1% and 96.9%, tile 97.7% and 96.8% | `signoff run --only coverage`, same RTL |
+| mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | `make mutants-top mutants-tile` (runs/signoff_excerpts.rst) |
+| coverage | 90% of lines and branches | top 98.1% and 96.9%, tile 97.7% and 96.8% | `signoff run --only coverage` on the eight-tile RTL before the switch to six |
 | equivalence | placed tile equal to the RTL | proved; with X in the RTL held free only by a job run by hand | runs/tile_equivalence.rst |
 
 The design is not signed off. Clock trees, routing, GDS and the whole sign-off run are still to come; every open item stands
