@@ -1,0 +1,22 @@
+# Layout steps that take the router's own commands; the flow's scripts call these procs and keep
+# to OpenROAD's commands otherwise.
+
+# clock tree with a bound on skew and on the slew at the sinks
+proc build_clock_tree {max_skew max_slew cluster_size} {
+    clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -sink_clustering_size $cluster_size -apply_ndr half
+}
+
+# opens, dead ends and loops in the routed metal; returns their count
+proc wiring_faults {} {
+    check_wiring
+}
+
+# setup and hold repair on extracted wires, routed again after each round
+proc repair_routed {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+}
+
+# GDS from the database and the cells' layouts; cells matching `empty` may have none
+proc stream_gds {technology cells empty out} {
+    write_gds -tech $technology -cells $cells -allow_empty $empty $out
+}
