@@ -49,6 +49,10 @@ TOP_FLOORPLAN_SETTINGS := \
     M7_STRAP_PITCH=21.6 \
     MESH_PITCH=43.2
 
+# Supply bumps of 16 um over each pair of M9 straps, VDD and VSS in a checkerboard, rows 43.2 um
+# apart; each feeds its strap at three points under the pad.
+BUMP_SETTINGS := --pitch 43.2 --pad 16 --points 3
+
 # placement
 TOP_PLACE_SETTINGS := \
     PLACE_DENSITY=0.55 \
@@ -56,3 +60,24 @@ TOP_PLACE_SETTINGS := \
     SYNC_FIRST_STAGE=_sync[.]stage\[0\] \
     SCAN_BAND=5.4 \
     SCAN_DRIFT=10.8
+
+# clock tree and the repairs after it
+# The tiles' models give the latency of their own trees, and the top's tree is balanced against it.
+TOP_CTS_SETTINGS := \
+    CTS_MAX_SKEW=25 \
+    CTS_MAX_SLEW=55 \
+    CTS_CLUSTER_SIZE=24 \
+    SETUP_MARGIN=20 \
+    HOLD_MARGIN=10
+
+# routing
+TOP_ROUTE_SETTINGS := \
+    LAYER_ADJUSTMENTS=M2:0.4,M3:0.3,M4:0.25,M5:0.2,M6:0.2,M7:0.2 \
+    SETUP_MARGIN=15 \
+    HOLD_MARGIN=8
+
+# ECO on extracted wires, and fillers
+TOP_FINAL_SETTINGS := \
+    SETUP_MARGIN=5 \
+    HOLD_MARGIN=5 \
+    FILL_CELLS=FILLER_ASAP7_75t_L,FILLERxp5_ASAP7_75t_L,FILLER_ASAP7_75t_SL,FILLERxp5_ASAP7_75t_SL,FILLER_ASAP7_75t_R,FILLERxp5_ASAP7_75t_R

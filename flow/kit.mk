@@ -15,6 +15,9 @@ kit_libs = $(foreach vt,$(2),\
     $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
     $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 
+kit_gds = $(foreach vt,$(1),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # released memories
 MACRO_DIR := build/macros
 MACRO_SET := $(MACRO_DIR)/manifest.txt

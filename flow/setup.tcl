@@ -1,12 +1,33 @@
-# Views and wire values for one level at one corner
+# Views and wire values for one level, at one corner or at several (LAYOUT_CORNER holds their
+# names; with several, CELL_LIBS_<corner> and MACRO_LIBS_<corner> give each corner's views)
 
 suppress_message STA 1212
+source $::env(LAYOUT_HOOKS)
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+set ::layout_corners $::env(LAYOUT_CORNER)
+if {[llength $::layout_corners] > 1} {
+    define_corners {*}$::layout_corners
+    foreach corner $::layout_corners {
+        foreach lib [concat $::env(CELL_LIBS_$corner) $::env(MACRO_LIBS_$corner)] { read_liberty -corner $corner $lib }
+    }
+} else {
+    foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] { read_liberty $lib }
+}
 
 set_dont_use $::env(LAYOUT_DONT_USE)
 unset_dont_use $::env(LAYOUT_MAY_USE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The kit's estimate gives clock wires 51 ohm/um; the tree is routed on M5 and above, which has 19.
+set_wire_rc -clock -layer M5
+
+# Constraints of one mode: func, or shift with the scan enable free. The SDC reads the mode from
+# SIGNOFF_MODE, as the sign-off does; case analysis from an earlier mode is taken off first.
+proc load_mode {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    catch {unset_case_analysis [get_ports scan_en]}
+    read_sdc $::env(SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+}

@@ -32,7 +32,7 @@ TILE_FLOORPLAN_SETTINGS := \
     PIN_PITCH=0.192 \
     SOUTH_PIN_PITCH=0.96 \
     TAP_DISTANCE=25 \
-    M5_STRAP_PITCH=5.4 \
+    M5_STRAP_PITCH=2.7 \
     M6_STRAP_PITCH=5.4
 
 # placement
@@ -44,3 +44,26 @@ TILE_PLACE_SETTINGS := \
     SCAN_BAND=5.4 \
     SCAN_DRIFT=10.8 \
     SCAN_DRIFT_SHARE=0.005
+
+# clock tree and the repairs after it
+# The tree's skew is bounded so that the registers on port paths stay within the sign-off's 30 ps
+# of the mean arrival, and its sink slew kept under the 60 ps limit that holds at the typical corner.
+TILE_CTS_SETTINGS := \
+    CTS_MAX_SKEW=25 \
+    CTS_MAX_SLEW=55 \
+    CTS_CLUSTER_SIZE=24 \
+    SETUP_MARGIN=20 \
+    HOLD_MARGIN=10
+
+# routing
+# The lower layers carry the cells' pins and give up more of their tracks to the detailed router.
+TILE_ROUTE_SETTINGS := \
+    LAYER_ADJUSTMENTS=M2:0.4,M3:0.3,M4:0.25,M5:0.2,M6:0.2 \
+    SETUP_MARGIN=15 \
+    HOLD_MARGIN=8
+
+# ECO on extracted wires, and fillers
+TILE_FINAL_SETTINGS := \
+    SETUP_MARGIN=5 \
+    HOLD_MARGIN=5 \
+    FILL_CELLS=FILLER_ASAP7_75t_L,FILLERxp5_ASAP7_75t_L,FILLER_ASAP7_75t_SL,FILLERxp5_ASAP7_75t_SL,FILLER_ASAP7_75t_R,FILLERxp5_ASAP7_75t_R

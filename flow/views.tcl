@@ -1,12 +1,13 @@
-# Block views of a placed level, one corner a session
+# Block views of a final level, one corner a session
 
 source flow/setup.tcl
 
-read_db $::env(PLACED).odb
+read_db $::env(FINAL).odb
 # Without drivers on the inputs: the model's arcs start at the pins.
 set ::block_view 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_mode func
+read_spef $::env(FINAL).spef
 
 set design [[ord::get_db_block] getName]
 file mkdir $::env(OUT)

@@ -15,7 +15,8 @@ quote = $(foreach word,$(1),'$(word)')
 PYTHON ?= python3
 SIGNOFF ?= signoff
 FORCE:
-.PHONY: FORCE macros synth-tile floorplan-tile place-tile views-tile early-tile check-tile equiv-tile \
+.PHONY: FORCE macros synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile \
+        cts-top route-top final-top views-top bumps early-tile check-tile equiv-tile \
         synth-top floorplan-top place-top early-top check-top place-all
 
 # A stage's stamp holds the hashes of its inputs and the words of its settings, and is rewritten
@@ -30,6 +31,13 @@ endef
 layout_env = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_CORNER=$(1) TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(call kit_lefs,$(2))" CELL_LIBS="$(call kit_libs,$(1),$(2))" \
     MACRO_LEFS="$(3)" MACRO_LIBS="$(4)" SIGNAL_LAYERS=$(5) CLOCK_LAYERS=$(6) \
+    LAYOUT_DONT_USE="$(KIT_DONT_USE)" LAYOUT_MAY_USE="$(KIT_MAY_USE)"
+
+# The same at the slow and fast corners together, for the stages that repair hold:
+# $(call layout_env_corners,VTS,MACRO_LEFS,MACRO_LIBS_SS,MACRO_LIBS_FF,SIGNAL,CLOCK)
+layout_env_corners = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_CORNER='SS FF' TECH_LEF=$(TECH_LEF) \
+    CELL_LEFS="$(call kit_lefs,$(1))" CELL_LIBS_SS="$(call kit_libs,SS,$(1))" CELL_LIBS_FF="$(call kit_libs,FF,$(1))" \
+    MACRO_LEFS="$(2)" MACRO_LIBS_SS="$(3)" MACRO_LIBS_FF="$(4)" SIGNAL_LAYERS=$(5) CLOCK_LAYERS=$(6) \
     LAYOUT_DONT_USE="$(KIT_DONT_USE)" LAYOUT_MAY_USE="$(KIT_MAY_USE)"
 
 # A layout stage fails on an error in its log or on a constraint that matches nothing, and its
@@ -50,7 +58,11 @@ TILE_NETLIST := $(TILE_DIR)/synth/$(TILE).v
 TILE_FLOORPLAN := $(TILE_DIR)/floorplan/$(TILE)
 TILE_PLACED := $(TILE_DIR)/place/$(TILE)
 TILE_VIEWS := $(TILE_DIR)/views
+TILE_CTS := $(TILE_DIR)/cts/$(TILE)
+TILE_ROUTED := $(TILE_DIR)/route/$(TILE)
+TILE_FINAL := $(TILE_DIR)/final/$(TILE)
 TILE_LAYOUT_ENV = $(call layout_env,$(1),$(TILE_LAYOUT_VTS),$(MEMORY_LEFS),$(MEMORY_LIBS),$(TILE_SIGNAL_LAYERS),$(TILE_CLOCK_LAYERS))
+TILE_LAYOUT_ENV_CORNERS = $(call layout_env_corners,$(TILE_LAYOUT_VTS),$(MEMORY_LEFS),$(MEMORY_LIBS),$(MEMORY_LIBS),$(TILE_SIGNAL_LAYERS),$(TILE_CLOCK_LAYERS))
 
 synth-tile: $(TILE_NETLIST)
 $(TILE_DIR)/synth/inputs.sha: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(MACRO_SET) FORCE
@@ -80,15 +92,44 @@ $(TILE_PLACED).def: $(TILE_DIR)/place/inputs.sha
 	OUT=$(TILE_PLACED) $(call layout,flow/place.tcl,$(@D)/place.log)
 	$(call clean_log,$(@D)/place.log)
 
-# Block views for the top, one session per corner, from the placed tile; the slow session also
-# writes the abstract.
+cts-tile: $(TILE_CTS).def
+$(TILE_DIR)/cts/inputs.sha: $(TILE_PLACED).def $(TILE_SDC) flow/setup.tcl flow/fences.tcl flow/reports.tcl flow/cts.tcl FORCE
+	$(call stamp,$(call quote,$(TILE_CTS_SETTINGS)) $(TILE_LAYOUT_VTS))
+$(TILE_CTS).def: $(TILE_DIR)/cts/inputs.sha
+	env $(call quote,$(TILE_CTS_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) PLACED=$(TILE_PLACED) SDC=$(TILE_SDC) \
+	OUT=$(TILE_CTS) $(call layout,flow/cts.tcl,$(@D)/cts.log)
+	$(call clean_log,$(@D)/cts.log)
+
+route-tile: $(TILE_ROUTED).def
+$(TILE_DIR)/route/inputs.sha: $(TILE_CTS).def $(TILE_SDC) flow/setup.tcl flow/fences.tcl flow/reports.tcl flow/route.tcl FORCE
+	$(call stamp,$(call quote,$(TILE_ROUTE_SETTINGS)) $(TILE_LAYOUT_VTS))
+$(TILE_ROUTED).def: $(TILE_DIR)/route/inputs.sha
+	env $(call quote,$(TILE_ROUTE_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) CTS=$(TILE_CTS) SDC=$(TILE_SDC) \
+	OUT=$(TILE_ROUTED) $(call layout,flow/route.tcl,$(@D)/route.log)
+	$(call clean_log,$(@D)/route.log)
+
+final-tile: $(TILE_FINAL).gds
+$(TILE_DIR)/final/inputs.sha: $(TILE_ROUTED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl FORCE
+	$(call stamp,$(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_VTS))
+$(TILE_FINAL).def: $(TILE_DIR)/final/inputs.sha
+	env $(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) ROUTED=$(TILE_ROUTED) SDC=$(TILE_SDC) \
+	OUT=$(TILE_FINAL) $(call layout,flow/final.tcl,$(@D)/final.log)
+	$(call clean_log,$(@D)/final.log)
+$(TILE_FINAL).gds: $(TILE_FINAL).def flow/stream.tcl
+	env $(TILE_LAYOUT_ENV_CORNERS) FINAL=$(TILE_FINAL) CELL_GDS="$(call kit_gds,$(TILE_LAYOUT_VTS))" BLOCK_GDS= \
+	$(call layout,flow/stream.tcl,$(@D)/stream.log)
+	$(call clean_log,$(@D)/stream.log)
+
+# Block views for the top, one session per corner, from the final tile with its extracted wires;
+# the slow session also writes the abstract.
 TILE_VIEW_LIBS := $(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 views-tile: $(TILE_VIEW_LIBS)
-$(TILE_VIEWS)/inputs.sha: $(TILE_PLACED).def $(TILE_SDC) flow/setup.tcl flow/views.tcl FORCE
+$(TILE_VIEWS)/inputs.sha: $(TILE_FINAL).def $(TILE_SDC) flow/setup.tcl flow/views.tcl FORCE
 	$(call stamp,$(TILE_LAYOUT_VTS))
 $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_VIEWS)/inputs.sha
-	env $(call TILE_LAYOUT_ENV,$*) PLACED=$(TILE_PLACED) SDC=$(TILE_SDC) OUT=$(TILE_VIEWS) \
+	env $(call TILE_LAYOUT_ENV,$*) FINAL=$(TILE_FINAL) SDC=$(TILE_SDC) OUT=$(TILE_VIEWS) \
 	$(call layout,flow/views.tcl,$(TILE_VIEWS)/views_$*.log)
+	$(call clean_log,$(TILE_VIEWS)/views_$*.log)
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/$(TILE)_SS.lib
 
 early-tile: $(TILE_PLACED).def
@@ -113,7 +154,11 @@ TOP_FLOORPLAN := $(TOP_DIR)/floorplan/$(TOP)
 TOP_PLACED := $(TOP_DIR)/place/$(TOP)
 TOP_BLOCK_LEFS := $(TILE_VIEWS)/$(TILE).lef
 top_block_libs = $(TILE_VIEWS)/$(TILE)_$(1).lib
+TOP_CTS := $(TOP_DIR)/cts/$(TOP)
+TOP_ROUTED := $(TOP_DIR)/route/$(TOP)
+TOP_FINAL := $(TOP_DIR)/final/$(TOP)
 TOP_LAYOUT_ENV = $(call layout_env,$(1),$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(call top_block_libs,$(1)),$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS))
+TOP_LAYOUT_ENV_CORNERS = $(call layout_env_corners,$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(call top_block_libs,SS),$(call top_block_libs,FF),$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS))
 
 synth-top: $(TOP_NETLIST)
 $(TOP_DIR)/synth/inputs.sha: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEW_LIBS) FORCE
@@ -144,6 +189,34 @@ $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 	OUT=$(TOP_PLACED) $(call layout,flow/place.tcl,$(@D)/place.log)
 	$(call clean_log,$(@D)/place.log)
 
+cts-top: $(TOP_CTS).def
+$(TOP_DIR)/cts/inputs.sha: $(TOP_PLACED).def $(TOP_SDC) flow/setup.tcl flow/fences.tcl flow/reports.tcl flow/cts.tcl FORCE
+	$(call stamp,$(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_VTS))
+$(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
+	env $(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) PLACED=$(TOP_PLACED) SDC=$(TOP_SDC) \
+	OUT=$(TOP_CTS) $(call layout,flow/cts.tcl,$(@D)/cts.log)
+	$(call clean_log,$(@D)/cts.log)
+
+route-top: $(TOP_ROUTED).def
+$(TOP_DIR)/route/inputs.sha: $(TOP_CTS).def $(TOP_SDC) flow/setup.tcl flow/fences.tcl flow/reports.tcl flow/route.tcl FORCE
+	$(call stamp,$(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_VTS))
+$(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
+	env $(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) CTS=$(TOP_CTS) SDC=$(TOP_SDC) \
+	OUT=$(TOP_ROUTED) $(call layout,flow/route.tcl,$(@D)/route.log)
+	$(call clean_log,$(@D)/route.log)
+
+final-top: $(TOP_FINAL).gds
+$(TOP_DIR)/final/inputs.sha: $(TOP_ROUTED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl FORCE
+	$(call stamp,$(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_VTS))
+$(TOP_FINAL).def: $(TOP_DIR)/final/inputs.sha
+	env $(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) ROUTED=$(TOP_ROUTED) SDC=$(TOP_SDC) \
+	OUT=$(TOP_FINAL) $(call layout,flow/final.tcl,$(@D)/final.log)
+	$(call clean_log,$(@D)/final.log)
+$(TOP_FINAL).gds: $(TOP_FINAL).def $(TILE_FINAL).gds flow/stream.tcl
+	env $(TOP_LAYOUT_ENV_CORNERS) FINAL=$(TOP_FINAL) CELL_GDS="$(call kit_gds,$(TOP_LAYOUT_VTS))" BLOCK_GDS=$(TILE_FINAL).gds \
+	$(call layout,flow/stream.tcl,$(@D)/stream.log)
+	$(call clean_log,$(@D)/stream.log)
+
 early-top: $(TOP_PLACED).def
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_PLACED).def
 
@@ -151,5 +224,42 @@ check-top: $(TOP_PLACED).def
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_PLACED).def \
 	    --lef $(TECH_LEF) $(call kit_lefs,$(TOP_LAYOUT_VTS)) $(TOP_BLOCK_LEFS) \
 	    --settings $(call quote,$(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS)) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) SUPPLY_LAYER=M9
+	$(PYTHON) scripts/bump_sources.py --def $(TOP_FLOORPLAN).def $(BUMP_SETTINGS) | diff - signoff/$(TOP).bumps.toml \
+	    || { echo "signoff/$(TOP).bumps.toml is stale: run make bumps"; exit 1; }
+
+# The sign-off's power sources: the bump array over the top's mesh
+bumps: $(TOP_FLOORPLAN).def
+	$(PYTHON) scripts/bump_sources.py --def $(TOP_FLOORPLAN).def $(BUMP_SETTINGS) > signoff/$(TOP).bumps.toml
+
+# Block views of the top, one session per corner, as for the tile
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+views-top: $(TOP_VIEW_LIBS)
+$(TOP_VIEWS)/inputs.sha: $(TOP_FINAL).def $(TOP_SDC) flow/setup.tcl flow/views.tcl FORCE
+	$(call stamp,$(TOP_LAYOUT_VTS))
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/inputs.sha
+	env $(call TOP_LAYOUT_ENV,$*) FINAL=$(TOP_FINAL) SDC=$(TOP_SDC) OUT=$(TOP_VIEWS) \
+	$(call layout,flow/views.tcl,$(TOP_VIEWS)/views_$*.log)
+	$(call clean_log,$(TOP_VIEWS)/views_$*.log)
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib
 
 place-all: place-tile place-top
+
+# Flat timing of the top with every tile in place, by each level's final netlist and extracted
+# wires, at the slow and fast corners in both modes; a miss fails.
+FLAT_DIR := build/flat
+FLAT_SDC ?= $(TOP_SDC)
+FLAT_RESULTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT_DIR)/$(mode)_$(corner).txt))
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+flat-timing: $(FLAT_RESULTS)
+	cat $^
+$(FLAT_DIR)/%.txt: $(TOP_FINAL).def $(TILE_FINAL).def $(FLAT_SDC) scripts/flat_timing.tcl FORCE
+	@mkdir -p $(@D)
+	env $(call layout_env,$(call flat_corner,$*),$(TOP_LAYOUT_VTS),,$(MEMORY_LIBS),$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS)) \
+	TOP=$(TOP) TILE=$(TILE) TOP_NETLIST=$(TOP_FINAL).v TILE_NETLIST=$(TILE_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
+	TILE_SPEF=$(TILE_FINAL).spef SDC=$(FLAT_SDC) MODE=$(call flat_mode,$*) OUT=$(FLAT_DIR)/$* \
+	$(call layout,scripts/flat_timing.tcl,$(FLAT_DIR)/$*.log) || { rm -f $@; exit 1; }
+	@$(call clean_log,$(FLAT_DIR)/$*.log)
+	@test -s $@
+.PHONY: flat-timing

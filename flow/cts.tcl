@@ -1,0 +1,51 @@
+# Clock tree and timing repair after it, at the slow and fast corners together
+
+source flow/setup.tcl
+source flow/fences.tcl
+source flow/reports.tcl
+
+read_db $::env(PLACED).odb
+load_mode func
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+estimate_parasitics -placement
+
+# The tree: skew bounded, so that port paths stay near the registers' mean arrival, and the
+# sink slew kept under the sign-off limit at the slow corner.
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) $::env(CTS_CLUSTER_SIZE)
+set ::clock_tree_built 1
+
+# The constraints again: port delays now count from the registers' mean arrival.
+load_mode func
+estimate_parasitics -placement
+set reports [file dirname $::env(OUT)]/reports
+file mkdir $reports
+report_worst_slack -max -digits 1 > $reports/before_repair.txt
+report_worst_slack -min -digits 1 >> $reports/before_repair.txt
+report_tns -digits 1 >> $reports/before_repair.txt
+
+# Setup in the mission mode, then hold with the scan enable free, which times the shift paths and
+# the functional ones together. Setup repair sees the scan enable as a constant and may take hold
+# cells off its tree, so hold comes last again.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+load_mode shift
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+load_mode func
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+load_mode shift
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+load_mode func
+refence
+detailed_placement
+check_placement -verbose
+
+file mkdir [file dirname $::env(OUT)]
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+
+estimate_parasitics -placement
+write_reports $reports
+load_mode shift
+report_worst_slack -min -digits 1 > $reports/shift_hold.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/shift_hold.txt
+load_mode func
+check_gates $reports
