@@ -1,10 +1,14 @@
 # Clock tree and timing repair after it, at the slow and fast corners together
 
 source flow/setup.tcl
-source flow/fences.tcl
 source flow/reports.tcl
 
 read_db $::env(PLACED).odb
+# The units' fences have placed their logic. From the tree on, clock and repair cells stand
+# where they serve, also inside the strips, so the fences go.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 load_mode func
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
@@ -34,7 +38,6 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 load_mode shift
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 load_mode func
-refence
 detailed_placement
 check_placement -verbose
 

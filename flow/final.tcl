@@ -23,8 +23,10 @@ filler_placement [split $::env(FILL_CELLS) ,]
 global_connect
 check_placement -verbose
 set faults [wiring_faults]
-puts "final: $faults wiring faults"
-if {$faults > 0} { error "final: $faults wiring faults" }
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+set markers [count_markers $reports/final_drc.rpt]
+puts "final: $markers router markers, $faults wiring faults"
+if {$markers > 0 || $faults > 0} { error "final: $markers router markers and $faults wiring faults" }
 
 file mkdir [file dirname $::env(OUT)]
 write_db $::env(OUT).odb

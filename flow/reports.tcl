@@ -88,3 +88,12 @@ proc check_gates {reports} {
         error "constraints leave gaps, listed in $reports/check_setup.txt"
     }
 }
+
+# markers in a router's violation report
+proc count_markers {report} {
+    set markers 0
+    set file [open $report]
+    foreach line [split [read $file] \n] { if {[string match "violation type:*" $line]} { incr markers } }
+    close $file
+    return $markers
+}

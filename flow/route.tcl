@@ -1,7 +1,6 @@
 # Global routing, timing repair on the global routes, and detailed routing
 
 source flow/setup.tcl
-source flow/fences.tcl
 source flow/reports.tcl
 
 read_db $::env(CTS).odb
@@ -29,7 +28,6 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 load_mode shift
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 load_mode func
-refence
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 check_placement -verbose
@@ -45,8 +43,11 @@ load_mode func
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.txt
 set faults [wiring_faults]
-puts "route: $faults wiring faults"
 
 write_db $::env(OUT).odb
 write_def $::env(OUT).def
-if {$faults > 0} { error "route: $faults wiring faults after detailed routing" }
+
+# the stage fails on any marker the router leaves, or on a wiring fault
+set markers [count_markers $reports/route_drc.rpt]
+puts "route: $markers router markers, $faults wiring faults"
+if {$markers > 0 || $faults > 0} { error "route: $markers router markers and $faults wiring faults after detailed routing" }

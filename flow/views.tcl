@@ -13,5 +13,5 @@ set design [[ord::get_db_block] getName]
 file mkdir $::env(OUT)
 write_timing_model -library_name ${design}_$::env(LAYOUT_CORNER) -cell_name $design $::env(OUT)/${design}_$::env(LAYOUT_CORNER).lib
 if {$::env(LAYOUT_CORNER) eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $::env(OUT)/$design.lef
+    write_abstract_lef -bloat_occupied_layers $::env(OUT)/$design.abstract.lef
 }

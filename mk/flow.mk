@@ -93,7 +93,7 @@ $(TILE_PLACED).def: $(TILE_DIR)/place/inputs.sha
 	$(call clean_log,$(@D)/place.log)
 
 cts-tile: $(TILE_CTS).def
-$(TILE_DIR)/cts/inputs.sha: $(TILE_PLACED).def $(TILE_SDC) flow/setup.tcl flow/fences.tcl flow/reports.tcl flow/cts.tcl FORCE
+$(TILE_DIR)/cts/inputs.sha: $(TILE_PLACED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl FORCE
 	$(call stamp,$(call quote,$(TILE_CTS_SETTINGS)) $(TILE_LAYOUT_VTS))
 $(TILE_CTS).def: $(TILE_DIR)/cts/inputs.sha
 	env $(call quote,$(TILE_CTS_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) PLACED=$(TILE_PLACED) SDC=$(TILE_SDC) \
@@ -101,7 +101,7 @@ $(TILE_CTS).def: $(TILE_DIR)/cts/inputs.sha
 	$(call clean_log,$(@D)/cts.log)
 
 route-tile: $(TILE_ROUTED).def
-$(TILE_DIR)/route/inputs.sha: $(TILE_CTS).def $(TILE_SDC) flow/setup.tcl flow/fences.tcl flow/reports.tcl flow/route.tcl FORCE
+$(TILE_DIR)/route/inputs.sha: $(TILE_CTS).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/route.tcl FORCE
 	$(call stamp,$(call quote,$(TILE_ROUTE_SETTINGS)) $(TILE_LAYOUT_VTS))
 $(TILE_ROUTED).def: $(TILE_DIR)/route/inputs.sha
 	env $(call quote,$(TILE_ROUTE_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) CTS=$(TILE_CTS) SDC=$(TILE_SDC) \
@@ -123,14 +123,16 @@ $(TILE_FINAL).gds: $(TILE_FINAL).def flow/stream.tcl
 # Block views for the top, one session per corner, from the final tile with its extracted wires;
 # the slow session also writes the abstract.
 TILE_VIEW_LIBS := $(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).lib)
-views-tile: $(TILE_VIEW_LIBS)
+views-tile: $(TILE_VIEW_LIBS) $(TILE_VIEWS)/$(TILE).lef
 $(TILE_VIEWS)/inputs.sha: $(TILE_FINAL).def $(TILE_SDC) flow/setup.tcl flow/views.tcl FORCE
 	$(call stamp,$(TILE_LAYOUT_VTS))
 $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_VIEWS)/inputs.sha
 	env $(call TILE_LAYOUT_ENV,$*) FINAL=$(TILE_FINAL) SDC=$(TILE_SDC) OUT=$(TILE_VIEWS) \
 	$(call layout,flow/views.tcl,$(TILE_VIEWS)/views_$*.log)
 	$(call clean_log,$(TILE_VIEWS)/views_$*.log)
-$(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/$(TILE)_SS.lib
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/$(TILE)_SS.lib flow/trim_abstract.py
+	$(PYTHON) flow/trim_abstract.py --abstract $(TILE_VIEWS)/$(TILE).abstract.lef --out $@ \
+	    --open M6:south:$(patsubst SOUTH_M6_BAND=%,%,$(filter SOUTH_M6_BAND=%,$(TILE_FLOORPLAN_SETTINGS)))
 
 early-tile: $(TILE_PLACED).def
 	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_PLACED).def
@@ -190,7 +192,7 @@ $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 	$(call clean_log,$(@D)/place.log)
 
 cts-top: $(TOP_CTS).def
-$(TOP_DIR)/cts/inputs.sha: $(TOP_PLACED).def $(TOP_SDC) flow/setup.tcl flow/fences.tcl flow/reports.tcl flow/cts.tcl FORCE
+$(TOP_DIR)/cts/inputs.sha: $(TOP_PLACED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl FORCE
 	$(call stamp,$(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_VTS))
 $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 	env $(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) PLACED=$(TOP_PLACED) SDC=$(TOP_SDC) \
@@ -198,7 +200,7 @@ $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 	$(call clean_log,$(@D)/cts.log)
 
 route-top: $(TOP_ROUTED).def
-$(TOP_DIR)/route/inputs.sha: $(TOP_CTS).def $(TOP_SDC) flow/setup.tcl flow/fences.tcl flow/reports.tcl flow/route.tcl FORCE
+$(TOP_DIR)/route/inputs.sha: $(TOP_CTS).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/route.tcl FORCE
 	$(call stamp,$(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_VTS))
 $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 	env $(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) CTS=$(TOP_CTS) SDC=$(TOP_SDC) \
@@ -234,14 +236,15 @@ bumps: $(TOP_FLOORPLAN).def
 # Block views of the top, one session per corner, as for the tile
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
-views-top: $(TOP_VIEW_LIBS)
+views-top: $(TOP_VIEW_LIBS) $(TOP_VIEWS)/$(TOP).lef
 $(TOP_VIEWS)/inputs.sha: $(TOP_FINAL).def $(TOP_SDC) flow/setup.tcl flow/views.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_VTS))
 $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/inputs.sha
 	env $(call TOP_LAYOUT_ENV,$*) FINAL=$(TOP_FINAL) SDC=$(TOP_SDC) OUT=$(TOP_VIEWS) \
 	$(call layout,flow/views.tcl,$(TOP_VIEWS)/views_$*.log)
 	$(call clean_log,$(TOP_VIEWS)/views_$*.log)
-$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib flow/trim_abstract.py
+	$(PYTHON) flow/trim_abstract.py --abstract $(TOP_VIEWS)/$(TOP).abstract.lef --out $@
 
 place-all: place-tile place-top
 

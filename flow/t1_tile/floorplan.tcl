@@ -110,12 +110,38 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
 }
 set middle [expr {[llength $south] / 2}]
 set south [linsert $south $middle core_clk]
-set south_pitch $::env(SOUTH_PIN_PITCH)
-set x [expr {$width / 2 - ([llength $south] - 1) / 2.0 * $south_pitch}]
-foreach name $south {
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
-    set x [expr {$x + $south_pitch}]
+
+# The pins keep clear of the M5 straps of the grid (a VDD and a VSS strap in every strap pitch),
+# because the top reaches them from outside on M5 and a pin beside a strap is hemmed in.
+proc clear_of_straps {x} {
+    set pitch $::env(M5_STRAP_PITCH)
+    set pair_start [expr {$::env(M5_STRAP_OFFSET) - $::env(M5_STRAP_WIDTH) / 2.0 - $::env(STRAP_PIN_CLEARANCE)}]
+    set pair_end [expr {$::env(M5_STRAP_OFFSET) + 1.5 * $::env(M5_STRAP_WIDTH) + $::env(M5_STRAP_SPACING) + $::env(STRAP_PIN_CLEARANCE)}]
+    set phase [expr {fmod($x - $pair_start, $pitch)}]
+    expr {$phase >= $pair_end - $pair_start}
 }
+set track_pitch 0.048
+set track_offset 0.012
+set south_pitch $::env(SOUTH_PIN_PITCH)
+set positions {}
+set x [expr {$width / 2 - ([llength $south] - 1) / 2.0 * $south_pitch - 2 * $south_pitch}]
+set x [expr {$track_offset + ceil(($x - $track_offset) / $track_pitch) * $track_pitch}]
+while {[llength $positions] < [llength $south]} {
+    if {[clear_of_straps $x]} {
+        lappend positions $x
+        set x [expr {$x + $south_pitch}]
+    } else {
+        set x [expr {$x + $track_pitch}]
+    }
+}
+foreach name $south x $positions {
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
+}
+
+# The top reaches the channel-edge pins from below and lands its vias to M6 on them, so the tile
+# keeps M6 clear of signal wires in a band along that edge; the abstract opens the band.
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] 0 0 \
+    [ord::microns_to_dbu $width] [ord::microns_to_dbu $::env(SOUTH_M6_BAND)]
 
 # rows and taps
 # Rows are cut at the memories' halos, which keeps cells out of them.
