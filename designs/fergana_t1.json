@@ -47,11 +47,12 @@
       "+test=core_reset +case=top_config_change +reset_left=60 +ready=80 +seed=4",
       "+test=ring_reset +case=top_edges +reset_left=200 +ring_ns=10.083 +ring_ready=80 +seed=5",
       "+test=backpressure +case=top_cut +stall=3000 +ready=50 +gaps=20 +seed=6",
-      "+test=edges +case=top_edges +ready=70 +gaps=10 +seed=7",
+      "+test=edges +case=top_edges +burst_gap=120 +gaps=10 +seed=7",
       "+test=review +case=top_review +ready=50 +seed=8",
       "+test=corners +case=top_corners +ready=60 +gaps=10 +seed=9",
       "+test=core_reset +case=top_corners +reset_precinct=1 +ready=80 +seed=10",
-      "+test=ring_wait +case=top_ring_wait +hold=8000 +ready=80 +seed=11"
+      "+test=ring_wait +case=top_ring_wait +hold=8000 +ready=80 +seed=11",
+      "+test=stream +case=top_corners +burst_gap=150 +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -88,8 +88,9 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
      - with ``pkt_ready`` low, precinct P is allocated and its records are freed; two more sparse 15-plane blocks wrap the
        pool and overwrite P's first record before the header builder reads P's pass lengths
      - serious
-     - records are freed only after the header builder has read the block's pass lengths (INFO), in stream order
-     - top run ``backpressure``; tile run ``records``
+     - records are freed only after the header builder has read the block's body (DATA), in stream order; freeing
+       them at INFO was still too early, since DATA reads the pass lengths (top run ``stream`` failed on it)
+     - top runs ``backpressure`` and ``stream``; tile run ``records``
    * - 2
      - a block that is all significant after its first cleanup has empty significance propagation and cleanup passes with
        no decision to carry an end-of-pass mark, so 16 passes never end

@@ -637,8 +637,8 @@ again. At most eight precincts are in the cluster at once.
 
 A tile codes its blocks in load order. A block starts when it is fully loaded and its 3P - 2 records fit in the record
 pool, which allocates and frees records in order, contiguous modulo 128. Records are freed when the header builder has read
-the block's pass lengths (request INFO), never earlier. Output words are freed when the block's body has been read
-(request DATA).
+the block's body (request DATA), or at its INFO when its truncation point is 0, never earlier, because the body is
+found from the pass lengths. Output words are freed at the same point.
 
 Request and response chains
 ---------------------------

@@ -102,8 +102,8 @@ Tile
      - answers threshold, information and data requests from the request chain onto the response chain
 
 A tile codes its blocks in load order. A block starts when it is loaded and its records fit in the pool, so three typical
-blocks are held at once and a tile that holds a short block of an unfinished precinct keeps coding. Records are freed when
-the header builder has read the block's pass lengths, and output words when the block's body has been read. A block waits
+blocks are held at once and a tile that holds a short block of an unfinished precinct keeps coding. Records and output words
+are freed when the header builder has read the block's body. A block waits
 for output space only while a block of an older precinct holds words in the ring; otherwise it is cut after its last
 complete pass and the cut is counted, so a precinct never waits on itself.
 

@@ -139,7 +139,7 @@ driven by one unit.
      - hull engine
      - every record is final; ``st_done`` is pulsed, with ``st_cut`` if the block was cut
    * - records freed
-     - INFO answered
+     - the cycle after the entry is released
      - the record count is returned to the pool
    * - released
      - DATA answered to the end of the body, or INFO with a truncation point of 0
@@ -272,8 +272,8 @@ INFO
 ----
 
 INFO sends the counts beat and then reads records 0 to n - 1, forming each pass length as the difference of consecutive
-cumulative lengths, four to a beat. The records of the block are freed after the last beat. When n = 0 the counts beat
-is the only one and the entry is also released, because the block has no body to read.
+cumulative lengths, four to a beat. The records stay in the pool, because DATA finds the body from them. When n = 0
+the counts beat is the only one and the entry is also released, because the block has no body to read.
 
 DATA
 ----

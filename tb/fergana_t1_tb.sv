@@ -85,6 +85,7 @@ module fergana_t1_tb;
   int reset_left = 300;
   int hold_cycles = 0;
   int reset_precinct = -1;
+  int burst_gap = 0;
 
   int errors = 0;
   int reported = 0;
@@ -700,13 +701,28 @@ module fergana_t1_tb;
   int stall_left = 0;
   bit force_ready = 0;
   bit hold_ready = 0;
+  int burst_words = 0;
+  int burst_pause = 0;
 
+  // In burst mode pkt_ready is high until one to eight words are taken, then low for burst_gap cycles, so the header
+  // builder sizes its next DATA request against a packet queue that does not drain.
   always @(posedge core_clk) begin : pkt_ready_driver
     #(core_period_ns * 0.43);
+    if (burst_words > 0 && pkt_valid_s && pkt_ready_s) begin
+      burst_words--;
+      if (burst_words == 0)
+        burst_pause = burst_gap;
+    end
     if (hold_ready) begin
       pkt_ready = 1'b0;
     end else if (force_ready) begin
       pkt_ready = 1'b1;
+    end else if (burst_gap > 0) begin
+      if (burst_words == 0 && burst_pause > 0)
+        burst_pause--;
+      else if (burst_words == 0)
+        burst_words = $urandom_range(8, 1);
+      pkt_ready = burst_words > 0;
     end else if (stall_cycles > 0) begin
       if (stall_left > 0) begin
         stall_left--;
@@ -1496,6 +1512,7 @@ module fergana_t1_tb;
     void'($value$plusargs("reset_left=%d", reset_left));
     void'($value$plusargs("hold=%d", hold_cycles));
     void'($value$plusargs("reset_precinct=%d", reset_precinct));
+    void'($value$plusargs("burst_gap=%d", burst_gap));
     void'($urandom(seed));
     note($sformatf("test %s, case %s, core %.3f ns, ring %.3f ns, seed %0d", test_name, case_name, core_period_ns,
                    ring_period_ns, seed));

@@ -781,6 +781,7 @@ module t1_tile_tb;
   int groups_allowed = MAX_JOBS;
   realtime info_time [MAX_JOBS];
   longint body_read_cycle [MAX_JOBS];
+  int body_hold = 0;
 
   task automatic read_group(int g);
     int slot = group_slot[g];
@@ -866,6 +867,16 @@ module t1_tile_tb;
     end
     if (load_foreign && !abort_jobs)
       foreign_response();
+
+    // A held body read keeps the group's records in the pool, so no waiting block may code meanwhile
+    if (body_hold > 0) begin
+      longint quiet = decisions_seen;
+      repeat (body_hold) @(posedge core_clk);
+      if (decisions_seen != quiet)
+        fail($sformatf("%0d decisions coded while the records in the pool still had their body unread",
+                       decisions_seen - quiet));
+      body_hold = 0;
+    end
     foreach (members[i])
       if (!abort_jobs) begin
         data_request(members[i], point[members[i]]);
@@ -995,7 +1006,7 @@ module t1_tile_tb;
       fail("the tile saw no reset in mid-traffic");
   endtask
 
-  // Six all-refinement blocks held unread: the sixth waits for records until the first is read
+  // Six all-refinement blocks held unread: the sixth waits for records until the first block's body is read
   task automatic test_records();
     int pattern[$];
     int b = -1;
@@ -1026,6 +1037,7 @@ module t1_tile_tb;
         if (decisions_seen != quiet_from || jobs_done != 5)
           fail($sformatf("the sixth block coded %0d decisions while its records were not free",
                          decisions_seen - quiet_from));
+        body_hold = 2000;
         hold_readback = 0;
       end
     join
@@ -1033,6 +1045,8 @@ module t1_tile_tb;
     check_counts();
     if (job_done_time[5] < info_time[0])
       fail("the sixth block finished before the first block's records were freed");
+    if (body_hold != 0)
+      fail("the first block's body read was never held");
   endtask
 
   // Ring words of a case block that is not cut, seven bytes a word and a partial word at the end of each pass

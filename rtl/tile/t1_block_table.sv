@@ -1,7 +1,8 @@
 // Block table. Six entries are used as a queue in load order: a descriptor opens an entry, the load unit marks it
 // loaded, the coder takes it once its records fit in the pool, the estimator closes and finishes it, and the
-// readback fixes its truncation point, reads its lengths (which frees its records) and its body (which releases
-// it). Entries leave in order, and each leaving entry frees its ring words. A credit goes back to the distributor
+// readback fixes its truncation point, reads its lengths and then its body, which releases the entry and frees its
+// records, since the body read still needs the pass lengths. Entries leave in order, and each leaving entry frees
+// its ring words. A credit goes back to the distributor
 // whenever a bank and an entry are both free beyond the credits already given.
 module t1_block_table (
   input  logic        clk,
@@ -189,7 +190,7 @@ module t1_block_table (
                   && ({2'b0, records_used} + {4'b0, code_view.records} <= 10'd128);
   assign start_now = can_start && code_view.planes != '0;
   assign start_empty = can_start && code_view.planes == '0;
-  assign free_records = free_view.valid && free_view.info_done && !free_view.records_freed;
+  assign free_records = free_view.valid && free_view.released && !free_view.records_freed;
   assign retire = retire_view.valid && retire_view.released && retire_view.records_freed;
 
   assign credit = {1'b0, credits_out} + {1'b0, banks_busy} < 3'd2
