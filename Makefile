@@ -11,6 +11,10 @@ LEVELS := t1_tile fergana_t1
 
 include mk/flow.mk
 -include mk/bench.mk
+include mk/scan.mk
+include mk/reset.mk
+include mk/targets.mk
+include mk/latency.mk
 
 .PHONY: all test model-test vectors unit
 
@@ -35,28 +39,67 @@ mutants-%:
 LEVEL_tile := t1_tile
 LEVEL_top := fergana_t1
 
+# line and branch coverage over every bench run of a level
+COVERAGE_CORES ?= 4
+
+coverage-%:
+	$(SIGNOFF) run signoff/$(LEVEL_$*).toml --only coverage -j $(COVERAGE_CORES) --out build/signoff/$(LEVEL_$*).coverage
+
 # unit benches of the RTL units
 unit:
 	for bench in tb/unit/*/run.sh; do bash $$bench || exit 1; done
 
-# the continuous-integration set: model, benches, the flow through placement with its gates,
-# equivalence of the placed tile, the read latency on the synthesized buffer, early sign-off of
-# both levels, floorplan checks and mutants
-CI_STEPS := model-test bench signoff-fast-tile signoff-fast-top place-all check-tile check-top \
-            equiv-tile latency early-tile early-top mutants-tile mutants-top
+# the continuous-integration set: model, benches, coverage, the flow through placement with its gates,
+# floorplan checks, equivalence of the placed tile, the read latency on the synthesized buffer, early
+# sign-off of both levels, the flow to GDS, the project's own checks on the final layouts (each with
+# its run on a bad input), and mutants
+CI_STEPS := model-test bench signoff-fast-tile signoff-fast-top coverage-tile coverage-top place-all check-tile \
+            check-top equiv-tile latency early-tile early-top final-tile views-tile final-top \
+            flat-timing flat-timing-bad scan-tile scan-top scan-tile-bad reset-x-tile reset-x-top \
+            reset-x-tile-fault reset-x-top-fault latency-final latency-final-bad targets-layout targets-bad \
+            mutants-tile mutants-top
 
 test:
 	scripts/run_steps.sh $(CI_STEPS)
 
-# layout pictures for the README, drawn by OpenROAD from the placed DEFs
+# layout pictures for the README, drawn by OpenROAD from the final DEFs
 picture_env = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(call kit_lefs,$(1))" MACRO_LEFS="$(2)" WIDTH=480
 
-pictures: runs/t1_tile_placed.png runs/fergana_t1_placed.png
+pictures: runs/t1_tile_final.png runs/fergana_t1_final.png
 
-runs/t1_tile_placed.png: $(TILE_PLACED).def flow/picture.tcl
+runs/t1_tile_final.png: $(TILE_FINAL).def flow/picture.tcl
 	$(call picture_env,$(TILE_LAYOUT_VTS),$(MEMORY_LEFS)) DEF=$< PICTURE=$@ \
 	openroad -no_splash -exit flow/picture.tcl > build/picture_tile.log 2>&1
 
-runs/fergana_t1_placed.png: $(TOP_PLACED).def flow/picture.tcl
+runs/fergana_t1_final.png: $(TOP_FINAL).def flow/picture.tcl
 	$(call picture_env,$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS)) DEF=$< PICTURE=$@ \
 	openroad -no_splash -exit flow/picture.tcl > build/picture_top.log 2>&1
+
+# Sign-off from a clean checkout: every level to GDS, the whole sign-off run of each level (the
+# tile first, since the top's check of levels reads the tile's run), then the project's own
+# checks of what the command does not measure. Steps go on after a failure and are counted.
+SIGNOFF_STEPS := final-tile views-tile final-top views-top signoff-tile signoff-top \
+                 flat-timing flat-timing-bad scan-tile scan-top scan-tile-bad reset-x-tile reset-x-top \
+                 reset-x-tile-fault reset-x-top-fault latency-final latency-final-bad targets targets-bad
+
+.PHONY: signoff signoff-tile signoff-top handoff
+signoff:
+	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+signoff-tile: final-tile
+	$(SIGNOFF) run signoff/t1_tile.toml
+
+signoff-top: final-top views-top
+	$(SIGNOFF) run signoff/fergana_t1.toml
+
+# Hand-off views of each level: GDS, abstract LEF, Liberty per corner, netlist, SPEF and the
+# constraints, copied from the final build
+HANDOFF := build/handoff
+handoff: final-tile views-tile final-top views-top
+	for level in $(TILE) $(TOP); do \
+	    rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level && \
+	    cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.spef \
+	       build/$$level/final/$$level.def build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib \
+	       constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*

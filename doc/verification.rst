@@ -119,7 +119,7 @@ Runs
      - ``top_edges``
      - blocks of 1x1, 5x32, 32x3 and one-column right halves, all-zero blocks (empty packet), an absent slot, 15 planes
        with M_b 16; then a block deeper than its M_b (``ERROR`` bit 2) and a precinct whose only beat lacks
-       ``coef_last`` (``ERROR`` bit 1), whose packets are not compared
+       ``coef_last`` (``ERROR`` bit 1), whose packets are not compared; ``pkt_ready`` in bursts
      -
    * - ``review``
      - ``top_review``
@@ -145,6 +145,11 @@ Runs
        the next precincts find their tiles' rings full of unread words; at the end of the hold no coder may take
        an entry for 1,000 cycles while blocks remain uncoded, and no block may be cut
      -
+   * - ``stream``
+     - ``top_corners``
+     - ``pkt_ready`` in bursts with gaps of 150 cycles, so that a tile codes newer blocks and wraps its record pool
+       while the header builder waits between a block's INFO and its DATA
+     - 1
 
 Tile testbench
 ==============
@@ -195,7 +200,8 @@ its own sums against the model's ``thresh.hex``:
      - the same with ``tile_id`` 0 and gaps on the load chain
    * - ``records``
      - six copies of the all-refinement block, none read back: the sixth does not code while its 25 records do not fit
-       in the pool, and starts once INFO of the first has freed its records
+       in the pool, nor in the 2,000 cycles between the first block's INFO and its body read, and starts once that
+       body read has freed the first block's records
    * - ``reset``
      - ``rst_n`` while blocks are coded and read back, then the whole case again with two fresh credits
    * - ``workload``
@@ -220,12 +226,177 @@ cycles.
 The netlist must keep ``t1_coef_buffer`` as a module of its own. Verilator cannot run the kit's flip-flop models, whose
 edge tables it does not support.
 
+Read latency on the final netlist
+=================================
+
+``make latency-final`` measures the same latency inside the routed tile netlist (``build/t1_tile/final/t1_tile.v``, or
+the file given by ``LATENCY_FINAL_NETLIST``). The tile runs in the four-state simulator at zero delay, with the kit's cell
+models, our memory models and our clock gate model for every gate size and flavour. The bench
+``tests/latency/final_latency_tb.sv`` drives only the tile's ports. It loads four blocks on the load chain against
+credits, with idle cycles and beats of other tiles in between, and the tile codes them, so the load side writes one bank
+while the coder reads the other. Every stripe column of the four blocks holds a different word, so two reads in a row
+never return the same word.
+
+The netlist is flat, but the buffer's registers keep their RTL names and the macros their instance paths.
+``scripts/latency_final.py`` finds the ``rd_en`` input register (``u_coef_buffer.read_issued``), the 64 flops of the data
+register (``u_coef_buffer.rd_data``) and both bank macros in a copy of the netlist, and writes a probe that reads them by
+hierarchical reference. A scan flop has only QN, so its value is the inverse of that pin. Just before every clock edge
+the bench looks at the probe:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - how it is seen
+   * - read taken at edge n
+     - the ``rd_en`` register is high after edge n
+   * - bank read
+     - ``ce_in`` high and ``we_in`` low at a macro; the word expected is the last one written to that address
+   * - bank write
+     - ``ce_in`` and ``we_in`` high at a macro; address and data must be those of the beat sent for them
+   * - word registered at edge m
+     - the data register changes at edge m
+
+Reads leave in order, so each change of the data register belongs to the oldest read outstanding, and m - n is that
+read's latency. The run fails on a wrong word, on a change with no read outstanding, on a read that has no word after
+16 edges, on an unknown ``rd_en`` register or bank enable, when the reads differ from P x W x ceil(H/4) summed over the
+blocks (2,032), and when the longest latency exceeds ``LATENCY_FINAL_LIMIT`` (4 cycles). A missing netlist, register or
+macro fails it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - reads checked
+     - latency (cycles)
+     - reads beside a write of the other bank
+     - run time
+   * - final tile
+     - 2,032
+     - 2 for every read
+     - 100
+     - 6 s
+   * - placed tile
+     - 2,032
+     - 2 for every read
+     - 100
+     - 5 s
+
+``make latency-final-bad`` shows that the check fails on bad input. It passes only when all three runs below fail for
+their own reason. The two faulty netlists are copies of the final one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - result
+   * - final netlist, limit 1 cycle
+     - all 2,032 reads at 2 cycles, fails on the limit
+   * - one register behind each bank's ``rd_out``
+     - the data register takes the bank's output of one access earlier, so the first read hands the coder an unknown
+       word. The ``rd_en`` register is unknown from edge 139 and a wrong word is registered at edge 141. The run stops
+       16 edges after the first unknown.
+   * - the same registers, with the load enable and bank select of the data register also one edge later, against a
+       limit of the latency that the first run measured (2)
+     - all 2,032 reads at 3 cycles with the right words, fails on the limit
+
+The third copy also clears the data register in reset. Its coder still takes the word two edges after the read, one edge
+before the register is loaded, and an unknown word there would spread through the coder and stop its reads. The three
+runs take 23 s together, each on four threads.
+
+Scan shift simulation
+=====================
+
+``make scan-tile`` and ``make scan-top`` shift patterns through every scan chain of a layout netlist in the four-state
+simulator at zero delay, with the kit's cell models and our memory and clock gate models. Every clock gate size and
+flavour runs on our one clock gate model, because the layout resizes the gates. The top runs with its tile instances
+taken from the tile's netlist. Both targets default to the final netlists, and ``SCAN_STAGE=place`` (or
+``SCAN_TILE_NETLIST`` and ``SCAN_TOP_NETLIST``) selects others. Everything is written under ``build/scan``.
+
+``scripts/scan_shift.py`` first traces each chain back from ``scan_out[i]`` through buffers, inverters, scan flops and
+tile instances to ``scan_in[i]``, and counts its flops (the length L) and its inversions. Every scan flop inverts, since
+it has only QN. The trace fails when a chain starts at another input or passes any other cell, when a flop's scan enable
+does not come from ``scan_en`` or its clock from a clock port without inversion, when a chain mixes clocks, and when a
+scan flop or a tile chain is left on no chain or a flop of another kind is present. At the top it also fails unless
+chains 2t and 2t + 1 pass through tile t, chain 2N holds the top's own ``core_clk`` flops and chain 2N + 1 its
+``ring_clk`` flops.
+
+From the trace the script fills in ``tb/scan/scan_shift_tb.sv``. The bench holds ``scan_en`` high and the reset pins
+asserted, ties every other input low, and runs ``core_clk`` at the 10 ns shift period and ``ring_clk`` at 12.5 ns. The
+ring clock is kept off a multiple of the core clock, so a chain that crossed the domains would slip bits. Each chain
+takes a new pseudo-random bit before every rising edge of its own clock, for twice the longest chain of that clock plus
+64 edges. After edge n, from n = L on, the output read at the falling edge must be the bit taken at edge n - L + 1,
+inverted when the chain holds an odd number of inversions. An X counts as a failure. A chain passes when more than L
+bits were compared and all of them matched.
+
+The placed netlists pass on every chain, the tile in about 10 s and the top in under a minute. The final tile netlist,
+with its clock tree and hold buffers, passes with the same lengths and inversions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops
+     - inversions
+     - clock
+   * - ``t1_tile``
+     - 0, 1
+     - 3,224 each
+     - even
+     - ``core_clk``
+   * - ``fergana_t1``
+     - 0 to 11, chain k of tile t on 2t + k
+     - 3,224 each
+     - even
+     - ``core_clk``
+   * - ``fergana_t1``
+     - 12
+     - 6,053
+     - odd
+     - ``core_clk``
+   * - ``fergana_t1``
+     - 13
+     - 1,079
+     - odd
+     - ``ring_clk``
+
+``make scan-tile-bad`` shows that the check fails on bad input. It writes two faulty copies of the tile netlist and
+passes only when both are rejected. In the first copy, a flop halfway along chain 1 takes its predecessor's scan input,
+so the predecessor leaves the chain. The trace reports that flop on no chain. Simulated against the chains traced in the
+good netlist, chain 1 then fails from edge 3,224 on, with 1,624 of 3,289 bits wrong. In the second copy, the test
+enable of the coder's clock gate is tied low. The trace cannot see this, but the simulation reads X on all 3,289
+compared bits of both chains.
+
 Running
 =======
 
 ``scripts/run_bench.sh`` builds both benches as the sign-off command does and runs every run that the design
 descriptions (``designs/fergana_t1.json``, ``designs/t1_tile.json``) list with ``+period_ns=1.111``, printing each verdict, the figures and the time of all runs together.
 The runs of each bench must stay under 40 seconds together.
+
+Coverage
+========
+
+The sign-off command's coverage check runs every run of a bench with line and branch coverage of the RTL.
+``make coverage-tile`` and ``make coverage-top`` run it for one level each, and CI runs both. Each level must reach
+90% of its lines and of its branches, counting every module once however many instances it has. What no run reaches is
+listed in ``coverage/uncovered.txt`` under ``build/signoff/t1_tile.coverage`` or ``build/signoff/fergana_t1.coverage``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - ``t1_tile``
+     - 97.7% (1,731 of 1,772)
+     - 96.8% (792 of 818)
+   * - ``fergana_t1``
+     - 98.0% (3,062 of 3,123)
+     - 96.9% (1,401 of 1,446)
 
 Mutation check
 ==============
@@ -256,14 +427,198 @@ nothing that a legal stimulus can show, and are left as survivors:
    * - the ring scan bound that the readback loads for DATA (``t1_readback``), when flops start at all ones
      - the bound then stays at 511, which a correct scan never reaches; from a start of zeros every DATA run fails
 
-One survivor of the six-tile draw is not of these kinds and still wants a better test: bit 2 of
-``packet_free - 3`` stuck at 0 in the header builder's DATA request size (``ft_header_builder``, line 160). It asks a tile
-for fewer or more beats than the packet queue can take while ``pkt_ready`` is low; no run yet holds ``pkt_ready`` low at
-the moment a DATA request is sized with five to seven free words.
+The header builder (``ft_header_builder``) asks a tile for three DATA beats fewer than the free words of its packet
+queue, or for eight beats when the queue is empty, so that the answer fits even if ``pkt_ready`` stays low. A wrong size
+shows only when the queue stands still from the request to the end of its answer, which random ``pkt_ready`` seldom
+does. The ``edges`` run therefore drives ``pkt_ready`` in bursts (``+burst_gap=120``): high until one to eight words
+have been taken, then low for 120 cycles, so DATA requests are sized at many fill levels of a queue that does not drain.
+For example, with bit 2 of ``packet_free - 3`` stuck at 0, seven free words give a request of zero beats, which a tile
+answers with up to sixteen beats. The queue overflows, body bytes are lost and the packet differs from the model's. With
+eight to ten free words the same mutant asks for one to three beats instead of five to seven, which only costs time.
 
 Not covered
 ===========
 
-The benches do not cover scan shift, the floorplan items of the review (R8, R9) or a status read made while the core is
-in reset, which the specification leaves open. A write to a core status register is not sent either, since the value of
-its response is not specified.
+The benches do not cover the floorplan items of the review (R8, R9) or a status read made while the core is in reset,
+which the specification leaves open. A write to a core status register is not sent either, since the value of its
+response is not specified. Scan shift is checked on the layout netlists alone, by the scan shift simulation.
+
+Four-state reset run
+====================
+
+The layout netlists of the tile and the top are run in the four-state simulator from an unknown start, at zero delay,
+with the kit's cell models and our models of the memories and of the clock gate. Every clock gate size and flavour
+runs on that one model, because the layout resizes the gates. The run shows that reset alone brings every control
+output to a known value. Inputs stay idle (valid low, data zero, ``pkt_ready`` and ``ring_out_ready`` high) and
+``scan_en`` is low. The top runs its six tile instances on the tile's netlist.
+
+Before the first clock edge the bench reads the three clock gate latches of every tile and every flop that their
+clocks reach through the clock tree (4,908 per tile). It fails unless all of them are unknown, so a simulator that
+starts its registers at 0 cannot pass. ``scripts/reset_x.py`` finds these flops in the netlist and writes the probe.
+
+Every control output is sampled in the middle of each cycle of its own clock and must be 0 or 1 from the edge given
+below until the end of the run. The top's handshake outputs and all the tile's checked outputs must also be low from
+that edge until the second edge after the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - level
+     - outputs
+     - known from
+     - measured on the placed netlist
+   * - tile
+     - ``ld_out_valid``, ``ld_out_desc``, ``rq_out_valid``
+     - 4th edge of ``rst_n`` low
+     - 1st edge
+   * - tile
+     - ``rs_out_valid``, ``st_credit``, ``st_done``, ``st_cut``, ``st_decision``, ``st_busy``
+     - 4th edge
+     - 2nd edge
+   * - tile
+     - ``rs_out_last``
+     - 4th edge
+     - 3rd edge
+   * - top
+     - ``coef_ready``, ``pkt_valid`` (handshake)
+     - 3rd core edge
+     - 3rd core edge
+   * - top
+     - ``pkt_first``, ``pkt_last``
+     - 4th core edge
+     - 4th core edge
+   * - top
+     - ``ring_in_ready``, ``ring_out_valid`` (handshake)
+     - 3rd ring edge
+     - 3rd ring edge
+
+The top's handshake outputs are cleared by the second synchronizer stage and its other outputs by the third, so the
+edges above are the earliest that the interface allows. ``pkt_bytes`` and the data outputs (``ld_out_tile``,
+``ld_out_data``, ``rq_out_data``, ``rs_out_data``, ``pkt_data``, ``ring_out_data``) are not checked, because the
+interface defines them only in a beat whose valid is high. ``scan_out`` is left out too, since it carries a chain only
+while ``scan_en`` is high. The run prints their unknown bits at the end. ``ring_out_data`` stays unknown (48 of 48 bits)
+while ``ring_out_valid`` is low, and ``scan_out`` has 12 of 14 bits unknown at the top and both bits at the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - level
+     - reset and window
+     - cycles checked
+     - result
+   * - tile
+     - ``rst_n`` low for 16 cycles, then 200 cycles after the release
+     - 213
+     - pass
+   * - top
+     - both pins low for 16 ring cycles (141 core cycles) and released together, then 80 ring cycles; ``coef_ready``
+       rises 39 core cycles after the release, once the configuration reload has been taken
+     - 861 core, 94 ring
+     - pass
+
+``make reset-x-tile`` and ``make reset-x-top`` run the check on the routed netlists, or on others given by
+``RESET_X_TILE_NETLIST`` and ``RESET_X_TOP_NETLIST``. A run fails on an unknown or high sample, on a start state that
+is not unknown, on a missing netlist, and on a simulation that does not finish with a pass (within 15 minutes). Each
+run takes 4 to 15 seconds on four threads.
+
+``make reset-x-tile-fault`` and ``make reset-x-top-fault`` run the same check on a copy of the netlist in which the flop
+behind ``rs_out_valid`` (tile) or ``pkt_valid`` (top) takes its D from an undriven net, and pass only when the check
+fails on that output. On the placed netlists ``rs_out_valid`` was unknown in all 213 checked cycles and ``pkt_valid`` in
+all 861. With ``RESET_X_TILE_FAULT='--gate u_code_gate'`` and ``RESET_X_TILE_FAULT_OUTPUT=st_busy`` the coder's clock
+gate enable is left undriven instead. ``st_decision`` and ``st_busy`` then stay known through the reset but become
+unknown from the second cycle after the release.
+
+Layout targets
+==============
+
+``make targets`` holds the final layouts of both levels to the targets that the sign-off command does not measure. These
+are the SLVT share, the tile's starting utilization, the channels between tiles, the die aspect, the split of the IR-drop
+budget between the levels and the memory counts. ``scripts/check_targets.py`` reads the final DEFs of the tile and the
+top up to the end of their components, the tile's abstract for its size, the cell and memory LEFs for the areas, the
+tile's floorplan log, and the reports of the whole sign-off runs of both levels. Each item prints one line with its
+figure (``pass``, ``FAIL``, or ``info`` for a figure without a limit), and the run ends in ``TARGETS PASS`` or
+``TARGETS FAIL``. A missing or unreadable input fails every item that needs it, so the check fails until the top has a
+final layout and a whole sign-off run. The output is kept in ``build/targets/targets.txt``. ``TARGETS_TILE_DEF``,
+``TARGETS_TOP_DEF``, ``TARGETS_FLOORPLAN_LOG``, ``TARGETS_TILE_REPORT`` and ``TARGETS_TOP_REPORT`` select other inputs.
+
+Cells here are standard cells. Fillers, decaps and tap cells are not counted, nor are memories and tile instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - rule
+   * - ``slvt/chip``
+     - SLVT cells are at most 28% of the chip's cells, which are the top's own cells and the tile's cells once for every
+       tile instance; the share of each level is printed too
+   * - ``utilization/floorplan``
+     - the cell area after the scan swap and the memory area over the tile's core, as the floorplan log gives them, is
+       54% within one point
+   * - ``utilization/final``
+     - printed only: the cells and tap cells of the final tile and its memories over the core, without fillers and decaps
+   * - ``channel/A/B``
+     - for every two tiles side by side in a row and every two facing each other across the central channel, the gap
+       is more than 0 and at most 12 um
+   * - ``aspect``
+     - the die is a rectangle, and its width over its height is 2.0 within 0.1
+   * - ``ir/LEVEL``
+     - the worst rail drop in the level's sign-off report is within the level's share in its limits file (1.0% in the
+       tile, 2.0% at the top)
+   * - ``ir/LEVEL/layout``
+     - the sign-off run read the DEF under check, whose SHA-256 must be among the report's inputs
+   * - ``ir/sum/RAIL``
+     - the tile's and the top's drops on each rail add up to at most 3%
+   * - ``macros/t1_tile``
+     - exactly three ``fakeram_256x64`` and two ``fakeram7_64x28``
+   * - ``macros/fergana_t1``
+     - exactly ``N_TILES`` tile instances and no memory outside them
+   * - ``macros/withdrawn``
+     - no ``fakeram_256x128`` in either layout
+
+The final stage of the top had not completed when the check was first run, so the top was measured on its routed DEF
+(``TARGETS_TOP_DEF=build/fergana_t1/route/fergana_t1.def``), with the final tile. A run takes about 3 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - item
+     - figure
+     - result
+   * - SLVT share
+     - tile 0.45% (138 of 30,338), top 3.90% (1,714 of 43,989), chip 1.12% (2,542 of 226,017)
+     - pass
+   * - floorplan utilization
+     - 53.89% (4,389.8 um2 of cells and 2,282.3 um2 of memories in 129.168 x 95.850 um)
+     - pass
+   * - final utilization
+     - 56.85% (4,756.6 um2 of cells and taps)
+     - printed
+   * - channels
+     - 9.984 and 10.032 um in each row, 11.976 um across the central channel
+     - pass
+   * - aspect
+     - 2.000 (455.780 x 227.880 um)
+     - pass
+   * - tile IR drop
+     - 1.520% on VSS and 1.512% on VDD, from a sign-off run on an earlier final tile
+     - fail
+   * - top IR drop and sum
+     - no whole sign-off run of the top yet
+     - fail
+   * - memories
+     - three ``fakeram_256x64`` and two ``fakeram7_64x28`` in each of six tiles, none at the top, 30 over the chip
+     - pass
+
+``make targets-bad`` shows that the check fails on bad input. It writes altered copies under ``build/targets/bad``.
+Every second LVT cell of the tile is renamed to its SLVT twin, the floorplan log's cell area is raised by 10%,
+``g_tile[1]`` is moved 5 um east, the die is made 10% wider, and one ``fakeram_256x128`` is placed at the top. The
+reports give 1.2% (VDD) and 1.1% (VSS) in the tile and 1.9% and 1.8% at the top. The same check on the real layouts
+with passing reports gives the items that fail already. The target passes only when the altered run fails on exactly
+these and eight more: ``slvt/chip`` (41.2%), ``utilization/floorplan`` (57.4%), the channel between ``g_tile[0]`` and
+``g_tile[1]`` (14.98 um), ``aspect`` (2.20), ``ir/t1_tile``, ``ir/sum/VDD`` (3.1%), ``macros/fergana_t1`` and
+``macros/withdrawn``. On the routed top it passed in this way, with no item failing on the real layouts. The narrowed
+channel on the other side of the moved tile (5.03 um) and the VSS sum (2.9%) pass, as they must.

@@ -266,3 +266,13 @@ $(FLAT_DIR)/%.txt: $(TOP_FINAL).def $(TILE_FINAL).def $(FLAT_SDC) scripts/flat_t
 	@$(call clean_log,$(FLAT_DIR)/$*.log)
 	@test -s $@
 .PHONY: flat-timing
+
+# The check on a bad input: the top's constraints with the core clock cut to 800 ps must fail.
+flat-timing-bad:
+	@mkdir -p build/flat_bad
+	sed 's/set core_period 1111.0/set core_period 800.0/' $(TOP_SDC) > build/flat_bad/$(TOP).sdc
+	grep -q 'set core_period 800.0' build/flat_bad/$(TOP).sdc
+	! $(MAKE) --no-print-directory FLAT_DIR=build/flat_bad FLAT_SDC=build/flat_bad/$(TOP).sdc build/flat_bad/func_SS.txt
+	grep -q 'flat timing: func SS fails' build/flat_bad/func_SS.log
+	@echo "flat-timing-bad: the cut clock failed, as it must"
+.PHONY: flat-timing-bad
