@@ -1,4 +1,4 @@
-include = "signoff/fergana_t1.limits.toml"
+include = ["signoff/fergana_t1.limits.toml", "signoff/fergana_t1.bumps.toml"]
 design = "designs/fergana_t1.json"
 patience = 4
 
