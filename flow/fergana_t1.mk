@@ -26,12 +26,13 @@ TOP_CLOCK_LAYERS := M4-M7
 # the south margin, where the configuration sets are equally far from both strips. The strips
 # are widened until the die is about twice as wide as it is high, and share that width by the
 # size of their units: the allocator and header builder have about two and a half times the
-# distributor's cells and far more wires.
+# distributor's cells and far more wires. The macro placer puts each tile on the track grid, up to
+# 0.05 um further out, so the central channel is asked 0.1 um under its limit of 12 um.
 TOP_FLOORPLAN_SETTINGS := \
     N_TILES=$(N_TILES) \
     TILE_CHANNEL=10.0 \
     TILE_CHANNEL_MAX=12.0 \
-    CENTRAL_CHANNEL=12.0 \
+    CENTRAL_CHANNEL=11.9 \
     SOUTH_MARGIN=20.0 \
     SOUTH_FENCE_WIDTH=160.0 \
     NORTH_MARGIN=4.0 \
