@@ -38,5 +38,27 @@ reason = "scan chains are stitched after the first global placement"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
 reason = "reset pins, sampled by a three-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack_q", "u_config.reload_q", "u_ring_node.error_ack_q", "u_ring_node.stat_req_q", "u_ring_node.update_req_q", "u_status.ack_q", "u_status.req_q"]
+reason = "request and acknowledge flags of the four-phase handshakes between the ring node and the core (configuration update, reload, status read, error report); each is held until its answer comes back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.update_data"]
+to = ["u_config.set_q"]
+reason = "configuration update held by the ring node from its request until the core acknowledges; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.stat_addr"]
+to = ["u_status.stat_data"]
+reason = "status address held by the ring node with its read request until the acknowledge; the core selects the status word on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.stat_data"]
+to = ["u_ring_node.ring_out_data"]
+reason = "status word held by the core with its acknowledge until the request falls; the ring node takes it on the synchronized acknowledge"

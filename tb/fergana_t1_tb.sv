@@ -957,6 +957,14 @@ module fergana_t1_tb;
   task automatic power_up();
     registers_reset();
     clocks_run = 1;
+    // Runs on netlists start from random register values, and until the held core reset has crossed its
+    // synchronizers into every tile the tiles' state is undefined, so the design's assertions wait for it.
+    fork
+      begin
+        repeat (16) @(posedge core_clk);
+        $asserton(0, dut);
+      end
+    join_none
     #(ring_period_ns * 4.3);
     ring_rst_n = 1'b1;
     #(ring_period_ns * 2.7);
@@ -1498,6 +1506,7 @@ module fergana_t1_tb;
   // Main
 
   initial begin : main
+    $assertoff(0, dut);
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
