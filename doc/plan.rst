@@ -196,8 +196,8 @@ Tile size
 ---------
 
 A tile holds about 24,000 cells of about 0.11 um2 (2,640 um2) and 2,282 um2 of macros (three 16.72 x 42 um and two
-14.63 x 6 um). At 54% utilization that is about 9,100 um2; synthesis gave 26,957 cells, and the outline is
-129.33 x 95.85 um (see Die). The macros stand along the north edge, away
+14.63 x 6 um). At 54% utilization that is about 9,100 um2; synthesis gave 27,224 cells, and the outline is
+129.44 x 96.12 um (see Die). The macros stand along the north edge, away
 from the channel. The two coefficient banks are mirrored so that their pin edges face each other across a channel that
 holds the bank select and the modeler's read register. The output ring faces the two stacked record macros across a
 second channel. Every fakeram has all its pins on one side on M4, which runs horizontally, so macros are only mirrored,
@@ -207,8 +207,9 @@ placed instances. Load and request ports sit on the west and east edges, status,
 Die
 ---
 
-At six tiles the die holds two rows of three tiles. The tile takes an aspect of 1.35 (129.33 x 95.85 um, 55% utilized
-once placed) rather than a square, so that three tiles, two channels and the two strips make a die of 2:1.
+At six tiles the die holds two rows of three tiles. The tile takes an aspect of 1.35 (129.44 x 96.12 um, 54% at the
+floorplan and 57% once routed, without fillers) rather than a square, so that three tiles, two channels and the two
+strips make a die of 2:1.
 
 .. list-table::
    :header-rows: 1
@@ -218,19 +219,19 @@ once placed) rather than a square, so that three tiles, two channels and the two
    * - tiles
      - two rows of three; at seven tiles the upper row would take the odd one
    * - channels
-     - 10 um between the tiles of a row, 12 um between the rows
+     - 10 um between the tiles of a row, 11.93 um between the rows
    * - row width
-     - 3 x 129.33 + 2 x 10 = 408 um
+     - 3 x 129.44 + 2 x 10 = 408.3 um
    * - tile block height
-     - 2 x 95.85 + 12 = 203.7 um
+     - 2 x 96.12 + 11.93 = 204.2 um
    * - west strip
      - 14.4 um, distributor
    * - east strip
-     - 33.4 um, allocator, chain master and header builder
+     - 33.6 um, allocator, chain master and header builder
    * - south margin
      - 20 um, ring node, configuration, status, reset synchronizers and scan ports
    * - die
-     - 455.8 x 227.9 um, 2:1
+     - 456.3 x 228.2 um, 2:1
 
 The lower row is mirrored about the x axis so that both rows face the central channel, where the status wires and the clock
 trunk run. The distributor, allocator, header builder and chain master each have their own copy of the reset
@@ -244,6 +245,50 @@ Tiles route signals on M1 to M6 and bring their supply pins out on M6. The top r
 the tiles, and its supply mesh on M8 and M9, fed from a bump array. The static IR-drop budget of 3% per rail is split into
 1.0% inside a tile and 2.0% at the top, because the drops of the two levels add. The IR analysis takes 3 mW for each
 ``fakeram_256x64`` and 1 mW for each ``fakeram7_64x28``, as estimates. SLVT cells are held to 28% of all cells; LVT is free.
+
+Inside a tile the M1 and M2 rails are joined by M5 straps every 2.7 um and M6 straps every 5.4 um. The M5 pitch is set by
+the record memories: they are 14.6 um wide and draw their 1 mW through the M5 straps that cross their M4 supply bars, and
+at 5.4 um only two straps of each rail crossed one. The channel-edge pins stand at least 0.3 um clear of the M5 straps, and
+a routing obstruction keeps M6 free of signal wires in a 0.3 um band along that edge, so that the top can land its vias
+on the pins. The tile's abstract closes every layer over the tile except that band.
+
+The top's mesh has M8 and M9 straps of 1.6 um, the widest that the rules allow beside the 2 um limit, at a pitch of
+6.4 um for each pair of rails, and M7 straps of 0.544 um every 10.8 um, which cross the tiles' M6 pins. The bumps are
+16 um pads at a pitch of 43.2 um, VDD and VSS in a checkerboard. The sign-off's IR analysis is fed at three points on
+each M9 strap of a pad's rail under the pad (``signoff/fergana_t1.bumps.toml``, written by ``make bumps`` from the
+floorplan and checked against it by ``make check-top``). M9 has about 0.4 ohm a square, so a mesh of one strap pair
+every 43.2 um dropped 10.7% (``runs/top_ir.rst``).
+
+Clock trees
+-----------
+
+Each level builds its own tree after placement, with its skew bound to 25 ps and the slew at the registers to 55 ps at the
+slow corner, under the sign-off's 60 ps at the typical one. In the tile the memories hang on the register tree: after
+routing their clock pins are reached 5 to 13 ps before the registers' mean of 228 ps. Port delays in the constraints count
+from the registers' mean arrival, so the constraints are read again once the tree is built, and timing is repaired at
+the slow and fast corners together.
+
+The top's tree treats each tile's clock pin as a sink whose own latency the tile's timing view gives, about 230 ps, and
+reaches the pins at 156 to 160 ps against 324 ps at the top's registers, so a tile's registers are clocked about 60 ps
+after the top's. Flat timing of the whole hierarchy (``make flat-timing``) covers the paths between them. The unit fences of the placement are removed
+before the tree is built, because exclusive regions keep clock and repair buffers out of the strips where the units'
+registers stand (``runs/top_clock_tree.rst``).
+
+Implementation flow
+-------------------
+
+Both levels take the same stages, each from the database that the previous one saved: synthesis, floorplan with scan
+swap and grid, placement with chain stitching, clock tree with repair, global routing with repair and detailed routing,
+repair on extracted wires with fillers and SPEF, GDS, and the block views (abstract and one Liberty view for each corner,
+each written in a session of its own from the constraints without drivers). A stage fails on any error, on a
+constraint that matches nothing, on a constraint gap, on an unconnected supply and on any marker that the router leaves.
+``tools/README.rst`` names the tool that runs each stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e7d6f86``, where the tile frees a block's records after its body has been read. Later RTL
+changes need a reason from a sign-off report, a review finding or a failing test, given in the commit that makes them.
 
 Test and clock gating
 =====================

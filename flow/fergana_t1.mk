@@ -47,11 +47,11 @@ TOP_FLOORPLAN_SETTINGS := \
     TAP_DISTANCE=25 \
     M5_STRAP_PITCH=10.8 \
     M6_STRAP_PITCH=10.8 \
-    M7_STRAP_PITCH=21.6 \
-    MESH_PITCH=43.2
+    M7_STRAP_PITCH=10.8 \
+    MESH_PITCH=6.4
 
-# Supply bumps of 16 um over each pair of M9 straps, VDD and VSS in a checkerboard, rows 43.2 um
-# apart; each feeds its strap at three points under the pad.
+# Supply bumps of 16 um at a pitch of 43.2 um, VDD and VSS in a checkerboard; each feeds every M9
+# strap of its rail under the pad at three points.
 BUMP_SETTINGS := --pitch 43.2 --pad 16 --points 3
 
 # placement
