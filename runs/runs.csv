@@ -13,3 +13,15 @@ top-8,fergana_t1,placement,chains start near their scan input,-203.9,-1597.9,9.1
 tile-4,t1_tile,placement,reads at the block table's pointers and of the coder's three segments kept inside their arrays (zeros past the end),65.2,0,12.4,not run,not run,6922,31267
 tile-5,t1_tile,placement,pointers of 6 or 7 read entries 4 and 5 instead of zeros,72.9,0,11.7,none,not run,6857,30441
 top-9,fergana_t1,placement,allocator ready kept out of the commit; tile search by pairwise compares; reset logic stage repeated beside each strip unit; tile-5 views,8.6,0,9.7,none,not run,80366,45332
+tile-6,t1_tile,final,"clock tree, routing, repair on extracted wires, fillers, GDS; M5 straps 5.4 um",99.8,0,8.6,none,0,7070,196539
+tile-7,t1_tile,final,M5 straps 2.7 um,111.4,0,9.4,none,0,7039,197278
+tile-8,t1_tile,final,channel pins clear of the M5 straps; M6 band along the channel edge,77.5,0,9.0,none,0,7060,196649
+top-10,fergana_t1,clock tree,first clock tree with the unit fences kept,-140.1,-471.4,10.0,not run,not run,80231,46268
+top-11,fergana_t1,detailed route,fences end before the clock tree,106.4,0,8.3,none,136,80381,48676
+top-12,fergana_t1,detailed route,tile abstract with its shapes within 2 um of the edges,84.4,0,8.9,none,3,80331,48173
+top-13,fergana_t1,detailed route,tile channel pins clear of the M5 straps (tile-8),not read,not read,not read,none,8,not read,not read
+top-14,fergana_t1,final,"closed tile abstract clipped to the outline, M6 band opened",123.9,0,10.1,none,0,80356,654310
+tile-9,t1_tile,final,records freed after the body read (RTL freeze); outline 129.44 x 96.12 um,78.6,0,9.3,none,0,7062,198557
+top-15,fergana_t1,final,tile-9,89.4,0,10.2,none,0,80705,658167
+top-16,fergana_t1,final,central channel asked at 11.9 um (11.928 um placed),48.7,0,10.3,none,0,80691,650597
+top-17,fergana_t1,final,M8 and M9 straps every 6.4 um and M7 every 10.8 um,76.9,0,10.0,none,0,80694,650687
