@@ -31,7 +31,9 @@ Handshake outputs (``coef_ready``, ``pkt_valid``, ``ring_in_ready``, ``ring_out_
 never change between clock edges. Each reset synchronizer has three stages: the second stage clears the domain's handshake
 flops, the third holds the domain's logic in reset. A handshake output is therefore already low in the cycle in which the
 logic behind it enters reset, and it rises no earlier than the cycle after the logic leaves reset. No port accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. At power-up the flops hold arbitrary values until the reset has acted, so
+the outputs of a domain are undefined until the third edge of its clock after its pin is first low, and a neighbour
+ignores them until then.
 
 Core reset alone
   Every core-domain unit and every tile returns to its reset state. Blocks, records, words and packets in flight are lost.

@@ -476,9 +476,10 @@ module fergana_t1_tb;
     end
   end
 
+  // Outputs are undefined at power-up until the reset has acted (ring_checks)
   always @(posedge ring_clk) begin : ring_collector
     ring_expect_t head;
-    if (ring_out_valid_s && ring_out_ready_s) begin
+    if (ring_checks && ring_out_valid_s && ring_out_ready_s) begin
       ring_messages_out++;
       if (ring_expect_q.size() == 0) begin
         fail($sformatf("unexpected ring message %s", ring_text(ring_out_data_s)));
@@ -639,7 +640,7 @@ module fergana_t1_tb;
   always @(posedge core_clk) begin : coef_driver
     int p;
     bit taken;
-    taken = coef_valid_s && coef_ready_s;
+    taken = core_checks && coef_valid_s && coef_ready_s;
     if (taken) begin
       if (core_in_reset_s)
         fail($sformatf("coef beat taken while the core is in reset (edge %0d after the pin fell, %0d after it rose)",
@@ -708,7 +709,7 @@ module fergana_t1_tb;
   // builder sizes its next DATA request against a packet queue that does not drain.
   always @(posedge core_clk) begin : pkt_ready_driver
     #(core_period_ns * 0.43);
-    if (burst_words > 0 && pkt_valid_s && pkt_ready_s) begin
+    if (burst_words > 0 && core_checks && pkt_valid_s && pkt_ready_s) begin
       burst_words--;
       if (burst_words == 0)
         burst_pause = burst_gap;
@@ -762,7 +763,7 @@ module fergana_t1_tb;
     logic [68:0] expected;
     int valid_bytes;
     logic [63:0] byte_mask;
-    if (pkt_valid_s && pkt_ready_s) begin
+    if (core_checks && pkt_valid_s && pkt_ready_s) begin
       words_seen++;
       last_word_time = $realtime;
       if (core_in_reset_s)
