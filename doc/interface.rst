@@ -33,7 +33,7 @@ flops, the third holds the domain's logic in reset. A handshake output is theref
 logic behind it enters reset, and it rises no earlier than the cycle after the logic leaves reset. No port accepts a
 transfer while the logic behind it is in reset. At power-up the flops hold arbitrary values until the reset has acted, so
 the outputs of a domain are undefined until the third edge of its clock after its pin is first low, and a neighbour
-ignores them until then.
+ignores them up to that edge.
 
 Core reset alone
   Every core-domain unit and every tile returns to its reset state. Blocks, records, words and packets in flight are lost.

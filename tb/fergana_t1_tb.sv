@@ -317,9 +317,10 @@ module fergana_t1_tb;
     end
     if (!core_in_reset && core_low_edges >= 3 && (!core_rst_n_s || core_high_edges <= 2))
       core_reset_count++;
-    core_in_reset = core_low_edges >= 3 && (!core_rst_n_s || core_high_edges <= 2);
+    // The outputs sampled at the edge after the reset first acts are the first defined ones
     if (core_in_reset)
       core_checks = 1;
+    core_in_reset = core_low_edges >= 3 && (!core_rst_n_s || core_high_edges <= 2);
   end
 
   always @(posedge ring_clk) begin
@@ -334,9 +335,9 @@ module fergana_t1_tb;
     end else if (ring_high_edges < 1_000_000) begin
       ring_high_edges++;
     end
-    ring_in_reset = ring_low_edges >= 3 && (!ring_rst_n_s || ring_high_edges <= 2);
     if (ring_in_reset)
       ring_checks = 1;
+    ring_in_reset = ring_low_edges >= 3 && (!ring_rst_n_s || ring_high_edges <= 2);
   end
 
   // Handshake outputs come from flops: they change only at their own clock's edge
