@@ -1,0 +1,38 @@
+name,figure,value
+fergana_t1,bench_decisions_per_cycle,5.9703
+fergana_t1,bench_decisions_per_cycle_whole_run,5.6289
+fergana_t1,bench_entries_per_cycle,5.9852
+fergana_t1,bench_steady_from_ns,4906.4
+fergana_t1,bench_steady_to_ns,117481
+fergana_t1,bench_tiles,6
+fergana_t1,bench_window_cycles,101328
+fergana_t1,cell_area_um2,5908.5
+fergana_t1,core_area_um2,104105
+fergana_t1,decisions_per_tile_cycle,0.99505
+fergana_t1,die_area_um2,104109
+fergana_t1,excepted_endpoints,18140
+fergana_t1,exceptions,8
+fergana_t1,hold_slack_ns,0.010034
+fergana_t1,max_delays_ns,11.111
+fergana_t1,period_ns,1.111
+fergana_t1,power_mw,203.886
+fergana_t1,setup_slack_ns,0.086026
+fergana_t1,synth_cells,28204
+fergana_t1,timed_endpoints,37784
+fergana_t1,wire_length_um,401568
+t1_tile,bench_decisions_per_cycle,0.9952
+t1_tile,bench_tiles,1
+t1_tile,bench_window_cycles,83781
+t1_tile,cell_area_um2,4720.57
+t1_tile,core_area_um2,12441.6
+t1_tile,decisions_per_tile_cycle,0.9952
+t1_tile,die_area_um2,12441.6
+t1_tile,excepted_endpoints,0
+t1_tile,exceptions,1
+t1_tile,hold_slack_ns,0.00913
+t1_tile,period_ns,1.111
+t1_tile,power_mw,32.2524
+t1_tile,setup_slack_ns,0.086007
+t1_tile,synth_cells,27224
+t1_tile,timed_endpoints,33165
+t1_tile,wire_length_um,163948

@@ -6,38 +6,45 @@ hardened coder tiles (`t1_tile`), truncates each precinct to its byte budget, an
 edge. It is built on ASAP7 at 0.9 GHz as six tiles and a top level (`fergana_t1`). Configuration and status ride a
 daisy-chained register ring.
 
-![Placed cluster top](runs/fergana_t1_placed.png)
+![Routed cluster top](runs/fergana_t1_final.png)
 
-The placed top (run `top-9`): six tiles in two rows, the lower row mirrored so that both face the central channel, the
-distributor in the west strip, the allocator and header builder in the east strip, the ring node in the south margin. Inside
-each tile (`runs/t1_tile_placed.png`, run `tile-5`) the two coefficient banks face each other across the bank-select
-channel and the output ring faces the two stacked record memories.
+The routed top (run `top-17`): six tiles in two rows, the lower row mirrored so that both face the central channel, the
+distributor in the west strip, the allocator and header builder in the east strip, the ring node in the south margin.
+Inside each tile (`runs/t1_tile_final.png`, run `tile-9`) the two coefficient banks face each other across the
+bank-select channel and the output ring faces the two stacked record memories.
 
 ## Targets and results
 
-Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the memories and 33 ps setup uncertainty, with
-ideal clocks, since the clock tree is not built yet. Figures that rest on the memories' typical-only timing views are
-estimates.
+Timing is on extracted wires at the slow corner (SS) for setup and the fast corner (FF) for hold, with 5% derates, 10% on
+the memories and 33 ps setup uncertainty, in the functional mode unless a row says otherwise. Figures that rest on the
+memories' typical-only timing views and power estimates are estimates. The RTL is frozen at `e7d6f86`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/t1_tile.toml --record` on `tile-9` (runs/signoff_tile.rst) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the tile's run included | `signoff run signoff/fergana_t1.toml --record` on `top-17` (runs/signoff_top.rst) |
 | throughput | 0.973 decisions per tile per cycle | 0.9950 (5.970 a cycle over 6 tiles) | top bench run `workload`, RTL |
-| tile setup, placed | WNS no worse than -56 ps | +72.9 ps | `tile-5` in runs/runs.csv |
-| top setup, placed | WNS no worse than -56 ps | +8.6 ps | `top-9` in runs/runs.csv |
-| tile count | 6 to 8, nearest 208,000 placed instances | 6: 6 x (30,441 + 1,470 estimated hold buffers) + 45,332 = 236,798 | runs/n_tiles.rst, `tile-5`, `top-9` |
-| tile size | 48,000 cells at most | 26,957 cells at first synthesis; 30,441 placed instances | `tile-5` |
-| top size | 32,000 cells at most | 28,613 cells at first synthesis; 45,332 placed instances | `top-9` |
-| tile utilization | 54% at start | 55% placed | `tile-5` |
-| die | about 2:1, channels of 12 um at most | 455.8 x 227.9 um, channels of 10 and 12 um | `top-9` |
-| SLVT share | 28% at most | tile 0.1%, top 1.9% | `tile-5`, `top-9` |
-| coefficient read latency | 4 cycles at most | 2 cycles on the synthesized buffer | `make latency` |
-| benches | BENCH PASS at both levels | 11 top runs and 6 tile runs pass | `make bench` |
-| mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | `make mutants-top mutants-tile` (runs/signoff_excerpts.rst) |
-| coverage | 90% of lines and branches | top 98.1% and 96.9%, tile 97.7% and 96.8% | `signoff run --only coverage` on the eight-tile RTL before the switch to six |
-| equivalence | placed tile equal to the RTL | proved; with X in the RTL held free only by a job run by hand | runs/tile_equivalence.rst |
+| tile timing | setup and hold met in both modes at every corner | +86.0 ps setup, +9.1 ps hold | tile sign-off run |
+| top timing | setup and hold met in both modes at every corner | +86.0 ps setup, +10.0 ps hold, tiles by their timing views | top sign-off run |
+| flat timing | the whole hierarchy, both modes, slow and fast corners | +76.9 ps setup (func, SS), +9.3 ps hold (FF) | `make flat-timing` on `tile-9` and `top-17` |
+| tile count | 6 to 8, nearest 208,000 placed instances | 6: 6 x 32,472 + 47,705 = 242,537 logic, tap and memory instances | `tile-9`, `top-17` (fillers left out) |
+| tile size | 48,000 cells at most | 27,224 cells at synthesis | tile sign-off run |
+| top size | 32,000 cells at most | 28,204 cells at synthesis | top sign-off run |
+| tile utilization | 54% at start | 53.9% at the floorplan, 57.0% routed | `make targets-layout` |
+| die | about 2:1, channels of 12 um at most | 456.3 x 228.2 um (2.000), channels of 10.00 and 11.93 um | `make targets-layout` on `top-17` |
+| SLVT share | 28% at most | 0.93% over the chip (tile 0.35%, top 3.4%) | `make targets-layout` |
+| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.80%, top 1.10%, 1.90% together | tile and top sign-off runs, `make targets` |
+| memories | 256x128 withdrawn | 30 memories: 18 `fakeram_256x64`, 12 `fakeram7_64x28` | `make targets-layout` |
+| coefficient read latency | 4 cycles at most | 2 cycles on all 2,032 reads of the final tile netlist | `make latency-final` |
+| scan | every chain shifts | 2 chains of 3,224 flops in the tile; 14 chains at the top | `make scan-tile scan-top` on the final netlists |
+| reset | no control output unknown after reset | none, from gated groups at X | `make reset-x-tile reset-x-top` on the final netlists |
+| benches | BENCH PASS at both levels | 12 top runs and 6 tile runs pass | `make bench` |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
+| coverage | 90% of lines and branches | top 98.0% and 96.9%, tile 97.7% and 96.8% | sign-off runs, `make coverage-top coverage-tile` |
 
-The design is not signed off. Clock trees, routing, GDS and the whole sign-off run are still to come; every open item stands
-in `signoff/pending` with its figure.
+Both levels are signed off by the sign-off command, and `signoff/pending` is empty. The memories' timing is typical only
+and their power is the specification's estimate, so the figures that rest on them (memory paths, power, IR drop) are
+estimates. The run records in `runs/` give the decisions and the runs that made them; `runs/runs.csv` has one row a run.
 
 ## Layout of the repository
 
@@ -47,9 +54,9 @@ in `signoff/pending` with its figure.
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/` the coder tile, `top/` the cluster top |
 | `model/` | bit-exact Python reference model and the vector generator |
 | `tb/` | the top and tile testbenches, memory models and unit benches |
-| `tests/` | model tests, generated vectors (`tests/cases/`), the read-latency test |
+| `tests/` | model tests, generated vectors (`tests/cases/`), the read-latency tests |
 | `constraints/` | SDC by level, both modes |
-| `flow/` | macro set, floorplan, grid, scan, placement and view scripts, settings by level |
+| `flow/` | macro set, floorplan, grid, scan, placement, clock tree, routing, GDS and view scripts, settings by level |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table, run records, pictures |
 | `tools/` | the synthesis, layout, simulation and equivalence tools' commands; see `tools/README.rst` |
@@ -57,19 +64,28 @@ in `signoff/pending` with its figure.
 ## Building and testing
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model tests, both testbenches in Verilator,
-`signoff run --only lock,design,bench` on both levels, the flow of both levels through placement (which stops on any
-error, on a constraint that matches nothing, on a constraint gap and on an unconnected supply), the floorplan checks,
-equivalence of the placed tile with the RTL, the read latency on the synthesized coefficient buffer, `signoff run --early`
-on both levels, and the mutants check of both levels.
+`signoff run --only lock,design,bench` and `--only coverage` on both levels, the flow of both levels through placement
+with the floorplan checks, equivalence of the placed tile with the RTL, the read latency on the synthesized coefficient
+buffer, `signoff run --early` on both levels, both levels to GDS, the project's own checks on the final layouts (flat
+timing, scan shift, the four-state reset run, the read latency and the layout targets, each also on a bad input, which
+must fail), and the mutants check of both levels. Every layout stage stops on any error, on a constraint that matches
+nothing, on a constraint gap, on an unconnected supply and on any marker that the router leaves.
 
 | command | result |
 | --- | --- |
 | `make test` | the CI set above |
-| `make place-all` | both levels synthesized, floorplanned and placed under `build/` |
+| `make signoff` | both levels to GDS, the whole sign-off run of each level, then the own checks and the IR split |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, DEF and SDC of each level under `build/handoff/` |
+| `make final-tile final-top` | both levels to GDS under `build/` |
+| `make flat-timing` | timing of the top with every tile in place, both modes, slow and fast corners |
 | `make bench` | every run of both testbenches |
 | `make vectors` | regenerate `tests/cases/` from the model |
 | `make unit` | the unit benches of the RTL units |
 | `make pictures` | the layout pictures in `runs/` |
+
+The sign-off command itself is `signoff`; only its SIGNOFF PASS signs a level off. The project's own scripts cover only
+what it does not measure: flat timing across the hierarchy, the scan shift, the four-state reset run, the read latency
+on the final netlist, and the SLVT share, utilization, channels, aspect, IR split and memory counts.
 
 The project needs the sign-off command `signoff`, Verilator, Python 3.11 with the packages in `model/requirements.txt`,
 OpenROAD for pictures, the ASAP7 platform of OpenROAD-flow-scripts, and the team's synthesis, layout, simulation and
