@@ -31,7 +31,18 @@ Seen to fail
    * - floorplan check
      - ``build/t1_tile/scratch/rotated_bank.def``, with bank 0 turned to R90
      - it flagged the orientation, the halo and the bank channel, and exited 1
+   * - router markers
+     - top-12, routed against a tile abstract with its real shapes near the edges
+     - the routing stage stopped: ``route: 3 router markers and 0 wiring faults after detailed routing``, and make
+       removed its DEF
+   * - bump sources against the floorplan
+     - the committed ``signoff/fergana_t1.bumps.toml`` after the tile grew to 129.44 x 96.12 um
+     - ``make check-top`` printed the difference and ``signoff/fergana_t1.bumps.toml is stale: run make bumps``
 
 The first version of the log gate stopped on every warning, which also caught the tied-pin notice on the westmost tiles'
 response inputs and a placement density notice at the top. It now stops only on errors and on constraints that match
 nothing.
+
+The later stages keep the log gate and add two of their own: the routing stage and the final stage stop on any marker
+that the router leaves (``detailed_route`` report, and ``detailed_route -check_only`` after the fillers) and on any
+wiring fault, and every stage re-checks the supplies and the constraints' gaps on its own reports.
