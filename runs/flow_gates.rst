@@ -45,4 +45,5 @@ nothing.
 
 The later stages keep the log gate and add two of their own: the routing stage and the final stage stop on any marker
 that the router leaves (``detailed_route`` report, and ``detailed_route -check_only`` after the fillers) and on any
-wiring fault, and every stage re-checks the supplies and the constraints' gaps on its own reports.
+wiring fault, and the clock-tree and final stages check the supplies and the constraints' gaps again on their own
+reports.
