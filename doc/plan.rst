@@ -208,7 +208,7 @@ Die
 ---
 
 At six tiles the die holds two rows of three tiles. The tile takes an aspect of 1.35 (129.44 x 96.12 um, 54% at the
-floorplan and 57% once routed, without fillers) rather than a square, so that three tiles, two channels and the two
+floorplan and 56.8% once routed, without fillers) rather than a square, so that three tiles, two channels and the two
 strips make a die of 2:1.
 
 .. list-table::

@@ -30,7 +30,7 @@ memories' typical-only timing views and power estimates are estimates. The RTL i
 | tile count | 6 to 8, nearest 208,000 placed instances | 6: 6 x 32,472 + 47,705 = 242,537 logic, tap and memory instances | `tile-9`, `top-17` (fillers left out) |
 | tile size | 48,000 cells at most | 27,224 cells at synthesis | tile sign-off run |
 | top size | 32,000 cells at most | 28,204 cells at synthesis | top sign-off run |
-| tile utilization | 54% at start | 53.9% at the floorplan, 57.0% routed | `make targets-layout` |
+| tile utilization | 54% at start | 53.9% at the floorplan, 56.8% routed | `make targets-layout` |
 | die | about 2:1, channels of 12 um at most | 456.3 x 228.2 um (2.000), channels of 10.00 and 11.93 um | `make targets-layout` on `top-17` |
 | SLVT share | 28% at most | 0.93% over the chip (tile 0.35%, top 3.4%) | `make targets-layout` |
 | IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.80%, top 1.10%, 1.90% together | tile and top sign-off runs, `make targets` |
