@@ -42,7 +42,9 @@ memories' typical-only timing views and power estimates are estimates. The RTL i
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
 | coverage | 90% of lines and branches | top 98.0% and 96.9%, tile 97.7% and 96.8% | sign-off runs, `make coverage-top coverage-tile` |
 
-Both levels are signed off by the sign-off command, and `signoff/pending` is empty. The memories' timing is typical only
+Both levels are signed off by the sign-off command, and `signoff/pending` is empty. `make signoff` on a clean clone
+(about 68 minutes) rebuilt both levels to the same layouts and repeated both SIGNOFF PASS verdicts, and its 19 steps
+passed. The memories' timing is typical only
 and their power is the specification's estimate, so the figures that rest on them (memory paths, power, IR drop) are
 estimates. The run records in `runs/` give the decisions and the runs that made them; `runs/runs.csv` has one row a run.
 
