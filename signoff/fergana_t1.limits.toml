@@ -67,3 +67,7 @@ load_ff = 10.0
 figure = "decisions_per_tile_cycle"
 value = "bench_decisions_per_cycle / bench_tiles"
 min = 0.973                        # 7.0 G decisions/s over the 7.2 G/s peak (0.9722), rounded up
+
+[[goal]]
+figure = "die_area_um2"
+max = 104700                       # die at RTL freeze, 456.3 x 228.2 um, six tiles with channels of 12 um at most and the unit strips

@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.033]
 figure = "decisions_per_tile_cycle"
 value = "bench_decisions_per_cycle / bench_tiles"
 min = 0.973                        # 7.0 G decisions/s over the 7.2 G/s peak (0.9722), rounded up
+
+[[goal]]
+figure = "die_area_um2"
+max = 12500                        # tile outline at RTL freeze, 129.44 x 96.12 um for 54% at the floorplan
