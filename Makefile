@@ -15,6 +15,9 @@ include mk/scan.mk
 include mk/reset.mk
 include mk/targets.mk
 include mk/latency.mk
+include mk/handoff.mk
+-include mk/pictures.mk
+-include mk/sizes.mk
 
 .PHONY: all test model-test vectors unit
 
@@ -82,7 +85,7 @@ SIGNOFF_STEPS := final-tile views-tile final-top views-top signoff-tile signoff-
                  flat-timing flat-timing-bad scan-tile scan-top scan-tile-bad reset-x-tile reset-x-top \
                  reset-x-tile-fault reset-x-top-fault latency-final latency-final-bad targets targets-bad
 
-.PHONY: signoff signoff-tile signoff-top handoff
+.PHONY: signoff signoff-tile signoff-top
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
@@ -91,15 +94,3 @@ signoff-tile: final-tile
 
 signoff-top: final-top views-top
 	$(SIGNOFF) run signoff/fergana_t1.toml
-
-# Hand-off views of each level: GDS, abstract LEF, Liberty per corner, netlist, SPEF and the
-# constraints, copied from the final build
-HANDOFF := build/handoff
-handoff: final-tile views-tile final-top views-top
-	for level in $(TILE) $(TOP); do \
-	    rm -rf $(HANDOFF)/$$level && mkdir -p $(HANDOFF)/$$level && \
-	    cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.spef \
-	       build/$$level/final/$$level.def build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib \
-	       constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	ls -l $(HANDOFF)/*
