@@ -31,6 +31,7 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set file [open $out.txt w]
 puts $file [format "%s %s: %d tile instances, setup %.1f ps, hold %.1f ps" $::env(MODE) $::env(LAYOUT_CORNER) [llength $tiles] $setup $hold]
 close $file
+if {$::env(MODE) eq "func"} { source scripts/boundary_clock.tcl }
 puts [format "flat timing %s %s: setup %.1f ps, hold %.1f ps" $::env(MODE) $::env(LAYOUT_CORNER) $setup $hold]
 if {[llength $tiles] == 0} { error "flat timing: no instance of $::env(TILE)" }
 if {$setup < 0 || $hold < 0} { error "flat timing: $::env(MODE) $::env(LAYOUT_CORNER) fails" }
