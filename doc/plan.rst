@@ -268,9 +268,16 @@ routing their clock pins are reached 5 to 13 ps before the registers' mean of 22
 from the registers' mean arrival, so the constraints are read again once the tree is built, and timing is repaired at
 the slow and fast corners together.
 
-The top's tree treats each tile's clock pin as a sink whose own latency the tile's timing view gives, about 230 ps, and
-reaches the pins at 156 to 160 ps against 324 ps at the top's registers, so a tile's registers are clocked about 60 ps
-after the top's. Flat timing of the whole hierarchy (``make flat-timing``) covers the paths between them. The unit fences of the placement are removed
+The top's tree treats each tile's clock pin as a sink with an insertion delay of its own. The tree builder takes it
+from the tile's timing views (``min_clock_tree_path`` and ``max_clock_tree_path``), which are written one corner a session
+from the final tile with its parasitics and without a driving cell on the clock port. The tree is balanced on the slow
+view, which gives 191 to 200 ps.
+In top-17 the tile pins are reached at 191 to 200 ps and the top's registers at a mean of 392 ps. Flat timing of both
+levels (``make flat-timing``, which also writes the arrivals on each side of the boundary) puts the tiles' port
+registers at a mean of 392.4 ps against 391.7 ps at the top's registers that face them, at the slow corner. At the fast
+corner the tiles' port registers come 11 ps early (236.5 against 247.5 ps), because the tiles' trees speed up more than
+the top's. We keep that as the budget of the boundary at the fast corner. Every path across it keeps at least 34.7 ps of
+hold there and 543.6 ps of setup at the slow corner (``runs/boundary_clock.rst``). The unit fences of the placement are removed
 before the tree is built, because exclusive regions keep clock and repair buffers out of the strips where the units'
 registers stand (``runs/top_clock_tree.rst``).
 
