@@ -109,13 +109,13 @@ mission mode, hold at FF):
      - 2, 5
      - 690.2 ps
      - 40.7 ps
-   * - requests looped back at the row's end (``rq_out`` to ``rs_in``)
+   * - requests turned back as responses at the row's far end (``rq_out`` to ``rs_in`` of the same tile, through the top)
      - 0, 3
      - 543.6 ps
      - 181.2 ps
    * - status wires (``st_credit``, ``st_done``, ``st_cut``, ``st_decision``, ``st_busy``)
      - 0 to 5
-     - 749.2 ps
+     - 743.1 ps
      - 34.7 ps
 
 The least hold margin is 34.7 ps on ``st_busy`` of tile 4 at the fast corner, and the least setup margin 543.6 ps. No
