@@ -195,14 +195,16 @@ Floorplan
 Tile size
 ---------
 
-A tile holds about 24,000 cells of about 0.11 um2 (2,640 um2) and 2,282 um2 of macros (three 16.72 x 42 um and two
-14.63 x 6 um). At 54% utilization that is about 9,100 um2; synthesis gave 27,224 cells, and the outline is
-129.44 x 96.12 um (see Die). The macros stand along the north edge, away
-from the channel. The two coefficient banks are mirrored so that their pin edges face each other across a channel that
-holds the bank select and the modeler's read register. The output ring faces the two stacked record macros across a
-second channel. Every fakeram has all its pins on one side on M4, which runs horizontally, so macros are only mirrored,
-never turned. About five hold buffers stand at each macro input (294 inputs a tile), and they are counted in the tile's
-placed instances. Load and request ports sit on the west and east edges, status, scan, clock and reset on the south edge.
+A tile holds 27,224 cells at synthesis, which take 4,418 um2 once the floorplan has swapped in the scan flops, and 2,282
+um2 of macros (three 16.72 x 42 um and two 14.63 x 6 um). At 54% utilization that gives the outline of 129.44 x 96.12 um
+(see Die). The macros stand along the north edge, away from the channel. The two coefficient banks are mirrored so that
+their pin edges face each other across a channel that holds the bank select and the modeler's read register. The output
+ring faces the two stacked record macros across a second channel. Every fakeram has all its pins on one side on M4,
+which runs horizontally, so macros are only mirrored, never turned. Routed, a tile holds 32,472 instances without
+fillers: 26,998 logic cells, 344 clock tree cells, 1,695 hold buffers, 1,402 repair cells and port buffers, 2,028 taps
+and end caps and the five memories (tile-9). Only 48 of the hold buffers stand at memory inputs, on 25 of the 294, and
+the rest are on scan shift paths and register inputs. Load and request ports sit on the west and east edges, status,
+scan, clock and reset on the south edge.
 
 Die
 ---
@@ -243,8 +245,9 @@ Routing and power
 
 Tiles route signals on M1 to M6 and bring their supply pins out on M6. The top routes signals on M1 to M7, with M7 over
 the tiles, and its supply mesh on M8 and M9, fed from a bump array. The static IR-drop budget of 3% per rail is split into
-1.0% inside a tile and 2.0% at the top, because the drops of the two levels add. The IR analysis takes 3 mW for each
-``fakeram_256x64`` and 1 mW for each ``fakeram7_64x28``, as estimates. SLVT cells are held to 28% of all cells; LVT is free.
+1.0% inside a tile and 2.0% at the top, because the drops of the two levels add. The power and IR checks add the estimates of 3 mW for
+each ``fakeram_256x64`` and 1 mW for each ``fakeram7_64x28`` to each memory's Liberty power on the workload (2.55 mW),
+so the IR analysis draws 5.55 and 3.55 mW from them (``runs/memory_power.rst``). SLVT cells are held to 28% of all cells; LVT is free.
 
 Inside a tile the M1 and M2 rails are joined by M5 straps every 2.7 um and M6 straps every 5.4 um. The M5 pitch is set by
 the record memories: they are 14.6 um wide and draw their 1 mW through the M5 straps that cross their M4 supply bars, and
@@ -308,5 +311,13 @@ clock gates behind a wrapper, whose test enable is ``scan_en``.
 Sizing
 ======
 
-``N_TILES`` is set after the first synthesis so that the tiles and the top come nearest 208,000 placed instances,
-counting macro hold buffers; the count and the choice are recorded with the run that gave them.
+``N_TILES`` is set so that the tiles and the top come nearest 208,000 placed instances, counting hold buffers. The
+routed levels hold 32,472 instances a tile and 47,705 at the top without fillers (tile-9 and top-17), so six tiles give
+242,537, and seven or eight would be further off. Six tiles hold 30 memories, 18 ``fakeram_256x64`` and 12
+``fakeram7_64x28``.
+
+The top holds 28,204 cells at synthesis. The header builder has 9,293, the distributor 5,295, the ring node 4,169, the
+allocator 3,318, the configuration 2,981, the status unit 2,476 and the chain master 548. The reset stages, status
+wire registers and the rest of the top level add 124. Repair and the port buffers add 14,052 cells at the top, most of
+them on the wires between units and tiles and on the configuration's outputs. The run record "Tile count" gives the
+counts by origin and by unit.
