@@ -115,7 +115,9 @@ $(TILE_FINAL).def: $(TILE_DIR)/final/inputs.sha
 	env $(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) ROUTED=$(TILE_ROUTED) SDC=$(TILE_SDC) \
 	OUT=$(TILE_FINAL) $(call layout,flow/final.tcl,$(@D)/final.log)
 	$(call clean_log,$(@D)/final.log)
-$(TILE_FINAL).gds: $(TILE_FINAL).def flow/stream.tcl
+$(TILE_DIR)/final/stream.sha: $(TILE_FINAL).def flow/stream.tcl FORCE
+	$(call stamp,$(TILE_LAYOUT_VTS))
+$(TILE_FINAL).gds: $(TILE_DIR)/final/stream.sha
 	env $(TILE_LAYOUT_ENV_CORNERS) FINAL=$(TILE_FINAL) CELL_GDS="$(call kit_gds,$(TILE_LAYOUT_VTS))" BLOCK_GDS= \
 	$(call layout,flow/stream.tcl,$(@D)/stream.log)
 	$(call clean_log,$(@D)/stream.log)
@@ -130,7 +132,9 @@ $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_VIEWS)/inputs.sha
 	env $(call TILE_LAYOUT_ENV,$*) FINAL=$(TILE_FINAL) SDC=$(TILE_SDC) OUT=$(TILE_VIEWS) \
 	$(call layout,flow/views.tcl,$(TILE_VIEWS)/views_$*.log)
 	$(call clean_log,$(TILE_VIEWS)/views_$*.log)
-$(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/$(TILE)_SS.lib flow/trim_abstract.py
+$(TILE_VIEWS)/trim.sha: $(TILE_VIEWS)/$(TILE)_SS.lib flow/trim_abstract.py FORCE
+	$(call stamp,$(TILE_FLOORPLAN_SETTINGS))
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/trim.sha
 	$(PYTHON) flow/trim_abstract.py --abstract $(TILE_VIEWS)/$(TILE).abstract.lef --out $@ \
 	    --open M6:south:$(patsubst SOUTH_M6_BAND=%,%,$(filter SOUTH_M6_BAND=%,$(TILE_FLOORPLAN_SETTINGS)))
 
@@ -214,7 +218,9 @@ $(TOP_FINAL).def: $(TOP_DIR)/final/inputs.sha
 	env $(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) ROUTED=$(TOP_ROUTED) SDC=$(TOP_SDC) \
 	OUT=$(TOP_FINAL) $(call layout,flow/final.tcl,$(@D)/final.log)
 	$(call clean_log,$(@D)/final.log)
-$(TOP_FINAL).gds: $(TOP_FINAL).def $(TILE_FINAL).gds flow/stream.tcl
+$(TOP_DIR)/final/stream.sha: $(TOP_FINAL).def $(TILE_FINAL).gds flow/stream.tcl FORCE
+	$(call stamp,$(TOP_LAYOUT_VTS))
+$(TOP_FINAL).gds: $(TOP_DIR)/final/stream.sha
 	env $(TOP_LAYOUT_ENV_CORNERS) FINAL=$(TOP_FINAL) CELL_GDS="$(call kit_gds,$(TOP_LAYOUT_VTS))" BLOCK_GDS=$(TILE_FINAL).gds \
 	$(call layout,flow/stream.tcl,$(@D)/stream.log)
 	$(call clean_log,$(@D)/stream.log)
@@ -243,7 +249,9 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/inputs.sha
 	env $(call TOP_LAYOUT_ENV,$*) FINAL=$(TOP_FINAL) SDC=$(TOP_SDC) OUT=$(TOP_VIEWS) \
 	$(call layout,flow/views.tcl,$(TOP_VIEWS)/views_$*.log)
 	$(call clean_log,$(TOP_VIEWS)/views_$*.log)
-$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_SS.lib flow/trim_abstract.py
+$(TOP_VIEWS)/trim.sha: $(TOP_VIEWS)/$(TOP)_SS.lib flow/trim_abstract.py FORCE
+	$(call stamp)
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/trim.sha
 	$(PYTHON) flow/trim_abstract.py --abstract $(TOP_VIEWS)/$(TOP).abstract.lef --out $@
 
 place-all: place-tile place-top
