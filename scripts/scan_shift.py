@@ -293,9 +293,11 @@ def trace_module(module, submodules, expected_clocks):
     on_chain = {}
     for chain in range(width):
         entry = {"chain": chain, "flops": 0, "inversions": 0, "buffers": 0, "inverters": 0,
-                 "clocks": [], "segments": [], "errors": []}
+                 "clocks": [], "segments": [], "errors": [], "order": []}
         chains.append(entry)
         clocks = set()
+        # flops and inner chains from scan_out back, each with the inversions between it and scan_out
+        behind = []
         bit = f"scan_out[{chain}]"
         try:
             while True:
@@ -316,6 +318,7 @@ def trace_module(module, submodules, expected_clocks):
                     raise TraceError(f"{instance} already on chain {on_chain[key]}")
                 on_chain[key] = chain
                 if SCAN_FLOP.match(master) and pin == "QN":
+                    behind.append((instance.lstrip(BACKSLASH), None, entry["inversions"]))
                     entry["flops"] += 1
                     entry["inversions"] += 1
                     port, inversions = trace_to_port(module, pin_bit(module, instance, "CLK"), True, clock_memo)
@@ -338,6 +341,7 @@ def trace_module(module, submodules, expected_clocks):
                     inner = submodules[master][index]
                     if inner["errors"]:
                         raise TraceError(f"passes {instance} chain {index}, which fails")
+                    behind.append((instance.lstrip(BACKSLASH), inner, entry["inversions"]))
                     for field in ("flops", "inversions", "buffers", "inverters"):
                         entry[field] += inner[field]
                     for inner_clock in inner["clocks"]:
@@ -360,6 +364,7 @@ def trace_module(module, submodules, expected_clocks):
             if clock not in expected_clocks:
                 raise TraceError(f"flops clocked from {clock}")
             entry["clocks"] = [clock]
+            entry["order"] = flop_order(behind, entry["inversions"])
         except TraceError as error:
             entry["errors"].append(str(error))
 
@@ -376,6 +381,20 @@ def trace_module(module, submodules, expected_clocks):
                 if (instance, index) not in on_chain:
                     stray.append(f"{instance} chain {index}")
     return chains, stray
+
+
+def flop_order(behind, inversions):
+    """[instance path, polarity] of every flop from scan_in to scan_out; polarity 1 where the flop's
+    scan input holds the complement of the bit shifted in. The path of an inner chain's flop starts
+    with the instance that holds the chain."""
+    order = []
+    for name, inner, after in reversed(behind):
+        if inner is None:
+            order.append([[name], (inversions - after - 1) % 2])
+            continue
+        before = inversions - after - inner["inversions"]
+        order += [[[name] + path, (before + polarity) % 2] for path, polarity in inner["order"]]
+    return order
 
 
 def load_design(netlists, model_files):
@@ -540,12 +559,89 @@ def command_bench(arguments):
         "SHIFTS": ", ".join(str(count) for count in shifts),
         "DUT": dut,
     }
+    checker = Path(arguments.out).with_name("scan_order_check.sv")
+    checker.write_text(order_checker(record, arguments.order, shifts))
+    fields["DUT"] += "\n\n  scan_order_check order_check (.clock(clock), .scan_in(scan_in));"
+
     text = Path(arguments.template).read_text()
     text = re.sub(r"@([A-Z_]+)@", lambda m: fields[m.group(1)], text)
     Path(arguments.out).write_text(text)
     simulated = arguments.simulate or record["netlists"]
-    Path(arguments.list).write_text("\n".join(simulated + models + [arguments.out]) + "\n")
+    Path(arguments.list).write_text("\n".join(simulated + models + [str(checker), arguments.out]) + "\n")
     return 0
+
+
+def escaped(name):
+    return name if PLAIN_NAME.match(name) else f"{BACKSLASH}{name} "
+
+
+ORDER_SAMPLES = 32
+
+
+def order_checker(record, description, shifts):
+    """A module that, at ORDER_SAMPLES falling edges once every chain is full, compares each flop of the
+    description with the bit that its position must hold, and prints one ORDER line a chain."""
+    from scan_chains import read_description
+
+    chains = read_description(description)
+    clocks = record["clocks"]
+    if len(chains) != len(record["chains"]):
+        raise TraceError(f"{description} lists {len(chains)} chains, the netlist has {len(record['chains'])}")
+    for listed, traced in zip(chains, record["chains"]):
+        index = traced["chain"]
+        expected = (f"scan_in[{index}]", f"scan_out[{index}]", traced["clocks"][0], traced["flops"])
+        found = (listed["scan_in"], listed["scan_out"], listed["clock"], listed["length"])
+        if found != expected:
+            raise TraceError(f"{description} chain {index}: {' '.join(map(str, found))}, "
+                             f"the netlist has {' '.join(map(str, expected))}")
+        if listed["length"] + ORDER_SAMPLES + 2 > shifts[clocks.index(listed["clock"])]:
+            raise TraceError(f"chain {index}: too few shifts to sample the flop order")
+    names = [tuple(path) for chain in chains for path, _ in chain["flops"]]
+    if len(set(names)) != len(names):
+        raise TraceError(f"{description} lists a flop twice")
+
+    lines = [f"// Flop order of every chain against {description}",
+             f"module scan_order_check (input logic [{len(clocks) - 1}:0] clock, "
+             f"input logic [{len(chains) - 1}:0] scan_in);"]
+    for chain in chains:
+        index, length = chain["chain"], chain["length"]
+        clock = clocks.index(chain["clock"])
+        states = [f"~scan_shift_tb.dut.{'.'.join(escaped(part) for part in path)}.QN"
+                  for path, _ in reversed(chain["flops"])]
+        polarity = "".join(str(polarity) for _, polarity in reversed(chain["flops"]))
+        lines += [
+            "",
+            f"  // chain {index}: position p at bit p - 1",
+            f"  wire [{length - 1}:0] state_{index} = {{",
+            ",\n".join(f"    {state}" for state in states),
+            "  };",
+            f"  localparam logic [{length - 1}:0] POLARITY_{index} = {length}'b{polarity};",
+            f"  logic [{length - 1}:0] shifted_{index};",
+            f"  int edges_{index} = 0;",
+            f"  int samples_{index} = 0;",
+            f"  int wrong_{index} = 0;",
+            f"  int first_{index} = 0;",
+            f"  always @(posedge clock[{clock}]) begin",
+            f"    shifted_{index} <= {{shifted_{index}[{length - 2}:0], scan_in[{index}]}};" if length > 1
+            else f"    shifted_{index} <= scan_in[{index}];",
+            f"    edges_{index} <= edges_{index} + 1;",
+            "  end",
+            f"  always @(negedge clock[{clock}]) begin",
+            f"    if (edges_{index} >= {length} && samples_{index} < {ORDER_SAMPLES}) begin",
+            f"      for (int position = 1; position <= {length}; position++)",
+            f"        if ((state_{index}[position - 1] ^ POLARITY_{index}[position - 1]) !== shifted_{index}[position - 1]) begin",
+            f"          wrong_{index}++;",
+            f"          if (first_{index} == 0) first_{index} = position;",
+            "        end",
+            f"      samples_{index}++;",
+            f"      if (samples_{index} == {ORDER_SAMPLES})",
+            f"        $display(\"ORDER {index} length {length} samples %0d wrong %0d first_wrong_position %0d %s\",",
+            f"                 samples_{index}, wrong_{index}, first_{index}, wrong_{index} == 0 ? \"PASS\" : \"FAIL\");",
+            "    end",
+            "  end",
+        ]
+    lines += ["", "endmodule", ""]
+    return "\n".join(lines)
 
 
 def command_verdict(arguments):
@@ -554,16 +650,23 @@ def command_verdict(arguments):
     results = {}
     for match in re.finditer(r"^CHAIN (\d+) (.*)$", text, re.M):
         results[int(match.group(1))] = match.group(2)
+    orders = {}
+    for match in re.finditer(r"^ORDER (\d+) (.*)$", text, re.M):
+        orders[int(match.group(1))] = match.group(2)
     failed = False
     print(f"{record['top']}: {arguments.log}")
     for entry in record["chains"]:
         line = results.get(entry["chain"])
         if line is None:
             line = "FAIL: no result in the log"
-        if not line.endswith("PASS"):
+        order = orders.get(entry["chain"])
+        if order is None:
+            order = "FAIL: no flop order result in the log"
+        if not line.endswith("PASS") or not order.endswith("PASS"):
             failed = True
         print(f"  chain {entry['chain']:>2}: {line}")
-    if len(results) != len(record["chains"]):
+        print(f"  order {entry['chain']:>2}: {order}")
+    if len(results) != len(record["chains"]) or len(orders) != len(record["chains"]):
         failed = True
     if not re.search(r"^SCAN PASS$", text, re.M) or re.search(r"^SCAN FAIL", text, re.M):
         failed = True
@@ -673,6 +776,7 @@ def main():
     bench.add_argument("--out", required=True)
     bench.add_argument("--list", required=True)
     bench.add_argument("--simulate", nargs="+", help="netlists to simulate in place of the traced ones")
+    bench.add_argument("--order", required=True, help="scan chain description whose flop order the bench checks")
 
     verdict = commands.add_parser("verdict")
     verdict.add_argument("--chains", required=True)
