@@ -1,0 +1,323 @@
+================
+Chip integration
+================
+
+``fergana_t1`` is delivered as a hard block with six coder tiles inside, signed off as run top-17 with tile-9 in every
+tile position. ``make handoff`` writes its views: GDS, LEF, Liberty at the SS, TT and FF corners, netlist, SPEF, DEF,
+one SDC for each mode and the scan chains. This document gives what the chip needs to place, power, clock, reset,
+constrain and test the block. Formats and registers are in the interface document.
+
+Outline and orientation
+=======================
+
+The block is a rectangle of 456.32 x 228.15 um (104,109 um2, top-17) with its origin at the lower left corner. As
+delivered (orientation N) the coefficient input is on the west edge, facing the wavelet engine, the packet output on the
+east edge, facing the packetizer, and clocks, resets, the register ring and scan on the south edge. The north edge has
+no pins. The pins lie on M4 (horizontal) on the west and east edges and on M5 (vertical) on the south edge, and the mesh
+straps follow the preferred directions of M8 and M9. Mirroring about either axis keeps all of these on their layers'
+directions, but turning by 90 degrees does not, so the block must not be rotated.
+
+Pins
+====
+
+Every signal pin is a fixed 0.024 x 0.084 um shape at a pitch of 0.96 um, from the DEF of top-17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+     - groups
+   * - west
+     - M4
+     - 70
+     - y = 88.96 to 155.20
+     - ``coef_band[1:0]``, ``coef_data[63:0]``, ``coef_desc``, ``coef_last``, ``coef_ready``, ``coef_valid``
+   * - east
+     - M4
+     - 71
+     - y = 88.48 to 155.68
+     - ``pkt_bytes[2:0]``, ``pkt_data[63:0]``, ``pkt_first``, ``pkt_last``, ``pkt_ready``, ``pkt_valid``
+   * - south
+     - M5
+     - 109
+     - x = 223.84 to 327.52
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` (50), ``ring_out_*`` (50),
+       ``scan_en``, the top's own chains ``scan_in[13:12]`` and ``scan_out[13:12]``
+   * - south
+     - M5
+     - 24
+     - x = 75.76 to 82.48, 215.20 to 221.92 and 354.64 to 361.36
+     - the four tile chains of each tile column, below that column
+   * - north
+     -
+     - 0
+     -
+     -
+   * - over the block
+     - M9
+     - 71 a rail
+     - full height
+     - ``VDD`` and ``VSS`` straps
+
+Layers over the block
+=====================
+
+The tiles route signals on M1 to M6 and the top on M1 to M7 (``signoff/fergana_t1.limits.toml`` sets M7 as the top
+signal layer and M9 as the top supply layer). M8 and M9 carry the block's supply mesh. The abstract therefore closes M1
+to M9 over the whole outline, and the chip routes no signal across the block. Chip wires go around it, and the chip's
+supply comes down onto the M9 straps from the pad layer.
+
+Power
+=====
+
+The mesh has straps of 1.6 um on M8 (horizontal) and M9 (vertical), VDD and VSS alternating so that each rail has one
+strap every 6.4 um. On M9 the VSS straps are centred at x = 2.0 + 6.4k um and the VDD straps at x = 5.2 + 6.4k um,
+for k = 0 to 70, over the full height. These straps are the supply pins of the block. Below them, M7 straps every 10.8
+um take the supply down to the tiles' M6 pins.
+
+The sign-off's IR analysis assumed a bump array over the block and fed the mesh only there
+(``signoff/fergana_t1.bumps.toml``, written by ``scripts/bump_sources.py`` from the floorplan). The bumps are 16 um
+pads at a pitch of 43.2 um in ten columns from x = 33.76 um and five rows from y = 27.675 um. The bump at
+(33.76, 27.675) is VDD, and the rails alternate in both directions, 25 bumps each. Each bump feeds every strap of its
+rail under its pad at three points, 186 points a rail. The chip must provide bumps at these places, or a grid at
+least as stiff, because the drop at the top depends on where the mesh is fed. The run record *IR drop of the top*
+shows how much: with one strap pair every 43.2 um the same analysis read 10.7%. The block draws 203.9 mW at the typical
+corner on the workload (top-17, an estimate), about 290 mA a rail or 12 mA a bump.
+
+The specification allows a static drop of 3% per rail, shared as 1.0% inside a tile and 2.0% at the top (the
+``ir_drop_pct`` limits of both levels), counted from the bump points as ideal sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile (tile-9)
+     - top (top-17)
+     - together
+     - left of the 3%
+   * - VDD
+     - 0.802% (5.61 mV)
+     - 1.103% (7.72 mV)
+     - 1.905%
+     - 1.095% (7.7 mV at 0.7 V)
+   * - VSS
+     - 0.773% (5.41 mV)
+     - 1.086% (7.60 mV)
+     - 1.859%
+     - 1.141% (8.0 mV)
+
+Sign-off includes no drop above the bump points. Whatever the chip adds there (package, bumps, its own grid) must fit
+in the last column if it counts against the same 3%.
+
+Clocks
+======
+
+``core_clk`` (1.111 ns in the functional mode, 10 ns in scan shift) and ``ring_clk`` (10 ns in both modes) enter on
+the south edge at x = 223.84 and 225.76 um. The insertion delays below are the clock tree paths of the top's Liberty
+views (top-17) for a rising edge with 20 ps of transition at the pin. For ``core_clk`` they cover the registers inside
+the tiles as well as the top's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` min / max (ps)
+     - ``ring_clk`` min / max (ps)
+   * - SS
+     - 340.6 / 381.9
+     - 94.5 / 104.7
+   * - TT
+     - 256.8 / 291.1
+     - 71.7 / 79.6
+   * - FF
+     - 207.8 / 243.1
+     - 58.2 / 65.4
+
+The pins load the chip's tree with 2.3 to 2.8 fF (``core_clk``) and 4.6 to 5.0 fF (``ring_clk``). The slow view
+gives a minimum period of 1,034 ps for ``core_clk``.
+
+The two clocks are asynchronous, and the block needs no phase or frequency relation between them. Every crossing is a
+four-phase handshake through synchronizers with its data held, and the block's constraints bound those data paths to
+one core period in place of timing between the clocks. The chip should declare the two clocks asynchronous. The
+benches ran ``ring_clk`` at 9.961 to 10.083 ns against 1.111 ns, and the scan shift simulation at 12.5 ns against
+10 ns.
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted and released at any time. Each feeds only the
+first stage of a three-stage synchronizer in its own domain, and the constraints bound the pin to that stage within
+one period of its clock, with no hold check. In the timing session of top-17 described under Port budgets,
+``core_rst_n`` reaches its first stage with 1,015 ps of its 1,111 ps to spare at SS. From the third edge after a pin
+falls until the second edge after it rises, the handshake outputs of its domain are low and no port of that domain
+takes a transfer. At power-up the outputs of a domain are undefined until the third
+edge of its clock after its pin is first low, and the chip must ignore them until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n``
+     - Every core unit and every tile returns to its reset state, and blocks, records and packets in flight are lost. A
+       packet cut short never gets its ``pkt_last``, and the next packet starts with ``pkt_first``. At release the core
+       asks the ring node for a full configuration reload, and ``coef_ready`` stays low until it is taken (39 core
+       cycles after release in ``make reset-x-top`` on the final netlists of tile-9 and top-17). The distributor then
+       drops data beats up to the next descriptor and counts them in ``DROPPED``.
+   * - ``ring_rst_n``
+     - The configuration registers return to their reset values, the status counters of the ring domain are cleared,
+       and a message inside the node is lost. ``ring_in_ready`` stays low until the node has left reset, and at release
+       the node sends its whole configuration to the core. Core traffic goes on, and precincts already tagged keep their
+       configuration.
+
+The top testbench held ``core_rst_n`` low for eleven core cycles in mid-traffic (run ``core_reset``), and the
+four-state reset run held both pins low for 16 ring cycles (141 core cycles) from power-up. Shorter pulses were not
+tested.
+
+Port budgets
+============
+
+A budget is the share of the period left to the chip outside the block, counted from the mean clock arrival at the
+block's port registers. Every port was constrained with a ``BUFx2_ASAP7_75t_L`` driver and a 10 fF load, and hold with
+a zero delay outside. Budgets are from ``constraints/fergana_t1.sdc`` and the ``timing.port`` entries of
+``signoff/fergana_t1.toml``. The slacks come from a timing session on the final netlist of top-17 with the sign-off's
+extracted wires and the tile's views. It reads within 5 ps of the sign-off run, which gives +86.0 ps at
+``coef_data[42]``, +120.9 ps at ``coef_ready`` and +46.5 ps of hold at ``pkt_data[12]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional
+     - shift
+     - setup slack, functional, SS
+     - hold slack, functional, FF
+   * - ``coef_*`` inputs
+     - ``core_clk``
+     - 722 ps
+     - 5 ns
+     - +81.6 ps
+     - +32.2 ps
+   * - ``coef_ready``
+     - ``core_clk``
+     - 722 ps
+     - 5 ns
+     - +125.3 ps
+     - +103.3 ps
+   * - ``pkt_ready``
+     - ``core_clk``
+     - 500 ps
+     - 5 ns
+     - +110.8 ps
+     - +31.6 ps
+   * - ``pkt_*`` outputs
+     - ``core_clk``
+     - 500 ps
+     - 5 ns
+     - +335.4 ps
+     - +43.8 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
+     - ``ring_clk``
+     - 5 ns
+     - 5 ns
+     - +3,839.6 ps
+     - +12.9 ps
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 5 ns
+     - 5 ns
+     - +4,662.9 ps
+     - +73.2 ps
+   * - ``scan_en``, ``scan_in``
+     - ``core_clk``, and ``ring_clk`` for ``scan_en`` and ``scan_in[13]``
+     - half the period
+     - 5 ns
+     - +102.7 ps
+     - +37.5 ps
+   * - ``scan_out``
+     - as ``scan_in``
+     - half the period
+     - 5 ns
+     - +238.9 ps
+     - +63.0 ps
+
+In the functional mode ``scan_en`` is held at 0 by the constraints, so the chip must keep it low. The coefficient
+input keeps the specification's 722 ps because the wavelet engine sits across the die. Both its pins and its ready
+meet a flop first, and ``coef_ready`` depends only on the fill level of the skid FIFO.
+
+Scan
+====
+
+The block has 14 chains and full scan. No chain mixes the clock domains. Every clock gate inside the tiles has
+``scan_en`` on its test enable, so the gated groups shift. ASAP7 scan flops have only QN, and on the final netlists
+every chain inverts from ``scan_in`` to ``scan_out``. The lengths are from ``make scan-tile scan-top`` on the final
+netlists of tile-9 and top-17, which shifted every chain without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+   * - 0 to 11, chain k of tile t on bit 2t + k
+     - ``core_clk``
+     - 3,221
+   * - 12, the top's core logic
+     - ``core_clk``
+     - 6,057
+   * - 13, the ring node and configuration registers
+     - ``ring_clk``
+     - 1,079
+
+The shift mode times every chain at 10 ns on both clocks (100 MHz), so the longest chain loads in 60.6 us. The
+simulation held both reset pins low while shifting. Capture is timed only as the functional mode.
+
+Register ring
+=============
+
+The block is one node of the chip's daisy-chained register ring, clocked by ``ring_clk``. Messages are 48 bits with a
+valid/ready handshake in each direction (``ring_in_*`` from the upstream node, ``ring_out_*`` to the downstream one),
+and the register map is in the interface document. The netlist is built with ``NODE_ID`` = 1, the default of the RTL.
+Another node number needs a new synthesis. The node takes at most one message a ring cycle and keeps that rate while
+the downstream node takes its messages, except that a read of a status register holds ``ring_in_ready`` low until the
+core has answered. Messages for other nodes pass unchanged and
+in order.
+
+Estimates and unchecked items
+=============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rests on
+     - figures affected
+   * - memory timing
+     - the kit's typical-only fakeram views, used at SS and FF with a 10% derate
+     - memory paths of tile-9, the Liberty views of the tile and the top, flat timing
+   * - memory power
+     - Liberty power at TT plus 3.0 mW for each ``fakeram_256x64`` and 1.0 mW for each ``fakeram7_64x28`` (memory
+       power record)
+     - 32.3 mW a tile, 203.9 mW for the block, both IR drops
+   * - activity
+     - a workload run without cell delays
+     - power without glitches
+   * - memory layouts
+     - the kit has none, so the memories are empty cells in both GDS
+     - the chip must merge the memory layouts, and DRC never saw them
+   * - DRC
+     - sampled windows (212 of the top's 1,058), and markers of 14 rules that stock blocks also break are not judged
+     - DRC cleanliness of the block
+   * - LVS
+     - the kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted
+     - connectivity only
+   * - IR drop
+     - static analysis with ideal sources at the assumed bump points
+     - the IR table above
+
+The top was timed with its tiles as Liberty views. ``make flat-timing`` on tile-9 and top-17 times the whole
+hierarchy and reads +76.9 ps setup (functional, SS) and +9.3 ps hold (FF).
