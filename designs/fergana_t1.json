@@ -43,7 +43,7 @@
     "plusargs": [
       "+test=workload +case=top_workload",
       "+test=config_change +case=top_config_change +ready=70 +gaps=20 +ring_ready=70 +seed=2",
-      "+test=three_tiles +case=top_three_tiles +ring_ns=9.961 +ready=90 +seed=3",
+      "+test=three_tiles +case=top_three_tiles +ring_ns=9.961 +ready=90 +seed=3 +loads=top_mixed6,top_mixed3,top_mixed5 +timeout_us=600",
       "+test=core_reset +case=top_config_change +reset_left=60 +ready=80 +seed=4",
       "+test=ring_reset +case=top_edges +reset_left=200 +ring_ns=10.083 +ring_ready=80 +seed=5",
       "+test=backpressure +case=top_cut +stall=3000 +ready=50 +gaps=20 +seed=6",

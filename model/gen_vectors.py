@@ -300,6 +300,89 @@ def ring_wait_case():
                           precincts, writes, n_tiles=TILES)
 
 
+# mixed loads
+def subband_sizes(width, height, levels):
+    """LL size, then the HL, LH and HH sizes of each level from the coarsest (level 1) to the finest."""
+    details = []
+    for _ in range(levels):
+        low_width, high_width = (width + 1) // 2, width // 2
+        low_height, high_height = (height + 1) // 2, height // 2
+        details.append([(high_width, low_height), (low_width, high_height), (high_width, high_height)])
+        width, height = low_width, low_height
+    return (width, height), details[::-1]
+
+
+def precinct_grid(bands):
+    """Slot sizes of each precinct of a level: every band cut into regions of 64x32 on one grid, so the
+    right and bottom precincts are partial and a band one sample narrower lacks its last region."""
+    columns = max((width + 63) // 64 for width, _ in bands)
+    rows = max((height + 31) // 32 for _, height in bands)
+    grid = []
+    for row in range(rows):
+        for column in range(columns):
+            slots = []
+            for width, height in bands:
+                slot_width = min(64, width - 64 * column)
+                slot_height = min(32, height - 32 * row)
+                slots.append((slot_width, slot_height) if slot_width > 0 and slot_height > 0 else None)
+            grid.append(slots)
+    return grid
+
+
+def mixed_precincts(rng, width, height, random_count):
+    """The precincts of one tile-component with three decomposition levels, and random_count precincts of
+    random slot sizes, in a random order."""
+    ll_size, details = subband_sizes(width, height, 3)
+    # planes of HL and LH at levels 1 to 3; HH has two fewer, LL two more than level 1
+    planes = {1: 10, 2: 8, 3: 7}
+    zero_fraction = {1: 0.15, 2: 0.25, 3: 0.4}
+    items = [(0, [(slots[0], planes[1] + 2, 0.05)]) for slots in precinct_grid([ll_size])]
+    for level, bands in enumerate(details, start=1):
+        for slots in precinct_grid(bands):
+            items.append((level, [None if size is None else
+                                  (size, planes[level] - (2 if index == 2 else 0), zero_fraction[level])
+                                  for index, size in enumerate(slots)]))
+    for _ in range(random_count):
+        level = rng.randint(1, 3)
+        size = (rng.randint(1, 64), rng.randint(1, 32))
+        items.append((level, [(size, rng.randint(3, planes[level]), rng.uniform(0.1, 0.5)) for _ in range(3)]))
+    rng.shuffle(items)
+
+    precincts = []
+    for sequence, (level, slots) in enumerate(items):
+        rows = [None if slot is None else random_block(rng, slot[0][0], slot[0][1], slot[1], slot[2])
+                for slot in slots]
+        precincts.append(fixed_precinct(sequence, level, rows))
+    return precincts
+
+
+def mixed_case(name, seed, tile_enable, width, height, random_count):
+    rng = random.Random(seed)
+    precincts = mixed_precincts(rng, width, height, random_count)
+    # Every register that the precincts use is written, so the case can follow another in the same run.
+    writes = [(0, TILE_ENABLE, tile_enable)]
+    for level, (budget, mb, weight) in enumerate([(3000, 12, 0x181818), (2500, 12 | (12 << 5) | (10 << 10), 0x102020),
+                                                  (2000, 10 | (10 << 5) | (8 << 10), 0x102020),
+                                                  (1500, 9 | (9 << 5) | (7 << 10), 0x102020)]):
+        writes += [(0, BUDGET + level, budget), (0, MB + level, mb), (0, WEIGHT + level, weight)]
+    tiles = bin(tile_enable).count("1")
+    return write_top_case(name, f"a {width}x{height} tile-component of three levels (full, partial edge and coarse "
+                          f"blocks) and {random_count} precincts of random sizes, shuffled, on {tiles} tiles",
+                          precincts, writes, n_tiles=TILES)
+
+
+def mixed6_case():
+    return mixed_case("top_mixed6", 1201, 0b111111, 264, 136, 6)
+
+
+def mixed3_case():
+    return mixed_case("top_mixed3", 1203, 0b101010, 184, 104, 3)
+
+
+def mixed5_case():
+    return mixed_case("top_mixed5", 1205, 0b110111, 200, 120, 5)
+
+
 # hull case: a precinct whose threshold keeps fewer passes than per-pass slopes would
 def per_pass_records(block, weight):
     """Records without merging, the estimator that the hull replaced."""
@@ -428,6 +511,9 @@ CASE_WRITERS = {
     "top_cut": cut_case,
     "top_corners": corner_case,
     "top_ring_wait": ring_wait_case,
+    "top_mixed6": mixed6_case,
+    "top_mixed3": mixed3_case,
+    "top_mixed5": mixed5_case,
     "tile_sequence": tile_case,
 }
 

@@ -86,6 +86,7 @@ module fergana_t1_tb;
   int hold_cycles = 0;
   int reset_precinct = -1;
   int burst_gap = 0;
+  string loads = "";
 
   int errors = 0;
   int reported = 0;
@@ -919,11 +920,17 @@ module fergana_t1_tb;
       fail($sformatf("PRECINCTS reads %0d, expected %0d", value, precincts));
   endtask
 
+  // Counts before the case, for a case that follows another in the same run
+  logic [31:0] status_base [MAX_STATUS] = '{default: '0};
+  longint decisions_base [TILES] = '{default: 0};
+  longint busy_base [TILES] = '{default: 0};
+
   // Values of status.hex, as the model gives them for the whole case
   task automatic check_case_status();
     logic [31:0] value;
     for (int i = 0; i < status_count; i++) begin
       ring_read(status_values[i][39:32], value);
+      value -= status_base[i];
       if (value != status_values[i][31:0])
         fail($sformatf("register 0x%02h reads %0d, the model expects %0d", status_values[i][39:32], value,
                        status_values[i][31:0]));
@@ -941,6 +948,8 @@ module fergana_t1_tb;
     read_tiles(REG_DECISIONS, decisions, times);
     read_tiles(REG_BUSY, busy, times);
     for (int t = 0; t < TILES; t++) begin
+      decisions[t] -= decisions_base[t];
+      busy[t] -= busy_base[t];
       total += decisions[t];
       if (busy[t] < decisions[t])
         fail($sformatf("tile %0d: BUSY %0d below DECISIONS %0d", t, busy[t], decisions[t]));
@@ -993,23 +1002,71 @@ module fergana_t1_tb;
         window_taken++;
     end
 
-  // Sustained workload with a steady window measured from the tiles' counters
-  task automatic test_workload();
-    int open_precinct = -1;
+  // Steady window: tile counters at the descriptor of the opening precinct and at that of the last one
+  typedef struct {
+    longint decisions [TILES];
+    longint busy [TILES];
+    realtime decision_times [TILES];
+    realtime busy_times [TILES];
+  } tile_counts_t;
+
+  task automatic read_counts(output tile_counts_t counts);
+    read_tiles(REG_DECISIONS, counts.decisions, counts.decision_times);
+    read_tiles(REG_BUSY, counts.busy, counts.busy_times);
+  endtask
+
+  // The first precinct after two blocks for every enabled tile, or -1
+  function automatic int window_opening(int tiles);
     int blocks_before = 0;
-    longint start_decisions [TILES];
-    longint end_decisions [TILES];
-    longint start_busy [TILES];
-    longint end_busy [TILES];
-    realtime start_times [TILES];
-    realtime end_times [TILES];
-    realtime start_busy_times [TILES];
-    realtime end_busy_times [TILES];
-    real rate = 0;
-    real entry_rate = 0;
+    for (int p = 0; p < precinct_count; p++) begin
+      if (blocks_before >= 2 * tiles)
+        return p;
+      blocks_before += precinct_blocks_of[p];
+    end
+    return -1;
+  endfunction
+
+  task automatic steady_window(int open_precinct, output tile_counts_t first, output tile_counts_t last,
+                               output realtime from_ns, output realtime to_ns);
+    wait (precincts_accepted > open_precinct);
+    in_window = 1;
+    from_ns = $realtime;
+    read_counts(first);
+    wait (precincts_accepted == precinct_count);
+    in_window = 0;
+    to_ns = $realtime;
+    read_counts(last);
+  endtask
+
+  // Each enabled tile's rates over the core cycles between the replies to its own two reads
+  task automatic window_rates(tile_counts_t first, tile_counts_t last, logic [31:0] enabled, output real rate,
+                              output real entry_rate, output real window);
     real cycles;
     real busy_cycles;
-    real window = 0;
+    rate = 0;
+    entry_rate = 0;
+    window = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (!enabled[t])
+        continue;
+      cycles = (last.decision_times[t] - first.decision_times[t]) / core_period_ns;
+      busy_cycles = (last.busy_times[t] - first.busy_times[t]) / core_period_ns;
+      rate += (last.decisions[t] - first.decisions[t]) / cycles;
+      entry_rate += (last.busy[t] - first.busy[t]) / busy_cycles;
+      window += cycles / count_ones(enabled[TILES-1:0]);
+      note($sformatf("tile %0d: %.4f decisions and %.4f entries a cycle", t,
+                     (last.decisions[t] - first.decisions[t]) / cycles, (last.busy[t] - first.busy[t]) / busy_cycles));
+    end
+  endtask
+
+  // Sustained workload with a steady window measured from the tiles' counters
+  task automatic test_workload();
+    int open_precinct;
+    tile_counts_t first;
+    tile_counts_t last;
+    real rate;
+    real entry_rate;
+    real window;
     realtime from_ns;
     realtime to_ns;
     int enabled;
@@ -1019,12 +1076,7 @@ module fergana_t1_tb;
     initial_configuration();
     enabled = count_ones(reg_tile_enable & ((32'd1 << TILES) - 1));
 
-    // every tile has had two blocks before the window opens
-    for (int p = 0; p < precinct_count; p++) begin
-      if (blocks_before >= 2 * TILES && open_precinct < 0)
-        open_precinct = p;
-      blocks_before += precinct_blocks_of[p];
-    end
+    open_precinct = window_opening(TILES);
     if (open_precinct < 0 || open_precinct >= precinct_count - 2) begin
       fail("the workload case is too short for a steady window");
       open_precinct = precinct_count - 1;
@@ -1032,30 +1084,11 @@ module fergana_t1_tb;
 
     fork
       stream_case();
-      begin
-        wait (precincts_accepted > open_precinct);
-        in_window = 1;
-        from_ns = $realtime;
-        read_tiles(REG_DECISIONS, start_decisions, start_times);
-        read_tiles(REG_BUSY, start_busy, start_busy_times);
-        wait (precincts_accepted == precinct_count);
-        in_window = 0;
-        to_ns = $realtime;
-        read_tiles(REG_DECISIONS, end_decisions, end_times);
-        read_tiles(REG_BUSY, end_busy, end_busy_times);
-      end
+      steady_window(open_precinct, first, last, from_ns, to_ns);
     join
     drain(2_000_000);
 
-    for (int t = 0; t < TILES; t++) begin
-      cycles = (end_times[t] - start_times[t]) / core_period_ns;
-      busy_cycles = (end_busy_times[t] - start_busy_times[t]) / core_period_ns;
-      rate += (end_decisions[t] - start_decisions[t]) / cycles;
-      entry_rate += (end_busy[t] - start_busy[t]) / busy_cycles;
-      window += cycles / TILES;
-      note($sformatf("tile %0d: %.4f decisions and %.4f entries a cycle", t,
-                     (end_decisions[t] - start_decisions[t]) / cycles, (end_busy[t] - start_busy[t]) / busy_cycles));
-    end
+    window_rates(first, last, reg_tile_enable, rate, entry_rate, window);
     $display("FIGURE decisions_per_cycle %.4f", rate);
     $display("FIGURE tiles %0d", enabled);
     $display("FIGURE entries_per_cycle %.4f", entry_rate);
@@ -1073,6 +1106,84 @@ module fergana_t1_tb;
     check_case_status();
     check_decisions(case_decisions, reg_tile_enable);
     check_error_register(0);
+  endtask
+
+  // A further case after the run's own, with pkt_ready held high and a steady window of its own. Such a case writes
+  // every register that its precincts use, so the configuration that the run leaves behind does not matter.
+  task automatic stream_load(string name);
+    tile_counts_t first;
+    tile_counts_t last;
+    realtime times [TILES];
+    realtime from_ns;
+    realtime to_ns;
+    real rate;
+    real entry_rate;
+    real window;
+    int open_precinct;
+    int tiles;
+    string prefix;
+
+    // bench state of the case before
+    beat_limit = 0;
+    next_beat = 0;
+    offered_beat = -1;
+    writes_done = 0;
+    precincts_accepted = 0;
+    precinct_count = 0;
+    precinct_of_beat.delete();
+    window_taken = 0;
+    window_stalled = 0;
+    window_cycles_seen = 0;
+    case_name = name;
+    load_case();
+
+    // counts so far
+    for (int i = 0; i < status_count; i++)
+      ring_read(status_values[i][39:32], status_base[i]);
+    read_tiles(REG_DECISIONS, decisions_base, times);
+    read_tiles(REG_BUSY, busy_base, times);
+
+    force_ready = 1;
+    while (writes_done < write_count && ring_writes[writes_done][63:48] == 0)
+      apply_write(writes_done);
+    tiles = count_ones(reg_tile_enable & ((32'd1 << TILES) - 1));
+    open_precinct = window_opening(tiles);
+    if (open_precinct < 0 || open_precinct >= precinct_count - 2) begin
+      fail($sformatf("case %s is too short for a steady window", name));
+      open_precinct = precinct_count - 1;
+    end
+
+    fork
+      stream_case();
+      steady_window(open_precinct, first, last, from_ns, to_ns);
+    join
+    drain(2_000_000);
+
+    window_rates(first, last, reg_tile_enable, rate, entry_rate, window);
+    prefix = (name.substr(0, 3) == "top_") ? name.substr(4, name.len() - 1) : name;
+    $display("FIGURE %s_decisions_per_cycle %.4f", prefix, rate);
+    $display("FIGURE %s_tiles %0d", prefix, tiles);
+    $display("FIGURE %s_decisions_per_tile_cycle %.4f", prefix, rate / tiles);
+    $display("FIGURE %s_window_cycles %.0f", prefix, window);
+    note($sformatf("%s: steady window of %.0f cycles from precinct %0d, %.4f decisions a cycle over %0d tiles", name,
+                   window, open_precinct, rate, tiles));
+    note($sformatf("input in the window: %0d beats taken, %0d cycles held back by coef_ready, %0d idle", window_taken,
+                   window_stalled, window_cycles_seen - window_taken - window_stalled));
+
+    check_case_status();
+    check_decisions(case_decisions, reg_tile_enable);
+    check_error_register(0);
+  endtask
+
+  // cases named in +loads, separated by commas
+  task automatic stream_loads(string names);
+    int from = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names.getc(i) == ",") begin
+        if (i > from)
+          stream_load(names.substr(from, i - 1));
+        from = i + 1;
+      end
   endtask
 
   // Plain stream of a case, with the sink's pattern set by plusargs
@@ -1524,6 +1635,7 @@ module fergana_t1_tb;
     void'($value$plusargs("hold=%d", hold_cycles));
     void'($value$plusargs("reset_precinct=%d", reset_precinct));
     void'($value$plusargs("burst_gap=%d", burst_gap));
+    void'($value$plusargs("loads=%s", loads));
     void'($urandom(seed));
     note($sformatf("test %s, case %s, core %.3f ns, ring %.3f ns, seed %0d", test_name, case_name, core_period_ns,
                    ring_period_ns, seed));
@@ -1538,6 +1650,8 @@ module fergana_t1_tb;
       "edges": test_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (loads != "" && errors == 0)
+      stream_loads(loads);
 
     if (ring_expect_q.size() > 0)
       fail($sformatf("%0d ring messages never came back", ring_expect_q.size()));

@@ -6,7 +6,7 @@ import pytest
 import model.gen_vectors as gen_vectors
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
-QUICK_CASES = ["top_review", "top_edges", "top_config_change", "top_cut", "tile_sequence"]
+QUICK_CASES = ["top_review", "top_edges", "top_config_change", "top_cut", "top_mixed3", "tile_sequence"]
 
 # file: (digits, summary key)
 TOP_FILES = {"input.hex": (17, "beats"), "ring.hex": (16, "ring_writes"), "packets.hex": (18, "packet_words"),
@@ -40,3 +40,22 @@ def test_vector_files_follow_the_formats(name):
         lines = (folder / file_name).read_text().splitlines()
         assert len(lines) == int(counts[key]), file_name
         assert all(len(line) == digits and int(line, 16) >= 0 for line in lines), file_name
+
+
+def test_subbands_follow_the_decomposition():
+    ll, details = gen_vectors.subband_sizes(264, 137, 3)
+    assert details[2] == [(132, 69), (132, 68), (132, 68)]
+    assert details[0] == [(33, 18), (33, 17), (33, 17)]
+    assert ll == (33, 18)
+
+
+def test_precinct_grid_covers_every_band():
+    bands = [(65, 33), (64, 33), (65, 32)]
+    grid = gen_vectors.precinct_grid(bands)
+    assert len(grid) == 4
+    for index, (width, height) in enumerate(bands):
+        slots = [precinct[index] for precinct in grid if precinct[index] is not None]
+        assert sum(w * h for w, h in slots) == width * height
+        assert all(1 <= w <= 64 and 1 <= h <= 32 for w, h in slots)
+    assert grid[1] == [(1, 32), None, (1, 32)]
+    assert grid[3] == [(1, 1), None, None]
