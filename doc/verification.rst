@@ -68,6 +68,44 @@ and draining the last, longest blocks at the end are not part of sustained opera
 The run also prints the figure over the whole run (``decisions_per_cycle_whole_run``), the window in cycles and in
 nanoseconds (``steady_from_ns``, ``steady_to_ns``) for the power activity, and the entries per cycle.
 
+The workload's blocks are all full. For partial and coarse blocks a run can also stream mixed-size loads after its own
+case. Each case named in ``+loads`` (comma-separated) is read, its writes are applied, and it is streamed with
+``pkt_ready`` held high. The window opens by the same rule for the load's enabled tiles, and the counters and ``ERROR``
+are checked on what the load added. Each load prints ``<load>_decisions_per_cycle``, ``<load>_tiles``,
+``<load>_decisions_per_tile_cycle`` and ``<load>_window_cycles``, where ``<load>`` is the case name without ``top_``.
+The ``three_tiles`` run streams three of them, written by ``mixed_case`` of the model. Each is a small tile-component of
+three wavelet levels, with full blocks, partial blocks at the right and bottom edges and coarse blocks, plus a few
+precincts of random slot sizes, shuffled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - content
+     - tiles
+     - decisions per tile per cycle
+   * - ``top_mixed6``
+     - 264 x 136, 6 random precincts
+     - 6
+     - 0.9598
+   * - ``top_mixed3``
+     - 184 x 104, 3 random precincts
+     - 3
+     - 0.9774
+   * - ``top_mixed5``
+     - 200 x 120, 5 random precincts
+     - 5
+     - 0.8485
+
+The figures come from run ``three_tiles`` of ``make bench-top`` at commit 073259f, in which run ``workload`` gives
+0.9950. The goal of 0.973 applies to the workload run, and ``top_mixed6`` at six tiles stays below it. At three and five
+tiles the loads only have to complete. The same bench with the distributor of commit 75a8c10, which handed the tiles out
+in rotation, gives 0.8683, 0.9034 and 0.6222 on the three loads and 0.6109 on the workload, so the work-based choice is
+ahead on every load. That rotation build was made in a scratch folder for the comparison and is no part of the design.
+The run record Throughput on mixed-size loads gives the cause of the idle cycles and shows that these small
+tile-components have about 15 times the share of partial blocks of a 3840 x 2160 4:2:2 frame (68% of the blocks of
+``top_mixed6`` against 4.4%).
+
 Runs
 ----
 
@@ -94,7 +132,8 @@ Runs
      - register reset values, unmapped and read-only addresses, messages of other nodes and types passed in order; the
        refused two-tile and zero-tile enables (response and read-back keep the old value, ``ERROR`` bit 0 set and
        cleared by writing 1); six-block precincts on three tiles, pairs sharing a ring, one pair cut; disabled tiles code
-       nothing
+       nothing; then the mixed-size loads ``top_mixed6``, ``top_mixed3`` and ``top_mixed5`` at six, three and five
+       tiles, each with its throughput figures, packets and counters
      - R1, R6
    * - ``core_reset``
      - ``top_config_change``
