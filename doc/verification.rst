@@ -370,8 +370,9 @@ takes a new pseudo-random bit before every rising edge of its own clock, for twi
 inverted when the chain holds an odd number of inversions. An X counts as a failure. A chain passes when more than L
 bits were compared and all of them matched.
 
-The placed netlists pass on every chain, the tile in about 10 s and the top in under a minute. The final tile netlist,
-with its clock tree and hold buffers, passes with the same lengths and inversions.
+The placed netlists pass on every chain, the tile in about 10 s and the top in under a minute. The final netlists,
+with their clock trees and hold buffers, pass with the lengths below (``make scan-tile scan-top`` on tile-9 and top-17).
+Every chain has an odd number of inversions, so its output gives the complement of the bit shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -379,35 +380,35 @@ with its clock tree and hold buffers, passes with the same lengths and inversion
    * - level
      - chains
      - flops
-     - inversions
      - clock
    * - ``t1_tile``
      - 0, 1
-     - 3,224 each
-     - even
+     - 3,221 each
      - ``core_clk``
    * - ``fergana_t1``
      - 0 to 11, chain k of tile t on 2t + k
-     - 3,224 each
-     - even
+     - 3,221 each
      - ``core_clk``
    * - ``fergana_t1``
      - 12
-     - 6,053
-     - odd
+     - 6,057
      - ``core_clk``
    * - ``fergana_t1``
      - 13
      - 1,079
-     - odd
      - ``ring_clk``
 
-``make scan-tile-bad`` shows that the check fails on bad input. It writes two faulty copies of the tile netlist and
-passes only when both are rejected. In the first copy, a flop halfway along chain 1 takes its predecessor's scan input,
-so the predecessor leaves the chain. The trace reports that flop on no chain. Simulated against the chains traced in the
-good netlist, chain 1 then fails from edge 3,224 on, with 1,624 of 3,289 bits wrong. In the second copy, the test
-enable of the coder's clock gate is tied low. The trace cannot see this, but the simulation reads X on all 3,289
-compared bits of both chains.
+The hand-off writes a scan chain description of each level from its final netlist, with each chain's ports, clock,
+length and flop order. Once a chain is full, the simulation reads the state of every listed flop at 32 falling edges
+and compares it with the bits shifted in, so the order of the flops must equal the description's.
+
+``make scan-tile-bad`` shows that the check fails on bad input. It passes only when three faulty inputs are rejected.
+In the first, a flop halfway along chain 1 takes its predecessor's scan input, so the predecessor leaves the chain.
+The trace reports that flop on no chain, and simulated against the chains traced in the good netlist, chain 1 fails
+from edge 3,221 on, with 1,624 of 3,286 bits wrong. In the second, the test enable of the coder's clock gate is tied
+low. The trace cannot see this, but the simulation reads X on every compared bit of chain 0 and on 2,899 of chain 1.
+In the third, the description swaps two neighbouring flops of chain 0. Every chain still shifts, and the order check
+of chain 0 fails with 30 wrong samples from position 1,610.
 
 Running
 =======
