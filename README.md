@@ -66,12 +66,25 @@ estimates. The run records in `runs/` give the decisions and the runs that made 
 ## Building and testing
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model tests, both testbenches in Verilator,
-`signoff run --only lock,design,bench` and `--only coverage` on both levels, the flow of both levels through placement
-with the floorplan checks, equivalence of the placed tile with the RTL, the read latency on the synthesized coefficient
-buffer, `signoff run --early` on both levels, both levels to GDS, the project's own checks on the final layouts (flat
-timing, scan shift, the four-state reset run, the read latency and the layout targets, each also on a bad input, which
-must fail), and the mutants check of both levels. Every layout stage stops on any error, on a constraint that matches
-nothing, on a constraint gap, on an unconnected supply and on any marker that the router leaves.
+`signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` on both levels, the flow of both levels
+through placement with the floorplan and scan checks, equivalence of the placed tile with the RTL, the read latency on the
+synthesized coefficient buffer, and `signoff run --early` on the placed database of each level. Every layout stage stops
+on any error, on a constraint that matches nothing, on a constraint gap, on an unconnected supply and on any marker that
+the router leaves. The layouts to GDS and the project's own checks on them run in `make signoff`.
+
+The steps run in three lanes side by side, and the steps of a lane in turn. `scripts/run_steps.sh` prints each step's
+time, keeps each step's log in `build/steps/` and fails if any step fails. Every step that goes through the flow's
+stamps is in the flow lane, so that no two make calls rebuild the same stage at once.
+
+| lane | steps | threads | time |
+| --- | --- | --- | --- |
+| mutants | mutants of the top | 8 | 1049 s |
+| flow | the tile through placement, its floorplan and scan check, equivalence, early sign-off, the read latency, then the top through placement (the tile to its views first), its checks, early sign-off and coverage | 4, and 6 during early sign-off | 1000 s |
+| sources | model tests, both benches, `--only lock,design,bench` of both levels, coverage and mutants of the tile | 2, and 4 while the benches build | 1070 s |
+
+The times are from `.ci/run` on a clean clone with an empty HOME, which took 17 min 54 s and passed all 16 steps. The
+machine was not idle, because whole sign-off runs of both levels ran alongside. The one-minute load was 24 on average
+(0.5 before), while the CI steps used about 6 cores. The top's mutants are the longest step and set the time.
 
 | command | result |
 | --- | --- |
