@@ -90,8 +90,11 @@ SIGNOFF_STEPS := final-tile views-tile final-top views-top signoff-tile signoff-
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
+# SIGNOFF_FLAGS=--release applies the release bars to both whole runs
+SIGNOFF_FLAGS ?=
+
 signoff-tile: final-tile
-	$(SIGNOFF) run signoff/t1_tile.toml
+	$(SIGNOFF) run signoff/t1_tile.toml $(SIGNOFF_FLAGS)
 
 signoff-top: final-top views-top
-	$(SIGNOFF) run signoff/fergana_t1.toml
+	$(SIGNOFF) run signoff/fergana_t1.toml $(SIGNOFF_FLAGS)
