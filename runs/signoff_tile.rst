@@ -54,3 +54,26 @@ to ``runs/signoff.csv``.
 
 The earlier whole run on tile-6 failed only on the IR drop (1.52%, ``runs/tile_ir.rst``) and on pending rows that no
 longer had a failure under them.
+
+Closure runs
+============
+
+The locked limits now carry the outline as a goal (``die_area_um2`` at most 12,500 um2). tile-9 was judged again, with
+no change to the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - time
+   * - ``signoff run signoff/t1_tile.toml --record``
+     - SIGNOFF PASS, 28 passed, goals ``die_area_um2`` 12,442 (at most 12,500) and ``decisions_per_tile_cycle`` 0.9952
+       (at least 0.973)
+     - 25 min
+   * - ``signoff run signoff/t1_tile.toml --release``
+     - SIGNOFF PASS, 29 passed, ``record`` 18 of 18 figures within 2% of ``runs/signoff.csv``
+     - 37 min
+
+Every recorded figure came out as before, so ``runs/signoff.csv`` did not change. Both runs shared the machine with
+the top's whole run and a CI measurement, which made them two to three times slower than the 13 minutes above.
