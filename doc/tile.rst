@@ -387,8 +387,8 @@ are by ideal clocks, and the period is the synthesis estimate with wires, clock 
      - 72
 
 The worst path of these units with the speed goal had 119 ps of slack, from the readback's held-beat flag to its
-controller state. The placed tile is given in the run records. In run tile-5 it has +72.9 ps of worst slack and 30,441
-placed instances, and its worst path is in the MQ coder's interval stage.
+controller state. The routed tile is given in the run records. In the final run tile-9 it has +78.6 ps of worst slack
+and 32,472 instances without fillers, and its worst path is in the MQ coder's byte stage.
 
 Verification
 ============

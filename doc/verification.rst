@@ -424,6 +424,8 @@ The sign-off command's coverage check runs every run of a bench with line and br
 ``make coverage-tile`` and ``make coverage-top`` run it for one level each, and CI runs both. Each level must reach
 90% of its lines and of its branches, counting every module once however many instances it has. What no run reaches is
 listed in ``coverage/uncovered.txt`` under ``build/signoff/t1_tile.coverage`` or ``build/signoff/fergana_t1.coverage``.
+The figures below are from the latest whole sign-off runs on tile-9 and top-17, whose top bench includes the
+mixed-size loads.
 
 .. list-table::
    :header-rows: 1
@@ -435,8 +437,8 @@ listed in ``coverage/uncovered.txt`` under ``build/signoff/t1_tile.coverage`` or
      - 97.7% (1,731 of 1,772)
      - 96.8% (792 of 818)
    * - ``fergana_t1``
-     - 98.0% (3,062 of 3,123)
-     - 96.9% (1,401 of 1,446)
+     - 98.2% (3,066 of 3,123)
+     - 97.2% (1,405 of 1,446)
 
 Mutation check
 ==============
@@ -507,7 +509,7 @@ that edge until the second edge after the release.
    * - level
      - outputs
      - known from
-     - measured on the placed netlist
+     - measured on the final netlists (tile-9, top-17)
    * - tile
      - ``ld_out_valid``, ``ld_out_desc``, ``rq_out_valid``
      - 4th edge of ``rst_n`` low
@@ -537,8 +539,9 @@ The top's handshake outputs are cleared by the second synchronizer stage and its
 edges above are the earliest that the interface allows. ``pkt_bytes`` and the data outputs (``ld_out_tile``,
 ``ld_out_data``, ``rq_out_data``, ``rs_out_data``, ``pkt_data``, ``ring_out_data``) are not checked, because the
 interface defines them only in a beat whose valid is high. ``scan_out`` is left out too, since it carries a chain only
-while ``scan_en`` is high. The run prints their unknown bits at the end. ``ring_out_data`` stays unknown (48 of 48 bits)
-while ``ring_out_valid`` is low, and ``scan_out`` has 12 of 14 bits unknown at the top and both bits at the tile.
+while ``scan_en`` is high. The run prints their unknown bits at the end. On the final netlists ``ring_out_data`` stays
+unknown (48 of 48 bits) while ``ring_out_valid`` is low, and ``scan_out`` has 6 of 14 bits unknown at the top and 1 of
+2 at the tile.
 
 .. list-table::
    :header-rows: 1
@@ -565,10 +568,10 @@ run takes 4 to 15 seconds on four threads.
 
 ``make reset-x-tile-fault`` and ``make reset-x-top-fault`` run the same check on a copy of the netlist in which the flop
 behind ``rs_out_valid`` (tile) or ``pkt_valid`` (top) takes its D from an undriven net, and pass only when the check
-fails on that output. On the placed netlists ``rs_out_valid`` was unknown in all 213 checked cycles and ``pkt_valid`` in
-all 861. With ``RESET_X_TILE_FAULT='--gate u_code_gate'`` and ``RESET_X_TILE_FAULT_OUTPUT=st_busy`` the coder's clock
-gate enable is left undriven instead. ``st_decision`` and ``st_busy`` then stay known through the reset but become
-unknown from the second cycle after the release.
+fails on that output. On the final netlists of tile-9 and top-17 ``rs_out_valid`` was unknown in all 213 checked cycles
+and ``pkt_valid`` in all 861. With ``RESET_X_TILE_FAULT='--gate u_code_gate'`` and
+``RESET_X_TILE_FAULT_OUTPUT=st_busy`` the coder's clock gate enable is left undriven instead. ``st_decision`` and
+``st_busy`` then stay known through the reset but become unknown from the second cycle after the release.
 
 Layout targets
 ==============
@@ -618,8 +621,8 @@ Cells here are standard cells. Fillers, decaps and tap cells are not counted, no
    * - ``macros/withdrawn``
      - no ``fakeram_256x128`` in either layout
 
-The final stage of the top had not completed when the check was first run, so the top was measured on its routed DEF
-(``TARGETS_TOP_DEF=build/fergana_t1/route/fergana_t1.def``), with the final tile. A run takes about 3 s.
+The figures below are from ``make targets`` on the final layouts tile-9 and top-17 and the whole sign-off runs of
+both, which ended in ``TARGETS PASS`` on all 19 items. A run takes about 3 s.
 
 .. list-table::
    :header-rows: 1
@@ -629,26 +632,26 @@ The final stage of the top had not completed when the check was first run, so th
      - figure
      - result
    * - SLVT share
-     - tile 0.45% (138 of 30,338), top 3.90% (1,714 of 43,989), chip 1.12% (2,542 of 226,017)
+     - tile 0.35% (106 of 30,439), top 3.39% (1,458 of 43,026), chip 0.93% (2,094 of 225,660)
      - pass
    * - floorplan utilization
-     - 53.89% (4,389.8 um2 of cells and 2,282.3 um2 of memories in 129.168 x 95.850 um)
+     - 53.85% (4,417.7 um2 of cells and 2,282.3 um2 of memories in 129.438 x 96.120 um)
      - pass
    * - final utilization
-     - 56.85% (4,756.6 um2 of cells and taps)
+     - 56.76% (4,779.7 um2 of cells and taps)
      - printed
    * - channels
-     - 9.984 and 10.032 um in each row, 11.976 um across the central channel
+     - 10.002 um in each row, 11.928 um across the central channel
      - pass
    * - aspect
-     - 2.000 (455.780 x 227.880 um)
+     - 2.000 (456.320 x 228.150 um)
      - pass
    * - tile IR drop
-     - 1.520% on VSS and 1.512% on VDD, from a sign-off run on an earlier final tile
-     - fail
+     - 0.802% on VDD and 0.773% on VSS
+     - pass
    * - top IR drop and sum
-     - no whole sign-off run of the top yet
-     - fail
+     - 1.103% on VDD and 1.086% on VSS at the top, 1.905% and 1.859% together
+     - pass
    * - memories
      - three ``fakeram_256x64`` and two ``fakeram7_64x28`` in each of six tiles, none at the top, 30 over the chip
      - pass
@@ -659,6 +662,6 @@ Every second LVT cell of the tile is renamed to its SLVT twin, the floorplan log
 reports give 1.2% (VDD) and 1.1% (VSS) in the tile and 1.9% and 1.8% at the top. The same check on the real layouts
 with passing reports gives the items that fail already. The target passes only when the altered run fails on exactly
 these and eight more: ``slvt/chip`` (41.2%), ``utilization/floorplan`` (57.4%), the channel between ``g_tile[0]`` and
-``g_tile[1]`` (14.98 um), ``aspect`` (2.20), ``ir/t1_tile``, ``ir/sum/VDD`` (3.1%), ``macros/fergana_t1`` and
-``macros/withdrawn``. On the routed top it passed in this way, with no item failing on the real layouts. The narrowed
-channel on the other side of the moved tile (5.03 um) and the VSS sum (2.9%) pass, as they must.
+``g_tile[1]`` (15.00 um), ``aspect`` (2.20), ``ir/t1_tile``, ``ir/sum/VDD`` (3.1%), ``macros/fergana_t1`` and
+``macros/withdrawn``. On tile-9 and top-17 it passed in this way, with no item failing on the real layouts. The narrowed
+channel on the other side of the moved tile (5.00 um) and the VSS sum (2.9%) pass, as they must.
