@@ -2,6 +2,18 @@ name,figure,value
 fergana_t1,bench_decisions_per_cycle,5.9703
 fergana_t1,bench_decisions_per_cycle_whole_run,5.6289
 fergana_t1,bench_entries_per_cycle,5.9852
+fergana_t1,bench_mixed3_decisions_per_cycle,2.9323
+fergana_t1,bench_mixed3_decisions_per_tile_cycle,0.9774
+fergana_t1,bench_mixed3_tiles,3
+fergana_t1,bench_mixed3_window_cycles,39835
+fergana_t1,bench_mixed5_decisions_per_cycle,4.2424
+fergana_t1,bench_mixed5_decisions_per_tile_cycle,0.8485
+fergana_t1,bench_mixed5_tiles,5
+fergana_t1,bench_mixed5_window_cycles,43242
+fergana_t1,bench_mixed6_decisions_per_cycle,5.7585
+fergana_t1,bench_mixed6_decisions_per_tile_cycle,0.9598
+fergana_t1,bench_mixed6_tiles,6
+fergana_t1,bench_mixed6_window_cycles,48846
 fergana_t1,bench_steady_from_ns,4906.4
 fergana_t1,bench_steady_to_ns,117481
 fergana_t1,bench_tiles,6

@@ -75,3 +75,24 @@ Two whole runs came before it. The first (top-16) failed three checks, and the s
 
 The tiles are timed here by their Liberty views, so the slack leaves out paths inside a tile. Flat timing of the whole
 hierarchy (``make flat-timing``) reads +76.9 ps setup in func at the slow corner and +9.3 ps hold at the fast corner.
+
+Closure run
+===========
+
+The locked limits now carry the die as a goal (``die_area_um2`` at most 104,700 um2), and the top bench streams three
+mixed-size loads after its ``three_tiles`` run. top-17 was judged again with ``signoff run signoff/fergana_t1.toml
+--record``, with no change to the layout, after the tile's record run::
+
+  PASS  bench        16 of 16 items passed, 534 s
+  PASS  gatesim      24 of 24 items passed, 1213 s
+  PASS  ir           2 of 2 items passed, 1747 s
+  PASS  mutants      2 of 2 items passed, 2326 s
+  PASS  drc          3 of 3 items passed, 4163 s
+  PASS  levels       (t1_tile: build/signoff/t1_tile/report.json says PASS)
+  PASS  goals        decisions_per_tile_cycle 0.99505 (at least 0.973), die_area_um2 1.0411e+05 (at most 1.047e+05)
+  SIGNOFF PASS fergana_t1: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup, hold, IR drop and power came out as in the first whole run (+86.0 ps, +10.0 ps, 1.10%, 203.9 mW). Coverage rose
+to 98.2% of lines and 97.2% of branches with the mixed loads, and the mutants stayed at 28 of 30 and 17 of 20. The
+run wrote the twelve figures of the mixed loads to ``runs/signoff.csv`` as well. It took 70 minutes, because the tile's
+release run and a CI measurement shared the machine.
