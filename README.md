@@ -11,7 +11,9 @@ daisy-chained register ring.
 The routed top (run `top-17`): six tiles in two rows, the lower row mirrored so that both face the central channel, the
 distributor in the west strip, the allocator and header builder in the east strip, the ring node in the south margin.
 Inside each tile (`runs/t1_tile_final.png`, run `tile-9`) the two coefficient banks face each other across the
-bank-select channel and the output ring faces the two stacked record memories.
+bank-select channel and the output ring faces the two stacked record memories. Larger pictures with the memories
+labelled by role and the tiles by index are `runs/t1_tile_floorplan.png` and `runs/fergana_t1_floorplan.png`
+(`make pictures-large`).
 
 ## Targets and results
 
@@ -21,38 +23,46 @@ memories' typical-only timing views and power estimates are estimates. The RTL i
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/t1_tile.toml --record` on `tile-9` (runs/signoff_tile.rst) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the tile's run included | `signoff run signoff/fergana_t1.toml --record` on `top-17` (runs/signoff_top.rst) |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the die-area goal among them | `signoff run signoff/t1_tile.toml --record` on `tile-9` (runs/signoff_tile.rst) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the tile's run and the die-area goal among them | `signoff run signoff/fergana_t1.toml --record` on `top-17` (runs/signoff_top.rst) |
+| die area | tile 12,500 um2, top 104,700 um2 at most | tile 12,442 um2, top 104,109 um2 | both sign-off runs (goals) |
 | throughput | 0.973 decisions per tile per cycle | 0.9950 (5.970 a cycle over 6 tiles) | top bench run `workload`, RTL |
+| throughput off the workload | listed | mixed sizes: 0.9598 at 6 tiles, 0.9774 at 3, 0.8485 at 5; the rotation gives 0.8683, 0.9034, 0.6222 | loads of the top bench run `three_tiles` (runs/throughput.rst) |
 | tile timing | setup and hold met in both modes at every corner | +86.0 ps setup, +9.1 ps hold | tile sign-off run |
 | top timing | setup and hold met in both modes at every corner | +86.0 ps setup, +10.0 ps hold, tiles by their timing views | top sign-off run |
 | flat timing | the whole hierarchy, both modes, slow and fast corners | +76.9 ps setup (func, SS), +9.3 ps hold (FF) | `make flat-timing` on `tile-9` and `top-17` |
-| tile count | 6 to 8, nearest 208,000 placed instances | 6: 6 x 32,472 + 47,705 = 242,537 logic, tap and memory instances | `tile-9`, `top-17` (fillers left out) |
+| clock at the tile boundary | balanced, or a stated budget | tile port registers within 1 ps of the top's at SS, 11 ps early at FF (the budget); crossing paths keep 543.6 ps setup and 34.7 ps hold | `make flat-timing` (runs/boundary_clock.rst) |
+| tile count | 6 to 8, nearest 208,000 placed instances | 6: 6 x 32,472 + 47,705 = 242,537 instances, fillers left out | `make sizes` on `tile-9` and `top-17` (runs/n_tiles.rst) |
 | tile size | 48,000 cells at most | 27,224 cells at synthesis | tile sign-off run |
-| top size | 32,000 cells at most | 28,204 cells at synthesis | top sign-off run |
-| tile utilization | 54% at start | 53.9% at the floorplan, 56.8% routed | `make targets-layout` |
-| die | about 2:1, channels of 12 um at most | 456.3 x 228.2 um (2.000), channels of 10.00 and 11.93 um | `make targets-layout` on `top-17` |
-| SLVT share | 28% at most | 0.93% over the chip (tile 0.35%, top 3.4%) | `make targets-layout` |
-| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.80%, top 1.10%, 1.90% together | tile and top sign-off runs, `make targets` |
-| memories | 256x128 withdrawn | 30 memories: 18 `fakeram_256x64`, 12 `fakeram7_64x28` | `make targets-layout` |
+| top size | 32,000 cells at most | 28,204 cells at synthesis, 9,293 of them in the header builder | top sign-off run, runs/n_tiles.rst |
+| tile utilization | 54% at start | 53.9% at the floorplan, 56.8% routed | `make targets` |
+| die | about 2:1, channels of 12 um at most | 456.3 x 228.2 um (2.000), channels of 10.00 and 11.93 um | `make targets` on `top-17` |
+| SLVT share | 28% at most | 0.93% over the chip (tile 0.35%, top 3.4%) | `make targets` |
+| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.80%, top 1.10%, 1.90% together, with 5.55 mW a `fakeram_256x64` and 3.55 mW a `fakeram7_64x28` | sign-off runs, `make targets` (runs/memory_power.rst) |
+| power | estimate | tile 32.3 mW, of which 23.8 mW the memories; top 203.9 mW | sign-off runs |
+| memories | 256x128 withdrawn | 30 memories: 18 `fakeram_256x64`, 12 `fakeram7_64x28` | `make targets` (doc/rebank.rst) |
 | coefficient read latency | 4 cycles at most | 2 cycles on all 2,032 reads of the final tile netlist | `make latency-final` |
-| scan | every chain shifts | 2 chains of 3,224 flops in the tile; 14 chains at the top | `make scan-tile scan-top` on the final netlists |
+| scan | every chain shifts, in the order of its description | 2 chains of 3,221 flops in the tile; 14 chains at the top | `make scan-tile scan-top` on the final netlists |
 | reset | no control output unknown after reset | none, from gated groups at X | `make reset-x-tile reset-x-top` on the final netlists |
+| hand-off views | read back equal to the flow within 1 ps | equal in both modes at SS and FF, both levels | `make handoff` |
 | benches | BENCH PASS at both levels | 12 top runs and 6 tile runs pass | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
-| coverage | 90% of lines and branches | top 98.0% and 96.9%, tile 97.7% and 96.8% | sign-off runs, `make coverage-top coverage-tile` |
+| coverage | 90% of lines and branches | top 98.2% and 97.2%, tile 97.7% and 96.8% | sign-off runs |
+| CI | about 20 minutes | 17 min 54 s on a clean clone, under load | `.ci/run` |
 
-Both levels are signed off by the sign-off command, and `signoff/pending` is empty. `make signoff` on a clean clone
-(about 68 minutes) rebuilt both levels to the same layouts and repeated both SIGNOFF PASS verdicts, and its 19 steps
-passed. The memories' timing is typical only
-and their power is the specification's estimate, so the figures that rest on them (memory paths, power, IR drop) are
-estimates. The run records in `runs/` give the decisions and the runs that made them; `runs/runs.csv` has one row a run.
+Both levels are signed off by the sign-off command, and `signoff/pending` is empty. The memories' timing is typical
+only and their power is Liberty's figure plus the specification's estimate, so the figures that rest on them (memory
+paths, power, IR drop) are estimates. The mixed-size load at six tiles stays below 0.973 (runs/throughput.rst): its
+small region has fifteen times a frame's share of partial blocks, the work-based tile choice beats the rotation on
+every load, and two other choices tried in a scratch build did no better. The run records in `runs/` give the decisions
+and the runs that made them; `runs/runs.csv` has one row a layout run. The chip team's notes are `doc/integration.rst`
+and `doc/rebank.rst`.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
-| `doc/` | the specification (`plan.rst`, `interface.rst`), the review table, micro-architecture notes, the test plan |
+| `doc/` | the specification (`plan.rst`, `interface.rst`), the review table, micro-architecture notes, the test plan, the rebank note and the integration notes |
 | `rtl/` | SystemVerilog: `common/` wrappers, `tile/` the coder tile, `top/` the cluster top |
 | `model/` | bit-exact Python reference model and the vector generator |
 | `tb/` | the top and tile testbenches, memory models and unit benches |
@@ -89,18 +99,21 @@ machine was not idle, because whole sign-off runs of both levels ran alongside. 
 | command | result |
 | --- | --- |
 | `make test` | the CI set above |
-| `make signoff` | both levels to GDS, the whole sign-off run of each level, then the own checks and the IR split |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, DEF and SDC of each level under `build/handoff/` |
+| `make signoff` | both levels to GDS, the whole sign-off run of each level (`SIGNOFF_FLAGS=--release` for the release bars), then the own checks and the IR split |
+| `make handoff` | for each level under `build/handoff/`: GDS, abstract LEF, Liberty for SS, TT and FF, the netlist with and without physical-only cells, SPEF, DEF, an SDC for each mode written from the final session, the scan chain description, a manifest, and the read-back of the views against the flow's slacks |
+| `make handoff-bad` | the read-back on an SDC with the clock cut, which must fail |
+| `make sizes`, `make memory-power` | instance counts by origin, and the memory power record, from the final layouts and the whole sign-off runs |
 | `make final-tile final-top` | both levels to GDS under `build/` |
-| `make flat-timing` | timing of the top with every tile in place, both modes, slow and fast corners |
+| `make flat-timing` | timing of the top with every tile in place, both modes, slow and fast corners, and the clock arrivals on both sides of the tile boundary |
 | `make bench` | every run of both testbenches |
 | `make vectors` | regenerate `tests/cases/` from the model |
 | `make unit` | the unit benches of the RTL units |
-| `make pictures` | the layout pictures in `runs/` |
+| `make pictures`, `make pictures-large` | the layout pictures in `runs/`, small and labelled |
 
 The sign-off command itself is `signoff`; only its SIGNOFF PASS signs a level off. The project's own scripts cover only
-what it does not measure: flat timing across the hierarchy, the scan shift, the four-state reset run, the read latency
-on the final netlist, and the SLVT share, utilization, channels, aspect, IR split and memory counts.
+what it does not measure: flat timing across the hierarchy with the clock arrivals at the boundary, the scan shift and
+its flop order, the four-state reset run, the read latency on the final netlist, the read-back of the hand-off views,
+and the SLVT share, utilization, channels, aspect, IR split and memory counts.
 
 The project needs the sign-off command `signoff`, Verilator, Python 3.11 with the packages in `model/requirements.txt`,
 OpenROAD for pictures, the ASAP7 platform of OpenROAD-flow-scripts, and the team's synthesis, layout, simulation and
