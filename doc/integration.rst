@@ -65,7 +65,7 @@ Every signal pin is a fixed 0.024 x 0.084 um shape at a pitch of 0.96 um, from t
 Layers over the block
 =====================
 
-The tiles route signals on M1 to M6 and the top on M1 to M7 (``signoff/fergana_t1.limits.toml`` sets M7 as the top
+The tiles route signals on M2 to M6 and the top on M2 to M7 (``signoff/fergana_t1.limits.toml`` sets M7 as the top
 signal layer and M9 as the top supply layer). M8 and M9 carry the block's supply mesh. The abstract therefore closes M1
 to M9 over the whole outline, and the chip routes no signal across the block. Chip wires go around it, and the chip's
 supply comes down onto the M9 straps from the pad layer.

@@ -232,6 +232,8 @@ strips make a die of 2:1.
      - 33.6 um, allocator, chain master and header builder
    * - south margin
      - 20 um, ring node, configuration, status, reset synchronizers and scan ports
+   * - north margin
+     - 4 um
    * - die
      - 456.3 x 228.2 um, 2:1
 
@@ -243,7 +245,7 @@ placements that set these sizes.
 Routing and power
 -----------------
 
-Tiles route signals on M1 to M6 and bring their supply pins out on M6. The top routes signals on M1 to M7, with M7 over
+Tiles route signals on M2 to M6, with M1 left to the rails, and bring their supply pins out on M6. The top routes signals on M2 to M7, with M7 over
 the tiles, and its supply mesh on M8 and M9, fed from a bump array. The static IR-drop budget of 3% per rail is split into
 1.0% inside a tile and 2.0% at the top, because the drops of the two levels add. The power and IR checks add the estimates of 3 mW for
 each ``fakeram_256x64`` and 1 mW for each ``fakeram7_64x28`` to each memory's Liberty power on the workload (2.55 mW),

@@ -181,14 +181,15 @@ What the rebank cost
 
 Area
   Two banks take 1,404.48 um2, exactly the area of the withdrawn macro, so the 2,282.3 um2 of memories from which the
-  tile outline was derived did not change. The rebank adds the second bank's ten input registers, two registers that
-  carry the bank number and 64 select gates (one AND-OR gate a bit in tile-9), under 80 cells against the tile's
-  27,224. It also adds ten macro inputs (148 against 138 for the coefficient buffer), each with its hold buffers, and
-  they stand in the bank channel.
+  tile outline was derived did not change. The rebank adds the second bank's ten input registers and two registers that
+  carry the bank number. In tile-9 each of the 64 data register bits takes both banks' outputs through one AND-OR gate
+  (AO331 on 59 bits), with a NOR2 and shared select buffers in front, about 130 cells against the tile's 27,224,
+  part of which the register's own enable would need anyway. The second bank's ten address and control inputs get
+  their hold buffers in the bank channel.
 
 Utilization
   The tile of tile-9 (129.44 x 96.12 um) is at 53.85% at the floorplan and 56.76% routed, without fillers
-  (``make targets-layout``). Both figures carry the same memory area as the withdrawn shape would have.
+  (``make targets``). Both figures carry the same memory area as the withdrawn shape would have.
 
 IR drop
   Counted as the checks count memories, the second bank adds 5.55 mW to every tile and 33.3 mW over six tiles, since
