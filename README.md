@@ -15,6 +15,37 @@ bank-select channel and the output ring faces the two stacked record memories. L
 labelled by role and the tiles by index are `runs/t1_tile_floorplan.png` and `runs/fergana_t1_floorplan.png`
 (`make pictures-large`).
 
+## Release 1.0
+
+This is release 1.0 of Fergana-T1. Its figures come from commit `ced74555a9da70e182cbc5670570e97729b9ab1a`, the layouts
+`tile-9` and `top-17`. A clean clone of that commit rebuilt both levels bit for bit and passed `make signoff
+SIGNOFF_FLAGS=--release` (19 steps, SIGNOFF PASS with the release bars at both levels), `make handoff` and
+`make handoff-bad` (runs/release_1_0.rst). The hand-off views, the rebank note (`doc/rebank.rst`) and the integration
+notes (`doc/integration.rst`) are what chip integration takes.
+
+Closed for this release:
+- both levels signed off with the release bars, `signoff/pending` empty, the die-area goals met;
+- flat timing, scan shift with flop order, four-state reset, read latency and layout targets pass on the final layouts;
+- the hand-off views read back to the flow's worst slacks in both modes at SS and FF;
+- sizes from the routed levels, memory power per check, the clock at the tile boundary and throughput off the workload
+  are recorded.
+
+Open, with the reason:
+- The mixed-size load at six tiles gives 0.9598 decisions per tile per cycle, below the 0.973 that the workload run
+  meets. The work-based choice beats the rotation on every load, and two other choices did no better, because the
+  idle time comes from the two-block buffer and the in-order input (runs/throughput.rst). At three and five tiles only
+  completion is required.
+- At the fast corner the tiles' port registers are clocked 11 ps before the top's, kept as a budget because one tree
+  can't balance both corners (runs/boundary_clock.rst).
+- The memories have typical-only timing views, and their power is Liberty's figure plus the specification's estimate,
+  so memory paths, power and IR drop are estimates.
+- CI was timed only on a loaded machine (17 min 54 s).
+- Mutant survivors of the kinds explained in `doc/verification.rst` remain (hull stack places, clock-gate linger
+  count, MQ context reset term, readback ring bound).
+- The scan checks run at zero delay, and the four-state run covers the power-up reset only.
+- The tile's hand-off read-back reads the memories' Liberty from the build's released macro set, which is not in the
+  bundle.
+
 ## Targets and results
 
 Timing is on extracted wires at the slow corner (SS) for setup and the fast corner (FF) for hold, with 5% derates, 10% on
@@ -23,8 +54,8 @@ memories' typical-only timing views and power estimates are estimates. The RTL i
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the die-area goal among them | `signoff run signoff/t1_tile.toml --record` on `tile-9` (runs/signoff_tile.rst) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the tile's run and the die-area goal among them | `signoff run signoff/fergana_t1.toml --record` on `top-17` (runs/signoff_top.rst) |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the die-area goal among them; 29 with the release bars | `signoff run signoff/t1_tile.toml --record` on `tile-9` (runs/signoff_tile.rst), `--release` in the release run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the tile's run and the die-area goal among them; 30 with the release bars | `signoff run signoff/fergana_t1.toml --record` on `top-17` (runs/signoff_top.rst), `--release` in the release run |
 | die area | tile 12,500 um2, top 104,700 um2 at most | tile 12,442 um2, top 104,109 um2 | both sign-off runs (goals) |
 | throughput | 0.973 decisions per tile per cycle | 0.9950 (5.970 a cycle over 6 tiles) | top bench run `workload`, RTL |
 | throughput off the workload | listed | mixed sizes: 0.9598 at 6 tiles, 0.9774 at 3, 0.8485 at 5; the rotation gives 0.8683, 0.9034, 0.6222 | loads of the top bench run `three_tiles` (runs/throughput.rst) |
