@@ -39,7 +39,6 @@ Open, with the reason:
   can't balance both corners (runs/boundary_clock.rst).
 - The memories have typical-only timing views, and their power is Liberty's figure plus the specification's estimate,
   so memory paths, power and IR drop are estimates.
-- CI was timed only on a loaded machine (17 min 54 s).
 - Mutant survivors of the kinds explained in `doc/verification.rst` remain (hull stack places, clock-gate linger
   count, MQ context reset term, readback ring bound).
 - The scan checks run at zero delay, and the four-state run covers the power-up reset only.
@@ -79,7 +78,7 @@ memories' typical-only timing views and power estimates are estimates. The RTL i
 | benches | BENCH PASS at both levels | 12 top runs and 6 tile runs pass | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
 | coverage | 90% of lines and branches | top 98.2% and 97.2%, tile 97.7% and 96.8% | sign-off runs |
-| CI | about 20 minutes | 17 min 54 s on a clean clone, under load | `.ci/run` |
+| CI | about 20 minutes | 14 min 46 s on a clean clone, 17 min 54 s under load | `.ci/run` |
 
 Both levels are signed off by the sign-off command, and `signoff/pending` is empty. The memories' timing is typical
 only and their power is Liberty's figure plus the specification's estimate, so the figures that rest on them (memory
@@ -119,13 +118,13 @@ stamps is in the flow lane, so that no two make calls rebuild the same stage at 
 
 | lane | steps | threads | time |
 | --- | --- | --- | --- |
-| mutants | mutants of the top | 8 | 1049 s |
-| flow | the tile through placement, its floorplan and scan check, equivalence, early sign-off, the read latency, then the top through placement (the tile to its views first), its checks, early sign-off and coverage | 4, and 6 during early sign-off | 1000 s |
-| sources | model tests, both benches, `--only lock,design,bench` of both levels, coverage and mutants of the tile | 2, and 4 while the benches build | 1070 s |
+| mutants | mutants of the top | 8 | 851 s |
+| flow | the tile through placement, its floorplan and scan check, equivalence, early sign-off, the read latency, then the top through placement (the tile to its views first), its checks, early sign-off and coverage | 4, and 6 during early sign-off | 809 s |
+| sources | model tests, both benches, `--only lock,design,bench` of both levels, coverage and mutants of the tile | 2, and 4 while the benches build | 880 s |
 
-The times are from `.ci/run` on a clean clone with an empty HOME, which took 17 min 54 s and passed all 16 steps. The
-machine was not idle, because whole sign-off runs of both levels ran alongside. The one-minute load was 24 on average
-(0.5 before), while the CI steps used about 6 cores. The top's mutants are the longest step and set the time.
+The times are from `.ci/run` on a clean clone of the release record's commit with an empty HOME, on an otherwise idle
+machine (load 0.5 before). It took 14 min 46 s and passed all 16 steps. The same set took 17 min 54 s while whole
+sign-off runs shared the machine. The top's mutants are the longest step.
 
 | command | result |
 | --- | --- |
