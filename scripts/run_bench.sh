@@ -12,6 +12,11 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 failed=0
 total_cpu=0
 
+# the design description's defines, as -DNAME=VALUE
+design_defines() {
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])).get("defines") or {}; print(" ".join("-D" + (f"{k}={v}" if isinstance(d, dict) else k) for k, v in (d.items() if isinstance(d, dict) else ((x, None) for x in d))))' "$1"
+}
+
 design_files() {
     python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' "$1"
 }
@@ -38,6 +43,7 @@ PY
 for level in "${levels[@]}"; do
     case $level in
         top) design=designs/fergana_t1.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
+        top_x8) design=designs/fergana_t1_x8.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
         tile) design=designs/t1_tile.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
         *) echo "unknown level $level"; exit 2 ;;
     esac
@@ -49,6 +55,7 @@ for level in "${levels[@]}"; do
     if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
             -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
             --top-module "$top" --prefix Vbench -o bench --Mdir "$folder/obj" -Itb \
+            $(design_defines "$design") $(for f in $(design_files "$design"); do dirname "$f"; done | sort -u | sed 's/^/-I/') \
             $(design_files "$design") tb/models/*.sv "$cells" "$bench" > "$folder/build.log" 2>&1 ||
        ! make -s -C "$folder/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$folder/compile.log" 2>&1; then
         echo "$level: the bench does not build, see $folder/build.log and compile.log"

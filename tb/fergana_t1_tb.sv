@@ -1,11 +1,12 @@
 // Self-checking testbench of the cluster top, against the reference model's cases
 `timescale 1ns/1ps
 `include "fergana_tb_pkg.sv"
+`include "ft_tiles.svh"
 
 module fergana_t1_tb;
   import fergana_tb_pkg::*;
 
-  localparam int TILES = 6;
+  localparam int TILES = `FT_N_TILES;
   localparam int SCAN_BITS = 2 * TILES + 2;
   localparam logic [5:0] NODE = 6'd1;
   localparam int MAX_BEATS = 1 << 16;
@@ -135,7 +136,8 @@ module fergana_t1_tb;
       fail("no +case given");
       return;
     end
-    case_dir = {"tests/cases/", case_name};
+    // The cases of the six-tile build stand in tests/cases, those of another tile count in tests/cases/tilesN.
+    case_dir = (TILES == 6) ? {"tests/cases/", case_name} : $sformatf("tests/cases/tiles%0d/%s", TILES, case_name);
     if (!summary.read({case_dir, "/summary.txt"})) begin
       fail($sformatf("cannot read %s/summary.txt", case_dir));
       return;

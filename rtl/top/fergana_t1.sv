@@ -2,8 +2,10 @@
 // and its request and response chains to the chain master on the east. At the west end of each row a THRESH or
 // FINAL request that leaves the westmost tile comes back into its response input as a beat with zero sums.
 // Configuration and status cross between the ring node (ring_clk) and the core units by handshakes.
+`include "ft_tiles.svh"
+
 module fergana_t1 #(
-  parameter int         N_TILES = 6,
+  parameter int         N_TILES = `FT_N_TILES,
   parameter logic [5:0] NODE_ID = 6'd1
 ) (
   input  logic                  core_clk,

@@ -1,9 +1,10 @@
 // Four-state reset run of the cluster netlist: control outputs of both domains known through and after reset
 `timescale 1ps/1ps
+`include "ft_tiles.svh"
 
 module fergana_t1_reset_x_tb;
 
-  localparam int N_TILES = 6;
+  localparam int N_TILES = `FT_N_TILES;
   localparam int SCAN_WIDTH = 2 * N_TILES + 2;
   localparam int CORE_HIGH = 555;
   localparam int CORE_LOW = 556;
