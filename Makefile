@@ -18,6 +18,7 @@ include mk/latency.mk
 include mk/handoff.mk
 -include mk/pictures.mk
 -include mk/sizes.mk
+include mk/config_repair.mk
 
 .PHONY: all test model-test vectors unit
 
@@ -40,8 +41,8 @@ signoff-fast-%:
 mutants-%:
 	$(SIGNOFF) run signoff/$(LEVEL_$*).toml --only mutants -j $(MUTANT_CORES) --out build/signoff/$(LEVEL_$*).mutants
 
-LEVEL_tile := t1_tile
-LEVEL_top := fergana_t1
+LEVEL_tile := $(TILE_SIGNOFF)
+LEVEL_top := $(TOP_SIGNOFF)
 
 # line and branch coverage over every bench run of a level
 COVERAGE_CORES ?= 4
@@ -69,15 +70,15 @@ test:
 # layout pictures for the README, drawn by OpenROAD from the final DEFs
 picture_env = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEFS="$(call kit_lefs,$(1))" MACRO_LEFS="$(2)" WIDTH=480
 
-pictures: runs/t1_tile_final.png runs/fergana_t1_final.png
+pictures: runs/$(TILE_SIGNOFF)_final.png runs/$(TOP_SIGNOFF)_final.png
 
-runs/t1_tile_final.png: $(TILE_FINAL).def flow/picture.tcl
+runs/$(TILE_SIGNOFF)_final.png: $(TILE_FINAL).def flow/picture.tcl
 	$(call picture_env,$(TILE_LAYOUT_VTS),$(MEMORY_LEFS)) DEF=$< PICTURE=$@ \
-	openroad -no_splash -exit flow/picture.tcl > build/picture_tile.log 2>&1
+	openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture_tile.log 2>&1
 
-runs/fergana_t1_final.png: $(TOP_FINAL).def flow/picture.tcl
+runs/$(TOP_SIGNOFF)_final.png: $(TOP_FINAL).def flow/picture.tcl
 	$(call picture_env,$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS)) DEF=$< PICTURE=$@ \
-	openroad -no_splash -exit flow/picture.tcl > build/picture_top.log 2>&1
+	openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture_top.log 2>&1
 
 # Sign-off from a clean checkout: every level to GDS, the whole sign-off run of each level (the
 # tile first, since the top's check of levels reads the tile's run), then the project's own
@@ -94,7 +95,12 @@ signoff:
 SIGNOFF_FLAGS ?=
 
 signoff-tile: final-tile
-	$(SIGNOFF) run signoff/t1_tile.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml $(SIGNOFF_FLAGS)
 
 signoff-top: final-top views-top
-	$(SIGNOFF) run signoff/fergana_t1.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS)
+
+# The eight-tile derivative: the same steps on its build (build/x8), with its own step logs
+.PHONY: signoff-x8
+signoff-x8:
+	STEPS_DIR=build/x8/steps scripts/run_steps.sh VARIANT=x8 $(SIGNOFF_STEPS)

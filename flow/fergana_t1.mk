@@ -1,13 +1,14 @@
 # Cluster top: settings by stage
 
 TOP := fergana_t1
-TOP_DIR := build/$(TOP)
+TOP_DIR := $(BUILD)/$(TOP)
 TOP_SDC := constraints/$(TOP).sdc
-TOP_RTL := $(call design_files,designs/$(TOP).json)
+TOP_RTL := $(call design_files,$(TOP_DESIGN))
+TOP_HEADERS := rtl/top/ft_tiles.svh
 
-# Chosen after the first tile placement so that the tiles and the top come nearest 208,000
-# placed instances; the RTL's default must agree.
-N_TILES := 6
+# The tile count (N_TILES) comes from the design description (mk/variant.mk): six in release 1.0,
+# chosen after the first tile placement so that the tiles and the top come nearest 208,000 placed
+# instances.
 
 # synthesis
 TOP_SYNTH_VTS := L R

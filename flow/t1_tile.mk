@@ -1,7 +1,7 @@
 # Coder tile: settings by stage
 
 TILE := t1_tile
-TILE_DIR := build/$(TILE)
+TILE_DIR := $(BUILD)/$(TILE)
 TILE_SDC := constraints/$(TILE).sdc
 TILE_RTL := $(call design_files,designs/$(TILE).json)
 

@@ -2,12 +2,16 @@
 
 include tools/tools.mk
 include flow/kit.mk
+include mk/variant.mk
 
 # RTL files of a level, in the order of its design description
 design_files = $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(1))
 
 include flow/t1_tile.mk
 include flow/fergana_t1.mk
+ifeq ($(VARIANT),x8)
+include flow/x8.mk
+endif
 
 # settings words, quoted for the shell
 quote = $(foreach word,$(1),'$(word)')
@@ -139,7 +143,7 @@ $(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/trim.sha
 	    --open M6:south:$(patsubst SOUTH_M6_BAND=%,%,$(filter SOUTH_M6_BAND=%,$(TILE_FLOORPLAN_SETTINGS)))
 
 early-tile: $(TILE_PLACED).def
-	$(SIGNOFF) run signoff/$(TILE).toml --early $(TILE_PLACED).def
+	$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --early $(TILE_PLACED).def
 
 check-tile: $(TILE_PLACED).def
 	$(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_PLACED).def \
@@ -167,13 +171,13 @@ TOP_LAYOUT_ENV = $(call layout_env,$(1),$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(ca
 TOP_LAYOUT_ENV_CORNERS = $(call layout_env_corners,$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(call top_block_libs,SS),$(call top_block_libs,FF),$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS))
 
 synth-top: $(TOP_NETLIST)
-$(TOP_DIR)/synth/inputs.sha: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEW_LIBS) FORCE
-	$(call stamp,$(TOP_SYNTH_VTS) $(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_KEEP) N_TILES=$(N_TILES))
+$(TOP_DIR)/synth/inputs.sha: $(TOP_RTL) $(TOP_HEADERS) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEW_LIBS) FORCE
+	$(call stamp,$(TOP_SYNTH_VTS) $(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_KEEP) N_TILES=$(N_TILES) $(TOP_DEFINES))
 $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
-	rm -rf $(@D)/source && mkdir -p $(@D)/source && cp --parents $(TOP_RTL) $(@D)/source
+	rm -rf $(@D)/source && mkdir -p $(@D)/source && cp --parents $(TOP_RTL) $(TOP_HEADERS) $(@D)/source
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(addprefix $(@D)/source/,$(TOP_RTL))" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_LIBS="$(call kit_libs,SS,$(TOP_SYNTH_VTS))" SYNTH_MACRO_LIBS="$(call top_block_libs,SS)" \
-	SYNTH_BLACKBOXES=$(TILE) SYNTH_PARAMETERS="N_TILES=$(N_TILES)" SYNTH_KEEP="$(TOP_SYNTH_KEEP)" \
+	SYNTH_BLACKBOXES=$(TILE) SYNTH_DEFINES="$(TOP_DEFINES)" SYNTH_KEEP="$(TOP_SYNTH_KEEP)" \
 	SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_MAY_USE="$(KIT_MAY_USE)" \
 	$(synthesize) > $(@D)/synth.log 2>&1
 
@@ -226,18 +230,18 @@ $(TOP_FINAL).gds: $(TOP_DIR)/final/stream.sha
 	$(call clean_log,$(@D)/stream.log)
 
 early-top: $(TOP_PLACED).def
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_PLACED).def
+	$(SIGNOFF) run signoff/$(TOP_SIGNOFF).toml --early $(TOP_PLACED).def
 
 check-top: $(TOP_PLACED).def
 	$(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_PLACED).def \
 	    --lef $(TECH_LEF) $(call kit_lefs,$(TOP_LAYOUT_VTS)) $(TOP_BLOCK_LEFS) \
 	    --settings $(call quote,$(TOP_FLOORPLAN_SETTINGS) $(TOP_PLACE_SETTINGS)) SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) SUPPLY_LAYER=M9
-	$(PYTHON) scripts/bump_sources.py --def $(TOP_FLOORPLAN).def $(BUMP_SETTINGS) | diff - signoff/$(TOP).bumps.toml \
-	    || { echo "signoff/$(TOP).bumps.toml is stale: run make bumps"; exit 1; }
+	$(PYTHON) scripts/bump_sources.py --def $(TOP_FLOORPLAN).def $(BUMP_SETTINGS) | diff - signoff/$(TOP_SIGNOFF).bumps.toml \
+	    || { echo "signoff/$(TOP_SIGNOFF).bumps.toml is stale: run make bumps"; exit 1; }
 
 # The sign-off's power sources: the bump array over the top's mesh
 bumps: $(TOP_FLOORPLAN).def
-	$(PYTHON) scripts/bump_sources.py --def $(TOP_FLOORPLAN).def $(BUMP_SETTINGS) > signoff/$(TOP).bumps.toml
+	$(PYTHON) scripts/bump_sources.py --def $(TOP_FLOORPLAN).def $(BUMP_SETTINGS) > signoff/$(TOP_SIGNOFF).bumps.toml
 
 # Block views of the top, one session per corner, as for the tile
 TOP_VIEWS := $(TOP_DIR)/views
@@ -258,7 +262,7 @@ place-all: place-tile place-top
 
 # Flat timing of the top with every tile in place, by each level's final netlist and extracted
 # wires, at the slow and fast corners in both modes; a miss fails.
-FLAT_DIR := build/flat
+FLAT_DIR := $(BUILD)/flat
 FLAT_SDC ?= $(TOP_SDC)
 FLAT_RESULTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(FLAT_DIR)/$(mode)_$(corner).txt))
 flat_mode = $(word 1,$(subst _, ,$(1)))
@@ -277,10 +281,10 @@ $(FLAT_DIR)/%.txt: $(TOP_FINAL).def $(TILE_FINAL).def $(FLAT_SDC) scripts/flat_t
 
 # The check on a bad input: the top's constraints with the core clock cut to 800 ps must fail.
 flat-timing-bad:
-	@mkdir -p build/flat_bad
-	sed 's/set core_period 1111.0/set core_period 800.0/' $(TOP_SDC) > build/flat_bad/$(TOP).sdc
-	grep -q 'set core_period 800.0' build/flat_bad/$(TOP).sdc
-	! $(MAKE) --no-print-directory FLAT_DIR=build/flat_bad FLAT_SDC=build/flat_bad/$(TOP).sdc build/flat_bad/func_SS.txt
-	grep -q 'flat timing: func SS fails' build/flat_bad/func_SS.log
+	@mkdir -p $(BUILD)/flat_bad
+	sed 's/set core_period 1111.0/set core_period 800.0/' $(TOP_SDC) > $(BUILD)/flat_bad/$(TOP).sdc
+	grep -q 'set core_period 800.0' $(BUILD)/flat_bad/$(TOP).sdc
+	! $(MAKE) --no-print-directory FLAT_DIR=$(BUILD)/flat_bad FLAT_SDC=$(BUILD)/flat_bad/$(TOP).sdc $(BUILD)/flat_bad/func_SS.txt
+	grep -q 'flat timing: func SS fails' $(BUILD)/flat_bad/func_SS.log
 	@echo "flat-timing-bad: the cut clock failed, as it must"
 .PHONY: flat-timing-bad

@@ -5,8 +5,8 @@ include tools/tools.mk
 endif
 
 PYTHON ?= python3
-LATENCY_FINAL_DIR := build/latency_final
-LATENCY_FINAL_NETLIST ?= build/t1_tile/final/t1_tile.v
+LATENCY_FINAL_DIR := $(BUILD)/latency_final
+LATENCY_FINAL_NETLIST ?= $(BUILD)/t1_tile/final/t1_tile.v
 LATENCY_FINAL_LIMIT ?= 4
 LATENCY_FINAL_SEED ?= 1
 LATENCY_FINAL_TIMEOUT ?= 300

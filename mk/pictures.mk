@@ -1,6 +1,6 @@
 # Large labelled floorplan pictures of both levels, drawn from the final DEFs
 
-PICTURE_DIR := build/pictures
+PICTURE_DIR := $(BUILD)/pictures
 PICTURE_WIDTH ?= 1600
 PICTURE_SCRIPTS := flow/floorplan_picture.tcl flow/floorplan_picture.py
 
@@ -21,5 +21,5 @@ endef
 
 # The final DEFs are taken as they are and never remade here.
 pictures-large: $(PICTURE_SCRIPTS)
-	$(call floorplan_picture,$(TILE_FINAL).def,$(TILE_LAYOUT_VTS),$(MEMORY_LEFS),t1_tile)
-	$(call floorplan_picture,$(TOP_FINAL).def,$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),fergana_t1)
+	$(call floorplan_picture,$(TILE_FINAL).def,$(TILE_LAYOUT_VTS),$(MEMORY_LEFS),$(TILE_SIGNOFF))
+	$(call floorplan_picture,$(TOP_FINAL).def,$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(TOP_SIGNOFF))

@@ -5,9 +5,9 @@ include tools/tools.mk
 endif
 
 PYTHON ?= python3
-RESET_X_DIR := build/reset_x
-RESET_X_TILE_NETLIST ?= build/t1_tile/final/t1_tile.v
-RESET_X_TOP_NETLIST ?= build/fergana_t1/final/fergana_t1.v
+RESET_X_DIR := $(BUILD)/reset_x
+RESET_X_TILE_NETLIST ?= $(BUILD)/t1_tile/final/t1_tile.v
+RESET_X_TOP_NETLIST ?= $(BUILD)/fergana_t1/final/fergana_t1.v
 RESET_X_TILE_FAULT ?= --port rs_out_valid
 RESET_X_TILE_FAULT_OUTPUT ?= rs_out_valid
 RESET_X_TOP_FAULT ?= --port pkt_valid
@@ -41,7 +41,7 @@ define reset_x_sim
 	@for netlist in $(4); do [ -s $$netlist ] || { echo "RESET-X FAIL: no netlist $$netlist"; exit 1; }; done
 	@mkdir -p $(1) && rm -f $(1)/run.log $(1)/exit
 	$(PYTHON) scripts/reset_x.py probe $(5) --dut $(2).dut --out $(1)/start_state.sv
-	printf '%s\n' $(4) $(RESET_X_DIR)/cells/*.v $(RESET_X_DIR)/cells/clock_gates.sv $(RESET_X_MODELS) $(1)/start_state.sv $(3) > $(1)/files.f
+	printf '%s\n' +incdir+rtl/top $(addprefix +define+,$(TOP_DEFINES)) $(4) $(RESET_X_DIR)/cells/*.v $(RESET_X_DIR)/cells/clock_gates.sv $(RESET_X_MODELS) $(1)/start_state.sv $(3) > $(1)/files.f
 	status=0; timeout $(RESET_X_TIMEOUT) $(call simulate_threads,$(1)/files.f,$(2),$(1)/run.log) || status=$$?; \
 	echo $$status > $(1)/exit
 	@grep -E '^(START|ERROR|FIGURE|NOTE|CHECKED|FAILED|RESET-X)' $(1)/run.log || true

@@ -5,20 +5,20 @@ include tools/tools.mk
 endif
 
 PYTHON ?= python3
-SCAN_DIR := build/scan
+SCAN_DIR := $(BUILD)/scan
 SCAN := $(PYTHON) scripts/scan_shift.py
 SCAN_TEMPLATE := tb/scan/scan_shift_tb.sv
 
 # netlists under test: make scan-top SCAN_STAGE=place, or name a file
 SCAN_STAGE ?= final
-SCAN_TILE_NETLIST ?= build/t1_tile/$(SCAN_STAGE)/t1_tile.v
-SCAN_TOP_NETLIST ?= build/fergana_t1/$(SCAN_STAGE)/fergana_t1.v
+SCAN_TILE_NETLIST ?= $(BUILD)/t1_tile/$(SCAN_STAGE)/t1_tile.v
+SCAN_TOP_NETLIST ?= $(BUILD)/fergana_t1/$(SCAN_STAGE)/fergana_t1.v
 
 # Scan chain descriptions whose flop order the benches check: the hand-off's for the final
 # netlists, otherwise one written here from the netlists under test
 ifeq ($(SCAN_STAGE),final)
-SCAN_TILE_CHAINS ?= build/handoff/t1_tile/t1_tile.scan_chains.txt
-SCAN_TOP_CHAINS ?= build/handoff/fergana_t1/fergana_t1.scan_chains.txt
+SCAN_TILE_CHAINS ?= $(BUILD)/handoff/t1_tile/t1_tile.scan_chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD)/handoff/fergana_t1/fergana_t1.scan_chains.txt
 else
 SCAN_TILE_CHAINS ?= $(SCAN_DIR)/$(SCAN_STAGE)/t1_tile.scan_chains.txt
 SCAN_TOP_CHAINS ?= $(SCAN_DIR)/$(SCAN_STAGE)/fergana_t1.scan_chains.txt

@@ -1,16 +1,16 @@
 # Cell counts of the final layouts and the memory power record, from the whole sign-off runs
 
 PYTHON ?= python3
-SIZES_DIR := build/sizes
+SIZES_DIR := $(BUILD)/sizes
 
 # the runs that made the final layouts; the run table must give their instance counts
 SIZES_TILE_RUN ?= tile-9
 SIZES_TOP_RUN ?= top-17
 
-SIZES_TILE_DEF ?= build/$(TILE)/final/$(TILE).def
-SIZES_TOP_DEF ?= build/$(TOP)/final/$(TOP).def
-SIZES_TILE_SIGNOFF ?= build/signoff/$(TILE)
-SIZES_TOP_SIGNOFF ?= build/signoff/$(TOP)
+SIZES_TILE_DEF ?= $(BUILD)/$(TILE)/final/$(TILE).def
+SIZES_TOP_DEF ?= $(BUILD)/$(TOP)/final/$(TOP).def
+SIZES_TILE_SIGNOFF ?= build/signoff/$(TILE_SIGNOFF)
+SIZES_TOP_SIGNOFF ?= build/signoff/$(TOP_SIGNOFF)
 
 # $(call count_cells,TILE_DEF,OUT)
 count_cells = $(PYTHON) scripts/count_cells.py --tile-def $(1) --tile-netlist $(TILE_NETLIST) \
@@ -20,7 +20,7 @@ count_cells = $(PYTHON) scripts/count_cells.py --tile-def $(1) --tile-netlist $(
 
 # $(call memory_power,TILE_SIGNOFF,OUT)
 memory_power = $(PYTHON) scripts/memory_power.py --tile-signoff $(1) --top-signoff $(SIZES_TOP_SIGNOFF) \
-    --tile-config signoff/$(TILE).toml --tile-name $(TILE) --tile-def $(SIZES_TILE_DEF) --top-def $(SIZES_TOP_DEF) \
+    --tile-config signoff/$(TILE_SIGNOFF).toml --tile-name $(TILE) --tile-def $(SIZES_TILE_DEF) --top-def $(SIZES_TOP_DEF) \
     --runs runs/runs.csv --tile-run $(SIZES_TILE_RUN) --top-run $(SIZES_TOP_RUN) --out $(2)
 
 .PHONY: sizes sizes-bad memory-power memory-power-bad

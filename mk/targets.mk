@@ -1,21 +1,21 @@
 # Layout targets that the sign-off command does not measure, on the final layouts of both levels
 
 PYTHON ?= python3
-TARGETS_DIR := build/targets
+TARGETS_DIR := $(BUILD)/targets
 TARGETS_CHECK := $(PYTHON) scripts/check_targets.py
 
-TARGETS_TILE_DEF ?= build/$(TILE)/final/$(TILE).def
-TARGETS_TOP_DEF ?= build/$(TOP)/final/$(TOP).def
-TARGETS_TILE_LEF ?= build/$(TILE)/views/$(TILE).lef
-TARGETS_FLOORPLAN_LOG ?= build/$(TILE)/floorplan/floorplan.log
-TARGETS_TILE_REPORT ?= build/signoff/$(TILE)/report.json
-TARGETS_TOP_REPORT ?= build/signoff/$(TOP)/report.json
+TARGETS_TILE_DEF ?= $(BUILD)/$(TILE)/final/$(TILE).def
+TARGETS_TOP_DEF ?= $(BUILD)/$(TOP)/final/$(TOP).def
+TARGETS_TILE_LEF ?= $(BUILD)/$(TILE)/views/$(TILE).lef
+TARGETS_FLOORPLAN_LOG ?= $(BUILD)/$(TILE)/floorplan/floorplan.log
+TARGETS_TILE_REPORT ?= build/signoff/$(TILE_SIGNOFF)/report.json
+TARGETS_TOP_REPORT ?= build/signoff/$(TOP_SIGNOFF)/report.json
 TARGETS_LEFS = $(call kit_lefs,$(KIT_VTS)) $(MEMORY_LEFS)
 
 # $(call targets_check,TILE_DEF,TOP_DEF,FLOORPLAN_LOG,TILE_REPORT,TOP_REPORT)
 targets_check = $(TARGETS_CHECK) check --tile-def $(1) --top-def $(2) --tile-lef $(TARGETS_TILE_LEF) --lef $(TARGETS_LEFS) \
     --floorplan-log $(3) --tile-report $(4) --top-report $(5) \
-    --tile-limits signoff/$(TILE).limits.toml --top-limits signoff/$(TOP).limits.toml \
+    --tile-limits signoff/$(TILE).limits.toml --top-limits signoff/$(TOP_SIGNOFF).limits.toml \
     --tiles $(N_TILES) --tile-name $(TILE) --top-name $(TOP)
 
 .PHONY: targets targets-layout targets-bad
@@ -25,7 +25,7 @@ targets-layout:
 	@mkdir -p $(TARGETS_DIR)
 	@set -o pipefail; $(TARGETS_CHECK) check --layout-only --tile-def $(TARGETS_TILE_DEF) --top-def $(TARGETS_TOP_DEF) \
 	    --tile-lef $(TARGETS_TILE_LEF) --lef $(TARGETS_LEFS) --floorplan-log $(TARGETS_FLOORPLAN_LOG) \
-	    --tile-limits signoff/$(TILE).limits.toml --top-limits signoff/$(TOP).limits.toml \
+	    --tile-limits signoff/$(TILE).limits.toml --top-limits signoff/$(TOP_SIGNOFF).limits.toml \
 	    --tiles $(N_TILES) --tile-name $(TILE) --top-name $(TOP) | tee $(TARGETS_DIR)/targets_layout.txt
 
 targets:

@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-log_dir=build/steps
+log_dir=${STEPS_DIR:-build/steps}
 mkdir -p "$log_dir"
 results=$log_dir/results
 : > "$results"

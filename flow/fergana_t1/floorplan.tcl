@@ -82,6 +82,74 @@ fence east [list [expr {$width - $east_strip}] 0 $width $height] $::env(EAST_UNI
 set south_width $::env(SOUTH_FENCE_WIDTH)
 fence south [list [expr {($width - $south_width) / 2}] 0 [expr {($width + $south_width) / 2}] $south] $::env(SOUTH_UNITS)
 
+# A unit listed in CONSUMER_UNITS (as UNIT:FENCE,...) is split by where its cells' outputs go. A
+# cell whose fan-out, followed through the unit's own gates up to its registers, reaches cells
+# of one of the named fences only joins that fence, and a gate that feeds only registers moved
+# to one fence follows them. The rest of the unit keeps its own fence. This puts configuration
+# registers beside the strip that reads them instead of in the south margin.
+proc is_register {inst} { regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName] }
+proc unit_of {inst} { lindex [split [$inst getName] /.] 0 }
+proc output_loads {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [$load getInst] ne $inst} { lappend loads [$load getInst] }
+        }
+    }
+    return $loads
+}
+proc reached_fences {inst unit} {
+    global reached
+    set key [$inst getName]
+    if {[info exists reached($key)]} { return $reached($key) }
+    set reached($key) {}
+    set fences {}
+    foreach load [output_loads $inst] {
+        if {[unit_of $load] eq $unit} {
+            if {![is_register $load]} { lappend fences {*}[reached_fences $load $unit] }
+            continue
+        }
+        set group [$load getGroup]
+        lappend fences [expr {$group eq "NULL" ? "none" : [$group getName]}]
+    }
+    set reached($key) [lsort -unique $fences]
+}
+proc fence_by_consumer {unit targets} {
+    set block [ord::get_db_block]
+    set cells [lmap inst [$block getInsts] { expr {[unit_of $inst] eq $unit && ![[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    set home NULL
+    foreach inst $cells { if {[$inst getGroup] ne "NULL"} { set home [$inst getGroup]; break } }
+    set moved [dict create]
+    foreach inst $cells {
+        set fences [reached_fences $inst $unit]
+        if {[llength $fences] == 1 && $fences in $targets} {
+            dict set moved [$inst getName] [$block findGroup $fences]
+        }
+    }
+    foreach inst $cells {
+        if {[dict exists $moved [$inst getName]]} continue
+        set targets {}
+        foreach load [output_loads $inst] {
+            if {[dict exists $moved [$load getName]]} { lappend targets [[dict get $moved [$load getName]] getName] } else { lappend targets home }
+        }
+        set targets [lsort -unique $targets]
+        if {[llength $targets] == 1 && $targets ne "home"} { dict set moved [$inst getName] [$block findGroup $targets] }
+    }
+    # The scan swap leaves the new flops in no group, so every cell of the unit is set here.
+    set counts [dict create]
+    foreach inst $cells {
+        set group [expr {[dict exists $moved [$inst getName]] ? [dict get $moved [$inst getName]] : $home}]
+        if {[$inst getGroup] eq $group} continue
+        if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
+        $group addInst $inst
+        if {$group ne $home} { dict incr counts [$group getName] }
+    }
+    dict for {group count} $counts { puts "floorplan: $count cells of $unit moved to the $group fence, by their consumers" }
+}
+
 # pins
 suppress_message PPL 70
 # Coefficients enter on the west edge and packets leave on the east edge, both centred on the
@@ -155,6 +223,14 @@ source flow/fergana_t1/grid.tcl
 
 # scan flops
 puts "scan: [swap_scan_flops [[$block findBTerm scan_en] getNet]] flops swapped"
+
+# after the swap, which gives the new flops no group
+if {[info exists ::env(CONSUMER_UNITS)]} {
+    foreach entry [split $::env(CONSUMER_UNITS) |] {
+        lassign [split $entry :] unit targets
+        fence_by_consumer $unit [split $targets ,]
+    }
+}
 
 file mkdir [file dirname $::env(OUT)]
 write_db $::env(OUT).odb
