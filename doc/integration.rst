@@ -68,7 +68,45 @@ Layers over the block
 The tiles route signals on M2 to M6 and the top on M2 to M7 (``signoff/fergana_t1.limits.toml`` sets M7 as the top
 signal layer and M9 as the top supply layer). M8 and M9 carry the block's supply mesh. The abstract therefore closes M1
 to M9 over the whole outline, and the chip routes no signal across the block. Chip wires go around it, and the chip's
-supply comes down onto the M9 straps from the pad layer.
+supply comes down onto the M9 straps from the pad layer. The supply pins of the abstract have shapes on M9 only. The
+supply metal that reaches the outline on M1, M2, M6 and M8 (row rail ends and strap ends) is obstruction in the
+abstract, so the chip's router sees it but never takes it for a supply connection.
+
+Hand-off bundle
+===============
+
+``make handoff`` copies the views of both levels from the final build into ``build/handoff/``, together with the
+memory views that the tile was built with, and lists every file with its sha256 in ``MANIFEST.txt``. The eight-tile
+derivative (``make VARIANT=x8 handoff``) writes the same bundle under ``build/x8/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``fergana_t1/``
+     - GDS, LEF, Liberty at SS, TT and FF, netlist with and without physical-only cells, SPEF, DEF, an SDC for each
+       mode, scan chains
+   * - ``t1_tile/``
+     - the same views of the tile
+   * - ``macros/``
+     - LEF and Liberty of ``fakeram_256x64`` and ``fakeram7_64x28``, as released to the tile's flow
+   * - ``timing/``
+     - the read-back of the views against the flow's slacks
+
+Each abstract has its supply pins only on the layer where its parent joins them. For the block that is M9, as above.
+For the tile it is M6, where the top's M7 straps take the supply, and the tile's M1 and M2 rail ends are obstruction.
+Only the bundle's copies are trimmed this way. The tile's abstract that the top's own flow reads keeps its rail ends as
+pins, because the top's routing changes without them and the release layouts must stay as signed off.
+The read-back times the tile with the memories' Liberty from ``macros/`` and the top with the tile's Liberty from
+``t1_tile/``, so that the bundle times without the build (the standard cells come from the kit). It must equal the
+flow's worst slacks to 1 ps in both modes at SS and FF.
+
+``make handoff`` also checks the supply pins of both abstracts with ``scripts/check_supply_pins.py``. The check
+fails on a supply pin shape on any layer other than the join layer, on a supply pin with no shape on the join layer,
+and on supply metal of the layout's own abstract that is neither pin nor obstruction in the trimmed one. ``make
+abstract-bad`` (also run by ``make handoff-bad``) shows it failing on three bad copies of the tile's abstract: with one
+M1 rail end put back into ``VDD``, with the ``VSS`` shapes removed, and with the M1 obstruction removed.
 
 Power
 =====

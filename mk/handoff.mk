@@ -1,6 +1,6 @@
 # Hand-off views of each level, from the final build, and their read-back
 
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_TIMING ?= $(HANDOFF)/timing
 HANDOFF_REFERENCE := $(HANDOFF)/timing
@@ -9,11 +9,19 @@ HANDOFF_LEVELS ?= $(TILE) $(TOP)
 HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS := SS FF
 
-HANDOFF_BAD := build/handoff_bad
+HANDOFF_BAD := $(BUILD)/handoff_bad
 
 $(HANDOFF)/% $(HANDOFF_BAD)/%: LAYOUT_THREADS := 4
 
 handoff_copy = @mkdir -p $(@D) && cp $(1) $@
+
+# The bundle's abstracts keep their supply pins only on the layer where the parent joins them: the
+# tile's M6 under the top's M7 straps, and the top's M9 under the chip's grid. The abstracts of the
+# build keep every supply shape as a pin, because the top's routing of release 1.0 was made with
+# the tile's abstract as it is and changes without its rail end pins.
+TILE_SUPPLY_LAYER := M6
+TOP_SUPPLY_LAYER := M9
+handoff_abstract = @mkdir -p $(@D) && $(PYTHON) flow/trim_abstract.py --abstract $< --supply-layer $(1) --out $@
 
 # The written constraints must stand alone: no file sourced and none of the sign-off's helpers,
 # with the clocks propagated.
@@ -32,8 +40,8 @@ $(TILE_HANDOFF)/$(TILE).spef: $(TILE_FINAL).def
 	$(call handoff_copy,$(TILE_FINAL).spef)
 $(TILE_HANDOFF)/$(TILE).physical.v: $(TILE_FINAL).def
 	$(call handoff_copy,$(TILE_FINAL).v)
-$(TILE_HANDOFF)/$(TILE).lef: $(TILE_VIEWS)/$(TILE).lef
-	$(call handoff_copy,$<)
+$(TILE_HANDOFF)/$(TILE).lef: $(TILE_VIEWS)/$(TILE).lef flow/trim_abstract.py
+	$(call handoff_abstract,$(TILE_SUPPLY_LAYER))
 $(TILE_HANDOFF)/$(TILE)_%.lib: $(TILE_VIEWS)/$(TILE)_%.lib
 	$(call handoff_copy,$<)
 
@@ -46,8 +54,8 @@ $(TOP_HANDOFF)/$(TOP).spef: $(TOP_FINAL).def
 	$(call handoff_copy,$(TOP_FINAL).spef)
 $(TOP_HANDOFF)/$(TOP).physical.v: $(TOP_FINAL).def
 	$(call handoff_copy,$(TOP_FINAL).v)
-$(TOP_HANDOFF)/$(TOP).lef: $(TOP_VIEWS)/$(TOP).lef
-	$(call handoff_copy,$<)
+$(TOP_HANDOFF)/$(TOP).lef: $(TOP_VIEWS)/$(TOP).lef flow/trim_abstract.py
+	$(call handoff_abstract,$(TOP_SUPPLY_LAYER))
 $(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_VIEWS)/$(TOP)_%.lib
 	$(call handoff_copy,$<)
 
@@ -82,6 +90,27 @@ $(TOP_HANDOFF)/$(TOP).scan_chains.txt: $(TOP_HANDOFF)/$(TOP).physical.v $(TILE_H
 HANDOFF_VIEWS := $(foreach level,$(TILE) $(TOP),$(addprefix $(HANDOFF)/$(level)/$(level),.gds .def .spef .physical.v .v \
     .lef _SS.lib _TT.lib _FF.lib .func.sdc .shift.sdc .scan_chains.txt))
 
+# released views of the memories in the tile
+HANDOFF_MACROS := $(HANDOFF)/macros
+HANDOFF_MEMORY_LEFS := $(foreach name,$(MEMORIES),$(HANDOFF_MACROS)/lef/$(name).lef)
+HANDOFF_MEMORY_LIBS := $(foreach name,$(MEMORIES),$(HANDOFF_MACROS)/lib/$(name).lib)
+$(HANDOFF_MACROS)/lef/%.lef: $(MACRO_SET)
+	$(call handoff_copy,$(MACRO_DIR)/lef/$*.lef)
+$(HANDOFF_MACROS)/lib/%.lib: $(MACRO_SET)
+	$(call handoff_copy,$(MACRO_DIR)/lib/$*.lib)
+
+# Supply pins of both abstracts: shapes only on the layer where the parent joins, and the rest of
+# the layout's supply metal under obstructions.
+# $(call supply_pins,TILE_LEF,TOP_LEF,OUT)
+supply_pins = $(PYTHON) scripts/check_supply_pins.py \
+    --check $(1) $(TILE_SUPPLY_LAYER) $(TILE_VIEWS)/$(TILE).abstract.lef \
+    --check $(2) $(TOP_SUPPLY_LAYER) $(TOP_VIEWS)/$(TOP).abstract.lef --out $(3)
+HANDOFF_SUPPLY_PINS := $(HANDOFF_LOGS)/supply_pins.txt
+$(HANDOFF_SUPPLY_PINS): $(TILE_HANDOFF)/$(TILE).lef $(TOP_HANDOFF)/$(TOP).lef $(TILE_VIEWS)/$(TILE)_SS.lib \
+        $(TOP_VIEWS)/$(TOP)_SS.lib scripts/check_supply_pins.py
+	@mkdir -p $(@D)
+	$(call supply_pins,$(TILE_HANDOFF)/$(TILE).lef,$(TOP_HANDOFF)/$(TOP).lef,$@)
+
 # Worst slacks in a fresh timing session at the slow and fast corners: with the constraints of
 # constraints/ on the final netlist, as the final stage reads them (flow), and with each mode's
 # written SDC on the hand-off views (handoff).
@@ -96,9 +125,11 @@ $(HANDOFF_REFERENCE)/$(TILE).%.flow.txt: $(TILE_FINAL).def $(TILE_SDC) flow/hand
 $(HANDOFF_REFERENCE)/$(TOP).%.flow.txt: $(TOP_FINAL).def $(TOP_SDC) $(TILE_VIEW_LIBS) flow/handoff_timing.tcl
 	$(call handoff_timing,$(TOP_LAYOUT_ENV_CORNERS),$(TOP_FINAL).v,$(TOP_FINAL).spef,$(TOP_SDC),flow,$(TOP),$*,$(@:.txt=))
 
+# The tile reads the memories' views from the bundle.
+TILE_HANDOFF_ENV = $(call layout_env_corners,$(TILE_LAYOUT_VTS),$(HANDOFF_MEMORY_LEFS),$(HANDOFF_MEMORY_LIBS),$(HANDOFF_MEMORY_LIBS),$(TILE_SIGNAL_LAYERS),$(TILE_CLOCK_LAYERS))
 $(HANDOFF_TIMING)/$(TILE).%.handoff.txt: $(TILE_HANDOFF)/$(TILE).v $(TILE_HANDOFF)/$(TILE).spef \
-        $(HANDOFF_SDC_DIR)/$(TILE)/$(TILE).%.sdc flow/handoff_timing.tcl
-	$(call handoff_timing,$(TILE_LAYOUT_ENV_CORNERS),$(TILE_HANDOFF)/$(TILE).v,$(TILE_HANDOFF)/$(TILE).spef,$(HANDOFF_SDC_DIR)/$(TILE)/$(TILE).$*.sdc,handoff,$(TILE),$*,$(@:.txt=))
+        $(HANDOFF_SDC_DIR)/$(TILE)/$(TILE).%.sdc $(HANDOFF_MEMORY_LIBS) flow/handoff_timing.tcl
+	$(call handoff_timing,$(TILE_HANDOFF_ENV),$(TILE_HANDOFF)/$(TILE).v,$(TILE_HANDOFF)/$(TILE).spef,$(HANDOFF_SDC_DIR)/$(TILE)/$(TILE).$*.sdc,handoff,$(TILE),$*,$(@:.txt=))
 
 # The top reads the tile's hand-off Liberty, so that the bundle times without the build.
 TOP_HANDOFF_ENV = $(call layout_env_corners,$(TOP_LAYOUT_VTS),$(TILE_HANDOFF)/$(TILE).lef,$(TILE_HANDOFF)/$(TILE)_SS.lib,$(TILE_HANDOFF)/$(TILE)_FF.lib,$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS))
@@ -113,21 +144,49 @@ HANDOFF_RESULTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MOD
 $(HANDOFF_TIMING)/readback.txt: $(HANDOFF_FLOW_RESULTS) $(HANDOFF_RESULTS) scripts/handoff_timing.py
 	$(PYTHON) scripts/handoff_timing.py --flow $(HANDOFF_FLOW_RESULTS) --handoff $(HANDOFF_RESULTS) \
 	    --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
-	    --final-reports $(foreach level,$(HANDOFF_LEVELS),$(level)=build/$(level)/final/reports) --out $@.new \
+	    --final-reports $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/final/reports) --out $@.new \
 	    && mv $@.new $@
 
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_TIMING)/readback.txt scripts/handoff_manifest.py FORCE
-	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --levels $(TILE) $(TOP) --readback $(HANDOFF_TIMING)/readback.txt \
-	    --out $@
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_MEMORY_LEFS) $(HANDOFF_MEMORY_LIBS) $(HANDOFF_TIMING)/readback.txt \
+        $(HANDOFF_SUPPLY_PINS) scripts/handoff_manifest.py FORCE
+	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --levels $(TILE) $(TOP) --memories $(MEMORIES) \
+	    --readback $(HANDOFF_TIMING)/readback.txt --supply-pins $(HANDOFF_SUPPLY_PINS) --out $@
 
-.PHONY: handoff handoff-bad
+.PHONY: handoff handoff-bad abstract-bad
 handoff: $(HANDOFF)/MANIFEST.txt
+	cat $(HANDOFF_SUPPLY_PINS)
 	cat $(HANDOFF_TIMING)/readback.txt
 	cat $<
 
+# The supply pin check on bad copies of the tile's abstract: one M1 VDD rail end of the layout put
+# back as a pin shape, the VSS shapes taken off, and the M1 obstruction taken off. Each must fail.
+ABSTRACT_BAD := $(HANDOFF_BAD)/abstract
+abstract-bad: $(TILE_HANDOFF)/$(TILE).lef $(TOP_HANDOFF)/$(TOP).lef $(TILE_VIEWS)/$(TILE)_SS.lib scripts/check_supply_pins.py
+	@mkdir -p $(ABSTRACT_BAD)
+	rm -f $(ABSTRACT_BAD)/*.txt
+	rail="$$(awk '/^  PIN VDD$$/ { pin = 1 } /^  END VDD$$/ { pin = 0 } pin && $$1 == "LAYER" { layer = $$2 } \
+	    pin && layer == "M1" && $$1 == "RECT" { print; exit }' $(TILE_VIEWS)/$(TILE).abstract.lef)"; test -n "$$rail"; \
+	awk -v rail="$$rail" '{ print } /^  PIN VDD$$/ { pin = 1 } pin && $$1 == "PORT" { print "      LAYER M1 ;"; print rail; pin = 0 }' \
+	    $< > $(ABSTRACT_BAD)/rail.lef
+	awk '/^  PIN VSS$$/ { pin = 1 } /^  END VSS$$/ { pin = 0 } pin && ($$1 == "LAYER" || $$1 == "RECT") { next } { print }' \
+	    $< > $(ABSTRACT_BAD)/no_vss.lef
+	awk '/^  OBS$$/ { obs = 1 } obs && $$1 == "LAYER" { skip = ($$2 == "M1") } obs && skip { next } { print }' \
+	    $< > $(ABSTRACT_BAD)/no_m1_obs.lef
+	for bad in rail no_vss no_m1_obs; do \
+	    ! $(call supply_pins,$(ABSTRACT_BAD)/$$bad.lef,$(TOP_HANDOFF)/$(TOP).lef,$(ABSTRACT_BAD)/$$bad.txt) \
+	        > $(ABSTRACT_BAD)/$$bad.log || exit 1; \
+	    test ! -e $(ABSTRACT_BAD)/$$bad.txt && grep -q '^SUPPLY PINS FAIL$$' $(ABSTRACT_BAD)/$$bad.log || exit 1; \
+	done
+	grep -q '^FAIL: $(TILE) VDD: 1 shape on M1, the first at ' $(ABSTRACT_BAD)/rail.log
+	grep -q '^FAIL: $(TILE) VSS: no shape on $(TILE_SUPPLY_LAYER)$$' $(ABSTRACT_BAD)/no_vss.log
+	grep -q '^FAIL: $(TILE) VDD: supply metal on M1 at .* is neither pin nor obstruction$$' $(ABSTRACT_BAD)/no_m1_obs.log
+	! grep -q '^FAIL: $(TOP) ' $(ABSTRACT_BAD)/rail.log $(ABSTRACT_BAD)/no_vss.log $(ABSTRACT_BAD)/no_m1_obs.log
+	grep -h '^FAIL' $(ABSTRACT_BAD)/rail.log $(ABSTRACT_BAD)/no_vss.log $(ABSTRACT_BAD)/no_m1_obs.log
+	@echo "abstract-bad: the three bad copies of the tile's abstract failed the supply pin check, as they must"
+
 # The comparison on a bad input: the tile's written func constraints with the core clock cut from
 # 1111 to 800 ps must fail at both corners.
-handoff-bad: $(TILE_HANDOFF)/$(TILE).func.sdc
+handoff-bad: $(TILE_HANDOFF)/$(TILE).func.sdc abstract-bad
 	@mkdir -p $(HANDOFF_BAD)/$(TILE)
 	sed -E 's/^(create_clock .*-period )1111(\.0*)? /\1800 /' $< > $(HANDOFF_BAD)/$(TILE)/$(TILE).func.sdc
 	grep -q '^create_clock .*-period 800 ' $(HANDOFF_BAD)/$(TILE)/$(TILE).func.sdc

@@ -13,13 +13,18 @@ WRITERS = {
     ".spef": "flow/final.tcl (extract_parasitics, write_spef), copied from build/{level}/final",
     ".physical.v": "flow/final.tcl (write_verilog, fillers and taps included), copied from build/{level}/final",
     ".v": "flow/handoff_views.tcl (write_verilog -remove_cells: fillers, decaps, taps, end caps)",
-    ".lef": "flow/views.tcl (write_abstract_lef) and flow/trim_abstract.py, copied from build/{level}/views",
+    ".lef": "flow/views.tcl (write_abstract_lef) and flow/trim_abstract.py, from build/{level}/views with the supply "
+            "pins on the join layer only (trim_abstract.py --supply-layer)",
     "_SS.lib": "flow/views.tcl (write_timing_model, SS), copied from build/{level}/views",
     "_TT.lib": "flow/views.tcl (write_timing_model, TT), copied from build/{level}/views",
     "_FF.lib": "flow/views.tcl (write_timing_model, FF), copied from build/{level}/views",
     ".func.sdc": "flow/handoff_views.tcl (write_sdc after load_mode func, constraints/{level}.sdc)",
     ".shift.sdc": "flow/handoff_views.tcl (write_sdc after load_mode shift, constraints/{level}.sdc)",
     ".scan_chains.txt": "scripts/scan_chains.py write, from {level}.physical.v",
+}
+MEMORY_WRITERS = {
+    "lef": "flow/release_macros.py from the kit's fakeram LEF, copied from build/macros/lef",
+    "lib": "flow/release_macros.py from the kit's fakeram Liberty, copied from build/macros/lib",
 }
 
 
@@ -39,7 +44,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", required=True)
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--memories", nargs="+", required=True, help="memory shapes whose LEF and Liberty go along")
     parser.add_argument("--readback", required=True, help="the read-back comparison, listed with the views")
+    parser.add_argument("--supply-pins", required=True, help="the supply pin check of the abstracts, listed with the views")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -58,12 +65,27 @@ def main():
                 continue
             writer = WRITERS[max(ends, key=len)].format(level=level)
             rows.append((str(path.relative_to(root)), path.stat().st_size, sha256(path), writer))
-    readback = Path(arguments.readback)
-    if not readback.is_file() or not readback.read_text().rstrip().endswith("HANDOFF TIMING PASS"):
-        problems.append(f"{readback}: missing or not passed")
-    else:
-        rows.append((str(readback.relative_to(root)), readback.stat().st_size, sha256(readback),
-                     "scripts/handoff_timing.py on flow/handoff_timing.tcl sessions (make handoff)"))
+
+    macros = root / "macros"
+    expected = {macros / kind / f"{name}.{kind}": kind for name in arguments.memories for kind in MEMORY_WRITERS}
+    found = set(path for path in macros.rglob("*") if path.is_file()) if macros.is_dir() else set()
+    for path in sorted(found - set(expected)):
+        problems.append(f"{path}: not a memory view of the hand-off; remove it")
+    for path, kind in sorted(expected.items()):
+        if path not in found:
+            problems.append(f"{path}: missing")
+            continue
+        rows.append((str(path.relative_to(root)), path.stat().st_size, sha256(path), MEMORY_WRITERS[kind]))
+
+    for path, verdict, writer in (
+            (arguments.readback, "HANDOFF TIMING PASS",
+             "scripts/handoff_timing.py on flow/handoff_timing.tcl sessions (make handoff)"),
+            (arguments.supply_pins, "SUPPLY PINS PASS", "scripts/check_supply_pins.py on both abstracts (make handoff)")):
+        path = Path(path)
+        if not path.is_file() or not path.read_text().rstrip().endswith(verdict):
+            problems.append(f"{path}: missing or not passed")
+        else:
+            rows.append((str(path.relative_to(root)), path.stat().st_size, sha256(path), writer))
     if problems:
         for problem in problems:
             print(f"handoff manifest: {problem}")
