@@ -67,7 +67,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/fergana_t1_x8.mk",
+    "config": "flow/x8.mk",
     "sdc": [
       "constraints/fergana_t1.sdc"
     ]

@@ -11,3 +11,7 @@ TILE_FLOORPLAN_SETTINGS := $(patsubst TILE_ASPECT=%,TILE_ASPECT=1.0,$(TILE_FLOOR
 # south margin: the distributor reads them through the active-set mux, so their wires west are as
 # many either way, and from the ring node they would be longer (runs/config_placement.rst).
 TOP_FLOORPLAN_SETTINGS += CONSUMER_UNITS=u_config:east
+
+# The tile's abstract that the top reads has its supply pins on M6 only, where the top's M7 straps
+# join it, as in the hand-off bundle.
+TILE_ABSTRACT_OPTIONS := --supply-layer M6

@@ -137,10 +137,10 @@ $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_VIEWS)/inputs.sha
 	$(call layout,flow/views.tcl,$(TILE_VIEWS)/views_$*.log)
 	$(call clean_log,$(TILE_VIEWS)/views_$*.log)
 $(TILE_VIEWS)/trim.sha: $(TILE_VIEWS)/$(TILE)_SS.lib flow/trim_abstract.py FORCE
-	$(call stamp,$(TILE_FLOORPLAN_SETTINGS))
+	$(call stamp,$(TILE_FLOORPLAN_SETTINGS) $(TILE_ABSTRACT_OPTIONS))
 $(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/trim.sha
 	$(PYTHON) flow/trim_abstract.py --abstract $(TILE_VIEWS)/$(TILE).abstract.lef --out $@ \
-	    --open M6:south:$(patsubst SOUTH_M6_BAND=%,%,$(filter SOUTH_M6_BAND=%,$(TILE_FLOORPLAN_SETTINGS)))
+	    --open M6:south:$(patsubst SOUTH_M6_BAND=%,%,$(filter SOUTH_M6_BAND=%,$(TILE_FLOORPLAN_SETTINGS))) $(TILE_ABSTRACT_OPTIONS)
 
 early-tile: $(TILE_PLACED).def
 	$(SIGNOFF) run signoff/$(TILE_SIGNOFF).toml --early $(TILE_PLACED).def
@@ -191,8 +191,10 @@ $(TOP_FLOORPLAN).def: $(TOP_DIR)/floorplan/inputs.sha
 	$(call clean_log,$(@D)/floorplan.log)
 
 place-top: $(TOP_PLACED).def
+# The tile's abstract comes into the top's database at the floorplan, whose DEF does not show it,
+# so every later stage of the top names it among its inputs too.
 $(TOP_DIR)/place/inputs.sha: $(TOP_FLOORPLAN).def $(TOP_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
-        flow/fergana_t1/stitch.tcl FORCE
+        flow/fergana_t1/stitch.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_PLACE_SETTINGS)) $(TOP_LAYOUT_VTS))
 $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 	env $(call quote,$(TOP_PLACE_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) FLOORPLAN=$(TOP_FLOORPLAN) SDC=$(TOP_SDC) \
@@ -200,7 +202,7 @@ $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 	$(call clean_log,$(@D)/place.log)
 
 cts-top: $(TOP_CTS).def
-$(TOP_DIR)/cts/inputs.sha: $(TOP_PLACED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl FORCE
+$(TOP_DIR)/cts/inputs.sha: $(TOP_PLACED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_VTS))
 $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 	env $(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) PLACED=$(TOP_PLACED) SDC=$(TOP_SDC) \
@@ -208,7 +210,7 @@ $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 	$(call clean_log,$(@D)/cts.log)
 
 route-top: $(TOP_ROUTED).def
-$(TOP_DIR)/route/inputs.sha: $(TOP_CTS).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/route.tcl FORCE
+$(TOP_DIR)/route/inputs.sha: $(TOP_CTS).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/route.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_VTS))
 $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 	env $(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) CTS=$(TOP_CTS) SDC=$(TOP_SDC) \
@@ -216,7 +218,7 @@ $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 	$(call clean_log,$(@D)/route.log)
 
 final-top: $(TOP_FINAL).gds
-$(TOP_DIR)/final/inputs.sha: $(TOP_ROUTED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl FORCE
+$(TOP_DIR)/final/inputs.sha: $(TOP_ROUTED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_VTS))
 $(TOP_FINAL).def: $(TOP_DIR)/final/inputs.sha
 	env $(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) ROUTED=$(TOP_ROUTED) SDC=$(TOP_SDC) \
