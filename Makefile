@@ -60,9 +60,13 @@ unit:
 # second lane, because two make calls that judge the same stamp at once can both rewrite it.
 CI_LANES := --lane MUTANT_CORES=8 mutants-top \
             --lane LAYOUT_THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 COVERAGE_CORES=4 place-tile check-tile equiv-tile \
-                   early-tile latency place-top check-top early-top coverage-top \
+                   early-tile latency place-top check-top early-top coverage-top x8-check-tile x8-check-top \
             --lane FAST_CORES=2 COVERAGE_CORES=2 MUTANT_CORES=2 model-test bench signoff-fast-tile signoff-fast-top \
-                   coverage-tile mutants-tile
+                   x8-signoff-fast-top coverage-tile mutants-tile
+
+# a step of the eight-tile derivative, in its own build folder: make x8-TARGET
+x8-%:
+	$(MAKE) --no-print-directory VARIANT=x8 $*
 
 test:
 	scripts/run_steps.sh $(CI_LANES)

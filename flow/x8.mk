@@ -15,3 +15,8 @@ TOP_FLOORPLAN_SETTINGS += CONSUMER_UNITS=u_config:east
 # The tile's abstract that the top reads has its supply pins on M6 only, where the top's M7 straps
 # join it, as in the hand-off bundle.
 TILE_ABSTRACT_OPTIONS := --supply-layer M6
+
+# records of the derivative's final layouts
+SIZES_TILE_RUN := tile-x8-1
+SIZES_TOP_RUN := top-x8-5
+MEMORY_POWER_RECORD := runs/memory_power_x8.rst

@@ -28,8 +28,10 @@ memory_power = $(PYTHON) scripts/memory_power.py --tile-signoff $(1) --top-signo
 sizes:
 	$(call count_cells,$(SIZES_TILE_DEF),$(SIZES_DIR))
 
+MEMORY_POWER_RECORD ?= runs/memory_power.rst
+
 memory-power:
-	$(call memory_power,$(SIZES_TILE_SIGNOFF),runs/memory_power.rst) > /dev/null
+	$(call memory_power,$(SIZES_TILE_SIGNOFF),$(MEMORY_POWER_RECORD)) > /dev/null
 
 # One hold buffer of the tile is renamed, in its component and on its nets, to a name that no
 # step of the flow gives. The count must stop on it.

@@ -42,7 +42,7 @@ targets:
 TARGETS_BAD := $(TARGETS_DIR)/bad
 TARGETS_MOVED_TILE := g_tile[1].u_tile
 TARGETS_BAD_ITEMS := slvt/chip utilization/floorplan channel/g_tile[0].u_tile/g_tile[1].u_tile aspect \
-    ir/$(TILE) ir/sum/VDD macros/$(TOP) macros/withdrawn
+    ir/$(TILE) ir/sum/VDD macros/$(TOP) macros/withdrawn macros/chip
 
 targets-bad:
 	@rm -rf $(TARGETS_BAD) && mkdir -p $(TARGETS_BAD)

@@ -25,3 +25,9 @@ tile-9,t1_tile,final,records freed after the body read (RTL freeze); outline 129
 top-15,fergana_t1,final,tile-9,89.4,0,10.2,none,0,80705,658167
 top-16,fergana_t1,final,central channel asked at 11.9 um (11.928 um placed),48.7,0,10.3,none,0,80691,650597
 top-17,fergana_t1,final,M8 and M9 straps every 6.4 um and M7 every 10.8 um,76.9,0,10.0,none,0,80694,650687
+tile-x8-1,t1_tile,final,eight-tile derivative: outline 111.40 x 111.51 um (aspect 1.0) with the memory band and channels of tile-9,92.9,0,7.9,none,0,7047,198279
+top-x8-1,fergana_t1,final,eight-tile derivative on tile-x8-1: die 517.89 x 258.93 um; configuration in the south margin as in top-17,114.7,0,10.3,none,0,105535,723095
+top-x8-2,fergana_t1,route,configuration cells by consumer into both strips; the scan swap left the shadow sets without a fence,not run,not run,not run,19% of the die over capacity,not run,not run,not run
+top-x8-3,fergana_t1,final,configuration cells by consumer into both strips after the scan swap,55.9,0,10.4,none,0,105554,722843
+top-x8-4,fergana_t1,final,configuration cells by consumer into the east strip only,99.4,0,10.3,none,0,105513,723469
+top-x8-5,fergana_t1,final,tile abstract with supply pins on M6 only,99.4,0,10.3,none,0,105513,723470

@@ -460,7 +460,10 @@ def macros_chip(inputs, record):
     total = Counter(top.memories())
     for master, count in inputs.tile().memories().items():
         total[master] += tiles * count
-    record.info("macros/chip", f"{sum(total.values())} memories over the chip: {count_text(total)}")
+    expected = Counter({master: inputs.args.tiles * count for master, count in TILE_MEMORIES.items()})
+    record.check("macros/chip", total == expected,
+                 f"{sum(total.values())} memories over the chip: {count_text(total)}; "
+                 f"exactly {sum(expected.values())}: {count_text(expected)}")
 
 
 def check(args):
@@ -495,7 +498,7 @@ def check(args):
 
 
 # Altered copies for the check on bad input. Each fault fails its own item, except that the withdrawn
-# memory at the top also fails the top's count, and the tile's drop also fails the VDD sum.
+# memory at the top also fails the top's and the chip's counts, and the tile's drop also fails the VDD sum.
 
 def write_report(path, level, layout, rails):
     report = {
