@@ -40,8 +40,14 @@ $(TILE_HANDOFF)/$(TILE).spef: $(TILE_FINAL).def
 	$(call handoff_copy,$(TILE_FINAL).spef)
 $(TILE_HANDOFF)/$(TILE).physical.v: $(TILE_FINAL).def
 	$(call handoff_copy,$(TILE_FINAL).v)
+# The derivative's flow already writes the tile's abstract with its supply pins on the join layer
+# (TILE_ABSTRACT_OPTIONS), and the bundle takes that abstract as it is.
 $(TILE_HANDOFF)/$(TILE).lef: $(TILE_VIEWS)/$(TILE).lef flow/trim_abstract.py
+ifneq ($(filter --supply-layer,$(TILE_ABSTRACT_OPTIONS)),)
+	$(call handoff_copy,$<)
+else
 	$(call handoff_abstract,$(TILE_SUPPLY_LAYER))
+endif
 $(TILE_HANDOFF)/$(TILE)_%.lib: $(TILE_VIEWS)/$(TILE)_%.lib
 	$(call handoff_copy,$<)
 
