@@ -3,8 +3,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors,
-mode changes, and the area, pin, timing, clock and power budgets. A second review of the plan added cases 1 to 6. Each fault
-below was fixed in the plan or in the interface document before the RTL was written, except where the table says why not.
+mode changes, and the area, pin, timing, clock and power budgets. A second review of the plan added cases 1 to 6, and the
+review of the eight-tile derivative cases D1 to D4. Each fault below was fixed in the plan or in the interface document
+before the RTL was written, except where the table says why not.
 The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv``) or the script that covers the case.
 
 .. list-table::
@@ -122,3 +123,31 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
      - serious
      - ``pkt_first`` added; the packetizer discards an unfinished packet when ``pkt_first`` arrives
      - top run ``core_reset`` checks the framing after the reset
+   * - D1
+     - the derivative has 8 x 32,472 tile instances and about 47,700 at the top, about 307,500 in all, 49% over the
+       requirements' 208,000
+     - minor
+     - no change: the 208,000 rested on first estimates of 24,000 cells a tile and 16,000 at the top; the six-tile release
+       stays the sizing build, and the derivative exists for seven decisions a sample
+     - ``make VARIANT=x8 sizes`` on tile-x8-1 and top-x8-5; the plan and the README give the deviation beside the table
+   * - D2
+     - the plan kept the six-tile strips of 48 um and a tile of 111.6 x 111.5 um, which the floorplan's rule does not give
+     - minor
+     - the plan takes the floorplan's figures: tile 111.40 x 111.51 um, strips 12.69 and 29.59 um, die 517.89 x 258.93 um
+       (134,097 um2, goal at most 138,000)
+     - ``make VARIANT=x8 targets`` (aspect, channels, memories); die area goal in the whole run of ``fergana_t1_x8``
+   * - D3
+     - a parameter override in synthesis and a define in the bench could give two tile counts, and equivalence would then
+       compare a six-tile RTL with an eight-tile netlist
+     - minor
+     - ``FT_N_TILES`` sets the default of ``N_TILES`` (six, in ``rtl/top/ft_tiles.svh``); the derivative's design
+       description gives 8, and synthesis, the benches and the floorplan's tile count all read it from there
+     - equivalence of the ``fergana_t1_x8`` netlist with its RTL in its whole run; release 1.0's netlist and final DEFs
+       rebuilt bit-identical after the change
+   * - D4
+     - at six tiles the mixed load gave 0.9598 because tiles ran dry while the single input stream served others, and eight
+       tiles make that worse
+     - risk
+     - the workload at eight tiles was run before any layout: 0.9937 decisions per tile per cycle, so nothing was changed
+     - top run ``workload`` of ``fergana_t1_x8`` against the goal of 0.973; mixed loads at eight tiles in run
+       ``three_tiles`` (0.9027, 0.9775 and 0.8387)

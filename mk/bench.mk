@@ -11,7 +11,7 @@ LATENCY_SDC := tests/latency/t1_coef_buffer.sdc
 LATENCY_HARNESS := tests/latency/coef_buffer_latency_tb.sv
 KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
-.PHONY: bench bench-top bench-tile latency latency-rtl
+.PHONY: bench bench-top bench-tile bench-top-x8 latency latency-rtl
 
 bench:
 	scripts/run_bench.sh top tile
@@ -21,6 +21,10 @@ bench-top:
 
 bench-tile:
 	scripts/run_bench.sh tile
+
+# the top's bench at eight tiles, as the derivative's design description builds it
+bench-top-x8:
+	scripts/run_bench.sh top_x8
 
 # The kit models only the regular threshold, so the netlist's other flavours get renamed copies
 $(LATENCY_DIR)/cells/stamp: $(KIT_CELL_MODELS)

@@ -158,6 +158,40 @@ Two other tile choices were tried in a scratch build only and neither reaches 0.
 that hold a free credit at the search gave 0.9440 (workload 0.8359), and adding each block's load time and a fixed
 eight units to its work gave 0.9596 (``top_mixed5`` 0.8764, ``top_mixed3`` 0.9776, workload 0.9950).
 
+Eight tiles
+===========
+
+The eight-tile derivative builds the same top with ``FT_N_TILES`` = 8, and its bench reads the cases of
+``tests/cases/tiles8``, written by the same generator for eight tiles. Every run line is the same. The loads keep
+their names: ``top_mixed6`` enables every tile of the build, so eight here, and ``top_mixed3`` and ``top_mixed5``
+enable the same three and five tiles as before. The workload was run first, before any layout of the derivative
+(``make bench-top-x8`` at commit 3768297, all 12 runs ``BENCH PASS``; the sign-off command's bench group on
+``fergana_t1_x8`` gave the same figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, load
+     - six tiles (073259f)
+     - eight tiles (3768297)
+   * - ``workload``, decisions per tile per cycle
+     - 0.9950
+     - 0.9937 (7.9492 a cycle)
+   * - ``three_tiles``, ``top_mixed6`` (all tiles)
+     - 0.9598
+     - 0.9027
+   * - ``three_tiles``, ``top_mixed3``
+     - 0.9774
+     - 0.9775
+   * - ``three_tiles``, ``top_mixed5``
+     - 0.8485
+     - 0.8387
+
+The workload meets the goal of 0.973 at eight tiles, so the distributor and the tiles' buffering were left as they
+are. The mixed load on all tiles drops from 0.9598 to 0.9027. It has 95 blocks, about 12 a tile at eight tiles, and
+68% of them are partial, so the single input stream and the two-block buffer of each tile (see Cause) leave more
+tiles dry at a time. No probe was run at eight tiles, and this load is no requirement of the derivative.
+
 Not run
 =======
 
