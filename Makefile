@@ -30,6 +30,7 @@ model-test:
 
 vectors:
 	$(PYTHON) -m model.gen_vectors
+	$(PYTHON) -m model.gen_vectors --tiles 8
 
 # sign-off groups that need only the sources, each level in its own output folder
 MUTANT_CORES ?= 12
