@@ -19,6 +19,7 @@ include mk/handoff.mk
 -include mk/pictures.mk
 -include mk/sizes.mk
 include mk/config_repair.mk
+include mk/channel_tracks.mk
 
 .PHONY: all test model-test vectors unit
 

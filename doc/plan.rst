@@ -323,3 +323,122 @@ allocator 3,318, the configuration 2,981, the status unit 2,476 and the chain ma
 wire registers and the rest of the top level add 124. Repair and the port buffers add 14,052 cells at the top, most of
 them on the wires between units and tiles and on the configuration's outputs. The run record "Tile count" gives the
 counts by origin and by unit.
+
+Eight-tile derivative
+=====================
+
+The eight-tile derivative builds the same ``t1_tile`` RTL eight times under the same top, with ``N_TILES`` = 8 from its
+design description (``make VARIANT=x8``, settings in ``flow/x8.mk``, sign-off configuration ``fergana_t1_x8``). The
+floorplan rules are release 1.0's. Of the settings only the tile's aspect, the placement of the configuration unit's
+sets and the supply layer of the tile's abstract change.
+Every figure below comes from the floorplan logs of tile-x8-1 and top-x8-5 unless another run is named.
+
+Tile outline
+------------
+
+Eight tiles stand in two rows of four. The die is still two tile heights and the margins high, and 2:1, so with a tile
+of height h and aspect r the strips get 2 x (2h + 20 + 11.9 + 4) - (4rh + 3 x 10) = 4h(1 - r) + 41.8 um. Release 1.0's
+aspect of 1.35 would leave no room at all (a row of four 129.4 um tiles is 547.8 um long, on a die 456.3 um wide), and
+the two strips of at least 10 um each need r below about 1.05. We therefore take ``TILE_ASPECT`` = 1.0, which leaves
+41.8 um for the strips at any tile size.
+
+The cells and memories are release 1.0's: 4,417.7 um2 of cells after the scan swap and 2,282.3 um2 of memories. At 54%
+they need (4,417.7 + 2,282.3) / 0.54 = 12,407 um2, and the square root, 111.39 um, becomes 111.402 x 111.510 um on the
+site and row grids (12,422 um2, tile-x8-1). The memory band still fits along the north edge. It takes 3 x 16.72 + 14.63
+um of memories, two channels of 14 um, 3 um between the output ring and bank B and 1.5 um at each edge, 98.8 um in all,
+which leaves 12.6 um of the width beside it (30.6 um in release 1.0). The band is 45 um high with its edge gap and
+halo, so the logic below it has 111.4 x 66.5 um (7,409 um2) instead of 129.4 x 51.1 um (6,617 um2).
+
+The pins follow the same rules on the new outline. The 172 chain pins of each side edge, at 0.192 um, make a band of
+33.0 um centred in the logic below the memories, from 16.75 to 49.58 um (9.02 to 41.86 um in release 1.0). The 15
+channel-edge pins, at 0.96 um and clear of the M5 straps, stand from 47.09 to 65.66 um with the clock at the middle of
+the edge (56.11 to 74.74 um in release 1.0).
+
+Top outline
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (top-17)
+     - derivative (top-x8-5)
+   * - tiles
+     - two rows of three, 129.44 x 96.12 um
+     - two rows of four, 111.40 x 111.51 um
+   * - height
+     - 20 + 2 x 96.12 + 11.9 + 4 = 228.14, on the row grid 228.15 um
+     - 20 + 2 x 111.51 + 11.9 + 4 = 258.92, on the row grid 258.93 um
+   * - channels as placed
+     - 10 um in the rows, 11.93 um central
+     - 9.99 um in the rows, 11.88 um central
+   * - row width
+     - 3 x 129.44 + 2 x 10 = 408.3 um
+     - 4 x 111.40 + 3 x 10 = 475.6 um
+   * - both strips
+     - 2 x 228.15 - 408.3 = 48.0 um
+     - 2 x 258.93 - 475.6 = 42.3 um
+   * - west strip (0.3 of both)
+     - 14.42 um, 3,290 um2
+     - 12.69 um, 3,286 um2
+   * - east strip
+     - 33.59 um, 7,663 um2
+     - 29.59 um, 7,662 um2
+   * - die
+     - 456.32 x 228.15 um, 104,109 um2
+     - 517.89 x 258.93 um, 134,097 um2
+   * - bumps
+     - 10 x 5
+     - 11 x 5
+
+The central channel is asked at 11.9 um and the macro placer puts each tile on the track grid, which gives 11.88 um. The
+strips are 12% narrower and 13% taller than in release 1.0, so their areas stay within 0.2% of release 1.0's. They do
+hold more: the floorplan fences 5,970 cells in the west strip (5,295 in release 1.0) and 13,925 in the east strip
+(13,159), and then moves the 1,488 cells of the configuration unit's budget and coding-pass limit sets from the south
+margin to the east strip (run record "Configuration unit placement in the eight-tile derivative"). The die takes
+134,097 um2, 3,903 um2 (2.8%) under the sign-off's goal of at most 138,000 um2.
+
+The mesh keeps its pitches, 6.4 um for the M8 and M9 pairs and 10.8 um for M7, and runs over the whole die. The bump
+array follows the die: 517.89 / 43.2 and 258.93 / 43.2 give 11 columns and 5 rows of 16 um pads at 43.2 um, centred,
+and each pad still covers two or three M9 straps of its rail (``signoff/fergana_t1_x8.bumps.toml``).
+
+Central channel
+---------------
+
+The central channel carries the tiles' channel-edge nets, and the derivative's is 0.05 um narrower and 67 um longer than
+release 1.0's. ``scripts/channel_tracks.py`` counts, from a placed top, the nets on the channel-edge pins and those of
+them that must run along the channel, because they join a pin to a cell, port or tile outside that tile's own column.
+It follows each net through the buffers that the layout inserted, and takes the kind from the tile pin's name, because
+the top's net names are mostly those that synthesis numbered. Against them it counts the tracks that the channel's width
+gives on the horizontal signal layers of the top (M2, M4 and M6 of M2 to M7), with the pitches of the technology LEF.
+A wire keeps one spacing clear of the tile outlines, and a track is lost when a wire on it would come closer than the
+layer's spacing to a supply shape of the top's grid. In the channel these are the M2 rails every 0.27 um and one pair
+of M6 straps. The counts below are ``make channel-tracks`` and ``make VARIANT=x8 channel-tracks`` on the placed DEFs of
+top-17 and top-x8-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (top-17)
+     - derivative (top-x8-5)
+   * - channel
+     - 11.93 x 408.3 um
+     - 11.88 x 475.6 um
+   * - channel-edge pins, nets
+     - 90, 75
+     - 120, 99
+   * - nets along the channel: clock, reset, scan, status, other
+     - 1, 1, 1, 4, 0
+     - 1, 1, 1, 14, 0
+   * - tracks on M2, M4, M6 less supply
+     - 264 + 247 + 172 = 683
+     - 262 + 246 + 171 = 679
+   * - wires against tracks
+     - 7 / 683 = 0.010
+     - 17 / 679 = 0.025
+
+Along the channel run the clock, the tile reset and the scan enable, each one net to all tiles, and the status nets
+whose first gate at the top the placer put beyond the tile's column. The scan chains go to their ports below their own
+column, and the tile number pins are tied by cells beside them. Even the derivative's 17 wires take under 3% of the
+tracks, so the tracks do not limit the channel and it keeps release 1.0's 11.9 um.
