@@ -16,7 +16,7 @@ TARGETS_LEFS = $(call kit_lefs,$(KIT_VTS)) $(MEMORY_LEFS)
 targets_check = $(TARGETS_CHECK) check --tile-def $(1) --top-def $(2) --tile-lef $(TARGETS_TILE_LEF) --lef $(TARGETS_LEFS) \
     --floorplan-log $(3) --tile-report $(4) --top-report $(5) \
     --tile-limits signoff/$(TILE).limits.toml --top-limits signoff/$(TOP_SIGNOFF).limits.toml \
-    --tiles $(N_TILES) --tile-name $(TILE) --top-name $(TOP)
+    --tiles $(N_TILES) --tile-name $(TILE) --top-name $(TOP) --tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF)
 
 .PHONY: targets targets-layout targets-bad
 
@@ -47,7 +47,8 @@ TARGETS_BAD_ITEMS := slvt/chip utilization/floorplan channel/g_tile[0].u_tile/g_
 targets-bad:
 	@rm -rf $(TARGETS_BAD) && mkdir -p $(TARGETS_BAD)
 	$(TARGETS_CHECK) alter --tile-def $(TARGETS_TILE_DEF) --top-def $(TARGETS_TOP_DEF) --floorplan-log $(TARGETS_FLOORPLAN_LOG) \
-	    --lef $(TARGETS_LEFS) --move-tile '$(TARGETS_MOVED_TILE)' --tile-name $(TILE) --top-name $(TOP) --out $(TARGETS_BAD)
+	    --lef $(TARGETS_LEFS) --move-tile '$(TARGETS_MOVED_TILE)' --tile-name $(TILE) --top-name $(TOP) \
+	    --tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) --out $(TARGETS_BAD)
 	$(call targets_check,$(TARGETS_TILE_DEF),$(TARGETS_TOP_DEF),$(TARGETS_FLOORPLAN_LOG),$(TARGETS_BAD)/base/$(TILE).report.json,$(TARGETS_BAD)/base/$(TOP).report.json) \
 	    > $(TARGETS_BAD)/base.txt || true
 	$(call targets_check,$(TARGETS_BAD)/bad/$(TILE).def,$(TARGETS_BAD)/bad/$(TOP).def,$(TARGETS_BAD)/bad/$(notdir $(TARGETS_FLOORPLAN_LOG)),$(TARGETS_BAD)/bad/$(TILE).report.json,$(TARGETS_BAD)/bad/$(TOP).report.json) \

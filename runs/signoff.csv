@@ -32,6 +32,39 @@ fergana_t1,setup_slack_ns,0.086026
 fergana_t1,synth_cells,28204
 fergana_t1,timed_endpoints,37784
 fergana_t1,wire_length_um,401568
+fergana_t1_x8,bench_decisions_per_cycle,7.9492
+fergana_t1_x8,bench_decisions_per_cycle_whole_run,7.2428
+fergana_t1_x8,bench_entries_per_cycle,7.9689
+fergana_t1_x8,bench_mixed3_decisions_per_cycle,2.9324
+fergana_t1_x8,bench_mixed3_decisions_per_tile_cycle,0.9775
+fergana_t1_x8,bench_mixed3_tiles,3
+fergana_t1_x8,bench_mixed3_window_cycles,39889
+fergana_t1_x8,bench_mixed5_decisions_per_cycle,4.1935
+fergana_t1_x8,bench_mixed5_decisions_per_tile_cycle,0.8387
+fergana_t1_x8,bench_mixed5_tiles,5
+fergana_t1_x8,bench_mixed5_window_cycles,43906
+fergana_t1_x8,bench_mixed6_decisions_per_cycle,7.2212
+fergana_t1_x8,bench_mixed6_decisions_per_tile_cycle,0.9027
+fergana_t1_x8,bench_mixed6_tiles,8
+fergana_t1_x8,bench_mixed6_window_cycles,37764
+fergana_t1_x8,bench_steady_from_ns,11804.6
+fergana_t1_x8,bench_steady_to_ns,88615.8
+fergana_t1_x8,bench_tiles,8
+fergana_t1_x8,bench_window_cycles,69139
+fergana_t1_x8,cell_area_um2,5977.6
+fergana_t1_x8,core_area_um2,134089
+fergana_t1_x8,decisions_per_tile_cycle,0.99365
+fergana_t1_x8,die_area_um2,134097
+fergana_t1_x8,excepted_endpoints,18684
+fergana_t1_x8,exceptions,8
+fergana_t1_x8,hold_slack_ns,0.010171
+fergana_t1_x8,max_delays_ns,11.111
+fergana_t1_x8,period_ns,1.111
+fergana_t1_x8,power_mw,269.148
+fergana_t1_x8,setup_slack_ns,0.123165
+fergana_t1_x8,synth_cells,30236
+fergana_t1_x8,timed_endpoints,39816
+fergana_t1_x8,wire_length_um,434959
 t1_tile,bench_decisions_per_cycle,0.9952
 t1_tile,bench_tiles,1
 t1_tile,bench_window_cycles,83781
@@ -48,3 +81,19 @@ t1_tile,setup_slack_ns,0.086007
 t1_tile,synth_cells,27224
 t1_tile,timed_endpoints,33165
 t1_tile,wire_length_um,163948
+t1_tile-x8,bench_decisions_per_cycle,0.9952
+t1_tile-x8,bench_tiles,1
+t1_tile-x8,bench_window_cycles,83781
+t1_tile-x8,cell_area_um2,4701.89
+t1_tile-x8,core_area_um2,12422.4
+t1_tile-x8,decisions_per_tile_cycle,0.9952
+t1_tile-x8,die_area_um2,12422.4
+t1_tile-x8,excepted_endpoints,0
+t1_tile-x8,exceptions,1
+t1_tile-x8,hold_slack_ns,0.008183
+t1_tile-x8,period_ns,1.111
+t1_tile-x8,power_mw,32.2832
+t1_tile-x8,setup_slack_ns,0.102132
+t1_tile-x8,synth_cells,27224
+t1_tile-x8,timed_endpoints,33165
+t1_tile-x8,wire_length_um,162217

@@ -187,7 +187,8 @@ class Inputs:
 
     def report(self, level):
         path = self.args.tile_report if level == self.args.tile_name else self.args.top_report
-        return self.get(("report", level, path), lambda: read_ir_report(path, level))
+        name = self.args.tile_signoff if level == self.args.tile_name else self.args.top_signoff
+        return self.get(("report", level, path), lambda: read_ir_report(path, name or level))
 
     def limit(self, level):
         path = self.args.tile_limits if level == self.args.tile_name else self.args.top_limits
@@ -582,10 +583,11 @@ def alter(args):
     log_copy.write_text("".join(lines))
 
     # sign-off reports: the tile over its share and the rail sum over budget on VDD only
-    write_report(base / f"{args.tile_name}.report.json", args.tile_name, args.tile_def, {"VDD": 0.8, "VSS": 0.7})
-    write_report(base / f"{args.top_name}.report.json", args.top_name, args.top_def, {"VDD": 1.9, "VSS": 1.8})
-    write_report(bad / f"{args.tile_name}.report.json", args.tile_name, str(tile_copy), {"VDD": 1.2, "VSS": 1.1})
-    write_report(bad / f"{args.top_name}.report.json", args.top_name, str(top_copy), {"VDD": 1.9, "VSS": 1.8})
+    tile_signoff, top_signoff = args.tile_signoff or args.tile_name, args.top_signoff or args.top_name
+    write_report(base / f"{args.tile_name}.report.json", tile_signoff, args.tile_def, {"VDD": 0.8, "VSS": 0.7})
+    write_report(base / f"{args.top_name}.report.json", top_signoff, args.top_def, {"VDD": 1.9, "VSS": 1.8})
+    write_report(bad / f"{args.tile_name}.report.json", tile_signoff, str(tile_copy), {"VDD": 1.2, "VSS": 1.1})
+    write_report(bad / f"{args.top_name}.report.json", top_signoff, str(top_copy), {"VDD": 1.9, "VSS": 1.8})
 
     print(f"alter: {renamed} of {lvt} LVT cells of the tile renamed to SLVT")
     print(f"alter: {args.move_tile} moved {args.move:g} um east, die {100 * args.widen:.0f}% wider, one {WITHDRAWN_MEMORY} at the top")
@@ -614,6 +616,8 @@ def main():
     run.add_argument("--tiles", type=int, required=True)
     run.add_argument("--tile-name", default="t1_tile")
     run.add_argument("--top-name", default="fergana_t1")
+    run.add_argument("--tile-signoff", help="sign-off name of the tile's run, if not the tile's module name")
+    run.add_argument("--top-signoff", help="sign-off name of the top's run, if not the top's module name")
 
     spoil = commands.add_parser("alter")
     spoil.add_argument("--tile-def", required=True)
@@ -625,6 +629,8 @@ def main():
     spoil.add_argument("--widen", type=float, default=0.1)
     spoil.add_argument("--tile-name", default="t1_tile")
     spoil.add_argument("--top-name", default="fergana_t1")
+    spoil.add_argument("--tile-signoff")
+    spoil.add_argument("--top-signoff")
     spoil.add_argument("--out", required=True)
 
     args = parser.parse_args()
