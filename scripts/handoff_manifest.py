@@ -8,16 +8,16 @@ from pathlib import Path
 
 # what wrote each view, by the end of its name; the longest match holds
 WRITERS = {
-    ".gds": "flow/stream.tcl (stream_gds) in the final stage, copied from build/{level}/final",
-    ".def": "flow/final.tcl (write_def), copied from build/{level}/final",
-    ".spef": "flow/final.tcl (extract_parasitics, write_spef), copied from build/{level}/final",
-    ".physical.v": "flow/final.tcl (write_verilog, fillers and taps included), copied from build/{level}/final",
+    ".gds": "flow/stream.tcl (stream_gds) in the final stage, copied from {build}/{level}/final",
+    ".def": "flow/final.tcl (write_def), copied from {build}/{level}/final",
+    ".spef": "flow/final.tcl (extract_parasitics, write_spef), copied from {build}/{level}/final",
+    ".physical.v": "flow/final.tcl (write_verilog, fillers and taps included), copied from {build}/{level}/final",
     ".v": "flow/handoff_views.tcl (write_verilog -remove_cells: fillers, decaps, taps, end caps)",
-    ".lef": "flow/views.tcl (write_abstract_lef) and flow/trim_abstract.py, from build/{level}/views with the supply "
+    ".lef": "flow/views.tcl (write_abstract_lef) and flow/trim_abstract.py, from {build}/{level}/views with the supply "
             "pins on the join layer only (trim_abstract.py --supply-layer)",
-    "_SS.lib": "flow/views.tcl (write_timing_model, SS), copied from build/{level}/views",
-    "_TT.lib": "flow/views.tcl (write_timing_model, TT), copied from build/{level}/views",
-    "_FF.lib": "flow/views.tcl (write_timing_model, FF), copied from build/{level}/views",
+    "_SS.lib": "flow/views.tcl (write_timing_model, SS), copied from {build}/{level}/views",
+    "_TT.lib": "flow/views.tcl (write_timing_model, TT), copied from {build}/{level}/views",
+    "_FF.lib": "flow/views.tcl (write_timing_model, FF), copied from {build}/{level}/views",
     ".func.sdc": "flow/handoff_views.tcl (write_sdc after load_mode func, constraints/{level}.sdc)",
     ".shift.sdc": "flow/handoff_views.tcl (write_sdc after load_mode shift, constraints/{level}.sdc)",
     ".scan_chains.txt": "scripts/scan_chains.py write, from {level}.physical.v",
@@ -43,6 +43,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", required=True)
+    parser.add_argument("--build", default="build", help="build folder that the views were copied from")
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--memories", nargs="+", required=True, help="memory shapes whose LEF and Liberty go along")
     parser.add_argument("--readback", required=True, help="the read-back comparison, listed with the views")
@@ -63,7 +64,7 @@ def main():
             if not ends:
                 problems.append(f"{path}: not a view of the hand-off; remove it")
                 continue
-            writer = WRITERS[max(ends, key=len)].format(level=level)
+            writer = WRITERS[max(ends, key=len)].format(level=level, build=arguments.build)
             rows.append((str(path.relative_to(root)), path.stat().st_size, sha256(path), writer))
 
     macros = root / "macros"
