@@ -2,10 +2,14 @@
 Chip integration
 ================
 
-``fergana_t1`` is delivered as a hard block with six coder tiles inside, signed off as run top-17 with tile-9 in every
-tile position. ``make handoff`` writes its views: GDS, LEF, Liberty at the SS, TT and FF corners, netlist, SPEF, DEF,
-one SDC for each mode and the scan chains. This document gives what the chip needs to place, power, clock, reset,
-constrain and test the block. Formats and registers are in the interface document.
+``fergana_t1`` is delivered as a hard block in two builds of the same RTL. Release 1.0 has six coder tiles inside and
+was signed off as run top-17 with tile-9 in every tile position. ``make handoff`` writes its bundle to
+``build/handoff/``. Release 1.1 adds the eight-tile derivative, signed off as run top-x8-5 with tile-x8-1 in every tile
+position, whose bundle ``make VARIANT=x8 handoff`` writes to ``build/x8/handoff/``. Each bundle holds the block's views:
+GDS, LEF, Liberty at the SS, TT and FF corners, netlist, SPEF, DEF, one SDC for each mode and the scan chains. This
+document gives what the chip needs to place, power, clock, reset, constrain and test the block. The sections below
+describe release 1.0, and the section on the eight-tile derivative gives the figures in which the derivative differs.
+Formats and registers are in the interface document.
 
 Outline and orientation
 =======================
@@ -96,8 +100,11 @@ derivative (``make VARIANT=x8 handoff``) writes the same bundle under ``build/x8
 
 Each abstract has its supply pins only on the layer where its parent joins them. For the block that is M9, as above.
 For the tile it is M6, where the top's M7 straps take the supply, and the tile's M1 and M2 rail ends are obstruction.
-Only the bundle's copies are trimmed this way. The tile's abstract that the top's own flow reads keeps its rail ends as
-pins, because the top's routing changes without them and the release layouts must stay as signed off.
+In release 1.0 only the bundle's copies are trimmed this way. The tile's abstract that release 1.0's top flow reads
+keeps its rail ends as pins, because the top's routing changes without them and the release layouts must stay as
+signed off. The derivative's flow writes the tile's abstract with its supply pins on M6 only, and top-x8-5 was routed
+against that abstract. Its bundle therefore takes the tile's abstract from the build as it is and does not trim it
+again. The block's abstract is trimmed to M9 for the bundle in both builds.
 The read-back times the tile with the memories' Liberty from ``macros/`` and the top with the tile's Liberty from
 ``t1_tile/``, so that the bundle times without the build (the standard cells come from the kit). It must equal the
 flow's worst slacks to 1 ps in both modes at SS and FF.
@@ -324,6 +331,219 @@ Another node number needs a new synthesis. The node takes at most one message a 
 the downstream node takes its messages, except that a read of a status register holds ``ring_in_ready`` low until the
 core has answered. Messages for other nodes pass unchanged and
 in order.
+
+Eight-tile derivative
+=====================
+
+The derivative builds the same top RTL with eight tiles in two rows of four (``FT_N_TILES`` = 8 in its design
+description, ``make VARIANT=x8``, settings in ``flow/x8.mk``). Its ports are release 1.0's except that ``scan_in`` and
+``scan_out`` have 18 bits. Its pin shapes and pitch, pin layers and edges, orientation rules, layers over the block,
+constraints, port budgets, clock relation, resets and register ring are those of release 1.0, so the sections above
+apply to it except for the figures given here. They come from the final layouts
+of tile-x8-1 and top-x8-5 under ``build/x8/`` unless another run or target is named.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (top-17)
+     - derivative (top-x8-5)
+   * - outline
+     - 456.32 x 228.15 um, 104,109 um2
+     - 517.89 x 258.93 um, 134,097 um2
+   * - tiles
+     - six in two rows of three, 129.44 x 96.12 um (tile-9)
+     - eight in two rows of four, 111.40 x 111.51 um (tile-x8-1)
+   * - tile columns (x)
+     - 14.45 to 143.89, 153.89 to 283.33 and 293.33 to 422.77 um
+     - 12.72 to 124.12, 134.11 to 245.51, 255.50 to 366.91 and 376.90 to 488.30 um
+   * - the top's own cells, synthesis and placed (sign-off runs fergana_t1 and fergana_t1_x8)
+     - 28,204 and 43,026
+     - 30,236 and 42,627
+
+The pins below are read from the DEF of top-x8-5. Column c holds tiles c and c + 4, and its four tile chains are
+``scan_in`` and ``scan_out`` bits 2c, 2c + 1, 2c + 8 and 2c + 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - span (um)
+     - groups
+   * - west
+     - M4
+     - 70
+     - y = 104.36 to 170.60
+     - as in release 1.0
+   * - east
+     - M4
+     - 71
+     - y = 103.88 to 171.08
+     - as in release 1.0
+   * - south
+     - M5
+     - 109
+     - x = 207.08 to 310.76
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*`` (50), ``ring_out_*`` (50),
+       ``scan_en``, the top's own chains ``scan_in[17:16]`` and ``scan_out[17:16]``
+   * - south
+     - M5
+     - 32
+     - x = 65.05 to 71.77, 186.44 to 193.16, 312.68 to 319.40 and 429.23 to 435.95
+     - the four tile chains of each tile column, below that column
+   * - north
+     -
+     - 0
+     -
+     -
+   * - over the block
+     - M9
+     - 80 VDD, 81 VSS
+     - full height
+     - ``VDD`` and ``VSS`` straps
+
+Power and IR drop
+-----------------
+
+The mesh keeps release 1.0's straps and pitches. On M9 the VSS straps are centred at x = 2.0 + 6.4k um for k = 0 to 80
+and the VDD straps at x = 5.2 + 6.4k um for k = 0 to 79, over the full height, so VSS has one strap more than VDD. The
+bump array of the IR analysis (``signoff/fergana_t1_x8.bumps.toml``) keeps the 16 um pads and the 43.2 um pitch, in 11
+columns from x = 42.945 um and five rows from y = 43.065 um. The bump at (42.945, 43.065) is VDD and the rails alternate
+in both directions, so VDD has 28 bumps and VSS 27. Each bump feeds the two or three straps of its rail under its pad
+at three points, 207 points a rail. The chip must provide bumps at these places, or a grid at least as stiff, as for
+release 1.0.
+
+The block draws 269.1 mW at the typical corner on the workload (top-x8-5, an estimate), against 203.9 mW in release
+1.0. The eight tiles count 32.3 mW each from the run of tile-x8-1, 258.3 mW in all. That is about 385 mA a rail, or
+14 mA a bump. The split of the 3% is release 1.0's, 1.0% inside a tile and 2.0% at the top, counted from the bump
+points. The tile's drop is from the sign-off run t1_tile-x8 and the top's from fergana_t1_x8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile (tile-x8-1)
+     - top (top-x8-5)
+     - together
+     - left of the 3%
+     - together in release 1.0
+   * - VDD
+     - 0.822% (5.75 mV)
+     - 1.517% (10.62 mV)
+     - 2.338%
+     - 0.662% (4.6 mV at 0.7 V)
+     - 1.905%
+   * - VSS
+     - 0.821% (5.75 mV)
+     - 1.443% (10.10 mV)
+     - 2.264%
+     - 0.736% (5.2 mV)
+     - 1.859%
+
+The top's worst points lie in the east strip, at x = 490.5 um on VDD and 517.0 um on VSS, east of the last bump column
+(x = 474.9 um). The chip has 4.6 mV left above the bump points on VDD where release 1.0 left 7.7 mV.
+
+Clock insertion
+---------------
+
+``core_clk`` and ``ring_clk`` enter at x = 207.08 and 209.00 um. The insertion delays are read from the top's Liberty
+views of top-x8-5 in the same way as release 1.0's, for a rising edge with 20 ps of transition at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` min / max (ps), release 1.0
+     - ``core_clk`` min / max (ps), derivative
+     - ``ring_clk`` min / max (ps), release 1.0
+     - ``ring_clk`` min / max (ps), derivative
+   * - SS
+     - 340.6 / 381.9
+     - 339.9 / 378.1
+     - 94.5 / 104.7
+     - 143.4 / 152.9
+   * - TT
+     - 256.8 / 291.1
+     - 257.5 / 289.1
+     - 71.7 / 79.6
+     - 108.4 / 116.6
+   * - FF
+     - 207.8 / 243.1
+     - 205.8 / 240.1
+     - 58.2 / 65.4
+     - 88.0 / 95.8
+
+``core_clk`` loads the chip's tree with 2.3 to 2.8 fF, as in release 1.0. ``ring_clk`` loads it with only 0.87 to
+1.03 fF, because its pin drives a ``BUFx8_ASAP7_75t_L`` where release 1.0's drives a ``BUFx12f_ASAP7_75t_L``, and its
+insertion delay is about 48 ps longer at SS. The slow view gives a minimum period of 980 ps for ``core_clk``.
+
+Reset, timing and scan
+----------------------
+
+At release of ``core_rst_n``, ``coef_ready`` rises 39 core cycles later, as in release 1.0 (``make VARIANT=x8
+reset-x-top`` on the final netlists of tile-x8-1 and top-x8-5, with both pins held low for 16 ring cycles, 141 core
+cycles, from power-up).
+
+The constraints and port budgets are release 1.0's. Slacks port group by port group were not measured for the
+derivative. The sign-off run fergana_t1_x8 on top-x8-5 gives +123.2 ps of setup at ``coef_data[30]`` and +133.1 ps at
+``coef_ready`` (functional, SS), and +50.6 ps of hold at ``ring_out_data[15]`` (FF), against +86.0, +120.9 and +46.5
+ps in release 1.0. The read-back of the derivative's bundle (``build/x8/handoff/timing/readback.txt``) gives the worst
+slacks of the whole top in each mode and corner, the same from the flow's netlist and from the bundle's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack
+     - hold slack
+   * - functional
+     - SS
+     - +99.4 ps
+     - +28.2 ps
+   * - functional
+     - FF
+     - +211.7 ps
+     - +10.3 ps
+   * - shift
+     - SS
+     - +2,598.0 ps
+     - +28.2 ps
+   * - shift
+     - FF
+     - +3,684.1 ps
+     - +10.3 ps
+
+That session uses the flow's extracted wires, and its worst functional setup, +99.4 ps at ``coef_ready``, is 34 ps
+below the sign-off's figure for that port. ``make VARIANT=x8 flat-timing`` on tile-x8-1 and
+top-x8-5 reads +92.9 ps setup (functional, SS) and +7.9 ps hold (FF) over the whole hierarchy.
+
+The derivative has 18 chains. The lengths are from ``make VARIANT=x8 scan-tile scan-top`` on the final netlists of
+tile-x8-1 and top-x8-5, which shifted every chain without error. The longest chain loads in 63.2 us at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+   * - 0 to 15, chain k of tile t on bit 2t + k
+     - ``core_clk``
+     - 3,221
+   * - 16, the top's core logic
+     - ``core_clk``
+     - 6,317
+   * - 17, the ring node and configuration registers
+     - ``ring_clk``
+     - 1,083
+
+The estimates and unchecked items below hold for the derivative too. Its sign-off ran the DRC deck on 271 of the top's
+1,352 windows.
 
 Estimates and unchecked items
 =============================

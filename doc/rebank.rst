@@ -22,8 +22,9 @@ Shapes and counts
 
 Sizes are those of the LEF views in the released set. The counts are from ``make targets-layout`` on tile-9 and top-17,
 which found three ``fakeram_256x64`` and two ``fakeram7_64x28`` in the tile, six tiles at the top and no memory outside
-them. The specification planned eight tiles and 40 memories, and six tiles were chosen (plan, Sizing), so the block
-holds 30.
+them. The specification planned eight tiles and 40 memories, and six tiles were chosen (plan, Sizing), so release 1.0
+holds 30. The eight-tile derivative holds the 40 of the plan: ``make VARIANT=x8 targets-layout`` on tile-x8-1 and
+top-x8-5 found the same five memories in the tile, eight tiles at the top and none outside them.
 
 .. list-table::
    :header-rows: 1
@@ -33,35 +34,41 @@ holds 30.
      - size (um)
      - area (um2)
      - per tile
-     - at six tiles
+     - at six tiles (release 1.0)
+     - at eight tiles (derivative)
    * - coefficient banks
      - ``fakeram_256x64``
      - 16.72 x 42.00
      - 702.24
      - 2
      - 12
+     - 16
    * - output ring
      - ``fakeram_256x64``
      - 16.72 x 42.00
      - 702.24
      - 1
      - 6
+     - 8
    * - record pool
      - ``fakeram7_64x28``
      - 14.63 x 6.00
      - 87.78
      - 2
      - 12
+     - 16
    * - all memories
      -
      -
      - 2,282.28 a tile
      - 5
      - 30
+     - 40
    * - withdrawn coefficient buffer
      - ``fakeram_256x128``
      - 16.72 x 84.00
      - 1,404.48
+     - 0
      - 0
      - 0
 
@@ -93,8 +100,10 @@ check draws the same sum at every instance. The memory power record gives the fi
      - 3.55
 
 The memories make up 23.8 mW of the tile's 32.3 mW (tile-9), and 142.6 mW of the top's 203.9 mW (top-17), where
-every tile counts with the power of its own run. The Liberty internal power is almost all clock, so it does not fall
-when a bank is idle.
+every tile counts with the power of its own run. In the eight-tile derivative they make up 23.8 mW of the tile's
+32.3 mW (tile-x8-1, sign-off run t1_tile-x8) and 190.1 mW of the top's 269.1 mW (top-x8-5, sign-off run
+fergana_t1_x8), 71% of the top against 70% in release 1.0. The Liberty internal power is almost all clock, so it does
+not fall when a bank is idle.
 
 Read latency
 ============
@@ -118,28 +127,43 @@ the bank select in front of the data register, in the same cycle as the macro, s
      - address register, macro, bank select, data register
      - 2 cycles on all 2,032 reads
      - ``make latency-final`` on the final netlist of tile-9
+   * - two ``fakeram_256x64``, eight-tile derivative
+     - address register, macro, bank select, data register
+     - 2 cycles on all 2,032 reads
+     - ``make VARIANT=x8 latency-final`` on the final netlist of tile-x8-1
 
 The select and the wires from both banks share one cycle, so the banks face each other across a 14 um channel that
 holds the select and the data register, next to the modeler. A timing session on the final netlist and SPEF of tile-9,
 with the tile's constraints in the functional mode, gave these figures for the paths through the bank outputs
-(``report_checks -through`` the ``rd_out`` pins of both banks):
+(``report_checks -through`` the ``rd_out`` pins of both banks). A session of the same kind on the final netlist and
+SPEF of tile-x8-1 gave the derivative's columns. It reads the views and constraints as the read-back of the hand-off
+bundle reads them for the flow's slacks.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - worst path
-     - slack
+     - worst path (tile-9)
+     - slack (tile-9)
+     - worst path (tile-x8-1)
+     - slack (tile-x8-1)
    * - setup, slow corner
      - ``g_bank[0]`` to ``u_coef_buffer.rd_data[27]``: macro 239.8 ps with its 10% derate, then two gates of 39.2 and
        38.0 ps
      - +726.7 ps
+     - ``g_bank[0]`` to ``u_coef_buffer.rd_data[27]``: macro 239.8 ps with its 10% derate, then two gates of 39.0 and
+       38.0 ps
+     - +730.8 ps
    * - hold, fast corner
      - to ``u_coef_buffer.rd_data[56]``
      - +173.0 ps
+     - ``g_bank[1]`` to ``u_coef_buffer.rd_data[18]``
+     - +172.3 ps
 
-The read path is therefore far from critical. The same session read +79.2 ps for the worst path of the whole tile,
-against +86.0 ps in the sign-off run of tile-9, which extracts the wires again.
+The read path is therefore far from critical in both tiles. The same session read +79.2 ps for the worst path of the
+whole tile, against +86.0 ps in the sign-off run of tile-9, which extracts the wires again. On tile-x8-1 it read
++92.9 ps, the flow's own figure in the read-back of the derivative's bundle, against +102.1 ps in the sign-off run
+t1_tile-x8.
 
 Ping-pong access
 ================
@@ -181,21 +205,27 @@ What the rebank cost
 
 Area
   Two banks take 1,404.48 um2, exactly the area of the withdrawn macro, so the 2,282.3 um2 of memories from which the
-  tile outline was derived did not change. The rebank adds the second bank's ten input registers and two registers that
-  carry the bank number. In tile-9 each of the 64 data register bits takes both banks' outputs through one AND-OR gate
-  (AO331 on 59 bits), with a NOR2 and shared select buffers in front, about 130 cells against the tile's 27,224,
-  part of which the register's own enable would need anyway. The second bank's ten address and control inputs get
-  their hold buffers in the bank channel.
+  tile outline was derived did not change. The derivative's tile outline (12,422 um2, tile-x8-1) was derived from the
+  same memory area, and its 16 banks over eight tiles take 11,235.8 um2, the area of eight withdrawn macros. The
+  rebank adds the second bank's ten input registers and two registers that carry the bank number. In tile-9 each of the
+  64 data register bits takes both banks' outputs through one AND-OR gate (AO331 on 59 bits), with a NOR2 and shared
+  select buffers in front, about 130 cells against the tile's 27,224, part of which the register's own enable would
+  need anyway. The second bank's ten address and control inputs get their hold buffers in the bank channel. The
+  derivative's tile is laid out from the same synthesized netlist, and tile-x8-1 has the AO331 on 59 bits as well.
 
 Utilization
   The tile of tile-9 (129.44 x 96.12 um) is at 53.85% at the floorplan and 56.76% routed, without fillers
-  (``make targets``). Both figures carry the same memory area as the withdrawn shape would have.
+  (``make targets``). The derivative's tile of tile-x8-1 (111.40 x 111.51 um) is at 53.93% at the floorplan and 56.73%
+  routed (``make VARIANT=x8 targets-layout``, from its floorplan log and final DEF), and the sign-off run t1_tile-x8
+  reads the same 56.73%. All four figures carry the same memory area as the withdrawn shape would have.
 
 IR drop
   Counted as the checks count memories, the second bank adds 5.55 mW to every tile and 33.3 mW over six tiles, since
   the withdrawn shape's Liberty view has the same clock energy and leakage as one bank.
   The banks do not set the tile's drop. In the IR check of tile-9 they stand 1.26 and 1.36 mV down on VDD, while the
-  record memory ``u_pool.g_macro[0]`` sets the worst drop of 5.61 mV (0.80%).
+  record memory ``u_pool.g_macro[0]`` sets the worst drop of 5.61 mV (0.80%). In the derivative the second bank adds
+  44.4 mW over eight tiles. In the IR check of t1_tile-x8 (tile-x8-1) the banks stand 1.29 and 1.28 mV down on VDD, and
+  ``u_pool.g_macro[0]`` again sets the worst drop, 5.75 mV (0.82%).
 
 Figures that rest on the typical-only memory views or on the power estimates are estimates: the bank read slacks
 above, the memory paths in the tile's timing and in its Liberty views, the power of the tile and the top, and both IR
