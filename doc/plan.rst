@@ -442,3 +442,61 @@ Along the channel run the clock, the tile reset and the scan enable, each one ne
 whose first gate at the top the placer put beyond the tile's column. The scan chains go to their ports below their own
 column, and the tile number pins are tied by cells beside them. Even the derivative's 17 wires take under 3% of the
 tracks, so the tracks do not limit the channel and it keeps release 1.0's 11.9 um.
+
+Sizes
+-----
+
+``make VARIANT=x8 sizes`` counts the final layouts of tile-x8-1 and top-x8-5 by what put each cell there, with fillers
+left out. The tile has the same synthesized netlist as tile-9, so the two tiles differ only by what the layout added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - tile (tile-x8-1)
+     - top (top-x8-5)
+     - 8 tiles and the top
+     - release 1.0, 6 tiles and the top (tile-9, top-17)
+   * - logic from synthesis
+     - 26,964
+     - 30,090
+     - 245,802
+     - 189,685
+   * - clock tree
+     - 300
+     - 437
+     - 2,837
+     - 2,429
+   * - hold buffers
+     - 1,446
+     - 1,071
+     - 12,639
+     - 11,082
+   * - repair and port buffers
+     - 1,489
+     - 11,029
+     - 22,941
+     - 22,464
+   * - taps and end caps
+     - 2,161
+     - 5,349
+     - 22,637
+     - 16,847
+   * - memories
+     - 5
+     - 0
+     - 40
+     - 30
+   * - total
+     - 32,365
+     - 47,976
+     - 306,896
+     - 242,537
+
+The derivative comes to 306,896 placed instances, 47.5% over the 208,000 of the requirements, where release 1.0 is 16.6%
+over. That figure rested on the first estimates of 24,000 cells a tile and 16,000 at the top, and the six-tile release
+stays the build nearest it. The derivative exists for the throughput of seven decisions a sample, and its size is
+accepted as it is (design review, case D1). The top's own cells grew by 2,032 at synthesis (28,204 to 30,236), mostly in
+the per-tile parts of the distributor (+675), the status counters (+511) and the allocator (+505), and its repair cells
+fell from 13,851 to 10,803, because the strips are taller and the configuration's budget and coding-pass limit sets sit
+beside their consumers.
