@@ -15,6 +15,48 @@ bank-select channel and the output ring faces the two stacked record memories. L
 labelled by role and the tiles by index are `runs/t1_tile_floorplan.png` and `runs/fergana_t1_floorplan.png`
 (`make pictures-large`).
 
+Release 1.1 adds the eight-tile derivative, built from the same RTL with `N_TILES` = 8 for seven decisions a sample
+(7.2 G decisions/s at the peak). It is built by `make VARIANT=x8 ...` under `build/x8/` and signed off as `t1_tile-x8`
+and `fergana_t1_x8`. Its routed top (run `top-x8-5`, `runs/fergana_t1_x8_final.png`) has two rows of four square tiles
+(run `tile-x8-1`, `runs/t1_tile-x8_final.png`), and labelled pictures are `runs/t1_tile-x8_floorplan.png` and
+`runs/fergana_t1_x8_floorplan.png`.
+
+## Release 1.1
+
+Release 1.1 holds two builds. Release 1.0 (six tiles) is unchanged: its RTL default, configurations and layouts are
+those of release 1.0, and its netlists and final DEFs rebuild bit for bit. The eight-tile derivative is new. The
+release's code is commit `RELEASE_COMMIT`, and runs/release_1_1.rst records the release run on a clean clone of it.
+
+| | release 1.0 | eight-tile derivative |
+| --- | --- | --- |
+| layouts | `tile-9`, `top-17` | `tile-x8-1`, `top-x8-5` |
+| sign-off | `make signoff` (`signoff/t1_tile.toml`, `signoff/fergana_t1.toml`) | `make signoff-x8` (`signoff/t1_tile-x8.toml`, `signoff/fergana_t1_x8.toml`) |
+| hand-off | `make handoff`, bundle in `build/handoff/` | `make VARIANT=x8 handoff`, bundle in `build/x8/handoff/` |
+| figures from | commit `ced7455` (runs/release_1_0.rst) | commit `RELEASE_COMMIT` (runs/release_1_1.rst) |
+
+Closed in release 1.1:
+- the derivative signed off at both levels (SIGNOFF PASS, the top's check of levels on `t1_tile-x8`), with flat timing,
+  scan shift with flop order on all 18 chains, the four-state run, the read latency and the layout targets passing;
+- its workload run gives 0.9937 decisions per tile per cycle at eight tiles, over the goal of 0.973, with no RTL change;
+- one define (`FT_N_TILES`) sets the tile count for simulation, synthesis, equivalence and the floorplan;
+- the abstracts in both bundles have supply pins only on the layer where the parent joins (M6 for the tile, M9 for the
+  top), and `make handoff` fails on a stray supply shape (`make abstract-bad`);
+- the bundles carry the memories' released LEF and Liberty with their hashes, and the tile's read-back reads them there;
+- the configuration unit's budget and coding-pass limit sets sit in the east strip beside their consumers in the
+  derivative, and the top's repair cells fell from 11,467 to 10,803 (runs/config_placement.rst).
+
+Open in release 1.1, with the reason:
+- Derivative: 306,896 placed instances, 47.5% over the requirements' 208,000. The figure rested on first estimates, and
+  the six-tile release stays the sizing build (doc/plan.rst, Sizes; design review D1).
+- Derivative: the mixed-size load on all eight tiles gives 0.9027 (six tiles: 0.9598), because one input stream feeds
+  more tiles that each hold two blocks (runs/throughput.rst). No probe was run at eight tiles.
+- Derivative: moving the weight sets west as well put the long wires onto the ring node's update bus instead and raised
+  the repair count, so they stay in the south margin (runs/config_placement.rst).
+- Both builds: the memories' timing views are typical only, and memory power is Liberty's figure plus an estimate; the
+  scan checks run at zero delay and the four-state run covers the power-up reset only; mutant survivors of the kinds in
+  `doc/verification.rst` remain. At the top of release 1.0 the tiles' port registers are clocked 11 ps early at FF, kept
+  as a budget; in the derivative they are 0.4 ps late at FF and 4.0 ps late at SS.
+
 ## Release 1.0
 
 This is release 1.0 of Fergana-T1. Its figures come from commit `ced74555a9da70e182cbc5670570e97729b9ab1a`, the layouts
@@ -43,7 +85,8 @@ Open, with the reason:
   count, MQ context reset term, readback ring bound).
 - The scan checks run at zero delay, and the four-state run covers the power-up reset only.
 - The tile's hand-off read-back reads the memories' Liberty from the build's released macro set, which is not in the
-  bundle.
+  bundle (fixed in release 1.1).
+- The top's abstract shows supply strap ends on M8, M6, M2 and M1 at its west edge (fixed in release 1.1).
 
 ## Targets and results
 
@@ -87,6 +130,38 @@ small region has fifteen times a frame's share of partial blocks, the work-based
 every load, and two other choices tried in a scratch build did no better. The run records in `runs/` give the decisions
 and the runs that made them; `runs/runs.csv` has one row a layout run. The chip team's notes are `doc/integration.rst`
 and `doc/rebank.rst`.
+
+### The eight-tile derivative
+
+The same conditions as above. Figures are from the derivative's layouts `tile-x8-1` and `top-x8-5` and the whole
+sign-off runs on them (runs/signoff_x8.rst); the limits are those of `signoff/t1_tile.limits.toml` and
+`signoff/fergana_t1_x8.limits.toml`.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the die-area goal among them | `signoff run signoff/t1_tile-x8.toml --record` on `tile-x8-1`, `--release` in the release run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the check of levels on `t1_tile-x8` and the die-area goal among them | `signoff run signoff/fergana_t1_x8.toml --record` on `top-x8-5`, `--release` in the release run |
+| die area | tile 12,500 um2, top 138,000 um2 at most | tile 12,422 um2 (111.40 x 111.51 um), top 134,097 um2 (517.89 x 258.93 um) | both sign-off runs (goals) |
+| throughput | 0.973 decisions per tile per cycle | 0.9937 (7.9492 a cycle over 8 tiles) | top bench run `workload` at eight tiles, RTL (`make bench-top-x8`) |
+| throughput off the workload | listed | mixed sizes: 0.9027 on all 8 tiles, 0.9775 at 3, 0.8387 at 5 | loads of run `three_tiles` at eight tiles (runs/throughput.rst) |
+| tile timing | setup and hold met in both modes at every corner | +102.1 ps setup, +8.2 ps hold | tile sign-off run |
+| top timing | setup and hold met in both modes at every corner | +123.2 ps setup, +10.2 ps hold, tiles by their timing views | top sign-off run |
+| flat timing | the whole hierarchy, both modes, slow and fast corners | +92.9 ps setup (func, SS), +7.9 ps hold (FF) | `make VARIANT=x8 flat-timing` |
+| clock at the tile boundary | balanced, or a stated budget | tile port registers 4.0 ps after the top's at SS and 0.4 ps after at FF; crossing paths keep 563.4 ps setup and 36.0 ps hold | `make VARIANT=x8 flat-timing` |
+| size | listed, against the requirements' 208,000 | 8 x 32,365 + 47,976 = 306,896 instances, 47.5% over (design review D1) | `make VARIANT=x8 sizes` (doc/plan.rst, Sizes) |
+| tile size, top size | 48,000 and 32,000 cells at most | 27,224 and 30,236 cells at synthesis | sign-off runs |
+| die | about 2:1, channels of 12 um at most | 2.000, channels of 9.99 and 11.88 um | `make VARIANT=x8 targets` |
+| SLVT share | 28% at most | 0.90% over the chip (tile 0.34%, top 4.06%) | `make VARIANT=x8 targets` |
+| tile utilization | 54% at start | 53.93% at the floorplan, 56.73% routed | `make VARIANT=x8 targets` |
+| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.82%, top 1.52%, 2.34% together on VDD | sign-off runs, `make VARIANT=x8 targets` |
+| power | estimate | tile 32.3 mW, top 269.1 mW, of which 190.1 mW the memories | sign-off runs (runs/memory_power_x8.rst) |
+| memories | 40 | 40: 24 `fakeram_256x64`, 16 `fakeram7_64x28` | `make VARIANT=x8 targets` |
+| coefficient read latency | 4 cycles at most | 2 cycles on all 2,032 reads of the final tile netlist | `make VARIANT=x8 latency-final` |
+| scan | every chain shifts, in the order of its description | 2 chains of 3,221 flops in the tile; 18 chains at the top | `make VARIANT=x8 scan-tile scan-top` |
+| reset | no control output unknown after reset | none; `coef_ready` rises 39 core cycles after release | `make VARIANT=x8 reset-x-tile reset-x-top` |
+| hand-off views | read back equal to the flow within 1 ps | equal in both modes at SS and FF, both levels; supply pins on M6 (tile) and M9 (top) only | `make VARIANT=x8 handoff` |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
+| coverage | 90% of lines and branches | top 98.2% and 97.2% | top sign-off run |
 
 ## Layout of the repository
 
