@@ -183,7 +183,10 @@ sign-off runs on them (runs/signoff_x8.rst); the limits are those of `signoff/t1
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model tests, both testbenches in Verilator,
 `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` on both levels, the flow of both levels
 through placement with the floorplan and scan checks, equivalence of the placed tile with the RTL, the read latency on the
-synthesized coefficient buffer, and `signoff run --early` on the placed database of each level. Every layout stage stops
+synthesized coefficient buffer, and `signoff run --early` on the placed database of each level. Of the eight-tile
+derivative it runs `--only lock,design,bench` of `fergana_t1_x8` and both levels through placement with their floorplan
+and scan checks (`x8-check-tile`, `x8-check-top`). The derivative's layouts, whole sign-off runs and own checks run in
+`make signoff-x8`, as release 1.0's run in `make signoff`. Every layout stage stops
 on any error, on a constraint that matches nothing, on a constraint gap, on an unconnected supply and on any marker that
 the router leaves. The layouts to GDS and the project's own checks on them run in `make signoff`.
 
@@ -204,14 +207,18 @@ sign-off runs shared the machine. The top's mutants are the longest step.
 | command | result |
 | --- | --- |
 | `make test` | the CI set above |
-| `make signoff` | both levels to GDS, the whole sign-off run of each level (`SIGNOFF_FLAGS=--release` for the release bars), then the own checks and the IR split |
-| `make handoff` | for each level under `build/handoff/`: GDS, abstract LEF, Liberty for SS, TT and FF, the netlist with and without physical-only cells, SPEF, DEF, an SDC for each mode written from the final session, the scan chain description, a manifest, and the read-back of the views against the flow's slacks |
-| `make handoff-bad` | the read-back on an SDC with the clock cut, which must fail |
+| `make signoff` | release 1.0: both levels to GDS, the whole sign-off run of each level (`SIGNOFF_FLAGS=--release` for the release bars), then the own checks and the IR split |
+| `make signoff-x8` | the same for the eight-tile derivative, under `build/x8/` |
+| `make VARIANT=x8 TARGET` | any target below on the derivative's build (`make x8-TARGET` does the same) |
+| `make handoff` | for each level under `build/handoff/`: GDS, abstract LEF with supply pins on the join layer, Liberty for SS, TT and FF, the netlist with and without physical-only cells, SPEF, DEF, an SDC for each mode written from the final session, the scan chain description, the memories' LEF and Liberty, a manifest, the supply pin check and the read-back of the views against the flow's slacks |
+| `make handoff-bad` | the read-back on an SDC with the clock cut, and the supply pin check on three bad abstracts (`make abstract-bad`), which must fail |
 | `make sizes`, `make memory-power` | instance counts by origin, and the memory power record, from the final layouts and the whole sign-off runs |
 | `make final-tile final-top` | both levels to GDS under `build/` |
 | `make flat-timing` | timing of the top with every tile in place, both modes, slow and fast corners, and the clock arrivals on both sides of the tile boundary |
 | `make bench` | every run of both testbenches |
-| `make vectors` | regenerate `tests/cases/` from the model |
+| `make bench-top-x8` | every run of the top's testbench at eight tiles |
+| `make config-repair`, `make channel-tracks` | buffers on the configuration unit's register trees, and the central channel's wires against its tracks, each with a `-bad` target |
+| `make vectors` | regenerate `tests/cases/` from the model, for six and for eight tiles |
 | `make unit` | the unit benches of the RTL units |
 | `make pictures`, `make pictures-large` | the layout pictures in `runs/`, small and labelled |
 
