@@ -500,3 +500,60 @@ accepted as it is (design review, case D1). The top's own cells grew by 2,032 at
 the per-tile parts of the distributor (+675), the status counters (+511) and the allocator (+505), and its repair cells
 fell from 13,851 to 10,803, because the strips are taller and the configuration's budget and coding-pass limit sets sit
 beside their consumers.
+
+The top by unit, from the same count (cells at synthesis, and placed cells with the repair, hold and clock cells that
+carry the unit's name):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - synthesis, top-17
+     - synthesis, top-x8-5
+     - placed, top-17
+     - placed, top-x8-5
+   * - header builder
+     - 9,293
+     - 9,554
+     - 10,452
+     - 10,548
+   * - distributor
+     - 5,295
+     - 5,970
+     - 6,723
+     - 7,287
+   * - ring node
+     - 4,169
+     - 4,203
+     - 5,075
+     - 5,975
+   * - allocator
+     - 3,318
+     - 3,823
+     - 3,625
+     - 4,090
+   * - configuration
+     - 2,981
+     - 2,995
+     - 5,904
+     - 4,248
+   * - status
+     - 2,476
+     - 2,987
+     - 2,665
+     - 3,175
+   * - chain master
+     - 548
+     - 548
+     - 917
+     - 933
+   * - top level
+     - 124
+     - 156
+     - 7,665
+     - 6,371
+   * - total
+     - 28,204
+     - 30,236
+     - 43,026
+     - 42,627
