@@ -310,6 +310,15 @@ domain, and no chain mixes domains or ends on a synchronizer's first stage. ASAP
 invert. Each tile gates the clocks of its load group, its modeler and coder group and its estimator group with integrated
 clock gates behind a wrapper, whose test enable is ``scan_en``.
 
+The placement's design repair buffers ``scan_en`` by slew and capacitance only, so the number of enables that one net of
+its tree drives was left to the placement: the eight-tile top placed at four threads had a net with 67, where the floorplan
+check allows 64 (``SCAN_ENABLE_FANOUT``), while the same top at the flow's eight threads stayed within it. After that
+repair, the placement now splits any net of the tree that drives more than ``SCAN_ENABLE_FANOUT`` enables by x position
+into groups of at most that many, each behind a buffer of the net driver's kind (``bound_scan_enable_fanout`` in
+``flow/scan.tcl``). A tree within the bound is left as it is: the eight-tile tile's placed database at eight threads came
+out bit-identical with the step in (its widest net drives 64), and with the bound set to 40 for a trial the step added 194
+buffers and the floorplan check passed at 32.
+
 Sizing
 ======
 

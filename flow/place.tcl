@@ -28,6 +28,7 @@ if {[llength [[ord::get_db_block] getGroups]]} {
 # drive strength, slew, fanout, and the scan enable tree
 estimate_parasitics -placement
 repair_design
+bound_scan_enable_fanout [expr {[info exists ::env(SCAN_ENABLE_FANOUT)] ? $::env(SCAN_ENABLE_FANOUT) : 64}]
 refence
 detailed_placement
 improve_placement

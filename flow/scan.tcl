@@ -150,3 +150,78 @@ proc stitch_chain {scan_in scan_out order} {
     drive_port $scan_out $previous
     puts "scan: chain $scan_in -> $scan_out, [llength $order] flops"
 }
+
+# The scan enable tree: repair_design buffers scan_en by slew and capacitance only, which leaves the
+# number of enables on one net to the placement. Any net of the tree that still drives more than
+# limit enables (scan flops' SE, clock gates' SE) gets its enables split by x position into groups of
+# at most limit, each behind a buffer of the net driver's kind, placed at its group's centre. A tree
+# within the bound is left as it is.
+proc scan_enable_nets {} {
+    set block [ord::get_db_block]
+    set queue [list [[$block findBTerm scan_en] getNet]]
+    set nets {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [lsearch -exact $nets $net] >= 0} continue
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+proc scan_enable_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE" && [regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc bound_scan_enable_fanout {limit} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach net [scan_enable_nets] {
+        set sinks [scan_enable_sinks $net]
+        set count [llength $sinks]
+        if {$count <= $limit} continue
+        set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set master [[$iterm getInst] getMaster]
+            }
+        }
+        set groups [expr {($count + $limit - 1) / $limit}]
+        set placed [lsort -integer -index 1 [lmap iterm $sinks { list $iterm {*}[inst_center [$iterm getInst]] }]]
+        for {set group 0} {$group < $groups} {incr group} {
+            set first [expr {$group * $count / $groups}]
+            set last [expr {($group + 1) * $count / $groups - 1}]
+            set members [lrange $placed $first $last]
+            set name "[$net getName]_bound$group"
+            set buffer [odb::dbInst_create $block $master $name]
+            set out [odb::dbNet_create $block $name]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $out
+            set x 0; set y 0
+            foreach member $members {
+                lassign $member iterm mx my
+                $iterm disconnect
+                $iterm connect $out
+                incr x $mx; incr y $my
+            }
+            set n [llength $members]
+            $buffer setLocation [expr {$x / $n}] [expr {$y / $n}]
+            $buffer setPlacementStatus PLACED
+            incr added
+        }
+        puts "scan: [$net getName] drove $count enables; split into $groups groups of at most $limit"
+    }
+    puts "scan: enable tree bound $limit, $added buffers added"
+    return $added
+}
