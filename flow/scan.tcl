@@ -154,8 +154,8 @@ proc stitch_chain {scan_in scan_out order} {
 # The scan enable tree: repair_design buffers scan_en by slew and capacitance only, which leaves the
 # number of enables on one net to the placement. Any net of the tree that still drives more than
 # limit enables (scan flops' SE, clock gates' SE) gets its enables split by x position into groups of
-# at most limit, each behind a buffer of the net driver's kind, placed at its group's centre. A tree
-# within the bound is left as it is.
+# at most limit, each behind a buffer of the net driver's kind (scan_en_boundK, driving
+# scan_en_boundK_net), placed at its group's centre. A tree within the bound is left as it is.
 proc scan_enable_nets {} {
     set block [ord::get_db_block]
     set queue [list [[$block findBTerm scan_en] getNet]]
@@ -203,9 +203,14 @@ proc bound_scan_enable_fanout {limit} {
             set first [expr {$group * $count / $groups}]
             set last [expr {($group + 1) * $count / $groups - 1}]
             set members [lrange $placed $first $last]
-            set name "[$net getName]_bound$group"
+            # The instance and its output net get different names: a net and an instance of one
+            # name make a parasitics file's pin of that instance read as a node of that net.
+            set name "scan_en_bound$added"
+            if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+                error "scan: $name or ${name}_net exists already"
+            }
             set buffer [odb::dbInst_create $block $master $name]
-            set out [odb::dbNet_create $block $name]
+            set out [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $out
             set x 0; set y 0

@@ -8,7 +8,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 # name prefixes of the cells that the layout adds, as in scripts/count_cells.py
-INSERTED = re.compile(r"^(clkbuf_\w+|hold\d+|input\d+|output\d+|(rebuffer|load_slew|max_length|wire|split|clone)\d+|net\d+_bound\d+)$")
+INSERTED = re.compile(r"^(clkbuf_\w+|hold\d+|input\d+|output\d+|(rebuffer|load_slew|max_length|wire|split|clone)\d+|scan_en_bound\d+)$")
 BUFFER_CELL = re.compile(r"^(BUF|INV)")
 
 KINDS = [("clock", re.compile(r"clk")), ("reset", re.compile(r"rst")), ("scan", re.compile(r"^scan_")),

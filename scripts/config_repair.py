@@ -16,7 +16,7 @@ INSERTED = [
     ("hold", re.compile(r"^hold\d+$")),
     ("port", re.compile(r"^(input|output)\d+$")),
     ("repair", re.compile(r"^(rebuffer|load_slew|max_length|wire|split|clone)\d+$")),
-    ("repair", re.compile(r"^net\d+_bound\d+$")),
+    ("repair", re.compile(r"^scan_en_bound\d+$")),
 ]
 # Restructuring gates carry a repair name but are logic with several inputs, so they are
 # followed or ended on like the synthesized logic of their unit.

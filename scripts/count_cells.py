@@ -15,8 +15,8 @@ INSERTED = [
     ("hold", re.compile(r"^hold\d+$")),
     ("ports", re.compile(r"^(input|output)\d+$")),
     ("repair", re.compile(r"^(rebuffer|remap|load_slew|max_length|wire|split|clone)\d+$")),
-    # the placement's bound on the scan enable tree (flow/scan.tcl), named after the net it split
-    ("repair", re.compile(r"^net\d+_bound\d+$")),
+    # the buffers of the placement's bound on the scan enable tree (flow/scan.tcl)
+    ("repair", re.compile(r"^scan_en_bound\d+$")),
 ]
 FILLER = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
