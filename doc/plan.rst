@@ -311,13 +311,20 @@ invert. Each tile gates the clocks of its load group, its modeler and coder grou
 clock gates behind a wrapper, whose test enable is ``scan_en``.
 
 The placement's design repair buffers ``scan_en`` by slew and capacitance only, so the number of enables that one net of
-its tree drives was left to the placement: the eight-tile top placed at four threads had a net with 67, where the floorplan
-check allows 64 (``SCAN_ENABLE_FANOUT``), while the same top at the flow's eight threads stayed within it. After that
-repair, the placement now splits any net of the tree that drives more than ``SCAN_ENABLE_FANOUT`` enables by x position
-into groups of at most that many, each behind a buffer of the net driver's kind (``bound_scan_enable_fanout`` in
-``flow/scan.tcl``). A tree within the bound is left as it is: the eight-tile tile's placed database at eight threads came
-out bit-identical with the step in (its widest net drives 64), and with the bound set to 40 for a trial the step added 194
-buffers and the floorplan check passed at 32.
+its tree drives was left to the placement. The eight-tile top of top-x8-5 was placed with two nets of 67 and 65 enables,
+where the floorplan check allows 64 (``SCAN_ENABLE_FANOUT``); the continuous-integration run found it, since the
+derivative's sign-off sequence has no floorplan check. After that repair, the placement now splits any net of the tree
+that drives more than ``SCAN_ENABLE_FANOUT`` enables by x position into groups of at most that many, each behind a buffer
+of the net driver's kind (``bound_scan_enable_fanout`` in ``flow/scan.tcl``, cells ``scan_en_boundK`` on nets
+``scan_en_boundK_net``). A tree within the bound is left as it is: the placed databases of both release 1.0 levels and of
+the eight-tile tile came out bit-identical with the step in, and with the bound set to 40 for a trial on the eight-tile
+tile the step added 194 buffers and the floorplan check passed at 32. In the eight-tile top it added four buffers, which
+made top-x8-6.
+
+The bound is checked on the placed database only. The clock tree stage's repair reshapes the tree afterwards: counted
+with the same check on the final DEFs, the widest net of the tree drives 126 enables in release 1.0's tile (tile-9), 82
+in the eight-tile tile (tile-x8-1), 41 in top-17 and 64 in top-x8-6. The sign-off's electrical check passes on all of
+them, and no limit of the specification bounds this fanout.
 
 Sizing
 ======

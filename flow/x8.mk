@@ -18,5 +18,5 @@ TILE_ABSTRACT_OPTIONS := --supply-layer M6
 
 # records of the derivative's final layouts
 SIZES_TILE_RUN := tile-x8-1
-SIZES_TOP_RUN := top-x8-5
+SIZES_TOP_RUN := top-x8-6
 MEMORY_POWER_RECORD := runs/memory_power_x8.rst

@@ -31,3 +31,4 @@ top-x8-2,fergana_t1,route,configuration cells by consumer into both strips; the 
 top-x8-3,fergana_t1,final,configuration cells by consumer into both strips after the scan swap,55.9,0,10.4,none,0,105554,722843
 top-x8-4,fergana_t1,final,configuration cells by consumer into the east strip only,99.4,0,10.3,none,0,105513,723469
 top-x8-5,fergana_t1,final,tile abstract with supply pins on M6 only,99.4,0,10.3,none,0,105513,723470
+top-x8-6,fergana_t1,final,placement bounds the scan enable tree: four buffers split two nets of 67 and 65 enables (top-x8-5 left them),77.2,0,10.2,none,0,105536,722829
