@@ -51,20 +51,20 @@ fergana_t1_x8,bench_steady_from_ns,11804.6
 fergana_t1_x8,bench_steady_to_ns,88615.8
 fergana_t1_x8,bench_tiles,8
 fergana_t1_x8,bench_window_cycles,69139
-fergana_t1_x8,cell_area_um2,5977.6
+fergana_t1_x8,cell_area_um2,6000.68
 fergana_t1_x8,core_area_um2,134089
 fergana_t1_x8,decisions_per_tile_cycle,0.99365
 fergana_t1_x8,die_area_um2,134097
 fergana_t1_x8,excepted_endpoints,18684
 fergana_t1_x8,exceptions,8
-fergana_t1_x8,hold_slack_ns,0.010171
+fergana_t1_x8,hold_slack_ns,0.010057
 fergana_t1_x8,max_delays_ns,11.111
 fergana_t1_x8,period_ns,1.111
-fergana_t1_x8,power_mw,269.148
-fergana_t1_x8,setup_slack_ns,0.123165
+fergana_t1_x8,power_mw,269.183
+fergana_t1_x8,setup_slack_ns,0.080876
 fergana_t1_x8,synth_cells,30236
 fergana_t1_x8,timed_endpoints,39816
-fergana_t1_x8,wire_length_um,434959
+fergana_t1_x8,wire_length_um,435437
 t1_tile,bench_decisions_per_cycle,0.9952
 t1_tile,bench_tiles,1
 t1_tile,bench_window_cycles,83781
