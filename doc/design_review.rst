@@ -129,7 +129,7 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
      - minor
      - no change: the 208,000 rested on first estimates of 24,000 cells a tile and 16,000 at the top; the six-tile release
        stays the sizing build, and the derivative exists for seven decisions a sample
-     - ``make VARIANT=x8 sizes`` on tile-x8-1 and top-x8-5; the plan and the README give the deviation beside the table
+     - ``make VARIANT=x8 sizes`` on tile-x8-1 and top-x8-6; the plan and the README give the deviation beside the table
    * - D2
      - the plan kept the six-tile strips of 48 um and a tile of 111.6 x 111.5 um, which the floorplan's rule does not give
      - minor

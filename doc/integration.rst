@@ -4,7 +4,7 @@ Chip integration
 
 ``fergana_t1`` is delivered as a hard block in two builds of the same RTL. Release 1.0 has six coder tiles inside and
 was signed off as run top-17 with tile-9 in every tile position. ``make handoff`` writes its bundle to
-``build/handoff/``. Release 1.1 adds the eight-tile derivative, signed off as run top-x8-5 with tile-x8-1 in every tile
+``build/handoff/``. Release 1.1 adds the eight-tile derivative, signed off as run top-x8-6 with tile-x8-1 in every tile
 position, whose bundle ``make VARIANT=x8 handoff`` writes to ``build/x8/handoff/``. Each bundle holds the block's views:
 GDS, LEF, Liberty at the SS, TT and FF corners, netlist, SPEF, DEF, one SDC for each mode and the scan chains. This
 document gives what the chip needs to place, power, clock, reset, constrain and test the block. The sections below
@@ -102,7 +102,7 @@ Each abstract has its supply pins only on the layer where its parent joins them.
 For the tile it is M6, where the top's M7 straps take the supply, and the tile's M1 and M2 rail ends are obstruction.
 In release 1.0 only the bundle's copies are trimmed this way. The tile's abstract that release 1.0's top flow reads
 keeps its rail ends as pins, because the top's routing changes without them and the release layouts must stay as
-signed off. The derivative's flow writes the tile's abstract with its supply pins on M6 only, and top-x8-5 was routed
+signed off. The derivative's flow writes the tile's abstract with its supply pins on M6 only, and top-x8-6 was routed
 against that abstract. Its bundle therefore takes the tile's abstract from the build as it is and does not trim it
 again. The block's abstract is trimmed to M9 for the bundle in both builds.
 The read-back times the tile with the memories' Liberty from ``macros/`` and the top with the tile's Liberty from
@@ -340,7 +340,7 @@ description, ``make VARIANT=x8``, settings in ``flow/x8.mk``). Its ports are rel
 ``scan_out`` have 18 bits. Its pin shapes and pitch, pin layers and edges, orientation rules, layers over the block,
 constraints, port budgets, clock relation, resets and register ring are those of release 1.0, so the sections above
 apply to it except for the figures given here. They come from the final layouts
-of tile-x8-1 and top-x8-5 under ``build/x8/`` unless another run or target is named.
+of tile-x8-1 and top-x8-6 under ``build/x8/`` unless another run or target is named.
 
 Outline and pins
 ----------------
@@ -350,7 +350,7 @@ Outline and pins
 
    * - item
      - release 1.0 (top-17)
-     - derivative (top-x8-5)
+     - derivative (top-x8-6)
    * - outline
      - 456.32 x 228.15 um, 104,109 um2
      - 517.89 x 258.93 um, 134,097 um2
@@ -362,9 +362,9 @@ Outline and pins
      - 12.72 to 124.12, 134.11 to 245.51, 255.50 to 366.91 and 376.90 to 488.30 um
    * - the top's own cells, synthesis and placed (sign-off runs fergana_t1 and fergana_t1_x8)
      - 28,204 and 43,026
-     - 30,236 and 42,627
+     - 30,236 and 42,860
 
-The pins below are read from the DEF of top-x8-5. Column c holds tiles c and c + 4, and its four tile chains are
+The pins below are read from the DEF of top-x8-6. Column c holds tiles c and c + 4, and its four tile chains are
 ``scan_in`` and ``scan_out`` bits 2c, 2c + 1, 2c + 8 and 2c + 9.
 
 .. list-table::
@@ -418,7 +418,7 @@ in both directions, so VDD has 28 bumps and VSS 27. Each bump feeds the two or t
 at three points, 207 points a rail. The chip must provide bumps at these places, or a grid at least as stiff, as for
 release 1.0.
 
-The block draws 269.1 mW at the typical corner on the workload (top-x8-5, an estimate), against 203.9 mW in release
+The block draws 269.2 mW at the typical corner on the workload (top-x8-6, an estimate), against 203.9 mW in release
 1.0. The eight tiles count 32.3 mW each from the run of tile-x8-1, 258.3 mW in all. That is about 385 mA a rail, or
 14 mA a bump. The split of the 3% is release 1.0's, 1.0% inside a tile and 2.0% at the top, counted from the bump
 points. The tile's drop is from the sign-off run t1_tile-x8 and the top's from fergana_t1_x8.
@@ -428,31 +428,33 @@ points. The tile's drop is from the sign-off run t1_tile-x8 and the top's from f
 
    * - rail
      - tile (tile-x8-1)
-     - top (top-x8-5)
+     - top (top-x8-6)
      - together
      - left of the 3%
      - together in release 1.0
    * - VDD
      - 0.822% (5.75 mV)
-     - 1.517% (10.62 mV)
-     - 2.338%
-     - 0.662% (4.6 mV at 0.7 V)
+     - 1.421% (9.95 mV)
+     - 2.243%
+     - 0.757% (5.3 mV at 0.7 V)
      - 1.905%
    * - VSS
      - 0.821% (5.75 mV)
-     - 1.443% (10.10 mV)
-     - 2.264%
-     - 0.736% (5.2 mV)
+     - 1.483% (10.38 mV)
+     - 2.304%
+     - 0.696% (4.9 mV)
      - 1.859%
 
-The top's worst points lie in the east strip, at x = 490.5 um on VDD and 517.0 um on VSS, east of the last bump column
-(x = 474.9 um). The chip has 4.6 mV left above the bump points on VDD where release 1.0 left 7.7 mV.
+The top's worst point on VDD lies in the east strip at (490.2, 156.3) um, east of the last bump column (x = 474.9 um),
+and on VSS in the south margin at (209.6, 18.4) um, at a buffer of the ``core_clk`` tree near the clock pins and below
+the first bump row (y = 43.1 um). The chip has 4.9 mV left above the bump points on VSS, the tighter rail, where release
+1.0 left 7.7 mV on VDD.
 
 Clock insertion
 ---------------
 
 ``core_clk`` and ``ring_clk`` enter at x = 207.08 and 209.00 um. The insertion delays are read from the top's Liberty
-views of top-x8-5 in the same way as release 1.0's, for a rising edge with 20 ps of transition at the pin.
+views of top-x8-6 in the same way as release 1.0's, for a rising edge with 20 ps of transition at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -464,35 +466,36 @@ views of top-x8-5 in the same way as release 1.0's, for a rising edge with 20 ps
      - ``ring_clk`` min / max (ps), derivative
    * - SS
      - 340.6 / 381.9
-     - 339.9 / 378.1
+     - 353.1 / 391.4
      - 94.5 / 104.7
-     - 143.4 / 152.9
+     - 138.4 / 149.7
    * - TT
      - 256.8 / 291.1
-     - 257.5 / 289.1
+     - 265.9 / 300.7
      - 71.7 / 79.6
-     - 108.4 / 116.6
+     - 104.3 / 113.0
    * - FF
      - 207.8 / 243.1
-     - 205.8 / 240.1
+     - 215.3 / 250.0
      - 58.2 / 65.4
-     - 88.0 / 95.8
+     - 83.9 / 92.2
 
-``core_clk`` loads the chip's tree with 2.3 to 2.8 fF, as in release 1.0. ``ring_clk`` loads it with only 0.87 to
-1.03 fF, because its pin drives a ``BUFx8_ASAP7_75t_L`` where release 1.0's drives a ``BUFx12f_ASAP7_75t_L``, and its
-insertion delay is about 48 ps longer at SS. The slow view gives a minimum period of 980 ps for ``core_clk``.
+``core_clk`` loads the chip's tree with 2.50 to 2.96 fF, a little more than release 1.0's 2.3 to 2.8 fF, and its pin
+drives a ``BUFx12f_ASAP7_75t_L``. ``ring_clk`` loads it with only 1.23 to 1.46 fF, against 4.6 to 5.0 fF, because its
+pin drives a ``BUFx10_ASAP7_75t_L`` where release 1.0's drives a ``BUFx12f_ASAP7_75t_L``, and its insertion delay is
+about 44 ps longer at SS. The slow view gives a minimum period of 981.2 ps for ``core_clk``.
 
 Reset, timing and scan
 ----------------------
 
 At release of ``core_rst_n``, ``coef_ready`` rises 39 core cycles later, as in release 1.0 (``make VARIANT=x8
-reset-x-top`` on the final netlists of tile-x8-1 and top-x8-5, with both pins held low for 16 ring cycles, 141 core
+reset-x-top`` on the final netlists of tile-x8-1 and top-x8-6, with both pins held low for 16 ring cycles, 141 core
 cycles, from power-up).
 
 The constraints and port budgets are release 1.0's. Slacks port group by port group were not measured for the
-derivative. The sign-off run fergana_t1_x8 on top-x8-5 gives +123.2 ps of setup at ``coef_data[30]`` and +133.1 ps at
-``coef_ready`` (functional, SS), and +50.6 ps of hold at ``ring_out_data[15]`` (FF), against +86.0, +120.9 and +46.5
-ps in release 1.0. The read-back of the derivative's bundle (``build/x8/handoff/timing/readback.txt``) gives the worst
+derivative. The sign-off run fergana_t1_x8 on top-x8-6 gives +80.9 ps of setup at ``coef_data[44]`` and +178.7 ps at
+``coef_ready`` (functional, SS), and +48.2 ps of hold at ``pkt_data[8]`` (FF), against +86.0, +120.9 and +46.5 ps in
+release 1.0. The read-back of the derivative's bundle (``build/x8/handoff/timing/readback.txt``) gives the worst
 slacks of the whole top in each mode and corner, the same from the flow's netlist and from the bundle's views:
 
 .. list-table::
@@ -504,27 +507,27 @@ slacks of the whole top in each mode and corner, the same from the flow's netlis
      - hold slack
    * - functional
      - SS
-     - +99.4 ps
-     - +28.2 ps
+     - +77.2 ps
+     - +26.1 ps
    * - functional
      - FF
-     - +211.7 ps
-     - +10.3 ps
+     - +205.3 ps
+     - +10.2 ps
    * - shift
      - SS
-     - +2,598.0 ps
-     - +28.2 ps
+     - +2,750.0 ps
+     - +26.1 ps
    * - shift
      - FF
-     - +3,684.1 ps
-     - +10.3 ps
+     - +3,773.5 ps
+     - +10.2 ps
 
-That session uses the flow's extracted wires, and its worst functional setup, +99.4 ps at ``coef_ready``, is 34 ps
-below the sign-off's figure for that port. ``make VARIANT=x8 flat-timing`` on tile-x8-1 and
-top-x8-5 reads +92.9 ps setup (functional, SS) and +7.9 ps hold (FF) over the whole hierarchy.
+That session uses the flow's extracted wires, and its worst functional setup, +77.2 ps from ``coef_data`` into the
+distributor's skid buffer, is 3.7 ps below the sign-off's figure for that path. ``make VARIANT=x8 flat-timing`` on
+tile-x8-1 and top-x8-6 reads +80.0 ps setup (functional, SS) and +7.9 ps hold (FF) over the whole hierarchy.
 
 The derivative has 18 chains. The lengths are from ``make VARIANT=x8 scan-tile scan-top`` on the final netlists of
-tile-x8-1 and top-x8-5, which shifted every chain without error. The longest chain loads in 63.2 us at 10 ns.
+tile-x8-1 and top-x8-6, which shifted every chain without error. The longest chain loads in 63.2 us at 10 ns.
 
 .. list-table::
    :header-rows: 1

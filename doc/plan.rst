@@ -347,7 +347,7 @@ The eight-tile derivative builds the same ``t1_tile`` RTL eight times under the 
 design description (``make VARIANT=x8``, settings in ``flow/x8.mk``, sign-off configuration ``fergana_t1_x8``). The
 floorplan rules are release 1.0's. Of the settings only the tile's aspect, the placement of the configuration unit's
 sets and the supply layer of the tile's abstract change.
-Every figure below comes from the floorplan logs of tile-x8-1 and top-x8-5 unless another run is named.
+Every figure below comes from the floorplan logs of tile-x8-1 and top-x8-6 unless another run is named.
 
 Tile outline
 ------------
@@ -378,7 +378,7 @@ Top outline
 
    * - item
      - release 1.0 (top-17)
-     - derivative (top-x8-5)
+     - derivative (top-x8-6)
    * - tiles
      - two rows of three, 129.44 x 96.12 um
      - two rows of four, 111.40 x 111.51 um
@@ -430,14 +430,14 @@ gives on the horizontal signal layers of the top (M2, M4 and M6 of M2 to M7), wi
 A wire keeps one spacing clear of the tile outlines, and a track is lost when a wire on it would come closer than the
 layer's spacing to a supply shape of the top's grid. In the channel these are the M2 rails every 0.27 um and one pair
 of M6 straps. The counts below are ``make channel-tracks`` and ``make VARIANT=x8 channel-tracks`` on the placed DEFs of
-top-17 and top-x8-5.
+top-17 and top-x8-6.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (top-17)
-     - derivative (top-x8-5)
+     - derivative (top-x8-6)
    * - channel
      - 11.93 x 408.3 um
      - 11.88 x 475.6 um
@@ -462,7 +462,7 @@ tracks, so the tracks do not limit the channel and it keeps release 1.0's 11.9 u
 Sizes
 -----
 
-``make VARIANT=x8 sizes`` counts the final layouts of tile-x8-1 and top-x8-5 by what put each cell there, with fillers
+``make VARIANT=x8 sizes`` counts the final layouts of tile-x8-1 and top-x8-6 by what put each cell there, with fillers
 left out. The tile has the same synthesized netlist as tile-9, so the two tiles differ only by what the layout added.
 
 .. list-table::
@@ -470,28 +470,28 @@ left out. The tile has the same synthesized netlist as tile-9, so the two tiles 
 
    * - cells
      - tile (tile-x8-1)
-     - top (top-x8-5)
+     - top (top-x8-6)
      - 8 tiles and the top
      - release 1.0, 6 tiles and the top (tile-9, top-17)
    * - logic from synthesis
      - 26,964
-     - 30,090
-     - 245,802
+     - 30,096
+     - 245,808
      - 189,685
    * - clock tree
      - 300
-     - 437
-     - 2,837
+     - 444
+     - 2,844
      - 2,429
    * - hold buffers
      - 1,446
-     - 1,071
-     - 12,639
+     - 1,289
+     - 12,857
      - 11,082
    * - repair and port buffers
      - 1,489
-     - 11,029
-     - 22,941
+     - 11,031
+     - 22,943
      - 22,464
    * - taps and end caps
      - 2,161
@@ -505,16 +505,16 @@ left out. The tile has the same synthesized netlist as tile-9, so the two tiles 
      - 30
    * - total
      - 32,365
-     - 47,976
-     - 306,896
+     - 48,209
+     - 307,129
      - 242,537
 
-The derivative comes to 306,896 placed instances, 47.5% over the 208,000 of the requirements, where release 1.0 is 16.6%
+The derivative comes to 307,129 placed instances, 47.7% over the 208,000 of the requirements, where release 1.0 is 16.6%
 over. That figure rested on the first estimates of 24,000 cells a tile and 16,000 at the top, and the six-tile release
 stays the build nearest it. The derivative exists for the throughput of seven decisions a sample, and its size is
 accepted as it is (design review, case D1). The top's own cells grew by 2,032 at synthesis (28,204 to 30,236), mostly in
 the per-tile parts of the distributor (+675), the status counters (+511) and the allocator (+505), and its repair cells
-fell from 13,851 to 10,803, because the strips are taller and the configuration's budget and coding-pass limit sets sit
+fell from 13,851 to 10,804, because the strips are taller and the configuration's budget and coding-pass limit sets sit
 beside their consumers.
 
 The top by unit, from the same count (cells at synthesis, and placed cells with the repair, hold and clock cells that
@@ -525,51 +525,51 @@ carry the unit's name):
 
    * - unit
      - synthesis, top-17
-     - synthesis, top-x8-5
+     - synthesis, top-x8-6
      - placed, top-17
-     - placed, top-x8-5
+     - placed, top-x8-6
    * - header builder
      - 9,293
      - 9,554
      - 10,452
-     - 10,548
+     - 10,546
    * - distributor
      - 5,295
      - 5,970
      - 6,723
-     - 7,287
+     - 7,289
    * - ring node
      - 4,169
      - 4,203
      - 5,075
-     - 5,975
+     - 5,990
    * - allocator
      - 3,318
      - 3,823
      - 3,625
-     - 4,090
+     - 4,088
    * - configuration
      - 2,981
      - 2,995
      - 5,904
-     - 4,248
+     - 4,249
    * - status
      - 2,476
      - 2,987
      - 2,665
-     - 3,175
+     - 3,156
    * - chain master
      - 548
      - 548
      - 917
-     - 933
+     - 934
    * - top level
      - 124
      - 156
      - 7,665
-     - 6,371
+     - 6,608
    * - total
      - 28,204
      - 30,236
      - 43,026
-     - 42,627
+     - 42,860

@@ -24,7 +24,7 @@ Sizes are those of the LEF views in the released set. The counts are from ``make
 which found three ``fakeram_256x64`` and two ``fakeram7_64x28`` in the tile, six tiles at the top and no memory outside
 them. The specification planned eight tiles and 40 memories, and six tiles were chosen (plan, Sizing), so release 1.0
 holds 30. The eight-tile derivative holds the 40 of the plan: ``make VARIANT=x8 targets-layout`` on tile-x8-1 and
-top-x8-5 found the same five memories in the tile, eight tiles at the top and none outside them.
+top-x8-6 found the same five memories in the tile, eight tiles at the top and none outside them.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ check draws the same sum at every instance. The memory power record gives the fi
 
 The memories make up 23.8 mW of the tile's 32.3 mW (tile-9), and 142.6 mW of the top's 203.9 mW (top-17), where
 every tile counts with the power of its own run. In the eight-tile derivative they make up 23.8 mW of the tile's
-32.3 mW (tile-x8-1, sign-off run t1_tile-x8) and 190.1 mW of the top's 269.1 mW (top-x8-5, sign-off run
+32.3 mW (tile-x8-1, sign-off run t1_tile-x8) and 190.1 mW of the top's 269.2 mW (top-x8-6, sign-off run
 fergana_t1_x8), 71% of the top against 70% in release 1.0. The Liberty internal power is almost all clock, so it does
 not fall when a bank is idle.
 

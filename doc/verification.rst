@@ -470,7 +470,7 @@ nothing that a legal stimulus can show, and are left as survivors:
      - the bound then stays at 511, which a correct scan never reaches; from a start of zeros every DATA run fails
 
 The eight-tile derivative draws its own mutants, since its top has other instances. Its whole run of
-``fergana_t1_x8`` on top-x8-5 caught 28 of 30 and 16 of 20 in control logic, and every survivor is of a kind above: three
+``fergana_t1_x8`` on top-x8-6 caught 28 of 30 and 16 of 20 in control logic, and every survivor is of a kind above: three
 places or conditions of the hull stack, the linger count of a coder's clock gate, the descriptor term of the load
 strobe, and the valid and stall terms of the MQ coder's end-of-pass reset. Its coverage is that of the six-tile top,
 98.2% of lines and 97.2% of branches, and the tile's run on tile-x8-1 caught 30 of 30 and 19 of 20.

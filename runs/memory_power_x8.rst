@@ -3,7 +3,7 @@ Memory power
 ============
 
 This record is written by ``scripts/memory_power.py`` (``make memory-power``) from the whole
-sign-off runs of the tile (tile-x8-1) and the top (top-x8-5), and is regenerated rather than edited.
+sign-off runs of the tile (tile-x8-1) and the top (top-x8-6), and is regenerated rather than edited.
 The memories have typical-only views, so every figure here is an estimate.
 
 Tile
@@ -86,9 +86,9 @@ Top
 
 The top holds no memory of its own. Its power check counts each tile as a block with the power of
 the tile's own run, 32.283 mW, and its IR check puts that figure on the tile instance as a whole, so
-the memories enter the top's IR only inside it. The IR check's line for VDD in top-x8-5 reads::
+the memories enter the top's IR only inside it. The IR check's line for VDD in top-x8-6 reads::
 
-   1.5166 % (at most 2), 10.6 mV at u_chain_master/beat_data[90]$_DFF_P_ (490.509, 156.33)
+   1.4209 % (at most 2), 9.95 mV at hold16564 (490.239, 156.33)
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ labelled by role and the tiles by index are `runs/t1_tile_floorplan.png` and `ru
 
 Release 1.1 adds the eight-tile derivative, built from the same RTL with `N_TILES` = 8 for seven decisions a sample
 (7.2 G decisions/s at the peak). It is built by `make VARIANT=x8 ...` under `build/x8/` and signed off as `t1_tile-x8`
-and `fergana_t1_x8`. Its routed top (run `top-x8-5`, `runs/fergana_t1_x8_final.png`) has two rows of four square tiles
+and `fergana_t1_x8`. Its routed top (run `top-x8-6`, `runs/fergana_t1_x8_final.png`) has two rows of four square tiles
 (run `tile-x8-1`, `runs/t1_tile-x8_final.png`), and labelled pictures are `runs/t1_tile-x8_floorplan.png` and
 `runs/fergana_t1_x8_floorplan.png`.
 
@@ -25,14 +25,16 @@ and `fergana_t1_x8`. Its routed top (run `top-x8-5`, `runs/fergana_t1_x8_final.p
 
 Release 1.1 holds two builds. Release 1.0 (six tiles) is unchanged: its RTL default, configurations and layouts are
 those of release 1.0, and its netlists and final DEFs rebuild bit for bit. The eight-tile derivative is new. The
-release's code is commit `RELEASE_COMMIT`, and runs/release_1_1.rst records the release run on a clean clone of it.
+release's code is commit `15480cb`, and runs/release_1_1.rst records the release runs on clean clones: the derivative's
+at that commit, release 1.0's at `080512a`, which differs from it only in the derivative's sign-off record and pictures,
+none of which release 1.0's build or sign-off reads. Later commits change only documents.
 
 | | release 1.0 | eight-tile derivative |
 | --- | --- | --- |
-| layouts | `tile-9`, `top-17` | `tile-x8-1`, `top-x8-5` |
+| layouts | `tile-9`, `top-17` | `tile-x8-1`, `top-x8-6` |
 | sign-off | `make signoff` (`signoff/t1_tile.toml`, `signoff/fergana_t1.toml`) | `make signoff-x8` (`signoff/t1_tile-x8.toml`, `signoff/fergana_t1_x8.toml`) |
 | hand-off | `make handoff`, bundle in `build/handoff/` | `make VARIANT=x8 handoff`, bundle in `build/x8/handoff/` |
-| figures from | commit `ced7455` (runs/release_1_0.rst) | commit `RELEASE_COMMIT` (runs/release_1_1.rst) |
+| figures from | commit `ced7455` (runs/release_1_0.rst), rebuilt and signed off again at `080512a` (runs/release_1_1.rst) | commit `15480cb` (runs/release_1_1.rst, runs/signoff_x8.rst) |
 
 Closed in release 1.1:
 - the derivative signed off at both levels (SIGNOFF PASS, the top's check of levels on `t1_tile-x8`), with flat timing,
@@ -43,10 +45,13 @@ Closed in release 1.1:
   top), and `make handoff` fails on a stray supply shape (`make abstract-bad`);
 - the bundles carry the memories' released LEF and Liberty with their hashes, and the tile's read-back reads them there;
 - the configuration unit's budget and coding-pass limit sets sit in the east strip beside their consumers in the
-  derivative, and the top's repair cells fell from 11,467 to 10,803 (runs/config_placement.rst).
+  derivative, and the top's repair cells fell from 11,467 to 10,804 (runs/config_placement.rst);
+- the placement bounds the scan enable tree at 64 enables a net: the first routed derivative top (`top-x8-5`) had nets
+  of 67 and 65, which the continuous-integration floorplan check found, and `top-x8-6` splits them behind four buffers
+  (doc/plan.rst, Test and clock gating); release 1.0's layouts and the derivative's tile are unchanged by it.
 
 Open in release 1.1, with the reason:
-- Derivative: 306,896 placed instances, 47.5% over the requirements' 208,000. The figure rested on first estimates, and
+- Derivative: 307,129 placed instances, 47.7% over the requirements' 208,000. The figure rested on first estimates, and
   the six-tile release stays the sizing build (doc/plan.rst, Sizes; design review D1).
 - Derivative: the mixed-size load on all eight tiles gives 0.9027 (six tiles: 0.9598), because one input stream feeds
   more tiles that each hold two blocks (runs/throughput.rst). No probe was run at eight tiles.
@@ -55,7 +60,11 @@ Open in release 1.1, with the reason:
 - Both builds: the memories' timing views are typical only, and memory power is Liberty's figure plus an estimate; the
   scan checks run at zero delay and the four-state run covers the power-up reset only; mutant survivors of the kinds in
   `doc/verification.rst` remain. At the top of release 1.0 the tiles' port registers are clocked 11 ps early at FF, kept
-  as a budget; in the derivative they are 0.4 ps late at FF and 4.0 ps late at SS.
+  as a budget; in the derivative they are 6.4 ps early at SS and 2.6 ps early at FF.
+- Both builds: the bound on the scan enable tree holds on the placed database only. The clock tree stage's repair
+  reshapes the tree, and on the final layouts its widest net drives 126 enables in `tile-9`, 82 in `tile-x8-1`, 41 in
+  `top-17` and 64 in `top-x8-6`. The electrical checks of sign-off pass and no limit bounds this fanout, but the bound
+  is not checked after placement, and `make signoff-x8` runs no floorplan check (the CI set does).
 
 ## Release 1.0
 
@@ -133,28 +142,28 @@ and `doc/rebank.rst`.
 
 ### The eight-tile derivative
 
-The same conditions as above. Figures are from the derivative's layouts `tile-x8-1` and `top-x8-5` and the whole
+The same conditions as above. Figures are from the derivative's layouts `tile-x8-1` and `top-x8-6` and the whole
 sign-off runs on them (runs/signoff_x8.rst); the limits are those of `signoff/t1_tile.limits.toml` and
 `signoff/fergana_t1_x8.limits.toml`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the die-area goal among them | `signoff run signoff/t1_tile-x8.toml --record` on `tile-x8-1`, `--release` in the release run |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the check of levels on `t1_tile-x8` and the die-area goal among them | `signoff run signoff/fergana_t1_x8.toml --record` on `top-x8-5`, `--release` in the release run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the check of levels on `t1_tile-x8` and the die-area goal among them | `signoff run signoff/fergana_t1_x8.toml --record` on `top-x8-6`, `--release` in the release run |
 | die area | tile 12,500 um2, top 138,000 um2 at most | tile 12,422 um2 (111.40 x 111.51 um), top 134,097 um2 (517.89 x 258.93 um) | both sign-off runs (goals) |
 | throughput | 0.973 decisions per tile per cycle | 0.9937 (7.9492 a cycle over 8 tiles) | top bench run `workload` at eight tiles, RTL (`make bench-top-x8`) |
 | throughput off the workload | listed | mixed sizes: 0.9027 on all 8 tiles, 0.9775 at 3, 0.8387 at 5 | loads of run `three_tiles` at eight tiles (runs/throughput.rst) |
 | tile timing | setup and hold met in both modes at every corner | +102.1 ps setup, +8.2 ps hold | tile sign-off run |
-| top timing | setup and hold met in both modes at every corner | +123.2 ps setup, +10.2 ps hold, tiles by their timing views | top sign-off run |
-| flat timing | the whole hierarchy, both modes, slow and fast corners | +92.9 ps setup (func, SS), +7.9 ps hold (FF) | `make VARIANT=x8 flat-timing` |
-| clock at the tile boundary | balanced, or a stated budget | tile port registers 4.0 ps after the top's at SS and 0.4 ps after at FF; crossing paths keep 563.4 ps setup and 36.0 ps hold | `make VARIANT=x8 flat-timing` |
-| size | listed, against the requirements' 208,000 | 8 x 32,365 + 47,976 = 306,896 instances, 47.5% over (design review D1) | `make VARIANT=x8 sizes` (doc/plan.rst, Sizes) |
+| top timing | setup and hold met in both modes at every corner | +80.9 ps setup, +10.1 ps hold, tiles by their timing views | top sign-off run |
+| flat timing | the whole hierarchy, both modes, slow and fast corners | +80.0 ps setup (func, SS), +7.9 ps hold (FF) | `make VARIANT=x8 flat-timing` |
+| clock at the tile boundary | balanced, or a stated budget | tile port registers 6.4 ps before the top's at SS and 2.6 ps before at FF (mean arrivals); crossing paths keep 568.0 ps setup and 37.7 ps hold | `make VARIANT=x8 flat-timing` |
+| size | listed, against the requirements' 208,000 | 8 x 32,365 + 48,209 = 307,129 instances, 47.7% over (design review D1) | `make VARIANT=x8 sizes` (doc/plan.rst, Sizes) |
 | tile size, top size | 48,000 and 32,000 cells at most | 27,224 and 30,236 cells at synthesis | sign-off runs |
 | die | about 2:1, channels of 12 um at most | 2.000, channels of 9.99 and 11.88 um | `make VARIANT=x8 targets` |
-| SLVT share | 28% at most | 0.90% over the chip (tile 0.34%, top 4.06%) | `make VARIANT=x8 targets` |
+| SLVT share | 28% at most | 0.95% over the chip (tile 0.34%, top 4.41%) | `make VARIANT=x8 targets` |
 | tile utilization | 54% at start | 53.93% at the floorplan, 56.73% routed | `make VARIANT=x8 targets` |
-| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.82%, top 1.52%, 2.34% together on VDD | sign-off runs, `make VARIANT=x8 targets` |
-| power | estimate | tile 32.3 mW, top 269.1 mW, of which 190.1 mW the memories | sign-off runs (runs/memory_power_x8.rst) |
+| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.82%, top 1.48%, 2.30% together on VSS (2.24% on VDD) | sign-off runs, `make VARIANT=x8 targets` |
+| power | estimate | tile 32.3 mW, top 269.2 mW, of which 190.1 mW the memories | sign-off runs (runs/memory_power_x8.rst) |
 | memories | 40 | 40: 24 `fakeram_256x64`, 16 `fakeram7_64x28` | `make VARIANT=x8 targets` |
 | coefficient read latency | 4 cycles at most | 2 cycles on all 2,032 reads of the final tile netlist | `make VARIANT=x8 latency-final` |
 | scan | every chain shifts, in the order of its description | 2 chains of 3,221 flops in the tile; 18 chains at the top | `make VARIANT=x8 scan-tile scan-top` |
