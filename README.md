@@ -37,6 +37,10 @@ none of which release 1.0's build or sign-off reads. Later commits change only d
 | figures from | commit `ced7455` (runs/release_1_0.rst), rebuilt and signed off again at `080512a` (runs/release_1_1.rst) | commit `15480cb` (runs/release_1_1.rst, runs/signoff_x8.rst) |
 
 Closed in release 1.1:
+- the release runs on clean clones with an empty HOME beside the locked limits: `make signoff SIGNOFF_FLAGS=--release`
+  for release 1.0 (19 passed, both levels SIGNOFF PASS, every netlist, DEF and GDS hash equal to release 1.0's) and
+  `make signoff-x8 SIGNOFF_FLAGS=--release` for the derivative (19 passed), each followed by its hand-off and
+  hand-off-bad targets (runs/release_1_1.rst);
 - the derivative signed off at both levels (SIGNOFF PASS, the top's check of levels on `t1_tile-x8`), with flat timing,
   scan shift with flop order on all 18 chains, the four-state run, the read latency and the layout targets passing;
 - its workload run gives 0.9937 decisions per tile per cycle at eight tiles, over the goal of 0.973, with no RTL change;
@@ -148,8 +152,8 @@ sign-off runs on them (runs/signoff_x8.rst); the limits are those of `signoff/t1
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the die-area goal among them | `signoff run signoff/t1_tile-x8.toml --record` on `tile-x8-1`, `--release` in the release run |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the check of levels on `t1_tile-x8` and the die-area goal among them | `signoff run signoff/fergana_t1_x8.toml --record` on `top-x8-6`, `--release` in the release run |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, the die-area goal among them; 29 with the release bars | `signoff run signoff/t1_tile-x8.toml --record` on `tile-x8-1`, `--release` in the release run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the check of levels on `t1_tile-x8` and the die-area goal among them; 30 with the release bars | `signoff run signoff/fergana_t1_x8.toml --record` on `top-x8-6`, `--release` in the release run |
 | die area | tile 12,500 um2, top 138,000 um2 at most | tile 12,422 um2 (111.40 x 111.51 um), top 134,097 um2 (517.89 x 258.93 um) | both sign-off runs (goals) |
 | throughput | 0.973 decisions per tile per cycle | 0.9937 (7.9492 a cycle over 8 tiles) | top bench run `workload` at eight tiles, RTL (`make bench-top-x8`) |
 | throughput off the workload | listed | mixed sizes: 0.9027 on all 8 tiles, 0.9775 at 3, 0.8387 at 5 | loads of run `three_tiles` at eight tiles (runs/throughput.rst) |
