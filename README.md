@@ -134,7 +134,7 @@ memories' typical-only timing views and power estimates are estimates. The RTL i
 | benches | BENCH PASS at both levels | 12 top runs and 6 tile runs pass | `make bench` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
 | coverage | 90% of lines and branches | top 98.2% and 97.2%, tile 97.7% and 96.8% | sign-off runs |
-| CI | about 20 minutes | 14 min 46 s on a clean clone, 17 min 54 s under load | `.ci/run` |
+| CI | about 20 minutes | 14 min 38 s on a clean clone, 19 steps with the derivative's (release 1.0's 16 steps took 14 min 46 s) | `.ci/run` |
 
 Both levels are signed off by the sign-off command, and `signoff/pending` is empty. The memories' timing is typical
 only and their power is Liberty's figure plus the specification's estimate, so the figures that rest on them (memory
@@ -209,13 +209,13 @@ stamps is in the flow lane, so that no two make calls rebuild the same stage at 
 
 | lane | steps | threads | time |
 | --- | --- | --- | --- |
-| mutants | mutants of the top | 8 | 851 s |
-| flow | the tile through placement, its floorplan and scan check, equivalence, early sign-off, the read latency, then the top through placement (the tile to its views first), its checks, early sign-off and coverage | 4, and 6 during early sign-off | 809 s |
-| sources | model tests, both benches, `--only lock,design,bench` of both levels, coverage and mutants of the tile | 2, and 4 while the benches build | 880 s |
+| mutants | mutants of the top | 8 | 765 s |
+| flow | the tile through placement, its floorplan and scan check, equivalence, early sign-off, the read latency, then the top through placement (the tile to its views first), its checks, early sign-off and coverage, then the derivative's tile and top through placement with their floorplan and scan checks | 4, and 6 during early sign-off | 873 s |
+| sources | model tests, both benches, `--only lock,design,bench` of both levels and of `fergana_t1_x8`, coverage and mutants of the tile | 2, and 4 while the benches build | 868 s |
 
-The times are from `.ci/run` on a clean clone of the release record's commit with an empty HOME, on an otherwise idle
-machine (load 0.5 before). It took 14 min 46 s and passed all 16 steps. The same set took 17 min 54 s while whole
-sign-off runs shared the machine. The top's mutants are the longest step.
+The times are from `.ci/run` on a clean clone of commit `a0822b4` with an empty HOME, on an otherwise idle machine (load
+1.6 before). It took 14 min 38 s and passed all 19 steps. The derivative's steps add 192 s to the flow lane and 98 s to
+the sources lane, and the flow lane is now the longest.
 
 | command | result |
 | --- | --- |
