@@ -11,9 +11,16 @@ proc wiring_faults {} {
     check_wiring
 }
 
-# setup and hold repair on extracted wires, routed again after each round
-proc repair_routed {setup_margin hold_margin rules} {
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules]
+# setup and hold repair on extracted wires, routed again after each round; with missed_only, hold
+# repair pads no end that already meets the margin
+proc repair_routed {setup_margin hold_margin rules {missed_only 0}} {
+    set hold_args [expr {$missed_only ? [list -hold_args -hold_missed_only] : {}}]
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] {*}$hold_args
+}
+
+# hold repair that pads no end already meeting the margin
+proc repair_hold_missed {hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # GDS from the database and the cells' layouts; cells matching `empty` may have none
