@@ -32,12 +32,18 @@ report_tns -digits 1 >> $reports/before_repair.txt
 # cells off its tree, so hold comes last again.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 load_mode shift
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_shift_hold
 load_mode func
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 load_mode shift
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_shift_hold
 load_mode func
+# A stage given SCAN_ENABLE_FANOUT bounds the scan enable tree again after its repairs, which
+# treat the enable as a constant in the mission mode and may merge its buffers.
+if {[info exists ::env(SCAN_ENABLE_FANOUT)]} {
+    source flow/scan.tcl
+    bound_scan_enable_fanout $::env(SCAN_ENABLE_FANOUT)
+}
 detailed_placement
 check_placement -verbose
 

@@ -15,7 +15,7 @@ file mkdir $reports
 load_mode func
 repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $rules
 load_mode shift
-repair_routed 0 $::env(HOLD_MARGIN) $rules
+repair_routed 0 $::env(HOLD_MARGIN) $rules [expr {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)}]
 load_mode func
 
 # fillers in every gap, on the supplies

@@ -10,6 +10,20 @@ read_sdc $::env(SDC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set design [[ord::get_db_block] getName]
 
+# Edge fences, given as EDGE_FENCES=NAME:DEPTH:MARGIN:PORT,PORT|...
+if {[info exists ::env(EDGE_FENCES)]} {
+    foreach entry [split $::env(EDGE_FENCES) |] {
+        lassign [split $entry :] name depth margin patterns
+        set ports {}
+        foreach pattern [split $patterns ,] {
+            foreach bterm [[ord::get_db_block] getBTerms] {
+                if {[string match $pattern [$bterm getName]]} { lappend ports [$bterm getName] }
+            }
+        }
+        edge_fence $name $ports $depth $margin
+    }
+}
+
 # first global placement, for the places that order the chains
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
@@ -31,6 +45,13 @@ repair_design
 bound_scan_enable_fanout [expr {[info exists ::env(SCAN_ENABLE_FANOUT)] ? $::env(SCAN_ENABLE_FANOUT) : 64}]
 refence
 detailed_placement
+
+# Setup repair at placement, where a level asks for it. Its buffers stay out of the fences, since
+# a buffer on a wire between two strips would be pulled back into one of them.
+if {[info exists ::env(PLACE_SETUP_MARGIN)]} {
+    repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+    detailed_placement
+}
 improve_placement
 check_placement -verbose
 

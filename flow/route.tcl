@@ -26,8 +26,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 load_mode shift
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_shift_hold
 load_mode func
+# A stage given SCAN_ENABLE_FANOUT bounds the scan enable tree again after its repairs, which
+# treat the enable as a constant in the mission mode and may merge its buffers.
+if {[info exists ::env(SCAN_ENABLE_FANOUT)]} {
+    source flow/scan.tcl
+    bound_scan_enable_fanout $::env(SCAN_ENABLE_FANOUT)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
 check_placement -verbose

@@ -78,6 +78,63 @@ proc chain_order {flops band_um start_x} {
     return $order
 }
 
+# Chain order by groups of flops that stand apart in x, such as the top's strips: a gap of more
+# than gap_um starts a new group. The chain sweeps the group nearest the scan input first, then
+# the others from west to east, each from the end nearer to where the last one stopped, so that
+# it crosses between groups only once each instead of once in every band.
+proc chain_order_by_groups {flops band_um gap_um start_x} {
+    set band [ord::microns_to_dbu $band_um]
+    set gap [ord::microns_to_dbu $gap_um]
+    set placed [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[inst_center $inst] }]]
+    set groups {}
+    set group {}
+    foreach item $placed {
+        if {[llength $group] && [lindex $item 1] - [lindex $group end 1] > $gap} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $item
+    }
+    lappend groups $group
+
+    set home 0
+    set best {}
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set low [lindex $groups $index 0 1]
+        set high [lindex $groups $index end 1]
+        set distance [expr {$start_x < $low ? $low - $start_x : ($start_x > $high ? $start_x - $high : 0)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set home $index
+        }
+    }
+    set sequence [list $home]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        if {$index != $home} { lappend sequence $index }
+    }
+
+    set order {}
+    set at_x $start_x
+    set at_y 0
+    foreach index $sequence {
+        set members [lindex $groups $index]
+        set bands {}
+        foreach item $members { dict lappend bands [expr {[lindex $item 2] / $band}] $item }
+        set keys [lsort -integer [dict keys $bands]]
+        set low [lindex [dict get $bands [lindex $keys 0]] 0 2]
+        set high [lindex [dict get $bands [lindex $keys end]] 0 2]
+        if {abs($high - $at_y) < abs($low - $at_y)} { set keys [lreverse $keys] }
+        foreach key $keys {
+            set row [lsort -integer -index 1 [dict get $bands $key]]
+            if {abs([lindex $row end 1] - $at_x) < abs([lindex $row 0 1] - $at_x)} { set row [lreverse $row] }
+            foreach item $row { lappend order [lindex $item 0] }
+            set at_x [lindex $row end 1]
+            set at_y [lindex $row end 2]
+        }
+    }
+    return $order
+}
+
 proc port_x {name} {
     set box [[[ord::get_db_block] findBTerm $name] getBBox]
     expr {([$box xMin] + [$box xMax]) / 2}
@@ -187,6 +244,8 @@ proc scan_enable_sinks {net} {
 proc bound_scan_enable_fanout {limit} {
     set block [ord::get_db_block]
     set added 0
+    # A later stage that bounds the tree again numbers its buffers on from those already in.
+    set index 0
     foreach net [scan_enable_nets] {
         set sinks [scan_enable_sinks $net]
         set count [llength $sinks]
@@ -205,10 +264,12 @@ proc bound_scan_enable_fanout {limit} {
             set members [lrange $placed $first $last]
             # The instance and its output net get different names: a net and an instance of one
             # name make a parasitics file's pin of that instance read as a node of that net.
-            set name "scan_en_bound$added"
-            if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
-                error "scan: $name or ${name}_net exists already"
+            while {[$block findInst scan_en_bound$index] ne "NULL"} { incr index }
+            set name "scan_en_bound$index"
+            if {[$block findNet ${name}_net] ne "NULL"} {
+                error "scan: ${name}_net exists already"
             }
+            incr index
             set buffer [odb::dbInst_create $block $master $name]
             set out [odb::dbNet_create $block ${name}_net]
             [$buffer findITerm A] connect $net

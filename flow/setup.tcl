@@ -31,3 +31,13 @@ proc load_mode {mode} {
     read_sdc $::env(SDC)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
+
+# Hold repair of the shift mode. It cannot see the mission mode's setup, so with HOLD_MISSED_ONLY
+# it pads no end that already meets the margin.
+proc repair_shift_hold {} {
+    if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
+        repair_hold_missed $::env(HOLD_MARGIN)
+    } else {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    }
+}

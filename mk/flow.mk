@@ -12,6 +12,9 @@ include flow/fergana_t1.mk
 ifeq ($(VARIANT),x8)
 include flow/x8.mk
 endif
+ifeq ($(VARIANT),x8_1g)
+include flow/x8_1g.mk
+endif
 
 # settings words, quoted for the shell
 quote = $(foreach word,$(1),'$(word)')
@@ -89,7 +92,7 @@ $(TILE_FLOORPLAN).def: $(TILE_DIR)/floorplan/inputs.sha
 
 place-tile: $(TILE_PLACED).def
 $(TILE_DIR)/place/inputs.sha: $(TILE_FLOORPLAN).def $(TILE_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
-        flow/t1_tile/stitch.tcl FORCE
+        flow/fences.tcl flow/t1_tile/stitch.tcl FORCE
 	$(call stamp,$(call quote,$(TILE_PLACE_SETTINGS)) $(TILE_LAYOUT_VTS))
 $(TILE_PLACED).def: $(TILE_DIR)/place/inputs.sha
 	env $(call quote,$(TILE_PLACE_SETTINGS)) $(call TILE_LAYOUT_ENV,SS) FLOORPLAN=$(TILE_FLOORPLAN) SDC=$(TILE_SDC) \
@@ -97,7 +100,7 @@ $(TILE_PLACED).def: $(TILE_DIR)/place/inputs.sha
 	$(call clean_log,$(@D)/place.log)
 
 cts-tile: $(TILE_CTS).def
-$(TILE_DIR)/cts/inputs.sha: $(TILE_PLACED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl FORCE
+$(TILE_DIR)/cts/inputs.sha: $(TILE_PLACED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/cts.tcl FORCE
 	$(call stamp,$(call quote,$(TILE_CTS_SETTINGS)) $(TILE_LAYOUT_VTS))
 $(TILE_CTS).def: $(TILE_DIR)/cts/inputs.sha
 	env $(call quote,$(TILE_CTS_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) PLACED=$(TILE_PLACED) SDC=$(TILE_SDC) \
@@ -105,7 +108,7 @@ $(TILE_CTS).def: $(TILE_DIR)/cts/inputs.sha
 	$(call clean_log,$(@D)/cts.log)
 
 route-tile: $(TILE_ROUTED).def
-$(TILE_DIR)/route/inputs.sha: $(TILE_CTS).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/route.tcl FORCE
+$(TILE_DIR)/route/inputs.sha: $(TILE_CTS).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/route.tcl FORCE
 	$(call stamp,$(call quote,$(TILE_ROUTE_SETTINGS)) $(TILE_LAYOUT_VTS))
 $(TILE_ROUTED).def: $(TILE_DIR)/route/inputs.sha
 	env $(call quote,$(TILE_ROUTE_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) CTS=$(TILE_CTS) SDC=$(TILE_SDC) \
@@ -194,7 +197,7 @@ place-top: $(TOP_PLACED).def
 # The tile's abstract comes into the top's database at the floorplan, whose DEF does not show it,
 # so every later stage of the top names it among its inputs too.
 $(TOP_DIR)/place/inputs.sha: $(TOP_FLOORPLAN).def $(TOP_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
-        flow/fergana_t1/stitch.tcl $(TOP_BLOCK_LEFS) FORCE
+        flow/fences.tcl flow/fergana_t1/stitch.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_PLACE_SETTINGS)) $(TOP_LAYOUT_VTS))
 $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 	env $(call quote,$(TOP_PLACE_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) FLOORPLAN=$(TOP_FLOORPLAN) SDC=$(TOP_SDC) \
@@ -202,7 +205,7 @@ $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 	$(call clean_log,$(@D)/place.log)
 
 cts-top: $(TOP_CTS).def
-$(TOP_DIR)/cts/inputs.sha: $(TOP_PLACED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/cts.tcl $(TOP_BLOCK_LEFS) FORCE
+$(TOP_DIR)/cts/inputs.sha: $(TOP_PLACED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/cts.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_VTS))
 $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 	env $(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) PLACED=$(TOP_PLACED) SDC=$(TOP_SDC) \
@@ -210,7 +213,7 @@ $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 	$(call clean_log,$(@D)/cts.log)
 
 route-top: $(TOP_ROUTED).def
-$(TOP_DIR)/route/inputs.sha: $(TOP_CTS).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/route.tcl $(TOP_BLOCK_LEFS) FORCE
+$(TOP_DIR)/route/inputs.sha: $(TOP_CTS).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/route.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_VTS))
 $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 	env $(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) CTS=$(TOP_CTS) SDC=$(TOP_SDC) \
@@ -284,7 +287,7 @@ $(FLAT_DIR)/%.txt: $(TOP_FINAL).def $(TILE_FINAL).def $(FLAT_SDC) scripts/flat_t
 # The check on a bad input: the top's constraints with the core clock cut to 800 ps must fail.
 flat-timing-bad:
 	@mkdir -p $(BUILD)/flat_bad
-	sed 's/set core_period 1111.0/set core_period 800.0/' $(TOP_SDC) > $(BUILD)/flat_bad/$(TOP).sdc
+	sed 's/set core_period $(TOP_CORE_PERIOD).0/set core_period 800.0/' $(TOP_SDC) > $(BUILD)/flat_bad/$(TOP).sdc
 	grep -q 'set core_period 800.0' $(BUILD)/flat_bad/$(TOP).sdc
 	! $(MAKE) --no-print-directory FLAT_DIR=$(BUILD)/flat_bad FLAT_SDC=$(BUILD)/flat_bad/$(TOP).sdc $(BUILD)/flat_bad/func_SS.txt
 	grep -q 'flat timing: func SS fails' $(BUILD)/flat_bad/func_SS.log

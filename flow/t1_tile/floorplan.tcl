@@ -62,6 +62,13 @@ set width [snap [expr {max($band_width + 2 * $edge_gap, sqrt($area * $::env(TILE
 set height [snap [expr {$area / $width}] $row_height]
 puts [format "floorplan: cells %.1f um2, memories %.1f um2, tile %.3f x %.3f um at %.0f%%" \
     $cell_area $macro_area $width $height [expr {100 * $utilization}]]
+
+# A build that keeps another build's outline gives it as TILE_OUTLINE=WIDTHxHEIGHT.
+if {[info exists ::env(TILE_OUTLINE)]} {
+    lassign [split $::env(TILE_OUTLINE) x] width height
+    puts [format "floorplan: cells %.1f um2, memories %.1f um2, tile %.3f x %.3f um at %.1f%%, the outline given" \
+        $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+}
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
