@@ -12,6 +12,7 @@ LEVELS := t1_tile fergana_t1
 include mk/flow.mk
 -include mk/bench.mk
 include mk/scan.mk
+include mk/scan_enable.mk
 include mk/reset.mk
 include mk/targets.mk
 include mk/latency.mk
@@ -20,6 +21,7 @@ include mk/handoff.mk
 -include mk/sizes.mk
 include mk/config_repair.mk
 include mk/channel_tracks.mk
+include mk/classes.mk
 
 .PHONY: all test model-test vectors unit
 
@@ -57,18 +59,25 @@ unit:
 	for bench in tb/unit/*/run.sh; do bash $$bench || exit 1; done
 
 # The continuous-integration set, in lanes that run side by side, each lane's steps in turn. The lanes
-# take 8, 4 and 2 threads. Early sign-off runs its six timing sessions at once, and the bench build
-# takes four threads, for a few minutes each. Every step that goes through the flow's stamps is in the
-# second lane, because two make calls that judge the same stamp at once can both rewrite it.
-CI_LANES := --lane MUTANT_CORES=8 mutants-top \
-            --lane LAYOUT_THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 COVERAGE_CORES=4 place-tile check-tile equiv-tile \
-                   early-tile latency place-top check-top early-top coverage-top x8-check-tile x8-check-top \
+# take 8, 4 and 2 threads, and the first takes 4 once the top's mutants are done. Early sign-off runs
+# its six timing sessions at once, and the bench build takes four threads, for a few minutes each.
+# Every step that goes through the flow's stamps is in the second lane, because two make calls that
+# judge the same stamp at once can both rewrite it. The top's coverage reads only the sources, so it
+# runs in the first lane, which leaves the second lane room for the layouts of both eight-tile builds.
+CI_LANES := --lane MUTANT_CORES=8 COVERAGE_CORES=4 FAST_CORES=4 mutants-top coverage-top x8_1g-signoff-fast-top \
+            --lane LAYOUT_THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 place-tile check-tile equiv-tile \
+                   early-tile latency place-top check-top early-top x8-check-tile x8-check-top \
+                   x8_1g-check-tile x8_1g-check-top \
             --lane FAST_CORES=2 COVERAGE_CORES=2 MUTANT_CORES=2 model-test bench signoff-fast-tile signoff-fast-top \
-                   x8-signoff-fast-top coverage-tile mutants-tile
+                   x8-signoff-fast-top x8_1g-signoff-fast-tile coverage-tile mutants-tile
 
 # a step of the eight-tile derivative, in its own build folder: make x8-TARGET
 x8-%:
 	$(MAKE) --no-print-directory VARIANT=x8 $*
+
+# a step of the eight-tile build at the 1.0 GHz grade, in its own build folder: make x8_1g-TARGET
+x8_1g-%:
+	$(MAKE) --no-print-directory VARIANT=x8_1g $*
 
 test:
 	scripts/run_steps.sh $(CI_LANES)
@@ -110,3 +119,11 @@ signoff-top: final-top views-top
 .PHONY: signoff-x8
 signoff-x8:
 	STEPS_DIR=build/x8/steps scripts/run_steps.sh VARIANT=x8 $(SIGNOFF_STEPS)
+
+# The 1.0 GHz grade: the same steps on its build (build/x8_1g), then the floorplan checks that CI
+# runs and the scan enable tree of the final layouts, which the grade's clock tree and routing
+# stages bound again
+.PHONY: signoff-1g
+signoff-1g:
+	STEPS_DIR=build/x8_1g/steps scripts/run_steps.sh VARIANT=x8_1g $(SIGNOFF_STEPS) check-tile check-top \
+	    scan-enable-final scan-enable-final-bad

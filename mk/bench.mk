@@ -14,13 +14,13 @@ KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7
 .PHONY: bench bench-top bench-tile bench-top-x8 latency latency-rtl
 
 bench:
-	scripts/run_bench.sh top tile
+	scripts/run_bench.sh $(BENCH_TOP) $(BENCH_TILE)
 
 bench-top:
-	scripts/run_bench.sh top
+	scripts/run_bench.sh $(BENCH_TOP)
 
 bench-tile:
-	scripts/run_bench.sh tile
+	scripts/run_bench.sh $(BENCH_TILE)
 
 # the top's bench at eight tiles, as the derivative's design description builds it
 bench-top-x8:

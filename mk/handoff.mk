@@ -190,11 +190,11 @@ abstract-bad: $(TILE_HANDOFF)/$(TILE).lef $(TOP_HANDOFF)/$(TOP).lef $(TILE_VIEWS
 	grep -h '^FAIL' $(ABSTRACT_BAD)/rail.log $(ABSTRACT_BAD)/no_vss.log $(ABSTRACT_BAD)/no_m1_obs.log
 	@echo "abstract-bad: the three bad copies of the tile's abstract failed the supply pin check, as they must"
 
-# The comparison on a bad input: the tile's written func constraints with the core clock cut from
-# 1111 to 800 ps must fail at both corners.
+# The comparison on a bad input: the tile's written func constraints with the core clock cut to
+# 800 ps must fail at both corners.
 handoff-bad: $(TILE_HANDOFF)/$(TILE).func.sdc abstract-bad
 	@mkdir -p $(HANDOFF_BAD)/$(TILE)
-	sed -E 's/^(create_clock .*-period )1111(\.0*)? /\1800 /' $< > $(HANDOFF_BAD)/$(TILE)/$(TILE).func.sdc
+	sed -E 's/^(create_clock .*-period )$(TILE_CORE_PERIOD)(\.0*)? /\1800 /' $< > $(HANDOFF_BAD)/$(TILE)/$(TILE).func.sdc
 	grep -q '^create_clock .*-period 800 ' $(HANDOFF_BAD)/$(TILE)/$(TILE).func.sdc
 	rm -f $(HANDOFF_BAD)/timing/readback.txt*
 	! $(MAKE) --no-print-directory HANDOFF_SDC_DIR=$(HANDOFF_BAD) HANDOFF_TIMING=$(HANDOFF_BAD)/timing \

@@ -21,7 +21,7 @@ count_cells = $(PYTHON) scripts/count_cells.py --tile-def $(1) --tile-netlist $(
 # $(call memory_power,TILE_SIGNOFF,OUT)
 memory_power = $(PYTHON) scripts/memory_power.py --tile-signoff $(1) --top-signoff $(SIZES_TOP_SIGNOFF) \
     --tile-config signoff/$(TILE_SIGNOFF).toml --tile-name $(TILE) --tile-def $(SIZES_TILE_DEF) --top-def $(SIZES_TOP_DEF) \
-    --runs runs/runs.csv --tile-run $(SIZES_TILE_RUN) --top-run $(SIZES_TOP_RUN) --out $(2)
+    --runs runs/runs.csv --tile-run $(SIZES_TILE_RUN) --top-run $(SIZES_TOP_RUN) --out $(2)$(foreach memory,$(MEMORY_SPECIFIED_MW), --specified $(memory))
 
 .PHONY: sizes sizes-bad memory-power memory-power-bad
 

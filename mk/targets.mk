@@ -15,7 +15,7 @@ TARGETS_LEFS = $(call kit_lefs,$(KIT_VTS)) $(MEMORY_LEFS)
 # $(call targets_check,TILE_DEF,TOP_DEF,FLOORPLAN_LOG,TILE_REPORT,TOP_REPORT)
 targets_check = $(TARGETS_CHECK) check --tile-def $(1) --top-def $(2) --tile-lef $(TARGETS_TILE_LEF) --lef $(TARGETS_LEFS) \
     --floorplan-log $(3) --tile-report $(4) --top-report $(5) \
-    --tile-limits signoff/$(TILE).limits.toml --top-limits signoff/$(TOP_SIGNOFF).limits.toml \
+    --tile-limits $(TILE_LIMITS) --top-limits signoff/$(TOP_SIGNOFF).limits.toml \
     --tiles $(N_TILES) --tile-name $(TILE) --top-name $(TOP) --tile-signoff $(TILE_SIGNOFF) --top-signoff $(TOP_SIGNOFF)
 
 .PHONY: targets targets-layout targets-bad
@@ -25,7 +25,7 @@ targets-layout:
 	@mkdir -p $(TARGETS_DIR)
 	@set -o pipefail; $(TARGETS_CHECK) check --layout-only --tile-def $(TARGETS_TILE_DEF) --top-def $(TARGETS_TOP_DEF) \
 	    --tile-lef $(TARGETS_TILE_LEF) --lef $(TARGETS_LEFS) --floorplan-log $(TARGETS_FLOORPLAN_LOG) \
-	    --tile-limits signoff/$(TILE).limits.toml --top-limits signoff/$(TOP_SIGNOFF).limits.toml \
+	    --tile-limits $(TILE_LIMITS) --top-limits signoff/$(TOP_SIGNOFF).limits.toml \
 	    --tiles $(N_TILES) --tile-name $(TILE) --top-name $(TOP) | tee $(TARGETS_DIR)/targets_layout.txt
 
 targets:

@@ -1,6 +1,8 @@
 # Build variant. Without VARIANT the build is release 1.0: six tiles, under build/, signed off as
 # t1_tile and fergana_t1. VARIANT=x8 builds the eight-tile derivative under build/x8/, signed off
-# as t1_tile-x8 and fergana_t1_x8 with the same RTL; its settings are in flow/x8.mk.
+# as t1_tile-x8 and fergana_t1_x8 with the same RTL; its settings are in flow/x8.mk. VARIANT=x8_1g
+# builds the same eight-tile build at the 1.0 GHz grade under build/x8_1g/, signed off as t1_tile_1g
+# and fergana_t1_x8_1g; its settings are in flow/x8_1g.mk.
 
 VARIANT ?=
 ifeq ($(VARIANT),)
@@ -8,13 +10,31 @@ BUILD := build
 TILE_SIGNOFF := t1_tile
 TOP_SIGNOFF := fergana_t1
 TOP_DESIGN := designs/fergana_t1.json
+TILE_DESIGN := designs/t1_tile.json
+TILE_LIMITS := signoff/t1_tile.limits.toml
+BENCH_TOP := top
+BENCH_TILE := tile
 else ifeq ($(VARIANT),x8)
 BUILD := build/x8
 TILE_SIGNOFF := t1_tile-x8
 TOP_SIGNOFF := fergana_t1_x8
 TOP_DESIGN := designs/fergana_t1_x8.json
+TILE_DESIGN := designs/t1_tile.json
+TILE_LIMITS := signoff/t1_tile.limits.toml
+# make bench runs release 1.0's benches here too, and make bench-top-x8 the top's at eight tiles
+BENCH_TOP := top
+BENCH_TILE := tile
+else ifeq ($(VARIANT),x8_1g)
+BUILD := build/x8_1g
+TILE_SIGNOFF := t1_tile_1g
+TOP_SIGNOFF := fergana_t1_x8_1g
+TOP_DESIGN := designs/fergana_t1_x8_1g.json
+TILE_DESIGN := designs/t1_tile_1g.json
+TILE_LIMITS := signoff/t1_tile_1g.limits.toml
+BENCH_TOP := top_x8_1g
+BENCH_TILE := tile_1g
 else
-$(error VARIANT is empty (release 1.0) or x8, not $(VARIANT))
+$(error VARIANT is empty (release 1.0), x8 or x8_1g, not $(VARIANT))
 endif
 
 # The top's defines and tile count come from its design description, so that simulation,
@@ -25,3 +45,8 @@ N_TILES := $(shell python3 scripts/design_defines.py --tiles $(TOP_DESIGN))
 ifeq ($(N_TILES),)
 $(error no tile count from $(TOP_DESIGN))
 endif
+
+# Core clock periods in ps, for the checks that cut the clock in a copy of the constraints. They
+# are read only where a recipe uses them.
+TILE_CORE_PERIOD = $(or $(shell python3 scripts/design_defines.py --period core_clk $(TILE_DESIGN)),$(error no core_clk period from $(TILE_DESIGN)))
+TOP_CORE_PERIOD = $(or $(shell python3 scripts/design_defines.py --period core_clk $(TOP_DESIGN)),$(error no core_clk period from $(TOP_DESIGN)))

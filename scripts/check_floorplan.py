@@ -220,7 +220,7 @@ def check_scan_enable(design, report, fanout_limit):
     enables = {(name, "SE") for name, cell in design.cells.items() if re.match(r"^(SDFH|ICG)", cell["master"])}
     found, nets = reach(design, design.net_of.get(("PIN", "scan_en")), enables)
     widest = max((sum(1 for term in design.nets[net] if term in enables) for net in nets), default=0)
-    report.check(len(found) == len(enables) and widest <= fanout_limit,
+    report.check(bool(enables) and len(found) == len(enables) and widest <= fanout_limit,
                  f"scan_en reaches all {len(enables)} scan and gate enables ({len(found)}) through a tree whose nets drive at most {widest} (limit {fanout_limit})")
 
 
@@ -366,17 +366,25 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", nargs="+", default=[], help="NAME=VALUE words of the flow's settings")
+    parser.add_argument("--only", choices=("scan-enable",), help="one check alone, on a layout of any stage")
     args = parser.parse_args()
 
+    title = "SCAN ENABLE" if args.only else "FLOORPLAN"
     settings = dict(word.split("=", 1) for word in args.settings)
-    sizes, classes = read_lef(args.lef)
-    design = Design(args.def_file, sizes, classes)
+    try:
+        open(args.def_file).close()
+        sizes, classes = read_lef(args.lef)
+        design = Design(args.def_file, sizes, classes)
+    except OSError as error:
+        sys.exit(f"{title} FAIL: cannot read {error.filename} ({error.strerror})")
     report = Report()
-    if args.level == "tile":
+    if args.only:
+        check_scan_enable(design, report, int(settings.get("SCAN_ENABLE_FANOUT", "64")))
+    elif args.level == "tile":
         check_tile(design, settings, report)
     else:
         check_top(design, settings, report)
-    print(f"{'FLOORPLAN FAIL' if report.failures else 'FLOORPLAN PASS'}: {report.failures} failed, {args.def_file}")
+    print(f"{title} {'FAIL' if report.failures else 'PASS'}: {report.failures} failed, {args.def_file}")
     sys.exit(1 if report.failures else 0)
 
 

@@ -192,7 +192,15 @@ def main():
     parser.add_argument("--tile-run", required=True)
     parser.add_argument("--top-run", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--specified", action="append", default=[], metavar="CELL=MW",
+                        help="the specification's power of a memory where it differs from the 0.9 GHz figure")
     args = parser.parse_args()
+    for item in args.specified:
+        cell, _, value = item.partition("=")
+        try:
+            SPECIFIED_MW[cell] = float(value)
+        except ValueError:
+            parser.error(f"--specified {item}: not CELL=MW")
 
     faults = []
     try:

@@ -1,13 +1,12 @@
 #!/usr/bin/env bash
 # Builds the top and tile testbenches with Verilator as the sign-off command does and runs every listed run.
-# usage: scripts/run_bench.sh [top|tile]...
+# usage: scripts/run_bench.sh [top|top_x8|top_x8_1g|tile|tile_1g]...
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 levels=("$@")
 [ ${#levels[@]} -eq 0 ] && levels=(top tile)
 out=build/bench
-period=1.111
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 failed=0
 total_cpu=0
@@ -15,6 +14,11 @@ total_cpu=0
 # the design description's defines, as -DNAME=VALUE
 design_defines() {
     python3 -c 'import json, sys; d = json.load(open(sys.argv[1])).get("defines") or {}; print(" ".join("-D" + (f"{k}={v}" if isinstance(d, dict) else k) for k, v in (d.items() if isinstance(d, dict) else ((x, None) for x in d))))' "$1"
+}
+
+# the core clock's period in ns, as the design description gives it
+core_period() {
+    python3 -c 'import json, sys; print(*[c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"])' "$1"
 }
 
 design_files() {
@@ -44,9 +48,17 @@ for level in "${levels[@]}"; do
     case $level in
         top) design=designs/fergana_t1.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
         top_x8) design=designs/fergana_t1_x8.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
+        top_x8_1g) design=designs/fergana_t1_x8_1g.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
         tile) design=designs/t1_tile.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
+        tile_1g) design=designs/t1_tile_1g.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
         *) echo "unknown level $level"; exit 2 ;;
     esac
+    period=$(core_period "$design")
+    if ! [[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+        echo "$level: no single core_clk period_ns in $design"
+        failed=1
+        continue
+    fi
     folder=$out/$level
     mkdir -p "$folder"
 

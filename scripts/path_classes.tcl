@@ -1,0 +1,93 @@
+# Worst setup and hold slack of each path class of one level (DB, with placement estimates or,
+# given SPEF, extracted wires); a class that matches no path fails the run
+
+source flow/setup.tcl
+read_db $::env(DB)
+set design [[ord::get_db_block] getName]
+if {[info exists ::env(CLASS_SET)]} { set design $::env(CLASS_SET) }
+set ::clock_tree_built [expr {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)}]
+
+proc ports {patterns} { get_ports $patterns }
+proc cells {patterns} { get_cells $patterns }
+proc pins {patterns} { get_pins $patterns }
+
+# class name, mode, and the report_checks arguments that pick its paths
+if {$design eq "t1_tile"} {
+    set classes {
+        {MQ coder byte stage} func {-to [cells u_coder.u_mq.u_bytes.*]}
+        {bank-select read from the memories} func {-from [get_cells -filter "ref_name == fakeram_256x64"]}
+        {read register into the modeler} func {-from [cells u_coef_buffer.*] -to [cells u_coder.u_modeler.*]}
+        {modeler} func {-to [cells u_coder.u_modeler.*]}
+        {estimator} func {-to [cells u_estimator.*]}
+        {packer} func {-to [cells u_coder.u_packer.*]}
+        {inputs} func {-from [all_inputs -no_clocks]}
+        {outputs} func {-to [all_outputs]}
+        {scan inputs} shift {-from [ports {scan_in[*]}]}
+        {scan outputs} shift {-to [ports {scan_out[*]}]}
+        {scan enable} shift {-from [ports scan_en]}
+        {all} func {}
+    }
+} else {
+    set tiles [get_cells -filter "ref_name == t1_tile"]
+    set tile_inputs [expr {[llength $tiles] ? [get_pins -of_objects $tiles -filter "direction == input"] : {}}]
+    set tile_outputs [expr {[llength $tiles] ? [get_pins -of_objects $tiles -filter "direction == output"] : {}}]
+    set classes {
+        {coef_* inputs} func {-from [ports {coef_valid coef_desc coef_last coef_band[*] coef_data[*]}]}
+        {coef_ready} func {-to [ports coef_ready]}
+        {pkt_ready} func {-from [ports pkt_ready]}
+        {pkt_* outputs} func {-to [ports {pkt_valid pkt_first pkt_last pkt_bytes[*] pkt_data[*]}]}
+        {ring inputs} func {-from [ports {ring_in_valid ring_in_data[*] ring_out_ready}]}
+        {ring outputs} func {-to [ports {ring_in_ready ring_out_valid ring_out_data[*]}]}
+        {scan inputs} shift {-from [ports {scan_en scan_in[*]}]}
+        {scan outputs} shift {-to [ports {scan_out[*]}]}
+        {distributor fan-out} func {-from [cells u_distributor/*] -to [pins {*/ld_in_*}]}
+        {status chain} func {-from [pins {*/st_*}]}
+        {readback chain} func {-from [cells u_chain_master/*] -to [pins {*/rq_in_*}]}
+        {readback return} func {-from [pins {*/rs_out_*}]}
+        {allocator} func {-to [cells u_allocator/*]}
+        {header builder} func {-to [cells u_header_builder/*]}
+        {distributor} func {-to [cells u_distributor/*]}
+        {into the tiles} func {-to $tile_inputs}
+        {out of the tiles} func {-from $tile_outputs}
+        {all} func {}
+    }
+}
+
+set out [open $::env(OUT) w]
+set details [file rootname $::env(OUT)].paths
+close [open $details w]
+puts $out [format "%-36s %6s %9s %9s  %s" class mode setup hold "worst setup path"]
+set failed 0
+set loaded ""
+foreach {name mode selection} $classes {
+    if {$mode ne $loaded} {
+        load_mode $mode
+        if {[info exists ::env(SPEF)]} { read_spef $::env(SPEF) } else { estimate_parasitics -placement }
+        set loaded $mode
+    }
+    set slacks {}
+    set worst ""
+    foreach delay {max min} {
+        # A selection whose objects are missing counts as matching no path.
+        if {[catch {eval find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack $selection} paths]} {
+            set paths {}
+        }
+        if {![llength $paths]} {
+            lappend slacks none
+            continue
+        }
+        set path [lindex $paths 0]
+        lappend slacks [format %.1f [sta::time_sta_ui [$path slack]]]
+        if {$delay eq "max"} {
+            set worst "[get_full_name [[$path startpoint] instance]] -> [get_full_name [$path endpoint]]"
+            set file [open $details a]
+            puts $file "== $name ($mode)"
+            close $file
+            eval report_checks -path_delay max -fields {{cap slew fanout}} -digits 1 $selection >> $details
+        }
+    }
+    if {"none" in $slacks} { incr failed }
+    puts $out [format "%-36s %6s %9s %9s  %s" $name $mode {*}$slacks $worst]
+}
+close $out
+if {$failed} { error "path classes: $failed classes match no path" }
