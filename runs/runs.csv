@@ -32,3 +32,11 @@ top-x8-3,fergana_t1,final,configuration cells by consumer into both strips after
 top-x8-4,fergana_t1,final,configuration cells by consumer into the east strip only,99.4,0,10.3,none,0,105513,723469
 top-x8-5,fergana_t1,final,tile abstract with supply pins on M6 only,99.4,0,10.3,none,0,105513,723470
 top-x8-6,fergana_t1,final,placement bounds the scan enable tree: four buffers split two nets of 67 and 65 enables (top-x8-5 left them),77.2,0,10.2,none,0,105536,722829
+tile-1g-1,t1_tile,final,"1.0 GHz grade: release 1.1's tile at a core period of 1.000 ns, with the scan enable tree bounded again after the tree and routing repairs",58.0,0,8.6,none,0,7028,196410
+top-1g-1,fergana_t1,placement,"1.0 GHz grade on tile-1g-1 with release 1.1's top settings; scan hops between the strips and unit fences that pull buffers off the wires between strips",-331.4,-3812.0,10.1,not run,not run,104883,44427
+top-1g-2,fergana_t1,placement,"edge fences 29 um deep for the coefficient inputs with coef_ready and for the logic that pkt_ready reaches; the unit fences drew the header builder's swapped flops into it, over its room (GPL-0301)",not run,not run,not run,not run,not run,not run,not run
+top-1g-3,fergana_t1,placement,"edge fence on the east for the whole packet stage, top chains by strip groups, setup repair at placement before the fences are restored: repair buffers on wires between strips drawn back into the strips",-3139.3,-40315.9,10.0,not run,not run,104708,43160
+top-1g-4,fergana_t1,route,"buffer trees join a fence only as a whole, setup repair after the fences are restored: placed +78.1 ps; the unit fences drew the swapped flops of both edge units into the edge fences, which cut the east strip in two",not run,not run,not run,11% of the die over capacity,not run,105166,44891
+top-1g-5,fergana_t1,placement,"edge fences 6 um deep; the unit fences still drew the swapped flops into them (GPL-0301)",not run,not run,not run,not run,not run,not run,not run
+top-1g-6,fergana_t1,final,"edge fences hold only the port cones (placed +43.0 ps); hold padding of the shift-mode repair put eight buffers on coefficient inputs that need four",-11.0,-11.7,10.3,none,0,105191,713048
+top-1g-7,fergana_t1,final,"the shift-mode hold repair mends only ends that miss",20.6,0,6.6,none,0,105156,713791
