@@ -22,6 +22,7 @@ include mk/handoff.mk
 include mk/config_repair.mk
 include mk/channel_tracks.mk
 include mk/classes.mk
+include mk/pins.mk
 
 .PHONY: all test model-test vectors unit
 

@@ -11,8 +11,8 @@ TILE_SDC := constraints/t1_tile_1g.sdc
 TOP_SDC := constraints/fergana_t1_x8_1g.sdc
 
 # records of the grade's final layouts
-SIZES_TILE_RUN := tile-1g-1
-SIZES_TOP_RUN := top-1g-7
+SIZES_TILE_RUN := tile-1g-2
+SIZES_TOP_RUN := top-1g-8
 MEMORY_POWER_RECORD := runs/memory_power_1g.rst
 
 # The scan enable tree keeps its bound of 64 enables a net through the clock tree and routing
@@ -23,8 +23,10 @@ TILE_ROUTE_SETTINGS += SCAN_ENABLE_FANOUT=64
 TOP_CTS_SETTINGS += SCAN_ENABLE_FANOUT=64
 TOP_ROUTE_SETTINGS += SCAN_ENABLE_FANOUT=64
 
-# Top placement. The top's chains cross between the strips once each instead of in every band of
-# rows, since a crossing is timed in the mission mode too. The coefficient inputs with coef_ready,
+# Top placement. The chains are ordered by groups of flops that stand over 50 um apart in x. This
+# was meant to let them cross between the strips once each, but at stitching the flops along the
+# south margin leave no such gap, so each chain is one group swept in bands of rows across the die
+# and still crosses in most bands (52 times in the core chain). The coefficient inputs with coef_ready,
 # and the packet output stage with the logic that pkt_ready reaches, stand in fences opposite their
 # pins. The fences are 6 um deep, which leaves the rest of each strip open to its units: a fence
 # across the whole east strip cut the header builder in two and overflowed the strip's south end.

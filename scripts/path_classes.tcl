@@ -53,18 +53,18 @@ if {$design eq "t1_tile"} {
     }
 }
 
+# One mode a session: the port delays count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read, before the wires are loaded, as in the flow.
+set mode $::env(CLASS_MODE)
 set out [open $::env(OUT) w]
 set details [file rootname $::env(OUT)].paths
 close [open $details w]
 puts $out [format "%-36s %6s %9s %9s  %s" class mode setup hold "worst setup path"]
 set failed 0
-set loaded ""
-foreach {name mode selection} $classes {
-    if {$mode ne $loaded} {
-        load_mode $mode
-        if {[info exists ::env(SPEF)]} { read_spef $::env(SPEF) } else { estimate_parasitics -placement }
-        set loaded $mode
-    }
+load_mode $mode
+if {[info exists ::env(SPEF)]} { read_spef $::env(SPEF) } else { estimate_parasitics -placement }
+foreach {name class_mode selection} $classes {
+    if {$class_mode ne $mode} continue
     set slacks {}
     set worst ""
     foreach delay {max min} {
@@ -87,7 +87,7 @@ foreach {name mode selection} $classes {
         }
     }
     if {"none" in $slacks} { incr failed }
-    puts $out [format "%-36s %6s %9s %9s  %s" $name $mode {*}$slacks $worst]
+    puts $out [format "%-36s %6s %9s %9s  %s" $name $class_mode {*}$slacks $worst]
 }
 close $out
 if {$failed} { error "path classes: $failed classes match no path" }
