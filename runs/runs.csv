@@ -40,3 +40,6 @@ top-1g-4,fergana_t1,route,"buffer trees join a fence only as a whole, setup repa
 top-1g-5,fergana_t1,placement,"edge fences 6 um deep; the unit fences still drew the swapped flops into them (GPL-0301)",not run,not run,not run,not run,not run,not run,not run
 top-1g-6,fergana_t1,final,"edge fences hold only the port cones (placed +43.0 ps); hold padding of the shift-mode repair put eight buffers on coefficient inputs that need four",-11.0,-11.7,10.3,none,0,105191,713048
 top-1g-7,fergana_t1,final,"the shift-mode hold repair mends only ends that miss",20.6,0,6.6,none,0,105156,713791
+tile-1g-2,t1_tile,final,"release 1.1's outline kept (111.402 x 111.510 um at 53.7%); tile-1g-1 took 111.186 x 111.240 um from its own netlist's area, and the tops on it a die of 516.81 x 258.39 um",62.3,0,9.1,none,0,7035,198203
+top-1g-8,fergana_t1,final,"top-1g-7's settings on tile-1g-2: die 517.89 x 258.93 um as release 1.1 (placed +25.1 ps)",11.7,0,8.4,none,0,105602,720973
+top-1g-9,fergana_t1,placement,"release 1.1's top placement settings on tile-1g-2 at 1.000 ns, placed at four threads for the comparison of path classes (no edge fences, two-lane chains, no setup repair at placement)",-299.1,-5382.9,10.3,not run,not run,105307,44140

@@ -65,6 +65,39 @@ fergana_t1_x8,setup_slack_ns,0.080876
 fergana_t1_x8,synth_cells,30236
 fergana_t1_x8,timed_endpoints,39816
 fergana_t1_x8,wire_length_um,435437
+fergana_t1_x8_1g,bench_decisions_per_cycle,7.9493
+fergana_t1_x8_1g,bench_decisions_per_cycle_whole_run,7.2428
+fergana_t1_x8_1g,bench_entries_per_cycle,7.969
+fergana_t1_x8_1g,bench_mixed3_decisions_per_cycle,2.8902
+fergana_t1_x8_1g,bench_mixed3_decisions_per_tile_cycle,0.9634
+fergana_t1_x8_1g,bench_mixed3_tiles,3
+fergana_t1_x8_1g,bench_mixed3_window_cycles,40850
+fergana_t1_x8_1g,bench_mixed5_decisions_per_cycle,4.1799
+fergana_t1_x8_1g,bench_mixed5_decisions_per_tile_cycle,0.836
+fergana_t1_x8_1g,bench_mixed5_tiles,5
+fergana_t1_x8_1g,bench_mixed5_window_cycles,43440
+fergana_t1_x8_1g,bench_mixed6_decisions_per_cycle,7.2121
+fergana_t1_x8_1g,bench_mixed6_decisions_per_tile_cycle,0.9015
+fergana_t1_x8_1g,bench_mixed6_tiles,8
+fergana_t1_x8_1g,bench_mixed6_window_cycles,37772
+fergana_t1_x8_1g,bench_steady_from_ns,10770.2
+fergana_t1_x8_1g,bench_steady_to_ns,79907.2
+fergana_t1_x8_1g,bench_tiles,8
+fergana_t1_x8_1g,bench_window_cycles,69135
+fergana_t1_x8_1g,cell_area_um2,6067
+fergana_t1_x8_1g,core_area_um2,134089
+fergana_t1_x8_1g,decisions_per_tile_cycle,0.993663
+fergana_t1_x8_1g,die_area_um2,134097
+fergana_t1_x8_1g,excepted_endpoints,18684
+fergana_t1_x8_1g,exceptions,8
+fergana_t1_x8_1g,hold_slack_ns,0.006341
+fergana_t1_x8_1g,max_delays_ns,11
+fergana_t1_x8_1g,period_ns,1
+fergana_t1_x8_1g,power_mw,298.127
+fergana_t1_x8_1g,setup_slack_ns,0.013257
+fergana_t1_x8_1g,synth_cells,30770
+fergana_t1_x8_1g,timed_endpoints,39816
+fergana_t1_x8_1g,wire_length_um,484060
 t1_tile,bench_decisions_per_cycle,0.9952
 t1_tile,bench_tiles,1
 t1_tile,bench_window_cycles,83781
@@ -97,3 +130,19 @@ t1_tile-x8,setup_slack_ns,0.102132
 t1_tile-x8,synth_cells,27224
 t1_tile-x8,timed_endpoints,33165
 t1_tile-x8,wire_length_um,162217
+t1_tile_1g,bench_decisions_per_cycle,0.9952
+t1_tile_1g,bench_tiles,1
+t1_tile_1g,bench_window_cycles,83781
+t1_tile_1g,cell_area_um2,4689.47
+t1_tile_1g,core_area_um2,12422.4
+t1_tile_1g,decisions_per_tile_cycle,0.9952
+t1_tile_1g,die_area_um2,12422.4
+t1_tile_1g,excepted_endpoints,0
+t1_tile_1g,exceptions,1
+t1_tile_1g,hold_slack_ns,0.009053
+t1_tile_1g,period_ns,1
+t1_tile_1g,power_mw,35.7681
+t1_tile_1g,setup_slack_ns,0.069434
+t1_tile_1g,synth_cells,26673
+t1_tile_1g,timed_endpoints,33165
+t1_tile_1g,wire_length_um,163198
