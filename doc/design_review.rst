@@ -4,7 +4,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors,
 mode changes, and the area, pin, timing, clock and power budgets. A second review of the plan added cases 1 to 6, and the
-review of the eight-tile derivative cases D1 to D4. Each fault below was fixed in the plan or in the interface document
+review of the eight-tile derivative cases D1 to D4, and the review of the 1.0 GHz grade cases G1 to G3. Each fault below was fixed in the plan or in the interface document
 before the RTL was written, except where the table says why not.
 The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv``) or the script that covers the case.
 
@@ -151,3 +151,28 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
      - the workload at eight tiles was run before any layout: 0.9937 decisions per tile per cycle, so nothing was changed
      - top run ``workload`` of ``fergana_t1_x8`` against the goal of 0.973; mixed loads at eight tiles in run
        ``three_tiles`` (0.9027, 0.9775 and 0.8387)
+   * - G1
+     - the first plan of the grade put about 1% spare gates and a scan flop into both levels, with inputs tied and outputs
+       open; the spare flop would sit on no chain and be clocked by nothing, and the spares would enter the sizes
+     - serious
+     - the grade adds no spare cells; a metal-only change, if one is asked for, is the requirements' ECO on a frozen
+       database
+     - ``make VARIANT=x8_1g sizes`` on tile-1g-2 and top-1g-8 (every cell is synthesized logic, clock tree, repair,
+       hold, tap or tie, and the count stops on any other); ``scan-tile`` and ``scan-top`` shift every flop of both
+       final netlists, and ``check-tile`` and ``check-top`` find no flop off a chain
+   * - G2
+     - ``pkt_ready`` had +110.8 ps in top-17, which leaves about -0.2 ps at 1.000 ns, and the eight-tile top's port groups
+       had never been timed one by one
+     - serious
+     - every port group is timed at placement first, and the logic that ``pkt_ready`` reaches stands in a fence opposite
+       its pins, like the coefficient inputs
+     - ``make VARIANT=x8_1g path-classes`` (setup and hold by port group at placement and on the final levels at SS and
+       FF, west and east beside each other in ``runs/signoff_1g.rst``); the whole sign-off run of ``fergana_t1_x8_1g``
+   * - G3
+     - spreading the 64 coefficient pins over the west edge would lengthen the chip's wire by up to 100 um while the
+       722 ps stays, and break pin compatibility with release 1.1's abstract
+     - serious
+     - the pins keep release 1.1's bands, order and layers, the registers stand opposite them, and the worst input path
+       was read stage by stage before a lever was chosen
+     - ``make VARIANT=x8_1g pins-against-x8`` (every signal pin of both abstracts on release 1.1's edge, layer and place
+       in order) with ``pins-against-x8-bad``; the worst west input's stages before and after in ``runs/signoff_1g.rst``

@@ -2,13 +2,16 @@
 Chip integration
 ================
 
-``fergana_t1`` is delivered as a hard block in two builds of the same RTL. Release 1.0 has six coder tiles inside and
-was signed off as run top-17 with tile-9 in every tile position. ``make handoff`` writes its bundle to
+``fergana_t1`` is delivered as a hard block in three builds of the same RTL. Release 1.0 has six coder tiles inside
+and was signed off as run top-17 with tile-9 in every tile position. ``make handoff`` writes its bundle to
 ``build/handoff/``. Release 1.1 adds the eight-tile derivative, signed off as run top-x8-6 with tile-x8-1 in every tile
-position, whose bundle ``make VARIANT=x8 handoff`` writes to ``build/x8/handoff/``. Each bundle holds the block's views:
-GDS, LEF, Liberty at the SS, TT and FF corners, netlist, SPEF, DEF, one SDC for each mode and the scan chains. This
-document gives what the chip needs to place, power, clock, reset, constrain and test the block. The sections below
-describe release 1.0, and the section on the eight-tile derivative gives the figures in which the derivative differs.
+position, whose bundle ``make VARIANT=x8 handoff`` writes to ``build/x8/handoff/``. Release 1.2 adds the 1.0 GHz
+speed grade, the eight-tile build laid out again at a core period of 1.000 ns, as top-1g-8 with tile-1g-2 in
+every tile position, and ``make VARIANT=x8_1g handoff`` writes its bundle to ``build/x8_1g/handoff/``. Each bundle
+holds the block's views: GDS, LEF, Liberty at the SS, TT and FF corners, netlist, SPEF, DEF, one SDC for each mode and
+the scan chains. This document gives what the chip needs to place, power, clock, reset, constrain and test the block.
+The sections below describe release 1.0. The section on the eight-tile derivative gives the figures in which the
+derivative differs, and the section on the 1.0 GHz grade those in which the grade differs from the derivative.
 Formats and registers are in the interface document.
 
 Outline and orientation
@@ -547,6 +550,433 @@ tile-x8-1 and top-x8-6, which shifted every chain without error. The longest cha
 
 The estimates and unchecked items below hold for the derivative too. Its sign-off ran the DRC deck on 271 of the top's
 1,352 windows.
+
+1.0 GHz speed grade
+===================
+
+The 1.0 GHz speed grade, released as 1.2, is the eight-tile derivative laid out again with ``core_clk`` at
+1.000 ns in the functional mode. It is built by ``make VARIANT=x8_1g`` into ``build/x8_1g/`` with the settings of
+``flow/x8_1g.mk`` and signed off under the configurations ``t1_tile_1g`` and ``fergana_t1_x8_1g``. Its constraints,
+``constraints/t1_tile_1g.sdc`` and ``constraints/fergana_t1_x8_1g.sdc``, differ from the 0.9 GHz ones only in the
+functional period. The layouts of record are tile-1g-2 (``build/x8_1g/t1_tile/final/``) and top-1g-8
+(``build/x8_1g/fergana_t1/final/``). The RTL, outline, pins, corners, derates, clock uncertainties, shift and ring
+clocks, port budgets and the SLVT, IR-drop and area limits are release 1.1's, so the derivative's section applies to
+the grade except for the figures given here. The layout settings that close the top at the shorter period are
+described in the plan (plan, Speed grade at 1.0 GHz). Figures are from tile-1g-2 and top-1g-8 unless another run is
+named.
+
+Period and port budgets
+-----------------------
+
+The port budgets stay in absolute time, because the wires outside the block get no faster with the block's clock. The
+block therefore keeps less of the period behind its west and east pins. At 1.000 ns the west input has 245 ps left for
+its path from the pin to the first register, after the budget and the setup uncertainty, against 356 ps at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (top-17)
+     - release 1.1 (top-x8-6)
+     - 1.0 GHz grade (top-1g-8)
+   * - ``core_clk`` period, functional
+     - 1.111 ns
+     - 1.111 ns
+     - 1.000 ns
+   * - ``core_clk`` period, shift
+     - 10 ns
+     - 10 ns
+     - 10 ns
+   * - ``ring_clk`` period, both modes
+     - 10 ns
+     - 10 ns
+     - 10 ns
+   * - ``coef_*`` inputs and ``coef_ready``, functional
+     - 722 ps (65.0% of the period)
+     - 722 ps (65.0%)
+     - 722 ps (72.2%)
+   * - ``pkt_ready`` and ``pkt_*`` outputs, functional
+     - 500 ps (45.0%)
+     - 500 ps (45.0%)
+     - 500 ps (50.0%)
+   * - ring ports, both modes
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - scan ports, functional
+     - half the period (555.5 ps on ``core_clk``)
+     - half the period (555.5 ps on ``core_clk``)
+     - half the period (500 ps on ``core_clk``)
+   * - ``coef_*``, ``pkt_*`` and scan ports, shift
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - clock uncertainty, setup and hold
+     - 33 and 8 ps
+     - 33 and 8 ps
+     - 33 and 8 ps
+   * - minimum period of ``core_clk`` in the slow Liberty view
+     - 1,034 ps
+     - 981.2 ps
+     - 940.1 ps
+
+Slack by port group
+-------------------
+
+The slacks below are the worst path of each port group in a timing session on the final netlist of top-1g-8 with its
+extracted wires and the tile's Liberty views (``make VARIANT=x8_1g path-classes``). Setup is read at SS and hold at
+FF. Release 1.1's setup column comes from the same session on top-x8-6, whose hold by port group at FF was not
+measured. Release 1.0's columns are those of the Port budgets table above. The scan rows are timed in the shift mode,
+in which all scan ports have 5 ns, and release 1.0 has no figures for them in that mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - setup, SS, release 1.0 (top-17)
+     - setup, SS, release 1.1 (top-x8-6)
+     - setup, SS, grade (top-1g-8)
+     - hold, FF, release 1.0 (top-17)
+     - hold, FF, grade (top-1g-8)
+   * - ``coef_*`` inputs
+     - west
+     - +81.6 ps
+     - +75.5 ps
+     - +18.4 ps
+     - +32.2 ps
+     - +20.0 ps
+   * - ``coef_ready``
+     - west
+     - +125.3 ps
+     - +144.4 ps
+     - +62.3 ps
+     - +103.3 ps
+     - +35.7 ps
+   * - ``pkt_ready``
+     - east
+     - +110.8 ps
+     - +169.1 ps
+     - +92.0 ps
+     - +31.6 ps
+     - +14.6 ps
+   * - ``pkt_*`` outputs
+     - east
+     - +335.4 ps
+     - +324.1 ps
+     - +262.0 ps
+     - +43.8 ps
+     - +30.9 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
+     - south
+     - +3,839.6 ps
+     - +3,908.8 ps
+     - +3,497.8 ps
+     - +12.9 ps
+     - +10.6 ps
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - south
+     - +4,662.9 ps
+     - +4,714.8 ps
+     - +4,715.8 ps
+     - +73.2 ps
+     - +44.6 ps
+   * - ``scan_en``, ``scan_in``, shift
+     - south
+     - not measured
+     - +2,749.5 ps
+     - +2,207.8 ps
+     - not measured
+     - +10.6 ps
+   * - ``scan_out``, shift
+     - south
+     - not measured
+     - +4,594.8 ps
+     - +4,562.2 ps
+     - not measured
+     - +42.6 ps
+
+The coefficient inputs are the grade's tightest paths. Their worst, ``coef_data[21]`` into the distributor's skid
+register, is also the worst setup path of the whole top, and the sessions read it between +6.2 and +18.4 ps. It is
++18.4 ps in its class, +10.5 ps where the same session meets it again as the worst path of the distributor and of the
+top, +11.7 ps in the flow's final report and in the read-back of the bundle, and +6.2 ps in the flat session below.
+The data path (182.5 ps) and the capture clock (345.0 ps) are the same in all of them. Only the clock arrival that a
+session takes at the reference register of the input delay differs, from 375.4 to 387.6 ps. The top's sign-off run
+fergana_t1_x8_1g on top-1g-8 reads +13.3 ps of setup and +6.3 ps of hold over both modes and corners. The tile's worst
+path on tile-1g-2 is +62.3 ps of setup in the same kind of session and +69.4 ps in the sign-off run t1_tile_1g, which
+extracts the wires again, and its hold is +9.1 ps at FF in both.
+
+Clock insertion
+---------------
+
+``core_clk`` and ``ring_clk`` enter at x = 207.08 and 209.00 um, as in release 1.1. The insertion delays are read from
+the top's Liberty views of top-1g-8 in the same way as for the other builds, from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables for a rising edge with 20 ps of transition at the pin. Read that way, the views of
+top-x8-6 give the derivative's figures above to the last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` min / max (ps), release 1.0
+     - ``core_clk`` min / max (ps), release 1.1
+     - ``core_clk`` min / max (ps), grade
+     - ``ring_clk`` min / max (ps), release 1.0
+     - ``ring_clk`` min / max (ps), release 1.1
+     - ``ring_clk`` min / max (ps), grade
+   * - SS
+     - 340.6 / 381.9
+     - 353.1 / 391.4
+     - 327.5 / 371.8
+     - 94.5 / 104.7
+     - 138.4 / 149.7
+     - 159.6 / 169.2
+   * - TT
+     - 256.8 / 291.1
+     - 265.9 / 300.7
+     - 248.7 / 285.5
+     - 71.7 / 79.6
+     - 104.3 / 113.0
+     - 119.6 / 127.2
+   * - FF
+     - 207.8 / 243.1
+     - 215.3 / 250.0
+     - 201.3 / 236.2
+     - 58.2 / 65.4
+     - 83.9 / 92.2
+     - 96.5 / 103.0
+
+``core_clk`` arrives 20 to 26 ps earlier than in release 1.1 at SS. It loads the chip's tree with 2.88 to 3.34 fF,
+against 2.50 to 2.96 fF, and its pin drives a ``BUFx12f_ASAP7_75t_L`` as before. ``ring_clk`` arrives about 20 ps
+later than in release 1.1 at SS and loads the tree with 2.22 to 2.34 fF, against 1.23 to 1.46 fF. Its pin drives a
+``BUFx5_ASAP7_75t_L`` where release 1.1's drives a ``BUFx10_ASAP7_75t_L``.
+
+Flat timing and boundary arrivals
+---------------------------------
+
+``make VARIANT=x8_1g flat-timing`` times the final netlists of tile-1g-2 and top-1g-8 as one design, with the
+extracted wires of both levels. Release 1.1's columns are the same target on tile-x8-1 and top-x8-6. Release 1.0's
+flat session on tile-9 and top-17 read +76.9 ps of setup (functional, SS) and +9.3 ps of hold (FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, release 1.1
+     - setup, grade
+     - hold, release 1.1
+     - hold, grade
+   * - functional
+     - SS
+     - +80.0 ps
+     - +6.2 ps
+     - +21.4 ps
+     - +22.0 ps
+   * - functional
+     - FF
+     - +202.7 ps
+     - +121.8 ps
+     - +7.9 ps
+     - +8.4 ps
+   * - shift
+     - SS
+     - +2,750.2 ps
+     - +2,207.1 ps
+     - +21.4 ps
+     - +22.0 ps
+   * - shift
+     - FF
+     - +3,773.7 ps
+     - +3,486.6 ps
+     - +7.9 ps
+     - +8.4 ps
+
+The worst functional setup path is the coefficient input discussed above. The read-back of the grade's bundle
+(``build/x8_1g/handoff/timing/readback.txt``) agrees with the flow in both modes and at both corners and gives
++11.7 ps of setup (functional, SS) and +8.4 ps of hold (FF) for the top, against +77.2 and +10.2 ps in release 1.1.
+
+The flat sessions also report the arrival of ``core_clk`` at the clock pins of the top's 374 boundary registers and of
+the 1,808 port registers of the eight tiles. The table gives the minimum, mean and maximum of the late arrivals and the
+mean of the early (derated) arrivals. Release 1.0's arrivals were not recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - registers
+     - late min / mean / max (ps), release 1.1
+     - early mean (ps), release 1.1
+     - late min / mean / max (ps), grade
+     - early mean (ps), grade
+   * - SS
+     - top boundary registers
+     - 393.0 / 412.5 / 417.2
+     - 359.3
+     - 363.9 / 383.8 / 399.2
+     - 332.3
+   * - SS
+     - tile port registers
+     - 398.5 / 406.1 / 417.2
+     - 349.0
+     - 372.5 / 381.7 / 389.7
+     - 328.0
+   * - FF
+     - top boundary registers
+     - 234.2 / 248.3 / 258.5
+     - 217.7
+     - 225.1 / 237.8 / 251.0
+     - 207.4
+   * - FF
+     - tile port registers
+     - 238.4 / 245.7 / 252.3
+     - 213.1
+     - 227.6 / 234.6 / 241.1
+     - 203.2
+
+The mean arrivals at the two groups lie 2.1 ps apart at SS, against 6.4 ps in release 1.1. On the paths between the
+top and the tiles the worst setup at SS is +373.2 ps, into ``rs_in`` of ``g_tile[0]``, against +568.0 ps at the same
+port in release 1.1. The worst hold at FF is +20.9 ps, from ``rs_out`` of ``g_tile[3]``, against +37.7 ps at the same
+port.
+
+SLVT share
+----------
+
+SLVT cells may make up at most 28% of the chip's cells, counted as the top's own cells and the tile's cells once for
+every tile. The counts are from the final DEFs. Release 1.0's shares are not given here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.1
+     - 1.0 GHz grade
+   * - tile (tile-x8-1, tile-1g-2)
+     - 103 of 30,199 cells (0.34%)
+     - 154 of 29,834 cells (0.52%)
+   * - top (top-x8-6, top-1g-8)
+     - 1,888 of 42,860 cells (4.41%)
+     - 2,311 of 44,079 cells (5.24%)
+   * - chip, eight tiles and the top
+     - 2,712 of 284,452 cells (0.95%)
+     - 3,543 of 282,751 cells (1.25%)
+
+At the top the SLVT cells sit in these units (``scripts/slvt_units.py``). The share is that of the unit's cells, and
+the clock tree has none in either build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 (top-x8-6)
+     - 1.0 GHz grade (top-1g-8)
+   * - ``u_distributor``
+     - 321 (4.40%)
+     - 528 (7.18%)
+   * - ``u_config``
+     - 197 (4.64%)
+     - 483 (9.47%)
+   * - repair buffers added by the layout
+     - 197 (4.51%)
+     - 386 (7.46%)
+   * - ``u_status``
+     - 646 (20.47%)
+     - 365 (10.70%)
+   * - ``u_ring_node``
+     - 247 (4.12%)
+     - 250 (4.30%)
+   * - ``u_header_builder``
+     - 121 (1.15%)
+     - 159 (1.50%)
+   * - ``u_allocator``
+     - 73 (1.79%)
+     - 59 (1.46%)
+   * - ``u_chain_master``
+     - 52 (5.57%)
+     - 52 (5.71%)
+   * - port buffers, hold buffers, reset synchronizers and other logic
+     - 34
+     - 29
+
+Pins and abstracts
+------------------
+
+The grade keeps release 1.1's tile outline of 111.402 x 111.510 um and its die of 517.89 x 258.93 um, and with them
+the pins. ``scripts/compare_pins.py`` checks that every signal pin of an abstract lies on the edge, on the layer and at
+the place in order of the reference abstract, and reports the largest shift along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - abstract
+     - reference
+     - signal pins
+     - result
+   * - tile
+     - ``build/x8_1g/t1_tile/views/t1_tile.lef``
+     - ``build/x8/t1_tile/views/t1_tile.lef``
+     - 359
+     - all in place, largest shift 0.000 um
+   * - top
+     - ``build/x8_1g/fergana_t1/views/fergana_t1.lef``
+     - ``build/x8/fergana_t1/views/fergana_t1.lef``
+     - 282
+     - all in place, largest shift 0.000 um
+
+Both abstracts are in fact byte for byte release 1.1's, and so are the LEF views of the two bundles. The pin table of
+the derivative's section, its M9 supply straps and its bump array for the IR analysis
+(``signoff/fergana_t1_x8_1g.bumps.toml`` is the same file as ``signoff/fergana_t1_x8.bumps.toml``) therefore hold for
+the grade.
+
+Power and IR drop
+-----------------
+
+The tile draws 35.77 mW at the typical corner on the workload (tile-1g-2, sign-off run t1_tile_1g, an estimate),
+against 32.3 mW in tile-x8-1. Most of the rise comes from the memories, whose power estimates grow with the clock
+(``doc/rebank.rst``). The same run reads a static drop of 0.912% (6.38 mV) on VDD and 0.911% (6.38 mV) on VSS, both at
+the record memory ``u_pool.g_macro[0]``, within the tile's 1.0% and against 0.822% and 0.821% in tile-x8-1.
+
+The block draws 298.1 mW at the typical corner on the workload (top-1g-8, sign-off run fergana_t1_x8_1g, an estimate),
+against 269.2 mW in top-x8-6. The eight tiles count 35.77 mW each, 286.1 mW in all, so the top's own logic draws about
+12.0 mW. That is about 426 mA a rail, or 15 to 16 mA a bump on the release 1.1 bump array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile (tile-1g-2)
+     - top (top-1g-8)
+     - together
+     - left of the 3%
+     - together in release 1.1
+   * - VDD
+     - 0.912% (6.38 mV)
+     - 1.809% (12.67 mV)
+     - 2.721%
+     - 0.279% (2.0 mV at 0.7 V)
+     - 2.243%
+   * - VSS
+     - 0.911% (6.38 mV)
+     - 1.730% (12.11 mV)
+     - 2.641%
+     - 0.359% (2.5 mV)
+     - 2.304%
+
+The top's worst point on VDD lies in the east strip at (490.3, 169.8) um, at a register of the chain master east of the
+last bump column, and on VSS in the west strip at (7.2, 57.8) um, at a ``core_clk`` tree buffer west of the first bump
+column. Both are outside the bump array's columns, as in release 1.1, and the grade leaves the chip 0.28% of the 3% on
+VDD. ``make VARIANT=x8_1g targets`` checks the split.
+
+Reset and scan
+--------------
+
+``coef_ready`` rises 39 core cycles after the release of ``core_rst_n``, as in releases 1.0 and 1.1 (``make
+VARIANT=x8_1g reset-x-top`` on the final netlists of tile-1g-2 and top-1g-8). The chains are release 1.1's. ``make
+VARIANT=x8_1g scan-tile scan-top`` shifted all 18 chains of the final netlists without error, with 3,221 flops in
+each tile chain, 6,317 in chain 16 and 1,083 in chain 17.
+
+The estimates and unchecked items below hold for the grade too.
 
 Estimates and unchecked items
 =============================

@@ -573,3 +573,98 @@ carry the unit's name):
      - 30,236
      - 43,026
      - 42,860
+
+Speed grade at 1.0 GHz
+======================
+
+The 1.0 GHz grade is the eight-tile build with ``core_clk`` at 1.000 ns in ``func`` (``make VARIANT=x8_1g``, settings
+in ``flow/x8_1g.mk``, sign-off configurations ``t1_tile_1g`` and ``fergana_t1_x8_1g``). The RTL, the tile outline,
+the die, the pins, the memory band, the grid and every other limit are release 1.1's, and the port budgets stay in
+absolute time (722 ps west, 500 ps east, 5 ns on the ring), because the wires outside the block do not get faster.
+Only the constraint files differ from the 0.9 GHz ones, in their period. The bench's figures are in cycles, so the
+workload gives 0.9937 decisions per tile per cycle and the mixed-size load 7.2121 decisions a cycle at eight tiles,
+which is 7.2 G decisions/s at 1.0 GHz. Every figure below is from tile-1g-2 and top-1g-8 unless another run is named.
+
+Each lever of the grade is a setting that only ``flow/x8_1g.mk`` gives, so releases 1.0 and 1.1 take the same code
+paths as before and rebuild bit for bit.
+
+Budget
+------
+
+Release 1.1's tile had 102 ps of setup slack at 1.111 ns, so about -9 ps was expected at 1.000 ns. Synthesis at the new
+period gave a netlist of the same area within 0.6%, and the tile placed at +66.8 ps and signed off at +69.4 ps without
+any lever. The tile's synthesized cells need only 53.7% of release 1.1's outline, which the grade keeps
+(``TILE_OUTLINE``); its first run, tile-1g-1, took an outline of 111.19 x 111.24 um from its own area and would have
+moved every pin.
+
+At the top the margins that matter sit on the edges. The west input has 1000 - 722 - 33 = 245 ps for the pin-to-register
+path, less the register's setup and the clock skew between the input's reference register and the skid register. In
+top-x8-6 at 1.111 ns that path is an input buffer and nine hold buffers, 214 ps at SS. In the grade the skid registers
+are clocked 30 ps before the input's reference register at SS and 42 ps after it at FF (top-1g-8), so hold at FF needs
+delay on the path that setup at SS then pays for, and each stage's hold repair padded it further. The west edge is
+bound by hold at FF, not by distance. Release 1.1's placement settings on the grade's tile (top-1g-9, a placement for
+this comparison) placed the west inputs at +94.2 ps before the tree, and failed elsewhere: die-crossing scan hops in the
+mission mode (-299.1 ps into the distributor) and the allocator (-94.7 ps), whose repair buffers the unit fences had
+pulled back into the strips.
+
+Placement levers
+----------------
+
+The top's placement takes five levers, in this order:
+
+* Edge fences (``EDGE_FENCES``). The cells between each port group and its first registers, registers included, stand
+  in a fence 6 um deep in the strip opposite the group's pins and 10 um beyond the pin band. The west fence holds the
+  coefficient inputs with ``coef_ready`` (71 cells), the east fence the packet stage with the logic that ``pkt_ready``
+  reaches (379 cells). A fence across a whole strip cut the header builder in two and overflowed the east strip at its
+  south end (top-1g-4), so the fences stay shallow.
+* Chains by groups of flops (``SCAN_GROUP_GAP`` = 50 um). Release 1.1's chains climb one half of the die's flops and
+  come back down the other, sweeping each band of rows, so a chain crosses between the strips in most bands, and each
+  crossing is a mission-mode path into an SI pin (-299 ps before repair). The setting was meant to sweep each strip as
+  a group of its own. At stitching, however, the flops along the south margin leave no gap of 50 um between the strips,
+  so each chain is one group swept in bands across the whole die, and the core chain still crosses 52 times (47 with
+  release 1.1's order). The placement's setup repair buffers these hops, and the lever is listed as open in
+  ``runs/signoff_1g.rst``.
+* Buffer trees join a unit fence only as a whole (``REFENCE_BUFFER_TREES``). One buffer at a time, a chain of repair
+  buffers between two strips was drawn into the strip at its end, which left the long wire unbuffered (top-1g-3,
+  -3,139 ps).
+* The unit fences leave the edge fences alone, so that the units' swapped flops return to their strips and not to the
+  edge fence of their unit (top-1g-2 and top-1g-5 overflowed the edge fence).
+* Setup repair at placement (``PLACE_SETUP_MARGIN`` = 0), after the fences are restored, so that the placed timing shows
+  what sizing and buffering leave.
+
+Top-1g-8 placed at +25.1 ps with no overflow, and the coefficient inputs at +177.9 ps against +94.2 ps with release
+1.1's settings. The worst path by class at placement and on the final levels is in ``runs/signoff_1g.rst``
+(``make VARIANT=x8_1g path-classes``).
+
+Hold in the shift mode
+----------------------
+
+The stages repair hold with ``scan_en`` free, in the shift mode, whose setup is met many times over at 10 ns, so that
+repair cannot see the mission mode's setup. It also pads ends that meet hold narrowly. On top-1g-6 it put eight buffers
+on coefficient inputs that needed four, and the west inputs missed setup by 11 ps. The grade's top mends only the ends
+that miss in the shift mode (``HOLD_MISSED_ONLY``), and the mission-mode rounds, which see setup, keep their padding.
+The top's hold buffers fell from 1,289 in top-x8-6 to 757.
+
+Threshold, size and IR drop
+---------------------------
+
+SLVT went only where the repair needed it: 154 of 29,834 cells in the tile (0.52%), 2,311 of 44,079 at the top (5.24%),
+3,543 of 282,751 over the chip (1.25%, limit 28%). At the top it sits on the status and configuration crossings, which
+the ring's bound holds to one core period, and on the distributor, and not on the tiles' boundary.
+
+The tile's drop was 0.82% of its 1.0% in release 1.1. With the memories' power at 3.34 and 1.12 mW it came to 0.912%
+(6.38 mV) in the tile's whole run, as the budget expected, so the tile keeps release 1.1's mesh (M5 straps at 2.7 um).
+The sign-off's drop check reads routed nets only, so the drop was measured on the first routed tile and not at
+placement.
+
+Scan enable tree
+----------------
+
+The grade holds the bound of 64 enables a net through the clock tree and routing stages (``SCAN_ENABLE_FANOUT`` in
+their settings). Each stage splits again any net that its repairs left over the bound, after those repairs: the top's
+tree stage found two nets of 96 and 95 enables and split them behind four buffers. ``make scan-enable-final`` checks the
+final layouts of both levels (64 in the tile, 64 at the top), and ``make scan-enable-final-bad`` shows it failing on a
+copy of the tile in which every enable hangs on one net. The released layouts keep the trees they have.
+
+The grade adds no spare cells. Every cell of its final layouts is synthesized logic, clock tree, repair, hold, tap or
+tie (``make VARIANT=x8_1g sizes``), and the scan runs cover every flop of both final netlists.

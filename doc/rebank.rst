@@ -24,7 +24,9 @@ Sizes are those of the LEF views in the released set. The counts are from ``make
 which found three ``fakeram_256x64`` and two ``fakeram7_64x28`` in the tile, six tiles at the top and no memory outside
 them. The specification planned eight tiles and 40 memories, and six tiles were chosen (plan, Sizing), so release 1.0
 holds 30. The eight-tile derivative holds the 40 of the plan: ``make VARIANT=x8 targets-layout`` on tile-x8-1 and
-top-x8-6 found the same five memories in the tile, eight tiles at the top and none outside them.
+top-x8-6 found the same five memories in the tile, eight tiles at the top and none outside them. The 1.0 GHz grade
+keeps the shapes and the 40 memories of the derivative. The final DEFs of tile-1g-2 and top-1g-8 hold three
+``fakeram_256x64`` and two ``fakeram7_64x28`` in the tile, eight tiles at the top and no memory outside them.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ top-x8-6 found the same five memories in the tile, eight tiles at the top and no
      - area (um2)
      - per tile
      - at six tiles (release 1.0)
-     - at eight tiles (derivative)
+     - at eight tiles (derivative and 1.0 GHz grade)
    * - coefficient banks
      - ``fakeram_256x64``
      - 16.72 x 42.00
@@ -105,6 +107,35 @@ every tile counts with the power of its own run. In the eight-tile derivative th
 fergana_t1_x8), 71% of the top against 70% in release 1.0. The Liberty internal power is almost all clock, so it does
 not fall when a bank is idle.
 
+The 1.0 GHz grade scales the added estimates with the clock. The specification's 3.0 and 1.0 mW at 0.9 GHz, times
+1.111 and rounded up, become 3.34 mW for each ``fakeram_256x64`` and 1.12 mW for each ``fakeram7_64x28`` (the
+``macro_mw`` limits of ``signoff/t1_tile_1g.limits.toml``). The added estimates then come to 12.26 mW a tile, against
+11.0 mW, and to 98.08 mW over the 40 memories of eight tiles, against 88.0 mW. The Liberty power rises with the clock
+as well. The figures below are from the power check of the sign-off run t1_tile_1g on tile-1g-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shape, at 1.0 GHz
+     - Liberty internal (mW)
+     - Liberty leakage (mW)
+     - added estimate (mW)
+     - counted per instance (mW)
+   * - ``fakeram_256x64``
+     - 2.69
+     - 0.13
+     - 3.34
+     - 6.16
+   * - ``fakeram7_64x28``
+     - 2.69
+     - 0.13
+     - 1.12
+     - 3.94
+
+In that run the memories make up 26.36 mW of the tile's 35.77 mW, against 23.8 mW of 32.3 mW in tile-x8-1, and
+210.9 mW of the top's 298.1 mW (top-1g-8, sign-off run fergana_t1_x8_1g), against 190.1 mW of 269.2 mW. The record is
+``runs/memory_power_1g.rst`` (``make VARIANT=x8_1g memory-power``).
+
 Read latency
 ============
 
@@ -131,6 +162,10 @@ the bank select in front of the data register, in the same cycle as the macro, s
      - address register, macro, bank select, data register
      - 2 cycles on all 2,032 reads
      - ``make VARIANT=x8 latency-final`` on the final netlist of tile-x8-1
+   * - two ``fakeram_256x64``, 1.0 GHz grade
+     - address register, macro, bank select, data register
+     - 2 cycles on all 2,032 reads
+     - ``make VARIANT=x8_1g latency-final`` on the final netlist of tile-1g-2
 
 The select and the wires from both banks share one cycle, so the banks face each other across a 14 um channel that
 holds the select and the data register, next to the modeler. A timing session on the final netlist and SPEF of tile-9,
@@ -164,6 +199,13 @@ The read path is therefore far from critical in both tiles. The same session rea
 whole tile, against +86.0 ps in the sign-off run of tile-9, which extracts the wires again. On tile-x8-1 it read
 +92.9 ps, the flow's own figure in the read-back of the derivative's bundle, against +102.1 ps in the sign-off run
 t1_tile-x8.
+
+For the 1.0 GHz grade we read the path-class session on the final netlist and SPEF of tile-1g-2 (``make VARIANT=x8_1g
+path-classes``), which times every path that starts at a ``fakeram_256x64`` and thus takes the output ring's memory
+along with the banks. Its worst setup path at the slow corner runs from ``g_bank[0]`` to ``u_coef_buffer.rd_data[31]``
+through the macro (239.8 ps with its 10% derate) and two gates of 45.7 and 27.5 ps, and has +621.1 ps at 1.000 ns.
+Hold from these memories is +167.7 ps at the fast corner. The same session reads +62.3 ps for the worst path of the
+whole tile, against +69.4 ps in the sign-off run t1_tile_1g.
 
 Ping-pong access
 ================
@@ -225,7 +267,9 @@ IR drop
   The banks do not set the tile's drop. In the IR check of tile-9 they stand 1.26 and 1.36 mV down on VDD, while the
   record memory ``u_pool.g_macro[0]`` sets the worst drop of 5.61 mV (0.80%). In the derivative the second bank adds
   44.4 mW over eight tiles. In the IR check of t1_tile-x8 (tile-x8-1) the banks stand 1.29 and 1.28 mV down on VDD, and
-  ``u_pool.g_macro[0]`` again sets the worst drop, 5.75 mV (0.82%).
+  ``u_pool.g_macro[0]`` again sets the worst drop, 5.75 mV (0.82%). In the 1.0 GHz grade each bank counts 6.16 mW. In
+  the IR check of t1_tile_1g (tile-1g-2) the banks stand 1.43 and 1.42 mV down on VDD, and ``u_pool.g_macro[0]`` sets
+  the worst drop, 6.38 mV (0.912%).
 
 Figures that rest on the typical-only memory views or on the power estimates are estimates: the bank read slacks
 above, the memory paths in the tile's timing and in its Liberty views, the power of the tile and the top, and both IR

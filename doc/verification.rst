@@ -106,6 +106,13 @@ The run record Throughput on mixed-size loads gives the cause of the idle cycles
 tile-components have about 15 times the share of partial blocks of a 3840 x 2160 4:2:2 frame (68% of the blocks of
 ``top_mixed6`` against 4.4%).
 
+The 1.0 GHz grade runs the same benches with the period of its design descriptions (``make VARIANT=x8_1g bench``, run
+levels ``top_x8_1g`` and ``tile_1g`` of ``scripts/run_bench.sh``). The figures are in core cycles, so they match the
+0.9 GHz build's within the few cycles that the ring clock's other phase moves the reads: the workload gives 0.9937
+decisions per tile per cycle, the tile's workload 0.9952, and ``top_mixed6`` on all eight tiles 7.2121 decisions a cycle
+(0.9015 a tile), against the grade's goal of 7.0 (``bench_mixed6_decisions_per_cycle``). ``top_mixed3`` gives 2.8902 and
+``top_mixed5`` 4.1799 decisions a cycle. The testbench is the locked one of the 0.9 GHz builds, unchanged.
+
 Runs
 ----
 

@@ -21,6 +21,58 @@ and `fergana_t1_x8`. Its routed top (run `top-x8-6`, `runs/fergana_t1_x8_final.p
 (run `tile-x8-1`, `runs/t1_tile-x8_final.png`), and labelled pictures are `runs/t1_tile-x8_floorplan.png` and
 `runs/fergana_t1_x8_floorplan.png`.
 
+Release 1.2 adds the 1.0 GHz grade of the eight-tile build: the same RTL, outlines, pins and limits with `core_clk` at
+1.000 ns, for 8.0 G decisions/s at the peak and 7.2 G/s on the mixed-size load. It is built by `make VARIANT=x8_1g ...`
+under `build/x8_1g/` and signed off as `t1_tile_1g` and `fergana_t1_x8_1g`. Its routed top (run `top-1g-8`,
+`runs/fergana_t1_x8_1g_final.png`) and tile (run `tile-1g-2`, `runs/t1_tile_1g_final.png`) look like release 1.1's.
+
+## Release 1.2
+
+Release 1.2 holds three builds. Releases 1.0 and 1.1 are unchanged: their netlists, final DEFs and GDS files rebuild bit
+for bit from this release's code, so their figures and sign-off stand. The 1.0 GHz grade is new (plan, Speed grade at
+1.0 GHz; runs/signoff_1g.rst).
+
+| | release 1.0 | release 1.1, eight tiles | release 1.2, 1.0 GHz grade |
+| --- | --- | --- | --- |
+| layouts | `tile-9`, `top-17` | `tile-x8-1`, `top-x8-6` | `tile-1g-2`, `top-1g-8` |
+| period of `core_clk` | 1.111 ns | 1.111 ns | 1.000 ns |
+| sign-off | `make signoff` | `make signoff-x8` | `make signoff-1g` (`signoff/t1_tile_1g.toml`, `signoff/fergana_t1_x8_1g.toml`), with the floorplan and scan enable checks |
+| hand-off | `make handoff`, `build/handoff/` | `make VARIANT=x8 handoff`, `build/x8/handoff/` | `make VARIANT=x8_1g handoff`, `build/x8_1g/handoff/` |
+| figures from | commit `ced7455` (runs/release_1_0.rst), rebuilt at `080512a` | commit `15480cb` (runs/release_1_1.rst) | commit `b2dbdb0` (runs/signoff_1g.rst, runs/release_1_2.rst) |
+
+Closed for the grade:
+- both levels signed off (SIGNOFF PASS): the tile with +69.4 ps setup and +9.1 ps hold, the top with +13.3 ps setup,
+  +6.3 ps hold and 298.1 mW, the check of levels on `t1_tile_1g` and the three goals among its 29 checks;
+- flat timing across the hierarchy (+6.2 ps setup at SS, +8.4 ps hold at FF), scan shift with flop order on all 18
+  top chains and the tile's two, the four-state run and the read latency (2 cycles) on the grade's final netlists;
+- every port group timed at placement and on the final levels, west and east beside each other (runs/signoff_1g.rst,
+  review case G2); the coefficient inputs with `coef_ready` and the logic that `pkt_ready` reaches stand in fences
+  opposite their pins, whose bands, order and layers are release 1.1's (`make VARIANT=x8_1g pins-against-x8`, case G3);
+- the shift-mode hold repair mends only the ends that miss, which took the top from 1,426 to 757 hold buffers on the
+  same placement and the west inputs from -19.5 to +11.7 ps;
+- SLVT at 1.25% over the chip (tile 0.52%, top 5.24%), by unit in runs/signoff_1g.rst;
+- IR drop with the memories at 3.34 and 1.12 mW: tile 0.912% of its 1.0% on release 1.1's mesh, top 1.809% of its
+  2.0%, 2.721% together on VDD (2.641% on VSS);
+- the scan enable tree bounded at 64 enables a net on the final layouts of both levels (`make scan-enable-final`);
+- no spare cells (case G1); workload 0.9937 decisions per tile per cycle and the mixed-size load 7.2121 decisions a
+  cycle over eight tiles (goal 7.0).
+
+Open for the grade:
+- The west inputs keep the least setup slack of the top, +6.2 ps flat to +18.4 ps by the timing session, because hold at
+  FF needs seven buffers on each while the skid registers are clocked 30 ps early at SS and 42 ps late at FF against the
+  port delays' reference register.
+- The chain-order setting (`SCAN_GROUP_GAP`) did not do what it was meant to: the top's core chain still crosses between
+  the strips 52 times, and the placement's repair buffers the hops (runs/signoff_1g.rst, Open).
+- Size: 8 x 32,000 + 49,428 = 305,428 placed instances (`make VARIANT=x8_1g sizes`), 46.8% over the requirements'
+  208,000, as release 1.1 (design review D1).
+- As in release 1.1: typical-only memory views and estimated memory power, zero-delay scan checks, the power-up-only
+  four-state run, and mutant survivors of the kinds in `doc/verification.rst`.
+
+Open in releases 1.0 and 1.1, unchanged: their lists below. The review finding that the placement's bound on the scan
+enable tree was checked on the placed database only is answered for the grade, whose tree and routing stages bound it
+again and whose final layouts are checked; the released layouts keep their trees (widest nets 126 in `tile-9`, 82 in
+`tile-x8-1`, 41 in `top-17` and 64 in `top-x8-6`).
+
 ## Release 1.1
 
 Release 1.1 holds two builds. Release 1.0 (six tiles) is unchanged: its RTL default, configurations and layouts are
@@ -176,6 +228,40 @@ sign-off runs on them (runs/signoff_x8.rst); the limits are those of `signoff/t1
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
 | coverage | 90% of lines and branches | top 98.2% and 97.2% | top sign-off run |
 
+### The 1.0 GHz grade
+
+The same conditions as above, with `core_clk` at 1.000 ns. Figures are from the grade's layouts `tile-1g-2` and
+`top-1g-8` and the whole sign-off runs on them (runs/signoff_1g.rst); the limits are those of
+`signoff/t1_tile_1g.limits.toml` and `signoff/fergana_t1_x8_1g.limits.toml`.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/t1_tile_1g.toml --record` on `tile-1g-2`, `--release` in the release run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the check of levels on `t1_tile_1g` and three goals among them | `signoff run signoff/fergana_t1_x8_1g.toml --record` on `top-1g-8`, `--release` in the release run |
+| period | 1.000 ns, port budgets in absolute time | 722 ps west, 500 ps east, 5 ns south | `constraints/*_1g.sdc` |
+| die area | tile 12,500 um2, top 138,000 um2 at most | tile 12,422 um2, top 134,097 um2, outlines and pins of release 1.1 | sign-off runs (goals), `make VARIANT=x8_1g pins-against-x8` |
+| throughput | 0.973 decisions per tile per cycle; 7.0 a cycle on the mixed-size load | 0.9937 (7.9493 a cycle); 7.2121 a cycle over 8 tiles | top bench runs `workload` and `three_tiles` at 1.000 ns |
+| tile timing | setup and hold met in both modes at every corner | +69.4 ps setup, +9.1 ps hold | tile sign-off run |
+| top timing | setup and hold met in both modes at every corner | +13.3 ps setup, +6.3 ps hold, tiles by their timing views | top sign-off run |
+| port groups | timed one by one | west inputs +18.4 ps, `coef_ready` +62.3 ps, `pkt_ready` +92.0 ps, `pkt_*` +262.0 ps setup at SS; hold at FF +14.6 ps or more | `make VARIANT=x8_1g path-classes` (runs/signoff_1g.rst) |
+| flat timing | the whole hierarchy, both modes, slow and fast corners | +6.2 ps setup (func, SS), +8.4 ps hold (FF) | `make VARIANT=x8_1g flat-timing` |
+| clock at the tile boundary | balanced, or a stated budget | tile port registers 2.1 ps before the top's at SS and 3.2 ps before at FF | `make VARIANT=x8_1g flat-timing` |
+| size | listed, against the requirements' 208,000 | 8 x 32,000 + 49,428 = 305,428 instances, 46.8% over (design review D1) | `make VARIANT=x8_1g sizes` |
+| tile size, top size | 48,000 and 32,000 cells at most | 26,673 and 30,770 cells at synthesis | sign-off runs |
+| die | about 2:1, channels of 12 um at most | 2.000, channels of 9.99 and 11.88 um | `make VARIANT=x8_1g targets` |
+| SLVT share | 28% at most | 1.25% over the chip (tile 0.52%, top 5.24%) | `make VARIANT=x8_1g targets` |
+| tile utilization | 54% at start | 53.72% at the floorplan, 56.63% routed | `make VARIANT=x8_1g targets` |
+| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.912%, top 1.809%, 2.721% together on VDD (2.641% on VSS) | sign-off runs, `make VARIANT=x8_1g targets` |
+| power | estimate | tile 35.8 mW, top 298.1 mW, of which 210.9 mW the memories | sign-off runs (runs/memory_power_1g.rst) |
+| memories | 40 | 40: 24 `fakeram_256x64`, 16 `fakeram7_64x28` | `make VARIANT=x8_1g targets` |
+| coefficient read latency | 4 cycles at most | 2 cycles on all 2,032 reads of the final tile netlist | `make VARIANT=x8_1g latency-final` |
+| scan | every chain shifts, in the order of its description | 2 chains of 3,221 flops in the tile; 18 chains at the top | `make VARIANT=x8_1g scan-tile scan-top` |
+| scan enable tree | 64 enables a net, on the final layouts | 64 at most in both levels | `make VARIANT=x8_1g scan-enable-final` |
+| reset | no control output unknown after reset | none | `make VARIANT=x8_1g reset-x-tile reset-x-top` |
+| hand-off views | read back equal to the flow within 1 ps | equal in both modes at SS and FF, both levels; supply pins on M6 (tile) and M9 (top) only | `make VARIANT=x8_1g handoff` |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
+| coverage | 90% of lines and branches | top 98.2% and 97.2%, tile 97.7% and 96.8% | sign-off runs |
+
 ## Layout of the repository
 
 | folder | contents |
@@ -198,8 +284,10 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the mo
 through placement with the floorplan and scan checks, equivalence of the placed tile with the RTL, the read latency on the
 synthesized coefficient buffer, and `signoff run --early` on the placed database of each level. Of the eight-tile
 derivative it runs `--only lock,design,bench` of `fergana_t1_x8` and both levels through placement with their floorplan
-and scan checks (`x8-check-tile`, `x8-check-top`). The derivative's layouts, whole sign-off runs and own checks run in
-`make signoff-x8`, as release 1.0's run in `make signoff`. Every layout stage stops
+and scan checks (`x8-check-tile`, `x8-check-top`). Of the 1.0 GHz grade it runs `--only lock,design,bench` of both
+levels and both levels through placement with their floorplan and scan checks (`x8_1g-check-tile`, `x8_1g-check-top`).
+The layouts, whole sign-off runs and own checks of each build run in `make signoff` (release 1.0), `make signoff-x8`
+(release 1.1) and `make signoff-1g` (the grade, with its floorplan and scan enable checks). Every layout stage stops
 on any error, on a constraint that matches nothing, on a constraint gap, on an unconnected supply and on any marker that
 the router leaves. The layouts to GDS and the project's own checks on them run in `make signoff`.
 
@@ -209,20 +297,25 @@ stamps is in the flow lane, so that no two make calls rebuild the same stage at 
 
 | lane | steps | threads | time |
 | --- | --- | --- | --- |
-| mutants | mutants of the top | 8 | 765 s |
-| flow | the tile through placement, its floorplan and scan check, equivalence, early sign-off, the read latency, then the top through placement (the tile to its views first), its checks, early sign-off and coverage, then the derivative's tile and top through placement with their floorplan and scan checks | 4, and 6 during early sign-off | 873 s |
-| sources | model tests, both benches, `--only lock,design,bench` of both levels and of `fergana_t1_x8`, coverage and mutants of the tile | 2, and 4 while the benches build | 868 s |
+| mutants | mutants and coverage of the top, then `--only lock,design,bench` of `fergana_t1_x8_1g` | 8, then 4 | 1,029 s |
+| flow | the tile through placement, its floorplan and scan check, equivalence, early sign-off, the read latency, then the top through placement (the tile to its views first), its checks and early sign-off, then the tile and top of release 1.1 and of the grade through placement with their floorplan and scan checks | 4, and 6 during early sign-off | 1,188 s |
+| sources | model tests, both benches, `--only lock,design,bench` of both levels, of `fergana_t1_x8` and of `t1_tile_1g`, coverage and mutants of the tile | 2, and 4 while the benches build | 1,062 s |
 
-The times are from `.ci/run` on a clean clone of commit `a0822b4` with an empty HOME, on an otherwise idle machine (load
-1.6 before). It took 14 min 38 s and passed all 19 steps. The derivative's steps add 192 s to the flow lane and 98 s to
-the sources lane, and the flow lane is now the longest.
+The times are from `.ci/run` on a clean clone of commit `e32de6e` with an empty HOME. It took 19 min 48 s and passed
+all 23 steps, while a whole sign-off run of the grade's top ran beside it on the same machine (load 8.8 before, 10.5
+after), so an idle machine takes less. Later commits change only the sign-off records, documents and pictures, which
+the CI set does not read.
 
 | command | result |
 | --- | --- |
 | `make test` | the CI set above |
 | `make signoff` | release 1.0: both levels to GDS, the whole sign-off run of each level (`SIGNOFF_FLAGS=--release` for the release bars), then the own checks and the IR split |
 | `make signoff-x8` | the same for the eight-tile derivative, under `build/x8/` |
+| `make signoff-1g` | the same for the 1.0 GHz grade, under `build/x8_1g/`, with the floorplan checks and the scan enable tree on the final layouts (`scan-enable-final` and its bad input) |
 | `make VARIANT=x8 TARGET` | any target below on the derivative's build (`make x8-TARGET` does the same) |
+| `make VARIANT=x8_1g TARGET` | any target below on the grade's build (`make x8_1g-TARGET` does the same) |
+| `make VARIANT=x8_1g path-classes` | worst setup and hold slack by path class at placement and on the final levels at SS and FF (`path-classes-bad` fails on purpose) |
+| `make VARIANT=x8_1g pins-against-x8` | the hand-off abstracts' signal pins against release 1.1's abstracts: edge, layer and order (`pins-against-x8-bad` fails on purpose) |
 | `make handoff` | for each level under `build/handoff/`: GDS, abstract LEF with supply pins on the join layer, Liberty for SS, TT and FF, the netlist with and without physical-only cells, SPEF, DEF, an SDC for each mode written from the final session, the scan chain description, the memories' LEF and Liberty, a manifest, the supply pin check and the read-back of the views against the flow's slacks |
 | `make handoff-bad` | the read-back on an SDC with the clock cut, and the supply pin check on three bad abstracts (`make abstract-bad`), which must fail |
 | `make sizes`, `make memory-power` | instance counts by origin, and the memory power record, from the final layouts and the whole sign-off runs |
