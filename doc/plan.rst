@@ -666,5 +666,112 @@ tree stage found two nets of 96 and 95 enables and split them behind four buffer
 final layouts of both levels (64 in the tile, 64 at the top), and ``make scan-enable-final-bad`` shows it failing on a
 copy of the tile in which every enable hangs on one net. The released layouts keep the trees they have.
 
+Sizes
+-----
+
 The grade adds no spare cells. Every cell of its final layouts is synthesized logic, clock tree, repair, hold, tap or
-tie (``make VARIANT=x8_1g sizes``), and the scan runs cover every flop of both final netlists.
+tie, as ``make VARIANT=x8_1g sizes`` counts them by what put each cell there (fillers left out), and the scan runs cover
+every flop of both final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - tile (tile-1g-2)
+     - top (top-1g-8)
+     - 8 tiles and the top
+     - release 1.1, 8 tiles and the top (tile-x8-1, top-x8-6)
+   * - logic from synthesis
+     - 26,326
+     - 30,102
+     - 240,710
+     - 245,808
+   * - clock tree
+     - 312
+     - 364
+     - 2,860
+     - 2,844
+   * - hold buffers
+     - 1,683
+     - 757
+     - 14,221
+     - 12,857
+   * - repair and port buffers
+     - 1,513
+     - 12,856
+     - 24,960
+     - 22,943
+   * - taps and end caps
+     - 2,161
+     - 5,349
+     - 22,637
+     - 22,637
+   * - memories
+     - 5
+     - 0
+     - 40
+     - 40
+   * - total
+     - 32,000
+     - 49,428
+     - 305,428
+     - 307,129
+
+The grade comes to 305,428 placed instances, 46.8% over the requirements' 208,000, like release 1.1 (design review,
+case D1). The tile's logic from synthesis is 638 cells smaller than release 1.1's and the top's 6 cells larger. At the
+top the repair and port buffers rose by 1,825 and the hold buffers fell by 532.
+
+.. list-table:: The top by unit (cells at synthesis, and placed cells with the repair, hold and clock cells that carry
+   the unit's name)
+   :header-rows: 1
+
+   * - unit
+     - synthesis, top-x8-6
+     - synthesis, top-1g-8
+     - placed, top-x8-6
+     - placed, top-1g-8
+   * - header builder
+     - 9,554
+     - 9,586
+     - 10,546
+     - 10,603
+   * - distributor
+     - 5,970
+     - 6,038
+     - 7,289
+     - 7,358
+   * - ring node
+     - 4,203
+     - 4,201
+     - 5,990
+     - 5,818
+   * - allocator
+     - 3,823
+     - 3,802
+     - 4,088
+     - 4,042
+   * - configuration
+     - 2,995
+     - 3,218
+     - 4,249
+     - 5,100
+   * - status
+     - 2,987
+     - 3,215
+     - 3,156
+     - 3,411
+   * - chain master
+     - 548
+     - 555
+     - 934
+     - 911
+   * - top level
+     - 156
+     - 155
+     - 6,608
+     - 6,836
+   * - total
+     - 30,236
+     - 30,770
+     - 42,860
+     - 44,079
