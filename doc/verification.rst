@@ -482,6 +482,12 @@ places or conditions of the hull stack, the linger count of a coder's clock gate
 strobe, and the valid and stall terms of the MQ coder's end-of-pass reset. Its coverage is that of the six-tile top,
 98.2% of lines and 97.2% of branches, and the tile's run on tile-x8-1 caught 30 of 30 and 19 of 20.
 
+The 1.0 GHz grade draws its mutants again, with the same RTL. The whole run of ``fergana_t1_x8_1g`` on top-1g-8 caught
+28 of 30 and 16 of 20 in control logic, and its survivors are of the kinds above: the hull stack's push and pop, the
+linger count of a coder's clock gate, the descriptor term of the load strobe and the MQ coder's stall term. Its coverage
+is 98.2% of lines and 97.2% of branches. The tile's run on tile-1g-2 caught 30 of 30 and 19 of 20, with 97.7% of lines
+and 96.8% of branches.
+
 The header builder (``ft_header_builder``) asks a tile for three DATA beats fewer than the free words of its packet
 queue, or for eight beats when the queue is empty, so that the answer fits even if ``pkt_ready`` stays low. A wrong size
 shows only when the queue stands still from the request to the end of its answer, which random ``pkt_ready`` seldom
