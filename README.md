@@ -30,7 +30,11 @@ under `build/x8_1g/` and signed off as `t1_tile_1g` and `fergana_t1_x8_1g`. Its 
 
 Release 1.2 holds three builds. Releases 1.0 and 1.1 are unchanged: their netlists, final DEFs and GDS files rebuild bit
 for bit from this release's code, so their figures and sign-off stand. The 1.0 GHz grade is new (plan, Speed grade at
-1.0 GHz; runs/signoff_1g.rst).
+1.0 GHz; runs/signoff_1g.rst). The release's code is commit `b2dbdb0`, and runs/release_1_2.rst records its release run
+on a clean clone with an empty HOME beside the locked limits: `make signoff-1g SIGNOFF_FLAGS=--release` passed all 23
+steps in 4,263 s (both levels SIGNOFF PASS with the release bars, records 18 of 18 and 35 of 35), the grade's hand-off
+and hand-off-bad passed, and releases 1.0 and 1.1 rebuilt with every netlist, DEF and GDS hash equal to theirs. Later
+commits change only documents.
 
 | | release 1.0 | release 1.1, eight tiles | release 1.2, 1.0 GHz grade |
 | --- | --- | --- | --- |
