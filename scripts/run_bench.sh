@@ -1,12 +1,16 @@
 #!/usr/bin/env bash
 # Builds the top and tile testbenches with Verilator as the sign-off command does and runs every listed run.
-# usage: scripts/run_bench.sh [top|top_x8|top_x8_1g|tile|tile_1g]...
+# usage: scripts/run_bench.sh [top|top_x8|top_x8_1g|top_x8_1g_lp|tile|tile_1g|tile_1g_lp]...
+# BENCH_ASSERT=1 also checks the RTL's concurrent assertions, which the sign-off's build leaves out.
+# BENCH_ROOT runs the benches of another copy of the sources, and BENCH_OUT names the output folder.
 set -uo pipefail
-cd "$(dirname "$0")/.."
+cd "${BENCH_ROOT:-$(dirname "$0")/..}"
 
 levels=("$@")
 [ ${#levels[@]} -eq 0 ] && levels=(top tile)
-out=build/bench
+out=${BENCH_OUT:-build/bench}
+assert_flag=()
+[ "${BENCH_ASSERT:-0}" = 1 ] && assert_flag=(--assert)
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 failed=0
 total_cpu=0
@@ -49,8 +53,10 @@ for level in "${levels[@]}"; do
         top) design=designs/fergana_t1.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
         top_x8) design=designs/fergana_t1_x8.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
         top_x8_1g) design=designs/fergana_t1_x8_1g.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
+        top_x8_1g_lp) design=designs/fergana_t1_x8_1g_lp.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
         tile) design=designs/t1_tile.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
         tile_1g) design=designs/t1_tile_1g.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
+        tile_1g_lp) design=designs/t1_tile_1g_lp.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
         *) echo "unknown level $level"; exit 2 ;;
     esac
     period=$(core_period "$design")
@@ -64,7 +70,7 @@ for level in "${levels[@]}"; do
 
     # build
     start=$(date +%s)
-    if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    if ! verilator --cc --main --exe --timing "${assert_flag[@]}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
             -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
             --top-module "$top" --prefix Vbench -o bench --Mdir "$folder/obj" -Itb \
             $(design_defines "$design") $(for f in $(design_files "$design"); do dirname "$f"; done | sort -u | sed 's/^/-I/') \

@@ -8,12 +8,26 @@ module t1_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // In the low-power builds the macro sees an edge only in a cycle that enables it, and keeps its
+  // word otherwise; every reader takes the word in the cycle after its read.
+`ifdef T1_MEMORY_CLOCK_GATES
+  t1_memory_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .gated_clk (macro_clk)
+  );
+`else
+  assign macro_clk = clk;
+`endif
+
   fakeram_256x64 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce)
   );
 

@@ -80,6 +80,11 @@ module t1_coef_buffer (
     end
   end
 
+  // The data register takes a bank's word only in the cycle after that bank's read, since an
+  // ungated macro's word is lost at the next edge and a gated one's is kept.
+  read_after_bank_read: assert property (@(posedge clk) disable iff (!rst_n)
+    read_done |-> $past(bank_ce[read_done_bank] && !bank_we[read_done_bank]));
+
   no_bank_conflict: assert property (@(posedge clk) disable iff (!rst_n)
     !(write_en && rd_en && write_bank == read_bank));
 

@@ -466,6 +466,10 @@ module t1_estimator (
   end
 
   stack_bound: assert property (@(posedge est_clk) disable iff (!rst_n) stack_push |-> depth < 6'd43);
+  // a raw record is taken in the cycle after the macro's read, two edges after the grant
+  record_after_grant: assert property (@(posedge est_clk) disable iff (!rst_n)
+    state == WAIT_DATA |-> $past(state == FETCH && engine_req && engine_grant && !engine_write, 2));
+
   kept_written: assert property (@(posedge est_clk) disable iff (!rst_n)
     (state == FETCH && entry_closed) |-> pass_number <= entry_kept);
 

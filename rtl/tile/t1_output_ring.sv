@@ -90,6 +90,9 @@ module t1_output_ring (
     .rdata (read_data)
   );
 
+  granted_read_enables_ring: assert property (@(posedge clk) disable iff (!rst_n)
+    read_grant |=> ring_ce && !ring_we);
+
   free_within_fill: assert property (@(posedge clk) disable iff (!rst_n)
     free_valid |-> free_count <= used);
 

@@ -725,6 +725,9 @@ module t1_readback (
     end
   end
 
+  ring_read_after_grant: assert property (@(posedge clk) disable iff (!rst_n)
+    fetched_valid |-> $past(ring_req && ring_grant, 2));
+
   // response chain register
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -82,6 +82,12 @@ module t1_record_pool (
     );
   end
 
+  granted_read_enables_macro: assert property (@(posedge clk) disable iff (!rst_n)
+    read_grant |=> pool_ce[$past(read_record[0])] && !pool_we[$past(read_record[0])]);
+
+  granted_engine_read_enables_macro: assert property (@(posedge clk) disable iff (!rst_n)
+    engine_grant && !engine_write |=> pool_ce[$past(engine_record[0])] && !pool_we[$past(engine_record[0])]);
+
   assign rdata_even = pool_rdata[0];
   assign rdata_odd = pool_rdata[1];
 

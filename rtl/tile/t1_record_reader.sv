@@ -69,4 +69,8 @@ module t1_record_reader (
     end
   end
 
+  // the word is taken in the cycle after the macro's read, two edges after the grant
+  read_after_grant: assert property (@(posedge clk) disable iff (!rst_n)
+    read_valid |-> $past(read_req && read_grant, 2));
+
 endmodule
