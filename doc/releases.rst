@@ -1,0 +1,565 @@
+========
+Releases
+========
+
+Release 1.3
+===========
+
+Release 1.2
+===========
+
+Release 1.2 adds the 1.0 GHz grade of the eight-tile build. The grade has the same RTL, outlines, pins and limits as
+release 1.1, with ``core_clk`` at 1.000 ns, which gives 8.0 G decisions/s at the peak and 7.2 G/s on the mixed-size
+load (plan, Speed grade at 1.0 GHz). It is built by ``make VARIANT=x8_1g ...`` under ``build/x8_1g/`` and signed off as
+``t1_tile_1g`` and ``fergana_t1_x8_1g``. Its routed top (run top-1g-8, ``runs/fergana_t1_x8_1g_final.png``) and tile
+(run tile-1g-2, ``runs/t1_tile_1g_final.png``) look like release 1.1's.
+
+The release holds three builds. Releases 1.0 and 1.1 are unchanged. Their netlists, final DEFs and GDS files rebuild bit
+for bit from this release's code, and their figures and sign-off stand. The release's code is commit ``b2dbdb0``, and
+later commits change only documents. The release run was made on a clean clone with an empty HOME, beside the locked
+limits (run record "Release 1.2 run"). In it ``make signoff-1g SIGNOFF_FLAGS=--release`` passed all 23 steps in
+4,263 s, with both levels at SIGNOFF PASS under the release bars and the records at 18 of 18 and 35 of 35. The grade's
+hand-off and hand-off-bad targets passed as well, and releases 1.0 and 1.1 rebuilt with all netlist, DEF and GDS hashes
+equal to those of their releases.
+
+.. list-table:: Builds of release 1.2
+   :header-rows: 1
+
+   * -
+     - release 1.0
+     - release 1.1, eight tiles
+     - release 1.2, 1.0 GHz grade
+   * - layouts
+     - ``tile-9``, ``top-17``
+     - ``tile-x8-1``, ``top-x8-6``
+     - ``tile-1g-2``, ``top-1g-8``
+   * - period of ``core_clk``
+     - 1.111 ns
+     - 1.111 ns
+     - 1.000 ns
+   * - sign-off
+     - ``make signoff``
+     - ``make signoff-x8``
+     - ``make signoff-1g`` (``signoff/t1_tile_1g.toml``, ``signoff/fergana_t1_x8_1g.toml``), with the floorplan and
+       scan enable checks
+   * - hand-off
+     - ``make handoff``, ``build/handoff/``
+     - ``make VARIANT=x8 handoff``, ``build/x8/handoff/``
+     - ``make VARIANT=x8_1g handoff``, ``build/x8_1g/handoff/``
+   * - figures from
+     - commit ``ced7455`` (run record "Release 1.0 run"), rebuilt at ``080512a``
+     - commit ``15480cb`` (run record "Release 1.1 run")
+     - commit ``b2dbdb0`` (run records "Layout and sign-off of the 1.0 GHz grade" and "Release 1.2 run")
+
+Closed for the grade:
+
+- Both levels are signed off (SIGNOFF PASS). The tile has +69.4 ps setup and +9.1 ps hold. The top has +13.3 ps setup,
+  +6.3 ps hold and 298.1 mW, and its 29 checks include the check of levels on ``t1_tile_1g`` and the three goals.
+- Flat timing across the hierarchy passes with +6.2 ps setup at SS and +8.4 ps hold at FF. Scan shift with flop order
+  on all 18 top chains and the tile's two, the four-state run and the read latency (2 cycles) pass on the grade's final
+  netlists.
+- Every port group is timed at placement and on the final levels, with west and east beside each other (run record
+  "Layout and sign-off of the 1.0 GHz grade", Design review case G2). The coefficient inputs with ``coef_ready`` and the
+  logic that ``pkt_ready`` reaches stand in fences opposite their pins. The pins keep the bands, order and layers of
+  release 1.1 (``make VARIANT=x8_1g pins-against-x8``, case G3).
+- The shift-mode hold repair mends only the ends that miss. On the same placement this took the top from 1,426 to 757
+  hold buffers and the west inputs from -19.5 to +11.7 ps.
+- The SLVT share is 1.25% over the chip (tile 0.52%, top 5.24%). The grade's run record gives it by unit.
+- IR drop with the memories at 3.34 and 1.12 mW is 0.912% in the tile, against its 1.0% on release 1.1's mesh, and
+  1.809% at the top, against its 2.0%. Together they give 2.721% on VDD (2.641% on VSS).
+- The scan enable tree is bounded at 64 enables a net on the final layouts of both levels (``make scan-enable-final``).
+- The grade has no spare cells (case G1).
+- The workload gives 0.9937 decisions per tile per cycle, and the mixed-size load 7.2121 decisions a cycle over eight
+  tiles against the goal of 7.0.
+
+Open for the grade:
+
+- The west inputs keep the least setup slack of the top, +6.2 ps flat and +18.4 ps in the timing session. Hold at FF
+  needs seven buffers on each, while the skid registers are clocked 30 ps early at SS and 42 ps late at FF against the
+  port delays' reference register.
+- The chain-order setting (``SCAN_GROUP_GAP``) did not do what it was meant to. The top's core chain still crosses
+  between the strips 52 times, and the placement's repair buffers the hops (run record "Layout and sign-off of the
+  1.0 GHz grade", Open).
+- The build has 8 x 32,000 + 49,428 = 305,428 placed instances (``make VARIANT=x8_1g sizes``), 46.8% over the
+  requirements' 208,000, as in release 1.1 (Design review case D1).
+- As in release 1.1, the memory views are typical only and memory power is estimated, the scan checks run at zero
+  delay, the four-state run covers the power-up reset only, and mutant survivors of the kinds in Verification,
+  Mutation check remain.
+
+The open items of releases 1.0 and 1.1 are unchanged and listed under those releases. The bound on the scan enable tree,
+which release 1.1 checked on the placed database only, is settled for the grade. Its clock tree and routing stages bound
+the tree again, and its final layouts are checked. The released layouts keep their trees, whose widest nets drive 126
+enables in ``tile-9``, 82 in ``tile-x8-1``, 41 in ``top-17`` and 64 in ``top-x8-6``.
+
+Targets of the 1.0 GHz grade
+----------------------------
+
+Timing is on extracted wires at the slow corner (SS) for setup and the fast corner (FF) for hold, with 5% derates, 10%
+on the memories and 33 ps setup uncertainty, in the functional mode unless a row says otherwise. Figures that rest on
+the memories' typical-only timing views and power estimates are estimates. The RTL is frozen at ``e7d6f86``.
+
+The grade's figures are from its layouts ``tile-1g-2`` and ``top-1g-8`` and the whole sign-off runs on them, with
+``core_clk`` at 1.000 ns (run record "Layout and sign-off of the 1.0 GHz grade"). The limits are those of
+``signoff/t1_tile_1g.limits.toml`` and ``signoff/fergana_t1_x8_1g.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - sign-off, tile
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks passed
+     - ``signoff run signoff/t1_tile_1g.toml --record`` on ``tile-1g-2``, ``--release`` in the release run
+   * - sign-off, top
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, the check of levels on ``t1_tile_1g`` and three goals among them
+     - ``signoff run signoff/fergana_t1_x8_1g.toml --record`` on ``top-1g-8``, ``--release`` in the release run
+   * - period
+     - 1.000 ns, port budgets in absolute time
+     - 722 ps west, 500 ps east, 5 ns south
+     - ``constraints/*_1g.sdc``
+   * - die area
+     - tile 12,500 um2, top 138,000 um2 at most
+     - tile 12,422 um2, top 134,097 um2, outlines and pins of release 1.1
+     - sign-off runs (goals), ``make VARIANT=x8_1g pins-against-x8``
+   * - throughput
+     - 0.973 decisions per tile per cycle, and 7.0 a cycle on the mixed-size load
+     - 0.9937 (7.9493 a cycle), and 7.2121 a cycle over 8 tiles
+     - top bench runs ``workload`` and ``three_tiles`` at 1.000 ns
+   * - tile timing
+     - setup and hold met in both modes at every corner
+     - +69.4 ps setup, +9.1 ps hold
+     - tile sign-off run
+   * - top timing
+     - setup and hold met in both modes at every corner
+     - +13.3 ps setup, +6.3 ps hold, tiles by their timing views
+     - top sign-off run
+   * - port groups
+     - timed one by one
+     - west inputs +18.4 ps, ``coef_ready`` +62.3 ps, ``pkt_ready`` +92.0 ps, ``pkt_*`` +262.0 ps setup at SS, hold at
+       FF +14.6 ps or more
+     - ``make VARIANT=x8_1g path-classes`` (run record "Layout and sign-off of the 1.0 GHz grade")
+   * - flat timing
+     - the whole hierarchy, both modes, slow and fast corners
+     - +6.2 ps setup (func, SS), +8.4 ps hold (FF)
+     - ``make VARIANT=x8_1g flat-timing``
+   * - clock at the tile boundary
+     - balanced, or a stated budget
+     - tile port registers 2.1 ps before the top's at SS and 3.2 ps before at FF
+     - ``make VARIANT=x8_1g flat-timing``
+   * - size
+     - listed, against the requirements' 208,000
+     - 8 x 32,000 + 49,428 = 305,428 instances, 46.8% over (Design review case D1)
+     - ``make VARIANT=x8_1g sizes``
+   * - tile size, top size
+     - 48,000 and 32,000 cells at most
+     - 26,673 and 30,770 cells at synthesis
+     - sign-off runs
+   * - die
+     - about 2:1, channels of 12 um at most
+     - 2.000, channels of 9.99 and 11.88 um
+     - ``make VARIANT=x8_1g targets``
+   * - SLVT share
+     - 28% at most
+     - 1.25% over the chip (tile 0.52%, top 5.24%)
+     - ``make VARIANT=x8_1g targets``
+   * - tile utilization
+     - 54% at start
+     - 53.72% at the floorplan, 56.63% routed
+     - ``make VARIANT=x8_1g targets``
+   * - IR drop
+     - 3% per rail, 1% in a tile and 2% at the top
+     - tile 0.912%, top 1.809%, 2.721% together on VDD (2.641% on VSS)
+     - sign-off runs, ``make VARIANT=x8_1g targets``
+   * - power
+     - estimate
+     - tile 35.8 mW, top 298.1 mW, of which 210.9 mW the memories
+     - sign-off runs (the grade's memory power record)
+   * - memories
+     - 40
+     - 40: 24 ``fakeram_256x64``, 16 ``fakeram7_64x28``
+     - ``make VARIANT=x8_1g targets``
+   * - coefficient read latency
+     - 4 cycles at most
+     - 2 cycles on all 2,032 reads of the final tile netlist
+     - ``make VARIANT=x8_1g latency-final``
+   * - scan
+     - every chain shifts, in the order of its description
+     - 2 chains of 3,221 flops in the tile, 18 chains at the top
+     - ``make VARIANT=x8_1g scan-tile scan-top``
+   * - scan enable tree
+     - 64 enables a net, on the final layouts
+     - 64 at most in both levels
+     - ``make VARIANT=x8_1g scan-enable-final``
+   * - reset
+     - no control output unknown after reset
+     - none
+     - ``make VARIANT=x8_1g reset-x-tile reset-x-top``
+   * - hand-off views
+     - read back equal to the flow within 1 ps
+     - equal in both modes at SS and FF, both levels, supply pins on M6 (tile) and M9 (top) only
+     - ``make VARIANT=x8_1g handoff``
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20
+     - sign-off runs
+   * - coverage
+     - 90% of lines and branches
+     - top 98.2% and 97.2%, tile 97.7% and 96.8%
+     - sign-off runs
+
+Release 1.1
+===========
+
+Release 1.1 adds the eight-tile derivative. It is built from the same RTL with ``N_TILES`` = 8 for seven decisions a
+sample (7.2 G decisions/s at the peak), by ``make VARIANT=x8 ...`` under ``build/x8/``, and signed off as
+``t1_tile-x8`` and ``fergana_t1_x8``. Its routed top (run top-x8-6, ``runs/fergana_t1_x8_final.png``) has two rows of
+four square tiles (run tile-x8-1, ``runs/t1_tile-x8_final.png``). The labelled pictures are
+``runs/t1_tile-x8_floorplan.png`` and ``runs/fergana_t1_x8_floorplan.png``.
+
+The release holds two builds. Release 1.0 (six tiles) is unchanged. Its RTL default, configurations and layouts are
+those of release 1.0, and its netlists and final DEFs rebuild bit for bit. The release's code is commit ``15480cb``,
+and later commits change only documents. The release runs were made on clean clones (run record "Release 1.1 run"),
+the derivative's at that commit and release 1.0's at ``080512a``. That commit differs from ``15480cb`` only in the
+derivative's sign-off record and pictures, which release 1.0's build and sign-off do not read.
+
+.. list-table:: Builds of release 1.1
+   :header-rows: 1
+
+   * -
+     - release 1.0
+     - eight-tile derivative
+   * - layouts
+     - ``tile-9``, ``top-17``
+     - ``tile-x8-1``, ``top-x8-6``
+   * - sign-off
+     - ``make signoff`` (``signoff/t1_tile.toml``, ``signoff/fergana_t1.toml``)
+     - ``make signoff-x8`` (``signoff/t1_tile-x8.toml``, ``signoff/fergana_t1_x8.toml``)
+   * - hand-off
+     - ``make handoff``, bundle in ``build/handoff/``
+     - ``make VARIANT=x8 handoff``, bundle in ``build/x8/handoff/``
+   * - figures from
+     - commit ``ced7455`` (run record "Release 1.0 run"), rebuilt and signed off again at ``080512a`` (run record
+       "Release 1.1 run")
+     - commit ``15480cb`` (run records "Release 1.1 run" and "Sign-off of the eight-tile build")
+
+Closed in release 1.1:
+
+- Both builds passed their release runs on clean clones with an empty HOME, beside the locked limits (run record
+  "Release 1.1 run"). For release 1.0, ``make signoff SIGNOFF_FLAGS=--release`` passed 19 steps with both levels at
+  SIGNOFF PASS and every netlist, DEF and GDS hash equal to release 1.0's. For the derivative,
+  ``make signoff-x8 SIGNOFF_FLAGS=--release`` passed 19 steps. Each was followed by its hand-off and hand-off-bad
+  targets.
+- The derivative is signed off at both levels (SIGNOFF PASS, with the top's check of levels on ``t1_tile-x8``). Flat
+  timing, scan shift with flop order on all 18 chains, the four-state run, the read latency and the layout targets
+  pass.
+- Its workload run gives 0.9937 decisions per tile per cycle at eight tiles, over the goal of 0.973, with no RTL change.
+- One define (``FT_N_TILES``) sets the tile count for simulation, synthesis, equivalence and the floorplan.
+- The abstracts in both bundles have supply pins only on the layer where the parent joins (M6 for the tile, M9 for the
+  top), and ``make handoff`` fails on a stray supply shape (``make abstract-bad``).
+- The bundles carry the memories' released LEF and Liberty with their hashes, and the tile's read-back reads them
+  there.
+- In the derivative the configuration unit's budget and coding-pass limit sets sit in the east strip beside their
+  consumers, and the top's repair cells fell from 11,467 to 10,804 (run record "Configuration unit placement in the
+  eight-tile derivative").
+- The placement bounds the scan enable tree at 64 enables a net. The first routed derivative top (``top-x8-5``) had
+  nets of 67 and 65, which the floorplan check of the continuous-integration set found, and ``top-x8-6`` splits them
+  behind four buffers (plan, Test and clock gating). Release 1.0's layouts and the derivative's tile are unchanged by
+  it.
+
+Open in the derivative, with the reason:
+
+- It has 307,129 placed instances, 47.7% over the requirements' 208,000. That figure rested on first estimates, and the
+  six-tile release stays the sizing build (plan, Eight-tile derivative, Sizes, and Design review case D1).
+- The mixed-size load on all eight tiles gives 0.9027 (six tiles give 0.9598), because one input stream feeds more
+  tiles that each hold two blocks (run record "Throughput on mixed-size loads"). No probe was run at eight tiles.
+- Moving the weight sets west as well put the long wires onto the ring node's update bus instead and raised the repair
+  count, so they stay in the south margin (run record "Configuration unit placement in the eight-tile derivative").
+
+Open in both builds of release 1.1:
+
+- The memories' timing views are typical only, and memory power is Liberty's figure plus an estimate. The scan checks
+  run at zero delay and the four-state run covers the power-up reset only. Mutant survivors of the kinds in
+  Verification, Mutation check remain. At the top of release 1.0 the tiles' port registers are clocked 11 ps early at
+  FF, which is kept as a budget. In the derivative they are 6.4 ps early at SS and 2.6 ps early at FF.
+- The bound on the scan enable tree holds on the placed database only. The clock tree stage's repair reshapes the tree,
+  and on the final layouts its widest net drives 126 enables in ``tile-9``, 82 in ``tile-x8-1``, 41 in ``top-17`` and 64
+  in ``top-x8-6``. The electrical checks of sign-off pass and no limit bounds this fanout, but the bound is not checked
+  after placement, and ``make signoff-x8`` runs no floorplan check (the CI set does).
+
+Targets of the eight-tile derivative
+------------------------------------
+
+The conditions are those of the 1.0 GHz grade's targets above, with ``core_clk`` at 1.111 ns. Figures are from the
+derivative's layouts ``tile-x8-1`` and ``top-x8-6`` and the whole sign-off runs on them (run record "Sign-off of the
+eight-tile build"). The limits are those of ``signoff/t1_tile.limits.toml`` and ``signoff/fergana_t1_x8.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - sign-off, tile
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks passed, the die-area goal among them, and 29 with the release bars
+     - ``signoff run signoff/t1_tile-x8.toml --record`` on ``tile-x8-1``, ``--release`` in the release run
+   * - sign-off, top
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, the check of levels on ``t1_tile-x8`` and the die-area goal among them, and 30
+       with the release bars
+     - ``signoff run signoff/fergana_t1_x8.toml --record`` on ``top-x8-6``, ``--release`` in the release run
+   * - die area
+     - tile 12,500 um2, top 138,000 um2 at most
+     - tile 12,422 um2 (111.40 x 111.51 um), top 134,097 um2 (517.89 x 258.93 um)
+     - both sign-off runs (goals)
+   * - throughput
+     - 0.973 decisions per tile per cycle
+     - 0.9937 (7.9492 a cycle over 8 tiles)
+     - top bench run ``workload`` at eight tiles, RTL (``make bench-top-x8``)
+   * - throughput off the workload
+     - listed
+     - mixed sizes: 0.9027 on all 8 tiles, 0.9775 at 3, 0.8387 at 5
+     - loads of run ``three_tiles`` at eight tiles (run record "Throughput on mixed-size loads")
+   * - tile timing
+     - setup and hold met in both modes at every corner
+     - +102.1 ps setup, +8.2 ps hold
+     - tile sign-off run
+   * - top timing
+     - setup and hold met in both modes at every corner
+     - +80.9 ps setup, +10.1 ps hold, tiles by their timing views
+     - top sign-off run
+   * - flat timing
+     - the whole hierarchy, both modes, slow and fast corners
+     - +80.0 ps setup (func, SS), +7.9 ps hold (FF)
+     - ``make VARIANT=x8 flat-timing``
+   * - clock at the tile boundary
+     - balanced, or a stated budget
+     - tile port registers 6.4 ps before the top's at SS and 2.6 ps before at FF (mean arrivals), crossing paths keep
+       568.0 ps setup and 37.7 ps hold
+     - ``make VARIANT=x8 flat-timing``
+   * - size
+     - listed, against the requirements' 208,000
+     - 8 x 32,365 + 48,209 = 307,129 instances, 47.7% over (Design review case D1)
+     - ``make VARIANT=x8 sizes`` (plan, Eight-tile derivative, Sizes)
+   * - tile size, top size
+     - 48,000 and 32,000 cells at most
+     - 27,224 and 30,236 cells at synthesis
+     - sign-off runs
+   * - die
+     - about 2:1, channels of 12 um at most
+     - 2.000, channels of 9.99 and 11.88 um
+     - ``make VARIANT=x8 targets``
+   * - SLVT share
+     - 28% at most
+     - 0.95% over the chip (tile 0.34%, top 4.41%)
+     - ``make VARIANT=x8 targets``
+   * - tile utilization
+     - 54% at start
+     - 53.93% at the floorplan, 56.73% routed
+     - ``make VARIANT=x8 targets``
+   * - IR drop
+     - 3% per rail, 1% in a tile and 2% at the top
+     - tile 0.82%, top 1.48%, 2.30% together on VSS (2.24% on VDD)
+     - sign-off runs, ``make VARIANT=x8 targets``
+   * - power
+     - estimate
+     - tile 32.3 mW, top 269.2 mW, of which 190.1 mW the memories
+     - sign-off runs (the derivative's memory power record)
+   * - memories
+     - 40
+     - 40: 24 ``fakeram_256x64``, 16 ``fakeram7_64x28``
+     - ``make VARIANT=x8 targets``
+   * - coefficient read latency
+     - 4 cycles at most
+     - 2 cycles on all 2,032 reads of the final tile netlist
+     - ``make VARIANT=x8 latency-final``
+   * - scan
+     - every chain shifts, in the order of its description
+     - 2 chains of 3,221 flops in the tile, 18 chains at the top
+     - ``make VARIANT=x8 scan-tile scan-top``
+   * - reset
+     - no control output unknown after reset
+     - none, and ``coef_ready`` rises 39 core cycles after release
+     - ``make VARIANT=x8 reset-x-tile reset-x-top``
+   * - hand-off views
+     - read back equal to the flow within 1 ps
+     - equal in both modes at SS and FF, both levels, supply pins on M6 (tile) and M9 (top) only
+     - ``make VARIANT=x8 handoff``
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20
+     - sign-off runs
+   * - coverage
+     - 90% of lines and branches
+     - top 98.2% and 97.2%
+     - top sign-off run
+
+Release 1.0
+===========
+
+Release 1.0 builds the cluster at 0.9 GHz as six tiles and a top level (``fergana_t1``). In the routed top (run top-17,
+``runs/fergana_t1_final.png``) the six tiles stand in two rows, the lower row mirrored so that both face the central
+channel. The distributor sits in the west strip, the allocator and header builder in the east strip and the ring node
+in the south margin. Inside each tile (run tile-9, ``runs/t1_tile_final.png``) the two coefficient banks face each
+other across the bank-select channel, and the output ring faces the two stacked record memories. Larger pictures, with
+the memories labelled by role and the tiles by index, are ``runs/t1_tile_floorplan.png`` and
+``runs/fergana_t1_floorplan.png`` (``make pictures-large``).
+
+The release's figures come from commit ``ced74555a9da70e182cbc5670570e97729b9ab1a`` and the layouts ``tile-9`` and
+``top-17``. A clean clone of that commit rebuilt both levels bit for bit and passed ``make signoff
+SIGNOFF_FLAGS=--release`` (19 steps, SIGNOFF PASS with the release bars at both levels), ``make handoff`` and ``make
+handoff-bad`` (run record "Release 1.0 run"). Chip integration takes the hand-off views, the rebank note (Coefficient
+buffer rebank) and the integration notes (Chip integration).
+
+Closed for release 1.0:
+
+- Both levels are signed off with the release bars, ``signoff/pending`` is empty and the die-area goals are met.
+- Flat timing, scan shift with flop order, the four-state reset, the read latency and the layout targets pass on the
+  final layouts.
+- The hand-off views read back to the flow's worst slacks in both modes at SS and FF.
+- Sizes from the routed levels, memory power per check, the clock at the tile boundary and throughput off the workload
+  are recorded.
+
+Open in release 1.0, with the reason:
+
+- The mixed-size load at six tiles gives 0.9598 decisions per tile per cycle, below the 0.973 that the workload run
+  meets. Its small region has fifteen times a frame's share of partial blocks. The work-based tile choice beats the
+  rotation on every load, and two other choices, tried in a scratch build, did no better, because the idle time comes
+  from the two-block buffer and the in-order input (run record "Throughput on mixed-size loads"). At three and five
+  tiles only completion is required.
+- At the fast corner the tiles' port registers are clocked 11 ps before the top's. This is kept as a budget, because
+  one tree cannot balance both corners (run record "Clock of the top against the tiles").
+- The memories have typical-only timing views, and their power is Liberty's figure plus the specification's estimate.
+  The memory paths, power and IR drop are therefore estimates.
+- Mutant survivors of the kinds explained in Verification, Mutation check remain (hull stack places, clock-gate linger
+  count, MQ context reset term, readback ring bound).
+- The scan checks run at zero delay, and the four-state run covers the power-up reset only.
+- The tile's hand-off read-back reads the memories' Liberty from the build's released macro set, which is not in the
+  bundle (fixed in release 1.1).
+- The top's abstract shows supply strap ends on M8, M6, M2 and M1 at its west edge (fixed in release 1.1).
+
+Targets of release 1.0
+----------------------
+
+The conditions are those of the 1.0 GHz grade's targets above, with ``core_clk`` at 1.111 ns. Figures are from the
+layouts ``tile-9`` and ``top-17`` and the whole sign-off runs on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - sign-off, tile
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks passed, the die-area goal among them, and 29 with the release bars
+     - ``signoff run signoff/t1_tile.toml --record`` on ``tile-9`` (run record "Sign-off of the tile"), ``--release``
+       in the release run
+   * - sign-off, top
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, the tile's run and the die-area goal among them, and 30 with the release bars
+     - ``signoff run signoff/fergana_t1.toml --record`` on ``top-17`` (run record "Sign-off of the top"),
+       ``--release`` in the release run
+   * - die area
+     - tile 12,500 um2, top 104,700 um2 at most
+     - tile 12,442 um2, top 104,109 um2
+     - both sign-off runs (goals)
+   * - throughput
+     - 0.973 decisions per tile per cycle
+     - 0.9950 (5.970 a cycle over 6 tiles)
+     - top bench run ``workload``, RTL
+   * - throughput off the workload
+     - listed
+     - mixed sizes: 0.9598 at 6 tiles, 0.9774 at 3, 0.8485 at 5, where the rotation gives 0.8683, 0.9034, 0.6222
+     - loads of the top bench run ``three_tiles`` (run record "Throughput on mixed-size loads")
+   * - tile timing
+     - setup and hold met in both modes at every corner
+     - +86.0 ps setup, +9.1 ps hold
+     - tile sign-off run
+   * - top timing
+     - setup and hold met in both modes at every corner
+     - +86.0 ps setup, +10.0 ps hold, tiles by their timing views
+     - top sign-off run
+   * - flat timing
+     - the whole hierarchy, both modes, slow and fast corners
+     - +76.9 ps setup (func, SS), +9.3 ps hold (FF)
+     - ``make flat-timing`` on ``tile-9`` and ``top-17``
+   * - clock at the tile boundary
+     - balanced, or a stated budget
+     - tile port registers within 1 ps of the top's at SS, 11 ps early at FF (the budget), crossing paths keep 543.6 ps
+       setup and 34.7 ps hold
+     - ``make flat-timing`` (run record "Clock of the top against the tiles")
+   * - tile count
+     - 6 to 8, nearest 208,000 placed instances
+     - 6: 6 x 32,472 + 47,705 = 242,537 instances, fillers left out
+     - ``make sizes`` on ``tile-9`` and ``top-17`` (run record "Tile count")
+   * - tile size
+     - 48,000 cells at most
+     - 27,224 cells at synthesis
+     - tile sign-off run
+   * - top size
+     - 32,000 cells at most
+     - 28,204 cells at synthesis, 9,293 of them in the header builder
+     - top sign-off run, run record "Tile count"
+   * - tile utilization
+     - 54% at start
+     - 53.9% at the floorplan, 56.8% routed
+     - ``make targets``
+   * - die
+     - about 2:1, channels of 12 um at most
+     - 456.3 x 228.2 um (2.000), channels of 10.00 and 11.93 um
+     - ``make targets`` on ``top-17``
+   * - SLVT share
+     - 28% at most
+     - 0.93% over the chip (tile 0.35%, top 3.4%)
+     - ``make targets``
+   * - IR drop
+     - 3% per rail, 1% in a tile and 2% at the top
+     - tile 0.80%, top 1.10%, 1.90% together, with 5.55 mW a ``fakeram_256x64`` and 3.55 mW a ``fakeram7_64x28``
+     - sign-off runs, ``make targets`` (release 1.0's memory power record)
+   * - power
+     - estimate
+     - tile 32.3 mW, of which 23.8 mW the memories, and top 203.9 mW
+     - sign-off runs
+   * - memories
+     - 256x128 withdrawn
+     - 30 memories: 18 ``fakeram_256x64``, 12 ``fakeram7_64x28``
+     - ``make targets`` (Coefficient buffer rebank)
+   * - coefficient read latency
+     - 4 cycles at most
+     - 2 cycles on all 2,032 reads of the final tile netlist
+     - ``make latency-final``
+   * - scan
+     - every chain shifts, in the order of its description
+     - 2 chains of 3,221 flops in the tile, 14 chains at the top
+     - ``make scan-tile scan-top`` on the final netlists
+   * - reset
+     - no control output unknown after reset
+     - none, from gated groups at X
+     - ``make reset-x-tile reset-x-top`` on the final netlists
+   * - hand-off views
+     - read back equal to the flow within 1 ps
+     - equal in both modes at SS and FF, both levels
+     - ``make handoff``
+   * - benches
+     - BENCH PASS at both levels
+     - 12 top runs and 6 tile runs pass
+     - ``make bench``
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - top 28 of 30 and 17 of 20, tile 30 of 30 and 19 of 20
+     - sign-off runs
+   * - coverage
+     - 90% of lines and branches
+     - top 98.2% and 97.2%, tile 97.7% and 96.8%
+     - sign-off runs
+   * - CI
+     - about 20 minutes
+     - 14 min 38 s on a clean clone, 19 steps with the derivative's (release 1.0's 16 steps took 14 min 46 s)
+     - ``.ci/run``
