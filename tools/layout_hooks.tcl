@@ -1,9 +1,11 @@
 # Layout steps that take the router's own commands; the flow's scripts call these procs and keep
 # to OpenROAD's commands otherwise.
 
-# clock tree with a bound on skew and on the slew at the sinks
-proc build_clock_tree {max_skew max_slew cluster_size} {
-    clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -sink_clustering_size $cluster_size -apply_ndr half
+# clock tree with a bound on skew and on the slew at the sinks, and optionally on the span of a
+# leaf cluster in microns
+proc build_clock_tree {max_skew max_slew cluster_size {max_diameter ""}} {
+    set span [expr {$max_diameter eq "" ? {} : [list -sink_clustering_max_diameter $max_diameter]}]
+    clock_tree_synthesis -max_skew $max_skew -max_slew $max_slew -sink_clustering_size $cluster_size -apply_ndr half {*}$span
 }
 
 # opens, dead ends and loops in the routed metal; returns their count
