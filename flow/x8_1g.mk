@@ -48,3 +48,6 @@ MEMORY_SPECIFIED_MW := fakeram_256x64=3.34 fakeram7_64x28=1.12
 TOP_CTS_SETTINGS += HOLD_MISSED_ONLY=1
 TOP_ROUTE_SETTINGS += HOLD_MISSED_ONLY=1
 TOP_FINAL_SETTINGS += HOLD_MISSED_ONLY=1
+
+# power by group and unit of the grade's final layouts
+POWER_TABLE_RECORD := runs/power_1g.rst
