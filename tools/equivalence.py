@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--reset-cycles", default="2")
     parser.add_argument("--remove-port", nargs="*", default=[])
     parser.add_argument("--ignore-cells", nargs="*", default=[])
+    parser.add_argument("--define", nargs="*", default=[], help="NAME=VALUE defines of the design description")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--wall", default="3600")
@@ -49,6 +50,11 @@ def main():
         command += ["--lib", os.path.realpath(lib)]
     for port in args.remove_port:
         command += ["--remove-port", port]
+    # The defines go in a file read first, since the sources form one compilation unit.
+    if args.define:
+        defines = inputs / "defines.sv"
+        defines.write_text("".join(f"`define {name} {value}\n" for name, _, value in (d.partition("=") for d in args.define)))
+        command.append(str(defines))
     command += [os.path.realpath(path) for path in args.rtl]
     subprocess.run(command, check=True, cwd=root)
 
