@@ -66,11 +66,12 @@ unit:
 # judge the same stamp at once can both rewrite it. The top's coverage reads only the sources, so it
 # runs in the first lane, which leaves the second lane room for the layouts of both eight-tile builds.
 CI_LANES := --lane MUTANT_CORES=8 COVERAGE_CORES=4 FAST_CORES=4 mutants-top coverage-top x8_1g-signoff-fast-top \
+                   x8_1g_lp-signoff-fast-top \
             --lane LAYOUT_THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 place-tile check-tile equiv-tile \
                    early-tile latency place-top check-top early-top x8-check-tile x8-check-top \
                    x8_1g-check-tile x8_1g-check-top \
             --lane FAST_CORES=2 COVERAGE_CORES=2 MUTANT_CORES=2 model-test bench signoff-fast-tile signoff-fast-top \
-                   x8-signoff-fast-top x8_1g-signoff-fast-tile coverage-tile mutants-tile
+                   x8-signoff-fast-top x8_1g-signoff-fast-tile x8_1g_lp-signoff-fast-tile coverage-tile mutants-tile
 
 # a step of the eight-tile derivative, in its own build folder: make x8-TARGET
 x8-%:
@@ -79,6 +80,10 @@ x8-%:
 # a step of the eight-tile build at the 1.0 GHz grade, in its own build folder: make x8_1g-TARGET
 x8_1g-%:
 	$(MAKE) --no-print-directory VARIANT=x8_1g $*
+
+# a step of the low-power revision of the grade, in its own build folder: make x8_1g_lp-TARGET
+x8_1g_lp-%:
+	$(MAKE) --no-print-directory VARIANT=x8_1g_lp $*
 
 test:
 	scripts/run_steps.sh $(CI_LANES)
@@ -128,3 +133,10 @@ signoff-x8:
 signoff-1g:
 	STEPS_DIR=build/x8_1g/steps scripts/run_steps.sh VARIANT=x8_1g $(SIGNOFF_STEPS) check-tile check-top \
 	    scan-enable-final scan-enable-final-bad
+
+# The low-power revision of the grade: the grade's steps on its build (build/x8_1g_lp), then the
+# hold buffers in front of the memories, whose clocks now come through gates
+.PHONY: signoff-1g-lp
+signoff-1g-lp:
+	STEPS_DIR=build/x8_1g_lp/steps scripts/run_steps.sh VARIANT=x8_1g_lp $(SIGNOFF_STEPS) check-tile check-top \
+	    scan-enable-final scan-enable-final-bad memory-hold memory-hold-bad

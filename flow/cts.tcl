@@ -15,7 +15,12 @@ estimate_parasitics -placement
 
 # The tree: skew bounded, so that port paths stay near the registers' mean arrival, and the
 # sink slew kept under the sign-off limit at the slow corner.
-build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) $::env(CTS_CLUSTER_SIZE)
+# A level may keep some cells out of the tree alone (CTS_DONT_USE), such as a slower threshold that
+# its logic may take.
+if {[info exists ::env(CTS_DONT_USE)]} { set_dont_use $::env(CTS_DONT_USE) }
+build_clock_tree $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW) $::env(CTS_CLUSTER_SIZE) \
+    [expr {[info exists ::env(CTS_MAX_DIAMETER)] ? $::env(CTS_MAX_DIAMETER) : ""}]
+if {[info exists ::env(CTS_DONT_USE)]} { unset_dont_use $::env(CTS_DONT_USE) }
 set ::clock_tree_built 1
 
 # The constraints again: port delays now count from the registers' mean arrival.
@@ -38,6 +43,13 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 load_mode shift
 repair_shift_hold
 load_mode func
+
+# threshold by slack, where a level asks for it
+if {[info exists ::env(RVT_KEEP_SLACK)]} {
+    source flow/threshold.tcl
+    relax_thresholds $::env(RVT_KEEP_SLACK) $::env(RVT_SETUP_MARGIN)
+}
+
 # A stage given SCAN_ENABLE_FANOUT bounds the scan enable tree again after its repairs, which
 # treat the enable as a constant in the mission mode and may merge its buffers.
 if {[info exists ::env(SCAN_ENABLE_FANOUT)]} {

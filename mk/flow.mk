@@ -15,6 +15,9 @@ endif
 ifeq ($(VARIANT),x8_1g)
 include flow/x8_1g.mk
 endif
+ifeq ($(VARIANT),x8_1g_lp)
+include flow/x8_1g_lp.mk
+endif
 
 # settings words, quoted for the shell
 quote = $(foreach word,$(1),'$(word)')
@@ -73,18 +76,18 @@ TILE_LAYOUT_ENV_CORNERS = $(call layout_env_corners,$(TILE_LAYOUT_VTS),$(MEMORY_
 
 synth-tile: $(TILE_NETLIST)
 $(TILE_DIR)/synth/inputs.sha: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(MACRO_SET) FORCE
-	$(call stamp,$(TILE_SYNTH_VTS) $(TILE_SYNTH_DONT_USE))
+	$(call stamp,$(TILE_SYNTH_VTS) $(TILE_SYNTH_DONT_USE)$(if $(TILE_DEFINES), $(TILE_DEFINES) $(KIT_MAY_USE)))
 $(TILE_NETLIST): $(TILE_DIR)/synth/inputs.sha
 	rm -rf $(@D)/source && mkdir -p $(@D)/source && cp --parents $(TILE_RTL) $(@D)/source
 	SYNTH_TOP=$(TILE) SYNTH_OUT=$(@D) SYNTH_FILES="$(addprefix $(@D)/source/,$(TILE_RTL))" SYNTH_SDC=$(TILE_SDC) \
 	SYNTH_LIBS="$(call kit_libs,SS,$(TILE_SYNTH_VTS))" SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" \
 	SYNTH_DONT_USE="$(TILE_SYNTH_DONT_USE)" SYNTH_MAY_USE="$(KIT_MAY_USE)" \
-	$(synthesize) > $(@D)/synth.log 2>&1
+	SYNTH_DEFINES="$(TILE_DEFINES)" $(synthesize) > $(@D)/synth.log 2>&1
 
 floorplan-tile: $(TILE_FLOORPLAN).def
 $(TILE_DIR)/floorplan/inputs.sha: $(TILE_NETLIST) $(TILE_SDC) flow/setup.tcl flow/scan.tcl \
         flow/t1_tile/floorplan.tcl flow/t1_tile/grid.tcl $(MACRO_SET) FORCE
-	$(call stamp,$(call quote,$(TILE_FLOORPLAN_SETTINGS)) $(TILE_LAYOUT_VTS))
+	$(call stamp,$(call quote,$(TILE_FLOORPLAN_SETTINGS)) $(TILE_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TILE_FLOORPLAN).def: $(TILE_DIR)/floorplan/inputs.sha
 	env $(call quote,$(TILE_FLOORPLAN_SETTINGS)) $(call TILE_LAYOUT_ENV,SS) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) \
 	OUT=$(TILE_FLOORPLAN) $(call layout,flow/t1_tile/floorplan.tcl,$(@D)/floorplan.log)
@@ -93,15 +96,15 @@ $(TILE_FLOORPLAN).def: $(TILE_DIR)/floorplan/inputs.sha
 place-tile: $(TILE_PLACED).def
 $(TILE_DIR)/place/inputs.sha: $(TILE_FLOORPLAN).def $(TILE_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
         flow/fences.tcl flow/t1_tile/stitch.tcl FORCE
-	$(call stamp,$(call quote,$(TILE_PLACE_SETTINGS)) $(TILE_LAYOUT_VTS))
+	$(call stamp,$(call quote,$(TILE_PLACE_SETTINGS)) $(TILE_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TILE_PLACED).def: $(TILE_DIR)/place/inputs.sha
 	env $(call quote,$(TILE_PLACE_SETTINGS)) $(call TILE_LAYOUT_ENV,SS) FLOORPLAN=$(TILE_FLOORPLAN) SDC=$(TILE_SDC) \
 	OUT=$(TILE_PLACED) $(call layout,flow/place.tcl,$(@D)/place.log)
 	$(call clean_log,$(@D)/place.log)
 
 cts-tile: $(TILE_CTS).def
-$(TILE_DIR)/cts/inputs.sha: $(TILE_PLACED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/cts.tcl FORCE
-	$(call stamp,$(call quote,$(TILE_CTS_SETTINGS)) $(TILE_LAYOUT_VTS))
+$(TILE_DIR)/cts/inputs.sha: $(TILE_PLACED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/cts.tcl flow/threshold.tcl FORCE
+	$(call stamp,$(call quote,$(TILE_CTS_SETTINGS)) $(TILE_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TILE_CTS).def: $(TILE_DIR)/cts/inputs.sha
 	env $(call quote,$(TILE_CTS_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) PLACED=$(TILE_PLACED) SDC=$(TILE_SDC) \
 	OUT=$(TILE_CTS) $(call layout,flow/cts.tcl,$(@D)/cts.log)
@@ -109,7 +112,7 @@ $(TILE_CTS).def: $(TILE_DIR)/cts/inputs.sha
 
 route-tile: $(TILE_ROUTED).def
 $(TILE_DIR)/route/inputs.sha: $(TILE_CTS).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/route.tcl FORCE
-	$(call stamp,$(call quote,$(TILE_ROUTE_SETTINGS)) $(TILE_LAYOUT_VTS))
+	$(call stamp,$(call quote,$(TILE_ROUTE_SETTINGS)) $(TILE_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TILE_ROUTED).def: $(TILE_DIR)/route/inputs.sha
 	env $(call quote,$(TILE_ROUTE_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) CTS=$(TILE_CTS) SDC=$(TILE_SDC) \
 	OUT=$(TILE_ROUTED) $(call layout,flow/route.tcl,$(@D)/route.log)
@@ -117,7 +120,7 @@ $(TILE_ROUTED).def: $(TILE_DIR)/route/inputs.sha
 
 final-tile: $(TILE_FINAL).gds
 $(TILE_DIR)/final/inputs.sha: $(TILE_ROUTED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl FORCE
-	$(call stamp,$(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_VTS))
+	$(call stamp,$(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TILE_FINAL).def: $(TILE_DIR)/final/inputs.sha
 	env $(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) ROUTED=$(TILE_ROUTED) SDC=$(TILE_SDC) \
 	OUT=$(TILE_FINAL) $(call layout,flow/final.tcl,$(@D)/final.log)
@@ -159,7 +162,7 @@ equiv-tile: $(TILE_PLACED).def
 	$(equivalence) --top $(TILE) --netlist $(TILE_PLACED).v --rtl $(addprefix $(TILE_DIR)/synth/source/,$(TILE_RTL)) \
 	    --lib $(call kit_libs,SS,$(TILE_LAYOUT_VTS)) $(MEMORY_LIBS) --stages $(TILE_DIR)/synth/stages \
 	    --clock core_clk --reset rst_n=0 --hold scan_en=0 --remove-port scan_out --ignore-cells TAPCELL_ASAP7_75t_L \
-	    --work $(TILE_DIR)/equiv
+	    --work $(TILE_DIR)/equiv$(if $(TILE_DEFINES), --define $(TILE_DEFINES))
 
 # cluster top
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
@@ -187,7 +190,7 @@ $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 floorplan-top: $(TOP_FLOORPLAN).def
 $(TOP_DIR)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_SDC) flow/setup.tcl flow/scan.tcl \
         flow/fergana_t1/floorplan.tcl flow/fergana_t1/grid.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEW_LIBS) FORCE
-	$(call stamp,$(call quote,$(TOP_FLOORPLAN_SETTINGS)) $(TOP_LAYOUT_VTS) N_TILES=$(N_TILES))
+	$(call stamp,$(call quote,$(TOP_FLOORPLAN_SETTINGS)) $(TOP_LAYOUT_VTS) N_TILES=$(N_TILES)$(LAYOUT_CELL_STAMP))
 $(TOP_FLOORPLAN).def: $(TOP_DIR)/floorplan/inputs.sha
 	env $(call quote,$(TOP_FLOORPLAN_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
 	OUT=$(TOP_FLOORPLAN) $(call layout,flow/fergana_t1/floorplan.tcl,$(@D)/floorplan.log)
@@ -198,7 +201,7 @@ place-top: $(TOP_PLACED).def
 # so every later stage of the top names it among its inputs too.
 $(TOP_DIR)/place/inputs.sha: $(TOP_FLOORPLAN).def $(TOP_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
         flow/fences.tcl flow/fergana_t1/stitch.tcl $(TOP_BLOCK_LEFS) FORCE
-	$(call stamp,$(call quote,$(TOP_PLACE_SETTINGS)) $(TOP_LAYOUT_VTS))
+	$(call stamp,$(call quote,$(TOP_PLACE_SETTINGS)) $(TOP_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 	env $(call quote,$(TOP_PLACE_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) FLOORPLAN=$(TOP_FLOORPLAN) SDC=$(TOP_SDC) \
 	OUT=$(TOP_PLACED) $(call layout,flow/place.tcl,$(@D)/place.log)
@@ -206,7 +209,7 @@ $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 
 cts-top: $(TOP_CTS).def
 $(TOP_DIR)/cts/inputs.sha: $(TOP_PLACED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/cts.tcl $(TOP_BLOCK_LEFS) FORCE
-	$(call stamp,$(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_VTS))
+	$(call stamp,$(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 	env $(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) PLACED=$(TOP_PLACED) SDC=$(TOP_SDC) \
 	OUT=$(TOP_CTS) $(call layout,flow/cts.tcl,$(@D)/cts.log)
@@ -214,7 +217,7 @@ $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 
 route-top: $(TOP_ROUTED).def
 $(TOP_DIR)/route/inputs.sha: $(TOP_CTS).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/route.tcl $(TOP_BLOCK_LEFS) FORCE
-	$(call stamp,$(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_VTS))
+	$(call stamp,$(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 	env $(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) CTS=$(TOP_CTS) SDC=$(TOP_SDC) \
 	OUT=$(TOP_ROUTED) $(call layout,flow/route.tcl,$(@D)/route.log)
@@ -222,7 +225,7 @@ $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 
 final-top: $(TOP_FINAL).gds
 $(TOP_DIR)/final/inputs.sha: $(TOP_ROUTED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl $(TOP_BLOCK_LEFS) FORCE
-	$(call stamp,$(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_VTS))
+	$(call stamp,$(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TOP_FINAL).def: $(TOP_DIR)/final/inputs.sha
 	env $(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) ROUTED=$(TOP_ROUTED) SDC=$(TOP_SDC) \
 	OUT=$(TOP_FINAL) $(call layout,flow/final.tcl,$(@D)/final.log)
@@ -259,9 +262,9 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/inputs.sha
 	$(call layout,flow/views.tcl,$(TOP_VIEWS)/views_$*.log)
 	$(call clean_log,$(TOP_VIEWS)/views_$*.log)
 $(TOP_VIEWS)/trim.sha: $(TOP_VIEWS)/$(TOP)_SS.lib flow/trim_abstract.py FORCE
-	$(call stamp)
+	$(call stamp,$(TOP_ABSTRACT_OPTIONS))
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/trim.sha
-	$(PYTHON) flow/trim_abstract.py --abstract $(TOP_VIEWS)/$(TOP).abstract.lef --out $@
+	$(PYTHON) flow/trim_abstract.py --abstract $(TOP_VIEWS)/$(TOP).abstract.lef --out $@ $(TOP_ABSTRACT_OPTIONS)
 
 place-all: place-tile place-top
 

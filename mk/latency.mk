@@ -77,3 +77,24 @@ latency-final-bad: $(LATENCY_FINAL_CELLS)
 	    $(LATENCY_FINAL_BAD)/full/run.log
 	grep -qx "ERROR .*the limit is $$(cat $(LATENCY_FINAL_BAD)/measured)" $(LATENCY_FINAL_BAD)/full/run.log
 	@echo "latency-final-bad: the low limit, the stale word and the longer read all failed, as they must"
+
+# Hold buffers in front of the memories' inputs of the final tile. A gated memory clock that reached
+# the pins later than the registers' mean would need more of them at the fast corner.
+MEMORY_HOLD_MAX ?= 48
+MEMORY_HOLD_DIR := $(BUILD)/memory_hold
+
+.PHONY: memory-hold memory-hold-bad
+memory-hold:
+	@mkdir -p $(MEMORY_HOLD_DIR)
+	status=0; $(PYTHON) scripts/memory_hold_buffers.py --netlist $(TILE_FINAL).v --max $(MEMORY_HOLD_MAX) \
+	    > $(MEMORY_HOLD_DIR)/count.txt || status=$$?; cat $(MEMORY_HOLD_DIR)/count.txt; exit $$status
+
+# the same netlist against a bound one below its own count, which must fail
+memory-hold-bad:
+	@mkdir -p $(MEMORY_HOLD_DIR)
+	$(PYTHON) scripts/memory_hold_buffers.py --netlist $(TILE_FINAL).v --max 1000000 > $(MEMORY_HOLD_DIR)/bad_count.txt
+	count=$$(sed -n 's/^FIGURE memory_input_hold_buffers \([0-9]*\)$$/\1/p' $(MEMORY_HOLD_DIR)/bad_count.txt); \
+	[ -n "$$count" ] && [ "$$count" -gt 0 ] || { echo "memory-hold-bad: no hold buffers to count"; exit 1; }; \
+	! $(PYTHON) scripts/memory_hold_buffers.py --netlist $(TILE_FINAL).v --max $$((count - 1)) > $(MEMORY_HOLD_DIR)/bad.txt
+	grep -q '^MEMORY-HOLD FAIL' $(MEMORY_HOLD_DIR)/bad.txt
+	@echo "memory-hold-bad: a bound one below the count failed, as it must"

@@ -2,7 +2,9 @@
 # t1_tile and fergana_t1. VARIANT=x8 builds the eight-tile derivative under build/x8/, signed off
 # as t1_tile-x8 and fergana_t1_x8 with the same RTL; its settings are in flow/x8.mk. VARIANT=x8_1g
 # builds the same eight-tile build at the 1.0 GHz grade under build/x8_1g/, signed off as t1_tile_1g
-# and fergana_t1_x8_1g; its settings are in flow/x8_1g.mk.
+# and fergana_t1_x8_1g; its settings are in flow/x8_1g.mk. VARIANT=x8_1g_lp builds the grade's
+# low-power revision, whose memories are clocked through gates, under build/x8_1g_lp/, signed off as
+# t1_tile_1g_lp and fergana_t1_x8_1g_lp; its settings are in flow/x8_1g_lp.mk.
 
 VARIANT ?=
 ifeq ($(VARIANT),)
@@ -33,14 +35,24 @@ TILE_DESIGN := designs/t1_tile_1g.json
 TILE_LIMITS := signoff/t1_tile_1g.limits.toml
 BENCH_TOP := top_x8_1g
 BENCH_TILE := tile_1g
+else ifeq ($(VARIANT),x8_1g_lp)
+BUILD := build/x8_1g_lp
+TILE_SIGNOFF := t1_tile_1g_lp
+TOP_SIGNOFF := fergana_t1_x8_1g_lp
+TOP_DESIGN := designs/fergana_t1_x8_1g_lp.json
+TILE_DESIGN := designs/t1_tile_1g_lp.json
+TILE_LIMITS := signoff/t1_tile_1g_lp.limits.toml
+BENCH_TOP := top_x8_1g_lp
+BENCH_TILE := tile_1g_lp
 else
-$(error VARIANT is empty (release 1.0), x8 or x8_1g, not $(VARIANT))
+$(error VARIANT is empty (release 1.0), x8, x8_1g or x8_1g_lp, not $(VARIANT))
 endif
 
 # The top's defines and tile count come from its design description, so that simulation,
 # synthesis, equivalence and the floorplan's count agree; without FT_N_TILES there the count is
 # the RTL's default.
 TOP_DEFINES := $(shell python3 scripts/design_defines.py --defines $(TOP_DESIGN))
+TILE_DEFINES := $(shell python3 scripts/design_defines.py --defines $(TILE_DESIGN))
 N_TILES := $(shell python3 scripts/design_defines.py --tiles $(TOP_DESIGN))
 ifeq ($(N_TILES),)
 $(error no tile count from $(TOP_DESIGN))

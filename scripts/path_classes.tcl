@@ -15,7 +15,10 @@ proc pins {patterns} { get_pins $patterns }
 if {$design eq "t1_tile"} {
     set classes {
         {MQ coder byte stage} func {-to [cells u_coder.u_mq.u_bytes.*]}
-        {bank-select read from the memories} func {-from [get_cells -filter "ref_name == fakeram_256x64"]}
+        {bank-select read from the banks} func {-from [cells u_coef_buffer.g_bank*.u_bank.u_macro]}
+        {output ring read} func {-from [cells u_ring.u_ring.u_macro]}
+        {record read} func {-from [get_cells -filter "ref_name == fakeram7_64x28"]}
+        {memory inputs} func {-to [get_cells -filter "ref_name =~ fakeram*"]}
         {read register into the modeler} func {-from [cells u_coef_buffer.*] -to [cells u_coder.u_modeler.*]}
         {modeler} func {-to [cells u_coder.u_modeler.*]}
         {estimator} func {-to [cells u_estimator.*]}
