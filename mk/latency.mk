@@ -79,12 +79,13 @@ latency-final-bad: $(LATENCY_FINAL_CELLS)
 	@echo "latency-final-bad: the low limit, the stale word and the longer read all failed, as they must"
 
 # Hold buffers in front of the memories' inputs of the final tile. A gated memory clock that reached
-# the pins later than the registers' mean would need more of them at the fast corner.
-MEMORY_HOLD_MAX ?= 48
+# the pins later than the registers' mean would need more of them at the fast corner. The variant
+# gives the bound (MEMORY_HOLD_MAX).
 MEMORY_HOLD_DIR := $(BUILD)/memory_hold
 
 .PHONY: memory-hold memory-hold-bad
 memory-hold:
+	$(if $(MEMORY_HOLD_MAX),,$(error no MEMORY_HOLD_MAX for variant '$(VARIANT)'))
 	@mkdir -p $(MEMORY_HOLD_DIR)
 	status=0; $(PYTHON) scripts/memory_hold_buffers.py --netlist $(TILE_FINAL).v --max $(MEMORY_HOLD_MAX) \
 	    > $(MEMORY_HOLD_DIR)/count.txt || status=$$?; cat $(MEMORY_HOLD_DIR)/count.txt; exit $$status

@@ -216,12 +216,32 @@ def check_chains(design, settings, report, chains, flops):
     report.check(not plain, f"no flop left without scan ({len(plain)} found)")
 
 
+def memory_gates(design):
+    """Clock gates that clock memories alone; the memories are on no chain, so their test enable is tied low."""
+    gates = set()
+    for name, cell in design.cells.items():
+        if not re.match(r"^ICG", cell["master"]):
+            continue
+        loads = [term for term in design.nets.get(design.net_of.get((name, "GCLK")), []) if term != (name, "GCLK")]
+        if loads and all(design.cells.get(inst, {}).get("master", "").startswith("fakeram") for inst, _ in loads):
+            gates.add(name)
+    return gates
+
+
 def check_scan_enable(design, report, fanout_limit):
-    enables = {(name, "SE") for name, cell in design.cells.items() if re.match(r"^(SDFH|ICG)", cell["master"])}
+    held = memory_gates(design)
+    enables = {(name, "SE") for name, cell in design.cells.items()
+               if re.match(r"^(SDFH|ICG)", cell["master"]) and name not in held}
     found, nets = reach(design, design.net_of.get(("PIN", "scan_en")), enables)
     widest = max((sum(1 for term in design.nets[net] if term in enables) for net in nets), default=0)
     report.check(bool(enables) and len(found) == len(enables) and widest <= fanout_limit,
                  f"scan_en reaches all {len(enables)} scan and gate enables ({len(found)}) through a tree whose nets drive at most {widest} (limit {fanout_limit})")
+    if held:
+        tied = [name for name in held
+                if any(re.match(r"^TIELO", design.cells.get(inst, {}).get("master", ""))
+                       for inst, _ in design.nets.get(design.net_of.get((name, "SE")), []))]
+        report.check(len(tied) == len(held) and not held & {inst for inst, _ in found},
+                     f"the {len(held)} memory clock gates have their test enable tied low ({len(tied)}), off the scan enable tree")
 
 
 def check_tile(design, settings, report):

@@ -202,7 +202,10 @@ def command_stage(arguments):
     cycle, and the data register is cleared in reset."""
     text, instances = read_instances(arguments.netlist)
     _, data, macros = find_buffer(instances)
-    targets = [(macro, "rd_out", macro.pins["clk"][0][0]) for macro in macros.values()]
+    # A macro clocked through a gate sees edges only when enabled; the stage takes the gate's own clock.
+    gated = {cell.pins["GCLK"][0][0]: cell.pins["CLK"][0][0] for cell in instances
+             if "GCLK" in cell.pins and "CLK" in cell.pins}
+    targets = [(macro, "rd_out", gated.get(macro.pins["clk"][0][0], macro.pins["clk"][0][0])) for macro in macros.values()]
     if arguments.kind == "full":
         select = [cell for cell in instances if SELECT_PIPE.match(cell.name)]
         if len(select) != 2:

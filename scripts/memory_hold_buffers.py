@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Count the hold buffers in front of each memory's inputs in a final tile netlist.
 
-Each input bit of a memory is traced back through the buffers and inverters that drive it alone, up
-to the first cell whose output also feeds another pin; a buffer that the hold repair inserted
-(hold<N>) on that stretch counts. Hold buffers ahead of a fan-out serve other ends as well, such as
-a scan chain's next flop, and are left out. The count fails when it exceeds --max.
+Each input bit of a memory is traced back through the buffers and inverters that drive it, up to the
+register or gate before them, and every buffer that the hold repair inserted (hold<N>) on the way
+counts once. A buffer there may also serve another end behind a fan-out, such as a scan chain's next
+flop, where the shift mode's repair put it; it still sets the memory input's hold. The count fails when it exceeds --max.
 """
 import argparse
 import collections
@@ -39,7 +39,6 @@ def main():
         sys.exit(f"memory_hold_buffers: no netlist {args.netlist} ({error.strerror})")
 
     driver = {}
-    loads = collections.Counter()
     memories = []
     for master, name, body in INSTANCE.findall(text):
         if master in ("module", "input", "output", "wire", "inout", "assign"):
@@ -47,16 +46,15 @@ def main():
         name = name.lstrip("\\").strip()
         pins = {pin: nets_of(expression) for pin, expression in PIN.findall(body)}
         for pin, nets in pins.items():
-            for net in nets:
-                if pin in OUTPUTS:
+            if pin in OUTPUTS:
+                for net in nets:
                     driver[net] = (name, master, pins)
-                else:
-                    loads[net] += 1
         if MEMORY.match(master):
             memories.append((name, master, pins))
     if not memories:
         sys.exit(f"memory_hold_buffers: no memory in {args.netlist}")
 
+    seen = set()
     per_memory = collections.Counter()
     inputs_padded = collections.Counter()
     inputs = collections.Counter()
@@ -69,12 +67,13 @@ def main():
                 found = 0
                 current = net
                 for _ in range(64):
-                    if current not in driver or loads[current] != 1:
+                    if current not in driver:
                         break
                     source, source_master, source_pins = driver[current]
                     if not BUFFER.match(source_master):
                         break
-                    if HOLD.match(source):
+                    if HOLD.match(source) and source not in seen:
+                        seen.add(source)
                         found += 1
                     current = (source_pins.get("A") or [None])[0]
                 per_memory[name] += found
