@@ -173,8 +173,10 @@ top_block_libs = $(TILE_VIEWS)/$(TILE)_$(1).lib
 TOP_CTS := $(TOP_DIR)/cts/$(TOP)
 TOP_ROUTED := $(TOP_DIR)/route/$(TOP)
 TOP_FINAL := $(TOP_DIR)/final/$(TOP)
-TOP_LAYOUT_ENV = $(call layout_env,$(1),$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(call top_block_libs,$(1)),$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS))
-TOP_LAYOUT_ENV_CORNERS = $(call layout_env_corners,$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(call top_block_libs,SS),$(call top_block_libs,FF),$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS))
+TOP_LAYOUT_ENV = $(call layout_env,$(1),$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(call top_block_libs,$(1)),$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS))$(TOP_CELL_LISTS)
+TOP_LAYOUT_ENV_CORNERS = $(call layout_env_corners,$(TOP_LAYOUT_VTS),$(TOP_BLOCK_LEFS),$(call top_block_libs,SS),$(call top_block_libs,FF),$(TOP_SIGNAL_LAYERS),$(TOP_CLOCK_LAYERS))$(TOP_CELL_LISTS)
+# A variant may give the top cell lists of its own (TOP_CELL_LISTS, with TOP_CELL_STAMP for the stamps).
+TOP_CELL_STAMP ?= $(LAYOUT_CELL_STAMP)
 
 synth-top: $(TOP_NETLIST)
 $(TOP_DIR)/synth/inputs.sha: $(TOP_RTL) $(TOP_HEADERS) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEW_LIBS) FORCE
@@ -190,7 +192,7 @@ $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 floorplan-top: $(TOP_FLOORPLAN).def
 $(TOP_DIR)/floorplan/inputs.sha: $(TOP_NETLIST) $(TOP_SDC) flow/setup.tcl flow/scan.tcl \
         flow/fergana_t1/floorplan.tcl flow/fergana_t1/grid.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEW_LIBS) FORCE
-	$(call stamp,$(call quote,$(TOP_FLOORPLAN_SETTINGS)) $(TOP_LAYOUT_VTS) N_TILES=$(N_TILES)$(LAYOUT_CELL_STAMP))
+	$(call stamp,$(call quote,$(TOP_FLOORPLAN_SETTINGS)) $(TOP_LAYOUT_VTS) N_TILES=$(N_TILES)$(TOP_CELL_STAMP))
 $(TOP_FLOORPLAN).def: $(TOP_DIR)/floorplan/inputs.sha
 	env $(call quote,$(TOP_FLOORPLAN_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
 	OUT=$(TOP_FLOORPLAN) $(call layout,flow/fergana_t1/floorplan.tcl,$(@D)/floorplan.log)
@@ -201,7 +203,7 @@ place-top: $(TOP_PLACED).def
 # so every later stage of the top names it among its inputs too.
 $(TOP_DIR)/place/inputs.sha: $(TOP_FLOORPLAN).def $(TOP_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
         flow/fences.tcl flow/fergana_t1/stitch.tcl $(TOP_BLOCK_LEFS) FORCE
-	$(call stamp,$(call quote,$(TOP_PLACE_SETTINGS)) $(TOP_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
+	$(call stamp,$(call quote,$(TOP_PLACE_SETTINGS)) $(TOP_LAYOUT_VTS)$(TOP_CELL_STAMP))
 $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 	env $(call quote,$(TOP_PLACE_SETTINGS)) $(call TOP_LAYOUT_ENV,SS) FLOORPLAN=$(TOP_FLOORPLAN) SDC=$(TOP_SDC) \
 	OUT=$(TOP_PLACED) $(call layout,flow/place.tcl,$(@D)/place.log)
@@ -209,7 +211,7 @@ $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
 
 cts-top: $(TOP_CTS).def
 $(TOP_DIR)/cts/inputs.sha: $(TOP_PLACED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/cts.tcl $(TOP_BLOCK_LEFS) FORCE
-	$(call stamp,$(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
+	$(call stamp,$(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_VTS)$(TOP_CELL_STAMP))
 $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 	env $(call quote,$(TOP_CTS_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) PLACED=$(TOP_PLACED) SDC=$(TOP_SDC) \
 	OUT=$(TOP_CTS) $(call layout,flow/cts.tcl,$(@D)/cts.log)
@@ -217,7 +219,7 @@ $(TOP_CTS).def: $(TOP_DIR)/cts/inputs.sha
 
 route-top: $(TOP_ROUTED).def
 $(TOP_DIR)/route/inputs.sha: $(TOP_CTS).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/scan.tcl flow/route.tcl $(TOP_BLOCK_LEFS) FORCE
-	$(call stamp,$(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
+	$(call stamp,$(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_VTS)$(TOP_CELL_STAMP))
 $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 	env $(call quote,$(TOP_ROUTE_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) CTS=$(TOP_CTS) SDC=$(TOP_SDC) \
 	OUT=$(TOP_ROUTED) $(call layout,flow/route.tcl,$(@D)/route.log)
@@ -225,7 +227,7 @@ $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 
 final-top: $(TOP_FINAL).gds
 $(TOP_DIR)/final/inputs.sha: $(TOP_ROUTED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl $(TOP_BLOCK_LEFS) FORCE
-	$(call stamp,$(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
+	$(call stamp,$(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_VTS)$(TOP_CELL_STAMP))
 $(TOP_FINAL).def: $(TOP_DIR)/final/inputs.sha
 	env $(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) ROUTED=$(TOP_ROUTED) SDC=$(TOP_SDC) \
 	OUT=$(TOP_FINAL) $(call layout,flow/final.tcl,$(@D)/final.log)
