@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors,
 mode changes, and the area, pin, timing, clock and power budgets. A second review of the plan added cases 1 to 6, and the
-review of the eight-tile derivative cases D1 to D4, and the review of the 1.0 GHz grade cases G1 to G3. Each fault below was fixed in the plan or in the interface document
+review of the eight-tile derivative cases D1 to D4, the review of the 1.0 GHz grade cases G1 to G3, and the review of
+the grade's low-power revision cases L1 and L2. Each fault below was fixed in the plan or in the interface document
 before the RTL was written, except where the table says why not.
 The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv``) or the script that covers the case.
 
@@ -176,3 +177,23 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
        was read stage by stage before a lever was chosen
      - ``make VARIANT=x8_1g pins-against-x8`` (every signal pin of both abstracts on release 1.1's edge, layer and place
        in order) with ``pins-against-x8-bad``; the worst west input's stages before and after in ``runs/signoff_1g.rst``
+   * - L1
+     - a memory's gate cannot drive its 25 fF clock pin in the smallest size (237 ps of slew at TT against 60 ps), and a
+       gate that can puts the pin 30 to 50 ps later at FF, which the memories' 50 ps hold would pay for in hold buffers
+       on their inputs, up to about 900 a tile
+     - serious
+     - the gate is an ``ICGx8DC``, which the tree sizes and taps so that the memory pins stand 5 to 11 ps before the
+       registers' mean at SS, as in the grade; hold buffers in front of the memories are counted and their power is in
+       the tile's figure
+     - the sign-off's ``clocks`` check (clock-pin slew at TT) and ``power`` on ``t1_tile_1g_lp``; ``make
+       VARIANT=x8_1g_lp memory-hold`` (192 hold buffers in front of the memories in tile-lp-3 against 451 in tile-1g-2,
+       by the same count) with ``memory-hold-bad``; the bank-select, output ring and record read classes at SS in
+       ``runs/lowpower_1g.rst`` (``make VARIANT=x8_1g_lp path-classes-final``)
+   * - L2
+     - the buffers on the top's scan hops between the strips were counted as serving no path, but the scan inputs are
+       timed in ``func`` and top-1g-9 missed them by 299.1 ps before the hops were buffered
+     - moderate
+     - no saving is counted for them; the chains are not stitched again after detailed placement, so the hops and their
+       buffers stay as in the grade
+     - the scan inputs' setup class in ``func`` on the placed top of the revision and the grade
+       (``make VARIANT=x8_1g_lp path-classes-place``), in ``runs/lowpower_1g.rst``

@@ -43,3 +43,8 @@ top-1g-7,fergana_t1,final,"the shift-mode hold repair mends only ends that miss"
 tile-1g-2,t1_tile,final,"release 1.1's outline kept (111.402 x 111.510 um at 53.7%); tile-1g-1 took 111.186 x 111.240 um from its own netlist's area, and the tops on it a die of 516.81 x 258.39 um",62.3,0,9.1,none,0,7035,198203
 top-1g-8,fergana_t1,final,"top-1g-7's settings on tile-1g-2: die 517.89 x 258.93 um as release 1.1 (placed +25.1 ps)",11.7,0,8.4,none,0,105602,720973
 top-1g-9,fergana_t1,placement,"release 1.1's top placement settings on tile-1g-2 at 1.000 ns, placed at four threads for the comparison of path classes (no edge fences, two-lane chains, no setup repair at placement)",-299.1,-5382.9,10.3,not run,not run,105307,44140
+tile-lp-1,t1_tile,final,"memory clock gates (ICGx8DC) on tile-1g-2's settings, the shift-mode hold repair mending only ends that miss; 23.377 mW on the workload",71.9,0,6.4,none,0,7106,196686
+tile-lp-2,t1_tile,final,"RVT free in every stage, the clock tree included (insertion 48 ps longer at CTS); 22.724 mW",38.3,0,6.4,none,0,7129,197082
+tile-lp-3,t1_tile,final,"the tree kept on LVT; relax_thresholds gives RVT to cells with 80 ps of setup slack and takes it back under 60 ps; 22.805 mW",37.5,0,10.5,none,0,7096,198083
+top-lp-1,fergana_t1,final,"tile-lp-3's views; RVT free at the top, whose west-input hold buffers came out RVT (placed +15.6 ps)",-6.2,-64.6,10.4,none,0,105625,722188
+top-lp-2,fergana_t1,final,"the top keeps the grade's cell lists and takes RVT only by relax_thresholds (80 ps, back under 40 ps); placed +50.1 ps",41.1,0,6.8,none,0,105711,718887

@@ -70,14 +70,16 @@ def hierarchical(name):
     return name + " " if name.startswith("\\") else name
 
 
-def gated_groups(instances):
-    """Clock gates and the flops that their clocks reach through buffers and inverters."""
+def gated_groups(instances, memories=None):
+    """Clock gates and the flops that their clocks reach through buffers and inverters. Gates that
+    clock memories alone go to memories, when given."""
     _, loads = connectivity(instances)
     groups = []
     for gate in instances:
         if not CLOCK_GATE.match(gate.cell):
             continue
         flops = []
+        macros = 0
         pending = list(gate.pins.get("GCLK", []))
         seen = set(pending)
         while pending:
@@ -85,22 +87,30 @@ def gated_groups(instances):
             for load, pin in loads.get(net, []):
                 if FLOP.match(load.cell) and pin == "CLK":
                     flops.append(load)
+                elif load.cell.startswith("fakeram") and pin == "clk":
+                    macros += 1
                 elif BUFFER.match(load.cell):
                     for out in load.pins.get("Y", []):
                         if out not in seen:
                             seen.add(out)
                             pending.append(out)
+        if memories is not None and macros and not flops:
+            memories.append(gate)
+            continue
         groups.append((gate, flops))
     return groups
 
 
 def write_probe(args):
     tile_instances = read_instances(Path(args.tile_netlist).read_text())
-    groups = gated_groups(tile_instances)
+    memory_gates = []
+    groups = gated_groups(tile_instances, memory_gates)
     for gate, flops in groups:
         print(f"clock gate {gate.name}: {len(flops)} flops")
+    for gate in memory_gates:
+        print(f"clock gate {gate.name}: a memory's clock, no flop")
     if not groups or not all(flops for _, flops in groups):
-        sys.exit(f"{args.tile_netlist}: no clock gate, or a clock gate that reaches no flop")
+        sys.exit(f"{args.tile_netlist}: no clock gate, or a clock gate that reaches neither a flop nor a memory")
 
     prefixes = [args.dut]
     if args.top_netlist:
@@ -110,7 +120,8 @@ def write_probe(args):
             sys.exit(f"{args.top_netlist}: no instance of {args.tile_module}")
         prefixes = [f"{args.dut}.{hierarchical(tile)}" for tile in tiles]
 
-    latches = [f"{prefix}.{hierarchical(gate.name)}.enable_latch" for prefix in prefixes for gate, _ in groups]
+    gates = [gate for gate, _ in groups] + memory_gates
+    latches = [f"{prefix}.{hierarchical(gate.name)}.enable_latch" for prefix in prefixes for gate in gates]
     flops = [f"{prefix}.{hierarchical(flop.name)}.QN" for prefix in prefixes for _, group in groups for flop in group]
 
     lines = ["// Clock gate latches and gated flops of the netlist under test, written by scripts/reset_x.py",

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""SLVT cells of a final layout by unit: the first part of each cell's name, or the kind of cell that
-the layout added (clock tree, hold, repair, port buffer). Fails on a DEF without components."""
+"""Threshold flavours of a final layout's cells by unit: the first part of each cell's name, or the kind
+of cell that the layout added (clock tree, hold, repair, port buffer). Fails on a DEF without components."""
 import argparse
 import re
 import sys
@@ -40,7 +40,7 @@ def main():
     if start < 0 or end < 0:
         print(f"slvt_units: {args.def_path}: no COMPONENTS section")
         return 1
-    slvt, cells = Counter(), Counter()
+    slvt, regular, cells = Counter(), Counter(), Counter()
     for line in text[start:end].splitlines()[1:]:
         match = COMPONENT.match(line)
         if not match:
@@ -52,14 +52,19 @@ def main():
         cells[unit] += 1
         if master.endswith("_SL"):
             slvt[unit] += 1
+        elif master.endswith("_R"):
+            regular[unit] += 1
     if not cells:
         print(f"slvt_units: {args.def_path}: no standard cell")
         return 1
     total = sum(cells.values())
-    print(f"{args.level}: {sum(slvt.values()):,} SLVT of {total:,} cells ({100 * sum(slvt.values()) / total:.2f}%)")
-    print(f"{'unit':<24} {'SLVT':>7} {'cells':>8} {'share':>7}")
+    low = total - sum(slvt.values()) - sum(regular.values())
+    print(f"{args.level}: {sum(slvt.values()):,} SLVT of {total:,} cells ({100 * sum(slvt.values()) / total:.2f}%), "
+          f"{sum(regular.values()):,} RVT ({100 * sum(regular.values()) / total:.2f}%), {low:,} LVT ({100 * low / total:.2f}%)")
+    print(f"{'unit':<24} {'SLVT':>7} {'cells':>8} {'share':>7} {'RVT':>7} {'LVT':>7}")
     for unit in sorted(cells, key=lambda unit: (-slvt[unit], unit)):
-        print(f"{unit:<24} {slvt[unit]:>7,} {cells[unit]:>8,} {100 * slvt[unit] / cells[unit]:>6.2f}%")
+        print(f"{unit:<24} {slvt[unit]:>7,} {cells[unit]:>8,} {100 * slvt[unit] / cells[unit]:>6.2f}% {regular[unit]:>7,} "
+              f"{cells[unit] - slvt[unit] - regular[unit]:>7,}")
     return 0
 
 
