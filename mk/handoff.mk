@@ -41,7 +41,8 @@ $(TILE_HANDOFF)/$(TILE).spef: $(TILE_FINAL).def
 $(TILE_HANDOFF)/$(TILE).physical.v: $(TILE_FINAL).def
 	$(call handoff_copy,$(TILE_FINAL).v)
 # The derivative's flow already writes the tile's abstract with its supply pins on the join layer
-# (TILE_ABSTRACT_OPTIONS), and the bundle takes that abstract as it is.
+# (TILE_ABSTRACT_OPTIONS), and the bundle takes that abstract as it is; so does the low-power
+# revision's top (TOP_ABSTRACT_OPTIONS).
 $(TILE_HANDOFF)/$(TILE).lef: $(TILE_VIEWS)/$(TILE).lef flow/trim_abstract.py
 ifneq ($(filter --supply-layer,$(TILE_ABSTRACT_OPTIONS)),)
 	$(call handoff_copy,$<)
@@ -61,7 +62,11 @@ $(TOP_HANDOFF)/$(TOP).spef: $(TOP_FINAL).def
 $(TOP_HANDOFF)/$(TOP).physical.v: $(TOP_FINAL).def
 	$(call handoff_copy,$(TOP_FINAL).v)
 $(TOP_HANDOFF)/$(TOP).lef: $(TOP_VIEWS)/$(TOP).lef flow/trim_abstract.py
+ifneq ($(filter --supply-layer,$(TOP_ABSTRACT_OPTIONS)),)
+	$(call handoff_copy,$<)
+else
 	$(call handoff_abstract,$(TOP_SUPPLY_LAYER))
+endif
 $(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_VIEWS)/$(TOP)_%.lib
 	$(call handoff_copy,$<)
 
