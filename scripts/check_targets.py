@@ -519,7 +519,7 @@ def alter(args):
     base.mkdir(parents=True, exist_ok=True)
     sizes, _ = read_lef(args.lef)
 
-    # tile: every second LVT cell becomes its SLVT twin
+    # tile: every second LVT or RVT cell becomes its SLVT twin
     tile_copy = bad / Path(args.tile_def).name
     lvt, renamed = 0, 0
     inside = False
@@ -529,7 +529,8 @@ def alter(args):
                 inside = False
             elif inside:
                 words = line.split()
-                if len(words) > 2 and words[0] == "-" and words[2].endswith("_ASAP7_75t_L") and not words[2].startswith(NOT_CELLS):
+                if len(words) > 2 and words[0] == "-" and words[2].endswith(("_ASAP7_75t_L", "_ASAP7_75t_R")) \
+                        and not words[2].startswith(NOT_CELLS):
                     twin = words[2][:-1] + "SL"
                     if twin in sizes:
                         lvt += 1
@@ -589,7 +590,7 @@ def alter(args):
     write_report(bad / f"{args.tile_name}.report.json", tile_signoff, str(tile_copy), {"VDD": 1.2, "VSS": 1.1})
     write_report(bad / f"{args.top_name}.report.json", top_signoff, str(top_copy), {"VDD": 1.9, "VSS": 1.8})
 
-    print(f"alter: {renamed} of {lvt} LVT cells of the tile renamed to SLVT")
+    print(f"alter: {renamed} of {lvt} LVT and RVT cells of the tile renamed to SLVT")
     print(f"alter: {args.move_tile} moved {args.move:g} um east, die {100 * args.widen:.0f}% wider, one {WITHDRAWN_MEMORY} at the top")
     print("alter: floorplan cell area raised by 10%; tile drop 1.2% on VDD, top 1.9%")
     if not (renamed and moved and widened and raised):
