@@ -98,6 +98,39 @@ fergana_t1_x8_1g,setup_slack_ns,0.013257
 fergana_t1_x8_1g,synth_cells,30770
 fergana_t1_x8_1g,timed_endpoints,39816
 fergana_t1_x8_1g,wire_length_um,484060
+fergana_t1_x8_1g_lp,bench_decisions_per_cycle,7.9493
+fergana_t1_x8_1g_lp,bench_decisions_per_cycle_whole_run,7.2428
+fergana_t1_x8_1g_lp,bench_entries_per_cycle,7.969
+fergana_t1_x8_1g_lp,bench_mixed3_decisions_per_cycle,2.8902
+fergana_t1_x8_1g_lp,bench_mixed3_decisions_per_tile_cycle,0.9634
+fergana_t1_x8_1g_lp,bench_mixed3_tiles,3
+fergana_t1_x8_1g_lp,bench_mixed3_window_cycles,40850
+fergana_t1_x8_1g_lp,bench_mixed5_decisions_per_cycle,4.1799
+fergana_t1_x8_1g_lp,bench_mixed5_decisions_per_tile_cycle,0.836
+fergana_t1_x8_1g_lp,bench_mixed5_tiles,5
+fergana_t1_x8_1g_lp,bench_mixed5_window_cycles,43440
+fergana_t1_x8_1g_lp,bench_mixed6_decisions_per_cycle,7.2121
+fergana_t1_x8_1g_lp,bench_mixed6_decisions_per_tile_cycle,0.9015
+fergana_t1_x8_1g_lp,bench_mixed6_tiles,8
+fergana_t1_x8_1g_lp,bench_mixed6_window_cycles,37772
+fergana_t1_x8_1g_lp,bench_steady_from_ns,10770.2
+fergana_t1_x8_1g_lp,bench_steady_to_ns,79907.2
+fergana_t1_x8_1g_lp,bench_tiles,8
+fergana_t1_x8_1g_lp,bench_window_cycles,69135
+fergana_t1_x8_1g_lp,cell_area_um2,6175.33
+fergana_t1_x8_1g_lp,core_area_um2,134089
+fergana_t1_x8_1g_lp,decisions_per_tile_cycle,0.993663
+fergana_t1_x8_1g_lp,die_area_um2,134097
+fergana_t1_x8_1g_lp,excepted_endpoints,18684
+fergana_t1_x8_1g_lp,exceptions,8
+fergana_t1_x8_1g_lp,hold_slack_ns,0.005418
+fergana_t1_x8_1g_lp,max_delays_ns,11
+fergana_t1_x8_1g_lp,period_ns,1
+fergana_t1_x8_1g_lp,power_mw,194.107
+fergana_t1_x8_1g_lp,setup_slack_ns,0.036866
+fergana_t1_x8_1g_lp,synth_cells,30874
+fergana_t1_x8_1g_lp,timed_endpoints,39816
+fergana_t1_x8_1g_lp,wire_length_um,497687
 t1_tile,bench_decisions_per_cycle,0.9952
 t1_tile,bench_tiles,1
 t1_tile,bench_window_cycles,83781
@@ -146,3 +179,19 @@ t1_tile_1g,setup_slack_ns,0.069434
 t1_tile_1g,synth_cells,26673
 t1_tile_1g,timed_endpoints,33165
 t1_tile_1g,wire_length_um,163198
+t1_tile_1g_lp,bench_decisions_per_cycle,0.9952
+t1_tile_1g_lp,bench_tiles,1
+t1_tile_1g_lp,bench_window_cycles,83781
+t1_tile_1g_lp,cell_area_um2,4750.73
+t1_tile_1g_lp,core_area_um2,12422.4
+t1_tile_1g_lp,decisions_per_tile_cycle,0.9952
+t1_tile_1g_lp,die_area_um2,12422.4
+t1_tile_1g_lp,excepted_endpoints,0
+t1_tile_1g_lp,exceptions,1
+t1_tile_1g_lp,hold_slack_ns,0.009951
+t1_tile_1g_lp,period_ns,1
+t1_tile_1g_lp,power_mw,22.8049
+t1_tile_1g_lp,setup_slack_ns,0.047523
+t1_tile_1g_lp,synth_cells,27982
+t1_tile_1g_lp,timed_endpoints,33175
+t1_tile_1g_lp,wire_length_um,165618
