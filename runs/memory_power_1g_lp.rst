@@ -75,9 +75,10 @@ the workload's cycles with the memory enabled.
      - 3.340
 
 The Liberty internal power is almost all clock. Every shape carries 1.345 pJ on a rising and 1.345
-pJ on a falling edge of ``clk``, which is 0.35 mW at the workload's clock whatever the access rate.
-Leakage is 0.129 mW for every memory. The memories add up to 13.706 mW of the tile's 22.805 mW. The
-IR check's line for VDD reads::
+pJ on a falling edge of ``clk``, which is 2.69 mW at every edge of ``core_clk``. The memories'
+clocks come through gates, and their pins see 12.85%, 12.85%, 0.80%, 0.81%, 2.18% of those edges in
+the order of the table. Leakage is 0.129 mW for every memory. The memories add up to 13.706 mW of
+the tile's 22.805 mW. The IR check's line for VDD reads::
 
    0.29429 % (at most 1), 2.06 mV at u_pool.g_macro[0].u_records.u_macro (96.281, 107.136)
 

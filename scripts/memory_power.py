@@ -14,6 +14,7 @@ from pathlib import Path
 SPECIFIED_MW = {"fakeram_256x64": 3.0, "fakeram7_64x28": 1.0}
 MEMORY = re.compile(r"^fakeram")
 NETS = ("VDD", "VSS")
+CLOCK_PORT = "core_clk"
 RELATIVE = 1e-9
 
 WATTS = re.compile(r"^set ::so::watts \[list (.*)\]\s*$")
@@ -96,6 +97,7 @@ def read_ir_watts(folder, net):
 def read_activity(folder, names):
     path = Path(folder) / "activity" / "activity.tcl"
     wanted = {f"{name}.{pin}": (name, pin) for name in names for pin in ("clk", "ce_in", "we_in")}
+    wanted[CLOCK_PORT] = (None, CLOCK_PORT)
     found = {}
     for line in read_text(path, "activity").splitlines():
         match = ACTIVITY.match(line)
@@ -277,8 +279,19 @@ def main():
                   for row in rows]
     below = [row for row in rows if row["ir"] < row["specified"]]
     smallest = {cell: min(row["ir"] for row in rows if row["cell"] == cell) for cell in shapes}
-    clock_mw = {cell: sum(energy[cell]) / 2 * 1e-12 * rows[0]["clock_rate"] for cell in shapes}
-    if len({energy[cell] for cell in shapes}) == 1:
+    # Behind a clock gate the memories' clock pins toggle at their own rates, so the clock energy is
+    # given at the core clock's rate and each memory draws its share of it.
+    fastest = activity[(None, CLOCK_PORT)][0]
+    gated = any(row["clock_rate"] < fastest * 0.999 for row in rows)
+    clock_mw = {cell: sum(energy[cell]) / 2 * 1e-12 * fastest for cell in shapes}
+    if len({energy[cell] for cell in shapes}) == 1 and gated:
+        rise, fall = energy[shapes[0]]
+        shares = ", ".join(f"{100 * row['clock_rate'] / fastest:.2f}%" for row in rows)
+        clock = (f"Every shape carries {rise:g} pJ on a rising and {fall:g} pJ on a falling edge of ``clk``,"
+                 f" which is {clock_mw[shapes[0]] * 1e3:.2f} mW at every edge of ``{CLOCK_PORT}``."
+                 f" The memories' clocks come through gates, and their pins see {shares} of those edges in the"
+                 f" order of the table.")
+    elif len({energy[cell] for cell in shapes}) == 1:
         rise, fall = energy[shapes[0]]
         clock = (f"Every shape carries {rise:g} pJ on a rising and {fall:g} pJ on a falling edge of ``clk``,"
                  f" which is {clock_mw[shapes[0]] * 1e3:.2f} mW at the workload's clock whatever the access rate.")
