@@ -978,6 +978,243 @@ each tile chain, 6,317 in chain 16 and 1,083 in chain 17.
 
 The estimates and unchecked items below hold for the grade too.
 
+Low-power revision of the 1.0 GHz grade
+=======================================
+
+The low-power revision of the grade, released as 1.3, clocks each memory of the tile through a gate and lets the cells
+with setup slack take the regular threshold. It is built by ``make VARIANT=x8_1g_lp`` into ``build/x8_1g_lp/`` with
+the settings of ``flow/x8_1g_lp.mk`` and signed off under the configurations ``t1_tile_1g_lp`` and
+``fergana_t1_x8_1g_lp``. The layouts of record are tile-lp-3 and top-lp-2. The constraints are the grade's files, so the
+periods, port budgets, uncertainties and modes of the grade's section hold unchanged, and so do the outline, the die,
+the pins, the bump array and the memories' shapes and counts. The RTL differs from the grade's only under the define
+``T1_MEMORY_CLOCK_GATES``, which the revision's design descriptions give. Figures are from tile-lp-3 and top-lp-2
+unless another run is named.
+
+Memory clock gates
+------------------
+
+Each of the five memories of a tile hangs on its own ``ICGx8DC`` gate, whose enable is the registered ``ce_in`` term
+of the memory and whose test enable is tied low, since the memories are on no scan chain. The gates sit inside the
+tile, so the chip sees no new pin or clock. The tile's tree balances the gates' branches against its registers, and
+the memory clock pins stand 5.5 to 10.8 ps before the registers' mean arrival at SS. A gated memory sees an edge only in
+a cycle that enables it and keeps its output word otherwise; every reader of the tile takes a memory's word in the
+cycle after its read, so the behaviour at the tile's pins is the grade's, cycle for cycle.
+
+Slack by port group
+-------------------
+
+The slacks are the worst path of each port group in a timing session on the final netlist of each build with its
+extracted wires and the tile's Liberty views (``make VARIANT=... path-classes``), setup at SS and hold at FF. Release
+1.0's and 1.1's columns are in the grade's section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - setup, SS, grade (top-1g-8)
+     - setup, SS, revision (top-lp-2)
+     - hold, FF, grade (top-1g-8)
+     - hold, FF, revision (top-lp-2)
+   * - ``coef_*`` inputs
+     - west
+     - +18.4 ps
+     - +44.0 ps
+     - +20.0 ps
+     - +14.2 ps
+   * - ``coef_ready``
+     - west
+     - +62.3 ps
+     - +54.3 ps
+     - +35.7 ps
+     - +25.4 ps
+   * - ``pkt_ready``
+     - east
+     - +92.0 ps
+     - +75.7 ps
+     - +14.6 ps
+     - +18.4 ps
+   * - ``pkt_*`` outputs
+     - east
+     - +262.0 ps
+     - +222.7 ps
+     - +30.9 ps
+     - +36.5 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
+     - south
+     - +3,497.8 ps
+     - +3,628.7 ps
+     - +10.6 ps
+     - +13.4 ps
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - south
+     - +4,715.8 ps
+     - +4,667.6 ps
+     - +44.6 ps
+     - +60.3 ps
+   * - ``scan_en``, ``scan_in``, shift
+     - south
+     - +2,207.8 ps
+     - +2,489.1 ps
+     - +10.6 ps
+     - +17.2 ps
+   * - ``scan_out``, shift
+     - south
+     - +4,562.2 ps
+     - +4,574.3 ps
+     - +42.6 ps
+     - +73.7 ps
+
+The coefficient inputs gained 25.6 ps of setup. Their path now takes five LVT hold buffers (145 ps at SS) against
+seven in the grade (151 ps), and the skid registers stand nearer the registers' mean arrival (plan, Low-power revision
+of the 1.0 GHz grade). ``pkt_ready`` keeps +75.7 ps against +92.0 ps.
+
+Clock insertion
+---------------
+
+Read from the top's Liberty views as in the grade's section (rising edge, 20 ps of transition at the pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` min / max (ps), grade
+     - ``core_clk`` min / max (ps), revision
+     - ``ring_clk`` min / max (ps), grade
+     - ``ring_clk`` min / max (ps), revision
+   * - SS
+     - 327.5 / 371.8
+     - 381.1 / 427.0
+     - 159.6 / 169.2
+     - 141.7 / 154.3
+   * - TT
+     - 248.7 / 285.5
+     - 284.2 / 316.4
+     - 119.6 / 127.2
+     - 107.9 / 117.8
+   * - FF
+     - 201.3 / 236.2
+     - 228.8 / 257.7
+     - 96.5 / 103.0
+     - 88.3 / 96.8
+
+``core_clk`` arrives about 55 ps later at SS and 25 ps later at FF than in the grade. The chip's tree must allow for
+that, as it allows for the 20 to 26 ps by which the grade differed from release 1.1.
+
+Threshold shares
+----------------
+
+The limit of 28% SLVT counts the top's own cells and the tile's cells once for every tile. RVT has no limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SLVT, grade
+     - SLVT, revision
+     - RVT, revision
+     - LVT, revision
+   * - tile (tile-1g-2, tile-lp-3)
+     - 0.52%
+     - 1.81% (573 of 31,616)
+     - 84.1%
+     - 14.1%
+   * - top (top-1g-8, top-lp-2)
+     - 5.24%
+     - 5.36% (2,440 of 45,501)
+     - 55.8%
+     - 38.9%
+   * - chip, eight tiles and the top
+     - 1.25%
+     - 2.35% (7,024 of 298,429)
+     - 79.8%
+     - 17.9%
+
+Power and IR drop
+-----------------
+
+The power is read at the typical corner on the workload, as in the grade's section, and is an estimate (``make
+VARIANT=x8_1g_lp power-table``, ``runs/power_1g_lp.rst``). The eight tiles count 22.81 mW each in the top's run,
+182.44 mW in all, and the top's own logic 11.67 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - tile, grade (tile-1g-2)
+     - tile, revision (tile-lp-3)
+     - top's own, grade (top-1g-8)
+     - top's own, revision (top-lp-2)
+   * - clock tree and gates
+     - 2.288
+     - 2.321
+     - 3.198
+     - 3.169
+   * - sequential
+     - 5.790
+     - 5.583
+     - 8.046
+     - 7.756
+   * - combinational
+     - 1.326
+     - 1.195
+     - 0.739
+     - 0.743
+   * - memories, views
+     - 14.103
+     - 1.446
+     - 
+     - 
+   * - memories, added estimates
+     - 12.260
+     - 12.260
+     - 
+     - 
+   * - total
+     - 35.768
+     - 22.805
+     - 11.983
+     - 11.667
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - block power
+     - tile power
+     - IR drop, tile / top / together (VDD)
+   * - release 1.0 (tile-9, top-17)
+     - 203.9 mW
+     - 32.3 mW
+     - in release 1.0's section
+   * - release 1.1 (tile-x8-1, top-x8-6)
+     - 269.2 mW
+     - 32.3 mW
+     - 0.822% / 1.421% / 2.243%
+   * - release 1.2 (tile-1g-2, top-1g-8)
+     - 298.1 mW
+     - 35.8 mW
+     - 0.912% / 1.809% / 2.721%
+   * - release 1.3 (tile-lp-3, top-lp-2)
+     - 194.1 mW
+     - 22.8 mW
+     - 0.294% / 1.532% / 1.826%
+
+The revision draws about 277 mA a rail. Its drops on VSS are 0.294% in the tile and 1.448% at the top, 1.742% together.
+The tile's worst point is at the record memory ``u_pool.g_macro[0]``, as before, and the top's on VDD at the header
+builder's packet stage in the east strip (516.1, 166.6) um. ``make VARIANT=x8_1g_lp targets`` checks the split.
+
+Pins, hand-off and checks
+-------------------------
+
+``make VARIANT=x8_1g_lp pins-against-x8`` finds all 359 signal pins of the tile's bundle abstract and all 282 of the
+top's on release 1.1's edge, layer and place in order, with no shift. The top's abstract keeps its supply pins on M9
+alone in the build's views as well as in the bundle, and the tile's read-back of the bundle reads the memories' views
+from the bundle's own ``macros/`` folder. On the final layouts, ``coef_ready`` rises 39 core cycles after the release of
+``core_rst_n`` as before, all 18 chains shift without error, and flat timing reads +37.5 ps of setup (functional, SS)
+and +6.8 ps of hold (FF), with the tiles' port registers 5.4 ps before the top's boundary registers at SS and 6.7 ps
+before them at FF.
+
 Estimates and unchecked items
 =============================
 

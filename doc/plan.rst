@@ -775,3 +775,235 @@ top the repair and port buffers rose by 1,825 and the hold buffers fell by 532.
      - 30,770
      - 42,860
      - 44,079
+
+Low-power revision of the 1.0 GHz grade
+=======================================
+
+The low-power revision is the 1.0 GHz grade with its memories clocked through gates (``make VARIANT=x8_1g_lp``,
+settings in ``flow/x8_1g_lp.mk``, sign-off configurations ``t1_tile_1g_lp`` and ``fergana_t1_x8_1g_lp``). Period,
+corners, port budgets, outlines, die, pins and every limit of the grade stand, and two goals are new: at most 25.0 mW a
+tile and 210 mW at the top on the workload runs that the limits name. The RTL change is selected by the define
+``T1_MEMORY_CLOCK_GATES``, which only the revision's design descriptions give, and every layout lever is a setting of
+``flow/x8_1g_lp.mk``, so releases 1.0 to 1.2 build as before. Figures below are from tile-lp-3 and top-lp-2 unless
+another run is named.
+
+Where the power went
+--------------------
+
+The power check's instance table, grouped by cell, shows where the grade's 298.1 mW went (``make VARIANT=x8_1g
+power-checks power-table``, ``runs/power_1g.rst``). In the tile, the memories draw 26.36 mW, of which 12.26 mW are the
+specification's estimates and 13.46 mW the clock energy of their views: the views charge 1.345 pJ on every edge of
+``clk``, so each memory draws 2.69 mW whether it is read or not. The tile's logic takes 9.41 mW, most of it in the
+flops' clock pins (sequential 5.79 mW, clock tree 2.29 mW). Leakage is 0.04 mW in the cells at TT, so a slower threshold
+saves little there. The top's own logic takes 11.98 mW, 8.05 mW of it in flops.
+
+Memory clock gates
+------------------
+
+Each memory wrapper clocks its macro through ``t1_memory_clock_gate``, an ``ICGx8DC`` whose enable is the registered
+term that drives ``ce_in``. The smallest gate would drive the 25 fF pin with about 220 ps of slew at TT; the ``x8DC``
+size gives 31 ps at TT into 25 fF and 44 ps of delay at SS, and the tree builder sizes it to its SLVT flavour. The memories are on no scan chain, so the gate's test enable
+is tied low and the memories see edges in ``shift`` only where their ``ce_in`` registers enable them. The clock tree
+builder balances the gate's branch against the registers, so the memory pins stand 5.5 to 10.8 ps before the
+registers' mean arrival at SS in tile-lp-3, as they stood 3.9 to 8.5 ps before it in tile-1g-2.
+
+A gated memory keeps its word after a cycle without an enable, while the kit's model gives x, so every reader takes
+``rd_out`` only in the cycle after its read. Assertions in the coefficient buffer, the record reader, the readback and
+the estimator state it, and the output ring and record pool assert that a granted read enables the macro on the next
+edge (``scripts/reader_assertions.py``, with a mutant for each assertion). The read latency of the final tile netlist
+stays two cycles (``make VARIANT=x8_1g_lp latency-final``).
+
+On the workload the gates pass 12.85% of the edges to each coefficient bank, 2.18% to the output ring and 0.80% to each
+record memory (``scripts/gate_activity.py``). The first routed tile with the gates, tile-lp-1, drew 23.38 mW against
+35.77 mW; the memories' views fell from 14.10 to 1.45 mW, and the clock group rose by 0.31 mW with the five gates.
+
+Threshold
+---------
+
+The grade kept RVT out of every stage. In the revision the tile's placement and repairs may use RVT, the clock tree
+stays on LVT (``CTS_DONT_USE``), and after the tree's repairs ``relax_thresholds`` (``flow/threshold.tcl``) gives RVT to
+every cell with 80 ps of setup slack and takes it back, round by round, from every cell on a path that falls under
+60 ps. The top keeps the grade's cell lists and takes RVT only from ``relax_thresholds`` (80 ps, back under 40 ps),
+because with RVT free its hold repair put RVT buffers on the west inputs, which take 2.5 times as long at SS as at FF
+against 1.65 for the grade's LVT buffers, and top-lp-1 missed the inputs by 6.2 ps. A tree of RVT buffers (tile-lp-2)
+saved another 0.35 mW a tile but took 48 ps more insertion and more hold buffers in front of the memories, so it was
+not taken.
+
+.. list-table:: Threshold flavours of the final layouts (``scripts/slvt_units.py``)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - RVT
+     - LVT
+     - SLVT
+     - SLVT in the grade
+   * - tile (tile-lp-3)
+     - 31,616
+     - 84.1%
+     - 14.1%
+     - 1.81%
+     - 0.52%
+   * - top (top-lp-2)
+     - 45,501
+     - 55.8%
+     - 38.9%
+     - 5.36%
+     - 5.24%
+   * - 8 tiles and the top
+     - 298,429
+     - 79.8%
+     - 17.9%
+     - 2.35%
+     - 1.25%
+
+The slower cells cost the tile slack where it had it: the MQ coder's byte stage went from +69.9 to +44.2 ps, the
+estimator from +78.3 to +40.4 ps and the modeler from +68.1 to +38.0 ps at SS on the final tile. The tile signed off at
++47.5 ps. The top's worst classes are the west inputs, at +41.1 ps in the final stage against +11.7 ps in top-1g-8.
+
+Buffers that serve no path
+--------------------------
+
+The tile's hold repair in ``shift`` mends only the ends that miss (``HOLD_MISSED_ONLY``), as the grade's top does, and
+the tile's hold buffers fell from 1,683 to 718. Those buffers drew 0.12 mW in tile-1g-2, so the lever counts for area
+more than power.
+
+The west inputs' hold buffers come from the port delays' reference, which the constraints take as the register whose
+arrival lies nearest the mean at every corner, somewhere in the status or configuration units. The skid registers'
+branch of the tree shares only the root with it, and for an input port the timer credits no common path, so the 5%
+derates on both branches set hold at FF and setup at SS against each other. On the final layouts the skid registers
+stand 10.7 ps after the mean at SS and 0.8 ps after it at FF in top-lp-2, against 13.8 and 8.3 ps in top-1g-8, and the
+inputs' path is five LVT hold buffers (145 ps at SS) against seven (151 ps). One branch shared with the reference
+register was not built, because the constraints choose that register among all registers and it lies far from the west
+strip. A leaf span of 20 um at the tree (``CTS_MAX_DIAMETER``) was tried on top-lp-1's placement and put the skid
+registers 13.8 ps before the mean at FF, with 33 more tree buffers, so it was not taken.
+
+The scan hops between the top's strips serve the scan inputs' setup in ``func`` (design review, case L2). The chains
+are stitched as in the grade, so the hops and their buffers stay, and no saving is counted for them.
+
+Clock tree and hold at the memories
+-----------------------------------
+
+The tile's tree has 302 buffers in up to seven levels against 312 in up to six in tile-1g-2, and its insertion at the
+tree stage is 209 to 219 ps against 234 to 244 ps. Its power is 2.32 mW against 2.29 mW, the gates included.
+
+Every hold buffer between a memory input and its register counts once in ``make VARIANT=x8_1g_lp memory-hold``: 192 in
+tile-lp-3 on 180 of the 294 inputs, against 451 on 169 in tile-1g-2. The grade's shift-mode repair had padded the
+registers' outputs that also feed a scan input, which served the memories' hold as well; in the revision the mission
+mode's repair puts one buffer at the memory pin instead. The reads out of the memories keep their margin at SS: the
+bank-select read +594.2 ps (grade +621.1), the output ring read +627.3 ps (+649.7) and the record read +518.4 ps
+(+546.6); the memory inputs' hold at FF is +15.4 ps (+18.1).
+
+Sizes
+-----
+
+``make VARIANT=x8_1g_lp sizes`` counts the cells of the final layouts by what put them there, fillers left out. The
+revision adds no spare cells either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - tile (tile-lp-3)
+     - top (top-lp-2)
+     - 8 tiles and the top
+     - the grade, 8 tiles and the top (tile-1g-2, top-1g-8)
+   * - logic from synthesis
+     - 27,125
+     - 30,178
+     - 247,178
+     - 240,710
+   * - clock tree
+     - 302
+     - 372
+     - 2,788
+     - 2,860
+   * - hold buffers
+     - 718
+     - 757
+     - 6,501
+     - 14,221
+   * - timing repair
+     - 3,114
+     - 13,931
+     - 38,843
+     - 21,845
+   * - port buffers
+     - 357
+     - 263
+     - 3,119
+     - 3,115
+   * - taps and end caps
+     - 2,161
+     - 5,349
+     - 22,637
+     - 22,637
+   * - memories
+     - 5
+     - 0
+     - 40
+     - 40
+   * - total
+     - 33,782
+     - 50,850
+     - 321,106
+     - 305,428
+
+The revision comes to 321,106 placed instances, 54.4% over the requirements' 208,000 (design review, case D1), and
+15,678 more than the grade. The tile's hold buffers fell by 965, but its synthesized logic grew by 799 cells and its
+timing repair by 1,958, and the top's timing repair grew by 1,334. The repair cells were not read by cause.
+
+.. list-table:: The top by unit (cells at synthesis, and placed cells with the repair, hold and clock cells that carry
+   the unit's name)
+   :header-rows: 1
+
+   * - unit
+     - synthesis, top-1g-8
+     - synthesis, top-lp-2
+     - placed, top-1g-8
+     - placed, top-lp-2
+   * - header builder
+     - 9,586
+     - 9,733
+     - 10,603
+     - 10,785
+   * - distributor
+     - 6,038
+     - 6,031
+     - 7,358
+     - 7,447
+   * - ring node
+     - 4,201
+     - 4,208
+     - 5,818
+     - 5,940
+   * - allocator
+     - 3,802
+     - 3,797
+     - 4,042
+     - 4,117
+   * - configuration
+     - 3,218
+     - 3,220
+     - 5,100
+     - 5,113
+   * - status
+     - 3,215
+     - 3,177
+     - 3,411
+     - 3,365
+   * - chain master
+     - 555
+     - 553
+     - 911
+     - 944
+   * - top level
+     - 155
+     - 155
+     - 6,836
+     - 7,790
+   * - total
+     - 30,770
+     - 30,874
+     - 44,079
+     - 45,501

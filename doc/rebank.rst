@@ -26,7 +26,8 @@ them. The specification planned eight tiles and 40 memories, and six tiles were 
 holds 30. The eight-tile derivative holds the 40 of the plan: ``make VARIANT=x8 targets-layout`` on tile-x8-1 and
 top-x8-6 found the same five memories in the tile, eight tiles at the top and none outside them. The 1.0 GHz grade
 keeps the shapes and the 40 memories of the derivative. The final DEFs of tile-1g-2 and top-1g-8 hold three
-``fakeram_256x64`` and two ``fakeram7_64x28`` in the tile, eight tiles at the top and no memory outside them.
+``fakeram_256x64`` and two ``fakeram7_64x28`` in the tile, eight tiles at the top and no memory outside them, and so do
+those of the low-power revision, tile-lp-3 and top-lp-2 (``make VARIANT=x8_1g_lp targets``).
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +136,45 @@ as well. The figures below are from the power check of the sign-off run t1_tile_
 In that run the memories make up 26.36 mW of the tile's 35.77 mW, against 23.8 mW of 32.3 mW in tile-x8-1, and
 210.9 mW of the top's 298.1 mW (top-1g-8, sign-off run fergana_t1_x8_1g), against 190.1 mW of 269.2 mW. The record is
 ``runs/memory_power_1g.rst`` (``make VARIANT=x8_1g memory-power``).
+
+The grade's low-power revision, released as 1.3, clocks each memory through a gate that passes an edge only in a cycle
+that enables the memory, so the views' clock energy follows the access rate: 12.85% of the workload's cycles for each
+coefficient bank, 2.18% for the output ring and 0.80% for each record memory. The shapes, counts, added estimates and
+read latency stay as in the grade. The saving rests entirely on the views' clock energy per edge, 1.345 pJ, which the
+kit's typical-only views state and which is itself an estimate: a memory whose power does not follow its clock edges
+would save less. The figures below are from the power check of the sign-off run t1_tile_1g_lp on tile-lp-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance, revision
+     - edges passed
+     - Liberty internal (mW)
+     - Liberty leakage (mW)
+     - added estimate (mW)
+     - counted per instance (mW)
+   * - each coefficient bank
+     - 12.85%
+     - 0.35
+     - 0.13
+     - 3.34
+     - 3.82
+   * - output ring
+     - 2.18%
+     - 0.06
+     - 0.13
+     - 3.34
+     - 3.53
+   * - each record memory
+     - 0.80%
+     - 0.02
+     - 0.13
+     - 1.12
+     - 1.27
+
+The memories then make up 13.71 mW of the tile's 22.81 mW, against 26.36 mW of 35.77 mW in the grade, and the five
+gates add about 0.3 mW to the tile's clock power. The record is ``runs/memory_power_1g_lp.rst`` (``make
+VARIANT=x8_1g_lp memory-power``).
 
 Read latency
 ============

@@ -5,6 +5,95 @@ Releases
 Release 1.3
 ===========
 
+Release 1.3 adds the low-power revision of the 1.0 GHz grade. Each memory of the tile is clocked through a gate that
+passes an edge only in a cycle that enables it, cells with setup slack take the regular threshold, and the tile's
+shift-mode hold repair mends only the ends that miss (plan, Low-power revision of the 1.0 GHz grade). The period,
+outlines, pins and function are the grade's. It is built by ``make VARIANT=x8_1g_lp ...`` under ``build/x8_1g_lp/`` and
+signed off as ``t1_tile_1g_lp`` and ``fergana_t1_x8_1g_lp``. Its routed top (run top-lp-2,
+``runs/fergana_t1_x8_1g_lp_final.png``) and tile (run tile-lp-3, ``runs/t1_tile_1g_lp_final.png``) look like the grade's.
+
+The release holds four builds. Releases 1.0, 1.1 and 1.2 are unchanged: their netlists, final DEFs and GDS files
+rebuild bit for bit from this release's code, and their figures and sign-off stand. The release's code is commit
+``8b6ed0d`` (run record "Release 1.3 run").
+
+.. list-table:: Builds of release 1.3
+   :header-rows: 1
+
+   * -
+     - release 1.0
+     - release 1.1, eight tiles
+     - release 1.2, 1.0 GHz grade
+     - release 1.3, low-power revision
+   * - layouts
+     - ``tile-9``, ``top-17``
+     - ``tile-x8-1``, ``top-x8-6``
+     - ``tile-1g-2``, ``top-1g-8``
+     - ``tile-lp-3``, ``top-lp-2``
+   * - period of ``core_clk``
+     - 1.111 ns
+     - 1.111 ns
+     - 1.000 ns
+     - 1.000 ns
+   * - power of the block on the workload
+     - 203.9 mW
+     - 269.2 mW
+     - 298.1 mW
+     - 194.1 mW
+   * - sign-off
+     - ``make signoff``
+     - ``make signoff-x8``
+     - ``make signoff-1g``
+     - ``make signoff-1g-lp`` (``signoff/t1_tile_1g_lp.toml``, ``signoff/fergana_t1_x8_1g_lp.toml``)
+   * - hand-off
+     - ``make handoff``, ``build/handoff/``
+     - ``make VARIANT=x8 handoff``, ``build/x8/handoff/``
+     - ``make VARIANT=x8_1g handoff``, ``build/x8_1g/handoff/``
+     - ``make VARIANT=x8_1g_lp handoff``, ``build/x8_1g_lp/handoff/``
+   * - figures from
+     - commit ``ced7455``, rebuilt at ``080512a``
+     - commit ``15480cb``
+     - commit ``b2dbdb0``
+     - commit ``8b6ed0d`` (run records "Layout and sign-off of the low-power revision" and "Release 1.3 run")
+
+Closed for the revision:
+
+- Both levels are signed off (SIGNOFF PASS) with the power goals among the goals: the tile draws 22.8 mW against
+  25.0 mW, and the block 194.1 mW against 210 mW. The tile has +47.5 ps setup and +10.0 ps hold, the top +36.9 ps setup and +5.4 ps hold, with the check of levels on ``t1_tile_1g_lp`` and four goals.
+- The memories' views draw 1.45 mW a tile against 14.10 mW: the gates pass 12.85% of the edges to each coefficient
+  bank, 2.18% to the output ring and 0.80% to each record memory. The memory clock pins stand 5.5 to 10.8 ps before the
+  registers' mean arrival at SS, as in the grade (Design review case L1).
+- Every memory reader takes the word in the cycle after its read, which an assertion in each states; each assertion
+  catches a mutant that moves its reader's capture by an edge. The read latency stays 2 cycles on the final netlist.
+- RVT takes 84.1% of the tile's cells and 55.8% of the top's, and SLVT 2.35% over the chip (tile 1.81%, top 5.36%).
+- The tile's hold buffers fell from 1,683 to 718, and those in front of the memories number 192 against the grade's 451.
+- The static drop is 0.294% in the tile and 1.53% at the top on VDD (1.826% together), against 2.721% in the
+  grade.
+- The west inputs have +44.0 ps of setup in their class against +18.4 ps in the grade, with five hold buffers each
+  against seven.
+- The top's abstract keeps its supply pins on M9 alone in the build's views as in the bundle, and the tile's read-back
+  of the bundle reads the memories' Liberty from the bundle (``build/x8_1g_lp/handoff/macros/``).
+- Flat timing passes with +37.5 ps setup at SS and +6.8 ps hold at FF; scan shift with flop order on all 18 chains and
+  the tile's two, the four-state run and the pins against release 1.1's abstracts pass on the revision's final layouts.
+
+Open for the revision:
+
+- The west inputs' hold buffers stay. The port delays count from a register that the constraints find nearest the mean
+  arrival, in another unit, and the timer credits no common clock path to an input port, so the derates on both
+  branches of the tree stand between hold at FF and setup at SS. One branch shared with that register was not built.
+- The slower cells took 25 to 38 ps from the tile's worst classes (byte stage +44.2, modeler +38.0, estimator +40.4 ps
+  against +69.9, +68.1 and +78.3 ps in the grade).
+- ``core_clk`` arrives about 55 ps later at SS than in the grade (the top's Liberty views), which the chip's tree must
+  allow for.
+- The scan hops between the top's strips and their buffers stay as in the grade (case L2), and the core chain still
+  crosses between the strips.
+- The build has 8 x 33,782 + 50,850 = 321,106 placed instances (``make VARIANT=x8_1g_lp sizes``), 54.4% over the
+  requirements' 208,000 (case D1), against 305,428 in the grade. Synthesis gave the tile 27,982 cells against the grade's
+  26,673, although the RTL adds only the five gates, and the timing repair cells over all levels came to 38,843 against
+  21,845, while the hold buffers fell from 14,221 to 6,501.
+- The saving rests on the memory views' clock energy per edge, an estimate; as before, the memory views are typical
+  only, the scan checks run at zero delay, the four-state run covers the power-up reset only, and mutant survivors of
+  the kinds in Verification, Mutation check remain.
+
 Release 1.2
 ===========
 

@@ -488,6 +488,14 @@ linger count of a coder's clock gate, the descriptor term of the load strobe and
 is 98.2% of lines and 97.2% of branches. The tile's run on tile-1g-2 caught 30 of 30 and 19 of 20, with 97.7% of lines
 and 96.8% of branches.
 
+The grade's low-power revision draws them once more. ``fergana_t1_x8_1g_lp`` on top-lp-2 caught 28 of 30 and 16 of 20,
+with survivors of the same kinds, and ``t1_tile_1g_lp`` on tile-lp-3 caught 30 of 30 and 19 of 20; the coverage figures
+are the grade's. The benches' memory models keep their word after a cycle without an enable, like the gated memories,
+so they cannot tell a reader that takes the word late. The readers' assertions do: ``scripts/reader_assertions.py``
+builds the tile bench with the RTL's concurrent assertions on (Verilator's ``--assert``, which the sign-off's build
+leaves out), passes all six tile runs, and then six mutants, each of which moves one reader's capture or one memory's
+read enable by an edge, must each fail on its own assertion. All six did.
+
 The header builder (``ft_header_builder``) asks a tile for three DATA beats fewer than the free words of its packet
 queue, or for eight beats when the queue is empty, so that the answer fits even if ``pkt_ready`` stays low. A wrong size
 shows only when the queue stands still from the request to the end of its answer, which random ``pkt_ready`` seldom
