@@ -171,6 +171,97 @@ The scan hops between the strips are stitched and buffered as in the grade (desi
 tops the distributor's class, where those hops end, is at +57.6 ps in top-lp-2 against +59.7 ps in top-1g-8, and the
 whole top at +50.1 against +25.1 ps; no saving is counted for the hop buffers.
 
+Threshold by unit
+=================
+
+RVT took 84.1% of the tile's 31,616 cells, LVT kept 14.1% and SLVT 1.8%. Most of the tile's cells carry no unit name in
+its flat netlist, where only registers keep their unit's name; of those, the estimator's are 98% RVT and the coder's
+(``u_coder``: 2,079 RVT, 785 LVT, 25 SLVT) keep the most LVT. The tree (302 buffers) stays LVT and the 718 hold buffers
+are all RVT. At the top RVT took 55.8% of 45,501 cells; the distributor, the configuration and status units and the
+repair buffers keep the most LVT and SLVT.
+
+.. list-table:: Top-lp-2 by unit (``scripts/slvt_units.py``)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - RVT
+     - LVT
+     - SLVT
+   * - u_distributor
+     - 7,447
+     - 3,475
+     - 3,440
+     - 532
+   * - u_config
+     - 5,113
+     - 1,943
+     - 2,740
+     - 430
+   * - repair
+     - 6,119
+     - 1,927
+     - 3,777
+     - 415
+   * - u_status
+     - 3,365
+     - 1,712
+     - 1,256
+     - 397
+   * - u_ring_node
+     - 5,940
+     - 3,956
+     - 1,733
+     - 251
+   * - u_header_builder
+     - 10,785
+     - 8,100
+     - 2,492
+     - 193
+   * - port buffers
+     - 263
+     - 143
+     - 42
+     - 78
+   * - u_allocator
+     - 4,117
+     - 3,135
+     - 913
+     - 69
+   * - u_chain_master
+     - 944
+     - 318
+     - 561
+     - 65
+   * - logic without a unit name
+     - 121
+     - 93
+     - 20
+     - 8
+   * - clock tree
+     - 372
+     - 0
+     - 372
+     - 0
+   * - hold
+     - 753
+     - 423
+     - 330
+     - 0
+
+The whole chip has 2.35% SLVT, 79.8% RVT and 17.9% LVT of 298,429 cells (``make VARIANT=x8_1g_lp targets``).
+
+Clock trees
+===========
+
+The tile's ``core_clk`` tree has 302 buffers, up to seven levels and 209 to 219 ps of insertion at the tree stage,
+against 312 buffers, six levels and 234 to 244 ps in tile-1g-2; with the five memory gates it draws 2.32 mW of the
+tile's 22.81 mW (2.29 mW in the grade). The top's ``core_clk`` tree has 320 buffers and up to ten levels against 312 and
+eight, with 248.6 to 466.1 ps of insertion at the tree stage against 203.8 to 413.9 ps (the tiles' own trees counted as
+their sinks' latency), and draws 3.17 mW against 3.20 mW. On the workload the tile's gates pass 99.44% of the edges to
+the coder, 2.88% to the load unit, 2.78% to the estimator, 12.85% to each coefficient bank, 2.18% to the output ring and
+0.80% to each record memory.
+
 Sign-off
 ========
 
