@@ -869,9 +869,9 @@ the tile's hold buffers fell from 1,683 to 718. Those buffers drew 0.12 mW in ti
 more than power.
 
 The west inputs' hold buffers come from the port delays' reference, which the constraints take as the register whose
-arrival lies nearest the mean at every corner, somewhere in the status or configuration units. The skid registers'
-branch of the tree shares only the root with it, and for an input port the timer credits no common path, so the 5%
-derates on both branches set hold at FF and setup at SS against each other. On the final layouts the skid registers
+arrival lies nearest the mean at every corner, elsewhere on the die (a register of the chain master in top-lp-2's final
+session). The skid registers' branch of the tree shares only its first two buffers with it, and for an input port the
+timer credits no common path, so the 5% derates on both branches set hold at FF and setup at SS against each other. On the final layouts the skid registers
 stand 10.7 ps after the mean at SS and 0.8 ps after it at FF in top-lp-2, against 13.8 and 8.3 ps in top-1g-8, and the
 inputs' path is five LVT hold buffers (145 ps at SS) against seven (151 ps). One branch shared with the reference
 register was not built, because the constraints choose that register among all registers and it lies far from the west
