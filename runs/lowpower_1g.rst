@@ -126,7 +126,10 @@ registers' mean at SS on tile-lp-3, against 3.9 to 8.5 ps in tile-1g-2. The gate
 memory part near the root of the tree, and at FF the derates on both branches come on top of the memories' 50 ps hold.
 ``make VARIANT=x8_1g_lp memory-hold`` counts every hold buffer between a memory input and its register once: 192 on 180
 of the 294 inputs, against 451 on 169 in tile-1g-2. In the grade most of them sat on register outputs that also feed a
-scan input, where the shift-mode repair had padded them. Moving each gate onto the net above the leaf buffers of its
+scan input, where the shift-mode repair had padded them. Counted another way, only the buffers on the stretch that
+serves a memory input alone, the revision has more: 157 on 150 inputs against 65 on 30 in tile-1g-2, one at the pin of
+most inputs where the grade had none. The review's figure of 48 buffers on 25 inputs came from a count that neither
+rule reproduces. Moving each gate onto the net above the leaf buffers of its
 input registers was tried at the tree stage. It put the ring and record memories 26 to 27 ps after the mean and spread
 the registers' arrivals over 57 ps against 11 ps, so it was dropped.
 
