@@ -14,7 +14,12 @@ signed off as ``t1_tile_1g_lp`` and ``fergana_t1_x8_1g_lp``. Its routed top (run
 
 The release holds four builds. Releases 1.0, 1.1 and 1.2 are unchanged: their netlists, final DEFs and GDS files
 rebuild bit for bit from this release's code, and their figures and sign-off stand. The release's code is commit
-``8b6ed0d`` (run record "Release 1.3 run").
+``8b6ed0d``, and later commits change only documents, records and the memory power record's generator. The release run
+was made on a clean clone with an empty HOME, beside the locked limits (run record "Release 1.3 run"). In it ``make
+signoff-1g-lp SIGNOFF_FLAGS=--release`` passed all 25 steps in 5,234 s, with both levels at SIGNOFF PASS under the
+release bars and the records at 18 of 18 and 35 of 35. The revision's hand-off, its bad input and the pin check against
+release 1.1 passed, and releases 1.0, 1.1 and 1.2 rebuilt with all netlist, DEF and GDS hashes equal to those of their
+releases.
 
 .. list-table:: Builds of release 1.3
    :header-rows: 1
