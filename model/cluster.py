@@ -11,9 +11,14 @@ RING_WORDS = 256
 NODE_ID = 1
 
 # register addresses
-ID, TILE_ENABLE, ERROR, EPOCH = 0x00, 0x01, 0x02, 0x03
+ID, TILE_ENABLE, ERROR, EPOCH, STYLE = 0x00, 0x01, 0x02, 0x03, 0x04
 BUDGET, MB, WEIGHT = 0x08, 0x10, 0x18
 BLOCKS, CUTS, DROPPED, PRECINCTS = 0x30, 0x31, 0x32, 0x33
+
+# ID of release 1.3 and of the build with segmentation symbols
+ID_RELEASE = 0x46543101
+ID_SEGMARK = 0x46543102
+STYLE_SEGMARK = 0x1
 
 RING_WRITE, RING_READ, RING_RESPONSE = 0, 1, 2
 
@@ -31,6 +36,8 @@ class Configuration:
     mb: list = field(default_factory=lambda: [0x2D6B] * 8)
     weight: list = field(default_factory=lambda: [0x101010] * 8)
     error: int = 0
+    style: int = 0
+    segmark_build: bool = False
 
     def __post_init__(self):
         if self.tile_enable is None:
@@ -45,6 +52,8 @@ class Configuration:
                 self.tile_enable = value
         elif address == ERROR:
             self.error &= ~data
+        elif address == STYLE:
+            self.style = data & STYLE_SEGMARK
         elif BUDGET <= address < BUDGET + 8:
             self.budget[address - BUDGET] = data & 0xFFFF
         elif MB <= address < MB + 8:
@@ -52,8 +61,28 @@ class Configuration:
         elif WEIGHT <= address < WEIGHT + 8:
             self.weight[address - WEIGHT] = data & 0xFFFFFF
 
+    def read(self, address):
+        """Value of a ring-domain register; EPOCH and the status counters are not modeled."""
+        if address == ID:
+            return ID_SEGMARK if self.segmark_build else ID_RELEASE
+        if address == TILE_ENABLE:
+            return self.tile_enable
+        if address == ERROR:
+            return self.error
+        if address == STYLE:
+            return self.style
+        for base, values in ((BUDGET, self.budget), (MB, self.mb), (WEIGHT, self.weight)):
+            if base <= address < base + 8:
+                return values[address - base]
+        return 0
+
     def copy(self):
-        return Configuration(self.n_tiles, self.tile_enable, list(self.budget), list(self.mb), list(self.weight))
+        return Configuration(self.n_tiles, self.tile_enable, list(self.budget), list(self.mb), list(self.weight),
+                             style=self.style, segmark_build=self.segmark_build)
+
+    @property
+    def segmark(self):
+        return bool(self.style & STYLE_SEGMARK)
 
     def enabled_tiles(self):
         return bin(self.tile_enable).count("1")
@@ -181,6 +210,7 @@ class Block:
     records: list = field(default_factory=list)
     truncation: int = 0
     tile: int = None
+    descriptor: int = None
 
     @property
     def width(self):
@@ -195,6 +225,12 @@ class Block:
 
     def body(self, passes):
         return b"".join(coded.data for coded in self.coded.passes[:passes])
+
+
+def block_descriptor(width, height, band, level, weight, number, slot, segmark=False):
+    """Load-chain descriptor of one block; bit 31 carries the precinct's SEGMARK."""
+    return (width | (height << 6) | (band << 12) | (level << 14) | (weight << 17) | (number << 25) | (slot << 28) |
+            (int(segmark) << 31))
 
 
 def precinct_blocks(precinct):
@@ -224,12 +260,12 @@ def assign_tiles(block_numbers, tile_enable, last_tile):
     return assignment, last_tile
 
 
-def code_blocks(blocks, enabled_tiles, parity_of=lambda block: 0):
+def code_blocks(blocks, enabled_tiles, parity_of=lambda block: 0, segmark=False):
     """Code every block and apply the ring capacity. With fewer than six tiles the pair k, k + 3
     shares one ring, and block k, loaded first, is coded first."""
     by_number = {block.number: block for block in blocks}
     for block in sorted(blocks, key=lambda b: b.number):
-        block.coded = encode_block(block.rows, block.band, parity_of(block))
+        block.coded = encode_block(block.rows, block.band, parity_of(block), segmark)
         block.capacity = RING_WORDS
         partner = by_number.get(block.number - 3)
         if enabled_tiles < 6 and partner is not None:
@@ -256,15 +292,17 @@ class PacketResult:
 
 
 def allocate_precinct(precinct, configuration, configuration_number=0, enabled_tiles=None,
-                      parity_of=lambda block: 0):
+                      parity_of=lambda block: 0, precinct_slot=0):
     level = precinct.level
     blocks = precinct_blocks(precinct)
     tiles = configuration.enabled_tiles() if enabled_tiles is None else enabled_tiles
-    code_blocks(blocks, tiles, parity_of)
+    code_blocks(blocks, tiles, parity_of, configuration.segmark)
     for block in blocks:
         if block.coded.planes > configuration.mb_of(level, block.slot):
             raise ValueError(f"block {block.number} has {block.coded.planes} planes, over its M_b")
         weight = configuration.weight_of(level, block.slot)
+        block.descriptor = block_descriptor(block.width, block.height, block.band, level, weight, block.number,
+                                            precinct_slot, configuration.segmark)
         block.records = block_records(block.coded.passes[:block.kept], weight)
     budget = configuration.budget[level]
     threshold = search_threshold([block.records for block in blocks], budget)
@@ -311,11 +349,11 @@ class ClusterResult:
     configuration: Configuration
 
 
-def run_cluster(beats, writes, n_tiles=6):
+def run_cluster(beats, writes, n_tiles=6, segmark_build=False):
     """beats: (desc, band, last, data); writes: (beat index, address, data), applied in order
     before the beat with that index. Each precinct uses the configuration in effect at its
     descriptor; the configuration number counts the write groups with a non-zero beat index."""
-    configuration = Configuration(n_tiles)
+    configuration = Configuration(n_tiles, segmark_build=segmark_build)
     pending = sorted(enumerate(writes), key=lambda item: (item[1][0], item[0]))
     position = 0
     groups = set()
@@ -328,7 +366,7 @@ def run_cluster(beats, writes, n_tiles=6):
             if index > 0:
                 groups.add(index)
             position += 1
-        packet = allocate_precinct(precinct, configuration.copy(), len(groups))
+        packet = allocate_precinct(precinct, configuration.copy(), len(groups), precinct_slot=len(packets) % 8)
         tiles, last_tile = assign_tiles([b.number for b in packet.blocks], configuration.tile_enable, last_tile)
         for block in packet.blocks:
             block.tile = tiles[block.number]

@@ -5,9 +5,9 @@ import sys
 from pathlib import Path
 
 from model.allocator import contributions, search_threshold, truncation_points
-from model.cluster import (BUDGET, BLOCKS, CUTS, DROPPED, MB, NODE_ID, PRECINCTS, RING_WRITE, TILE_ENABLE, WEIGHT,
-                           Configuration, PrecinctInput, Slot, allocate_precinct, column_beats, precinct_beats,
-                           ring_message, run_cluster, slot_bands)
+from model.cluster import (BUDGET, BLOCKS, CUTS, DROPPED, MB, NODE_ID, PRECINCTS, RING_WRITE, STYLE, STYLE_SEGMARK,
+                           TILE_ENABLE, WEIGHT, Configuration, PrecinctInput, Slot, allocate_precinct, block_descriptor,
+                           column_beats, precinct_beats, ring_message, run_cluster, slot_bands)
 from model.estimator import block_records, pass_distortion, slope
 from model.tier1 import BAND_HH, BAND_HL, BAND_LH, BAND_LL, KIND_CODE, cut_block, encode_block
 
@@ -425,20 +425,21 @@ def hull_precinct(seed, sequence=4):
 
 # tile cases
 def write_tile_case(name, description, blocks):
-    """blocks: list of (slot, k, level, weight, band, rows) in load order."""
+    """blocks: list of (slot, k, level, weight, band, rows) or (slot, k, level, weight, band, rows, segmark) in load
+    order."""
     loads = []
     coded_blocks = []
     lengths, records, words, body, entries = [], [], [], [], []
     block_lines = []
     used_in_slot = {}
     decisions = 0
-    for order, (slot, number, level, weight, band, rows) in enumerate(blocks):
+    for order, (slot, number, level, weight, band, rows, *flag) in enumerate(blocks):
+        segmark = bool(flag and flag[0])
         width, height = len(rows[0]), len(rows)
-        descriptor = width | (height << 6) | (band << 12) | (level << 14) | (weight << 17) | (number << 25) | \
-            (slot << 28)
+        descriptor = block_descriptor(width, height, band, level, weight, number, slot, segmark)
         loads.append((1 << 67) | descriptor)
         loads += [word for word in column_beats(rows, range(width))]
-        coded = encode_block(rows, band, order & 1)
+        coded = encode_block(rows, band, order & 1, segmark)
         capacity = 256 - used_in_slot.get(slot, 0)
         kept = cut_block(coded, capacity)
         cut = kept is not None
@@ -507,6 +508,64 @@ def tile_case():
                     "behind their partner", blocks)
 
 
+def segmark_tile_case():
+    rng = random.Random(808)
+    first = random_block(rng, 32, 32, 12, 0.1)
+    # 51 words fit behind the first block's 203 without the symbols, and not behind its 206 with them
+    partner = random_block(random.Random(0), 32, 16, 6, 0.5)
+    deep = dense_block(rng, 32, 32, 15)
+    shared = dense_block(rng, 32, 32, 9)
+    behind = random_block(rng, 32, 32, 8, 0.2)
+    blocks = [
+        (0, 0, 1, 0x40, BAND_HL, first, True),
+        (0, 3, 1, 0x20, BAND_LH, partner, True),
+        (1, 0, 1, 0x20, BAND_LH, random_block(rng, 32, 32, 6, 0.3), False),
+        (2, 0, 0, 0x10, BAND_LL, all_refinement_block(), True),
+        (3, 0, 0, 0x10, BAND_LL, deep, True),
+        (4, 0, 0, 0x10, BAND_LL, zeros(7, 5), True),
+        (4, 4, 3, 0x10, BAND_HH, [[-37]], True),
+        (5, 0, 2, 0x18, BAND_LH, review_case_c(), False),
+        (5, 1, 2, 0x18, BAND_HL, [[1]], True),
+        (6, 0, 0, 0x10, BAND_LL, shared, False),
+        (6, 3, 0, 0x10, BAND_LH, behind, True),
+        (7, 0, 1, 0x10, BAND_HH, review_case_b(), True),
+    ]
+    write_tile_case("tile_segmark", "twelve blocks with and without segmentation symbols, the flag changing between "
+                    "blocks coded back to back: cleanup passes of symbols alone, a block cut alone, a block cut "
+                    "behind its partner only because of the symbols, a 1x1 block of one plane and an all-zero block",
+                    blocks)
+
+
+def segmark_case():
+    rng = random.Random(1404)
+
+    def six_blocks(sequence, height, planes, zero_fraction):
+        return level_precinct(rng, sequence, 1, [(64, height, planes, zero_fraction)] * 3)
+
+    precincts = [
+        six_blocks(0, 8, 7, 0.2),
+        fixed_precinct(1, 1, [all_refinement_block(), None, [[1]]]),
+        six_blocks(2, 8, 5, 0.3),
+        six_blocks(3, 8, 6, 0.3),
+        fixed_precinct(4, 1, [place(zeros(33, 5), {(0, 32): -37, (4, 0): 1}), zeros(7, 5), None]),
+        six_blocks(5, 8, 7, 0.2),
+        six_blocks(6, 4, 5, 0.3),
+        six_blocks(7, 8, 6, 0.2),
+        six_blocks(8, 8, 5, 0.3),
+        six_blocks(9, 4, 6, 0.3),
+        six_blocks(10, 8, 7, 0.2),
+    ]
+    # Every register that the precincts use is written, so the case can follow another in the same run. The
+    # symbols are turned off at precinct 4 and on again at precinct 7 while precincts of the other set are still
+    # in the cluster, so both configuration sets hold precincts.
+    writes = [(0, TILE_ENABLE, (1 << TILES) - 1), (0, STYLE, STYLE_SEGMARK), (0, BUDGET + 1, 1200),
+              (0, MB + 1, 9 | (9 << 5) | (9 << 10)), (0, WEIGHT + 1, 0x102040),
+              (4, STYLE, 0), (7, STYLE, STYLE_SEGMARK), (9, STYLE, 0xFFFFFFFE)]
+    return write_top_case("top_segmark", "segmentation symbols on, off from precinct 4 and on again from precinct 7 "
+                          "while earlier precincts are in flight, then off by a write with bits 31:1 set, and "
+                          "cleanup passes of symbols alone", precincts, writes, n_tiles=TILES)
+
+
 CASE_WRITERS = {
     "top_workload": workload_case,
     "top_config_change": config_change_case,
@@ -520,6 +579,8 @@ CASE_WRITERS = {
     "top_mixed3": mixed3_case,
     "top_mixed5": mixed5_case,
     "tile_sequence": tile_case,
+    "top_segmark": segmark_case,
+    "tile_segmark": segmark_tile_case,
 }
 
 

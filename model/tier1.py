@@ -1,4 +1,5 @@
-"""Code-block coder and decoder with the style RESET, RESTART, CAUSAL and ERTERM (ITU-T T.800, Annex D)."""
+"""Code-block coder and decoder with the style RESET, RESTART, CAUSAL and ERTERM (ITU-T T.800, Annex D), and
+optionally SEGMARK."""
 
 from dataclasses import dataclass, field
 
@@ -8,6 +9,8 @@ SPP, MRP, CUP = "SPP", "MRP", "CUP"
 KIND_CODE = {SPP: 0, MRP: 1, CUP: 2}
 BAND_LL, BAND_HL, BAND_LH, BAND_HH = 0, 1, 2, 3
 WORD_BYTES = 7
+# segmentation symbol at the end of every cleanup pass (ITU-T T.800, D.5)
+SEGMENT_SYMBOLS = (1, 0, 1, 0)
 
 # sign context and XOR bit by (horizontal, vertical) contribution (ITU-T T.800, Table D.3)
 SIGN_CONTEXT = {
@@ -235,6 +238,7 @@ class CodedBlock:
     band: int
     planes: int
     parity: int
+    segmark: bool = False
     entries: list = field(default_factory=list)
     passes: list = field(default_factory=list)
     words: list = field(default_factory=list)
@@ -275,8 +279,9 @@ def sequential_passes(coefficients, band):
     return planes, result
 
 
-def interleave(planes, grouped_passes, columns):
-    """Entry order of the one-sweep modeler: SPP of a column, then MRP and CUP of the column before."""
+def interleave(planes, grouped_passes, columns, segmark=False):
+    """Entry order of the one-sweep modeler: SPP of a column, then MRP and CUP of the column before. With segmark
+    the four symbols stand just before each end-of-cleanup entry, where the coder inserts them."""
     pass_of = {}
     for index, (plane, kind, grouped, _, _) in enumerate(grouped_passes):
         pass_of[(plane, kind)] = (index, grouped)
@@ -290,8 +295,12 @@ def interleave(planes, grouped_passes, columns):
         entries.extend(Entry(index, kind, context, bit, column=column) for context, bit in grouped[column])
 
     def emit_end(plane, kind):
-        if (plane, kind) in pass_of:
-            entries.append(Entry(pass_of[(plane, kind)][0], kind, end=True))
+        if (plane, kind) not in pass_of:
+            return
+        index = pass_of[(plane, kind)][0]
+        if segmark and kind == CUP:
+            entries.extend(Entry(index, CUP, CTX_UNIFORM, bit, column=columns - 1) for bit in SEGMENT_SYMBOLS)
+        entries.append(Entry(index, kind, end=True))
 
     previous = None
     for plane, column in visits + [(None, None)]:
@@ -339,21 +348,23 @@ def make_word(index, parity, data, word_number, entry):
     return Word(index, entry, value)
 
 
-def encode_block(coefficients, band, parity=0):
+def encode_block(coefficients, band, parity=0, segmark=False):
     """Code one block (rows of signed integers); return its entries, passes and ring words."""
     height = len(coefficients)
     width = len(coefficients[0])
     planes, grouped_passes = sequential_passes(coefficients, band)
-    block = CodedBlock(width, height, band, planes, parity)
+    block = CodedBlock(width, height, band, planes, parity, segmark)
     for index, (plane, kind, grouped, n_sig, n_ref) in enumerate(grouped_passes):
         decisions = [decision for column in grouped for decision in column]
+        if segmark and kind == CUP:
+            decisions += [(CTX_UNIFORM, bit) for bit in SEGMENT_SYMBOLS]
         encoder = MQEncoder()
         for context, bit in decisions:
             encoder.encode(context, bit)
         data = encoder.terminate_predictable()
         block.passes.append(Pass(index, plane, kind, data, n_sig, n_ref, decisions, encoder.events))
     columns = ((height + 3) // 4) * width
-    block.entries = interleave(planes, grouped_passes, columns)
+    block.entries = interleave(planes, grouped_passes, columns, segmark)
     block.words = pack_words(block.entries, block.passes, parity)
     return block
 
@@ -373,15 +384,24 @@ def cut_block(block, capacity):
     return kept
 
 
-def decode_block(width, height, band, planes, segments, midpoint=False):
+class SegmentSymbolError(ValueError):
+    pass
+
+
+def decode_block(width, height, band, planes, segments, midpoint=False, segmark=False):
     """Decode the first len(segments) passes into rows of signed integers. Without midpoint the
     undecoded bits are zero; with it a significant coefficient gets half of its lowest decoded
-    plane added, as a reversible decoder reconstructs it."""
+    plane added, as a reversible decoder reconstructs it. With segmark every cleanup pass must end
+    in the segmentation symbol, or SegmentSymbolError is raised."""
     state = BlockState(width, height, band)
-    for (plane, kind), data in zip(pass_layout(planes), segments):
+    for index, ((plane, kind), data) in enumerate(zip(pass_layout(planes), segments)):
         decoder = MQDecoder(data)
         state.code = lambda context, value, decoder=decoder: decoder.decode(context)
         state.run_pass(plane, kind)
+        if segmark and kind == CUP:
+            symbols = tuple(decoder.decode(CTX_UNIFORM) for _ in SEGMENT_SYMBOLS)
+            if symbols != SEGMENT_SYMBOLS:
+                raise SegmentSymbolError(f"pass {index} ends in {symbols}, not {SEGMENT_SYMBOLS}")
     rows = []
     for y in range(height):
         row = []

@@ -1,7 +1,8 @@
 import random
 
-from model.cluster import (BUDGET, MB, TILE_ENABLE, Configuration, PrecinctInput, Slot, allocate_precinct,
-                           assign_tiles, descriptor_word, packet_words, parse_beats, precinct_beats, run_cluster)
+from model.cluster import (BUDGET, ID, ID_RELEASE, ID_SEGMARK, MB, STYLE, TILE_ENABLE, Configuration, PrecinctInput,
+                           Slot, allocate_precinct, assign_tiles, block_descriptor, descriptor_word, packet_words,
+                           parse_beats, precinct_beats, run_cluster)
 from model.gen_vectors import random_block
 from model.tier1 import BAND_HH, BAND_HL, BAND_LH, BAND_LL
 
@@ -103,3 +104,51 @@ def test_tile_assignment():
     assert tiles == {0: 4, 1: 1, 2: 2, 3: 4, 4: 1, 5: 2} and last == 2
     tiles, _ = assign_tiles([0, 2, 4, 5], 0b11111, 4)
     assert tiles == {0: 0, 2: 1, 4: 2, 5: 1}
+
+
+def test_style_register():
+    configuration = Configuration()
+    assert configuration.read(STYLE) == 0 and not configuration.segmark
+    configuration.write(STYLE, 0xFFFF_FFFF)
+    assert configuration.read(STYLE) == 1 and configuration.segmark
+    assert configuration.copy().segmark
+    configuration.write(STYLE, 0xFFFF_FFFE)
+    assert configuration.read(STYLE) == 0 and not configuration.segmark
+
+
+def test_identity_of_the_build():
+    assert Configuration().read(ID) == ID_RELEASE == 0x46543101
+    assert Configuration(segmark_build=True).read(ID) == ID_SEGMARK == 0x46543102
+    assert Configuration(segmark_build=True).copy().read(ID) == ID_SEGMARK
+    assert run_cluster([], [], segmark_build=True).configuration.read(ID) == ID_SEGMARK
+    assert run_cluster([], []).configuration.read(ID) == ID_RELEASE
+
+
+def test_block_descriptor_fields():
+    word = block_descriptor(32, 7, BAND_HH, 5, 0xA5, 3, 6)
+    assert (word & 0x3F, (word >> 6) & 0x3F, (word >> 12) & 3, (word >> 14) & 7) == (32, 7, BAND_HH, 5)
+    assert ((word >> 17) & 0xFF, (word >> 25) & 7, (word >> 28) & 7, word >> 31) == (0xA5, 3, 6, 0)
+    assert block_descriptor(32, 7, BAND_HH, 5, 0xA5, 3, 6, segmark=True) == word | (1 << 31)
+
+
+def test_style_taken_at_the_descriptor():
+    rng = random.Random(5)
+    precincts = [level_one_precinct(rng, n, [(40, 8), (20, 8), (0, 0)]) for n in range(5)]
+    beats = []
+    starts = []
+    for precinct in precincts:
+        starts.append(len(beats))
+        beats += precinct_beats(precinct)
+    writes = [(0, BUDGET + 1, 0xFFFF), (starts[1], STYLE, 1), (starts[3], STYLE, 0xFFFF_FFFE)]
+    marked = run_cluster(beats, writes)
+    plain = run_cluster(beats, writes[:1])
+    flags = [0, 1, 1, 0, 0]
+    assert [p.configuration_number for p in marked.packets] == [0, 1, 1, 2, 2]
+    for flag, ours, theirs in zip(flags, marked.packets, plain.packets):
+        for block, reference in zip(ours.blocks, theirs.blocks):
+            assert block.coded.segmark == bool(flag) and block.descriptor >> 31 == flag
+            assert block.coded.decisions() == reference.coded.decisions() + 4 * flag * reference.coded.planes
+            assert block.records != reference.records or not flag
+        assert (ours.data == theirs.data) == (not flag)
+    assert marked.decisions == plain.decisions + 4 * sum(b.coded.planes for p in marked.packets[1:3] for b in p.blocks)
+    assert marked.configuration.segmark is False

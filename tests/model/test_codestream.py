@@ -25,14 +25,15 @@ def open_decoder_output(stream):
     return [list(pixels[y * width:(y + 1) * width]) for y in range(height)]
 
 
-def model_output(width, height, packets):
+def model_output(width, height, packets, segmark=False):
     rows = [[None] * width for _ in range(height)]
     index = 0
     for top in range(0, height, PRECINCT_HEIGHT):
         for left in range(0, width, PRECINCT_WIDTH):
             for block in packets[index].blocks:
                 decoded = decode_block(block.width, block.height, block.band, block.coded.planes,
-                                       [p.data for p in block.coded.passes[:block.truncation]], midpoint=True)
+                                       [p.data for p in block.coded.passes[:block.truncation]], midpoint=True,
+                                       segmark=segmark)
                 x0 = left + 32 * (block.number & 1)
                 for y, row in enumerate(decoded):
                     for x, value in enumerate(row):
@@ -66,6 +67,31 @@ def test_open_decoder_rejects_a_damaged_segment():
     damaged = bytearray(stream)
     damaged[body_start + len(packets[0].header) + 3] ^= 0x10
     assert open_decoder_output(bytes(damaged)) != image
+
+
+def code_block_style(stream):
+    cod = stream.index(b"\xff\x52")
+    return stream[cod + 4 + 5 + 3]
+
+
+def test_open_decoder_reads_segmentation_symbols():
+    image = make_image(100, 70, 5)
+    stream, packets = encode_image(image, segmark=True)
+    plain, _ = encode_image(image)
+    assert code_block_style(stream) == 0x3E and code_block_style(plain) == 0x1E
+    assert all(block.coded.segmark for p in packets for block in p.blocks)
+    assert len(stream) > len(plain)
+    assert open_decoder_output(stream) == image
+    assert model_output(100, 70, packets, segmark=True) == image
+
+
+def test_open_decoder_matches_model_with_symbols_under_tight_budget():
+    image = make_image(130, 40, 6)
+    stream, packets = encode_image(image, budget=500, segmark=True)
+    assert any(block.truncation < len(block.coded.passes) for p in packets for block in p.blocks)
+    decoded = open_decoder_output(stream)
+    assert decoded == model_output(130, 40, packets, segmark=True)
+    assert decoded != image
 
 
 # one wavelet level, to check the subband tables against the open decoder

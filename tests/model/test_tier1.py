@@ -2,9 +2,12 @@ import random
 
 import pytest
 
-from model.tier1 import (BAND_HH, BAND_HL, BAND_LH, BAND_LL, CUP, MRP, SPP, WORD_BYTES, cut_block, decode_block,
-                         encode_block, pass_layout, sequential_passes, zero_coding_context)
-from model.gen_vectors import all_refinement_block, random_block, review_case_a, review_case_b, review_case_c
+from model.mq import CTX_UNIFORM, encode_segment
+from model.tier1 import (BAND_HH, BAND_HL, BAND_LH, BAND_LL, CUP, MRP, SEGMENT_SYMBOLS, SPP, WORD_BYTES,
+                         SegmentSymbolError, cut_block, decode_block, encode_block, pass_layout, sequential_passes,
+                         zero_coding_context)
+from model.gen_vectors import (all_refinement_block, dense_block, random_block, review_case_a, review_case_b,
+                               review_case_c)
 
 
 def round_trip(rows, band):
@@ -108,10 +111,11 @@ def column_order_problems(block):
     return [a for a, b in zip(stages, stages[1:]) if a[1] > b[1] and a[0] < b[0]]
 
 
+@pytest.mark.parametrize("segmark", [False, True])
 @pytest.mark.parametrize("seed", range(6))
-def test_decision_order(seed):
+def test_decision_order(seed, segmark):
     rng = random.Random(seed)
-    block = encode_block(random_block(rng, rng.randint(1, 32), rng.randint(1, 32), 6, 0.4), seed % 4)
+    block = encode_block(random_block(rng, rng.randint(1, 32), rng.randint(1, 32), 6, 0.4), seed % 4, segmark=segmark)
     assert column_order_problems(block) == []
     for coded in block.passes:
         own = [(e.context, e.bit) for e in block.entries if e.pass_index == coded.index and not e.end]
@@ -130,10 +134,11 @@ def test_entry_order_of_a_small_block():
                       (2, "end"), (3, "end")]
 
 
+@pytest.mark.parametrize("segmark", [False, True])
 @pytest.mark.parametrize("seed", range(6))
-def test_words_carry_each_pass_in_order(seed):
+def test_words_carry_each_pass_in_order(seed, segmark):
     rng = random.Random(seed)
-    block = encode_block(random_block(rng, 32, 32, 9, 0.2), BAND_HH, parity=seed & 1)
+    block = encode_block(random_block(rng, 32, 32, 9, 0.2), BAND_HH, parity=seed & 1, segmark=segmark)
     entries = [word.entry for word in block.words]
     assert entries == sorted(entries)
     for coded in block.passes:
@@ -175,3 +180,114 @@ def test_truncated_decoding(seed):
                 else:
                     assert abs(value) in (coarse, fine)
                 assert value == 0 or (value < 0) == (expected < 0)
+
+
+# segmentation symbols
+def symbol_entries(entries, end):
+    return [(e.kind, e.context, e.bit, e.end) for e in entries[end - 4:end]]
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_symbols_stand_between_end_of_refinement_and_end_of_cleanup(seed):
+    rng = random.Random(seed + 300)
+    rows = random_block(rng, rng.randint(1, 32), rng.randint(1, 32), rng.randint(1, 9), rng.random() * 0.6)
+    block = encode_block(rows, seed % 4, segmark=True)
+    symbols = [(CUP, CTX_UNIFORM, bit, False) for bit in SEGMENT_SYMBOLS]
+    ends = [number for number, entry in enumerate(block.entries) if entry.end and entry.kind == CUP]
+    assert len(ends) == block.planes
+    for end in ends:
+        assert symbol_entries(block.entries, end) == symbols
+        index = block.entries[end].pass_index
+        before = block.entries[end - 5]
+        if block.passes[index].plane < block.planes - 1:
+            assert before.end and before.kind == MRP and block.passes[before.pass_index].plane == block.passes[index].plane
+        else:
+            assert not before.end and before.pass_index == index
+    for coded in block.passes:
+        assert coded.decisions[-4:] == [(CTX_UNIFORM, bit) for bit in SEGMENT_SYMBOLS] or coded.kind != CUP
+
+
+def test_first_cleanup_of_one_plane_ends_in_the_symbols():
+    block = encode_block([[1]], BAND_LL, segmark=True)
+    layout = [(e.kind, e.context, e.bit, e.end) for e in block.entries]
+    assert layout == [(CUP, 0, 1, False), (CUP, 9, 0, False)] + \
+        [(CUP, CTX_UNIFORM, bit, False) for bit in SEGMENT_SYMBOLS] + [(CUP, None, None, True)]
+
+
+def test_cleanup_without_decisions_gets_the_symbols():
+    plain = encode_block(all_refinement_block(), BAND_LL)
+    marked = encode_block(all_refinement_block(), BAND_LL, segmark=True)
+    empty = [coded.index for coded in plain.passes if coded.kind == CUP and not coded.decisions]
+    assert len(empty) == plain.planes - 1
+    for index in empty:
+        assert plain.passes[index].data == b""
+        assert marked.passes[index].decisions == [(CTX_UNIFORM, bit) for bit in SEGMENT_SYMBOLS]
+        assert len(marked.passes[index].data) > 0
+    assert all(len(coded.data) > 0 for coded in marked.passes if coded.kind == CUP)
+
+
+@pytest.mark.parametrize("seed", range(6))
+def test_symbols_add_decisions_and_length_but_no_distortion(seed):
+    rng = random.Random(seed + 400)
+    rows = random_block(rng, 32, rng.randint(1, 32), rng.randint(1, 12), 0.3)
+    plain = encode_block(rows, seed % 4)
+    marked = encode_block(rows, seed % 4, segmark=True)
+    assert marked.decisions() == plain.decisions() + 4 * plain.planes
+    assert len(marked.entries) == len(plain.entries) + 4 * plain.planes
+    for a, b in zip(plain.passes, marked.passes):
+        assert (a.plane, a.kind, a.n_sig, a.n_ref) == (b.plane, b.kind, b.n_sig, b.n_ref)
+        if a.kind == CUP:
+            assert b.decisions == a.decisions + [(CTX_UNIFORM, bit) for bit in SEGMENT_SYMBOLS]
+            assert len(b.data) >= len(a.data)
+        else:
+            assert b.data == a.data
+
+
+def test_default_block_has_no_symbols():
+    rows = random_block(random.Random(5), 32, 32, 8, 0.3)
+    block = encode_block(rows, BAND_LH)
+    assert not block.segmark
+    for number, entry in enumerate(block.entries):
+        if entry.end and entry.kind == CUP:
+            assert symbol_entries(block.entries, number) != [(CUP, CTX_UNIFORM, bit, False) for bit in SEGMENT_SYMBOLS]
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_marked_blocks_round_trip(seed):
+    rng = random.Random(seed + 500)
+    rows = random_block(rng, rng.randint(1, 32), rng.randint(1, 32), rng.randint(1, 15), rng.random())
+    block = encode_block(rows, seed % 4, segmark=True)
+    segments = [p.data for p in block.passes]
+    assert decode_block(block.width, block.height, seed % 4, block.planes, segments, segmark=True) == rows
+    # Each pass is a segment of its own, so a decoder that leaves the symbols unread gets the same samples
+    assert decode_block(block.width, block.height, seed % 4, block.planes, segments) == rows
+
+
+def test_decoder_checks_the_symbols():
+    rows = random_block(random.Random(7), 16, 8, 6, 0.3)
+    plain = encode_block(rows, BAND_LL)
+    with pytest.raises(SegmentSymbolError):
+        decode_block(16, 8, BAND_LL, plain.planes, [p.data for p in plain.passes], segmark=True)
+
+    # a cleanup pass that ends in the wrong symbol
+    planes, passes = sequential_passes([[1]], BAND_LL)
+    decisions = [decision for column in passes[0][2] for decision in column]
+    wrong, _ = encode_segment(decisions + [(CTX_UNIFORM, bit) for bit in (1, 0, 0, 1)])
+    right, _ = encode_segment(decisions + [(CTX_UNIFORM, bit) for bit in SEGMENT_SYMBOLS])
+    assert decode_block(1, 1, BAND_LL, planes, [right], segmark=True) == [[1]]
+    with pytest.raises(SegmentSymbolError):
+        decode_block(1, 1, BAND_LL, planes, [wrong], segmark=True)
+
+
+def test_symbols_can_make_the_cut():
+    rows = dense_block(random.Random(12), 32, 32, 15)
+    plain = encode_block(rows, BAND_LL)
+    marked = encode_block(rows, BAND_LL, segmark=True)
+    assert len(marked.words) > len(plain.words) > 256
+    capacity = len(plain.words)
+    assert cut_block(plain, capacity) is None
+    kept = cut_block(marked, capacity)
+    assert kept is not None and kept < len(marked.passes)
+    for coded in marked.passes[:kept]:
+        words = [w for w in marked.words[:capacity] if w.pass_index == coded.index]
+        assert len(words) == (len(coded.data) + WORD_BYTES - 1) // WORD_BYTES

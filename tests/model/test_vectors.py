@@ -6,7 +6,8 @@ import pytest
 import model.gen_vectors as gen_vectors
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
-QUICK_CASES = ["top_review", "top_edges", "top_config_change", "top_cut", "top_mixed3", "tile_sequence"]
+QUICK_CASES = ["top_review", "top_edges", "top_config_change", "top_cut", "top_mixed3", "tile_sequence", "top_segmark",
+               "tile_segmark"]
 
 # file: (digits, summary key)
 TOP_FILES = {"input.hex": (17, "beats"), "ring.hex": (16, "ring_writes"), "packets.hex": (18, "packet_words"),
@@ -59,3 +60,26 @@ def test_precinct_grid_covers_every_band():
         assert all(1 <= w <= 64 and 1 <= h <= 32 for w, h in slots)
     assert grid[1] == [(1, 32), None, (1, 32)]
     assert grid[3] == [(1, 1), None, None]
+
+
+def test_segmark_tile_case_marks_its_blocks():
+    folder = CASES / "tile_segmark"
+    loads = [int(line, 16) for line in (folder / "load.hex").read_text().splitlines()]
+    flags = [(beat >> 31) & 1 for beat in loads if beat >> 67]
+    assert flags == [1, 1, 0, 1, 1, 1, 1, 0, 1, 0, 1, 1]
+    blocks = [int(line, 16) for line in (folder / "blocks.hex").read_text().splitlines()]
+    assert [b & 1 for b in blocks] == [0, 1, 0, 0, 1, 0, 0, 0, 0, 0, 1, 0]
+    # every end of cleanup of a marked block follows 1, 0, 1, 0 in context 18
+    entries = [int(line, 16) for line in (folder / "entries.hex").read_text().splitlines()]
+    pattern = [(2 << 12) | (18 << 1) | bit for bit in (1, 0, 1, 0)]
+    ends = [index for index, entry in enumerate(entries) if entry >> 15 and (entry >> 12) & 3 == 2]
+    marked = sum(1 for index in ends if [entry & ~(0x3F << 6) for entry in entries[index - 4:index]] == pattern)
+    assert marked == sum(b >> 24 for b, flag in zip(blocks, flags) if flag)
+    assert len(ends) == sum(b >> 24 for b in blocks)
+
+
+def test_segmark_top_case_changes_style():
+    writes = [int(line, 16) for line in (CASES / "top_segmark" / "ring.hex").read_text().splitlines()]
+    style = [(write >> 48, write & 0xFFFFFFFF) for write in writes if (write >> 32) & 0xFF == 0x04]
+    assert [value & 1 for _, value in style] == [1, 0, 1, 0]
+    assert len({tag for tag, _ in style}) == 4
