@@ -18,6 +18,9 @@ endif
 ifeq ($(VARIANT),x8_1g_lp)
 include flow/x8_1g_lp.mk
 endif
+ifeq ($(VARIANT),x8_1g_segmark)
+include flow/x8_1g_segmark.mk
+endif
 
 # settings words, quoted for the shell
 quote = $(foreach word,$(1),'$(word)')
@@ -119,12 +122,15 @@ $(TILE_ROUTED).def: $(TILE_DIR)/route/inputs.sha
 	$(call clean_log,$(@D)/route.log)
 
 final-tile: $(TILE_FINAL).gds
+# An ECO variant makes its final layouts from its start's (mk/eco.mk).
+ifeq ($(ECO_START),)
 $(TILE_DIR)/final/inputs.sha: $(TILE_ROUTED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl FORCE
 	$(call stamp,$(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TILE_FINAL).def: $(TILE_DIR)/final/inputs.sha
 	env $(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) ROUTED=$(TILE_ROUTED) SDC=$(TILE_SDC) \
 	OUT=$(TILE_FINAL) $(call layout,flow/final.tcl,$(@D)/final.log)
 	$(call clean_log,$(@D)/final.log)
+endif
 $(TILE_DIR)/final/stream.sha: $(TILE_FINAL).def flow/stream.tcl FORCE
 	$(call stamp,$(TILE_LAYOUT_VTS))
 $(TILE_FINAL).gds: $(TILE_DIR)/final/stream.sha
@@ -226,12 +232,14 @@ $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 	$(call clean_log,$(@D)/route.log)
 
 final-top: $(TOP_FINAL).gds
+ifeq ($(ECO_START),)
 $(TOP_DIR)/final/inputs.sha: $(TOP_ROUTED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_VTS)$(TOP_CELL_STAMP))
 $(TOP_FINAL).def: $(TOP_DIR)/final/inputs.sha
 	env $(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) ROUTED=$(TOP_ROUTED) SDC=$(TOP_SDC) \
 	OUT=$(TOP_FINAL) $(call layout,flow/final.tcl,$(@D)/final.log)
 	$(call clean_log,$(@D)/final.log)
+endif
 $(TOP_DIR)/final/stream.sha: $(TOP_FINAL).def $(TILE_FINAL).gds flow/stream.tcl FORCE
 	$(call stamp,$(TOP_LAYOUT_VTS))
 $(TOP_FINAL).gds: $(TOP_DIR)/final/stream.sha
@@ -298,3 +306,7 @@ flat-timing-bad:
 	grep -q 'flat timing: func SS fails' $(BUILD)/flat_bad/func_SS.log
 	@echo "flat-timing-bad: the cut clock failed, as it must"
 .PHONY: flat-timing-bad
+
+ifneq ($(ECO_START),)
+include mk/eco.mk
+endif

@@ -4,7 +4,10 @@
 # builds the same eight-tile build at the 1.0 GHz grade under build/x8_1g/, signed off as t1_tile_1g
 # and fergana_t1_x8_1g; its settings are in flow/x8_1g.mk. VARIANT=x8_1g_lp builds the grade's
 # low-power revision, whose memories are clocked through gates, under build/x8_1g_lp/, signed off as
-# t1_tile_1g_lp and fergana_t1_x8_1g_lp; its settings are in flow/x8_1g_lp.mk.
+# t1_tile_1g_lp and fergana_t1_x8_1g_lp; its settings are in flow/x8_1g_lp.mk. VARIANT=x8_1g_segmark
+# builds release 1.4 under build/x8_1g_segmark/: the revision with segmentation symbols, made as an ECO
+# on the revision's routed layouts and signed off as t1_tile_1g_segmark and fergana_t1_x8_1g_segmark;
+# its settings are in flow/x8_1g_segmark.mk and its patches in eco/.
 
 VARIANT ?=
 ifeq ($(VARIANT),)
@@ -44,8 +47,17 @@ TILE_DESIGN := designs/t1_tile_1g_lp.json
 TILE_LIMITS := signoff/t1_tile_1g_lp.limits.toml
 BENCH_TOP := top_x8_1g_lp
 BENCH_TILE := tile_1g_lp
+else ifeq ($(VARIANT),x8_1g_segmark)
+BUILD := build/x8_1g_segmark
+TILE_SIGNOFF := t1_tile_1g_segmark
+TOP_SIGNOFF := fergana_t1_x8_1g_segmark
+TOP_DESIGN := designs/fergana_t1_x8_1g_segmark.json
+TILE_DESIGN := designs/t1_tile_1g_segmark.json
+TILE_LIMITS := signoff/t1_tile_1g_segmark.limits.toml
+BENCH_TOP := top_x8_1g_segmark
+BENCH_TILE := tile_1g_segmark
 else
-$(error VARIANT is empty (release 1.0), x8, x8_1g or x8_1g_lp, not $(VARIANT))
+$(error VARIANT is empty (release 1.0), x8, x8_1g, x8_1g_lp or x8_1g_segmark, not $(VARIANT))
 endif
 
 # The top's defines and tile count come from its design description, so that simulation,

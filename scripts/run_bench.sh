@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Builds the top and tile testbenches with Verilator as the sign-off command does and runs every listed run.
-# usage: scripts/run_bench.sh [top|top_x8|top_x8_1g|top_x8_1g_lp|tile|tile_1g|tile_1g_lp]...
+# usage: scripts/run_bench.sh [top|top_x8|top_x8_1g|top_x8_1g_lp|top_x8_1g_segmark|tile|tile_1g|tile_1g_lp|tile_1g_segmark]...
+# The segmark levels run the patched copy of the sources (make VARIANT=x8_1g_segmark eco-source).
 # BENCH_ASSERT=1 also checks the RTL's concurrent assertions, which the sign-off's build leaves out.
 # BENCH_ROOT runs the benches of another copy of the sources, and BENCH_OUT names the output folder.
+# BENCH_FILES names a file that lists the design's files in place of the design description's.
 set -uo pipefail
 cd "${BENCH_ROOT:-$(dirname "$0")/..}"
 
@@ -26,6 +28,7 @@ core_period() {
 }
 
 design_files() {
+    [ -n "${BENCH_FILES:-}" ] && { cat "$BENCH_FILES"; return; }
     python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' "$1"
 }
 
@@ -49,6 +52,7 @@ PY
 }
 
 for level in "${levels[@]}"; do
+    benches=tb
     case $level in
         top) design=designs/fergana_t1.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
         top_x8) design=designs/fergana_t1_x8.json bench=tb/fergana_t1_tb.sv top=fergana_t1_tb  ;;
@@ -57,6 +61,10 @@ for level in "${levels[@]}"; do
         tile) design=designs/t1_tile.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
         tile_1g) design=designs/t1_tile_1g.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
         tile_1g_lp) design=designs/t1_tile_1g_lp.json bench=tb/t1_tile_tb.sv top=t1_tile_tb  ;;
+        top_x8_1g_segmark) design=designs/fergana_t1_x8_1g_segmark.json top=fergana_t1_tb
+                           benches=build/x8_1g_segmark/source/tb bench=$benches/fergana_t1_tb.sv ;;
+        tile_1g_segmark) design=designs/t1_tile_1g_segmark.json top=t1_tile_tb
+                         benches=build/x8_1g_segmark/source/tb bench=$benches/t1_tile_tb.sv ;;
         *) echo "unknown level $level"; exit 2 ;;
     esac
     period=$(core_period "$design")
@@ -72,9 +80,9 @@ for level in "${levels[@]}"; do
     start=$(date +%s)
     if ! verilator --cc --main --exe --timing "${assert_flag[@]}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
             -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-            --top-module "$top" --prefix Vbench -o bench --Mdir "$folder/obj" -Itb \
+            --top-module "$top" --prefix Vbench -o bench --Mdir "$folder/obj" -I"$benches" \
             $(design_defines "$design") $(for f in $(design_files "$design"); do dirname "$f"; done | sort -u | sed 's/^/-I/') \
-            $(design_files "$design") tb/models/*.sv "$cells" "$bench" > "$folder/build.log" 2>&1 ||
+            $(design_files "$design") "$benches"/models/*.sv "$cells" "$bench" > "$folder/build.log" 2>&1 ||
        ! make -s -C "$folder/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$folder/compile.log" 2>&1; then
         echo "$level: the bench does not build, see $folder/build.log and compile.log"
         grep -m3 '%Error' "$folder/build.log"
