@@ -70,7 +70,8 @@ CI_LANES := --lane MUTANT_CORES=8 COVERAGE_CORES=4 FAST_CORES=4 mutants-top cove
             --lane LAYOUT_THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 place-tile check-tile equiv-tile \
                    early-tile latency place-top check-top early-top x8-check-tile x8-check-top \
                    x8_1g-check-tile x8_1g-check-top \
-            --lane FAST_CORES=2 COVERAGE_CORES=2 MUTANT_CORES=2 model-test bench signoff-fast-tile signoff-fast-top \
+            --lane FAST_CORES=2 COVERAGE_CORES=2 MUTANT_CORES=2 model-test bench x8_1g_segmark-eco-source \
+                   x8_1g_segmark-signoff-fast-tile x8_1g_segmark-signoff-fast-top signoff-fast-tile signoff-fast-top \
                    x8-signoff-fast-top x8_1g-signoff-fast-tile x8_1g_lp-signoff-fast-tile coverage-tile mutants-tile
 
 # a step of the eight-tile derivative, in its own build folder: make x8-TARGET
@@ -84,6 +85,10 @@ x8_1g-%:
 # a step of the low-power revision of the grade, in its own build folder: make x8_1g_lp-TARGET
 x8_1g_lp-%:
 	$(MAKE) --no-print-directory VARIANT=x8_1g_lp $*
+
+# a step of release 1.4, the ECO of the low-power revision, in its own build folder: make x8_1g_segmark-TARGET
+x8_1g_segmark-%:
+	$(MAKE) --no-print-directory VARIANT=x8_1g_segmark $*
 
 test:
 	scripts/run_steps.sh $(CI_LANES)
@@ -140,3 +145,13 @@ signoff-1g:
 signoff-1g-lp:
 	STEPS_DIR=build/x8_1g_lp/steps scripts/run_steps.sh VARIANT=x8_1g_lp $(SIGNOFF_STEPS) check-tile check-top \
 	    scan-enable-final scan-enable-final-bad memory-hold memory-hold-bad
+
+# Release 1.4: the revision's final layouts as make rebuilds them, the ECO's netlist and physical
+# patches of both levels, their views, both whole sign-off runs, the checks of the revision on the
+# patched layouts, the patch's own checks and the equality with release 1.3 while the feature is off
+.PHONY: signoff-1g-segmark
+SEGMARK_STEPS := $(SIGNOFF_STEPS) scan-enable-final scan-enable-final-bad \
+                 memory-hold memory-hold-bad eco-netlist-same-tile eco-netlist-bad-tile eco-equiv-tile eco-equiv-top \
+                 feature-off-tile feature-off-top feature-off-bad pins-against-lp pins-against-x8
+signoff-1g-segmark:
+	STEPS_DIR=build/x8_1g_segmark/steps scripts/run_steps.sh VARIANT=x8_1g_segmark $(SEGMARK_STEPS)

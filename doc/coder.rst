@@ -144,6 +144,23 @@ Decision FIFO
 
 The FIFO takes two entries and gives one a cycle. The drain writes only while two places are free.
 
+Segmentation symbols (release 1.4)
+----------------------------------
+
+In release 1.4 a block whose descriptor has bit 31 set gets the four segmentation symbols at the end of each cleanup pass.
+They go in on the FIFO's read side. When the head is the CUP end-of-pass entry (``{1, 2, 0}``) of such a block, the pop is
+held for four cycles while the MQ coder is given ``{0, 2, 18, d}`` with d = 1, 0, 1, 0 (the UNIFORM context of the CUP
+segment), counted by a 3-bit register ``symbols``; the end entry then passes as usual and the count clears. The FIFO fills
+meanwhile and the drain stops on its own ``room``, so nothing else in the pipeline changes. The symbols can't go in at the
+drain, because ``room`` admits both entries of a cycle or neither, and the CUP end entry (slot 16) often arrives paired
+with the last cleanup decision or the next plane's entries. ``st_decision`` and ``st_busy`` count the symbols, since they
+follow the coder's pop and the entry it takes.
+
+The flag comes from the block table, which keeps it with the entry (``segmark``, written at the descriptor on the
+ungated core clock, since ``code_clk`` is off while the coder is idle) and copies it to ``start_segmark`` when the block
+starts. The copy holds until the next block starts, which is after this block is done, so the flag is always that of the
+block whose entries are at the head. With the flag clear the head passes unchanged and the count stays 0.
+
 MQ coder
 ========
 

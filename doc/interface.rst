@@ -311,12 +311,14 @@ Code-block coding
 =================
 
 Every code-block is coded with the code-block style RESET, RESTART, CAUSAL and ERTERM (ITU-T T.800, Annex D), without
-bypass or segmentation symbols, so every pass is an independent MQ codeword segment with its contexts reset at its start,
-terminated by the predictable termination of ITU-T T.800, Annex D.4.2, with a trailing 0xFF removed.
+bypass, so every pass is an independent MQ codeword segment with its contexts reset at its start, terminated by the
+predictable termination of ITU-T T.800, Annex D.4.2, with a trailing 0xFF removed. Release 1.4 adds segmentation symbols
+(SEGMARK) to the blocks whose descriptor has bit 31 set (see Segmentation symbols below); earlier releases code none.
 
 A block with P magnitude bit-planes has 3P - 2 passes: the cleanup pass of plane P - 1, then the significance propagation
 (SPP), magnitude refinement (MRP) and cleanup (CUP) passes of each lower plane. An all-zero block (P = 0) has no pass. A
-pass with no decision has length zero; it is still counted, terminated and recorded.
+pass with no decision has length zero; it is still counted, terminated and recorded. A cleanup pass of a block with
+SEGMARK always holds the four symbols, so it is never of length zero.
 
 Decision order
 --------------
@@ -336,6 +338,18 @@ The MQ coder takes the entries in this order, one a cycle, and words enter the o
 complete them. A byte counts as produced when the coder starts the next byte of its segment, or at the segment's
 termination; a trailing 0xFF that termination removes is never produced. The reference model follows the same order, so
 the cut point below is exact.
+
+Segmentation symbols
+--------------------
+
+In release 1.4 a block whose descriptor has bit 31 (``SEGMARK``) set codes the four decisions 1, 0, 1, 0 in the UNIFORM
+context (ITU-T T.800, Annex D.5) at the end of every cleanup pass, the first plane's cleanup pass included. In the decision
+order they stand after the plane's MRP end-of-pass entry (item 5 above) and just before its CUP end-of-pass entry, and the
+MQ coder takes them one a cycle like any other decision. They count in ``DECISIONS[t]`` and ``BUSY[t]``, and their bytes
+are part of the cleanup pass's length, so they move the lengths and slopes of the block but not its distortions. For
+example, a cleanup pass that holds no decision of its own becomes the four symbols and is terminated with its bytes, where
+a block without the flag records it with length zero. A decoder that reads back anything but 1, 0, 1, 0 at the end of a
+cleanup pass knows that the pass, and every later pass of the block, is damaged.
 
 Pass estimator and records
 --------------------------
@@ -432,7 +446,7 @@ ring cycle; a status read holds ``ring_in_ready`` low until the core has answere
    * - 0x00
      - ``ID``
      - RO
-     - 0x46543101
+     - 0x46543101 (release 1.4: 0x46543102)
      - block identity
    * - 0x01
      - ``TILE_ENABLE``
@@ -450,6 +464,12 @@ ring cycle; a status read holds ``ring_in_ready`` low until the core has answere
      - RO
      - 0
      - number of configuration updates the core has taken, modulo 256
+   * - 0x04
+     - ``STYLE``
+     - RW (release 1.4; unmapped before)
+     - 0
+     - bit 0 ``SEGMARK``: the blocks of the precincts that use this configuration set are coded with segmentation symbols;
+       bits 31:1 read 0
    * - 0x08 + l
      - ``BUDGET[l]``
      - RW
@@ -503,14 +523,20 @@ core reset; a read of one is passed to the core and answered through the handsha
 Configuration sets
 ------------------
 
-A configuration update carries ``TILE_ENABLE``, ``BUDGET``, ``MB`` and ``WEIGHT``. The node starts one after every
-accepted write to these registers (a refused ``TILE_ENABLE`` write starts none), after its own reset, and when the core asks for a reload. Updates travel by a
+A configuration update carries ``TILE_ENABLE``, ``BUDGET``, ``MB`` and ``WEIGHT``, and in release 1.4 ``STYLE``. The node
+starts one after every accepted write to these registers (a refused ``TILE_ENABLE`` write starts none), after its own reset, and when the core asks for a reload. Updates travel by a
 request/acknowledge handshake with the data held stable, and writes made while one is in flight are carried by the next.
 The core keeps two sets. An update is written into the set that is not in effect, once no precinct tagged with that set is
 still in the cluster, and then takes effect; until then its acknowledge waits. The distributor tags each precinct with the
-set in effect when its descriptor is accepted, and the estimator weights, the allocator budget and the header's M_b of that
-precinct all come from that set. ``EPOCH`` counts the updates taken, so a host can wait for an update before it sends the
+set in effect when its descriptor is accepted, and the estimator weights, the allocator budget, the header's M_b and the
+``SEGMARK`` of that precinct's blocks all come from that set. ``EPOCH`` counts the updates taken, so a host can wait for an update before it sends the
 next descriptor.
+
+The COD marker segment gives the code-block style for a whole image tile (ITU-T T.800, Annex A.6.1, code-block style bit
+5, 0x20), so every precinct of an image tile must be coded with the same ``SEGMARK``. The host therefore changes ``STYLE``
+only between image tiles, as it already must for ``MB``: it waits until ``PRECINCTS`` shows that the packet of the image
+tile's last precinct has been emitted, writes ``STYLE``, waits until ``EPOCH`` has counted the update, and then sends the
+next image tile's first descriptor. Note that image tiles of the codestream are not the coder tiles ``t1_tile``.
 
 Ports of the tile
 =================
@@ -629,7 +655,9 @@ input; beats of different tiles may interleave.
      - block number k
    * - 30:28
      - precinct slot (precinct number modulo 8)
-   * - 63:31
+   * - 31
+     - ``SEGMARK`` of the precinct's configuration set (release 1.4; zero before)
+   * - 63:32
      - zero
 
 The data beat of stripe s and column x is stored at address {s, x} (8 bits) of the bank that the block was given. A tile

@@ -14,3 +14,6 @@ TOP_HEADERS := $(ECO_SOURCE)/rtl/top/ft_tiles.svh
 # The ECO's start: the revision's build, whose final layouts make rebuilds from the frozen sources
 ECO_START := build/x8_1g_lp
 ECO_START_VARIANT := x8_1g_lp
+
+# The ECO has no floorplan of its own: the utilization at the start is the start's.
+TARGETS_FLOORPLAN_LOG := $(ECO_START)/t1_tile/floorplan/floorplan.log

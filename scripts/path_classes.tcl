@@ -21,6 +21,8 @@ if {$design eq "t1_tile"} {
         {memory inputs} func {-to [get_cells -filter "ref_name =~ fakeram*"]}
         {read register into the modeler} func {-from [cells u_coef_buffer.*] -to [cells u_coder.u_modeler.*]}
         {modeler} func {-to [cells u_coder.u_modeler.*]}
+        {MQ coder entry stage} func {-to [cells {u_coder.u_mq.h_* u_coder.u_mq.significant_count* u_coder.u_mq.refined_count*}]}
+        {decision FIFO} func {-to [cells u_coder.u_fifo.*]}
         {estimator} func {-to [cells u_estimator.*]}
         {packer} func {-to [cells u_coder.u_packer.*]}
         {inputs} func {-from [all_inputs -no_clocks]}

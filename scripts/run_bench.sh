@@ -5,8 +5,14 @@
 # BENCH_ASSERT=1 also checks the RTL's concurrent assertions, which the sign-off's build leaves out.
 # BENCH_ROOT runs the benches of another copy of the sources, and BENCH_OUT names the output folder.
 # BENCH_FILES names a file that lists the design's files in place of the design description's.
+# BENCH_RUNS names a file of plusarg sets, one run a line, in place of the design description's runs.
 set -uo pipefail
 cd "${BENCH_ROOT:-$(dirname "$0")/..}"
+
+if [ -n "${BENCH_RUNS:-}" ] && [ ! -s "$BENCH_RUNS" ]; then
+    echo "BENCH_RUNS names $BENCH_RUNS, which is missing or empty"
+    exit 2
+fi
 
 levels=("$@")
 [ ${#levels[@]} -eq 0 ] && levels=(top tile)
@@ -14,6 +20,8 @@ out=${BENCH_OUT:-build/bench}
 assert_flag=()
 [ "${BENCH_ASSERT:-0}" = 1 ] && assert_flag=(--assert)
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# a file list of netlists brings its own cell models
+[ -n "${BENCH_FILES:-}" ] && cells=
 failed=0
 total_cpu=0
 
@@ -82,7 +90,7 @@ for level in "${levels[@]}"; do
             -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
             --top-module "$top" --prefix Vbench -o bench --Mdir "$folder/obj" -I"$benches" \
             $(design_defines "$design") $(for f in $(design_files "$design"); do dirname "$f"; done | sort -u | sed 's/^/-I/') \
-            $(design_files "$design") "$benches"/models/*.sv "$cells" "$bench" > "$folder/build.log" 2>&1 ||
+            $(design_files "$design") "$benches"/models/*.sv $cells "$bench" > "$folder/build.log" 2>&1 ||
        ! make -s -C "$folder/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$folder/compile.log" 2>&1; then
         echo "$level: the bench does not build, see $folder/build.log and compile.log"
         grep -m3 '%Error' "$folder/build.log"
@@ -109,7 +117,8 @@ for level in "${levels[@]}"; do
         [ "$result" = "BENCH PASS" ] || failed=1
         figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
         printf '%-5s %-60s %6.1f s  %s  %s\n' "$level" "$line" "$seconds" "$result" "$figures"
-    done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+    done < <(if [ -n "${BENCH_RUNS:-}" ]; then cat "$BENCH_RUNS"; else
+             python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design"; fi)
     printf '%s: %d runs took %.1f s together\n' "$level" "$index" "$level_seconds"
 done
 
