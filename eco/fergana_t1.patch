@@ -1,6 +1,6 @@
 diff -ruN a/rtl/top/fergana_t1.sv b/rtl/top/fergana_t1.sv
---- a/rtl/top/fergana_t1.sv	2026-12-22 04:56:44.353693021 +0000
-+++ b/rtl/top/fergana_t1.sv	2026-12-22 04:56:44.357497815 +0000
+--- a/rtl/top/fergana_t1.sv	2026-12-22 05:21:57.732937350 +0000
++++ b/rtl/top/fergana_t1.sv	2026-12-22 05:21:57.736703215 +0000
 @@ -46,7 +46,7 @@
  );
  
@@ -37,8 +37,8 @@ diff -ruN a/rtl/top/fergana_t1.sv b/rtl/top/fergana_t1.sv
      .ld_valid        (row_ld_valid),
      .ld_desc         (row_ld_desc),
 diff -ruN a/rtl/top/ft_config.sv b/rtl/top/ft_config.sv
---- a/rtl/top/ft_config.sv	2026-12-22 04:56:44.354032529 +0000
-+++ b/rtl/top/ft_config.sv	2026-12-22 04:56:44.357814791 +0000
+--- a/rtl/top/ft_config.sv	2026-12-22 05:21:57.733325246 +0000
++++ b/rtl/top/ft_config.sv	2026-12-22 05:21:57.737002264 +0000
 @@ -4,7 +4,7 @@
  // the node for a reload and keep the coefficient input closed until the first update has been taken.
  module ft_config #(
@@ -80,8 +80,8 @@ diff -ruN a/rtl/top/ft_config.sv b/rtl/top/ft_config.sv
    for (genvar s = 0; s < 2; s++) begin : g_count_check
      count_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 diff -ruN a/rtl/top/ft_distributor.sv b/rtl/top/ft_distributor.sv
---- a/rtl/top/ft_distributor.sv	2026-12-22 04:56:44.354077985 +0000
-+++ b/rtl/top/ft_distributor.sv	2026-12-22 04:56:44.357857315 +0000
+--- a/rtl/top/ft_distributor.sv	2026-12-22 05:21:57.733371786 +0000
++++ b/rtl/top/ft_distributor.sv	2026-12-22 05:21:57.737042949 +0000
 @@ -24,6 +24,9 @@
    input  logic [N_TILES-1:0]  cfg_tile_enable,
    input  logic [191:0]        cfg_weight,
@@ -112,8 +112,8 @@ diff -ruN a/rtl/top/ft_distributor.sv b/rtl/top/ft_distributor.sv
    end
  
 diff -ruN a/rtl/top/ft_ring_node.sv b/rtl/top/ft_ring_node.sv
---- a/rtl/top/ft_ring_node.sv	2026-12-22 04:56:44.354447217 +0000
-+++ b/rtl/top/ft_ring_node.sv	2026-12-22 04:56:44.358198231 +0000
+--- a/rtl/top/ft_ring_node.sv	2026-12-22 05:21:57.733765534 +0000
++++ b/rtl/top/ft_ring_node.sv	2026-12-22 05:21:57.737389428 +0000
 @@ -6,7 +6,7 @@
  module ft_ring_node #(
    parameter int         N_TILES = 8,
@@ -148,17 +148,14 @@ diff -ruN a/rtl/top/ft_ring_node.sv b/rtl/top/ft_ring_node.sv
    logic        error_write;
    logic        config_write;
    logic [3:0]  enable_count;
-@@ -194,8 +196,9 @@
+@@ -194,6 +196,7 @@
    assign budget_write = head_write && head_addr[7:3] == 5'h01;
    assign mb_write = head_write && head_addr[7:3] == 5'h02;
    assign weight_write = head_write && head_addr[7:3] == 5'h03;
 +  assign style_write = head_write && head_addr == 8'h04;
    assign error_write = head_write && head_addr == 8'h02;
--  assign config_write = (enable_write && !enable_refused) || budget_write || mb_write || weight_write;
-+  assign config_write = (enable_write && !enable_refused) || budget_write || mb_write || weight_write || style_write;
+   assign config_write = (enable_write && !enable_refused) || budget_write || mb_write || weight_write;
  
-   // error flags: events win over a clear in the same cycle
-   always_comb begin
 @@ -217,6 +220,7 @@
            3'd1: read_value = 32'((enable_write && !enable_refused) ? head_value[N_TILES-1:0] : enable_q);
            3'd2: read_value = 32'(error_next);
@@ -185,7 +182,18 @@ diff -ruN a/rtl/top/ft_ring_node.sv b/rtl/top/ft_ring_node.sv
      end
    end
  
-@@ -339,6 +347,7 @@
+@@ -327,7 +335,9 @@
+         update_req_q <= 1'b0;
+         epoch_q <= epoch_q + 8'd1;
+       end
+-      if (config_write) begin
++      // A STYLE write starts its update through dirty_q, a ring cycle later, so that start keeps its
++      // release 1.3 terms and the snapshot registers keep their logic.
++      if (config_write || style_write) begin
+         dirty_q <= !start;
+       end else if (start) begin
+         dirty_q <= 1'b0;
+@@ -339,6 +349,7 @@
    always_ff @(posedge clk) begin
      if (start) begin
        update_data[440 +: N_TILES] <= (enable_write && !enable_refused) ? head_value[N_TILES-1:0] : enable_q;
