@@ -1,6 +1,6 @@
 diff -ruN a/tb/fergana_t1_tb.sv b/tb/fergana_t1_tb.sv
---- a/tb/fergana_t1_tb.sv	2026-12-22 04:56:44.377238165 +0000
-+++ b/tb/fergana_t1_tb.sv	2026-12-22 04:56:44.381199588 +0000
+--- a/tb/fergana_t1_tb.sv
++++ b/tb/fergana_t1_tb.sv
 @@ -359,6 +359,7 @@
  
    logic [31:0] reg_tile_enable;
@@ -29,8 +29,8 @@ diff -ruN a/tb/fergana_t1_tb.sv b/tb/fergana_t1_tb.sv
        if (write)
          reg_budget[address - REG_BUDGET] = data;
 diff -ruN a/tb/fergana_tb_pkg.sv b/tb/fergana_tb_pkg.sv
---- a/tb/fergana_tb_pkg.sv	2026-12-22 04:56:44.377333699 +0000
-+++ b/tb/fergana_tb_pkg.sv	2026-12-22 04:56:44.381287619 +0000
+--- a/tb/fergana_tb_pkg.sv
++++ b/tb/fergana_tb_pkg.sv
 @@ -15,6 +15,7 @@
    localparam logic [7:0] REG_TILE_ENABLE = 8'h01;
    localparam logic [7:0] REG_ERROR = 8'h02;
@@ -49,8 +49,8 @@ diff -ruN a/tb/fergana_tb_pkg.sv b/tb/fergana_tb_pkg.sv
    localparam logic [31:0] MB_RESET = 32'h0000_2D6B;
    localparam logic [31:0] WEIGHT_RESET = 32'h0010_1010;
 diff -ruN a/tb/t1_tile_tb.sv b/tb/t1_tile_tb.sv
---- a/tb/t1_tile_tb.sv	2026-12-22 04:56:44.377784424 +0000
-+++ b/tb/t1_tile_tb.sv	2026-12-22 04:56:44.382593471 +0000
+--- a/tb/t1_tile_tb.sv
++++ b/tb/t1_tile_tb.sv
 @@ -133,6 +133,9 @@
    int block_bytes [MAX_BLOCKS];
    longint block_decisions [MAX_BLOCKS];
@@ -193,8 +193,8 @@ diff -ruN a/tb/t1_tile_tb.sv b/tb/t1_tile_tb.sv
        "records": test_records();
        "wait": test_wait();
 diff -ruN a/tb/unit/top/ft_distributor_tb.sv b/tb/unit/top/ft_distributor_tb.sv
---- a/tb/unit/top/ft_distributor_tb.sv	2026-12-22 04:56:44.378530006 +0000
-+++ b/tb/unit/top/ft_distributor_tb.sv	2026-12-22 04:56:44.382426841 +0000
+--- a/tb/unit/top/ft_distributor_tb.sv
++++ b/tb/unit/top/ft_distributor_tb.sv
 @@ -60,6 +60,7 @@
    logic                cfg_active;
    logic [N_TILES-1:0]  cfg_tile_enable;
@@ -304,8 +304,8 @@ diff -ruN a/tb/unit/top/ft_distributor_tb.sv b/tb/unit/top/ft_distributor_tb.sv
      $display("FIGURE distributor_load_checks %0d", loads_checked);
      $display("FIGURE distributor_tie_checks %0d", ties_checked);
 diff -ruN a/tb/unit/top/ft_ring_node_tb.sv b/tb/unit/top/ft_ring_node_tb.sv
---- a/tb/unit/top/ft_ring_node_tb.sv	2026-12-22 04:56:44.378598782 +0000
-+++ b/tb/unit/top/ft_ring_node_tb.sv	2026-12-22 04:56:44.382539707 +0000
+--- a/tb/unit/top/ft_ring_node_tb.sv
++++ b/tb/unit/top/ft_ring_node_tb.sv
 @@ -5,7 +5,7 @@
  
    localparam int         N_TILES = 8;
@@ -460,8 +460,8 @@ diff -ruN a/tb/unit/top/ft_ring_node_tb.sv b/tb/unit/top/ft_ring_node_tb.sv
        $display("BENCH PASS");
      end else begin
 diff -ruN a/tb/unit/top/run.sh b/tb/unit/top/run.sh
---- a/tb/unit/top/run.sh	2026-12-22 04:56:44.378643972 +0000
-+++ b/tb/unit/top/run.sh	2026-12-22 04:56:44.382500005 +0000
+--- a/tb/unit/top/run.sh
++++ b/tb/unit/top/run.sh
 @@ -17,7 +17,7 @@
      > "$out/lint_$unit.log" 2>&1 || { echo "LINT FAIL $unit"; tail -5 "$out/lint_$unit.log"; status=1; }
  done

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/top/fergana_t1.sv b/rtl/top/fergana_t1.sv
---- a/rtl/top/fergana_t1.sv	2026-12-22 05:21:57.732937350 +0000
-+++ b/rtl/top/fergana_t1.sv	2026-12-22 05:21:57.736703215 +0000
+--- a/rtl/top/fergana_t1.sv
++++ b/rtl/top/fergana_t1.sv
 @@ -46,7 +46,7 @@
  );
  
@@ -37,8 +37,8 @@ diff -ruN a/rtl/top/fergana_t1.sv b/rtl/top/fergana_t1.sv
      .ld_valid        (row_ld_valid),
      .ld_desc         (row_ld_desc),
 diff -ruN a/rtl/top/ft_config.sv b/rtl/top/ft_config.sv
---- a/rtl/top/ft_config.sv	2026-12-22 05:21:57.733325246 +0000
-+++ b/rtl/top/ft_config.sv	2026-12-22 05:21:57.737002264 +0000
+--- a/rtl/top/ft_config.sv
++++ b/rtl/top/ft_config.sv
 @@ -4,7 +4,7 @@
  // the node for a reload and keep the coefficient input closed until the first update has been taken.
  module ft_config #(
@@ -80,8 +80,8 @@ diff -ruN a/rtl/top/ft_config.sv b/rtl/top/ft_config.sv
    for (genvar s = 0; s < 2; s++) begin : g_count_check
      count_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 diff -ruN a/rtl/top/ft_distributor.sv b/rtl/top/ft_distributor.sv
---- a/rtl/top/ft_distributor.sv	2026-12-22 05:21:57.733371786 +0000
-+++ b/rtl/top/ft_distributor.sv	2026-12-22 05:21:57.737042949 +0000
+--- a/rtl/top/ft_distributor.sv
++++ b/rtl/top/ft_distributor.sv
 @@ -24,6 +24,9 @@
    input  logic [N_TILES-1:0]  cfg_tile_enable,
    input  logic [191:0]        cfg_weight,
@@ -112,8 +112,8 @@ diff -ruN a/rtl/top/ft_distributor.sv b/rtl/top/ft_distributor.sv
    end
  
 diff -ruN a/rtl/top/ft_ring_node.sv b/rtl/top/ft_ring_node.sv
---- a/rtl/top/ft_ring_node.sv	2026-12-22 05:21:57.733765534 +0000
-+++ b/rtl/top/ft_ring_node.sv	2026-12-22 05:21:57.737389428 +0000
+--- a/rtl/top/ft_ring_node.sv
++++ b/rtl/top/ft_ring_node.sv
 @@ -6,7 +6,7 @@
  module ft_ring_node #(
    parameter int         N_TILES = 8,

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tile/t1_block_table.sv b/rtl/tile/t1_block_table.sv
---- a/rtl/tile/t1_block_table.sv	2026-12-22 04:56:44.312621636 +0000
-+++ b/rtl/tile/t1_block_table.sv	2026-12-22 04:56:44.316419188 +0000
+--- a/rtl/tile/t1_block_table.sv
++++ b/rtl/tile/t1_block_table.sv
 @@ -11,7 +11,7 @@
    // load unit
    input  logic        desc_valid,
@@ -43,8 +43,8 @@ diff -ruN a/rtl/tile/t1_block_table.sv b/rtl/tile/t1_block_table.sv
        code_base <= records_next;
        code_weight <= code_view.weight;
 diff -ruN a/rtl/tile/t1_coder.sv b/rtl/tile/t1_coder.sv
---- a/rtl/tile/t1_coder.sv	2026-12-22 04:56:44.312707953 +0000
-+++ b/rtl/tile/t1_coder.sv	2026-12-22 04:56:44.316532863 +0000
+--- a/rtl/tile/t1_coder.sv
++++ b/rtl/tile/t1_coder.sv
 @@ -11,6 +11,7 @@
    input  logic [1:0]  start_band,
    input  logic [4:0]  start_planes,
@@ -102,8 +102,8 @@ diff -ruN a/rtl/tile/t1_coder.sv b/rtl/tile/t1_coder.sv
    logic        out_valid;
    logic        out_end;
 diff -ruN a/rtl/tile/t1_load.sv b/rtl/tile/t1_load.sv
---- a/rtl/tile/t1_load.sv	2026-12-22 04:56:44.312878569 +0000
-+++ b/rtl/tile/t1_load.sv	2026-12-22 04:56:44.316758621 +0000
+--- a/rtl/tile/t1_load.sv
++++ b/rtl/tile/t1_load.sv
 @@ -19,7 +19,7 @@
  
    // block table
@@ -123,8 +123,8 @@ diff -ruN a/rtl/tile/t1_load.sv b/rtl/tile/t1_load.sv
    assign beat = mine && !ld_out_desc && filling;
    assign beat_magnitude = ld_out_data[14:0] | ld_out_data[30:16] | ld_out_data[46:32] | ld_out_data[62:48];
 diff -ruN a/rtl/tile/t1_tile.sv b/rtl/tile/t1_tile.sv
---- a/rtl/tile/t1_tile.sv	2026-12-22 04:56:44.313311610 +0000
-+++ b/rtl/tile/t1_tile.sv	2026-12-22 04:56:44.317265245 +0000
+--- a/rtl/tile/t1_tile.sv
++++ b/rtl/tile/t1_tile.sv
 @@ -109,7 +109,7 @@
  
    // load
