@@ -566,6 +566,32 @@ def segmark_case():
                           "cleanup passes of symbols alone", precincts, writes, n_tiles=TILES)
 
 
+def workload_segmark_case():
+    # top_workload's precincts and writes, with the symbols on from the first precinct
+    rng = random.Random(101)
+    precincts = [level_precinct(rng, sequence, 1, [(64, 32, 12, 0.1), (64, 32, 6, 0.3), (64, 32, 3, 0.5)])
+                 for sequence in range(16)]
+    writes = [(0, STYLE, STYLE_SEGMARK), (0, MB + 1, 12 | (12 << 5) | (12 << 10)), (0, BUDGET + 1, 4000)]
+    return write_top_case("top_workload_segmark", "top_workload with segmentation symbols on for every precinct",
+                          precincts, writes, n_tiles=TILES)
+
+
+def workload_segmark_tile_case():
+    # The three blocks of tile_sequence that its workload test repeats (full size, first in their slot and not
+    # cut), drawn from the same generator and marked. The LH block is drawn only to keep the sequence.
+    rng = random.Random(707)
+    high_low = random_block(rng, 32, 32, 12, 0.1)
+    random_block(rng, 32, 32, 6, 0.3)
+    high_high = random_block(rng, 32, 32, 3, 0.5)
+    blocks = [
+        (0, 0, 1, 0x40, BAND_HL, high_low, True),
+        (1, 5, 1, 0x10, BAND_HH, high_high, True),
+        (2, 0, 0, 0x10, BAND_LL, all_refinement_block(), True),
+    ]
+    write_tile_case("tile_workload_segmark", "the blocks of the tile_sequence workload with segmentation symbols: "
+                    "HL of 12 planes, HH of 3 planes and the all-refinement block", blocks)
+
+
 CASE_WRITERS = {
     "top_workload": workload_case,
     "top_config_change": config_change_case,
@@ -581,6 +607,8 @@ CASE_WRITERS = {
     "tile_sequence": tile_case,
     "top_segmark": segmark_case,
     "tile_segmark": segmark_tile_case,
+    "top_workload_segmark": workload_segmark_case,
+    "tile_workload_segmark": workload_segmark_tile_case,
 }
 
 

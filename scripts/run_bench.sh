@@ -4,7 +4,8 @@
 # The segmark levels run the patched copy of the sources (make VARIANT=x8_1g_segmark eco-source).
 # BENCH_ASSERT=1 also checks the RTL's concurrent assertions, which the sign-off's build leaves out.
 # BENCH_ROOT runs the benches of another copy of the sources, and BENCH_OUT names the output folder.
-# BENCH_FILES names a file that lists the design's files in place of the design description's.
+# BENCH_FILES names a file that lists the design's files in place of the design description's, and
+# BENCH_TIMEOUT the seconds a run may take (600).
 # BENCH_RUNS names a file of plusarg sets, one run a line, in place of the design description's runs.
 set -uo pipefail
 cd "${BENCH_ROOT:-$(dirname "$0")/..}"
@@ -108,7 +109,7 @@ for level in "${levels[@]}"; do
         log=$folder/run$index.log
         start=$(date +%s.%N)
         # shellcheck disable=SC2086
-        timeout 600 "$folder/obj/bench" +verilator+seed+1 $line +period_ns=$period > "$log" 2>&1
+        timeout "${BENCH_TIMEOUT:-600}" "$folder/obj/bench" +verilator+seed+1 $line +period_ns=$period > "$log" 2>&1
         code=$?
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
         total_cpu=$(echo "$total_cpu + $seconds" | bc)
