@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors,
 mode changes, and the area, pin, timing, clock and power budgets. A second review of the plan added cases 1 to 6, and the
 review of the eight-tile derivative cases D1 to D4, the review of the 1.0 GHz grade cases G1 to G3, and the review of
-the grade's low-power revision cases L1 and L2. Each fault below was fixed in the plan or in the interface document
+the grade's low-power revision cases L1 and L2, and the review of the segmentation-symbol ECO (release 1.4) cases S1 to
+S5. Each fault below was fixed in the plan or in the interface document
 before the RTL was written, except where the table says why not.
 The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv``) or the script that covers the case.
 
@@ -197,3 +198,61 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
        buffers stay as in the grade
      - the scan inputs' setup class in ``func`` on the placed top of the revision and the grade
        (``make VARIANT=x8_1g_lp path-classes-place``), in ``runs/lowpower_1g.rst``
+   * - S1
+     - the modeler hands the decision FIFO two entries a cycle and its ``room`` takes both or neither; the CUP end entry
+       (slot 16) arrives paired with the last cleanup decision, the MRP end entry or the next plane's decisions, so
+       nothing between the modeler and the FIFO can let one in and hold the next, and ``room`` is on the modeler's
+       worst group (+38.0 ps on tile-lp-3)
+     - serious
+     - the symbols go in on the FIFO's read side: the CUP end entry of a marked block waits at the head for four cycles
+       while the MQ coder takes the symbols, the modeler stops on its own ``room``, ``st_decision`` counts the muxed
+       head, and the flag is that of the block at the head; the symbols' place in the decision order is in the
+       interface document
+     - tile runs ``sequence``, ``idle``, ``reset`` and ``wait`` on ``tile_segmark`` (blocks back to back with different
+       flags, cleanup passes of only the symbols, a block cut alone and one cut behind its partner, bit-exact to the
+       model); top run ``config_change`` with the load ``top_segmark`` (``STYLE`` changed between precincts with both
+       sets in use); the modeler, FIFO and MQ entry classes at SS before and after (``make path-classes-final`` of both
+       variants, in the ECO record)
+   * - S2
+     - a flag written at a descriptor onto a ``code_clk`` leaf misses the write when the descriptor reaches an idle tile,
+       since ``code_enable`` is off then; at the top ``STYLE`` is on ``ring_clk`` and its set copies on ``core_clk``,
+       with one chain per domain
+     - serious
+     - each new flop keeps its RTL clock and takes a leaf of that net only, and is stitched only into a chain of its own
+       domain: the block table's flags on the ungated core clock, the symbol count behind the coder's gate, ``STYLE``
+       and its snapshot bit on ``ring_clk``, the set copies on ``core_clk``
+     - tile run ``idle`` (every descriptor reaches an idle tile, with the flag); ``make VARIANT=x8_1g_segmark scan-tile
+       scan-top`` (shift with flop order through every chain, new flops included) and ``reset-x-tile reset-x-top``; the
+       sign-off's ``crossings`` at the top
+   * - S3
+     - the tile has no style input and ``ld_in_data[31]`` is a coefficient's sign bit on data beats, so holding it at 0
+       drops negative coefficients from a proof; at the top ``ID`` differs by design and ``STYLE`` sits behind ring writes
+     - serious
+     - the sign-off's ``equiv`` proves each patched netlist against the new RTL's synthesis; equality with release 1.3
+       while the feature is off is the project's own check, tried as a proof through a wrapper on both sides (bit 31
+       cleared on descriptor beats only), which the equivalence tool left undecided on the tile, so it is a simulation:
+       every run of release 1.3's benches drives release 1.3's final netlists and the ECO's side by side behind that
+       wrapper (at the top ring writes to 0x04 go to an unmapped address and the data of responses to ``ID`` and 0x04 is
+       not compared), every output compared on every edge
+     - ``make VARIANT=x8_1g_segmark feature-off-tile feature-off-top``, with ``feature-off-bad`` (a patch that codes the
+       symbols whatever the flag says must part from release 1.3)
+   * - S4
+     - the tile is synthesized flat and only registers keep their names, so the nets the plan joined at are
+       restructured, and in the distributor bit 31's zero is a constant folded into the chain register's input
+     - serious
+     - the patch is made at registers: the new RTL is synthesized, its registers paired with the released ones by name,
+       and the whole input cone of every changed endpoint and new register copied in from named registers, ports and
+       macro outputs, dead cells swept (``scripts/eco_netlist.py``)
+     - the ``[frozen]`` check and the ECO's goals on its figures in both sign-off runs, every removed cell listed under
+       ``except``; ``make VARIANT=x8_1g_segmark eco-netlist-same-tile`` (the start's synthesis as the new one changes
+       nothing), ``eco-netlist-bad-tile`` (one gate changed is seen) and ``eco-equiv-tile eco-equiv-top``
+   * - S5
+     - the ECO keeps the frozen design's RTL and scripts as they are, while the plan put a define into ``rtl/`` and
+       unlocked ``tb/``; the ring node's unit bench reads 0x04 in place of ``EPOCH`` and writes random words there, which
+       in the ECO build set ``STYLE`` and start updates
+     - serious
+     - ``rtl/`` and ``tb/`` stay locked as released and the changes are patches in ``eco/``, applied by make to a copy;
+       in the patched ring node bench the ``EPOCH`` substitute moves to 0x05, and its register model learns ``STYLE``
+       and the update that a write starts
+     - the sign-off's ``lock`` on every level; the patched benches with every changed line and its reason in the ECO
+       note (``doc/eco.rst``)

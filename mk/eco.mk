@@ -19,9 +19,9 @@ $(sort $(TILE_RTL) $(TOP_RTL) $(TOP_HEADERS)): $(ECO_SOURCE_STAMP) ;
 ECO_START_TILE := $(ECO_START)/t1_tile/final/t1_tile
 ECO_START_TOP := $(ECO_START)/fergana_t1/final/fergana_t1
 eco-start-tile:
-	$(MAKE) --no-print-directory VARIANT=$(ECO_START_VARIANT) final-tile
+	$(MAKE) --no-print-directory VARIANT=$(ECO_START_VARIANT) BUILD=$(ECO_START) final-tile
 eco-start-top:
-	$(MAKE) --no-print-directory VARIANT=$(ECO_START_VARIANT) final-top views-top
+	$(MAKE) --no-print-directory VARIANT=$(ECO_START_VARIANT) BUILD=$(ECO_START) final-top views-top
 ECO_START_TILE_SYNTH := $(ECO_START)/t1_tile/synth
 ECO_START_TOP_SYNTH := $(ECO_START)/fergana_t1/synth
 $(ECO_START_TILE).odb $(ECO_START_TILE).v $(ECO_START_TILE).def $(ECO_START_TILE_SYNTH)/t1_tile.v \
@@ -78,6 +78,41 @@ eco-equiv-tile: $(ECO_TILE_NETLIST).v
 	$(equivalence) --top $(TILE) --netlist $(ECO_TILE_NETLIST).v --golden $(TILE_NETLIST) --lib $(ECO_TILE_LIBS) \
 	    --clock core_clk --reset rst_n=0 --hold scan_en=0 --remove-port scan_out --ignore-cells TAPCELL_ASAP7_75t_L \
 	    --work $(TILE_DIR)/eco_netlist/equiv
+eco-equiv-top: $(ECO_TOP_NETLIST).v
+	$(equivalence) --top $(TOP) --netlist $(ECO_TOP_NETLIST).v --golden $(TOP_NETLIST) --lib $(ECO_TOP_LIBS) \
+	    --clock core_clk ring_clk --reset core_rst_n=0 ring_rst_n=0 --hold scan_en=0 --remove-port scan_out \
+	    --ignore-cells TAPCELL_ASAP7_75t_L --work $(TOP_DIR)/eco_netlist/equiv
+
+# The [frozen] table of each level's sign-off: every cell that the patch removed and every new
+# register, from the change lists, with the start's count of nets for the rerouting goal
+FROZEN_TILE := signoff/$(TILE_SIGNOFF).frozen.toml
+FROZEN_TOP := signoff/$(TOP_SIGNOFF).frozen.toml
+frozen_table = $(PYTHON) scripts/frozen_except.py --changes $(1).tsv --start $(2).def --start-def $(2).def --what "$(3)"
+FROZEN_TILE_WHAT := segmentation symbols patched at registers onto release 1.3's routed tile
+FROZEN_TOP_WHAT := the style register patched at registers onto release 1.3's routed top
+.PHONY: frozen-except frozen-except-check
+frozen-except: $(ECO_TILE_NETLIST).tsv $(ECO_TOP_NETLIST).tsv
+	$(call frozen_table,$(ECO_TILE_NETLIST),$(ECO_START_TILE),$(FROZEN_TILE_WHAT)) > $(FROZEN_TILE)
+	$(call frozen_table,$(ECO_TOP_NETLIST),$(ECO_START_TOP),$(FROZEN_TOP_WHAT)) > $(FROZEN_TOP)
+frozen-except-check: $(ECO_TILE_NETLIST).tsv $(ECO_TOP_NETLIST).tsv
+	$(call frozen_table,$(ECO_TILE_NETLIST),$(ECO_START_TILE),$(FROZEN_TILE_WHAT)) | diff - $(FROZEN_TILE) \
+	    || { echo "$(FROZEN_TILE) is stale: run make frozen-except"; exit 1; }
+	$(call frozen_table,$(ECO_TOP_NETLIST),$(ECO_START_TOP),$(FROZEN_TOP_WHAT)) | diff - $(FROZEN_TOP) \
+	    || { echo "$(FROZEN_TOP) is stale: run make frozen-except"; exit 1; }
+
+include mk/feature_off.mk
+include mk/segmark_runs.mk
+
+# The hand-off abstracts' signal pins against the start's abstracts (release 1.3), as against release 1.1's
+.PHONY: pins-against-lp
+pins-against-lp:
+	status=0; \
+	$(PYTHON) scripts/compare_pins.py --reference $(ECO_START)/$(TILE)/views/$(TILE).lef --abstract $(TILE_HANDOFF)/$(TILE).lef || status=1; \
+	$(PYTHON) scripts/compare_pins.py --reference $(ECO_START)/$(TOP)/views/$(TOP).lef --abstract $(TOP_HANDOFF)/$(TOP).lef || status=1; \
+	exit $$status
+
+# patched sources before the sign-off's source groups and the benches
+signoff-fast-tile signoff-fast-top coverage-tile coverage-top mutants-tile mutants-top bench bench-top bench-tile: $(ECO_SOURCE_STAMP)
 
 # physical patch
 

@@ -1,5 +1,6 @@
 # The eight-tile cluster top with the style register: release 1.3's top patched at registers, as an ECO on its routed layout
-include = ["signoff/fergana_t1_x8_1g_segmark.limits.toml", "signoff/fergana_t1_x8_1g_segmark.bumps.toml"]
+include = ["signoff/fergana_t1_x8_1g_segmark.limits.toml", "signoff/fergana_t1_x8_1g_segmark.bumps.toml",
+           "signoff/fergana_t1_x8_1g_segmark.frozen.toml"]
 design = "designs/fergana_t1_x8_1g_segmark.json"
 patience = 4
 
@@ -65,13 +66,9 @@ from = ["u_status.stat_data"]
 to = ["u_ring_node.ring_out_data"]
 reason = "status word held by the core with its acknowledge until the request falls; the ring node takes it on the synchronized acknowledge"
 
-# The ECO's start is release 1.3's final top as the flow rebuilds it from the frozen sources.
-[frozen]
-start = "build/x8_1g_lp/fergana_t1/final/fergana_t1.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the style register patched at registers onto release 1.3's routed top"
 
-# The ECO's own targets, on the frozen check's figures
+# The ECO's start and what it may change are in the .frozen.toml beside this file. Its own
+# targets, on the frozen check's figures:
 [[goal]]
 figure = "eco_cells_added_share"
 value = "cells_added / placed_cells"

@@ -1,5 +1,5 @@
 # The coder tile with segmentation symbols: release 1.3's tile patched at registers, as an ECO on its routed layout
-include = "signoff/t1_tile_1g_segmark.limits.toml"
+include = ["signoff/t1_tile_1g_segmark.limits.toml", "signoff/t1_tile_1g_segmark.frozen.toml"]
 design = "designs/t1_tile_1g_segmark.json"
 
 [files]
@@ -38,13 +38,9 @@ output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
-# The ECO's start is release 1.3's final tile as the flow rebuilds it from the frozen sources.
-[frozen]
-start = "build/x8_1g_lp/t1_tile/final/t1_tile.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "segmentation symbols patched at registers onto release 1.3's routed tile"
 
-# The ECO's own targets, on the frozen check's figures
+# The ECO's start and what it may change are in the .frozen.toml beside this file. Its own
+# targets, on the frozen check's figures:
 [[goal]]
 figure = "eco_cells_added_share"
 value = "cells_added / placed_cells"
