@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prove a layout netlist of one level equal to its RTL with eqcheck, scan held off."""
+"""Prove a layout netlist of one level equal to its RTL, or to another netlist, with eqcheck, scan held off."""
 import argparse
 import os
 import pathlib
@@ -19,11 +19,37 @@ def drop_ports(text, top, ports):
     return text
 
 
+def write_reference(args, reference, inputs, root):
+    """The RTL as gatesyn's reference; gives the golden_x setting."""
+    command = ["gatesyn", "ref", "--top", args.top, "-o", str(reference), "--findings", str(inputs / "ref.findings")]
+    for lib in args.lib:
+        command += ["--lib", os.path.realpath(lib)]
+    for port in args.remove_port:
+        command += ["--remove-port", port]
+    # The defines go in a file read first, since the sources form one compilation unit.
+    if args.define:
+        defines = inputs / "defines.sv"
+        defines.write_text("".join(f"`define {name} {value}\n" for name, _, value in (d.partition("=") for d in args.define)))
+        command.append(str(defines))
+    command += [os.path.realpath(path) for path in args.rtl]
+    subprocess.run(command, check=True, cwd=root)
+
+    # Reads past the end of an array leave x in the reference; the netlist may then take any value
+    # there, as simulation of the RTL would show x.
+    findings = (inputs / "ref.findings").read_text().split("\n")
+    golden_x = "dont_care" if any(line.startswith(("x ", "undriven ", "full_case ", "parallel_case ")) for line in findings) else "free"
+    if golden_x == "dont_care":
+        print("equivalence: the reference holds x (see in/ref.findings), so its x may match any value")
+    return golden_x
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--rtl", nargs="+", required=True)
+    reference_source = parser.add_mutually_exclusive_group(required=True)
+    reference_source.add_argument("--rtl", nargs="+")
+    reference_source.add_argument("--golden", help="a gate netlist of the same level taken as the reference")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--stages", help="the synthesis stages folder, as hints")
     parser.add_argument("--clock", nargs="+", required=True)
@@ -44,26 +70,13 @@ def main():
     inputs.mkdir(parents=True, exist_ok=True)
     root = pathlib.Path.cwd()
 
-    reference = inputs / "ref.v"
-    command = ["gatesyn", "ref", "--top", args.top, "-o", str(reference), "--findings", str(inputs / "ref.findings")]
-    for lib in args.lib:
-        command += ["--lib", os.path.realpath(lib)]
-    for port in args.remove_port:
-        command += ["--remove-port", port]
-    # The defines go in a file read first, since the sources form one compilation unit.
-    if args.define:
-        defines = inputs / "defines.sv"
-        defines.write_text("".join(f"`define {name} {value}\n" for name, _, value in (d.partition("=") for d in args.define)))
-        command.append(str(defines))
-    command += [os.path.realpath(path) for path in args.rtl]
-    subprocess.run(command, check=True, cwd=root)
-
-    # Reads past the end of an array leave x in the reference; the netlist may then take any value
-    # there, as simulation of the RTL would show x.
-    findings = (inputs / "ref.findings").read_text().split("\n")
-    golden_x = "dont_care" if any(line.startswith(("x ", "undriven ", "full_case ", "parallel_case ")) for line in findings) else "free"
-    if golden_x == "dont_care":
-        print("equivalence: the reference holds x (see in/ref.findings), so its x may match any value")
+    if args.golden:
+        golden_x = "free"
+        reference = inputs / "golden.v"
+        reference.write_text(drop_ports(pathlib.Path(args.golden).read_text(), args.top, set(args.remove_port)))
+    else:
+        reference = inputs / "ref.v"
+        golden_x = write_reference(args, reference, inputs, root)
 
     netlist = inputs / "netlist.v"
     netlist.write_text(drop_ports(pathlib.Path(args.netlist).read_text(), args.top, set(args.remove_port)))
@@ -71,7 +84,7 @@ def main():
     boxes = ", 'in/ref.v.boxes'" if os.path.exists(str(reference) + ".boxes") else ""
     lines = [
         "input_paths:",
-        f"  - ['in/ref.v'{boxes}]",
+        f"  - ['in/{reference.name}'{boxes}]",
         f"  - ['in/netlist.v'{boxes}]",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
@@ -79,7 +92,7 @@ def main():
         "mode: replace",
         f"golden_x: {golden_x}",
         "unset_registers: chosen_after_reset",
-        "coarse_cells: true",
+    ] + ([] if args.golden else ["coarse_cells: true"]) + [
         "clock: [" + ", ".join(repr(clock) for clock in args.clock) + "]",
         "report_json: report.json",
         "log_file: eqcheck.log",
