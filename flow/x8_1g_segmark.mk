@@ -17,3 +17,13 @@ ECO_START_VARIANT := x8_1g_lp
 
 # The ECO has no floorplan of its own: the utilization at the start is the start's.
 TARGETS_FLOORPLAN_LOG := $(ECO_START)/t1_tile/floorplan/floorplan.log
+
+# Sizes: the released cells carry the start's synthesis names, and the ECO's cells are a class of their own.
+SIZES_OPTIONS = --start-netlists $(ECO_START)/t1_tile/synth/t1_tile.v $(ECO_START)/fergana_t1/synth/fergana_t1.v \
+    --eco-changes $(BUILD)/t1_tile/final/reports/eco_changes.txt $(BUILD)/fergana_t1/final/reports/eco_changes.txt
+
+# records of the ECO's final layouts
+SIZES_TILE_RUN := tile-seg-1
+SIZES_TOP_RUN := top-seg-1
+MEMORY_POWER_RECORD := runs/memory_power_segmark.rst
+POWER_TABLE_RECORD := runs/power_segmark.rst

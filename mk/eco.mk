@@ -100,6 +100,23 @@ frozen-except-check: $(ECO_TILE_NETLIST).tsv $(ECO_TOP_NETLIST).tsv
 	$(call frozen_table,$(ECO_TOP_NETLIST),$(ECO_START_TOP),$(FROZEN_TOP_WHAT)) | diff - $(FROZEN_TOP) \
 	    || { echo "$(FROZEN_TOP) is stale: run make frozen-except"; exit 1; }
 
+# The ECO's hand-off adds its patches and each level's changes, netlist and layout, beside the views.
+HANDOFF_ECO := $(BUILD)/handoff/eco
+HANDOFF_ECO_FILES := $(addprefix $(HANDOFF_ECO)/,$(notdir $(ECO_PATCHES)) $(TILE).netlist_changes.tsv \
+    $(TOP).netlist_changes.tsv $(TILE).layout_changes.txt $(TOP).layout_changes.txt)
+HANDOFF_MANIFEST_OPTIONS := --final-script flow/eco.tcl --eco
+$(HANDOFF_ECO)/%.patch: eco/%.patch
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF_ECO)/$(TILE).netlist_changes.tsv: $(ECO_TILE_NETLIST).tsv
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF_ECO)/$(TOP).netlist_changes.tsv: $(ECO_TOP_NETLIST).tsv
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF_ECO)/$(TILE).layout_changes.txt: $(TILE_FINAL).def
+	@mkdir -p $(@D) && cp $(TILE_DIR)/final/reports/eco_changes.txt $@
+$(HANDOFF_ECO)/$(TOP).layout_changes.txt: $(TOP_FINAL).def
+	@mkdir -p $(@D) && cp $(TOP_DIR)/final/reports/eco_changes.txt $@
+$(BUILD)/handoff/MANIFEST.txt: $(HANDOFF_ECO_FILES)
+
 include mk/feature_off.mk
 include mk/segmark_runs.mk
 

@@ -161,7 +161,7 @@ $(HANDOFF_TIMING)/readback.txt: $(HANDOFF_FLOW_RESULTS) $(HANDOFF_RESULTS) scrip
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_MEMORY_LEFS) $(HANDOFF_MEMORY_LIBS) $(HANDOFF_TIMING)/readback.txt \
         $(HANDOFF_SUPPLY_PINS) scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py --root $(HANDOFF) --build $(BUILD) --levels $(TILE) $(TOP) --memories $(MEMORIES) \
-	    --readback $(HANDOFF_TIMING)/readback.txt --supply-pins $(HANDOFF_SUPPLY_PINS) --out $@
+	    --readback $(HANDOFF_TIMING)/readback.txt --supply-pins $(HANDOFF_SUPPLY_PINS) $(HANDOFF_MANIFEST_OPTIONS) --out $@
 
 .PHONY: handoff handoff-bad abstract-bad
 handoff: $(HANDOFF)/MANIFEST.txt

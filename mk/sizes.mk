@@ -16,7 +16,7 @@ SIZES_TOP_SIGNOFF ?= build/signoff/$(TOP_SIGNOFF)
 count_cells = $(PYTHON) scripts/count_cells.py --tile-def $(1) --tile-netlist $(TILE_NETLIST) \
     --top-def $(SIZES_TOP_DEF) --top-netlist $(TOP_NETLIST) --tile-name $(TILE) --top-name $(TOP) --tiles $(N_TILES) \
     --tile-report $(SIZES_TILE_SIGNOFF)/report.json --top-report $(SIZES_TOP_SIGNOFF)/report.json \
-    --runs runs/runs.csv --tile-run $(SIZES_TILE_RUN) --top-run $(SIZES_TOP_RUN) --out $(2)
+    --runs runs/runs.csv --tile-run $(SIZES_TILE_RUN) --top-run $(SIZES_TOP_RUN) --out $(2) $(SIZES_OPTIONS)
 
 # $(call memory_power,TILE_SIGNOFF,OUT)
 memory_power = $(PYTHON) scripts/memory_power.py --tile-signoff $(1) --top-signoff $(SIZES_TOP_SIGNOFF) \

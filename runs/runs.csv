@@ -48,3 +48,5 @@ tile-lp-2,t1_tile,final,"RVT free in every stage, the clock tree included (inser
 tile-lp-3,t1_tile,final,"the tree kept on LVT; relax_thresholds gives RVT to cells with 80 ps of setup slack and takes it back under 60 ps; 22.805 mW",37.5,0,10.5,none,0,7096,198083
 top-lp-1,fergana_t1,final,"tile-lp-3's views; RVT free at the top, whose west-input hold buffers came out RVT (placed +15.6 ps)",-6.2,-64.6,10.4,none,0,105625,722188
 top-lp-2,fergana_t1,final,"the top keeps the grade's cell lists and takes RVT only by relax_thresholds (80 ps, back under 40 ps); placed +50.1 ps",41.1,0,6.8,none,0,105711,718887
+tile-seg-1,t1_tile,eco,"segmentation symbols patched at registers onto tile-lp-3: 551 cells added, 86 removed, none moved, 1,020 nets routed again; repair resized 18 new cells",5.6,0,10.4,none,0,7144,196920
+top-seg-1,fergana_t1,eco,"the style register patched at registers onto top-lp-2 with tile-seg-1's views: 337 patch cells and 62 repair buffers added, 65 removed, none moved, 825 nets routed again",41.7,0,6.8,none,0,105741,718225

@@ -35,8 +35,9 @@ CATEGORIES = [
     ("ports", "port buffers"),
     ("taps", "taps and end caps"),
     ("memories", "memories"),
+    ("eco", "cells added by an ECO (patch and repair)"),
 ]
-PLACED = ("logic", "clock", "hold", "repair", "ports")
+PLACED = ("logic", "clock", "hold", "repair", "ports", "eco")
 
 # top-level cells outside the kept units
 RESET_STAGE = re.compile(r"^u_\w+_reset\.")
@@ -137,11 +138,13 @@ def read_def(path):
     return divider, components, nets
 
 
-def classify(components, synthesized, divider, blocks):
+def classify(components, synthesized, divider, blocks, added=frozenset()):
     kinds = {}
     for name, cell in components.items():
         leaf = name.rsplit(divider, 1)[-1]
-        if FILLER.match(cell):
+        if name in added:
+            kind = "eco"
+        elif FILLER.match(cell):
             kind = "fillers"
         elif TAP.match(cell):
             kind = "taps"
@@ -196,15 +199,35 @@ def hold_ends(kinds, nets, targets):
     return places, pins
 
 
-def count_level(def_path, netlist_path, top_module, blocks):
+def read_added(path, divider):
+    """Cells that an ECO added, from its layout change list ('cell added NAME')."""
+    added = set()
+    with open_input(path, "ECO change list") as changes:
+        for line in changes:
+            words = line.split()
+            if words[:2] == ["cell", "added"]:
+                added.add(words[2].replace("/", divider))
+    if not added:
+        raise InputError(f"{path}: no added cell")
+    return added
+
+
+def count_level(def_path, netlist_path, top_module, blocks, start_netlist=None, eco_changes=None):
     modules = read_modules(netlist_path)
     if top_module not in modules:
         raise InputError(f"{netlist_path}: no module {top_module}")
     divider, components, nets = read_def(def_path)
     synthesized = flatten(modules, top_module, divider)
-    kinds = classify(components, synthesized, divider, blocks)
+    # After an ECO the released cells carry the names of the start's synthesis, and the ECO's own are listed.
+    origin = synthesized
+    added = frozenset()
+    if start_netlist:
+        start_modules = read_modules(start_netlist)
+        origin = flatten(start_modules, top_module, divider)
+        added = frozenset(read_added(eco_changes, divider))
+    kinds = classify(components, origin, divider, blocks, added)
     counts = Counter(kinds.values())
-    removed = sum(1 for name, cell in synthesized.items() if name not in components)
+    removed = sum(1 for name, cell in origin.items() if name not in components)
     return {
         "modules": modules, "divider": divider, "components": components, "nets": nets,
         "synthesized": synthesized, "kinds": kinds, "counts": counts, "removed": removed,
@@ -283,12 +306,19 @@ def main():
     parser.add_argument("--runs", required=True, help="run table, whose instances column names the final DEFs")
     parser.add_argument("--tile-run", required=True)
     parser.add_argument("--top-run", required=True)
+    parser.add_argument("--start-netlists", nargs=2, metavar=("TILE", "TOP"),
+                        help="after an ECO: the start's synthesized netlists, whose names the released cells carry")
+    parser.add_argument("--eco-changes", nargs=2, metavar=("TILE", "TOP"), help="after an ECO: its layout change lists")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if bool(args.start_netlists) != bool(args.eco_changes):
+        parser.error("--start-netlists and --eco-changes go together")
+    starts = args.start_netlists or (None, None)
+    changes = args.eco_changes or (None, None)
 
     try:
-        tile = count_level(args.tile_def, args.tile_netlist, args.tile_name, set())
-        top = count_level(args.top_def, args.top_netlist, args.top_name, {args.tile_name})
+        tile = count_level(args.tile_def, args.tile_netlist, args.tile_name, set(), starts[0], changes[0])
+        top = count_level(args.top_def, args.top_netlist, args.top_name, {args.tile_name}, starts[1], changes[1])
         reports = {}
         for level, path in (("tile", args.tile_report), ("top", args.top_report)):
             with open_input(path, "sign-off report") as report:

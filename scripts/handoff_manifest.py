@@ -9,9 +9,9 @@ from pathlib import Path
 # what wrote each view, by the end of its name; the longest match holds
 WRITERS = {
     ".gds": "flow/stream.tcl (stream_gds) in the final stage, copied from {build}/{level}/final",
-    ".def": "flow/final.tcl (write_def), copied from {build}/{level}/final",
-    ".spef": "flow/final.tcl (extract_parasitics, write_spef), copied from {build}/{level}/final",
-    ".physical.v": "flow/final.tcl (write_verilog, fillers and taps included), copied from {build}/{level}/final",
+    ".def": "{final} (write_def), copied from {build}/{level}/final",
+    ".spef": "{final} (extract_parasitics, write_spef), copied from {build}/{level}/final",
+    ".physical.v": "{final} (write_verilog, fillers and taps included), copied from {build}/{level}/final",
     ".v": "flow/handoff_views.tcl (write_verilog -remove_cells: fillers, decaps, taps, end caps)",
     ".lef": "flow/views.tcl (write_abstract_lef) and flow/trim_abstract.py, from {build}/{level}/views with the supply "
             "pins on the join layer only (trim_abstract.py --supply-layer)",
@@ -21,6 +21,14 @@ WRITERS = {
     ".func.sdc": "flow/handoff_views.tcl (write_sdc after load_mode func, constraints/{level}.sdc)",
     ".shift.sdc": "flow/handoff_views.tcl (write_sdc after load_mode shift, constraints/{level}.sdc)",
     ".scan_chains.txt": "scripts/scan_chains.py write, from {level}.physical.v",
+}
+# what an ECO's hand-off adds: its patches and, for each level, its changes
+ECO_WRITERS = {
+    ".patch": "the ECO's patch of the locked sources, copied from eco/",
+    ".netlist_changes.tsv": "scripts/eco_netlist.py (the netlist patch's added and removed cells and changed endpoints), "
+                            "copied from {build}/{level}/eco_netlist",
+    ".layout_changes.txt": "flow/eco.tcl (cells added, removed and resized and nets routed again against the start), "
+                           "copied from {build}/{level}/final/reports",
 }
 MEMORY_WRITERS = {
     "lef": "flow/release_macros.py from the kit's fakeram LEF, copied from build/macros/lef",
@@ -48,6 +56,8 @@ def main():
     parser.add_argument("--memories", nargs="+", required=True, help="memory shapes whose LEF and Liberty go along")
     parser.add_argument("--readback", required=True, help="the read-back comparison, listed with the views")
     parser.add_argument("--supply-pins", required=True, help="the supply pin check of the abstracts, listed with the views")
+    parser.add_argument("--final-script", default="flow/final.tcl", help="the script that wrote the final layouts")
+    parser.add_argument("--eco", action="store_true", help="the hand-off of an ECO, with its patches and changes in eco/")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -64,8 +74,27 @@ def main():
             if not ends:
                 problems.append(f"{path}: not a view of the hand-off; remove it")
                 continue
-            writer = WRITERS[max(ends, key=len)].format(level=level, build=arguments.build)
+            writer = WRITERS[max(ends, key=len)].format(level=level, build=arguments.build, final=arguments.final_script)
             rows.append((str(path.relative_to(root)), path.stat().st_size, sha256(path), writer))
+
+    if arguments.eco:
+        folder = root / "eco"
+        files = sorted(path for path in folder.iterdir() if path.is_file()) if folder.is_dir() else []
+        kinds = {end: [path for path in files if path.name.endswith(end)] for end in ECO_WRITERS}
+        if not kinds[".patch"]:
+            problems.append(f"{folder}: no patch")
+        for level in arguments.levels:
+            for end in (".netlist_changes.tsv", ".layout_changes.txt"):
+                if not (folder / (level + end)).is_file():
+                    problems.append(f"{folder / (level + end)}: missing")
+        for path in files:
+            ends = [end for end in ECO_WRITERS if path.name.endswith(end)]
+            if not ends:
+                problems.append(f"{path}: not a file of the ECO's hand-off; remove it")
+                continue
+            level = path.name.split(".")[0]
+            rows.append((str(path.relative_to(root)), path.stat().st_size, sha256(path),
+                         ECO_WRITERS[ends[0]].format(level=level, build=arguments.build)))
 
     macros = root / "macros"
     expected = {macros / kind / f"{name}.{kind}": kind for name in arguments.memories for kind in MEMORY_WRITERS}
