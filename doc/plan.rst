@@ -1007,3 +1007,28 @@ timing repair by 1,958, and the top's timing repair grew by 1,334. The repair ce
      - 30,874
      - 44,079
      - 45,501
+
+Segmentation symbols: functional ECO of the low-power revision
+===============================================================
+
+Release 1.4 adds the code-block style's segmentation symbols, selected by a new ring register ``STYLE`` (0x04, bit 0
+``SEGMARK``) that travels with the configuration set, to release 1.3 as an ECO on its routed layouts (``make
+VARIANT=x8_1g_segmark``, settings in ``flow/x8_1g_segmark.mk``, sign-off configurations ``t1_tile_1g_segmark`` and
+``fergana_t1_x8_1g_segmark`` with release 1.3's limits). The interface document gives the function and the coder
+document the insertion at the FIFO's read side. The frozen design's RTL and benches stay locked; the changes are
+patches in ``eco/``, and the ECO's stages start from release 1.3's final databases as make rebuilds them. The ECO
+note (``doc/eco.rst``) gives the patch by register and cone, the stages, the figures against the ECO's goals, the
+equivalence results and every bench change.
+
+The ECO's own targets are goals of both sign-off configurations: cells added and cells removed each at most 2% of the
+level's placed cells, no start cell moved that the ``[frozen]`` table does not list, and at most 5% of the start's nets
+routed again. The ``[frozen]`` tables are generated from the netlist patch's change lists (``make frozen-except``).
+
+Budget. The new logic is 10 flops in the tile (the block table's six flags and the block's copy, the 3-bit symbol
+count) and 4 at the top (``STYLE``, its snapshot bit and the two set copies). The cones that the patch copies are
+larger: the MQ coder's entry registers and the FIFO's read pointer and fill take most of the tile's 551 cells. A
+``STYLE`` write starts its update through the ring node's dirty flag a ring cycle later, because starting it at once
+changes the start term of all 448 snapshot registers, whose cones would have been 1,837 cells, 4.0% of the top.
+Throughput on the workload moves from 0.9952 to 0.9953 decisions per tile per cycle in the tile and from 0.9937 to
+0.9932 at the top with the bit on, 0.35% and 0.42% fewer samples a cycle (``make VARIANT=x8_1g_segmark
+segmark-throughput``), well above the 0.973 bar.

@@ -18,7 +18,7 @@ define feature_off
 	$(PYTHON) scripts/cell_models.py --lib $(FEATURE_OFF_LIBS) --cells $(3) $(4) --out $(5)/cells.sv \
 	    --skip fakeram_256x64 fakeram7_64x28 ICGx1_ASAP7_75t_R --physical 'FILLER*' 'TAPCELL*' 'DECAP*'
 	{ cat $(5)/harness/netlists.f; echo $(5)/cells.sv; } > $(5)/files.f
-	status=0; BENCH_FILES=$(5)/files.f BENCH_OUT=$(5) BENCH_TIMEOUT=3600 scripts/run_bench.sh $(2) > $(5)/runs.txt || status=$$?; \
+	status=0; BENCH_FILES=$(5)/files.f BENCH_OUT=$(5) BENCH_TIMEOUT=3600 BENCH_INCLUDES=-Irtl/top scripts/run_bench.sh $(2) > $(5)/runs.txt || status=$$?; \
 	cat $(5)/runs.txt; \
 	if grep -q LOCKSTEP $(5)/*/run*.log; then grep -h -m1 LOCKSTEP $(5)/*/run*.log; echo "FEATURE-OFF FAIL: the netlists part"; exit 1; fi; \
 	[ $$status = 0 ] || { echo "FEATURE-OFF FAIL: a run of the start's bench failed"; exit 1; }

@@ -195,3 +195,22 @@ t1_tile_1g_lp,setup_slack_ns,0.047523
 t1_tile_1g_lp,synth_cells,27982
 t1_tile_1g_lp,timed_endpoints,33175
 t1_tile_1g_lp,wire_length_um,165618
+t1_tile_1g_segmark,bench_decisions_per_cycle,0.9952
+t1_tile_1g_segmark,bench_tiles,1
+t1_tile_1g_segmark,bench_window_cycles,83781
+t1_tile_1g_segmark,cell_area_um2,4798.57
+t1_tile_1g_segmark,core_area_um2,12422.4
+t1_tile_1g_segmark,decisions_per_tile_cycle,0.9952
+t1_tile_1g_segmark,die_area_um2,12422.4
+t1_tile_1g_segmark,eco_cells_added_share,0.0171753
+t1_tile_1g_segmark,eco_cells_removed_share,0.00268071
+t1_tile_1g_segmark,eco_nets_rerouted_share,0.034229
+t1_tile_1g_segmark,excepted_endpoints,0
+t1_tile_1g_segmark,exceptions,1
+t1_tile_1g_segmark,hold_slack_ns,0.009909
+t1_tile_1g_segmark,period_ns,1
+t1_tile_1g_segmark,power_mw,22.886
+t1_tile_1g_segmark,setup_slack_ns,0.027508
+t1_tile_1g_segmark,synth_cells,27731
+t1_tile_1g_segmark,timed_endpoints,33225
+t1_tile_1g_segmark,wire_length_um,169697

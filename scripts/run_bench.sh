@@ -5,7 +5,7 @@
 # BENCH_ASSERT=1 also checks the RTL's concurrent assertions, which the sign-off's build leaves out.
 # BENCH_ROOT runs the benches of another copy of the sources, and BENCH_OUT names the output folder.
 # BENCH_FILES names a file that lists the design's files in place of the design description's, and
-# BENCH_TIMEOUT the seconds a run may take (600).
+# BENCH_TIMEOUT the seconds a run may take (600); BENCH_INCLUDES adds include options.
 # BENCH_RUNS names a file of plusarg sets, one run a line, in place of the design description's runs.
 set -uo pipefail
 cd "${BENCH_ROOT:-$(dirname "$0")/..}"
@@ -89,7 +89,7 @@ for level in "${levels[@]}"; do
     start=$(date +%s)
     if ! verilator --cc --main --exe --timing "${assert_flag[@]}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
             -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-            --top-module "$top" --prefix Vbench -o bench --Mdir "$folder/obj" -I"$benches" \
+            --top-module "$top" --prefix Vbench -o bench --Mdir "$folder/obj" -I"$benches" ${BENCH_INCLUDES:-} \
             $(design_defines "$design") $(for f in $(design_files "$design"); do dirname "$f"; done | sort -u | sed 's/^/-I/') \
             $(design_files "$design") "$benches"/models/*.sv $cells "$bench" > "$folder/build.log" 2>&1 ||
        ! make -s -C "$folder/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$folder/compile.log" 2>&1; then
