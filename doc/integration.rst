@@ -1215,6 +1215,33 @@ from the bundle's own ``macros/`` folder. On the final layouts, ``coef_ready`` r
 and +6.8 ps of hold (FF), with the tiles' port registers 5.4 ps before the top's boundary registers at SS and 6.7 ps
 before them at FF.
 
+Segmentation symbols (release 1.4)
+===================================
+
+Release 1.4 is release 1.3 with the code-block style's segmentation symbols, made as an ECO on release 1.3's routed
+layouts and built by ``make VARIANT=x8_1g_segmark`` into ``build/x8_1g_segmark/``, signed off as
+``t1_tile_1g_segmark`` and ``fergana_t1_x8_1g_segmark``. The layouts of record are tile-seg-1 and top-seg-1. The
+outline, the pins and their order, the bump array, the clocks, the constraints and the memories are release 1.3's: no
+start cell moved, the tile's abstract is equal to release 1.3's, and ``make VARIANT=x8_1g_segmark pins-against-lp
+pins-against-x8`` compares the bundle's abstracts with release 1.3's and release 1.1's.
+
+What the chip sees
+------------------
+
+There is no new pin. ``ID`` reads 0x46543102, so software can tell the build. ``STYLE`` at 0x04 (bit 0 ``SEGMARK``)
+selects the symbols for the precincts of the configuration set that it joins. The COD marker segment gives the
+code-block style per image tile, so the host changes ``STYLE`` only between image tiles, as it already must for ``MB``:
+it waits until ``PRECINCTS`` counts the image tile's last packet, writes ``STYLE``, waits until ``EPOCH`` counts the
+update, and only then sends the next image tile's first descriptor, and it writes 0x3E (RESET, RESTART, CAUSAL, ERTERM
+and SEGMARK) into the COD code-block style while ``SEGMARK`` is set. With ``STYLE`` never written the block behaves as
+release 1.3 on every port and in every cycle, apart from reads of ``ID`` and 0x04 (``make VARIANT=x8_1g_segmark
+feature-off-tile feature-off-top``).
+
+The hand-off (``make VARIANT=x8_1g_segmark handoff``, ``build/x8_1g_segmark/handoff/``) holds the views of release 1.3's
+bundle, written from the ECO's final databases, and beside them in ``eco/`` the ECO's patches and each level's change
+lists: ``LEVEL.netlist_changes.tsv`` (every cell that the netlist patch added or removed, with the endpoint it serves or
+served) and ``LEVEL.layout_changes.txt`` (cells added, removed and resized and nets routed again against the start).
+
 Estimates and unchecked items
 =============================
 

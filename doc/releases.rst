@@ -99,6 +99,132 @@ Open for the revision:
   only, the scan checks run at zero delay, the four-state run covers the power-up reset only, and mutant survivors of
   the kinds in Verification, Mutation check remain.
 
+Targets of the low-power revision
+---------------------------------
+
+Timing is on extracted wires, setup at the slow corner (SS) and hold at the fast corner (FF), with 5% derates (10% on
+the memories) and 33 ps setup uncertainty, in the functional mode unless a row says otherwise. Figures that rest on the
+memories' typical-only timing views and power estimates are estimates. The table below is the low-power revision's (release 1.3): its figures are from the sign-off runs on ``tile-lp-3`` and ``top-lp-2``
+(runs/lowpower_1g.rst) under the limits of ``signoff/t1_tile_1g_lp.limits.toml`` and
+``signoff/fergana_t1_x8_1g_lp.limits.toml``. The RTL is the grade's (frozen at ``e7d6f86``) with the memory clock gates and
+the readers' assertions, selected by the define ``T1_MEMORY_CLOCK_GATES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - sign-off, tile
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks passed
+     - ``signoff run signoff/t1_tile_1g_lp.toml --record`` on ``tile-lp-3``, ``--release`` in the release run
+   * - sign-off, top
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, the check of levels on ``t1_tile_1g_lp`` and four goals (power among them)
+     - ``signoff run signoff/fergana_t1_x8_1g_lp.toml --record`` on ``top-lp-2``, ``--release`` in the release run
+   * - power
+     - tile 25.0 mW, top 210 mW at most, on the workload
+     - tile 22.8 mW, top 194.1 mW, of which 109.6 mW the memories
+     - sign-off runs (goals), runs/power_1g_lp.rst, runs/memory_power_1g_lp.rst
+   * - period
+     - 1.000 ns, port budgets in absolute time
+     - 722 ps west, 500 ps east, 5 ns south
+     - ``constraints/*_1g.sdc``
+   * - die area
+     - tile 12,500 um2, top 138,000 um2 at most
+     - tile 12,422 um2, top 134,097 um2, outlines and pins of release 1.1
+     - sign-off runs (goals), ``make VARIANT=x8_1g_lp pins-against-x8``
+   * - throughput
+     - 0.973 decisions per tile per cycle; 7.0 a cycle on the mixed-size load
+     - 0.9937 (7.9493 a cycle); 7.2121 a cycle over 8 tiles
+     - top bench runs ``workload`` and ``three_tiles`` at 1.000 ns
+   * - tile timing
+     - setup and hold met in both modes at every corner
+     - +47.5 ps setup, +10.0 ps hold
+     - tile sign-off run
+   * - top timing
+     - setup and hold met in both modes at every corner
+     - +36.9 ps setup, +5.4 ps hold, tiles by their timing views
+     - top sign-off run
+   * - port groups
+     - timed one by one
+     - west inputs +44.0 ps, ``coef_ready`` +54.3 ps, ``pkt_ready`` +75.7 ps, ``pkt_*`` +222.7 ps setup at SS; hold at FF +13.4 ps or more
+     - ``make VARIANT=x8_1g_lp path-classes``
+   * - flat timing
+     - the whole hierarchy, both modes, slow and fast corners
+     - +37.5 ps setup (func, SS), +6.8 ps hold (FF)
+     - ``make VARIANT=x8_1g_lp flat-timing``
+   * - clock at the tile boundary
+     - balanced, or a stated budget
+     - tile port registers 5.4 ps before the top's at SS and 6.7 ps before at FF
+     - ``make VARIANT=x8_1g_lp flat-timing``
+   * - size
+     - listed, against the requirements' 208,000
+     - 8 x 33,782 + 50,850 = 321,106 instances, 54.4% over (design review D1)
+     - ``make VARIANT=x8_1g_lp sizes``
+   * - tile size, top size
+     - 48,000 and 32,000 cells at most
+     - 27,982 and 30,874 cells at synthesis
+     - sign-off runs
+   * - die
+     - about 2:1, channels of 12 um at most
+     - 2.000, channels of 9.99 and 11.88 um
+     - ``make VARIANT=x8_1g_lp targets``
+   * - threshold shares
+     - SLVT 28% at most
+     - SLVT 2.35% over the chip (tile 1.81%, top 5.36%); RVT 79.8% (tile 84.1%, top 55.8%)
+     - ``make VARIANT=x8_1g_lp targets``, ``scripts/slvt_units.py``
+   * - tile utilization
+     - 54% at start
+     - 54.56% at the floorplan, 57.12% routed
+     - ``make VARIANT=x8_1g_lp targets``
+   * - IR drop
+     - 3% per rail, 1% in a tile and 2% at the top
+     - tile 0.294%, top 1.53%, 1.826% together on VDD (1.742% on VSS)
+     - sign-off runs, ``make VARIANT=x8_1g_lp targets``
+   * - memories
+     - 40
+     - 40: 24 ``fakeram_256x64``, 16 ``fakeram7_64x28``
+     - ``make VARIANT=x8_1g_lp targets``
+   * - memory clock gates
+     - each memory edge only when enabled; the readers take the word in the cycle after the read
+     - 12.85%, 2.18% and 0.80% of the edges pass on the workload; every reader's assertion holds and catches its mutant
+     - ``scripts/gate_activity.py``, ``scripts/reader_assertions.py``
+   * - hold at the memories
+     - no more hold buffers in front of the memories than in the grade
+     - 192 against 451 in ``tile-1g-2``
+     - ``make VARIANT=x8_1g_lp memory-hold``
+   * - coefficient read latency
+     - 4 cycles at most
+     - 2 cycles on all 2,032 reads of the final tile netlist
+     - ``make VARIANT=x8_1g_lp latency-final``
+   * - scan
+     - every chain shifts, in the order of its description
+     - 2 chains of 3,221 flops in the tile; 18 chains at the top
+     - ``make VARIANT=x8_1g_lp scan-tile scan-top``
+   * - scan enable tree
+     - 64 enables a net, on the final layouts
+     - 43 at most in the tile, 64 at the top; the memory gates' test enable tied low
+     - ``make VARIANT=x8_1g_lp scan-enable-final``
+   * - reset
+     - no control output unknown after reset
+     - none; the memory gates' latches start unknown with the others
+     - ``make VARIANT=x8_1g_lp reset-x-tile reset-x-top``
+   * - hand-off views
+     - read back equal to the flow within 1 ps
+     - equal in both modes at SS and FF, both levels; supply pins on M6 (tile) and M9 (top) only, in the bundle and the build's abstracts
+     - ``make VARIANT=x8_1g_lp handoff``
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20
+     - sign-off runs
+   * - coverage
+     - 90% of lines and branches
+     - top 98.2% and 97.2%, tile 97.7% and 96.8%
+     - sign-off runs
+
 Release 1.2
 ===========
 

@@ -692,3 +692,29 @@ these and eight more: ``slvt/chip`` (41.2%), ``utilization/floorplan`` (57.4%), 
 ``g_tile[1]`` (15.00 um), ``aspect`` (2.20), ``ir/t1_tile``, ``ir/sum/VDD`` (3.1%), ``macros/fergana_t1`` and
 ``macros/withdrawn``. On tile-9 and top-17 it passed in this way, with no item failing on the real layouts. The narrowed
 channel on the other side of the moved tile (5.00 um) and the VSS sum (2.9%) pass, as they must.
+
+Segmentation-symbol ECO (release 1.4)
+=====================================
+
+The ECO levels run the patched benches (``eco/benches.patch``, listed line by line in the ECO note) from the patched
+copy of the sources. Every run of release 1.3 stays in their design descriptions with the same plusargs. The tile adds
+four runs on the case ``tile_segmark``: ``sequence`` (blocks back to back with different flags, cleanup passes that
+hold only the symbols, a block cut alone and one cut behind its partner, bit-exact to the model), ``idle`` (every
+descriptor reaches a tile whose coder has stopped, and the coder must take no entry while it waits), ``reset`` and
+``wait``. The bench also checks that the symbols stand before a case block's CUP end entries exactly when its
+descriptor's bit 31 is set. The top's ``config_change`` run streams the load ``top_segmark`` after its own checks: the
+symbols go off at precinct 4, on at 7 and off at 9 by writes to ``STYLE`` with precincts of both sets in the cluster,
+and the packets, status and ``ERROR`` are checked against the model. The ring node's unit bench learns ``STYLE`` and
+the update that a write starts, and the distributor's unit bench checks descriptor bit 31 against the precinct's own
+set (``make VARIANT=x8_1g_segmark eco-source``, then ``build/x8_1g_segmark/source/tb/unit/top/run.sh``).
+
+Equality with release 1.3 while ``STYLE`` is never written is checked on the final netlists of both levels by
+``make VARIANT=x8_1g_segmark feature-off-tile feature-off-top``. ``scripts/lockstep.py`` puts release 1.3's final
+netlist and the ECO's side by side under release 1.3's own bench, which drives and checks release 1.3's copy as in its
+own runs; a comparator asserts on every falling clock edge that every output of the ECO's copy equals release 1.3's,
+scan outputs aside. Descriptor bit 31 is cleared on descriptor beats for both copies (and given back to the bench on the
+chain's output), ring writes to 0x04 go to the unmapped 0x34, and the data of responses to ``ID`` and 0x04 is not
+compared. The cells run on zero-delay models written from their Liberty functions (``scripts/cell_models.py``), since
+Verilator cannot run the kit's flip-flop models. ``make feature-off-bad`` patches the tile from sources that code the
+symbols whatever the flag says, and the check must fail on it; it fails at the first CUP end entry (``st_decision``
+parts at 1,077 ns).

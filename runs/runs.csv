@@ -49,4 +49,4 @@ tile-lp-3,t1_tile,final,"the tree kept on LVT; relax_thresholds gives RVT to cel
 top-lp-1,fergana_t1,final,"tile-lp-3's views; RVT free at the top, whose west-input hold buffers came out RVT (placed +15.6 ps)",-6.2,-64.6,10.4,none,0,105625,722188
 top-lp-2,fergana_t1,final,"the top keeps the grade's cell lists and takes RVT only by relax_thresholds (80 ps, back under 40 ps); placed +50.1 ps",41.1,0,6.8,none,0,105711,718887
 tile-seg-1,t1_tile,eco,"segmentation symbols patched at registers onto tile-lp-3: 551 cells added, 86 removed, none moved, 1,020 nets routed again; repair resized 18 new cells",5.6,0,10.4,none,0,7144,196920
-top-seg-1,fergana_t1,eco,"the style register patched at registers onto top-lp-2 with tile-seg-1's views: 337 patch cells and 62 repair buffers added, 65 removed, none moved, 825 nets routed again",41.7,0,6.8,none,0,105741,718225
+top-seg-1,fergana_t1,eco,"the style register patched at registers onto top-lp-2 with tile-seg-1's views, new cells fed from behind the input port buffers: 337 patch cells and 63 repair buffers added, 65 removed, none moved, 828 nets routed again",41.8,0,6.8,none,0,105741,718224

@@ -8,6 +8,9 @@ import sys
 
 import numpy as np
 
+# the layout's buffer on an input port
+PORT_BUFFER = re.compile(r"^input\d+$")
+
 
 class EcoError(Exception):
     pass
@@ -931,7 +934,7 @@ class Patch:
         if leaf[0] == "port":
             if self.final.port_direction.get(leaf[1]) != "input":
                 raise EcoError(f"input {leaf[1]} of the new synthesis is no input of the final netlist")
-            return leaf[1]
+            return self.port_buffer_output(leaf[1])
         owner, pin, position = leaf[:2], leaf[2], leaf[3]
         if owner[0] == "reg":
             if owner[1] in self.new_registers:
@@ -948,6 +951,24 @@ class Patch:
 
     def net_name(self, key):
         return f"{self.prefix}{key}"
+
+    def port_buffer_output(self, port):
+        """The net behind an input port's buffer, where the layout gave the port one, so that new cells
+        never hang on the port itself; else the port's own net."""
+        if not hasattr(self, "port_buffers"):
+            self.port_buffers = {}
+            for name, instance in self.final.instances.items():
+                cell = self.library.get(instance.master)
+                if not PORT_BUFFER.match(name) or cell is None or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+                    continue
+                driven = instance.pins.get(cell.inputs[0], [])
+                output = instance.pins.get(cell.outputs[0], [])
+                if len(driven) == 1 and len(output) == 1:
+                    self.port_buffers.setdefault(driven[0], []).append(output[0])
+        outputs = self.port_buffers.get(port, [])
+        if len(outputs) > 1:
+            raise EcoError(f"input {port} has {len(outputs)} port buffers in the final netlist")
+        return outputs[0] if outputs else port
 
     def copy_cones(self, targets):
         """targets: endpoint -> label; every logic cell of their cones, once."""
