@@ -91,7 +91,8 @@ def harness(level, ports, compared_clock):
         for name in names:
             expected, actual = restored.get(name, name), f"eco_{name}"
             if name == "ring_out_data":
-                lines.append(f"    if (ring_out_valid && ring_out_data[47:46] == 2'd{RING_RESPONSE}"
+                # the register holds the message after valid falls, so the mask follows the message alone
+                lines.append(f"    if (ring_out_data[47:46] == 2'd{RING_RESPONSE}"
                              f" && (ring_out_data[39:32] == 8'h{ID_ADDRESS:02x} || ring_out_data[39:32] == 8'h{STYLE_ADDRESS:02x})) begin")
                 lines.append(f"      if ({actual}[47:32] !== {expected}[47:32])")
                 lines.append(f"        $error(\"LOCKSTEP MISMATCH {name}[47:32]: release %h, ECO %h\", {expected}[47:32], {actual}[47:32]);")
