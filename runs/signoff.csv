@@ -131,6 +131,46 @@ fergana_t1_x8_1g_lp,setup_slack_ns,0.036866
 fergana_t1_x8_1g_lp,synth_cells,30874
 fergana_t1_x8_1g_lp,timed_endpoints,39816
 fergana_t1_x8_1g_lp,wire_length_um,497687
+fergana_t1_x8_1g_segmark,bench_decisions_per_cycle,7.9493
+fergana_t1_x8_1g_segmark,bench_decisions_per_cycle_whole_run,7.2428
+fergana_t1_x8_1g_segmark,bench_entries_per_cycle,7.969
+fergana_t1_x8_1g_segmark,bench_mixed3_decisions_per_cycle,2.8902
+fergana_t1_x8_1g_segmark,bench_mixed3_decisions_per_tile_cycle,0.9634
+fergana_t1_x8_1g_segmark,bench_mixed3_tiles,3
+fergana_t1_x8_1g_segmark,bench_mixed3_window_cycles,40850
+fergana_t1_x8_1g_segmark,bench_mixed5_decisions_per_cycle,4.1799
+fergana_t1_x8_1g_segmark,bench_mixed5_decisions_per_tile_cycle,0.836
+fergana_t1_x8_1g_segmark,bench_mixed5_tiles,5
+fergana_t1_x8_1g_segmark,bench_mixed5_window_cycles,43440
+fergana_t1_x8_1g_segmark,bench_mixed6_decisions_per_cycle,7.2121
+fergana_t1_x8_1g_segmark,bench_mixed6_decisions_per_tile_cycle,0.9015
+fergana_t1_x8_1g_segmark,bench_mixed6_tiles,8
+fergana_t1_x8_1g_segmark,bench_mixed6_window_cycles,37772
+fergana_t1_x8_1g_segmark,bench_segmark_decisions_per_cycle,3.4869
+fergana_t1_x8_1g_segmark,bench_segmark_decisions_per_tile_cycle,0.4359
+fergana_t1_x8_1g_segmark,bench_segmark_tiles,8
+fergana_t1_x8_1g_segmark,bench_segmark_window_cycles,16441
+fergana_t1_x8_1g_segmark,bench_steady_from_ns,10770.2
+fergana_t1_x8_1g_segmark,bench_steady_to_ns,79907.2
+fergana_t1_x8_1g_segmark,bench_tiles,8
+fergana_t1_x8_1g_segmark,bench_window_cycles,69135
+fergana_t1_x8_1g_segmark,cell_area_um2,6205.57
+fergana_t1_x8_1g_segmark,core_area_um2,134089
+fergana_t1_x8_1g_segmark,decisions_per_tile_cycle,0.993663
+fergana_t1_x8_1g_segmark,die_area_um2,134097
+fergana_t1_x8_1g_segmark,eco_cells_added_share,0.00872676
+fergana_t1_x8_1g_segmark,eco_cells_removed_share,0.0014181
+fergana_t1_x8_1g_segmark,eco_nets_rerouted_share,0.018796
+fergana_t1_x8_1g_segmark,excepted_endpoints,18700
+fergana_t1_x8_1g_segmark,exceptions,8
+fergana_t1_x8_1g_segmark,hold_slack_ns,0.005418
+fergana_t1_x8_1g_segmark,max_delays_ns,11
+fergana_t1_x8_1g_segmark,period_ns,1
+fergana_t1_x8_1g_segmark,power_mw,194.768
+fergana_t1_x8_1g_segmark,setup_slack_ns,0.038175
+fergana_t1_x8_1g_segmark,synth_cells,30752
+fergana_t1_x8_1g_segmark,timed_endpoints,39836
+fergana_t1_x8_1g_segmark,wire_length_um,505673
 t1_tile,bench_decisions_per_cycle,0.9952
 t1_tile,bench_tiles,1
 t1_tile,bench_window_cycles,83781
