@@ -147,11 +147,17 @@ signoff-1g-lp:
 	    scan-enable-final scan-enable-final-bad memory-hold memory-hold-bad
 
 # Release 1.4: the revision's final layouts as make rebuilds them, the ECO's netlist and physical
-# patches of both levels, their views, both whole sign-off runs, the checks of the revision on the
-# patched layouts, the patch's own checks and the equality with release 1.3 while the feature is off
+# patches of both levels and their views; then three lanes side by side on those layouts: both whole
+# sign-off runs (the tile first, since the top's check of levels reads the tile's run), the checks of
+# the revision on the patched layouts with the patch's own checks and the hand-off, and the equality
+# with release 1.3 while the feature is off. pins-against-x8 reads release 1.1's build and runs after it.
 .PHONY: signoff-1g-segmark
-SEGMARK_STEPS := $(SIGNOFF_STEPS) scan-enable-final scan-enable-final-bad \
-                 memory-hold memory-hold-bad eco-netlist-same-tile eco-netlist-bad-tile eco-equiv-tile eco-equiv-top \
-                 feature-off-tile feature-off-top feature-off-bad pins-against-lp pins-against-x8
+SEGMARK_LAYOUT_STEPS := final-tile views-tile final-top views-top
+SEGMARK_LANES := --lane VARIANT=x8_1g_segmark signoff-tile signoff-top \
+                 --lane VARIANT=x8_1g_segmark $(filter-out $(SEGMARK_LAYOUT_STEPS) signoff-tile signoff-top,$(SIGNOFF_STEPS)) \
+                        scan-enable-final scan-enable-final-bad memory-hold memory-hold-bad eco-netlist-same-tile \
+                        eco-netlist-bad-tile eco-equiv-tile eco-equiv-top handoff handoff-bad pins-against-lp \
+                 --lane VARIANT=x8_1g_segmark feature-off-tile feature-off-top feature-off-bad
 signoff-1g-segmark:
-	STEPS_DIR=build/x8_1g_segmark/steps scripts/run_steps.sh VARIANT=x8_1g_segmark $(SEGMARK_STEPS)
+	STEPS_DIR=build/x8_1g_segmark/steps/layouts scripts/run_steps.sh VARIANT=x8_1g_segmark $(SEGMARK_LAYOUT_STEPS)
+	STEPS_DIR=build/x8_1g_segmark/steps scripts/run_steps.sh $(SEGMARK_LANES)

@@ -206,7 +206,7 @@ def read_added(path, divider):
         for line in changes:
             words = line.split()
             if words[:2] == ["cell", "added"]:
-                added.add(words[2].replace("/", divider))
+                added.add(words[2].replace("\\", "").replace("/", divider))
     if not added:
         raise InputError(f"{path}: no added cell")
     return added
@@ -398,6 +398,15 @@ def main():
     outside = routed.get("", Counter())
     unit_rows.append(["top level", args.top_name, sum(own.values()), own_registers, outside["logic"],
                       outside["repair"] + outside["ports"], outside["hold"], outside["clock"], sum(outside.values())])
+    # An ECO names its cells after the cone they serve, so they stand outside the units' names.
+    unit_names = {row[0] for row in units}
+    others = Counter()
+    for name, placed in routed.items():
+        if name and name not in unit_names:
+            others.update(placed)
+    if others:
+        unit_rows.append(["other names (an ECO's cells)", "", 0, 0, others["logic"], others["repair"] + others["ports"],
+                          others["hold"], others["clock"], sum(others.values())])
     sums = ["total", ""] + [sum(row[i] for row in unit_rows) for i in range(2, 9)]
     unit_rows.append(sums)
     for column, what, expected in ((2, "synthesized cells", top["synth"]),
