@@ -148,13 +148,14 @@ signoff-1g-lp:
 
 # Release 1.4: the revision's final layouts as make rebuilds them, the ECO's netlist and physical
 # patches of both levels and their views; then three lanes side by side on those layouts: both whole
-# sign-off runs (the tile first, since the top's check of levels reads the tile's run), the checks of
+# sign-off runs (the tile first, since the top's check of levels reads the tile's run) and the layout
+# targets, which read both runs' IR drop, the other checks of
 # the revision on the patched layouts with the patch's own checks and the hand-off, and the equality
 # with release 1.3 while the feature is off. pins-against-x8 reads release 1.1's build and runs after it.
 .PHONY: signoff-1g-segmark
 SEGMARK_LAYOUT_STEPS := final-tile views-tile final-top views-top
-SEGMARK_LANES := --lane VARIANT=x8_1g_segmark signoff-tile signoff-top \
-                 --lane VARIANT=x8_1g_segmark $(filter-out $(SEGMARK_LAYOUT_STEPS) signoff-tile signoff-top,$(SIGNOFF_STEPS)) \
+SEGMARK_LANES := --lane VARIANT=x8_1g_segmark signoff-tile signoff-top targets targets-bad \
+                 --lane VARIANT=x8_1g_segmark $(filter-out $(SEGMARK_LAYOUT_STEPS) signoff-tile signoff-top targets targets-bad,$(SIGNOFF_STEPS)) \
                         scan-enable-final scan-enable-final-bad memory-hold memory-hold-bad eco-netlist-same-tile \
                         eco-netlist-bad-tile eco-equiv-tile eco-equiv-top handoff handoff-bad pins-against-lp \
                  --lane VARIANT=x8_1g_segmark feature-off-tile feature-off-top feature-off-bad

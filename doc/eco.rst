@@ -139,17 +139,130 @@ views, whose timing models it reads.
 Frozen figures
 ==============
 
-XX
+Each sign-off configuration includes a ``[frozen]`` table (``signoff/LEVEL.frozen.toml``), generated from the netlist
+patch's change list by ``scripts/frozen_except.py`` (``make VARIANT=x8_1g_segmark frozen-except``, and
+``frozen-except-check`` fails when it no longer matches the patch). Its start is release 1.3's final DEF of the level,
+it keeps ports, pins, pin order, outline, placement and clock tree, and it lists under ``except`` every cell that the
+patch removed and every new register, which is a new sink of the clock tree. The ECO's goals bound the check's figures.
+
+.. list-table:: The frozen check's figures in the sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - tile (tile-seg-1)
+     - goal
+     - top (top-seg-1)
+     - goal
+   * - cells added
+     - 551, 1.72% of 32,081 placed cells
+     - 2%
+     - 400, 0.87% of 45,836 placed cells
+     - 2%
+   * - cells removed
+     - 86, 0.27%
+     - 2%
+     - 65, 0.14%
+     - 2%
+   * - cells resized
+     - 0
+     -
+     - 0
+     -
+   * - start cells moved
+     - 0
+     - none unlisted
+     - 0
+     - none unlisted
+   * - nets routed again
+     - 1,107, 3.42% of the start's 32,341
+     - 5%
+     - 893, 1.88% of the start's 47,510
+     - 5%
+
+The tile's added cells are all the patch's: the repair on extracted wires resized 18 of them and added none. At the top
+the repair added 63 buffers for the slew and capacitance limits that the patch's new loads broke (103 pins over
+limits before the repair, back to the start's 14 after). The router rerouted 42 nets in the tile and 109 at the top
+whose pins did not change, neighbours it moved to make room, three of them clock leaves at the top that gained a flop.
 
 Equivalence
 ===========
 
-XX
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares
+     - result
+   * - sign-off ``equiv`` (both levels)
+     - the final netlist with the new RTL's synthesis (``files.synth``), scan held off
+     - pass in both sign-off runs
+   * - sign-off ``rtl`` (both levels)
+     - the final netlist with the patched RTL
+     - pass in both sign-off runs
+   * - ``make eco-equiv-tile eco-equiv-top``
+     - the patched netlist before layout with the new synthesis (``tools/equivalence.py --golden``)
+     - eqcheck exit 0 on both, proved with free registers after the reset
+   * - feature-off proof, tile
+     - release 1.3's tile RTL and the new tile's synthesis, both behind the wrapper that clears descriptor bit 31 on
+       descriptor beats, free registers, mode ``reset``; run once by hand in a scratch folder
+     - no answer: eqcheck exit 2 after 889 s, 94 points resting on registers without a partner
+   * - ``make feature-off-tile``
+     - release 1.3's 6 tile runs on tile-lp-3's and tile-seg-1's final netlists side by side
+     - pass: every run equal on every edge (release run, 489 s)
+   * - ``make feature-off-top``
+     - release 1.3's 12 top runs on top-lp-2 with tile-lp-3 and top-seg-1 with tile-seg-1, side by side
+     - pass: every run equal on every edge (release run, 2,470 s)
+   * - ``make feature-off-bad``
+     - a tile patched from sources whose coder gives the symbols whatever the flag says
+     - fails, as it must: ``st_decision`` parts at 1,077 ns in every run
+
+Since the proof was not decided, the equality with release 1.3 rests on the simulation, which sees only what release
+1.3's benches drive: every run of them, every output on every edge, but no state that they never reach.
 
 Timing and power
 ================
 
-XX
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (tile-lp-3, top-lp-2)
+     - release 1.4 (tile-seg-1, top-seg-1)
+   * - tile setup, hold (sign-off)
+     - +47.5 ps, +10.0 ps
+     - +27.5 ps, +9.9 ps
+   * - top setup, hold (sign-off)
+     - +36.9 ps, +5.4 ps
+     - +38.2 ps, +5.4 ps
+   * - flat timing, func SS setup, FF hold
+     - +37.5 ps, +6.8 ps
+     - +5.6 ps, +6.8 ps
+   * - tile port registers before the top's boundary registers, SS / FF
+     - 5.4 ps / 6.7 ps
+     - 5.6 ps / 6.8 ps
+   * - tile power on the workload, bit off (goal 25.0 mW)
+     - 22.805 mW
+     - 22.886 mW
+   * - tile power on the workload with every block marked
+     -
+     - 22.864 mW, 2,469.6 nJ over 108.0 us (2,462.5 nJ over 107.6 us with the bit off)
+   * - top power on the workload, bit off (goal 210 mW)
+     - 194.11 mW
+     - 194.77 mW
+   * - top power with every block marked
+     -
+     - not measured: the run was lost with the machine before it ended
+   * - IR drop, tile / top on VDD
+     - 0.294% / 1.532%
+     - 0.294% / 1.533%
+
+The read-side insertion costs the decision FIFO and the MQ coder's entry stage most of their slack (+52.1 to +5.6 ps and
++84.4 to +9.6 ps in the flow's extraction at SS, ``runs/eco_segmark.rst``): the head is compared with the CUP end entry
+and muxed before it reaches the entry registers and the pop. The modeler (+38.0 ps) and the MQ coder's byte stage
+(+44.2 ps) keep release 1.3's slack. Flat timing reads the tile's own worst path, the FIFO's, at +5.6 ps; the sign-off
+run of the tile, whose extraction and derates are the sign-off's, reads +27.5 ps for the same netlist. With the bit off
+the ECO's tile draws 0.08 mW more than release 1.3's on the same workload; with every block marked, the symbols add
+0.29% of energy and spread it over 0.38% more time.
 
 Bench changes
 =============

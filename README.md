@@ -6,7 +6,7 @@ hands each 32x32 code-block of quantized wavelet coefficients from the west edge
 byte budget, and a header builder sends one packet per precinct on the east edge. Configuration and status ride a
 daisy-chained register ring.
 
-![Routed top of the low-power revision of the 1.0 GHz grade, run top-lp-2](runs/fergana_t1_x8_1g_lp_final.png)
+![Routed top of release 1.4, the segmentation-symbol ECO on release 1.3, run top-seg-1](runs/fergana_t1_x8_1g_segmark_final.png)
 
 | build (release) | variant | core period | layouts | sign-off, release bars | top power, mW (run) | commit |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -14,55 +14,61 @@ daisy-chained register ring.
 | eight tiles (1.1) | `x8` | 1.111 ns | `tile-x8-1` / `top-x8-6` | SIGNOFF PASS (`t1_tile-x8`, `fergana_t1_x8`) | 269.2 (`top-x8-6`) | `15480cb` |
 | 1.0 GHz grade (1.2) | `x8_1g` | 1.000 ns | `tile-1g-2` / `top-1g-8` | SIGNOFF PASS (`t1_tile_1g`, `fergana_t1_x8_1g`) | 298.1 (`top-1g-8`) | `b2dbdb0` |
 | low-power revision of the grade (1.3) | `x8_1g_lp` | 1.000 ns | `tile-lp-3` / `top-lp-2` | SIGNOFF PASS (`t1_tile_1g_lp`, `fergana_t1_x8_1g_lp`) | 194.1 (`top-lp-2`) | `8b6ed0d` |
+| segmentation symbols, ECO on 1.3 (1.4) | `x8_1g_segmark` | 1.000 ns | `tile-seg-1` / `top-seg-1` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_segmark`) | 194.8 (`top-seg-1`) | `add6471` |
 
 Each release's history, with its closed and open items, and the older builds' target tables are in
-[doc/releases.rst](doc/releases.rst). `signoff/pending` is empty. Release 1.3 leaves open the west inputs' hold
-buffers, which the port delays' reference register on another branch of the tree still sets, the top's core scan chain,
-which crosses between the strips as in the grade, and a size 54.4% over the requirements' 208,000 instances.
+[doc/releases.rst](doc/releases.rst). `signoff/pending` is empty. Release 1.4 adds the code-block style's segmentation
+symbols, selected by the ring register `STYLE`, as an ECO on release 1.3's routed layouts ([doc/eco.rst](doc/eco.rst)).
+It leaves open what release 1.3 left open (the west inputs' hold buffers, the top's core scan chain crossing between the
+strips, a size 54.4% over the requirements' 208,000 instances) and adds that the equality with release 1.3 while the
+feature is off rests on a simulation of release 1.3's benches, since the equivalence tool gave no answer, and that the
+tile's decision FIFO and MQ entry stage keep only a few picoseconds of the flow's slack (+27.5 ps at sign-off).
 
 ## Targets and results
 
 Timing is on extracted wires, setup at the slow corner (SS) and hold at the fast corner (FF), with 5% derates (10% on
 the memories) and 33 ps setup uncertainty, in the functional mode unless a row says otherwise. Figures that rest on the
-memories' typical-only timing views and power estimates are estimates. The table is the current build's, the low-power
-revision of the 1.0 GHz grade (release 1.3): its figures are from the sign-off runs on `tile-lp-3` and `top-lp-2`
-([runs/lowpower_1g.rst](runs/lowpower_1g.rst)) under the limits of `signoff/t1_tile_1g_lp.limits.toml` and
-`signoff/fergana_t1_x8_1g_lp.limits.toml`. The RTL is the grade's (frozen at `e7d6f86`) with the memory clock gates and
-the readers' assertions, selected by the define `T1_MEMORY_CLOCK_GATES`.
+memories' typical-only timing views and power estimates are estimates. The table is the current build's, release 1.4:
+the segmentation-symbol ECO on release 1.3's routed layouts. Its figures are from the sign-off runs on `tile-seg-1` and
+`top-seg-1` at commit `9269f33` ([runs/eco_segmark.rst](runs/eco_segmark.rst)) under the limits of
+`signoff/t1_tile_1g_segmark.limits.toml` and `signoff/fergana_t1_x8_1g_segmark.limits.toml`, which are release 1.3's.
+The RTL is release 1.3's with the patches in `eco/`, which make applies to a copy; `rtl/` and `tb/` stay locked.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/t1_tile_1g_lp.toml --record` on `tile-lp-3`, `--release` in the release run |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, the check of levels on `t1_tile_1g_lp` and four goals (power among them) | `signoff run signoff/fergana_t1_x8_1g_lp.toml --record` on `top-lp-2`, `--release` in the release run |
-| power | tile 25.0 mW, top 210 mW at most, on the workload | tile 22.8 mW, top 194.1 mW, of which 109.6 mW the memories | sign-off runs (goals), [runs/power_1g_lp.rst](runs/power_1g_lp.rst), [runs/memory_power_1g_lp.rst](runs/memory_power_1g_lp.rst) |
-| period | 1.000 ns, port budgets in absolute time | 722 ps west, 500 ps east, 5 ns south | `constraints/*_1g.sdc` |
-| die area | tile 12,500 um2, top 138,000 um2 at most | tile 12,422 um2, top 134,097 um2, outlines and pins of release 1.1 | sign-off runs (goals), `make VARIANT=x8_1g_lp pins-against-x8` |
-| throughput | 0.973 decisions per tile per cycle; 7.0 a cycle on the mixed-size load | 0.9937 (7.9493 a cycle); 7.2121 a cycle over 8 tiles | top bench runs `workload` and `three_tiles` at 1.000 ns |
-| tile timing | setup and hold met in both modes at every corner | +47.5 ps setup, +10.0 ps hold | tile sign-off run |
-| top timing | setup and hold met in both modes at every corner | +36.9 ps setup, +5.4 ps hold, tiles by their timing views | top sign-off run |
-| port groups | timed one by one | west inputs +44.0 ps, `coef_ready` +54.3 ps, `pkt_ready` +75.7 ps, `pkt_*` +222.7 ps setup at SS; hold at FF +13.4 ps or more | `make VARIANT=x8_1g_lp path-classes` |
-| flat timing | the whole hierarchy, both modes, slow and fast corners | +37.5 ps setup (func, SS), +6.8 ps hold (FF) | `make VARIANT=x8_1g_lp flat-timing` |
-| clock at the tile boundary | balanced, or a stated budget | tile port registers 5.4 ps before the top's at SS and 6.7 ps before at FF | `make VARIANT=x8_1g_lp flat-timing` |
-| size | listed, against the requirements' 208,000 | 8 x 33,782 + 50,850 = 321,106 instances, 54.4% over (design review D1) | `make VARIANT=x8_1g_lp sizes` |
-| tile size, top size | 48,000 and 32,000 cells at most | 27,982 and 30,874 cells at synthesis | sign-off runs |
-| die | about 2:1, channels of 12 um at most | 2.000, channels of 9.99 and 11.88 um | `make VARIANT=x8_1g_lp targets` |
-| threshold shares | SLVT 28% at most | SLVT 2.35% over the chip (tile 1.81%, top 5.36%); RVT 79.8% (tile 84.1%, top 55.8%) | `make VARIANT=x8_1g_lp targets`, `scripts/slvt_units.py` |
-| tile utilization | 54% at start | 54.56% at the floorplan, 57.12% routed | `make VARIANT=x8_1g_lp targets` |
-| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.294%, top 1.53%, 1.826% together on VDD (1.742% on VSS) | sign-off runs, `make VARIANT=x8_1g_lp targets` |
-| memories | 40 | 40: 24 `fakeram_256x64`, 16 `fakeram7_64x28` | `make VARIANT=x8_1g_lp targets` |
-| memory clock gates | each memory edge only when enabled; the readers take the word in the cycle after the read | 12.85%, 2.18% and 0.80% of the edges pass on the workload; every reader's assertion holds and catches its mutant | `scripts/gate_activity.py`, `scripts/reader_assertions.py` |
-| hold at the memories | no more hold buffers in front of the memories than in the grade | 192 against 451 in `tile-1g-2` | `make VARIANT=x8_1g_lp memory-hold` |
-| coefficient read latency | 4 cycles at most | 2 cycles on all 2,032 reads of the final tile netlist | `make VARIANT=x8_1g_lp latency-final` |
-| scan | every chain shifts, in the order of its description | 2 chains of 3,221 flops in the tile; 18 chains at the top | `make VARIANT=x8_1g_lp scan-tile scan-top` |
-| scan enable tree | 64 enables a net, on the final layouts | 43 at most in the tile, 64 at the top; the memory gates' test enable tied low | `make VARIANT=x8_1g_lp scan-enable-final` |
-| reset | no control output unknown after reset | none; the memory gates' latches start unknown with the others | `make VARIANT=x8_1g_lp reset-x-tile reset-x-top` |
-| hand-off views | read back equal to the flow within 1 ps | equal in both modes at SS and FF, both levels; supply pins on M6 (tile) and M9 (top) only, in the bundle and the build's abstracts | `make VARIANT=x8_1g_lp handoff` |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `frozen` and `equiv` among them | `signoff run signoff/t1_tile_1g_segmark.toml --record` on `tile-seg-1`, `--release` in the release run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `levels` on `t1_tile_1g_segmark`, `frozen`, `equiv` and seven goals (power, workload, mixed-size load, die area and the ECO's three) | `signoff run signoff/fergana_t1_x8_1g_segmark.toml --record` on `top-seg-1`, `--release` in the release run |
+| ECO: cells added, removed | 2% of the level's placed cells each at most | tile 551 (1.72%) and 86 (0.27%); top 400 (0.87%) and 65 (0.14%) | sign-off runs (`frozen` figures, goals) |
+| ECO: start cells moved, nets routed again | none unlisted; 5% of the start's nets at most | none moved on either level; tile 1,107 (3.42%), top 893 (1.88%) | sign-off runs (`frozen`, goals) |
+| function | `STYLE` and descriptor bit 31 as specified; the symbols bit-exact to the model; style 0x20 decodes | every tile and top run passes against the model, the symbols' runs included; the open decoder gives the image back | sign-off `bench` on both levels, `make model-test` |
+| release 1.3 with the feature off | every output, status and cycle equal, `ID` and 0x04 aside | equal: release 1.3's 6 tile runs and 12 top runs on both final netlists side by side, every output on every edge (a simulation: the proof was undecided) | `make VARIANT=x8_1g_segmark feature-off-tile feature-off-top`, `feature-off-bad` fails as it must |
+| power | tile 25.0 mW, top 210 mW at most, on the workload (bit off) | tile 22.886 mW, top 194.77 mW | sign-off runs (goals) |
+| power with the bit on | own run | tile 22.864 mW, top not measured (its run was lost with the machine), every block marked | `make VARIANT=x8_1g_segmark power-segmark-on` |
+| throughput | 0.973 decisions per tile per cycle; 7.0 a cycle on the mixed-size load | 0.9937 (bit off), 0.9932 (bit on); 7.2121 a cycle over 8 tiles | top bench runs `workload` and `three_tiles`, `make VARIANT=x8_1g_segmark segmark-throughput` |
+| samples per tile per cycle | listed, bit on beside off | 0.1333 off, 0.1327 on (0.42% fewer) at the top; 0.1222 and 0.1218 in the tile | `make VARIANT=x8_1g_segmark segmark-throughput` |
+| period | 1.000 ns, port budgets in absolute time | 722 ps west, 500 ps east, 5 ns south, release 1.3's constraints | `constraints/*_1g.sdc` |
+| die area | tile 12,500 um2, top 138,000 um2 at most | tile 12,422 um2, top 134,097 um2: release 1.3's outlines, pins and pin order | sign-off runs (goals, `frozen`), `make VARIANT=x8_1g_segmark pins-against-lp pins-against-x8` |
+| tile timing | setup and hold met in both modes at every corner | +27.5 ps setup, +9.9 ps hold (release 1.3 +47.5, +10.0) | tile sign-off run |
+| top timing | setup and hold met in both modes at every corner | +38.2 ps setup, +5.4 ps hold, tiles by their timing views (release 1.3 +36.9, +5.4) | top sign-off run |
+| flat timing | the whole hierarchy, both modes, slow and fast corners | +5.6 ps setup (func, SS: the tile's decision FIFO), +6.8 ps hold (FF) | `make VARIANT=x8_1g_segmark flat-timing` |
+| clock at the tile boundary | balanced, or a stated budget | tile port registers 5.6 ps before the top's at SS and 6.8 ps before at FF | `make VARIANT=x8_1g_segmark flat-timing` |
+| size | listed, against the requirements' 208,000 | 8 x 34,247 + 51,185 = 325,161 instances, 56.3% over (design review D1); the ECO's own cells 551 a tile and 400 at the top | `make VARIANT=x8_1g_segmark sizes` |
+| tile size, top size | 48,000 and 32,000 cells at most | 27,731 and 30,752 cells at synthesis | sign-off runs |
+| threshold shares | SLVT 28% at most | SLVT 2.36% over the chip | `make VARIANT=x8_1g_segmark targets` |
+| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.294%, top 1.533%, 1.827% together on VDD (1.743% on VSS) | sign-off runs, `make VARIANT=x8_1g_segmark targets` |
+| memories | 40 | 40: 24 `fakeram_256x64`, 16 `fakeram7_64x28` | `make VARIANT=x8_1g_segmark targets` |
+| hold at the memories | no more hold buffers in front of the memories than in the grade | 192, as in release 1.3, against 451 in `tile-1g-2` | `make VARIANT=x8_1g_segmark memory-hold` |
+| coefficient read latency | 4 cycles at most | 2 cycles on all 2,032 reads of the final tile netlist | `make VARIANT=x8_1g_segmark latency-final` |
+| scan | every chain shifts, in the order of its description, the new flops on chains of their own clock | 2 chains of 3,231 and 3,221 flops in the tile; 18 chains at the top | `make VARIANT=x8_1g_segmark scan-tile scan-top` |
+| scan enable tree | 64 enables a net, on the final layouts | 43 at most in the tile, 64 at the top | `make VARIANT=x8_1g_segmark scan-enable-final` |
+| reset | no control output unknown after reset | none, the new flops included | `make VARIANT=x8_1g_segmark reset-x-tile reset-x-top` |
+| hand-off views | read back equal to the flow within 1 ps | `HANDOFF TIMING PASS` and `SUPPLY PINS PASS` in the release run | `make VARIANT=x8_1g_segmark handoff` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
-| coverage | 90% of lines and branches | top 98.2% and 97.2%, tile 97.7% and 96.8% | sign-off runs |
+| coverage | 90% of lines and branches | top 98.2% and 97.2%, tile 97.9% and 97.2% | sign-off runs |
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. `scripts/run_steps.sh` runs its 25 steps in three
+The test command is `make test`, which CI runs through `.ci/run`. `scripts/run_steps.sh` runs its 28 steps in three
 lanes side by side and a lane's steps in turn, keeps each step's time and log in `build/steps/`, and fails if any step
 fails. The steps that go through the flow's stamps are all in the flow lane, so no two make calls rebuild one stage
 at once. Every layout stage stops on any error, on a constraint that matches nothing, on a constraint gap, on an
@@ -72,13 +78,13 @@ unconnected supply and on any marker that the router leaves.
 | --- | --- | --- | --- |
 | mutants | `signoff run --only mutants` and `--only coverage` of the top, then `--only lock,design,bench` of `fergana_t1_x8_1g` and of `fergana_t1_x8_1g_lp` | 8, then 4 | 1,702 s |
 | flow | the tile through placement, its floorplan and scan check, equivalence of the placed tile with the RTL, `signoff run --early`, the read latency of the synthesized coefficient buffer, then the top through placement (the tile to its views first) with its checks and early sign-off, then both eight-tile builds' levels through placement with their floorplan and scan checks (`x8-check-tile`, `x8-check-top`, `x8_1g-check-tile`, `x8_1g-check-top`) | 4, and 6 during early sign-off | 1,861 s |
-| sources | model tests, both testbenches in Verilator, `--only lock,design,bench` of both levels, of `fergana_t1_x8`, `t1_tile_1g` and `t1_tile_1g_lp`, coverage and mutants of the tile | 2, and 4 while the benches build | 1,700 s |
+| sources | model tests, both testbenches in Verilator, the ECO's patches applied to a copy of the sources (`x8_1g_segmark-eco-source`), `--only lock,design,bench` of both ECO levels, of both levels, of `fergana_t1_x8`, `t1_tile_1g` and `t1_tile_1g_lp`, coverage and mutants of the tile | 2, and 4 while the benches build | see below |
 
-The times are from `.ci/run` on a clean clone of commit `8b6ed0d` with an empty HOME, which passed all 25 steps in
-31 min 1 s beside the release run of release 1.3, which built four layouts and signed off both levels at the same
-time (load 1.2 before, 12.6 after and about 19 during), so an idle machine takes much less; the previous measurement,
-on commit `e32de6e` beside one sign-off run, took 19 min 48 s for 23 steps. Later commits change only documents,
-records and the memory power record's generator, which the CI set does not read.
+The whole set passed all 28 steps in 1,522 s (25 min 22 s) by `.ci/run` on a clean clone of commit `9e34673` with an
+empty HOME, beside the release 1.4 run's layouts and sign-off (load about 20), so an idle machine takes less. The lane
+times above are from the release 1.3 measurement on commit `8b6ed0d` (25 steps in 31 min 1 s beside that release's run);
+the ECO's three steps came into the sources lane after it. Later commits change only the release 1.4 make target,
+which the CI set does not run, the sizes' generator, documents and records.
 
 | command | result |
 | --- | --- |
@@ -86,7 +92,11 @@ records and the memory power record's generator, which the CI set does not read.
 | `make signoff` | release 1.0: both levels to GDS, each level's whole sign-off run (`SIGNOFF_FLAGS=--release` for the release bars), the project's checks and the IR split |
 | `make signoff-x8`, `make signoff-1g` | the same for the derivative (`build/x8/`) and the grade (`build/x8_1g/`), the grade's with the floorplan checks and the final layouts' scan enable tree (`scan-enable-final`, its bad input) |
 | `make signoff-1g-lp` | the same for the low-power revision (`build/x8_1g_lp/`), with the grade's extra checks and the hold buffers in front of the memories (`memory-hold`, its bad input) |
-| `make VARIANT=x8 TARGET`, `make VARIANT=x8_1g TARGET`, `make VARIANT=x8_1g_lp TARGET` | a target below on that build (also `make x8-TARGET`, `make x8_1g-TARGET`, `make x8_1g_lp-TARGET`) |
+| `make signoff-1g-segmark` | release 1.4: release 1.3's layouts as make rebuilds them (`build/x8_1g_lp/`), the ECO's netlist and physical patches of both levels and their views (`build/x8_1g_segmark/`), then three lanes side by side: both whole sign-off runs, the low-power revision's checks on the patched layouts with the hand-off and the patch's own checks (`eco-netlist-same-tile`, `eco-netlist-bad-tile`, `eco-equiv-tile`, `eco-equiv-top`, `pins-against-lp`), and the equality with release 1.3 while the feature is off (`feature-off-tile`, `feature-off-top`, `feature-off-bad`) |
+| `make VARIANT=x8_1g_segmark eco-source` | the patches in `eco/` applied to a copy of `rtl/`, `tb/` and the unit benches under the build folder, which the ECO levels read |
+| `make VARIANT=x8_1g_segmark power-segmark-on segmark-throughput` | power of both levels on the workload with every block marked, and decisions and samples per tile per cycle with the bit on beside off |
+| `make VARIANT=x8_1g_segmark frozen-except frozen-except-check` | the `[frozen]` tables' lists of removed cells and new registers from the patch's change lists, and their check against the committed tables |
+| `make VARIANT=x8 TARGET`, `make VARIANT=x8_1g TARGET`, `make VARIANT=x8_1g_lp TARGET`, `make VARIANT=x8_1g_segmark TARGET` | a target below on that build (also `make x8-TARGET`, `make x8_1g-TARGET`, `make x8_1g_lp-TARGET`, `make x8_1g_segmark-TARGET`) |
 | `make VARIANT=x8_1g_lp power-checks power-table` | power by group and by unit from the sign-off's power check on the final layouts (`power-table-bad` must fail); `POWER_TABLE_DIR=build/signoff` takes the whole runs' checks |
 | `python3 scripts/reader_assertions.py --level tile_1g_lp --work DIR [--mutants]` | the tile bench with the RTL's assertions on, and the six mutants that the memory readers' assertions must catch |
 | `make VARIANT=x8_1g path-classes` | worst setup and hold slack by path class at placement and on the final levels at SS and FF (`path-classes-bad` must fail) |
