@@ -29,3 +29,26 @@ proc repair_hold_missed {hold_margin} {
 proc stream_gds {technology cells empty out} {
     write_gds -tech $technology -cells $cells -allow_empty $empty $out
 }
+
+# Repairs keep to the sign-off's own limits of slew, capacitance and fanout. The tool's own cures
+# of nets that neighbours may throw (inputs of blocks, wires over hardened blocks) answer no limit
+# of the sign-off; at the top they put about 8,000 buffers on the nets over the tiles. The setting
+# is kept in the database, so later stages keep it.
+proc repair_to_signoff_limits {} {
+    set_signoff_parts -noise_cures 0
+}
+
+# routing layers of some nets, which the estimates, the repairs and both routers keep to; nets
+# behind buffers added later take the layers over
+proc route_nets_on {nets layers} {
+    set_net_routing -layers $layers $nets
+}
+
+# a try that can be taken back with its wiring and parasitics: close_trial 1 keeps it, 0 undoes it
+proc open_trial {} {
+    begin_trial
+}
+
+proc close_trial {keep} {
+    end_trial [expr {$keep ? "-keep" : "-undo"}]
+}
