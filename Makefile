@@ -22,7 +22,10 @@ include mk/handoff.mk
 include mk/config_repair.mk
 include mk/channel_tracks.mk
 include mk/classes.mk
+include mk/cause_table.mk
 include mk/pins.mk
+include mk/timing_model.mk
+include mk/correlation.mk
 
 .PHONY: all test model-test vectors unit
 

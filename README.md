@@ -101,6 +101,7 @@ which the CI set does not run, the sizes' generator, documents and records.
 | `python3 scripts/reader_assertions.py --level tile_1g_lp --work DIR [--mutants]` | the tile bench with the RTL's assertions on, and the six mutants that the memory readers' assertions must catch |
 | `make VARIANT=x8_1g path-classes` | worst setup and hold slack by path class at placement and on the final levels at SS and FF (`path-classes-bad` must fail) |
 | `make VARIANT=x8_1g pins-against-x8` | the hand-off abstracts' signal pins against release 1.1's by edge, layer and order (`pins-against-x8-bad` must fail) |
+| `make VARIANT=x8_1g_area timing-model` | the top's timing model as the chip sees it, Liberty at SS and FF and the abstract, against release 1.4's views (`TIMING_MODEL_REFERENCE`), with each clock's insertion within 10 ps, no more load on a clock pin, no port arc more than 5 ps worse and the same outline, pins and pin shapes (`timing-model-bad` must fail) |
 | `make handoff` | each level's bundle in `build/handoff/`: GDS, abstract LEF with supply pins on the join layer, Liberty at SS, TT and FF, netlists with and without physical-only cells, SPEF, DEF, an SDC a mode from the final session, the scan chains, the memories' LEF and Liberty and a manifest, then the supply pin check and the views' read-back against the flow's slacks |
 | `make handoff-bad` | the read-back on an SDC with the clock cut and the supply pin check on three bad abstracts (`make abstract-bad`), which must fail |
 | `make sizes`, `make memory-power` | instance counts by origin and the memory power record, from the final layouts and the whole sign-off runs |
