@@ -41,7 +41,9 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set ::env(SIGNOFF_MODE) func
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
-synthesize -stages $out/stages
+# A level may map for area (SYNTH_GOAL=area) in place of the balanced default.
+set goal [expr {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne "" ? [list -goal $::env(SYNTH_GOAL)] : {}}]
+synthesize {*}$goal -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 -group_path_count 20 > $out/paths.txt
