@@ -69,7 +69,7 @@ unit:
 # judge the same stamp at once can both rewrite it. The top's coverage reads only the sources, so it
 # runs in the first lane, which leaves the second lane room for the layouts of both eight-tile builds.
 CI_LANES := --lane MUTANT_CORES=8 COVERAGE_CORES=4 FAST_CORES=4 mutants-top coverage-top x8_1g-signoff-fast-top \
-                   x8_1g_lp-signoff-fast-top \
+                   x8_1g_lp-signoff-fast-top x8_1g_area-signoff-fast-top \
             --lane LAYOUT_THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 place-tile check-tile equiv-tile \
                    early-tile latency place-top check-top early-top x8-check-tile x8-check-top \
                    x8_1g-check-tile x8_1g-check-top \
@@ -92,6 +92,10 @@ x8_1g_lp-%:
 # a step of release 1.4, the ECO of the low-power revision, in its own build folder: make x8_1g_segmark-TARGET
 x8_1g_segmark-%:
 	$(MAKE) --no-print-directory VARIANT=x8_1g_segmark $*
+
+# a step of release 1.5, the area recovery of the top, in its own build folder: make x8_1g_area-TARGET
+x8_1g_area-%:
+	$(MAKE) --no-print-directory VARIANT=x8_1g_area $*
 
 test:
 	scripts/run_steps.sh $(CI_LANES)
@@ -165,3 +169,16 @@ SEGMARK_LANES := --lane VARIANT=x8_1g_segmark signoff-tile signoff-top targets t
 signoff-1g-segmark:
 	STEPS_DIR=build/x8_1g_segmark/steps/layouts scripts/run_steps.sh VARIANT=x8_1g_segmark $(SEGMARK_LAYOUT_STEPS)
 	STEPS_DIR=build/x8_1g_segmark/steps scripts/run_steps.sh $(SEGMARK_LANES)
+
+# Release 1.5: release 1.4's tile as make rebuilds it and the top laid out again for area, both to
+# GDS with their views; then two lanes side by side: both whole sign-off runs, the layout targets
+# and the flow's correlation with the top's run, and the grade's other checks on the new top with
+# its hand-off, the pins and timing model against release 1.4's, and the cause table and sizes.
+.PHONY: signoff-1g-area
+AREA_LANES := --lane VARIANT=x8_1g_area signoff-tile signoff-top targets targets-bad correlation \
+              --lane VARIANT=x8_1g_area $(filter-out $(SEGMARK_LAYOUT_STEPS) signoff-tile signoff-top targets targets-bad,$(SIGNOFF_STEPS)) \
+                     check-top scan-enable-final scan-enable-final-bad memory-hold memory-hold-bad handoff handoff-bad \
+                     pins-against-segmark timing-model timing-model-bad cause-table sizes
+signoff-1g-area:
+	STEPS_DIR=build/x8_1g_area/steps/layouts scripts/run_steps.sh VARIANT=x8_1g_area $(SEGMARK_LAYOUT_STEPS)
+	STEPS_DIR=build/x8_1g_area/steps scripts/run_steps.sh $(AREA_LANES)

@@ -5,8 +5,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits, errors,
 mode changes, and the area, pin, timing, clock and power budgets. A second review of the plan added cases 1 to 6, and the
 review of the eight-tile derivative cases D1 to D4, the review of the 1.0 GHz grade cases G1 to G3, and the review of
-the grade's low-power revision cases L1 and L2, and the review of the segmentation-symbol ECO (release 1.4) cases S1 to
-S5. Each fault below was fixed in the plan or in the interface document
+the grade's low-power revision cases L1 and L2, the review of the segmentation-symbol ECO (release 1.4) cases S1 to
+S5, and the review of the top's area recovery (release 1.5) cases A1 to A5. Each fault below was fixed in the plan or in the interface document
 before the RTL was written, except where the table says why not.
 The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv``) or the script that covers the case.
 
@@ -256,3 +256,40 @@ The test column names the bench run (``tb/fergana_t1_tb.sv``, ``tb/t1_tile_tb.sv
        and the update that a write starts
      - the sign-off's ``lock`` on every level; the patched benches with every changed line and its reason in the ECO
        note (``doc/eco.rst``)
+   * - A1
+     - recovery by setup slack alone takes hold buffers from paths with hundreds of ps of setup, the ``ring_*`` port
+       buffers that the sign-off asks for at every switching port, and the scan enable tree's buffers, already at the
+       fanout bound of 64
+     - serious
+     - recovery (``flow/recover.tcl``) takes only buffers that setup or design repair named, never on a clock, port or
+       scan enable net, on paths with over 100 ps of setup at SS and 25 ps of hold at FF in both modes; a try stands
+       only if no end falls under the setup or hold margin and no limit or router marker is new, else it is taken back
+     - the stage's own count of port, hold, clock tree and scan enable tree cells before and after (it stops if one
+       changes) and its setup and hold in both modes after, in ``reports/recovery.txt`` of the final stage; the
+       stage run with ``RECOVER_BAD=1`` (one hold buffer taken) stops on the count
+   * - A2
+     - the area goal did not follow from the cell goal, since the cells that leave are small buffers
+     - serious
+     - the goal is 5,850 um2; the cause table gives each fix's cells and um2, and synthesis for area is read on its own
+     - ``make VARIANT=x8_1g_area cause-table`` and ``sizes`` beside ``make VARIANT=x8_1g_segmark cause-table``, against
+       the predictions in ``runs/area_top.rst``
+   * - A3
+     - the power goal left no room for a new clock tree
+     - serious
+     - the goal is 195.0 mW, and the tree may have no more cells or clock power than top-seg-1's
+     - power by group from both sign-off runs (``clock_power_mw``) and the tree's cells and latency after the tree stage
+       and at sign-off, in ``runs/area_top.rst``
+   * - A4
+     - the first plan cut margins for an extraction gap that is the tile's; at the top the flow reads optimistic
+     - serious
+     - the flow is correlated with the sign-off by path class on top-seg-1, and the final stage's setup margin (11 ps)
+       stays over the worst optimism found (10.6 ps)
+     - ``make VARIANT=x8_1g_segmark correlation`` and ``make VARIANT=x8_1g_area correlation`` (``correlation-bad``
+       must fail)
+   * - A5
+     - a new tree changes the timing model that the chip sees, and a pin check alone passes that
+     - serious
+     - the tree stage delays the new tree to release 1.4's latency with a delay cell of release 1.4's root size at the
+       clock pin; the ports' reference stays the registers' mean arrival
+     - ``make VARIANT=x8_1g_area timing-model`` (the top's Liberty at SS and FF and its abstract against release 1.4's,
+       ``timing-model-bad`` must fail); what it leaves open is in ``signoff/pending``

@@ -26,6 +26,14 @@ set ::clock_tree_built 1
 # The constraints again: port delays now count from the registers' mean arrival.
 load_mode func
 estimate_parasitics -placement
+
+# A level whose timing model must stay a reference's delays each clock's tree to its latency.
+if {[info exists ::env(LATENCY_TARGETS)]} {
+    source flow/clock_latency.tcl
+    match_clock_latency [read_latency_targets $::env(LATENCY_TARGETS)] $::env(CLOCK_DELAY_CELL)
+    load_mode func
+    estimate_parasitics -placement
+}
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
 report_worst_slack -max -digits 1 > $reports/before_repair.txt

@@ -17,6 +17,7 @@ repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $rules
 load_mode shift
 repair_routed 0 $::env(HOLD_MARGIN) $rules [expr {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)}]
 load_mode func
+if {[info exists ::env(RECOVER_SLACK)]} { source flow/recover.tcl }
 
 # fillers in every gap, on the supplies
 filler_placement [split $::env(FILL_CELLS) ,]

@@ -4,6 +4,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 source flow/fences.tcl
 source flow/reports.tcl
+source flow/long_nets.tcl
 
 read_db $::env(FLOORPLAN).odb
 read_sdc $::env(SDC)
@@ -29,11 +30,17 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 source flow/$design/stitch.tcl
 
+# Long nets take the upper layers from here on, in the estimates as in the routes.
+if {[info exists ::env(LONG_NET_LAYERS)]} { assign_long_net_layers $::env(LONG_NET_LAYERS) }
+
 # Every port that switches gets a buffer of its own, and repairs leave these in place.
 buffer_ports -inputs -outputs
 
-# timing-driven placement with the chains in
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# Timing-driven placement with the chains in. A level may keep the placer from buffering and
+# sizing (PLACE_KEEP_NETLIST=1), so that only the repairs below, at the limits and margins they are
+# given, add cells.
+set keep [expr {[info exists ::env(PLACE_KEEP_NETLIST)] && $::env(PLACE_KEEP_NETLIST) ? {-keep_resize_below_overflow 0} : {}}]
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) {*}$keep
 if {[llength [[ord::get_db_block] getGroups]]} {
     refence
     global_placement -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)

@@ -10,6 +10,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
 
+# From the global routes on, repairs keep to the sign-off's limits alone, where a level asks for it.
+if {[info exists ::env(NOISE_CURES)] && !$::env(NOISE_CURES)} { repair_to_signoff_limits }
+
 # Each layer keeps back a share of its tracks for the detailed router; the lowest layers carry
 # the cells' pins and lose most.
 foreach adjustment [split $::env(LAYER_ADJUSTMENTS) ,] {

@@ -30,6 +30,10 @@ proc load_mode {mode} {
     catch {unset_case_analysis [get_ports scan_en]}
     read_sdc $::env(SDC)
     if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+    # A level may keep its ports' timing to a reference's, in the mission mode behind the tree.
+    if {$mode eq "func" && [info exists ::clock_tree_built] && $::clock_tree_built && [info exists ::env(PORT_TARGETS)]} {
+        read_sdc $::env(PORT_TARGETS)
+    }
 }
 
 # Hold repair of the shift mode. It cannot see the mission mode's setup, so with HOLD_MISSED_ONLY

@@ -21,6 +21,9 @@ endif
 ifeq ($(VARIANT),x8_1g_segmark)
 include flow/x8_1g_segmark.mk
 endif
+ifeq ($(VARIANT),x8_1g_area)
+include flow/x8_1g_area.mk
+endif
 
 # settings words, quoted for the shell
 quote = $(foreach word,$(1),'$(word)')
@@ -77,6 +80,10 @@ TILE_FINAL := $(TILE_DIR)/final/$(TILE)
 TILE_LAYOUT_ENV = $(call layout_env,$(1),$(TILE_LAYOUT_VTS),$(MEMORY_LEFS),$(MEMORY_LIBS),$(TILE_SIGNAL_LAYERS),$(TILE_CLOCK_LAYERS))
 TILE_LAYOUT_ENV_CORNERS = $(call layout_env_corners,$(TILE_LAYOUT_VTS),$(MEMORY_LEFS),$(MEMORY_LIBS),$(MEMORY_LIBS),$(TILE_SIGNAL_LAYERS),$(TILE_CLOCK_LAYERS))
 
+# A variant that takes another variant's final tile (TILE_FROM) builds it in that variant's folder
+# and has no tile stages of its own.
+TILE_VIEW_LIBS := $(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).lib)
+ifeq ($(TILE_FROM),)
 synth-tile: $(TILE_NETLIST)
 $(TILE_DIR)/synth/inputs.sha: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(MACRO_SET) FORCE
 	$(call stamp,$(TILE_SYNTH_VTS) $(TILE_SYNTH_DONT_USE)$(if $(TILE_DEFINES), $(TILE_DEFINES) $(KIT_MAY_USE)))
@@ -97,7 +104,7 @@ $(TILE_FLOORPLAN).def: $(TILE_DIR)/floorplan/inputs.sha
 	$(call clean_log,$(@D)/floorplan.log)
 
 place-tile: $(TILE_PLACED).def
-$(TILE_DIR)/place/inputs.sha: $(TILE_FLOORPLAN).def $(TILE_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
+$(TILE_DIR)/place/inputs.sha: $(TILE_FLOORPLAN).def $(TILE_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl flow/long_nets.tcl \
         flow/fences.tcl flow/t1_tile/stitch.tcl FORCE
 	$(call stamp,$(call quote,$(TILE_PLACE_SETTINGS)) $(TILE_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TILE_PLACED).def: $(TILE_DIR)/place/inputs.sha
@@ -124,7 +131,7 @@ $(TILE_ROUTED).def: $(TILE_DIR)/route/inputs.sha
 final-tile: $(TILE_FINAL).gds
 # An ECO variant makes its final layouts from its start's (mk/eco.mk).
 ifeq ($(ECO_START),)
-$(TILE_DIR)/final/inputs.sha: $(TILE_ROUTED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl FORCE
+$(TILE_DIR)/final/inputs.sha: $(TILE_ROUTED).def $(TILE_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl flow/recover.tcl FORCE
 	$(call stamp,$(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_VTS)$(LAYOUT_CELL_STAMP))
 $(TILE_FINAL).def: $(TILE_DIR)/final/inputs.sha
 	env $(call quote,$(TILE_FINAL_SETTINGS)) $(TILE_LAYOUT_ENV_CORNERS) ROUTED=$(TILE_ROUTED) SDC=$(TILE_SDC) \
@@ -140,7 +147,6 @@ $(TILE_FINAL).gds: $(TILE_DIR)/final/stream.sha
 
 # Block views for the top, one session per corner, from the final tile with its extracted wires;
 # the slow session also writes the abstract.
-TILE_VIEW_LIBS := $(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).lib)
 views-tile: $(TILE_VIEW_LIBS) $(TILE_VIEWS)/$(TILE).lef
 $(TILE_VIEWS)/inputs.sha: $(TILE_FINAL).def $(TILE_SDC) flow/setup.tcl flow/views.tcl FORCE
 	$(call stamp,$(TILE_LAYOUT_VTS))
@@ -170,6 +176,16 @@ equiv-tile: $(TILE_PLACED).def
 	    --clock core_clk --reset rst_n=0 --hold scan_en=0 --remove-port scan_out --ignore-cells TAPCELL_ASAP7_75t_L \
 	    --work $(TILE_DIR)/equiv$(if $(TILE_DEFINES), --define $(TILE_DEFINES))
 
+else
+.PHONY: tile-from
+synth-tile floorplan-tile place-tile cts-tile route-tile final-tile views-tile early-tile check-tile equiv-tile:
+	$(MAKE) --no-print-directory VARIANT=$(TILE_FROM) BUILD=$(TILE_FROM_BUILD) $@
+tile-from:
+	$(MAKE) --no-print-directory VARIANT=$(TILE_FROM) BUILD=$(TILE_FROM_BUILD) final-tile views-tile
+$(TILE_NETLIST) $(TILE_FINAL).def $(TILE_FINAL).odb $(TILE_FINAL).v $(TILE_FINAL).gds $(TILE_FINAL).spef \
+    $(TILE_VIEW_LIBS) $(TILE_VIEWS)/$(TILE).lef: tile-from ;
+endif
+
 # cluster top
 TOP_NETLIST := $(TOP_DIR)/synth/$(TOP).v
 TOP_FLOORPLAN := $(TOP_DIR)/floorplan/$(TOP)
@@ -186,12 +202,12 @@ TOP_CELL_STAMP ?= $(LAYOUT_CELL_STAMP)
 
 synth-top: $(TOP_NETLIST)
 $(TOP_DIR)/synth/inputs.sha: $(TOP_RTL) $(TOP_HEADERS) $(TOP_SDC) tools/synth.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEW_LIBS) FORCE
-	$(call stamp,$(TOP_SYNTH_VTS) $(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_KEEP) N_TILES=$(N_TILES) $(TOP_DEFINES))
+	$(call stamp,$(TOP_SYNTH_VTS) $(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_KEEP) N_TILES=$(N_TILES) $(TOP_DEFINES)$(if $(TOP_SYNTH_GOAL), goal=$(TOP_SYNTH_GOAL)))
 $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 	rm -rf $(@D)/source && mkdir -p $(@D)/source && cp --parents $(TOP_RTL) $(TOP_HEADERS) $(@D)/source
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_FILES="$(addprefix $(@D)/source/,$(TOP_RTL))" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_LIBS="$(call kit_libs,SS,$(TOP_SYNTH_VTS))" SYNTH_MACRO_LIBS="$(call top_block_libs,SS)" \
-	SYNTH_BLACKBOXES=$(TILE) SYNTH_DEFINES="$(TOP_DEFINES)" SYNTH_KEEP="$(TOP_SYNTH_KEEP)" \
+	SYNTH_BLACKBOXES=$(TILE) SYNTH_DEFINES="$(TOP_DEFINES)" SYNTH_KEEP="$(TOP_SYNTH_KEEP)" SYNTH_GOAL=$(TOP_SYNTH_GOAL) \
 	SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" SYNTH_MAY_USE="$(KIT_MAY_USE)" \
 	$(synthesize) > $(@D)/synth.log 2>&1
 
@@ -207,7 +223,7 @@ $(TOP_FLOORPLAN).def: $(TOP_DIR)/floorplan/inputs.sha
 place-top: $(TOP_PLACED).def
 # The tile's abstract comes into the top's database at the floorplan, whose DEF does not show it,
 # so every later stage of the top names it among its inputs too.
-$(TOP_DIR)/place/inputs.sha: $(TOP_FLOORPLAN).def $(TOP_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl \
+$(TOP_DIR)/place/inputs.sha: $(TOP_FLOORPLAN).def $(TOP_SDC) flow/setup.tcl flow/scan.tcl flow/place.tcl flow/long_nets.tcl \
         flow/fences.tcl flow/fergana_t1/stitch.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_PLACE_SETTINGS)) $(TOP_LAYOUT_VTS)$(TOP_CELL_STAMP))
 $(TOP_PLACED).def: $(TOP_DIR)/place/inputs.sha
@@ -233,7 +249,7 @@ $(TOP_ROUTED).def: $(TOP_DIR)/route/inputs.sha
 
 final-top: $(TOP_FINAL).gds
 ifeq ($(ECO_START),)
-$(TOP_DIR)/final/inputs.sha: $(TOP_ROUTED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl $(TOP_BLOCK_LEFS) FORCE
+$(TOP_DIR)/final/inputs.sha: $(TOP_ROUTED).def $(TOP_SDC) flow/setup.tcl flow/reports.tcl flow/final.tcl flow/recover.tcl $(TOP_BLOCK_LEFS) FORCE
 	$(call stamp,$(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_VTS)$(TOP_CELL_STAMP))
 $(TOP_FINAL).def: $(TOP_DIR)/final/inputs.sha
 	env $(call quote,$(TOP_FINAL_SETTINGS)) $(TOP_LAYOUT_ENV_CORNERS) ROUTED=$(TOP_ROUTED) SDC=$(TOP_SDC) \

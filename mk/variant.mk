@@ -7,7 +7,9 @@
 # t1_tile_1g_lp and fergana_t1_x8_1g_lp; its settings are in flow/x8_1g_lp.mk. VARIANT=x8_1g_segmark
 # builds release 1.4 under build/x8_1g_segmark/: the revision with segmentation symbols, made as an ECO
 # on the revision's routed layouts and signed off as t1_tile_1g_segmark and fergana_t1_x8_1g_segmark;
-# its settings are in flow/x8_1g_segmark.mk and its patches in eco/.
+# its settings are in flow/x8_1g_segmark.mk and its patches in eco/. VARIANT=x8_1g_area builds release 1.5
+# under build/x8_1g_area/: release 1.4's RTL and routed tile, with the top laid out again from synthesis
+# for area, signed off as fergana_t1_x8_1g_area on t1_tile_1g_segmark; its settings are in flow/x8_1g_area.mk.
 
 VARIANT ?=
 ifeq ($(VARIANT),)
@@ -56,8 +58,17 @@ TILE_DESIGN := designs/t1_tile_1g_segmark.json
 TILE_LIMITS := signoff/t1_tile_1g_segmark.limits.toml
 BENCH_TOP := top_x8_1g_segmark
 BENCH_TILE := tile_1g_segmark
+else ifeq ($(VARIANT),x8_1g_area)
+BUILD := build/x8_1g_area
+TILE_SIGNOFF := t1_tile_1g_segmark
+TOP_SIGNOFF := fergana_t1_x8_1g_area
+TOP_DESIGN := designs/fergana_t1_x8_1g_area.json
+TILE_DESIGN := designs/t1_tile_1g_segmark.json
+TILE_LIMITS := signoff/t1_tile_1g_segmark.limits.toml
+BENCH_TOP := top_x8_1g_segmark
+BENCH_TILE := tile_1g_segmark
 else
-$(error VARIANT is empty (release 1.0), x8, x8_1g, x8_1g_lp or x8_1g_segmark, not $(VARIANT))
+$(error VARIANT is empty (release 1.0), x8, x8_1g, x8_1g_lp, x8_1g_segmark or x8_1g_area, not $(VARIANT))
 endif
 
 # The top's defines and tile count come from its design description, so that simulation,

@@ -50,3 +50,12 @@ top-lp-1,fergana_t1,final,"tile-lp-3's views; RVT free at the top, whose west-in
 top-lp-2,fergana_t1,final,"the top keeps the grade's cell lists and takes RVT only by relax_thresholds (80 ps, back under 40 ps); placed +50.1 ps",41.1,0,6.8,none,0,105711,718887
 tile-seg-1,t1_tile,eco,"segmentation symbols patched at registers onto tile-lp-3: 551 cells added, 86 removed, none moved, 1,020 nets routed again; repair resized 18 new cells",5.6,0,10.4,none,0,7144,196920
 top-seg-1,fergana_t1,eco,"the style register patched at registers onto top-lp-2 with tile-seg-1's views, new cells fed from behind the input port buffers: 337 patch cells and 63 repair buffers added, 65 removed, none moved, 828 nets routed again",41.8,0,6.8,none,0,105741,718224
+top-area-0,fergana_t1,final,"release 1.4's RTL synthesized and laid out again with release 1.3's settings: 45,592 placed cells, 6,194.4 um2; 8,150 buffers from the cures of nets over the tiles at global routing",5.8,0,9.2,none,0,105730,718337
+top-area-1,fergana_t1,route,"no cures of nets over the tiles; nets of 100 um and more on M6-M7 and of 50 um and more on M4-M7 (5,548 nets): global routing passed, detailed routing left 81,107 markers (45,325 on M6)",-57.3,,8.0,none,81107,104985,42609
+top-area-2,fergana_t1,final,"no cures of nets over the tiles from placement on: 37,658 placed cells, 5,479.3 um2, but 451 tree cells (leaves of 19 to 20 registers)",39.9,0,7.6,none,0,105015,734087
+top-area-3,fergana_t1,final,"as top-area-2 with the 405 nets of 200 um and more on M6-M7: 37,794 cells, 641 tree cells, west inputs +19.4 ps",19.4,0,7.1,none,0,105005,734670
+top-area-4,fergana_t1,final,"as top-area-2 with the placer kept from buffering: 33,303 cells placed, then +1.4 ps at the end",1.4,0,10.3,none,0,104929,734443
+top-area-5,fergana_t1,final,"cures kept until the tree and taken off from global routing on, leaves of up to 26 registers: 37,209 cells, 5,546.1 um2, 367 tree cells; west inputs +2.7 ps",2.7,0,7.0,none,0,105082,731701
+top-area-6,fergana_t1,final,"top-area-5 with the tree delayed to release 1.4's latency and every port held to its timing on top-seg-1 in both directions: 1,699 hold buffers, ports 92.5 ps short of their targets, recovery undone",-92.5,,2.3,none,0,105245,727112
+top-area-7,fergana_t1,final,"top-area-6 with the ports held on setup alone: 923 hold buffers, west inputs +4.1 ps, recovery undone",4.1,0,5.2,none,0,105192,728127
+top-area-8,fergana_t1,final,"top-area-5 with the tree delayed to release 1.4's latency (one BUFx8 at core_clk) and a final setup margin of 11 ps: 37,376 cells, 5,551.5 um2; every recovery try undone on setup",8.5,0,7.7,none,0,105087,731605
