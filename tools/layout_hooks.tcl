@@ -17,7 +17,8 @@ proc wiring_faults {} {
 # repair pads no end that already meets the margin
 proc repair_routed {setup_margin hold_margin rules {missed_only 0}} {
     set hold_args [expr {$missed_only ? [list -hold_args -hold_missed_only] : {}}]
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] {*}$hold_args
+    set design_args [expr {[llength [design_margins]] ? [list -design_args [design_margins]] : {}}]
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] {*}$hold_args {*}$design_args
 }
 
 # hold repair that pads no end already meeting the margin
