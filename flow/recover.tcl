@@ -187,7 +187,7 @@ for {set try 1} {$try <= 3 && !$stood} {incr try} {
     if {$limits > 0} {
         record "try $try: $limits slew, capacitance or fanout violations after removal, design repair"
         global_route -start_incremental
-        repair_design
+        repair_design {*}[design_margins]
         detailed_placement
         global_route -end_incremental
         detailed_route -output_drc $reports/recovery_drc.rpt
@@ -211,7 +211,7 @@ for {set try 1} {$try <= 3 && !$stood} {incr try} {
     if {$limits > $start_limits} {
         record "try $try: $limits slew, capacitance or fanout violations left, design repair again"
         global_route -start_incremental
-        repair_design
+        repair_design {*}[design_margins]
         detailed_placement
         global_route -end_incremental
         detailed_route -output_drc $reports/recovery_drc.rpt

@@ -26,7 +26,7 @@ report_tns -digits 1 >> $reports/before_repair.txt
 
 # repair on the global routes, as after the tree
 global_route -start_incremental
-repair_design
+repair_design {*}[design_margins]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 load_mode shift
 repair_shift_hold

@@ -45,3 +45,10 @@ proc repair_shift_hold {} {
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     }
 }
+
+# Design repair keeps DESIGN_SLEW_MARGIN percent of each slew limit in hand where a level gives it,
+# for the sign-off's extraction, which reads long nets slower than the flow's.
+proc design_margins {} {
+    if {[info exists ::env(DESIGN_SLEW_MARGIN)]} { return [list -slew_margin $::env(DESIGN_SLEW_MARGIN)] }
+    return {}
+}

@@ -62,8 +62,11 @@ TOP_CTS_SETTINGS := $(patsubst CTS_CLUSTER_SIZE=%,CTS_CLUSTER_SIZE=26,$(TOP_CTS_
     LATENCY_TARGETS=$(LATENCY_TARGETS_FILE) CLOCK_DELAY_CELL=BUFx8_ASAP7_75t_L
 
 # From the global routes on, repairs keep to the sign-off's limits of slew, capacitance and
-# fanout. The tool's cures of nets over the tiles put 7,843 buffers into top-seg-1.
-TOP_ROUTE_SETTINGS += NOISE_CURES=0
+# fanout. The tool's cures of nets over the tiles put 7,843 buffers into top-seg-1. Without them the
+# sign-off's extraction read 12 to 16% more slew than the flow's on long nets inside the units, and
+# 37 pins over the 320 ps limit, so design repair keeps 20% of the slew limit in hand.
+TOP_ROUTE_SETTINGS += NOISE_CURES=0 DESIGN_SLEW_MARGIN=20
+TOP_FINAL_SETTINGS += DESIGN_SLEW_MARGIN=20
 
 # Final repair keeps a setup margin over the flow's optimism against the sign-off (10.6 ps at most
 # on top-seg-1), and recovery then takes repair buffers off paths with over 100 ps at SS.
@@ -74,9 +77,16 @@ TARGETS_FLOORPLAN_LOG := build/x8_1g_lp/$(TILE)/floorplan/floorplan.log
 
 # Sizes: the tile's cells carry release 1.3's synthesis names and its ECO's change list, and the top
 # is its own synthesis, with no ECO.
-SIZES_TILE_DEF := $(TILE_FINAL).def
+SIZES_TILE_DEF = $(TILE_FINAL).def
 SIZES_OPTIONS = --start-netlists build/x8_1g_lp/$(TILE)/synth/$(TILE).v $(TOP_NETLIST) \
     --eco-changes $(TILE_DIR)/final/reports/eco_changes.txt /dev/null
+
+# checks that read the tile's final netlist and views find them in release 1.4's folder
+LATENCY_FINAL_NETLIST = $(TILE_FINAL).v
+RESET_X_TILE_NETLIST = $(TILE_FINAL).v
+SCAN_TILE_NETLIST = $(TILE_DIR)/$(SCAN_STAGE)/$(TILE).v
+TARGETS_TILE_DEF = $(TILE_FINAL).def
+TARGETS_TILE_LEF = $(TILE_VIEWS)/$(TILE).lef
 
 # release 1.4's abstract of the top, which the new one must match pin for pin
 .PHONY: pins-against-segmark

@@ -155,7 +155,7 @@ HANDOFF_RESULTS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MOD
 $(HANDOFF_TIMING)/readback.txt: $(HANDOFF_FLOW_RESULTS) $(HANDOFF_RESULTS) scripts/handoff_timing.py
 	$(PYTHON) scripts/handoff_timing.py --flow $(HANDOFF_FLOW_RESULTS) --handoff $(HANDOFF_RESULTS) \
 	    --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
-	    --final-reports $(foreach level,$(HANDOFF_LEVELS),$(level)=$(BUILD)/$(level)/final/reports) --out $@.new \
+	    --final-reports $(foreach level,$(HANDOFF_LEVELS),$(level)=$(dir $(if $(filter $(TILE),$(level)),$(TILE_FINAL),$(TOP_FINAL)))reports) --out $@.new \
 	    && mv $@.new $@
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_MEMORY_LEFS) $(HANDOFF_MEMORY_LIBS) $(HANDOFF_TIMING)/readback.txt \

@@ -17,11 +17,13 @@ COMMANDS = [
     ("repair_timing setup", re.compile(r"^(rebuffer|split|clone|remap)\d+$")),
     ("hold repair", re.compile(r"^(hold)\d+$")),
     ("clock tree", re.compile(r"^(clkbuf|clkload)[_\d]")),
+    # the delay cells that hold a tree to a reference's latency (flow/clock_latency.tcl)
+    ("clock tree", re.compile(r"^(\w+_clk_delay)\d+$")),
     ("scan enable tree", re.compile(r"^(scan_en_bound)\d+$")),
 ]
 TIE_COPIES = "repair_design (tie copies)"
 PATCH = "netlist patch"
-COMMAND_ORDER = [COMMANDS[0][0], TIE_COPIES] + [command for command, _ in COMMANDS[1:]] + [PATCH]
+COMMAND_ORDER = list(dict.fromkeys([COMMANDS[0][0], TIE_COPIES] + [command for command, _ in COMMANDS[1:]] + [PATCH]))
 
 SLACK_BINS = [("< 20 ps", 20.0), ("20-60 ps", 60.0), ("60-150 ps", 150.0), (">= 150 ps", math.inf)]
 NO_PATH = "no path"
