@@ -37,10 +37,12 @@ FORCE:
 
 # A stage's stamp holds the hashes of its inputs and the words of its settings, and is rewritten
 # only when these change, so a stage is redone when its inputs' content changes, not their dates.
+# Each make call writes a copy of its own, so that lanes side by side that judge one stamp at once
+# cannot take each other's copy away.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new.$$$$
+	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # views and settings of a layout session at one corner: $(call layout_env,CORNER,VTS,MACRO_LEFS,MACRO_LIBS,SIGNAL,CLOCK)
