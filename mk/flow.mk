@@ -41,8 +41,8 @@ FORCE:
 # cannot take each other's copy away.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $@.new.$$$$
-	@if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); printf '%s\n' $(1); } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # views and settings of a layout session at one corner: $(call layout_env,CORNER,VTS,MACRO_LEFS,MACRO_LIBS,SIGNAL,CLOCK)
