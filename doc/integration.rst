@@ -1242,6 +1242,51 @@ bundle, written from the ECO's final databases, and beside them in ``eco/`` the 
 lists: ``LEVEL.netlist_changes.tsv`` (every cell that the netlist patch added or removed, with the endpoint it serves or
 served) and ``LEVEL.layout_changes.txt`` (cells added, removed and resized and nets routed again against the start).
 
+Area recovery of the top (release 1.5)
+======================================
+
+Release 1.5 is release 1.4's RTL with the top laid out again from synthesis for area, built by ``make
+VARIANT=x8_1g_area`` into ``build/x8_1g_area/`` and signed off as ``fergana_t1_x8_1g_area`` on release 1.4's tile
+(``t1_tile_1g_segmark``, tile-seg-1, unchanged). The layout of record is top-area-10 (``runs/area_top.rst``). The die
+(517.89 x 258.93 um), the tile places, the pins and their order, the bump array, the clocks, the constraints and the
+function are release 1.4's. The top holds 35,028 placed cells and 5,353.3 um2 of cells against top-seg-1's 45,836 and
+6,205.6 um2.
+
+The chip sees a new timing model. ``make VARIANT=x8_1g_area timing-model`` compares release 1.5's Liberty at SS and FF
+and its abstract with release 1.4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5 against release 1.4
+     - bar
+   * - abstract size, pins, pin shapes and order
+     - equal
+     - equal
+   * - clock pin load
+     - ``core_clk`` equal (a ``BUFx8_ASAP7_75t_L`` at the pin, as before), ``ring_clk`` 0.31 to 0.39 fF less
+     - no more
+   * - ``core_clk`` insertion, max and min tree path
+     - -2.1 to +7.0 ps at SS, +6.5 to +8.4 ps at FF
+     - within 10 ps
+   * - ``ring_clk`` insertion
+     - -1.9 to +0.2 ps at SS, within 2 ps at FF
+     - within 10 ps
+   * - input constraints (setup and hold)
+     - 148 arcs at SS and 99 at FF more than 5 ps worse; worst ``ring_out_ready`` setup +120.4 ps, ``scan_in`` +96.2 ps,
+       ``ring_in_data`` +81.0 ps, ``coef_data`` +56.2 ps
+     - 5 ps
+   * - output delays
+     - 187 arcs at SS and 145 at FF more than 5 ps worse; worst ``scan_out`` +843.0 ps, ``coef_ready`` +357.7 ps,
+       ``ring_out_data`` +177.0 ps, ``pkt_data`` +138.1 ps; early delays of ``pkt_first``, ``pkt_last`` and
+       ``ring_out_valid`` up to 44.2 ps shorter
+     - 5 ps
+
+Every port still meets its budget at sign-off, counted from the registers' mean clock arrival as before, so the chip's
+budgets hold. A chip that timed its wires against release 1.4's Liberty must read release 1.5's instead, because the
+port arcs moved with the new placement. The item stays open in ``signoff/pending``.
+
 Estimates and unchecked items
 =============================
 

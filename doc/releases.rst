@@ -2,6 +2,193 @@
 Releases
 ========
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with the eight-tile top laid out again from synthesis for area (plan, Area recovery of the
+top). The RTL is release 1.4's, the tile is release 1.4's routed tile-seg-1 with its views, and the die, the tile
+places, the pins and their order, the bumps, the clocks and the constraints are release 1.4's. It is built by ``make
+VARIANT=x8_1g_area`` under ``build/x8_1g_area/`` and signed off as ``fergana_t1_x8_1g_area`` with its levels on
+``t1_tile_1g_segmark``. The layout of record is top-area-10 (run record "Run record: area recovery of the top"), at
+commit ``ecb4d89``.
+
+The top's cells fell from 45,836 to 35,028 placed and from 6,205.6 to 5,353.3 um2, against goals of 41,000 and 5,850
+um2. Two changes did it. Design repair from global routing on keeps to the sign-off's limits with 20% of the slew
+limit in hand, where the layout tool had cured 7,343 nets over the tiles against disturbance from their neighbours,
+which no limit asks about (7,843 buffers, 649.6 um2). A recovery stage on the routed top then took 3,561 repair buffers
+off paths with over 200 ps of setup at SS, and design and setup repair put 1,405 back. The clock tree has 367 cells
+and one delay cell at ``core_clk`` against 372, with leaves of up to 26 registers, and that delay cell holds
+``core_clk``'s insertion within 8.4 ps of release 1.4's.
+
+Closed for the release:
+
+- The top signs off (SIGNOFF PASS, ``--record``) with +15.1 ps setup and +6.8 ps hold, 194.77 mW against the goal
+  of 195.0 mW, and the cell and area goals met.
+- The flow's timing against the sign-off's by path class on top-seg-1 showed up to 10.6 ps of optimism in setup and
+  3.0 ps in hold, and the final stage's setup margin rose to 11 ps.
+- The timing model keeps the abstract, its pins and shapes, the clock pins' load and each clock's insertion within
+  10 ps of release 1.4's.
+
+Open for the release:
+
+- The ports' arcs in the top's Liberty moved with the new placement (``signoff/pending``): 148 input constraints and
+  187 output delays are over 5 ps worse than release 1.4's, up to 843 ps on ``scan_out[3]``. Every port still meets its
+  budget from the registers' mean arrival. Holding each port to its slack on top-seg-1 in the flow (top-area-6 and
+  top-area-7) cost 240 to 1,000 hold buffers and failed the west inputs.
+- The west inputs carry 354 hold buffers against 310, and their class keeps the least setup slack.
+- Long nets on the upper layers (top-area-1 and top-area-3) and a placer kept from buffering (top-area-4) were tried
+  and not taken, and synthesis for area kept the balanced netlist, which it rated 0.2% better.
+- What release 1.4 left open stays open.
+
+Release 1.4
+===========
+
+Release 1.4 adds the code-block style's segmentation symbols as an ECO on release 1.3's routed layouts, built by ``make
+VARIANT=x8_1g_segmark`` and signed off as ``t1_tile_1g_segmark`` and ``fergana_t1_x8_1g_segmark`` (ECO note
+``doc/eco.rst``, run records "Run record: the segmentation-symbol ECO" and "Release 1.4 run"). Its layouts are
+tile-seg-1 and top-seg-1, at commit ``add6471``.
+
+Targets of release 1.4
+----------------------
+
+Timing is on extracted wires, setup at the slow corner (SS) and hold at the fast corner (FF), with 5% derates (10% on
+the memories) and 33 ps setup uncertainty, in the functional mode unless a row says otherwise. Figures that rest on
+the memories' typical-only timing views and power estimates are estimates. The figures of release 1.4, the
+segmentation-symbol ECO on release 1.3's routed layouts, come from the sign-off runs on ``tile-seg-1`` and
+``top-seg-1`` at commit ``9269f33`` (runs/eco_segmark.rst) under the limits of
+``signoff/t1_tile_1g_segmark.limits.toml`` and ``signoff/fergana_t1_x8_1g_segmark.limits.toml``, which are release
+1.3's. The RTL is release 1.3's with the patches in ``eco/``, which make applies to a copy; ``rtl/`` and ``tb/`` stay
+locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - sign-off, tile
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, ``frozen`` and ``equiv`` among them
+     - ``signoff run signoff/t1_tile_1g_segmark.toml --record`` on ``tile-seg-1``, ``--release`` in the release run
+   * - sign-off, top
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks passed, ``levels`` on ``t1_tile_1g_segmark``, ``frozen``, ``equiv`` and seven goals
+       (power, workload, mixed-size load, die area and the ECO's three)
+     - ``signoff run signoff/fergana_t1_x8_1g_segmark.toml --record`` on ``top-seg-1``, ``--release`` in the release
+       run
+   * - ECO: cells added, removed
+     - 2% of the level's placed cells each at most
+     - tile 551 (1.72%) and 86 (0.27%); top 400 (0.87%) and 65 (0.14%)
+     - sign-off runs (``frozen`` figures, goals)
+   * - ECO: start cells moved, nets routed again
+     - none unlisted; 5% of the start's nets at most
+     - none moved on either level; tile 1,107 (3.42%), top 893 (1.88%)
+     - sign-off runs (``frozen``, goals)
+   * - function
+     - ``STYLE`` and descriptor bit 31 as specified; the symbols bit-exact to the model; style 0x20 decodes
+     - every tile and top run passes against the model, the symbols' runs included; the open decoder gives the image
+       back
+     - sign-off ``bench`` on both levels, ``make model-test``
+   * - release 1.3 with the feature off
+     - every output, status and cycle equal, ``ID`` and 0x04 aside
+     - equal: release 1.3's 6 tile runs and 12 top runs on both final netlists side by side, every output on every
+       edge (a simulation: the proof was undecided)
+     - ``make VARIANT=x8_1g_segmark feature-off-tile feature-off-top``, ``feature-off-bad`` fails as it must
+   * - power
+     - tile 25.0 mW, top 210 mW at most, on the workload (bit off)
+     - tile 22.886 mW, top 194.77 mW
+     - sign-off runs (goals)
+   * - power with the bit on
+     - own run
+     - tile 22.864 mW, top not measured (its run was lost with the machine), every block marked
+     - ``make VARIANT=x8_1g_segmark power-segmark-on``
+   * - throughput
+     - 0.973 decisions per tile per cycle; 7.0 a cycle on the mixed-size load
+     - 0.9937 (bit off), 0.9932 (bit on); 7.2121 a cycle over 8 tiles
+     - top bench runs ``workload`` and ``three_tiles``, ``make VARIANT=x8_1g_segmark segmark-throughput``
+   * - samples per tile per cycle
+     - listed, bit on beside off
+     - 0.1333 off, 0.1327 on (0.42% fewer) at the top; 0.1222 and 0.1218 in the tile
+     - ``make VARIANT=x8_1g_segmark segmark-throughput``
+   * - period
+     - 1.000 ns, port budgets in absolute time
+     - 722 ps west, 500 ps east, 5 ns south, release 1.3's constraints
+     - ``constraints/*_1g.sdc``
+   * - die area
+     - tile 12,500 um2, top 138,000 um2 at most
+     - tile 12,422 um2, top 134,097 um2: release 1.3's outlines, pins and pin order
+     - sign-off runs (goals, ``frozen``), ``make VARIANT=x8_1g_segmark pins-against-lp pins-against-x8``
+   * - tile timing
+     - setup and hold met in both modes at every corner
+     - +27.5 ps setup, +9.9 ps hold (release 1.3 +47.5, +10.0)
+     - tile sign-off run
+   * - top timing
+     - setup and hold met in both modes at every corner
+     - +38.2 ps setup, +5.4 ps hold, tiles by their timing views (release 1.3 +36.9, +5.4)
+     - top sign-off run
+   * - flat timing
+     - the whole hierarchy, both modes, slow and fast corners
+     - +5.6 ps setup (func, SS: the tile's decision FIFO), +6.8 ps hold (FF)
+     - ``make VARIANT=x8_1g_segmark flat-timing``
+   * - clock at the tile boundary
+     - balanced, or a stated budget
+     - tile port registers 5.6 ps before the top's at SS and 6.8 ps before at FF
+     - ``make VARIANT=x8_1g_segmark flat-timing``
+   * - size
+     - listed, against the requirements' 208,000
+     - 8 x 34,247 + 51,185 = 325,161 instances, 56.3% over (design review D1); the ECO's own cells 551 a tile and 400
+       at the top
+     - ``make VARIANT=x8_1g_segmark sizes``
+   * - tile size, top size
+     - 48,000 and 32,000 cells at most
+     - 27,731 and 30,752 cells at synthesis
+     - sign-off runs
+   * - threshold shares
+     - SLVT 28% at most
+     - SLVT 2.36% over the chip
+     - ``make VARIANT=x8_1g_segmark targets``
+   * - IR drop
+     - 3% per rail, 1% in a tile and 2% at the top
+     - tile 0.294%, top 1.533%, 1.827% together on VDD (1.743% on VSS)
+     - sign-off runs, ``make VARIANT=x8_1g_segmark targets``
+   * - memories
+     - 40
+     - 40: 24 ``fakeram_256x64``, 16 ``fakeram7_64x28``
+     - ``make VARIANT=x8_1g_segmark targets``
+   * - hold at the memories
+     - no more hold buffers in front of the memories than in the grade
+     - 192, as in release 1.3, against 451 in ``tile-1g-2``
+     - ``make VARIANT=x8_1g_segmark memory-hold``
+   * - coefficient read latency
+     - 4 cycles at most
+     - 2 cycles on all 2,032 reads of the final tile netlist
+     - ``make VARIANT=x8_1g_segmark latency-final``
+   * - scan
+     - every chain shifts, in the order of its description, the new flops on chains of their own clock
+     - 2 chains of 3,231 and 3,221 flops in the tile; 18 chains at the top
+     - ``make VARIANT=x8_1g_segmark scan-tile scan-top``
+   * - scan enable tree
+     - 64 enables a net, on the final layouts
+     - 43 at most in the tile, 64 at the top
+     - ``make VARIANT=x8_1g_segmark scan-enable-final``
+   * - reset
+     - no control output unknown after reset
+     - none, the new flops included
+     - ``make VARIANT=x8_1g_segmark reset-x-tile reset-x-top``
+   * - hand-off views
+     - read back equal to the flow within 1 ps
+     - ``HANDOFF TIMING PASS`` and ``SUPPLY PINS PASS`` in the release run
+     - ``make VARIANT=x8_1g_segmark handoff``
+   * - mutants
+     - 85% of 30, 70% of 20 in control
+     - top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20
+     - sign-off runs
+   * - coverage
+     - 90% of lines and branches
+     - top 98.2% and 97.2%, tile 97.9% and 97.2%
+     - sign-off runs
+
 Release 1.3
 ===========
 

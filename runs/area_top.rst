@@ -108,3 +108,86 @@ class tables. Positive differences are the flow's optimism.
 The flow reads setup up to 10.6 ps optimistic (into the tiles, at the tiles' scan inputs) and hold up to 3.0 ps
 (status chain). The final stage's setup margin therefore rises from 5 to 11 ps, and its hold margin of 5 ps stays
 above the 3.0 ps.
+
+Runs
+====
+
+Each run is a row of ``runs/runs.csv``. Trials ran in build folders of their own (``BUILD=build/x8_1g_area_tN``), from
+the same synthesis as release 1.4's top (netlist ``47c70c1d``, 30,760 cells). The flow's figures are on its own
+extraction at the end of the final stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed cells
+     - cells, um2
+     - setup, hold (flow)
+     - what it showed
+   * - top-area-0
+     - release 1.3's settings
+     - 45,592
+     - 6,194.4
+     - +5.8, +9.2
+     - the cures of nets over the tiles put 8,150 buffers in at global routing, as in top-seg-1
+   * - top-area-1
+     - no cures; 5,548 nets of 50 um and more on M4 to M7 and M6 to M7
+     - (route failed)
+     - 
+     - 
+     - global routing reported 4 edges over, but detailed routing left 81,107 markers, 45,325 of them on M6
+   * - top-area-2
+     - no cures from placement on
+     - 37,658
+     - 5,479.3
+     - +39.9, +7.6
+     - both goals met, but 451 tree cells: without the cures from placement on, the leaves took only 19 or 20 registers
+   * - top-area-3
+     - as top-area-2, the 405 nets of 200 um and more on M6 and M7
+     - 37,794
+     - 5,469.5
+     - +19.4, +7.1
+     - 641 tree cells and 824 hold buffers; the layers saved no repair that the cures had not already taken
+   * - top-area-4
+     - as top-area-2, the placer kept from buffering
+     - 33,303 at placement
+     - 5,277.2 at placement
+     - +1.4, +10.3
+     - 4,000 fewer placement buffers, but the west inputs fell to +1.4 ps at the end
+   * - top-area-5
+     - cures kept up to the tree, off from global routing on; leaves of up to 26 registers
+     - 37,209
+     - 5,546.1
+     - +2.7, +7.0
+     - 367 tree cells, within top-seg-1's 372; the west inputs limit setup
+   * - top-area-6
+     - top-area-5, the tree delayed to release 1.4's latency, every port held to its slack on top-seg-1 both ways
+     - 38,326
+     - 5,710.0
+     - -92.5, +2.3
+     - 1,699 hold buffers, and the ports' setup and hold targets could not both be met
+   * - top-area-7
+     - as top-area-6, ports held on setup alone
+     - 37,543
+     - 5,656.0
+     - +4.1, +5.2
+     - 923 hold buffers and the west inputs at +4.1 ps; port targets dropped
+   * - top-area-8
+     - top-area-5 with the tree delayed and a final setup margin of 11 ps
+     - 37,376
+     - 5,551.5
+     - +8.5, +7.7
+     - recovery removed every candidate at once and was undone three times on setup
+   * - top-area-9
+     - recovery repairs setup before a try is judged
+     - 33,964
+     - 5,262.3
+     - +11.9, +6.2
+     - recovery took 4,515 buffers and put 1,103 back; the sign-off failed ``electrical`` with 37 pins over 320 ps
+   * - top-area-10
+     - design repair keeps 20% of the slew limit in hand from global routing on
+     - 35,028
+     - 5,353.3
+     - +11.3, +7.7
+     - the release layout

@@ -6,7 +6,7 @@ hands each 32x32 code-block of quantized wavelet coefficients from the west edge
 byte budget, and a header builder sends one packet per precinct on the east edge. Configuration and status ride a
 daisy-chained register ring.
 
-![Routed top of release 1.4, the segmentation-symbol ECO on release 1.3, run top-seg-1](runs/fergana_t1_x8_1g_segmark_final.png)
+![Routed top of release 1.5, the top laid out again for area, run top-area-10](runs/fergana_t1_x8_1g_area_final.png)
 
 | build (release) | variant | core period | layouts | sign-off, release bars | top power, mW (run) | commit |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -15,14 +15,19 @@ daisy-chained register ring.
 | 1.0 GHz grade (1.2) | `x8_1g` | 1.000 ns | `tile-1g-2` / `top-1g-8` | SIGNOFF PASS (`t1_tile_1g`, `fergana_t1_x8_1g`) | 298.1 (`top-1g-8`) | `b2dbdb0` |
 | low-power revision of the grade (1.3) | `x8_1g_lp` | 1.000 ns | `tile-lp-3` / `top-lp-2` | SIGNOFF PASS (`t1_tile_1g_lp`, `fergana_t1_x8_1g_lp`) | 194.1 (`top-lp-2`) | `8b6ed0d` |
 | segmentation symbols, ECO on 1.3 (1.4) | `x8_1g_segmark` | 1.000 ns | `tile-seg-1` / `top-seg-1` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_segmark`) | 194.8 (`top-seg-1`) | `add6471` |
+| area recovery of the top (1.5) | `x8_1g_area` | 1.000 ns | `tile-seg-1` / `top-area-10` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area`) | 194.77 (`top-area-10`) | `ecb4d89` |
 
 Each release's history, with its closed and open items, and the older builds' target tables are in
-[doc/releases.rst](doc/releases.rst). `signoff/pending` is empty. Release 1.4 adds the code-block style's segmentation
-symbols, selected by the ring register `STYLE`, as an ECO on release 1.3's routed layouts ([doc/eco.rst](doc/eco.rst)).
-It leaves open what release 1.3 left open (the west inputs' hold buffers, the top's core scan chain crossing between the
-strips, a size 54.4% over the requirements' 208,000 instances) and adds that the equality with release 1.3 while the
-feature is off rests on a simulation of release 1.3's benches, since the equivalence tool gave no answer, and that the
-tile's decision FIFO and MQ entry stage keep only a few picoseconds of the flow's slack (+27.5 ps at sign-off).
+[doc/releases.rst](doc/releases.rst). Release 1.5 lays the eight-tile top out again from synthesis of release 1.4's
+RTL, on release 1.4's tile, die, pins and clocks, and takes it from 45,836 to 35,028 placed cells
+([runs/area_top.rst](runs/area_top.rst)). Its repairs keep to the sign-off's own limits, where the layout tool had
+buffered 7,843 nets over the tiles against disturbance that no limit asks about, and a recovery stage takes repair
+buffers off paths with time to spare. Each clock keeps release 1.4's insertion within 10 ps, but the ports' arcs in the
+top's Liberty moved with the new placement, up to 843 ps on a scan output: that item is open in `signoff/pending`. The
+release also leaves open what release 1.4 left open (the west inputs' hold buffers, now 354, the core scan chain
+crossing between the strips, the equality with release 1.3 while the feature is off resting on simulation, and the
+tile's decision FIFO with a few picoseconds of the flow's slack), and the build is 51.1% over the requirements'
+208,000 instances.
 
 ## Targets and results
 
