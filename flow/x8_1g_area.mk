@@ -88,7 +88,12 @@ SCAN_TILE_NETLIST = $(TILE_DIR)/$(SCAN_STAGE)/$(TILE).v
 TARGETS_TILE_DEF = $(TILE_FINAL).def
 TARGETS_TILE_LEF = $(TILE_VIEWS)/$(TILE).lef
 
-# release 1.4's abstract of the top, which the new one must match pin for pin
+# release 1.4's abstract of the top, which the new one must match pin for pin, and its views, which the
+# timing model check reads
+.PHONY: reference-views
+reference-views:
+	$(MAKE) --no-print-directory VARIANT=x8_1g_segmark BUILD=$(TILE_FROM_BUILD) views-top
+pins-against-segmark timing-model timing-model-bad: reference-views
 .PHONY: pins-against-segmark
 pins-against-segmark:
 	$(PYTHON) scripts/compare_pins.py --reference $(TILE_FROM_BUILD)/$(TOP)/views/$(TOP).lef --abstract $(TOP_HANDOFF)/$(TOP).lef
