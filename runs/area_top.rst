@@ -191,3 +191,89 @@ extraction at the end of the final stage.
      - 5,353.3
      - +11.3, +7.7
      - the release layout
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-seg-1 (release 1.4)
+     - top-area-10 (release 1.5)
+     - goal or bar
+   * - placed cells (no taps or fill)
+     - 45,836
+     - 35,028
+     - 41,000 at most
+   * - cell area
+     - 6,205.6 um2
+     - 5,353.3 um2
+     - 5,850 um2 at most
+   * - inserted cells (cause table)
+     - 15,859, 1,346.5 um2
+     - 5,242, 499.5 um2
+     - 
+   * - design repair at global routing
+     - 7,843 ``load_slew``
+     - 0 (4 buffers, later taken by recovery)
+     - 
+   * - hold buffers (west inputs)
+     - 757 (310)
+     - 684 (354)
+     - counted for no saving
+   * - clock tree cells
+     - 372
+     - 367 and one delay cell
+     - 372 at most
+   * - power (clock group)
+     - 194.77 mW (3.172 mW)
+     - 194.77 mW (3.339 mW)
+     - 195.0 mW; clock group no more than top-seg-1's
+   * - setup, hold at sign-off
+     - +38.2 ps, +5.4 ps
+     - +15.1 ps, +6.8 ps
+     - met
+   * - IR drop at the top
+     - 1.533%
+     - 1.639%
+     - 2%
+   * - flat timing
+     - +5.6 ps, +6.8 ps
+     - +5.6 ps, +7.7 ps
+     - met
+
+Predicted and measured savings: holding repairs to the sign-off's limits was to save about 7,600 cells and 630 um2,
+and top-area-5 against top-area-0 saved 8,383 cells and 648.3 um2. Recovery was to save about 2,500 cells and 200 um2;
+on top-area-10 it took 3,561 buffers and put 1,405 back, 2,156 cells and 202.8 um2 of standard cells and taps. Long
+nets on the upper layers and the placer kept from buffering saved nothing that stood (top-area-1, 3 and 4), and
+synthesis for area kept the balanced netlist (``FLOW-047``: "the build of effort 2 goal balanced stands; effort 2 goal
+area rates 0.2% worse"). The 20% slew margin then put 1,064 cells and 91.0 um2 back against top-area-9.
+
+Review cases
+============
+
+- A1: the recovery report of top-area-10 counts 259 port buffers, 684 hold buffers, 368 clock tree cells and 176 scan
+  enable tree buffers before and after; func and shift hold at FF went from +7.0 to +7.7 ps. With ``RECOVER_BAD=1``
+  the stage took one hold buffer and stopped on ``recover: protected cells changed: hold 925 -> 924`` (a scratch run
+  on top-area-0's routed top; there is no make target for it).
+- A2: the cause table of top-area-10 above, beside top-seg-1's and the predictions.
+- A3: 367 tree cells and one delay cell against 372; ``core_clk`` insertion after the tree stage 8.2 ps short of
+  top-lp-2's at SS, and in the final Liberty within -2.1 to +8.4 ps of release 1.4's. The clock group draws 0.167 mW
+  more than top-seg-1's, an item open in ``signoff/pending``.
+- A4: the correlation above on top-seg-1. On top-area-10 it was not run before the release run, whose ``correlation``
+  step reads its top sign-off.
+- A5: ``make VARIANT=x8_1g_area timing-model`` passes the abstract, clock load and insertion and fails 335 port arcs at
+  SS and 244 at FF (worst ``scan_out[3]`` +843.0 ps, ``ring_out_ready`` setup +120.4 ps), open in ``signoff/pending``;
+  ``timing-model-bad`` fails as it must.
+
+What failed or went unchecked
+=============================
+
+- Holding the ports to their slack on top-seg-1 (top-area-6, top-area-7) did not close: the hold targets of inputs
+  added about 1,000 hold buffers, and the setup targets of the west inputs and ``pkt_ready`` stayed 40 to 90 ps short.
+- The first sign-off of the recovered top (top-area-9) failed ``electrical`` with 37 pins over 320 ps; the flow had
+  read them 12 to 16% faster.
+- The recovery's first try on top-area-10 was taken back on six ends under the 11 ps margin (worst +10.0 ps), and the
+  second try, at 200 ps, stood.
+- The flow's west inputs keep the least slack (+11.3 ps in the flow, under the top's sign-off figure of +15.1 ps).

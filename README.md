@@ -33,47 +33,36 @@ tile's decision FIFO with a few picoseconds of the flow's slack), and the build 
 
 Timing is on extracted wires, setup at the slow corner (SS) and hold at the fast corner (FF), with 5% derates (10% on
 the memories) and 33 ps setup uncertainty, in the functional mode unless a row says otherwise. Figures that rest on the
-memories' typical-only timing views and power estimates are estimates. The table is the current build's, release 1.4:
-the segmentation-symbol ECO on release 1.3's routed layouts. Its figures are from the sign-off runs on `tile-seg-1` and
-`top-seg-1` at commit `9269f33` ([runs/eco_segmark.rst](runs/eco_segmark.rst)) under the limits of
-`signoff/t1_tile_1g_segmark.limits.toml` and `signoff/fergana_t1_x8_1g_segmark.limits.toml`, which are release 1.3's.
-The RTL is release 1.3's with the patches in `eco/`, which make applies to a copy; `rtl/` and `tb/` stay locked.
+memories' typical-only timing views and power estimates are estimates. The table is the current build's, release 1.5:
+release 1.4's tile and RTL with the top laid out again for area. Its top figures are from the sign-off run on
+`top-area-10` at commit `0e63614` (code) under `signoff/fergana_t1_x8_1g_area.limits.toml`, recorded at `69d27f7`
+([runs/area_top.rst](runs/area_top.rst)); the tile is release 1.4's, whose rows are in the release history. The RTL is
+release 1.3's with the patches in `eco/`, which make applies to a copy; `rtl/` and `tb/` stay locked.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `frozen` and `equiv` among them | `signoff run signoff/t1_tile_1g_segmark.toml --record` on `tile-seg-1`, `--release` in the release run |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `levels` on `t1_tile_1g_segmark`, `frozen`, `equiv` and seven goals (power, workload, mixed-size load, die area and the ECO's three) | `signoff run signoff/fergana_t1_x8_1g_segmark.toml --record` on `top-seg-1`, `--release` in the release run |
-| ECO: cells added, removed | 2% of the level's placed cells each at most | tile 551 (1.72%) and 86 (0.27%); top 400 (0.87%) and 65 (0.14%) | sign-off runs (`frozen` figures, goals) |
-| ECO: start cells moved, nets routed again | none unlisted; 5% of the start's nets at most | none moved on either level; tile 1,107 (3.42%), top 893 (1.88%) | sign-off runs (`frozen`, goals) |
-| function | `STYLE` and descriptor bit 31 as specified; the symbols bit-exact to the model; style 0x20 decodes | every tile and top run passes against the model, the symbols' runs included; the open decoder gives the image back | sign-off `bench` on both levels, `make model-test` |
-| release 1.3 with the feature off | every output, status and cycle equal, `ID` and 0x04 aside | equal: release 1.3's 6 tile runs and 12 top runs on both final netlists side by side, every output on every edge (a simulation: the proof was undecided) | `make VARIANT=x8_1g_segmark feature-off-tile feature-off-top`, `feature-off-bad` fails as it must |
-| power | tile 25.0 mW, top 210 mW at most, on the workload (bit off) | tile 22.886 mW, top 194.77 mW | sign-off runs (goals) |
-| power with the bit on | own run | tile 22.864 mW, top not measured (its run was lost with the machine), every block marked | `make VARIANT=x8_1g_segmark power-segmark-on` |
-| throughput | 0.973 decisions per tile per cycle; 7.0 a cycle on the mixed-size load | 0.9937 (bit off), 0.9932 (bit on); 7.2121 a cycle over 8 tiles | top bench runs `workload` and `three_tiles`, `make VARIANT=x8_1g_segmark segmark-throughput` |
-| samples per tile per cycle | listed, bit on beside off | 0.1333 off, 0.1327 on (0.42% fewer) at the top; 0.1222 and 0.1218 in the tile | `make VARIANT=x8_1g_segmark segmark-throughput` |
-| period | 1.000 ns, port budgets in absolute time | 722 ps west, 500 ps east, 5 ns south, release 1.3's constraints | `constraints/*_1g.sdc` |
-| die area | tile 12,500 um2, top 138,000 um2 at most | tile 12,422 um2, top 134,097 um2: release 1.3's outlines, pins and pin order | sign-off runs (goals, `frozen`), `make VARIANT=x8_1g_segmark pins-against-lp pins-against-x8` |
-| tile timing | setup and hold met in both modes at every corner | +27.5 ps setup, +9.9 ps hold (release 1.3 +47.5, +10.0) | tile sign-off run |
-| top timing | setup and hold met in both modes at every corner | +38.2 ps setup, +5.4 ps hold, tiles by their timing views (release 1.3 +36.9, +5.4) | top sign-off run |
-| flat timing | the whole hierarchy, both modes, slow and fast corners | +5.6 ps setup (func, SS: the tile's decision FIFO), +6.8 ps hold (FF) | `make VARIANT=x8_1g_segmark flat-timing` |
-| clock at the tile boundary | balanced, or a stated budget | tile port registers 5.6 ps before the top's at SS and 6.8 ps before at FF | `make VARIANT=x8_1g_segmark flat-timing` |
-| size | listed, against the requirements' 208,000 | 8 x 34,247 + 51,185 = 325,161 instances, 56.3% over (design review D1); the ECO's own cells 551 a tile and 400 at the top | `make VARIANT=x8_1g_segmark sizes` |
-| tile size, top size | 48,000 and 32,000 cells at most | 27,731 and 30,752 cells at synthesis | sign-off runs |
-| threshold shares | SLVT 28% at most | SLVT 2.36% over the chip | `make VARIANT=x8_1g_segmark targets` |
-| IR drop | 3% per rail, 1% in a tile and 2% at the top | tile 0.294%, top 1.533%, 1.827% together on VDD (1.743% on VSS) | sign-off runs, `make VARIANT=x8_1g_segmark targets` |
-| memories | 40 | 40: 24 `fakeram_256x64`, 16 `fakeram7_64x28` | `make VARIANT=x8_1g_segmark targets` |
-| hold at the memories | no more hold buffers in front of the memories than in the grade | 192, as in release 1.3, against 451 in `tile-1g-2` | `make VARIANT=x8_1g_segmark memory-hold` |
-| coefficient read latency | 4 cycles at most | 2 cycles on all 2,032 reads of the final tile netlist | `make VARIANT=x8_1g_segmark latency-final` |
-| scan | every chain shifts, in the order of its description, the new flops on chains of their own clock | 2 chains of 3,231 and 3,221 flops in the tile; 18 chains at the top | `make VARIANT=x8_1g_segmark scan-tile scan-top` |
-| scan enable tree | 64 enables a net, on the final layouts | 43 at most in the tile, 64 at the top | `make VARIANT=x8_1g_segmark scan-enable-final` |
-| reset | no control output unknown after reset | none, the new flops included | `make VARIANT=x8_1g_segmark reset-x-tile reset-x-top` |
-| hand-off views | read back equal to the flow within 1 ps | `HANDOFF TIMING PASS` and `SUPPLY PINS PASS` in the release run | `make VARIANT=x8_1g_segmark handoff` |
-| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 16 of 20, tile 30 of 30 and 19 of 20 | sign-off runs |
-| coverage | 90% of lines and branches | top 98.2% and 97.2%, tile 97.9% and 97.2% | sign-off runs |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `levels` on `t1_tile_1g_segmark` and six goals | `signoff run signoff/fergana_t1_x8_1g_area.toml --record` on `top-area-10` |
+| sign-off, tile | SIGNOFF PASS | release 1.4's tile, SIGNOFF PASS with `--release` in the release run | `make VARIANT=x8_1g_segmark signoff-tile` |
+| placed cells at the top | 41,000 at most | 35,028 (top-seg-1 45,836) | sign-off run (goals) |
+| cell area at the top | 5,850 um2 at most | 5,353.3 um2 (top-seg-1 6,205.6) | sign-off run (goals) |
+| power | 195.0 mW at most, on the workload | 194.77 mW (clock group 3.339 mW against 3.172, open in `signoff/pending`) | sign-off run (goals, power) |
+| throughput | 0.973 decisions per tile per cycle; 7.0 a cycle on the mixed-size load | 0.9937; 7.2121 | sign-off run (goals) |
+| die area, pins | 138,000 um2 at most; release 1.4's die, pins and order | 134,097 um2; abstract, pins and shapes equal to release 1.4's | `make VARIANT=x8_1g_area pins-against-segmark timing-model` |
+| top timing | setup and hold met in both modes at every corner | +15.1 ps setup, +6.8 ps hold (top-seg-1 +38.2, +5.4) | top sign-off run |
+| flow against sign-off | no margin under the flow's optimism | 10.6 ps at most on top-seg-1; final setup margin 11 ps | `make VARIANT=x8_1g_segmark correlation` |
+| timing model at the chip | insertion within 10 ps, no more clock load, no port arc 5 ps worse | insertion +8.4 ps at most, clock load equal or less; 335 port arcs at SS over 5 ps worse (open) | `make VARIANT=x8_1g_area timing-model` |
+| clock tree | no more cells or clock power than top-seg-1 | 367 cells and one delay cell against 372; 3.339 mW against 3.172 (open) | CTS log, sign-off power |
+| recovery | no port, hold, clock or scan enable cell taken; hold kept | 3,561 buffers removed, 1,405 put back, every protected count equal, hold +7.7 ps at FF in both modes | final stage, `reports/recovery.txt` |
+| IR drop | 2% at the top | 1.64% | sign-off run |
+| size | listed, against the requirements' 208,000 | 8 x 34,247 + 40,377 = 314,353 instances, 51.1% over (design review D1) | taps counted as in release 1.4 |
+| threshold shares, layout targets | SLVT 28% at most | not yet measured on the area build: the release run's `targets` waits on its top sign-off | `make VARIANT=x8_1g_area targets` |
+| flat timing | the whole hierarchy, both modes, SS and FF | +5.6 ps setup (func, SS: the tile's decision FIFO), +7.7 ps hold (FF); tile port registers 7.9 ps after the top's at SS, 1.4 ps before at FF | `make VARIANT=x8_1g_area flat-timing` |
+| scan, reset | every chain shifts in order; no control output unknown | 2 chains in the tile, 18 at the top, each in the order of its description; no control output unknown after reset | `make VARIANT=x8_1g_area scan-top reset-x-top` |
+| hand-off views | read back equal to the flow within 1 ps | `HANDOFF TIMING PASS` and `SUPPLY PINS PASS` in the release run | `make VARIANT=x8_1g_area handoff` |
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. `scripts/run_steps.sh` runs its 28 steps in three
+The test command is `make test`, which CI runs through `.ci/run`. `scripts/run_steps.sh` runs its 29 steps in three
 lanes side by side and a lane's steps in turn, keeps each step's time and log in `build/steps/`, and fails if any step
 fails. The steps that go through the flow's stamps are all in the flow lane, so no two make calls rebuild one stage
 at once. Every layout stage stops on any error, on a constraint that matches nothing, on a constraint gap, on an
@@ -81,7 +70,7 @@ unconnected supply and on any marker that the router leaves.
 
 | lane | steps | threads | time |
 | --- | --- | --- | --- |
-| mutants | `signoff run --only mutants` and `--only coverage` of the top, then `--only lock,design,bench` of `fergana_t1_x8_1g` and of `fergana_t1_x8_1g_lp` | 8, then 4 | 1,702 s |
+| mutants | `signoff run --only mutants` and `--only coverage` of the top, then `--only lock,design,bench` of `fergana_t1_x8_1g`, of `fergana_t1_x8_1g_lp` and of `fergana_t1_x8_1g_area` (about 150 s more) | 8, then 4 | 1,702 s |
 | flow | the tile through placement, its floorplan and scan check, equivalence of the placed tile with the RTL, `signoff run --early`, the read latency of the synthesized coefficient buffer, then the top through placement (the tile to its views first) with its checks and early sign-off, then both eight-tile builds' levels through placement with their floorplan and scan checks (`x8-check-tile`, `x8-check-top`, `x8_1g-check-tile`, `x8_1g-check-top`) | 4, and 6 during early sign-off | 1,861 s |
 | sources | model tests, both testbenches in Verilator, the ECO's patches applied to a copy of the sources (`x8_1g_segmark-eco-source`), `--only lock,design,bench` of both ECO levels, of both levels, of `fergana_t1_x8`, `t1_tile_1g` and `t1_tile_1g_lp`, coverage and mutants of the tile | 2, and 4 while the benches build | see below |
 
@@ -89,7 +78,7 @@ The whole set passed all 28 steps in 1,522 s (25 min 22 s) by `.ci/run` on a cle
 empty HOME, beside the release 1.4 run's layouts and sign-off (load about 20), so an idle machine takes less. The lane
 times above are from the release 1.3 measurement on commit `8b6ed0d` (25 steps in 31 min 1 s beside that release's run);
 the ECO's three steps came into the sources lane after it. Later commits change only the release 1.4 make target,
-which the CI set does not run, the sizes' generator, documents and records.
+which the CI set does not run, the sizes' generator, documents and records. The area build's step (`x8_1g_area-signoff-fast-top`) came into the first lane after that run; alone it passed lock, design and bench in about 150 s, and the whole set with it was not run on a clean clone before this release.
 
 | command | result |
 | --- | --- |
@@ -98,6 +87,10 @@ which the CI set does not run, the sizes' generator, documents and records.
 | `make signoff-x8`, `make signoff-1g` | the same for the derivative (`build/x8/`) and the grade (`build/x8_1g/`), the grade's with the floorplan checks and the final layouts' scan enable tree (`scan-enable-final`, its bad input) |
 | `make signoff-1g-lp` | the same for the low-power revision (`build/x8_1g_lp/`), with the grade's extra checks and the hold buffers in front of the memories (`memory-hold`, its bad input) |
 | `make signoff-1g-segmark` | release 1.4: release 1.3's layouts as make rebuilds them (`build/x8_1g_lp/`), the ECO's netlist and physical patches of both levels and their views (`build/x8_1g_segmark/`), then three lanes side by side: both whole sign-off runs, the low-power revision's checks on the patched layouts with the hand-off and the patch's own checks (`eco-netlist-same-tile`, `eco-netlist-bad-tile`, `eco-equiv-tile`, `eco-equiv-top`, `pins-against-lp`), and the equality with release 1.3 while the feature is off (`feature-off-tile`, `feature-off-top`, `feature-off-bad`) |
+| `make signoff-1g-area` | release 1.5: release 1.4's tile and the area build's top to GDS with their views (`build/x8_1g_area/`), then two lanes: both whole sign-off runs with the layout targets and the flow's correlation, and the grade's checks on the new top with its hand-off, `pins-against-segmark`, `timing-model`, `cause-table` and `sizes` |
+| `make VARIANT=x8_1g_area cause-table`, `make VARIANT=x8_1g_segmark cause-table` | every inserted cell of a top by stage, command, net, layers and setup slack at SS (`cause-table-bad` must fail) |
+| `make VARIANT=x8_1g_segmark correlation` | the flow's slack by path class against the sign-off's own sessions, on a top with a whole sign-off run (`correlation-bad` must fail) |
+| `make VARIANT=x8_1g_area port-targets` | each port's slack against its clock pin on release 1.4's top, and the tree latency that the area build's tree stage keeps |
 | `make VARIANT=x8_1g_segmark eco-source` | the patches in `eco/` applied to a copy of `rtl/`, `tb/` and the unit benches under the build folder, which the ECO levels read |
 | `make VARIANT=x8_1g_segmark power-segmark-on segmark-throughput` | power of both levels on the workload with every block marked, and decisions and samples per tile per cycle with the bit on beside off |
 | `make VARIANT=x8_1g_segmark frozen-except frozen-except-check` | the `[frozen]` tables' lists of removed cells and new registers from the patch's change lists, and their check against the committed tables |
