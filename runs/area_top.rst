@@ -261,8 +261,9 @@ Review cases
 - A3: 367 tree cells and one delay cell against 372; ``core_clk`` insertion after the tree stage 8.2 ps short of
   top-lp-2's at SS, and in the final Liberty within -2.1 to +8.4 ps of release 1.4's. The clock group draws 0.167 mW
   more than top-seg-1's, an item open in ``signoff/pending``.
-- A4: the correlation above on top-seg-1. On top-area-10 it was not run before the release run, whose ``correlation``
-  step reads its top sign-off.
+- A4: the correlation above on top-seg-1, and on top-area-10 (``make VARIANT=x8_1g_area correlation`` on the record
+  run): the flow reads setup at most 1.5 ps optimistic (into the tiles) and hold at most 4.7 ps (status chain), under
+  the final margins of 11 and 5 ps. The west inputs read +13.7 ps in the flow and +15.1 ps at sign-off.
 - A5: ``make VARIANT=x8_1g_area timing-model`` passes the abstract, clock load and insertion and fails 335 port arcs at
   SS and 244 at FF (worst ``scan_out[3]`` +843.0 ps, ``ring_out_ready`` setup +120.4 ps), open in ``signoff/pending``;
   ``timing-model-bad`` fails as it must.
@@ -276,4 +277,5 @@ What failed or went unchecked
   read them 12 to 16% faster.
 - The recovery's first try on top-area-10 was taken back on six ends under the 11 ps margin (worst +10.0 ps), and the
   second try, at 200 ps, stood.
-- The flow's west inputs keep the least slack (+11.3 ps in the flow, under the top's sign-off figure of +15.1 ps).
+- The west inputs keep the least slack of the top (+15.1 ps at sign-off), and the status chain's hold optimism of
+  4.7 ps leaves 0.3 ps under the final hold margin.

@@ -49,7 +49,7 @@ release 1.3's with the patches in `eco/`, which make applies to a copy; `rtl/` a
 | throughput | 0.973 decisions per tile per cycle; 7.0 a cycle on the mixed-size load | 0.9937; 7.2121 | sign-off run (goals) |
 | die area, pins | 138,000 um2 at most; release 1.4's die, pins and order | 134,097 um2; abstract, pins and shapes equal to release 1.4's | `make VARIANT=x8_1g_area pins-against-segmark timing-model` |
 | top timing | setup and hold met in both modes at every corner | +15.1 ps setup, +6.8 ps hold (top-seg-1 +38.2, +5.4) | top sign-off run |
-| flow against sign-off | no margin under the flow's optimism | 10.6 ps at most on top-seg-1; final setup margin 11 ps | `make VARIANT=x8_1g_segmark correlation` |
+| flow against sign-off | no margin under the flow's optimism | setup 10.6 ps at most on top-seg-1 and 1.5 ps on top-area-10, under the final margin of 11 ps; hold 3.0 and 4.7 ps, under 5 ps | `make VARIANT=x8_1g_segmark correlation`, `make VARIANT=x8_1g_area correlation` |
 | timing model at the chip | insertion within 10 ps, no more clock load, no port arc 5 ps worse | insertion +8.4 ps at most, clock load equal or less; 335 port arcs at SS over 5 ps worse (open) | `make VARIANT=x8_1g_area timing-model` |
 | clock tree | no more cells or clock power than top-seg-1 | 367 cells and one delay cell against 372; 3.339 mW against 3.172 (open) | CTS log, sign-off power |
 | recovery | no port, hold, clock or scan enable cell taken; hold kept | 3,561 buffers removed, 1,405 put back, every protected count equal, hold +7.7 ps at FF in both modes | final stage, `reports/recovery.txt` |
