@@ -39,6 +39,30 @@ So release 1.4's target has still not passed whole in one run on a clean clone. 
 release bars in release 1.4's own run, and with ``--record`` in the working tree this session (SIGNOFF PASS, 31 passed,
 194.77 mW).
 
+Release 1.5's target
+====================
+
+The third clone, of ``0e63614``, built release 1.4's tile and release 1.5's top to GDS with their views (``make
+VARIANT=x8_1g_area final-tile views-tile final-top views-top``, 1,086 s, the top's DEF and GDS equal to the working
+tree's). Pulled to ``ecb4d89``, it ran the checks of ``make signoff-1g-area`` in turn:
+
+.. code-block:: text
+
+    PASS flat-timing 107 s (func SS +5.6 ps setup, FF +7.7 ps hold), flat-timing-bad, scan-tile, scan-top (18 chains),
+         scan-tile-bad, reset-x-tile, reset-x-top and their faults, latency-final, latency-final-bad, check-top,
+         scan-enable-final (64 enables a net at most), scan-enable-final-bad, memory-hold, memory-hold-bad,
+         handoff (HANDOFF TIMING PASS, SUPPLY PINS PASS), handoff-bad, cause-table
+    FAIL pins-against-segmark, timing-model, timing-model-bad: release 1.4's top views were not there in a clean clone
+
+The checks now make release 1.4's top views first (``b76d1e5``); run again in the clone, ``pins-against-segmark`` and
+``timing-model-bad`` passed and ``timing-model`` failed on the port arcs, as in the working tree (``TIMING MODEL FAIL: 4
+of 14 checks failed``), the item open in ``signoff/pending``.
+
+The top's sign-off with the release bars (``make VARIANT=x8_1g_area signoff-top SIGNOFF_FLAGS=--release``) ran at
+``148c7ef`` after the record commit, with the tile's ``--release`` run of the release 1.4 clone copied into its
+``build/signoff/``, since that tile is the same file. It passed: ``SIGNOFF PASS fergana_t1_x8_1g_area: 30 passed``, ``record 39 of 39``, ``drc`` in 2,766 s. The lane's
+``targets``, ``correlation`` and ``sizes`` after it had not ended when this record was written, so they are not counted.
+
 Hashes
 ======
 
