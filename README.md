@@ -41,7 +41,7 @@ release 1.3's with the patches in `eco/`, which make applies to a copy; `rtl/` a
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `levels` on `t1_tile_1g_segmark` and six goals | `signoff run signoff/fergana_t1_x8_1g_area.toml --record` on `top-area-10` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `levels` on `t1_tile_1g_segmark` and six goals; with `--release` in a clean clone 30 passed, record 39 of 39 | `signoff run signoff/fergana_t1_x8_1g_area.toml --record` on `top-area-10`, `--release` in the release run |
 | sign-off, tile | SIGNOFF PASS | release 1.4's tile, SIGNOFF PASS with `--release` in the release run | `make VARIANT=x8_1g_segmark signoff-tile` |
 | placed cells at the top | 41,000 at most | 35,028 (top-seg-1 45,836) | sign-off run (goals) |
 | cell area at the top | 5,850 um2 at most | 5,353.3 um2 (top-seg-1 6,205.6) | sign-off run (goals) |
