@@ -23,7 +23,10 @@ if {$mode eq "func"} {
 
 # port electrical
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A block view is written without drivers, since the driver's delay would be counted into every arc.
+if {![info exists ::block_view] || !$::block_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
