@@ -232,8 +232,8 @@ only the first byte-out of a decision can see a carry. A byte leaves the stage w
 opens, so it is final.
 
 An end entry runs the predictable termination (ITU-T T.800, D.4.2, as the model codes it) on the whole C: one or two
-byte-outs and then the open byte unless it is 0xFF, so a trailing 0xFF is never produced. A pass with fewer than 12
-shifts has length zero.
+byte-outs and then the open byte unless it is 0xFF, so a trailing 0xFF is never produced. A pass without decisions
+has length zero.
 
 Output packer
 =============

@@ -362,12 +362,14 @@ stands for (1024 + m) x 2^(e - 10). Two such numbers are added by shifting the m
 right by the difference (dropping bits), adding, and renormalizing by one place with truncation if the sum reaches 2048.
 
 The slope of a segment with distortion d and length r bytes is 65535 when r = 0, 0 when d = 0 and r > 0, and otherwise
-min(65535, (d - 1024) - L(r) + 16384), where L(r) = (e << 10) | m for the leading-one position e and the ten bits m below it.
+min(65535, (d - 1024) - L(r) + 16384), where L(r) = (e << 10) | m for the leading-one position e and the ten bits m
+below it (zero-filled).
 
 The estimator keeps the records of a block on the convex hull. When pass k ends it forms the segment (D_k, r_k) from the
 previous hull point; while a hull point remains and the segment's slope is at or above that point's slope, the point is
 merged into the segment (distortions added as above, lengths added) and its record is marked off the hull. The segment is
-then pushed as the new hull point. Each pass has one 28-bit record:
+then pushed as the new hull point. A cut block has records, and a hull, for its kept passes only. Each pass has one
+28-bit record:
 
 .. list-table:: Record
    :header-rows: 1
@@ -452,8 +454,8 @@ ring cycle; a status read holds ``ring_in_ready`` low until the core has answere
      - ``TILE_ENABLE``
      - RW
      - all ``N_TILES`` bits set
-     - bit t enables tile t; a write that enables fewer than three tiles is refused, sets ``ERROR`` bit 0 and keeps the old
-       value
+     - bit t enables tile t; a write that enables fewer than three tiles (bits ``N_TILES`` and up are ignored) is
+       refused, sets ``ERROR`` bit 0 and keeps the old value
    * - 0x02
      - ``ERROR``
      - RW, write 1 to clear
@@ -463,13 +465,14 @@ ring cycle; a status read holds ``ring_in_ready`` low until the core has answere
      - ``EPOCH``
      - RO
      - 0
-     - number of configuration updates the core has taken, modulo 256
+     - number of configuration updates the core has taken, modulo 256. After both resets ``EPOCH`` reads 1 once the
+       core has taken the reset configuration.
    * - 0x04
      - ``STYLE``
      - RW (release 1.4; unmapped before)
      - 0
-     - bit 0 ``SEGMARK``: the blocks of the precincts that use this configuration set are coded with segmentation symbols;
-       bits 31:1 read 0
+     - bit 0 ``SEGMARK``: the blocks of the precincts that use this configuration set are coded with segmentation
+       symbols
    * - 0x08 + l
      - ``BUDGET[l]``
      - RW
@@ -495,12 +498,12 @@ ring cycle; a status read holds ``ring_in_ready`` low until the core has answere
      - ``BUSY[t]``
      - RO
      - 0
-     - cycles in which tile t's coder took an entry, modulo 2^32
+     - cycles in which tile t's coder took an entry, modulo 2^32 (a cut block counts as for ``DECISIONS``, in entries)
    * - 0x30
      - ``BLOCKS``
      - RO
      - 0
-     - code-blocks coded
+     - code-blocks coded, those without passes included
    * - 0x31
      - ``CUTS``
      - RO
@@ -517,8 +520,9 @@ ring cycle; a status read holds ``ring_in_ready`` low until the core has answere
      - 0
      - packets emitted
 
-Registers 0x00 to 0x1F live in the ring domain. Status registers 0x20 to 0x33 are counters in the core domain, reset by the
-core reset; a read of one is passed to the core and answered through the handshake below.
+Bits that a register does not define read 0 and ignore writes. Registers 0x00 to 0x1F live in the ring domain. Status
+registers 0x20 to 0x33 are counters in the core domain, reset by the core reset; a read of one is passed to the core and
+answered through the handshake below.
 
 Configuration sets
 ------------------
@@ -528,9 +532,11 @@ starts one after every accepted write to these registers (a refused ``TILE_ENABL
 request/acknowledge handshake with the data held stable, and writes made while one is in flight are carried by the next.
 The core keeps two sets. An update is written into the set that is not in effect, once no precinct tagged with that set is
 still in the cluster, and then takes effect; until then its acknowledge waits. The distributor tags each precinct with the
-set in effect when its descriptor is accepted, and the estimator weights, the allocator budget, the header's M_b and the
-``SEGMARK`` of that precinct's blocks all come from that set. ``EPOCH`` counts the updates taken, so a host can wait for an update before it sends the
-next descriptor.
+set in effect when it commits the precinct (queues it for the packet side, see Tile assignment), and the estimator
+weights, the allocator budget, the header's M_b and the ``SEGMARK`` of that precinct's blocks all come from that set. At
+most eight beats after the descriptor are taken at the port before that commit, but while eight precincts are in the
+cluster the commit can come long after the descriptor's handshake. ``EPOCH`` counts the updates taken, so a host can
+wait for an update before it sends the next descriptor.
 
 The COD marker segment gives the code-block style for a whole image tile (ITU-T T.800, Annex A.6.1, code-block style bit
 5, 0x20), so every precinct of an image tile must be coded with the same ``SEGMARK``. The host therefore changes ``STYLE``

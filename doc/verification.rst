@@ -59,6 +59,14 @@ never moves a transfer into or out of the reset window.
 Throughput
 ----------
 
+The workload (case ``top_workload``, seed 101) is 16 precincts at level 1, each with three slots of 64 x 32 and so six
+full 32 x 32 blocks. A coefficient of a slot is zero with the slot's zero fraction. Otherwise its bit-length b is
+uniform over 1 to P, the slot's planes, its magnitude uniform over 2^(b - 1) to 2^b - 1, and its sign positive or
+negative with equal odds. HL has 12 planes and 10% zeros, LH 6 planes and 30% zeros, and HH 3 planes and 50% zeros,
+which gives 12.5, 6.5 and 3.4 decisions a sample (732,989 in all). The case writes M_b 12 for the three slots of level
+1 and a level-1 budget of 4,000 bytes. Every other register keeps its reset value, so all six tiles are enabled and
+every band weight is 16.
+
 The workload figure is measured in a steady window, from the descriptor of the first precinct that comes after two
 blocks for every tile to the descriptor of the last precinct. The bench reads ``DECISIONS[t]`` and ``BUSY[t]`` of every
 tile at both ends, and takes each tile's rate over the core cycles between the replies to its own two reads, so the
@@ -73,9 +81,19 @@ case. Each case named in ``+loads`` (comma-separated) is read, its writes are ap
 ``pkt_ready`` held high. The window opens by the same rule for the load's enabled tiles, and the counters and ``ERROR``
 are checked on what the load added. Each load prints ``<load>_decisions_per_cycle``, ``<load>_tiles``,
 ``<load>_decisions_per_tile_cycle`` and ``<load>_window_cycles``, where ``<load>`` is the case name without ``top_``.
-The ``three_tiles`` run streams three of them, written by ``mixed_case`` of the model. Each is a small tile-component of
-three wavelet levels, with full blocks, partial blocks at the right and bottom edges and coarse blocks, plus a few
-precincts of random slot sizes, shuffled.
+The ``three_tiles`` run streams three of them, written by ``mixed_case`` of the model.
+
+Each load is one tile-component of three wavelet levels. A decomposition halves the width and height of the band it
+splits, and the low band takes the odd sample. The precincts carry resolution levels 0 (LL) to 3, where level 1 holds
+the coarsest HL, LH and HH bands and level 3 the finest. Every band of a level is cut into regions of 64 x 32 on one
+grid from the top left, and each place of the grid is a precinct whose slots are the regions of its bands, so the
+precincts at the right and bottom edges are partial. LL has 12 planes and 5% zeros. HL and LH have 10, 8 and 7 planes at
+levels 1 to 3, with 15%, 25% and 40% zeros, and HH has two planes fewer. A random precinct takes a level from 1 to 3 and
+one size for its three slots (width 1 to 64, height 1 to 32), and each of its slots takes its planes from 3 to the
+level's HL planes and its zero fraction from 0.1 to 0.5, all uniformly. Magnitudes are drawn as in the workload. The
+grid's precincts and the random ones are then shuffled into one order. Every load writes its tile enables, budgets of
+3,000, 2,500, 2,000 and 1,500 bytes at levels 0 to 3, M_b of 12 in LL and of 12, 10 and 9 in HL and LH and 10, 8 and 7
+in HH at levels 1 to 3, and band weights of 24 in LL, 32 in HL and LH and 16 in HH.
 
 .. list-table::
    :header-rows: 1
@@ -85,16 +103,19 @@ precincts of random slot sizes, shuffled.
      - tiles
      - decisions per tile per cycle
    * - ``top_mixed6``
-     - 264 x 136, 6 random precincts
-     - 6
+     - 264 x 136 (seed 1201): bands of 33 x 17 at levels 0 and 1, 66 x 34 at level 2 and 132 x 68 at level 3, so 1,
+       1, 4 and 9 precincts at levels 0 to 3, and 6 random precincts
+     - 6 (all)
      - 0.9598
    * - ``top_mixed3``
-     - 184 x 104, 3 random precincts
-     - 3
+     - 184 x 104 (seed 1203): bands of 23 x 13 at levels 0 and 1, 46 x 26 at level 2 and 92 x 52 at level 3, so 1, 1,
+       1 and 4 precincts at levels 0 to 3, and 3 random precincts
+     - 3 (1, 3 and 5)
      - 0.9774
    * - ``top_mixed5``
-     - 200 x 120, 5 random precincts
-     - 5
+     - 200 x 120 (seed 1205): bands of 25 x 15 at levels 0 and 1, 50 x 30 at level 2 and 100 x 60 at level 3, so 1, 1,
+       1 and 4 precincts at levels 0 to 3, and 5 random precincts
+     - 5 (0, 1, 2, 4 and 5)
      - 0.8485
 
 The figures come from run ``three_tiles`` of ``make bench-top`` at commit 073259f, in which run ``workload`` gives
@@ -126,8 +147,7 @@ Runs
      - review items
    * - ``workload``
      - ``top_workload``
-     - 16 precincts of six blocks at about 12, 6 and 3 decisions a sample over six tiles; throughput figure; all
-       packets and counters
+     - the workload of Throughput above over six tiles; throughput figure; all packets and counters
      - R1, m1
    * - ``config_change``
      - ``top_config_change``

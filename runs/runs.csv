@@ -59,3 +59,5 @@ top-area-5,fergana_t1,final,"cures kept until the tree and taken off from global
 top-area-6,fergana_t1,final,"top-area-5 with the tree delayed to release 1.4's latency and every port held to its timing on top-seg-1 in both directions: 1,699 hold buffers, ports 92.5 ps short of their targets, recovery undone",-92.5,,2.3,none,0,105245,727112
 top-area-7,fergana_t1,final,"top-area-6 with the ports held on setup alone: 923 hold buffers, west inputs +4.1 ps, recovery undone",4.1,0,5.2,none,0,105192,728127
 top-area-8,fergana_t1,final,"top-area-5 with the tree delayed to release 1.4's latency (one BUFx8 at core_clk) and a final setup margin of 11 ps: 37,376 cells, 5,551.5 um2; every recovery try undone on setup",8.5,0,7.7,none,0,105087,731605
+top-area-9,fergana_t1,final,"recovery repairs setup before a try is judged: 33,964 cells, 5,262.3 um2; recovery took 4,515 buffers and put 1,103 back, and the sign-off failed electrical with 37 pins over 320 ps",11.9,0,6.2,none,0,,
+top-area-10,fergana_t1,final,"top-area-9 with design repair keeping 20% of the slew limit in hand from global routing on: 35,028 cells, 5,353.3 um2; recovery took 3,561 buffers and put 1,405 back, the layout of release 1.5",11.3,0,7.7,none,0,104889,735632

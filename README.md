@@ -46,7 +46,7 @@ release 1.3's with the patches in `eco/`, which make applies to a copy; `rtl/` a
 | placed cells at the top | 41,000 at most | 35,028 (top-seg-1 45,836) | sign-off run (goals) |
 | cell area at the top | 5,850 um2 at most | 5,353.3 um2 (top-seg-1 6,205.6) | sign-off run (goals) |
 | power | 195.0 mW at most, on the workload | 194.77 mW (clock group 3.339 mW against 3.172, open in `signoff/pending`) | sign-off run (goals, power) |
-| throughput | 0.973 decisions per tile per cycle; 7.0 a cycle on the mixed-size load | 0.9937; 7.2121 | sign-off run (goals) |
+| throughput | 0.973 decisions per tile per cycle on the workload; 7.0 a cycle on the mixed-size load `top_mixed6` (Throughput in [doc/verification.rst](doc/verification.rst#throughput)) | 0.9937; 7.2121 | sign-off run (goals) |
 | die area, pins | 138,000 um2 at most; release 1.4's die, pins and order | 134,097 um2; abstract, pins and shapes equal to release 1.4's | `make VARIANT=x8_1g_area pins-against-segmark timing-model` |
 | top timing | setup and hold met in both modes at every corner | +15.1 ps setup, +6.8 ps hold (top-seg-1 +38.2, +5.4) | top sign-off run |
 | flow against sign-off | no margin under the flow's optimism | setup 10.6 ps at most on top-seg-1 and 1.5 ps on top-area-10, under the final margin of 11 ps; hold 3.0 and 4.7 ps, under 5 ps | `make VARIANT=x8_1g_segmark correlation`, `make VARIANT=x8_1g_area correlation` |
