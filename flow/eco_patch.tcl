@@ -354,14 +354,24 @@ proc hang_on_leaf {flop} {
     return $chosen
 }
 
-# The scan enable net nearest a point that drives fewer than limit enables
-proc scan_enable_with_room {flops at limit} {
-    set placed [lsort -integer -index 1 [lmap flop $flops { list $flop [distance $at [inst_center $flop]] }]]
-    foreach item $placed {
-        set net [[[lindex $item 0] findITerm SE] getNet]
-        if {$net ne "NULL" && [llength [scan_enable_sinks $net]] < $limit} { return $net }
+# The scan enable net nearest a point that drives fewer than limit enables, among the given flops
+# and then among every released scan flop of the block, since a leaf's own nets can all be full
+proc scan_enable_with_room {flops at limit released} {
+    foreach group [list $flops [released_scan_flops $released]] {
+        set placed [lsort -integer -index 1 [lmap flop $group { list $flop [distance $at [inst_center $flop]] }]]
+        foreach item $placed {
+            set net [[[lindex $item 0] findITerm SE] getNet]
+            if {$net ne "NULL" && [llength [scan_enable_sinks $net]] < $limit} { return $net }
+        }
     }
     error "eco: no scan enable net with room near $at"
+}
+
+proc released_scan_flops {released} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $released [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set inst
+    }
 }
 
 # A new scan flop goes into the chain just ahead of the nearest released flop on its clock leaf,
@@ -395,7 +405,7 @@ proc stitch_ahead {flop leaf released enable_limit} {
 
     set enable [$flop findITerm SE]
     $enable disconnect
-    $enable connect [scan_enable_with_room $neighbours $at $enable_limit]
+    $enable connect [scan_enable_with_room $neighbours $at $enable_limit $released]
     return $next
 }
 

@@ -6,7 +6,7 @@ CAUSE_DIR ?= $(BUILD)/cause_table
 # After an ECO a cell comes from one of the start's stages or from the change list. A variant laid
 # out from its own synthesis has its own stages, and the final stage puts in the last cells.
 ifneq ($(ECO_START),)
-CAUSE_START ?= $(ECO_START)/$(TOP)
+CAUSE_START ?= $(or $(ECO_START_TOP_BUILD),$(ECO_START))/$(TOP)
 CAUSE_STAGES ?= place=$(CAUSE_START)/place/$(TOP).odb cts=$(CAUSE_START)/cts/$(TOP).odb \
     route_global=$(CAUSE_START)/route/$(TOP)_global.odb route=$(CAUSE_START)/route/$(TOP).odb \
     final=$(CAUSE_START)/final/$(TOP).odb

@@ -15,15 +15,21 @@ $(ECO_SOURCE_STAMP): $(BUILD)/source.sha
 	touch $@
 $(sort $(TILE_RTL) $(TOP_RTL) $(TOP_HEADERS)): $(ECO_SOURCE_STAMP) ;
 
-# The start's final layouts, as the frozen sources and scripts build them in the start's own folder
-ECO_START_TILE := $(ECO_START)/t1_tile/final/t1_tile
-ECO_START_TOP := $(ECO_START)/fergana_t1/final/fergana_t1
+# The start's final layouts, as the frozen sources and scripts build them in the start's own folder.
+# A variant whose levels start from two builds names each (ECO_START_TILE_BUILD and its variant, and
+# the same for the top).
+ECO_START_TILE_BUILD ?= $(ECO_START)
+ECO_START_TILE_VARIANT ?= $(ECO_START_VARIANT)
+ECO_START_TOP_BUILD ?= $(ECO_START)
+ECO_START_TOP_VARIANT ?= $(ECO_START_VARIANT)
+ECO_START_TILE := $(ECO_START_TILE_BUILD)/t1_tile/final/t1_tile
+ECO_START_TOP := $(ECO_START_TOP_BUILD)/fergana_t1/final/fergana_t1
 eco-start-tile:
-	$(MAKE) --no-print-directory VARIANT=$(ECO_START_VARIANT) BUILD=$(ECO_START) final-tile
+	$(MAKE) --no-print-directory VARIANT=$(ECO_START_TILE_VARIANT) BUILD=$(ECO_START_TILE_BUILD) final-tile
 eco-start-top:
-	$(MAKE) --no-print-directory VARIANT=$(ECO_START_VARIANT) BUILD=$(ECO_START) final-top views-top
-ECO_START_TILE_SYNTH := $(ECO_START)/t1_tile/synth
-ECO_START_TOP_SYNTH := $(ECO_START)/fergana_t1/synth
+	$(MAKE) --no-print-directory VARIANT=$(ECO_START_TOP_VARIANT) BUILD=$(ECO_START_TOP_BUILD) final-top views-top
+ECO_START_TILE_SYNTH := $(ECO_START_TILE_BUILD)/t1_tile/synth
+ECO_START_TOP_SYNTH := $(ECO_START_TOP_BUILD)/fergana_t1/synth
 $(ECO_START_TILE).odb $(ECO_START_TILE).v $(ECO_START_TILE).def $(ECO_START_TILE_SYNTH)/t1_tile.v \
     $(ECO_START_TILE_SYNTH)/registers.txt: eco-start-tile ;
 $(ECO_START_TOP).odb $(ECO_START_TOP).v $(ECO_START_TOP).def $(ECO_START_TOP_SYNTH)/fergana_t1.v \
@@ -38,12 +44,16 @@ ECO_TILE_NETLIST := $(TILE_DIR)/eco_netlist/$(TILE)
 ECO_TOP_NETLIST := $(TOP_DIR)/eco_netlist/$(TOP)
 ECO_TILE_LIBS = $(call kit_libs,SS,$(TILE_LAYOUT_VTS)) $(MEMORY_LIBS)
 ECO_TOP_LIBS = $(call kit_libs,SS,$(TOP_LAYOUT_VTS)) $(call top_block_libs,SS)
-eco_patch_inputs = --final $(1).v --old $(2)/$(3).v --old-registers $(2)/registers.txt --lib $(4)
+ECO_PREFIX ?= eco_
+ECO_NETLIST_OPTIONS ?=
+eco_netlist_stamp = $(if $(ECO_NETLIST_OPTIONS)$(filter-out eco_,$(ECO_PREFIX)), $(ECO_PREFIX) $(ECO_NETLIST_OPTIONS))
+eco_patch_inputs = --final $(1).v --old $(2)/$(3).v --old-registers $(2)/registers.txt --lib $(4) --prefix $(ECO_PREFIX) \
+    $(ECO_NETLIST_OPTIONS)
 
 eco-netlist-tile: $(ECO_TILE_NETLIST).v
 $(TILE_DIR)/eco_netlist/inputs.sha: $(ECO_START_TILE).v $(ECO_START_TILE_SYNTH)/t1_tile.v $(ECO_START_TILE_SYNTH)/registers.txt \
         $(TILE_NETLIST) $(TILE_DIR)/synth/registers.txt scripts/eco_netlist.py FORCE
-	$(call stamp,$(TILE_LAYOUT_VTS))
+	$(call stamp,$(TILE_LAYOUT_VTS)$(eco_netlist_stamp))
 $(ECO_TILE_NETLIST).v $(ECO_TILE_NETLIST).tsv &: $(TILE_DIR)/eco_netlist/inputs.sha
 	$(PYTHON) scripts/eco_netlist.py $(call eco_patch_inputs,$(ECO_START_TILE),$(ECO_START_TILE_SYNTH),$(TILE),$(ECO_TILE_LIBS)) \
 	    --new $(TILE_NETLIST) --new-registers $(TILE_DIR)/synth/registers.txt \
@@ -54,7 +64,7 @@ $(ECO_TILE_NETLIST).v $(ECO_TILE_NETLIST).tsv &: $(TILE_DIR)/eco_netlist/inputs.
 eco-netlist-top: $(ECO_TOP_NETLIST).v
 $(TOP_DIR)/eco_netlist/inputs.sha: $(ECO_START_TOP).v $(ECO_START_TOP_SYNTH)/fergana_t1.v $(ECO_START_TOP_SYNTH)/registers.txt \
         $(TOP_NETLIST) $(TOP_DIR)/synth/registers.txt scripts/eco_netlist.py FORCE
-	$(call stamp,$(TOP_LAYOUT_VTS))
+	$(call stamp,$(TOP_LAYOUT_VTS)$(eco_netlist_stamp))
 $(ECO_TOP_NETLIST).v $(ECO_TOP_NETLIST).tsv &: $(TOP_DIR)/eco_netlist/inputs.sha
 	$(PYTHON) scripts/eco_netlist.py $(call eco_patch_inputs,$(ECO_START_TOP),$(ECO_START_TOP_SYNTH),$(TOP),$(ECO_TOP_LIBS)) \
 	    --new $(TOP_NETLIST) --new-registers $(TOP_DIR)/synth/registers.txt \
@@ -85,11 +95,11 @@ eco-equiv-top: $(ECO_TOP_NETLIST).v
 
 # The [frozen] table of each level's sign-off: every cell that the patch removed and every new
 # register, from the change lists, with the start's count of nets for the rerouting goal
-FROZEN_TILE := signoff/$(TILE_SIGNOFF).frozen.toml
-FROZEN_TOP := signoff/$(TOP_SIGNOFF).frozen.toml
+FROZEN_TILE ?= signoff/$(TILE_SIGNOFF).frozen.toml
+FROZEN_TOP ?= signoff/$(TOP_SIGNOFF).frozen.toml
 frozen_table = $(PYTHON) scripts/frozen_except.py --changes $(1).tsv --start $(2).def --start-def $(2).def --what "$(3)"
-FROZEN_TILE_WHAT := segmentation symbols patched at registers onto release 1.3's routed tile
-FROZEN_TOP_WHAT := the style register patched at registers onto release 1.3's routed top
+FROZEN_TILE_WHAT ?= segmentation symbols patched at registers onto release 1.3's routed tile
+FROZEN_TOP_WHAT ?= the style register patched at registers onto release 1.3's routed top
 .PHONY: frozen-except frozen-except-check
 frozen-except: $(ECO_TILE_NETLIST).tsv $(ECO_TOP_NETLIST).tsv
 	$(call frozen_table,$(ECO_TILE_NETLIST),$(ECO_START_TILE),$(FROZEN_TILE_WHAT)) > $(FROZEN_TILE)
@@ -120,12 +130,12 @@ $(BUILD)/handoff/MANIFEST.txt: $(HANDOFF_ECO_FILES)
 include mk/feature_off.mk
 include mk/segmark_runs.mk
 
-# The hand-off abstracts' signal pins against the start's abstracts (release 1.3), as against release 1.1's
-.PHONY: pins-against-lp
-pins-against-lp:
+# The hand-off abstracts' signal pins against the start's abstracts, as against release 1.1's
+.PHONY: pins-against-lp pins-against-start
+pins-against-lp pins-against-start:
 	status=0; \
-	$(PYTHON) scripts/compare_pins.py --reference $(ECO_START)/$(TILE)/views/$(TILE).lef --abstract $(TILE_HANDOFF)/$(TILE).lef || status=1; \
-	$(PYTHON) scripts/compare_pins.py --reference $(ECO_START)/$(TOP)/views/$(TOP).lef --abstract $(TOP_HANDOFF)/$(TOP).lef || status=1; \
+	$(PYTHON) scripts/compare_pins.py --reference $(ECO_START_TILE_BUILD)/$(TILE)/views/$(TILE).lef --abstract $(TILE_HANDOFF)/$(TILE).lef || status=1; \
+	$(PYTHON) scripts/compare_pins.py --reference $(ECO_START_TOP_BUILD)/$(TOP)/views/$(TOP).lef --abstract $(TOP_HANDOFF)/$(TOP).lef || status=1; \
 	exit $$status
 
 # patched sources before the sign-off's source groups and the benches

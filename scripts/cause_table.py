@@ -9,6 +9,9 @@ from collections import Counter, defaultdict
 
 from count_cells import FILLER, TAP, TIE, InputError, flatten, open_input, read_added, read_modules, table
 
+# names that the netlist patches of releases 1.4 and 1.6 give their cells
+ECO_PREFIXES = ("eco_", "repair_")
+
 # The command of an inserted cell, by the name the layout tool gave it. Cells of an ECO's netlist
 # patch carry synthesis names and count as the patch.
 COMMANDS = [
@@ -271,8 +274,9 @@ def unit_of(layout, units, inst):
         return "top"
     head = key.split("/", 1)[0]
     # An ECO names the cells of its patch after the unit whose cone they serve.
-    if head.startswith("eco_") and head[4:] in units:
-        return head[4:]
+    for prefix in ECO_PREFIXES:
+        if head.startswith(prefix) and head[len(prefix):] in units:
+            return head[len(prefix):]
     return head
 
 

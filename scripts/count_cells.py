@@ -199,16 +199,18 @@ def hold_ends(kinds, nets, targets):
     return places, pins
 
 
-def read_added(path, divider):
-    """Cells that an ECO added, from its layout change list ('cell added NAME')."""
+def read_added(paths, divider):
+    """Cells that a level's ECOs added, from their layout change lists ('cell added NAME'), joined by commas."""
     added = set()
-    with open_input(path, "ECO change list") as changes:
-        for line in changes:
-            words = line.split()
-            if words[:2] == ["cell", "added"]:
-                added.add(words[2].replace("\\", "").replace("/", divider))
-    if not added:
-        raise InputError(f"{path}: no added cell")
+    for path in paths.split(","):
+        before = len(added)
+        with open_input(path, "ECO change list") as changes:
+            for line in changes:
+                words = line.split()
+                if words[:2] == ["cell", "added"]:
+                    added.add(words[2].replace("\\", "").replace("/", divider))
+        if len(added) == before:
+            raise InputError(f"{path}: no added cell")
     return added
 
 
@@ -308,7 +310,7 @@ def main():
     parser.add_argument("--top-run", required=True)
     parser.add_argument("--start-netlists", nargs=2, metavar=("TILE", "TOP"),
                         help="after an ECO: the start's synthesized netlists, whose names the released cells carry")
-    parser.add_argument("--eco-changes", nargs=2, metavar=("TILE", "TOP"), help="after an ECO: its layout change lists")
+    parser.add_argument("--eco-changes", nargs=2, metavar=("TILE", "TOP"), help="after an ECO: its layout change lists, a level's lists joined by commas")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if bool(args.start_netlists) != bool(args.eco_changes):

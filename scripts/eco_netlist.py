@@ -746,6 +746,18 @@ class Model:
                 endpoint_nets[endpoint] = index[key]
         leaves = [(index[key], leaf) for key, leaf in self.leaf_of_net.items()]
         self.program = (len(index), leaves, steps, endpoint_nets)
+        self.slots = index
+
+    def net_values(self, leaf_values, evaluator):
+        """The value of every net driven by a logic cell, by net key."""
+        size, leaves, steps, _ = self.program
+        values = [None] * size
+        constants = {"1'b0": evaluator.zero, "1'b1": evaluator.one}
+        for slot, leaf in leaves:
+            values[slot] = leaf_values[leaf]
+        for slot, function, arguments in steps:
+            values[slot] = function(*[values[a] if isinstance(a, int) else constants[a] for a in arguments])
+        return {key: values[slot] for key, slot in self.slots.items() if key not in self.leaf_of_net}
 
     def evaluate(self, leaf_values, evaluator):
         size, leaves, steps, endpoint_nets = self.program
@@ -850,6 +862,51 @@ def compare(old, new, library, patterns, seed, chunk_words=512):
     return changed, words_total * 64
 
 
+def supports(model, bits):
+    """The leaves in the fan-in of every net driven by a logic cell, as a bit set over the leaves."""
+    support = {key: bits[leaf] for key, leaf in model.leaf_of_net.items()}
+    for name, output, key in model.gates:
+        instance = model.netlist.instances[name]
+        value = 0
+        for pin in model.library[instance.master].inputs:
+            for net in instance.pins[pin]:
+                value |= support.get(net, 0)
+        support[key] = value
+    return support
+
+
+def shared_nets(old, new, library, final_nets, seed, words=256):
+    """Nets of the new synthesis whose values equal, on every pattern, those of a net of the old synthesis
+    with the same leaves in its fan-in, that the final netlist still holds under its name. The patch reads
+    such a net in place of copying its cone. Equal values over the patterns are no proof; the equivalence
+    check of the patched netlist is."""
+    leaves = sorted(old.leaf_ids() | new.leaf_ids())
+    bits = {leaf: 1 << position for position, leaf in enumerate(leaves)}
+    old_support, new_support = supports(old, bits), supports(new, bits)
+    evaluator = Evaluator(library, words)
+    old.compile(evaluator)
+    new.compile(evaluator)
+    rng = np.random.default_rng(seed + 1)
+    old_parts, new_parts = collections.defaultdict(list), collections.defaultdict(list)
+    for biased in (False, True):
+        values = leaf_patterns(leaves, words, rng, biased)
+        for parts, model in ((old_parts, old), (new_parts, new)):
+            for key, value in model.net_values(values, evaluator).items():
+                parts[key].append(value.tobytes())
+    constant = {evaluator.zero.tobytes() * 2, evaluator.one.tobytes() * 2}
+    by_value = {}
+    for key, parts in old_parts.items():
+        value = b"".join(parts)
+        if key in final_nets and value not in constant:
+            by_value.setdefault((value, old_support[key]), key)
+    shared = {}
+    for key, parts in new_parts.items():
+        found = by_value.get((b"".join(parts), new_support[key]))
+        if found:
+            shared[key] = found
+    return shared
+
+
 # the patch
 
 class Patch:
@@ -867,6 +924,8 @@ class Patch:
         self.nets = set(self.links.drivers) | set(self.links.loads) | set(final.wires)
         self.new_wires = []
         self.ties = {}
+        self.shared = {}
+        self.reads = set()
 
     def fresh_net(self, wanted):
         name = wanted
@@ -970,11 +1029,34 @@ class Patch:
             raise EcoError(f"input {port} has {len(outputs)} port buffers in the final netlist")
         return outputs[0] if outputs else port
 
+    def reused(self, key):
+        return self.shared.get(key) if key not in self.new.leaf_of_net else None
+
+    def cut_cone(self, key):
+        """Logic instances in the fan-in of a net, up to the leaves and the nets that the final netlist shares."""
+        cells = []
+        seen = set()
+        stack = [key]
+        while stack:
+            key = stack.pop()
+            if key in CONSTANTS or key in self.new.leaf_of_net or self.reused(key):
+                continue
+            name = self.new.connectivity.drivers[key][0]
+            if name in seen:
+                continue
+            seen.add(name)
+            cells.append(name)
+            instance = self.new.netlist.instances[name]
+            for pin in self.library[instance.master].inputs:
+                stack.extend(instance.pins[pin])
+        return cells
+
     def copy_cones(self, targets):
-        """targets: endpoint -> label; every logic cell of their cones, once."""
+        """targets: endpoint -> label; every logic cell of their cones, once, down to the shared nets."""
         owner_of = {}
         for endpoint, label in targets:
-            for name in self.new.cone(self.new.endpoints[endpoint]):
+            self.new.cone(self.new.endpoints[endpoint])
+            for name in self.cut_cone(self.new.endpoints[endpoint]):
                 owner_of.setdefault(name, label)
         self.new_nets = set()
         for name, label in owner_of.items():
@@ -984,7 +1066,10 @@ class Patch:
             for pin, keys in source.pins.items():
                 mapped = []
                 for key in keys:
-                    if cell.pins[pin] == "output" or (key not in CONSTANTS and key not in self.new.leaf_of_net):
+                    if cell.pins[pin] != "output" and self.reused(key):
+                        self.reads.add(key)
+                        mapped.append(self.reused(key))
+                    elif cell.pins[pin] == "output" or (key not in CONSTANTS and key not in self.new.leaf_of_net):
                         net = self.net_name(key)
                         if net in self.nets and net not in self.new_nets:
                             raise EcoError(f"net {net} of the patch is already in the final netlist")
@@ -1007,6 +1092,9 @@ class Patch:
         key = self.new.endpoints[endpoint]
         if key in CONSTANTS or key in self.new.leaf_of_net:
             return self.leaf_net(key, label)
+        if self.reused(key):
+            self.reads.add(key)
+            return self.reused(key)
         return self.net_name(key)
 
     def clock_net(self, root, what):
@@ -1164,6 +1252,8 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--patterns", type=int, default=1 << 18)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--read-final-nets", action="store_true",
+                        help="stop a changed cone's copy at nets that the final netlist holds with equal values")
     parser.add_argument("--expect-unchanged", action="store_true",
                         help="fail unless nothing changed and the patched netlist equals the final one")
     parser.add_argument("--bad-copy", metavar="FILE",
@@ -1257,6 +1347,9 @@ def main():
     changes = []
     patch = Patch(final, library, old, new, args.prefix, changes)
     patch.new_registers = set(new_registers)
+    if args.read_final_nets:
+        driven = {key for key, driver in patch.links.drivers.items() if driver[0] is not None}
+        patch.shared = shared_nets(old, new, library, driven, args.seed)
     targets = [(endpoint, label(endpoint)) for endpoint in changed + new_endpoints]
     registers_added = {source: patch.add_register(source, source) for source in new_registers}
     patch.copy_cones(targets)
@@ -1297,6 +1390,7 @@ def main():
     removed_lines = [("removed",) + entry for entry in removed]
     cells_after = len(final.instances)
     logic = original_count - physical
+    print(f"eco: {len(patch.reads)} nets of the final netlist read inside the changed cones")
     print(f"eco: {len(patch.added)} cells added, {len(removed)} removed; the final netlist has "
           f"{original_count} instances, {logic} without filler and tap cells")
 
@@ -1325,6 +1419,7 @@ def main():
             ("removed registers (left in place)", len(removed_registers)),
             ("cells added", len(patch.added)),
             ("cells removed", len(removed)),
+            ("final nets read inside the cones", len(patch.reads)),
         ]
         with open(args.summary, "w") as handle:
             handle.write(f"final netlist\t{args.final}\n")
