@@ -69,12 +69,13 @@ unit:
 # judge the same stamp at once can both rewrite it. The top's coverage reads only the sources, so it
 # runs in the first lane, which leaves the second lane room for the layouts of both eight-tile builds.
 CI_LANES := --lane MUTANT_CORES=8 COVERAGE_CORES=4 FAST_CORES=4 mutants-top coverage-top x8_1g-signoff-fast-top \
-                   x8_1g_lp-signoff-fast-top x8_1g_area-signoff-fast-top \
+                   x8_1g_lp-signoff-fast-top x8_1g_repair-signoff-fast-top \
             --lane LAYOUT_THREADS=4 SYNTH_THREADS=4 EQUIV_THREADS=4 place-tile check-tile equiv-tile \
                    early-tile latency place-top check-top early-top x8-check-tile x8-check-top \
                    x8_1g-check-tile x8_1g-check-top \
             --lane FAST_CORES=2 COVERAGE_CORES=2 MUTANT_CORES=2 model-test bench x8_1g_segmark-eco-source \
-                   x8_1g_segmark-signoff-fast-tile x8_1g_segmark-signoff-fast-top signoff-fast-tile signoff-fast-top \
+                   x8_1g_repair-eco-source x8_1g_repair-signoff-fast-tile x8_1g_segmark-signoff-fast-top \
+                   signoff-fast-tile signoff-fast-top \
                    x8-signoff-fast-top x8_1g-signoff-fast-tile x8_1g_lp-signoff-fast-tile coverage-tile mutants-tile
 
 # a step of the eight-tile derivative, in its own build folder: make x8-TARGET
@@ -96,6 +97,10 @@ x8_1g_segmark-%:
 # a step of release 1.5, the area recovery of the top, in its own build folder: make x8_1g_area-TARGET
 x8_1g_area-%:
 	$(MAKE) --no-print-directory VARIANT=x8_1g_area $*
+
+# a step of release 1.6, the repairs of release 1.5 as an ECO, in its own build folder: make x8_1g_repair-TARGET
+x8_1g_repair-%:
+	$(MAKE) --no-print-directory VARIANT=x8_1g_repair $*
 
 test:
 	scripts/run_steps.sh $(CI_LANES)
@@ -182,3 +187,18 @@ AREA_LANES := --lane VARIANT=x8_1g_area signoff-tile signoff-top targets targets
 signoff-1g-area:
 	STEPS_DIR=build/x8_1g_area/steps/layouts scripts/run_steps.sh VARIANT=x8_1g_area $(SEGMARK_LAYOUT_STEPS)
 	STEPS_DIR=build/x8_1g_area/steps scripts/run_steps.sh $(AREA_LANES)
+
+# Release 1.6: release 1.5's layouts as make rebuilds them, the repairs' netlist and physical patches of
+# both levels and their views; then two lanes side by side: both whole sign-off runs with the layout
+# targets, and the grade's other checks on the patched layouts with the hand-off, the patch's own checks
+# (the patched netlists against the new synthesis, the start given as the new synthesis, a changed gate
+# seen), the pins against the starts' and the timing model against release 1.4's.
+.PHONY: signoff-1g-repair
+REPAIR_LANES := --lane VARIANT=x8_1g_repair signoff-tile signoff-top targets targets-bad \
+                --lane VARIANT=x8_1g_repair $(filter-out $(SEGMARK_LAYOUT_STEPS) signoff-tile signoff-top targets targets-bad,$(SIGNOFF_STEPS)) \
+                       check-top scan-enable-final scan-enable-final-bad memory-hold memory-hold-bad handoff handoff-bad \
+                       eco-netlist-same-tile eco-netlist-bad-tile eco-equiv-tile eco-equiv-top frozen-except-check \
+                       pins-against-start timing-model timing-model-bad sizes
+signoff-1g-repair:
+	STEPS_DIR=build/x8_1g_repair/steps/layouts scripts/run_steps.sh VARIANT=x8_1g_repair $(SEGMARK_LAYOUT_STEPS)
+	STEPS_DIR=build/x8_1g_repair/steps scripts/run_steps.sh $(REPAIR_LANES)

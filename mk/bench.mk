@@ -60,3 +60,22 @@ latency-rtl: $(LATENCY_HARNESS)
 	$(call simulate,$(LATENCY_DIR)/rtl.f,coef_buffer_latency_tb,$(LATENCY_DIR)/rtl.log) || true
 	@grep -E '^(FIGURE|LATENCY|ERROR)' $(LATENCY_DIR)/rtl.log
 	@grep -q '^LATENCY PASS$$' $(LATENCY_DIR)/rtl.log
+
+# Release 1.6's runs of its repairs, beside the design description's twelve, which are as many as the
+# sign-off's bench takes; the patched unit benches; and the long-tailed workload, whose goal the
+# release misses, so it stands outside the CI set.
+.PHONY: bench-repair unit-repair throughput-wavelet
+ifeq ($(VARIANT),x8_1g_repair)
+bench-repair: $(ECO_SOURCE)/applied
+	BENCH_RUNS=tests/runs/top_repair.txt BENCH_OUT=$(BUILD)/bench_repair scripts/run_bench.sh $(BENCH_TOP)
+
+throughput-wavelet: $(ECO_SOURCE)/applied
+	BENCH_RUNS=tests/runs/top_wavelet.txt BENCH_OUT=$(BUILD)/bench_wavelet scripts/run_bench.sh $(BENCH_TOP)
+
+unit-repair: $(ECO_SOURCE)/applied
+	bash $(ECO_SOURCE)/tb/unit/top/run.sh
+	PYTHONPATH=$(CURDIR) bash $(ECO_SOURCE)/tb/unit/tile/run.sh $(CURDIR)/tests/cases/tile_*
+else
+bench-repair unit-repair throughput-wavelet:
+	$(error $@ runs with VARIANT=x8_1g_repair, not "$(VARIANT)")
+endif

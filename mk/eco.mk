@@ -45,15 +45,16 @@ ECO_TOP_NETLIST := $(TOP_DIR)/eco_netlist/$(TOP)
 ECO_TILE_LIBS = $(call kit_libs,SS,$(TILE_LAYOUT_VTS)) $(MEMORY_LIBS)
 ECO_TOP_LIBS = $(call kit_libs,SS,$(TOP_LAYOUT_VTS)) $(call top_block_libs,SS)
 ECO_PREFIX ?= eco_
-ECO_NETLIST_OPTIONS ?=
-eco_netlist_stamp = $(if $(ECO_NETLIST_OPTIONS)$(filter-out eco_,$(ECO_PREFIX)), $(ECO_PREFIX) $(ECO_NETLIST_OPTIONS))
+ECO_TILE_NETLIST_OPTIONS ?=
+ECO_TOP_NETLIST_OPTIONS ?=
+eco_netlist_stamp = $(if $(1)$(filter-out eco_,$(ECO_PREFIX)), $(ECO_PREFIX) $(1))
 eco_patch_inputs = --final $(1).v --old $(2)/$(3).v --old-registers $(2)/registers.txt --lib $(4) --prefix $(ECO_PREFIX) \
-    $(ECO_NETLIST_OPTIONS)
+    $(if $(filter $(TILE),$(3)),$(ECO_TILE_NETLIST_OPTIONS),$(ECO_TOP_NETLIST_OPTIONS))
 
 eco-netlist-tile: $(ECO_TILE_NETLIST).v
 $(TILE_DIR)/eco_netlist/inputs.sha: $(ECO_START_TILE).v $(ECO_START_TILE_SYNTH)/t1_tile.v $(ECO_START_TILE_SYNTH)/registers.txt \
         $(TILE_NETLIST) $(TILE_DIR)/synth/registers.txt scripts/eco_netlist.py FORCE
-	$(call stamp,$(TILE_LAYOUT_VTS)$(eco_netlist_stamp))
+	$(call stamp,$(TILE_LAYOUT_VTS)$(call eco_netlist_stamp,$(ECO_TILE_NETLIST_OPTIONS)))
 $(ECO_TILE_NETLIST).v $(ECO_TILE_NETLIST).tsv &: $(TILE_DIR)/eco_netlist/inputs.sha
 	$(PYTHON) scripts/eco_netlist.py $(call eco_patch_inputs,$(ECO_START_TILE),$(ECO_START_TILE_SYNTH),$(TILE),$(ECO_TILE_LIBS)) \
 	    --new $(TILE_NETLIST) --new-registers $(TILE_DIR)/synth/registers.txt \
@@ -64,7 +65,7 @@ $(ECO_TILE_NETLIST).v $(ECO_TILE_NETLIST).tsv &: $(TILE_DIR)/eco_netlist/inputs.
 eco-netlist-top: $(ECO_TOP_NETLIST).v
 $(TOP_DIR)/eco_netlist/inputs.sha: $(ECO_START_TOP).v $(ECO_START_TOP_SYNTH)/fergana_t1.v $(ECO_START_TOP_SYNTH)/registers.txt \
         $(TOP_NETLIST) $(TOP_DIR)/synth/registers.txt scripts/eco_netlist.py FORCE
-	$(call stamp,$(TOP_LAYOUT_VTS)$(eco_netlist_stamp))
+	$(call stamp,$(TOP_LAYOUT_VTS)$(call eco_netlist_stamp,$(ECO_TOP_NETLIST_OPTIONS)))
 $(ECO_TOP_NETLIST).v $(ECO_TOP_NETLIST).tsv &: $(TOP_DIR)/eco_netlist/inputs.sha
 	$(PYTHON) scripts/eco_netlist.py $(call eco_patch_inputs,$(ECO_START_TOP),$(ECO_START_TOP_SYNTH),$(TOP),$(ECO_TOP_LIBS)) \
 	    --new $(TOP_NETLIST) --new-registers $(TOP_DIR)/synth/registers.txt \

@@ -24,6 +24,9 @@ endif
 ifeq ($(VARIANT),x8_1g_area)
 include flow/x8_1g_area.mk
 endif
+ifeq ($(VARIANT),x8_1g_repair)
+include flow/x8_1g_repair.mk
+endif
 
 # settings words, quoted for the shell
 quote = $(foreach word,$(1),'$(word)')

@@ -9,7 +9,10 @@
 # on the revision's routed layouts and signed off as t1_tile_1g_segmark and fergana_t1_x8_1g_segmark;
 # its settings are in flow/x8_1g_segmark.mk and its patches in eco/. VARIANT=x8_1g_area builds release 1.5
 # under build/x8_1g_area/: release 1.4's RTL and routed tile, with the top laid out again from synthesis
-# for area, signed off as fergana_t1_x8_1g_area on t1_tile_1g_segmark; its settings are in flow/x8_1g_area.mk.
+# for area; its settings are in flow/x8_1g_area.mk. VARIANT=x8_1g_repair builds release 1.6 under
+# build/x8_1g_repair/: release 1.5 with the repairs in eco/repair/, made as an ECO on release 1.5's routed
+# layouts and signed off under release 1.5's names, t1_tile_1g_segmark and fergana_t1_x8_1g_area; its
+# settings are in flow/x8_1g_repair.mk.
 
 VARIANT ?=
 ifeq ($(VARIANT),)
@@ -67,8 +70,17 @@ TILE_DESIGN := designs/t1_tile_1g_segmark.json
 TILE_LIMITS := signoff/t1_tile_1g_segmark.limits.toml
 BENCH_TOP := top_x8_1g_segmark
 BENCH_TILE := tile_1g_segmark
+else ifeq ($(VARIANT),x8_1g_repair)
+BUILD := build/x8_1g_repair
+TILE_SIGNOFF := t1_tile_1g_segmark
+TOP_SIGNOFF := fergana_t1_x8_1g_area
+TOP_DESIGN := designs/fergana_t1_x8_1g_repair.json
+TILE_DESIGN := designs/t1_tile_1g_repair.json
+TILE_LIMITS := signoff/t1_tile_1g_segmark.limits.toml
+BENCH_TOP := top_x8_1g_repair
+BENCH_TILE := tile_1g_repair
 else
-$(error VARIANT is empty (release 1.0), x8, x8_1g, x8_1g_lp, x8_1g_segmark or x8_1g_area, not $(VARIANT))
+$(error VARIANT is empty (release 1.0), x8, x8_1g, x8_1g_lp, x8_1g_segmark, x8_1g_area or x8_1g_repair, not $(VARIANT))
 endif
 
 # The top's defines and tile count come from its design description, so that simulation,

@@ -35,6 +35,18 @@ def random_block(rng, width, height, planes, zero_fraction):
     return rows
 
 
+def exponential_block(rng, width, height, mean):
+    """Magnitudes drawn from an exponential distribution of the given mean, rounded down, with random signs."""
+    rows = []
+    for _ in range(height):
+        row = []
+        for _ in range(width):
+            magnitude = min(0x7FFF, int(rng.expovariate(1.0 / mean)))
+            row.append(-magnitude if magnitude and rng.random() < 0.5 else magnitude)
+        rows.append(row)
+    return rows
+
+
 def dense_block(rng, width, height, bits):
     limit = (1 << bits) - 1
     return [[rng.randint(-limit, limit) for _ in range(width)] for _ in range(height)]
@@ -160,6 +172,31 @@ def workload_case():
     writes = [(0, MB + 1, 12 | (12 << 5) | (12 << 10)), (0, BUDGET + 1, 4000)]
     return write_top_case("top_workload", "sustained 6-block precincts with HL, LH and HH near 12, 6 and 3 "
                           "decisions a sample", precincts, writes, n_tiles=TILES)
+
+
+def wavelet_case(name="top_wavelet", budget=4000, count=18):
+    # Most coefficients lie far below their block's top plane, as in real subbands. The count is kept to what the
+    # bench's time allows: at one decision a tile and cycle the input lasts through 20,000 cycles of warm-up and a
+    # window of 60,000.
+    rng = random.Random(1501)
+    means = [300.0, 12.0, 1.5]
+    precincts = []
+    for sequence in range(count):
+        level = rng.randint(1, 7)
+        slots = [Slot(band, exponential_block(rng, 64, 32, mean)) for band, mean in zip(slot_bands(level), means)]
+        precincts.append(PrecinctInput(sequence, level, slots))
+    writes = [(0, TILE_ENABLE, (1 << TILES) - 1)]
+    for level in range(1, 8):
+        writes += [(0, BUDGET + level, budget), (0, MB + level, 31 | (31 << 5) | (31 << 10)),
+                   (0, WEIGHT + level, 0x101010)]
+    return write_top_case(name, f"{count} full 6-block precincts at random levels with exponential magnitudes "
+                          f"of means 300, 12 and 1.5 in HL, LH and HH, M_b 31 and a budget of {budget}", precincts,
+                          writes, n_tiles=TILES)
+
+
+def wavelet_reset_budget_case():
+    # the same precincts at BUDGET's reset value, written since a load follows another case's writes
+    return wavelet_case("top_wavelet_reset_budget", budget=0x800)
 
 
 def config_change_case():
@@ -423,6 +460,109 @@ def hull_precinct(seed, sequence=4):
     return fixed_precinct(sequence, 0, [random_block(rng, 48, 8, 6, 0.6)])
 
 
+def core_pulse_case():
+    rng = random.Random(1501)
+    precincts = [level_precinct(rng, sequence, 1, [(64, 32, 12, 0.1)] * 3) for sequence in range(2)]
+    writes = [(0, MB + 1, 12 | (12 << 5) | (12 << 10)), (0, BUDGET + 1, 4000)]
+    return write_top_case("top_core_pulse", "two precincts of six 32x32 blocks of up to twelve planes, which keep "
+                          "every tile coding for several thousand cycles", precincts, writes, n_tiles=TILES)
+
+
+def ring_pulse_case():
+    rng = random.Random(1502)
+    precincts = [
+        level_precinct(rng, 0, 2, [(8, 4, 5, 0.2), (8, 4, 4, 0.2), (8, 4, 3, 0.2)]),
+        level_precinct(rng, 1, 3, [(16, 4, 6, 0.2), None, (8, 4, 4, 0.2)]),
+        level_precinct(rng, 2, 1, [(24, 8, 7, 0.2), (16, 8, 6, 0.2), (16, 4, 5, 0.3)]),
+    ]
+    writes = []
+    for level in range(8):
+        writes += [(0, MB + level, 15 | (15 << 5) | (15 << 10)), (0, BUDGET + level, 999)]
+    # Precinct 2 is coded with the reset values, which a ring reset brings back before it.
+    writes += [(2, MB + 1, 0x2D6B), (2, BUDGET + 1, 0x0800)]
+    return write_top_case("top_ring_pulse", "two small precincts at M_b 15 and budget 999 on every level, then a "
+                          "level-1 precinct coded with the reset values of MB and BUDGET", precincts, writes,
+                          n_tiles=TILES)
+
+
+# Small and many-pass blocks leave the hull engine behind the coder, and all-zero blocks behind them wait for it
+# too. Sparse magnitudes keep the coder's passes short.
+def top_plane_block(rng, width, height, planes, zero_fraction):
+    """A random slot whose magnitudes reach exactly the given number of planes in each of its blocks."""
+    rows = random_block(rng, width, height, planes, zero_fraction)
+    for left in range(0, width if planes > 0 else 0, 32):
+        magnitude = rng.randint(1 << (planes - 1), (1 << planes) - 1)
+        rows[rng.randrange(height)][rng.randrange(left, min(width, left + 32))] = \
+            -magnitude if rng.random() < 0.5 else magnitude
+    return rows
+
+
+def sized_precinct(rng, sequence, level, specs, zero_fraction):
+    """specs: per slot (width, height, planes) or None; 0 planes makes an all-zero slot."""
+    rows = [None if spec is None else zeros(spec[0], spec[1]) if spec[2] == 0 else
+            top_plane_block(rng, spec[0], spec[1], spec[2], zero_fraction) for spec in specs]
+    return fixed_precinct(sequence, level, rows)
+
+
+def credit_precincts(rng):
+    specs = [
+        (2, [(7, 6, 4), None, (5, 1, 7)]),
+        (4, [(2, 2, 9), (7, 8, 0), (3, 5, 5)]),
+        (5, [None, (8, 7, 11), (5, 4, 3)]),
+        (3, [(7, 2, 2), (7, 3, 9), None]),
+        (0, [(8, 7, 0)]),
+    ]
+    return [sized_precinct(rng, sequence, level, slots, 0.8) for sequence, (level, slots) in enumerate(specs)]
+
+
+def small_precincts(rng):
+    precincts = []
+    for sequence in range(40):
+        level = rng.randint(0, 5)
+        specs = []
+        for _ in range(1 if level == 0 else 3):
+            if level != 0 and rng.random() < 0.05:
+                specs.append(None)
+            else:
+                planes = 0 if rng.random() < 0.4 else rng.randint(8, 11)
+                specs.append((rng.randint(1, 8), rng.randint(1, 8), planes))
+        if all(spec is None for spec in specs):
+            specs[0] = (rng.randint(1, 8), rng.randint(1, 8), rng.randint(8, 11))
+        precincts.append(sized_precinct(rng, sequence, level, specs, 0.9))
+    return precincts
+
+
+def many_passes_precincts(rng):
+    precincts = []
+    for sequence in range(32):
+        specs = [(rng.randint(1, 8), rng.randint(1, 8), 0 if rng.random() < 0.3 else 15) for _ in range(3)]
+        precincts.append(sized_precinct(rng, sequence, rng.randint(1, 5), specs, 0.2))
+    return precincts
+
+
+def credit_case():
+    return write_top_case("top_credit", "five precincts of small slots on three tiles, with absent slots and "
+                          "all-zero blocks, sent back to back", credit_precincts(random.Random(3001)),
+                          [(0, TILE_ENABLE, 0b111)], n_tiles=TILES)
+
+
+def small_case():
+    # six tiles of the build, both rows of the load chain with eight
+    writes = [(0, TILE_ENABLE, 0b111111 if TILES == 6 else 0b11011011)]
+    return write_top_case("top_small", "forty precincts of random levels whose slots have one to eight rows and "
+                          "columns, many of them all zero, on six tiles", small_precincts(random.Random(3000)),
+                          writes, n_tiles=TILES)
+
+
+def many_passes_case():
+    writes = [(0, TILE_ENABLE, (1 << TILES) - 1)]
+    for level in range(8):
+        writes += [(0, MB + level, 31 | (31 << 5) | (31 << 10)), (0, BUDGET + level, 0xFFFF)]
+    return write_top_case("top_many_passes", "slots of one to eight rows and columns with 15 planes (43 passes a "
+                          "block) or all zero, M_b 31, on every tile", many_passes_precincts(random.Random(3002)),
+                          writes, n_tiles=TILES)
+
+
 # tile cases
 def write_tile_case(name, description, blocks):
     """blocks: list of (slot, k, level, weight, band, rows) or (slot, k, level, weight, band, rows, segmark) in load
@@ -592,8 +732,40 @@ def workload_segmark_tile_case():
                     "HL of 12 planes, HH of 3 planes and the all-refinement block", blocks)
 
 
+def behind_tile_case():
+    # Small blocks of many planes, each with an all-zero or small partner in its slot, so that the coder finishes
+    # blocks well before the hull engine has taken their records.
+    rng = random.Random(3004)
+
+    def sparse(width, height, planes):
+        return top_plane_block(rng, width, height, planes, 0.8)
+
+    blocks = [
+        (0, 0, 1, 0x40, BAND_HL, dense_block(rng, 1, 1, 15)),
+        (0, 3, 1, 0x20, BAND_LH, zeros(5, 3)),
+        (1, 0, 2, 0x18, BAND_LH, sparse(2, 2, 13)),
+        (1, 3, 2, 0x10, BAND_HL, zeros(1, 1)),
+        (2, 0, 3, 0x10, BAND_HH, sparse(3, 1, 11)),
+        (2, 3, 3, 0x20, BAND_LH, sparse(4, 4, 9)),
+        (3, 0, 0, 0x10, BAND_LL, zeros(8, 8)),
+        (3, 3, 0, 0x10, BAND_LL, sparse(1, 2, 15)),
+        (4, 0, 4, 0x40, BAND_HL, sparse(5, 2, 12)),
+        (4, 3, 4, 0x10, BAND_HH, zeros(2, 7)),
+        (5, 0, 1, 0x20, BAND_LH, sparse(1, 8, 14)),
+        (5, 3, 1, 0x10, BAND_HH, zeros(3, 3)),
+        (6, 0, 5, 0x18, BAND_HL, sparse(6, 1, 10)),
+        (6, 3, 5, 0x18, BAND_LH, sparse(2, 1, 15)),
+        (7, 0, 2, 0x10, BAND_HH, zeros(4, 4)),
+        (7, 3, 2, 0x40, BAND_HL, sparse(7, 3, 11)),
+    ]
+    write_tile_case("tile_behind", "sixteen small blocks, ten of 9 to 15 planes and six all zero, two in each precinct "
+                    "slot, whose records the hull engine takes well after the coder has finished them", blocks)
+
+
 CASE_WRITERS = {
     "top_workload": workload_case,
+    "top_wavelet": wavelet_case,
+    "top_wavelet_reset_budget": wavelet_reset_budget_case,
     "top_config_change": config_change_case,
     "top_three_tiles": three_tile_case,
     "top_edges": edge_case,
@@ -609,6 +781,12 @@ CASE_WRITERS = {
     "tile_segmark": segmark_tile_case,
     "top_workload_segmark": workload_segmark_case,
     "tile_workload_segmark": workload_segmark_tile_case,
+    "top_credit": credit_case,
+    "top_small": small_case,
+    "top_many_passes": many_passes_case,
+    "tile_behind": behind_tile_case,
+    "top_core_pulse": core_pulse_case,
+    "top_ring_pulse": ring_pulse_case,
 }
 
 

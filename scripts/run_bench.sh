@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Builds the top and tile testbenches with Verilator as the sign-off command does and runs every listed run.
-# usage: scripts/run_bench.sh [top|top_x8|top_x8_1g|top_x8_1g_lp|top_x8_1g_segmark|tile|tile_1g|tile_1g_lp|tile_1g_segmark]...
-# The segmark levels run the patched copy of the sources (make VARIANT=x8_1g_segmark eco-source).
+# usage: scripts/run_bench.sh [top|top_x8|top_x8_1g|top_x8_1g_lp|top_x8_1g_segmark|top_x8_1g_repair|tile|tile_1g|tile_1g_lp|
+#        tile_1g_segmark|tile_1g_repair]...
+# The segmark and repair levels run the patched copy of the sources (make VARIANT=x8_1g_segmark eco-source,
+# make VARIANT=x8_1g_repair eco-source).
 # BENCH_ASSERT=1 also checks the RTL's concurrent assertions, which the sign-off's build leaves out.
 # BENCH_ROOT runs the benches of another copy of the sources, and BENCH_OUT names the output folder.
 # BENCH_FILES names a file that lists the design's files in place of the design description's, and
@@ -74,6 +76,10 @@ for level in "${levels[@]}"; do
                            benches=build/x8_1g_segmark/source/tb bench=$benches/fergana_t1_tb.sv ;;
         tile_1g_segmark) design=designs/t1_tile_1g_segmark.json top=t1_tile_tb
                          benches=build/x8_1g_segmark/source/tb bench=$benches/t1_tile_tb.sv ;;
+        top_x8_1g_repair) design=designs/fergana_t1_x8_1g_repair.json top=fergana_t1_tb
+                          benches=build/x8_1g_repair/source/tb bench=$benches/fergana_t1_tb.sv ;;
+        tile_1g_repair) design=designs/t1_tile_1g_repair.json top=t1_tile_tb
+                        benches=build/x8_1g_repair/source/tb bench=$benches/t1_tile_tb.sv ;;
         *) echo "unknown level $level"; exit 2 ;;
     esac
     period=$(core_period "$design")
