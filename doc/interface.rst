@@ -24,16 +24,19 @@ Clocks and resets
      - ring node and configuration registers
 
 The clocks are asynchronous to each other. Each has an active-low reset pin (``core_rst_n``, ``ring_rst_n``) that may be
-asserted and released at any time. The pin is sampled by a two-flop synchronizer in its own domain, so it acts two to
-three cycles after it changes. All flops behind the synchronizer are reset synchronously.
+asserted and released at any time. The pin is sampled by a two-flop synchronizer in its own domain, whose output clears
+the domain's handshake flops. A logic stage behind the synchronizer holds the domain's logic in reset. It takes the AND
+of the synchronized pin and of its own copy of it from one cycle earlier, so the logic enters reset two to three cycles
+after the pin falls and leaves it three to four cycles after the pin rises. The logic therefore stays in reset for at
+least two cycles however short the pulse, and a pulse that only one clock edge samples is a full reset. All flops behind
+the synchronizer are reset synchronously.
 
 Handshake outputs (``coef_ready``, ``pkt_valid``, ``ring_in_ready``, ``ring_out_valid``) come straight from flops and
-never change between clock edges. Each reset synchronizer has three stages: the second stage clears the domain's handshake
-flops, the third holds the domain's logic in reset. A handshake output is therefore already low in the cycle in which the
-logic behind it enters reset, and it rises no earlier than the cycle after the logic leaves reset. No port accepts a
-transfer while the logic behind it is in reset. At power-up the flops hold arbitrary values until the reset has acted, so
-the outputs of a domain are undefined until the third edge of its clock after its pin is first low, and a neighbour
-ignores them up to that edge.
+never change between clock edges. A handshake output is already low in the cycle in which the logic behind it enters
+reset, and it rises no earlier than the cycle after the logic leaves reset. No port accepts a transfer while the logic
+behind it is in reset. At power-up the flops hold arbitrary values until the reset has acted, so the outputs of a domain
+are undefined until the third edge of its clock after its pin is first low, and a neighbour ignores them up to that
+edge.
 
 Core reset alone
   Every core-domain unit and every tile returns to its reset state. Blocks, records, words and packets in flight are lost.
@@ -43,10 +46,22 @@ Core reset alone
   starts with ``pkt_first``. A packet cut short by the reset never receives its ``pkt_last``; the packetizer downstream
   discards an unfinished packet when it sees ``pkt_first`` (see Packets).
 
+  The core answers status reads while it is in reset, so the ring never waits on a core in reset. A read of a status
+  register during a core reset returns the counter's reset value 0, and a read that the core answered before the reset
+  returns the word it was answered with. An error event from before the reset can be lost. After the release the core
+  raises no error event until both error acknowledges have been low for 63 core cycles in a row, and an event in that
+  time is kept and sent afterwards. This covers a ring clock up to 20 times slower than the core clock.
+
 Ring reset alone
   The configuration registers return to their reset values, status counters in the ring domain are cleared, and a
   message in the node is lost. At release the node sends its whole configuration to the core as one update, so the
   registers are always the copy in effect for new precincts. Core traffic goes on; precincts already tagged keep their set.
+
+  The core's acknowledge of a request from before the reset can still arrive after the release. The node therefore
+  starts neither this update nor a status read until both acknowledges that it watches (configuration update and
+  status read) have been low for seven ring cycles in a row. A stale acknowledge thus never ends a new request, and
+  ``EPOCH`` counts the reset update only once the core has taken it. The rule holds for a core clock no slower than the
+  ring clock.
 
 Ports of the top
 ================
@@ -259,8 +274,8 @@ descriptors of a slot, and with them the slot's data beats, wait until each of t
 lacks the credits for the blocks it is to take can be chosen only while the blocks sent to it and not yet credited back,
 its recent credit pulses and the blocks it is to take add up to four at most. The recent pulses are counted up to four
 and the count returns to zero at the third tick, after the tile's last pulse, of a 1,024-cycle timer started at the
-release of the core reset. A tile reports a block done no later than the credit that the block's bank returns, so this
-keeps within four the blocks of one tile that the allocator holds and that have not reported done.
+release of the core reset. A tile returns the credit of a bank only after the block that held it has reported done, so
+this keeps within four the blocks of one tile that the allocator holds and that have not reported done.
 
 The outstanding work of a tile is a count in units of about four coder cycles:
 
@@ -270,8 +285,8 @@ The outstanding work of a tile is a count in units of about four coder cycles:
    * - event
      - count
    * - the last beat of the slot of a block sent to the tile has been on the load chain for three cycles
-     - rises by (P + 1) x beats of the block, where P is the number of magnitude planes of its coefficients, and by
-       nothing when P is 0 or the block has already been credited back
+     - rises by the sum over the block's beats of 1 + p, where p is the number of magnitude planes of the beat (of the
+       OR of its four magnitudes), and by nothing when the block's P is 0 or the block has already been credited back
    * - every fourth core cycle, counted from the release of the core reset
      - falls by one, down to zero, except in a cycle in which it rises
    * - the distributor holds both credits of the tile, counting a pulse that arrives in that cycle
@@ -279,11 +294,12 @@ The outstanding work of a tile is a count in units of about four coder cycles:
    * - a rise beyond 8,191
      - stays at 8,191
 
-A tile codes about one decision a cycle and a block has about one decision per coefficient and plane, so the count
-follows the time until the tile's coder runs out of blocks. The sign decision makes it an overestimate, which the
-credits correct. For example, with six tiles and precincts whose HL blocks take four times as long as their HH blocks,
-the HL blocks of a precinct go to the tiles that will be free first and its HH blocks to tiles that are busy longer, so
-the blocks of a precinct finish close together and its words leave the output rings early.
+A tile codes about one decision a cycle. A beat of p planes takes about one decision a coefficient in each of them, and
+the one unit more stands for its signs, so the count follows the time until the tile's coder runs out of blocks. The
+count leaves out the cleanup decisions of a beat in the block's planes above its own, so it runs somewhat low. For
+example, with six tiles and precincts whose HL blocks take four times as long as their HH blocks, the HL blocks of a
+precinct go to the tiles that will be free first and its HH blocks to tiles that are busy longer, so the blocks of a
+precinct finish close together and its words leave the output rings early.
 
 Packets
 =======
@@ -612,7 +628,7 @@ the edge that faces the central channel at the south.
      - out
      - 1
      - south
-     - pulse: the oldest block not yet coded is done (never later than the credit that its bank returns)
+     - pulse: the oldest block not yet coded is done (at least one cycle ahead of the credit that its bank returns)
    * - ``st_cut``
      - out
      - 1

@@ -131,13 +131,13 @@ driven by one unit.
      - the coder has taken the block; its first record and its first ring word are recorded
    * - coded
      - coder ``done``
-     - the bank is free again; the cut flag and the number of complete passes are recorded
+     - the cut flag and the number of complete passes are recorded
    * - closed
      - estimator event pipeline
      - every raw pass record of the block is in the pool
    * - ready
      - hull engine
-     - every record is final; ``st_done`` is pulsed, with ``st_cut`` if the block was cut
+     - every record is final; ``st_done`` is pulsed, with ``st_cut`` if the block was cut, and the bank is free again
    * - records freed
      - the cycle after the entry is released
      - the record count is returned to the pool
@@ -163,11 +163,15 @@ Credits
 The distributor starts with two credits for each tile, and the table counts the credits it has given out that no
 descriptor has used yet. It gives one more (``st_credit``) in any cycle in which
 
-  credits given + banks holding a block that is not yet coded < 2, and
+  credits given + banks holding a block that has not yet reported done < 2, and
   credits given + valid entries < 6.
 
-So a credit always stands for a free bank and a free entry, and a descriptor never finds the tile full. Assertions check
-both sums and that every descriptor comes with a credit.
+So a credit always stands for a free bank and a free entry, and a descriptor never finds the tile full. The coder is
+finished with a bank at its ``done``, but the allocator holds the block until ``st_done``, and the hull engine can delay
+that by hundreds of cycles. A bank therefore stays busy until its block is ready, so the credit that frees it comes at
+least one cycle after that block's ``st_done``, and the allocator never holds more of a tile's blocks than the credit
+rule of the interface specification (Tile assignment) allows. Assertions check both sums, that every descriptor comes
+with a credit, and that a bank is busy whenever a block reports done.
 
 Output ring
 ===========

@@ -69,13 +69,15 @@ Resets
 ------
 
 Each reset pin has its own ``t1_reset_sync``. Its second stage is the handshake reset and its third stage the logic
-reset. The distributor, allocator, header builder and chain master stand in the strips, far from the synchronizer in the
-south margin, so each takes its logic reset from its own copy of the third stage (``ft_reset_stage``) placed beside it.
-A copy is fed by the second stage, as the synchronizer's own third stage is, so these units enter and leave reset in the
-same cycle as the configuration and status units, and the reset crosses the die between two flops rather than inside one
-cycle. Every tile registers the logic reset once more at its port, so the tiles follow one cycle later. A handshake flop
-is cleared while either its handshake reset or its unit's logic reset is low, so it falls one cycle before the logic
-enters reset and rises no earlier than the cycle after the logic leaves it.
+reset. The third stage takes the AND of the second stage's output and of a copy of it held for one cycle, so the logic
+reset lasts at least two cycles however short the pin's pulse. The distributor, allocator, header builder and chain
+master stand in the strips, far from the synchronizer in the south margin, so each takes its logic reset from its own
+copy of the third stage (``ft_reset_stage``) placed beside it. A copy is fed by the second stage, as the synchronizer's
+own third stage is, so these units enter and leave reset in the same cycle as the configuration and status units, and
+the reset crosses the die between two flops rather than inside one cycle. Every tile registers the logic reset once more
+at its port, so the tiles follow one cycle later, and the two-cycle minimum keeps them in reset together with the top's
+units for at least one cycle. A handshake flop is cleared while either its handshake reset or its unit's logic reset is
+low, so it falls one cycle before the logic enters reset and rises no earlier than the cycle after the logic leaves it.
 
 .. list-table::
    :header-rows: 1
@@ -166,21 +168,25 @@ after a reset). The packets do not depend on the choice, so the reference model 
 distributor bench checks the choice against the rule above.
 
 A tile is a candidate when it holds the credits that the group needs. A tile without them is still a candidate while the
-blocks sent to it and not credited back, its recent credit pulses and the group's blocks add up to four at most. This
-keeps within four the blocks of one tile that the allocator's done FIFO holds. The recent pulses are counted up to four,
-and the count is cleared at the third tick, after the tile's last pulse, of a 1,024-cycle timer that runs from the
-release of reset. Both candidate flags are registered, so the search sees them one cycle old. That is safe, because no
-block leaves during the search and a credit pulse lowers the blocks out as it raises the recent count.
+blocks sent to it and not credited back, its recent credit pulses and the group's blocks add up to four at most. A tile
+credits a bank back only after the block in it has reported done, so this keeps within four the blocks of one tile that
+the allocator's done FIFO holds. The recent pulses are counted up to four, and the count is cleared at the third tick,
+after the tile's last pulse, of a 1,024-cycle timer that runs from the release of reset. Both candidate flags are
+registered, so the search sees them one cycle old. That is safe, because no block leaves during the search and a credit
+pulse lowers the blocks out as it raises the recent count.
 
-The outstanding work of a tile counts in units of about four coder cycles. The magnitudes of every data beat are ORed
-from the load chain register in the cycle after the beat leaves, which keeps the OR tree off the FIFO read path. At the
-end of a slot we register P and the beats of its one or two blocks, form (P + 1) x beats in the next cycle and add it to
-the tile's count in the cycle after that, so the count has it four cycles after the slot's final beat, and the search
-does not start before then. Every fourth cycle each count falls by one, except in a cycle in which it rises, and a count
-is zero whenever the tile holds both credits. A small block can be credited back before its size arrives, so we track
-per tile the blocks sent and not yet sized and, of those, the ones already credited back. Tiles code in load order, so a
-credit pulse belongs to an unsized block exactly when every block not yet credited back is unsized, and the size of such
-a block is dropped.
+The outstanding work of a tile counts in units of about four coder cycles. A block's size is the sum over its beats of
+one plus the planes of the beat. The four magnitudes of every data beat are ORed from the load chain register in the
+cycle after the beat leaves, which keeps the OR tree off the FIFO read path, and the beat's cost is registered. In the
+next cycle the cost is added to the sum of the beat's block, one sum for the left and one for the right block of the
+slot, and a flag notes whether any beat of the block had a magnitude other than zero. After the slot's final beat each
+sum, or zero for a block without a magnitude, is registered and added to the tile's count in the cycle after that, so
+the count has it four cycles after the slot's final beat, and the search does not start before then. For example, a
+block of 32 beats, four of them of 9 planes and the rest of 2 planes, has a size of 4 x 10 + 28 x 3 = 124. Every fourth
+cycle each count falls by one, except in a cycle in which it rises, and a count is zero whenever the tile holds both
+credits. A small block can be credited back before its size arrives, so we track per tile the blocks sent and not yet
+sized and, of those, the ones already credited back. Tiles code in load order, so a credit pulse belongs to an unsized
+block exactly when every block not yet credited back is unsized, and the size of such a block is dropped.
 
 .. list-table:: Tile choice registers
    :header-rows: 1
@@ -197,6 +203,9 @@ a block is dropped.
    * - ``recent_q``, ``age_q``
      - 3 and 2 per tile
      - recent credit pulses, timer ticks since the last one
+   * - ``sum_q``, ``coded_q``
+     - 13 and 1 for each half of the slot
+     - size so far of the slot's left and right block, and whether a beat of the block had a magnitude other than zero
    * - ``unsized_q``, ``stale_q``
      - 2 and 2 per tile
      - blocks sent and not yet sized, and those among them already credited back
@@ -300,9 +309,10 @@ leaves the head, with the register's value after the access.
 
 An update starts when no handshake is in flight, after an accepted write to ``TILE_ENABLE``, ``BUDGET``, ``MB`` or
 ``WEIGHT``, after the node's own reset, or while the core's reload request is seen. The configuration registers are then
-copied into a snapshot, which includes a write leaving the queue in the same cycle. A write made while an update is in
-flight marks the registers for the next one. The snapshot has no reset, so a ring reset cannot change the bus under a
-request that the core may still see. ``EPOCH`` counts the acknowledges seen.
+copied into a snapshot, which includes a write leaving the queue in the same cycle, and the request rises. Until the
+node has settled after its reset (see Crossings) the copy is taken again in every cycle and the request waits. A write
+made while an update is in flight marks the registers for the next one. The snapshot has no reset, so a ring reset
+cannot change the bus under a request that the core may still see. ``EPOCH`` counts the acknowledges seen.
 
 ``ERROR`` bits 1 and 2 come from the core as events. An event that arrives in the same cycle as a write of 1 to its bit
 wins over the clear.
@@ -336,32 +346,88 @@ transfer but never duplicate one.
      - held from before the request until the acknowledge is seen
    * - ``stat_data``
      - core to ring
-     - held from before the acknowledge until the next request
+     - loaded with the acknowledge and held until the next request, with no reset
    * - ``error_req[1:0]``, ``error_ack[1:0]``
      - core to ring, ring to core
      - synchronizer
 
 The data buses must settle within one core period, which the constraints bound.
 
+A reset clears a requester's request, but the acknowledge of that request can still be on its way back. Each requester
+therefore waits out such a stale acknowledge after its own reset and starts no request until the acknowledges it watches
+have been low for a run of cycles. A counter, cleared by the reset and by any acknowledge seen before it is full, counts
+the quiet cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requester
+     - handshakes
+     - quiet cycles
+     - reason
+   * - ``ft_ring_node``
+     - configuration update and status read, both acknowledges low
+     - 7 ring cycles
+     - the core follows a request within four of its cycles, and its answer is seen three ring cycles later at most,
+       with a core clock no slower than the ring clock
+   * - ``ft_status``
+     - both error events, both acknowledges low
+     - 63 core cycles
+     - the node follows a request within three ring cycles, so this covers a ring clock up to 20 times slower
+
+The core side of the status read has no such rule, because ``ft_status`` is the answering side there. Its acknowledge
+and ``stat_data`` have no reset. The acknowledge follows the synchronized request, and the word is loaded when the
+request is seen while the acknowledge is low. The word is thus held from the acknowledge until the next request, across
+a core reset too, so a core reset never changes it under the ring's capture.
+
 Status counters
 ===============
 
 ``ft_status`` registers every pulse once more before it is counted, so each 32-bit increment starts at a flop. The done
 and cut pulses of all tiles are added up in one cycle and added to ``BLOCKS`` and ``CUTS`` in the next. A status request
-is answered with the addressed counter, held in a register until the request falls, and addresses without a counter
-(``DECISIONS`` and ``BUSY`` of absent tiles) read 0. A format fault or an M_b fault is kept pending and sent to the ring
-node when its four-phase channel is free.
+is answered with the addressed counter, held in a register until the next request (see Crossings), and addresses without
+a counter (``DECISIONS`` and ``BUSY`` of absent tiles) read 0. Because the answer has no reset, a read during a core
+reset is answered with the counters' reset value 0, and the ring never waits on a core in reset. A format fault or an M_b
+fault is kept pending and sent to the ring node when its four-phase channel is free and the channels have settled after
+the core reset.
 
 Unit benches
 ============
 
-``tb/unit/top/run.sh`` lints the units and the whole top at six, seven and eight tiles, and runs two unit benches.
+``tb/unit/top/run.sh`` lints the units and the whole top at six, seven and eight tiles, and runs three unit benches.
 
 The ring node bench drives the node, ``ft_config`` and ``ft_status`` in their two clocks against a register model. It
 checks every message that leaves the node, with random gaps and back-pressure, one message a cycle at full rate, the
 closed input during status reads, every status counter after random pulses, the refused tile enable and the ``ERROR``
 flags, the wait of an update for the precincts of the free set, ``EPOCH``, and the set in effect in the core after
 programming, after a core reset (reloaded values) and after a ring reset (reset values).
+
+The crossing bench (``tb/unit/top/ft_crossing_tb.sv``) drives the ring node and ``ft_status`` each alone, with the
+bench as the other side, and resets one side while a handshake is open. Each trial moves the core clock by a tenth of
+its period against the ring clock, and every answer is traced to the request it answers. It fails when a new request is
+ended by the acknowledge of one from before the reset, when ``EPOCH`` counts an update that the core has not taken, when
+the core never receives the reset values, and when an error event after a core reset is lost or counted twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core clock
+     - trials
+   * - ``crossing_status_read``
+     - 10 ns
+     - a status read, a ring reset of one or two cycles one to six cycles after it, then a second read, which must be
+       answered with a word given for its own request
+   * - ``crossing_update_slow_core``
+     - 10 ns
+     - an update that the core takes just before or after a ring reset of one or two cycles
+   * - ``crossing_update``
+     - 1 ns
+     - the same with a fast core
+   * - ``crossing_error_event``
+     - 1 ns
+     - an event of either channel, a core reset of one to three cycles before the ring answers it, then a second event,
+       which the ring must count exactly once
 
 The distributor bench models the tiles, the packet side and configuration sets that change during the run. A tile model
 returns each credit after a random coding time, or in the ``coding`` test after a time that follows the tile's blocks in
@@ -376,7 +442,8 @@ recent pulses and the group within four. The chosen tile's work must be within a
 for every size added to either tile since its last clear) of the least work among the tiles that surely qualify. A tile
 whose model changed in the last 16 cycles, or whose block size and credit came within four cycles of each other, is left
 out of that comparison. Among idle tiles the first after the previous choice must win, unless a tile before it has so
-little work that it may tie.
+little work that it may tie. Every rise of a tile's work count must equal the size of one of its blocks whose slot has
+just been sent, the sum over the block's beats of one plus the planes of the beat, or end at 8,191.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +469,9 @@ little work that it may tie.
    * - ``coding``
      - 30 precincts at full rate, slot magnitudes limited to random plane counts, coding times from the blocks' sizes
      - choices ahead of credits are made and judged
+   * - ``estimate``
+     - 40 precincts, each beat limited to a random plane count of its own
+     - sizes of blocks whose beats differ in planes are checked
 
 The table gives ``tb/unit/top/run.sh`` with three seeds on the RTL that made six tiles the default.
 

@@ -42,7 +42,7 @@ These checks are active in every run:
        only at a ``ring_clk`` edge
    * - reset
      - from the third edge after a reset pin falls until the second edge after it rises, the handshake outputs of that
-       domain are low and no transfer is taken
+       domain are low and no transfer is taken, also for a pulse that a single edge samples
    * - ring
      - every message leaves in order: reads and writes to node 1 as responses carrying the register's value after the
        access (from the bench's own copy of the ring registers), all others unchanged
@@ -126,6 +126,19 @@ ahead on every load. That rotation build was made in a scratch folder for the co
 The run record Throughput on mixed-size loads gives the cause of the idle cycles and shows that these small
 tile-components have about 15 times the share of partial blocks of a 3840 x 2160 4:2:2 frame (68% of the blocks of
 ``top_mixed6`` against 4.4%).
+
+A second workload has a long tail, as real subbands do, so most coefficients lie far below their block's top plane.
+The case ``top_wavelet`` (seed 1501) holds 18 full precincts of three 64 x 32 slots at random levels 1 to 7. Magnitudes
+are exponential with random signs, of mean 300 in HL, 12 in LH and 1.5 in HH (807,292 decisions in all), under M_b 31,
+a budget of 4,000 bytes and band weights of 16 at every level. It is streamed as a load on all eight tiles of the 1.0
+GHz grade, with a window of 60,000 cycles that opens 20,000 cycles after the load's first descriptor, and the run fails
+below the goal of 0.973 (``+warmup``, ``+window`` and ``+goal``). ``make VARIANT=x8_1g_repair throughput-wavelet`` runs
+it. It gives 0.9482 decisions per tile per cycle (7.5853 a cycle), which misses the goal. The run stands outside the
+design description and CI for that reason. The tiles lose the missing cycles with their output rings full: an HL block
+holds about 220 of a ring's 256 words, and at this budget the header builder reads an older precinct's bodies back for
+about 3,000 cycles, so the tile's next block waits for ring space while the tile choice and the credits cost almost
+nothing. The same precincts at ``BUDGET``'s reset value of 2,048 bytes (case ``top_wavelet_reset_budget``) give 0.9935
+and pass the goal in the repair runs below.
 
 The 1.0 GHz grade runs the same benches with the period of its design descriptions (``make VARIANT=x8_1g bench``, run
 levels ``top_x8_1g`` and ``tile_1g`` of ``scripts/run_bench.sh``). The figures are in core cycles, so they match the
@@ -217,6 +230,58 @@ Runs
        while the header builder waits between a block's INFO and its DATA
      - 1
 
+The runs below stand in ``tests/runs/top_repair.txt`` beside the twelve of the design description, which are as many as
+the sign-off's bench takes, and ``make VARIANT=x8_1g_repair bench-repair`` runs them on the grade's eight tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - run
+     - case
+     - what it checks
+   * - ``core_pulse``
+     - ``top_core_pulse``
+     - every tile coding, then ``core_rst_n`` low across exactly one core edge and nothing sent after it; every
+       ``DECISIONS[t]`` and ``BUSY[t]`` and every status counter reads 0 and no packet leaves
+   * - ``core_pulses`` (seeds 14 and 23)
+     - ``top_core_pulse``
+     - six single-edge pulses while beats are taken, while packets leave and anywhere in the run, then one while every
+       tile codes, then the whole case with its packets, counters and ``ERROR``
+   * - ``ring_pulse``
+     - ``top_ring_pulse``
+     - two precincts held by ``pkt_ready`` low, then a ``ring_rst_n`` pulse that a ``WEIGHT[2]`` write meets at the
+       second ring edge; ``EPOCH`` reads 1, ``MB[1]`` its reset value, and the third precinct is coded with the reset
+       values
+   * - ``ring_pulse_status``
+     - ``top_edges``
+     - a status read, then a ring reset pulse at 80 offsets in steps of 0.5 ns; the first read taken after the reset
+       returns its own counter
+   * - ``core_pulse_errors``
+     - ``top_edges``
+     - a format error, then a single-edge core reset pulse at 40 offsets in steps of 1 ns; the first format error after
+       the reset sets ``ERROR`` bit 1 again
+   * - ``status_reset``
+     - ``top_edges``
+     - a read of ``DECISIONS[0]`` answered by the core, then a two-edge core reset at 44 offsets from 7 ns in steps of
+       0.5 ns; the read returns the counter held before the reset
+   * - ``status_in_reset``
+     - ``top_edges``
+     - ``core_rst_n`` low for 6,000 cycles; a read of ``BLOCKS`` taken in the reset returns 0, and it and a write for
+       node 5 behind it leave the node within 20 ring cycles; the case then runs again
+   * - ``stream``
+     - ``top_credit``, ``top_small``, ``top_many_passes``
+     - one run each, with all packets and counters: small slots back to back on three tiles, forty small precincts on
+       six tiles, and 43-pass blocks on every tile
+   * - ``stream``
+     - ``top_corners``, then the load ``top_wavelet_reset_budget``
+     - the long-tailed workload at 2,048 bytes, with the window and goal of ``top_wavelet``; at least 0.973 decisions
+       per tile per cycle
+
+``ring_pulse_status`` and ``core_pulse_errors`` cannot place a stale acknowledge where it does harm at the ports with the
+specified clocks, so they pass on a design without the settle rule of the top's crossings too. The crossing unit bench
+of the top document (Unit benches) covers these faults.
+
 Tile testbench
 ==============
 
@@ -246,7 +311,8 @@ its own sums against the model's ``thresh.hex``:
    * - DATA
      - the bytes of passes 0 to n - 1 in order, ``rs_last`` at the end of the body, one beat of count 0 for an empty body
    * - status wires
-     - credits never exceed two and are all back at the end; one ``st_done`` per block in load order, with ``st_cut`` as
+     - credits never exceed two and are all back at the end; in every cycle the credits held and the blocks loaded and
+       not yet reported done add up to two at most; one ``st_done`` per block in load order, with ``st_cut`` as
        the model cuts; ``st_decision`` only with ``st_busy``; all status wires and ``rs_out_valid`` quiet from the fourth
        edge of a reset to the first edge after it
    * - coder counts
@@ -278,6 +344,9 @@ its own sums against the model's ``thresh.hex``:
        back only after the next block has taken no entry for 2,000 cycles, so every block but the first waits for the
        body of the block before it, and the waited-for block sits once in each of the six table entries; no block may
        finish or be cut before that body has been read
+   * - ``sequence``, ``reset`` on ``tile_behind``
+     - sixteen small blocks of many planes and all-zero blocks, whose records the hull engine takes well after the coder
+       has finished them, so a bank's block reports done long after the coder has left the bank
 
 Coefficient buffer latency
 ==========================
@@ -442,7 +511,9 @@ Running
 
 ``scripts/run_bench.sh`` builds both benches as the sign-off command does and runs every run that the design
 descriptions (``designs/fergana_t1.json``, ``designs/t1_tile.json``) list with ``+period_ns=1.111``, printing each verdict, the figures and the time of all runs together.
-The runs of each bench must stay under 40 seconds together.
+The runs of each bench must stay under 40 seconds together. The ECO levels take their runs from their own design
+descriptions. ``make VARIANT=x8_1g_repair bench-repair`` and ``make VARIANT=x8_1g_repair throughput-wavelet`` run the
+lists of ``tests/runs`` in the same way, and ``make VARIANT=x8_1g_repair unit-repair`` runs the patched unit benches.
 
 Coverage
 ========
@@ -528,8 +599,7 @@ eight to ten free words the same mutant asks for one to three beats instead of f
 Not covered
 ===========
 
-The benches do not cover the floorplan items of the review (R8, R9) or a status read made while the core is in reset,
-which the specification leaves open. A write to a core status register is not sent either, since the value of its
+The benches do not cover the floorplan items of the review (R8, R9). A write to a core status register is not sent either, since the value of its
 response is not specified. Scan shift is checked on the layout netlists alone, by the scan shift simulation.
 
 Four-state reset run
