@@ -74,7 +74,8 @@ CI_LANES := --lane MUTANT_CORES=8 COVERAGE_CORES=4 FAST_CORES=4 mutants-top cove
                    early-tile latency place-top check-top early-top x8-check-tile x8-check-top \
                    x8_1g-check-tile x8_1g-check-top \
             --lane FAST_CORES=2 COVERAGE_CORES=2 MUTANT_CORES=2 model-test bench x8_1g_segmark-eco-source \
-                   x8_1g_repair-eco-source x8_1g_repair-signoff-fast-tile x8_1g_segmark-signoff-fast-top \
+                   x8_1g_repair-eco-source x8_1g_repair-bench-repair x8_1g_repair-unit-repair \
+                   x8_1g_repair-signoff-fast-tile x8_1g_segmark-signoff-fast-top \
                    signoff-fast-tile signoff-fast-top \
                    x8-signoff-fast-top x8_1g-signoff-fast-tile x8_1g_lp-signoff-fast-tile coverage-tile mutants-tile
 
