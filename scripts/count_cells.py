@@ -12,6 +12,8 @@ from pathlib import Path
 # synthesized netlist is logic whatever its name, so these are tried only on the others.
 INSERTED = [
     ("clock", re.compile(r"^clkbuf_")),
+    # the delay cell that holds a clock's insertion to a reference's (flow/clock_latency.tcl)
+    ("clock", re.compile(r"^\w+_clk_delay\d+$")),
     ("hold", re.compile(r"^hold\d+$")),
     ("ports", re.compile(r"^(input|output)\d+$")),
     ("repair", re.compile(r"^(rebuffer|remap|load_slew|max_length|wire|split|clone)\d+$")),
