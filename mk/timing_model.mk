@@ -60,3 +60,10 @@ timing-model-bad:
 	test $$(grep -E -c '^FAIL +clock insertion +FF +ring_clk (min|max)_clock_tree_path cell_(rise|fall) .* \+11\.00 ' $(TIMING_MODEL_BAD)/summary.txt) -eq 4
 	test $$(grep -c '^FAIL ' $(TIMING_MODEL_BAD)/summary.txt) -eq 5
 	@echo "timing-model-bad: the slower arc and the longer insertion failed, and nothing else, as they must"
+
+# The insertion delays that the integration notes quote: each clock's min and max tree path in the top's
+# views at SS, TT and FF, for a rising edge of 20 ps at the pin
+.PHONY: clock-insertion
+clock-insertion:
+	@mkdir -p $(TIMING_MODEL_DIR)
+	set -o pipefail; $(PYTHON) scripts/clock_insertion.py --views $(TOP_VIEWS) --cell $(TOP) | tee $(TIMING_MODEL_DIR)/insertion.txt
