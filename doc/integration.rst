@@ -1287,6 +1287,48 @@ Every port still meets its budget at sign-off, counted from the registers' mean 
 budgets hold. A chip that timed its wires against release 1.4's Liberty must read release 1.5's instead, because the
 port arcs moved with the new placement. The item stays open in ``signoff/pending``.
 
+Repairs of release 1.5 (release 1.6)
+====================================
+
+Release 1.6 is release 1.5 with seven repairs, made as ECOs on release 1.5's routed tile and top, built by ``make
+VARIANT=x8_1g_repair`` into ``build/x8_1g_repair/`` and signed off under release 1.5's names, ``t1_tile_1g_segmark``
+and ``fergana_t1_x8_1g_area`` (run record "Run record: repairs of release 1.5"). The die, the tile places, the pins
+and their order, the bumps, the clocks and the constraints are release 1.5's, and no released cell moved.
+
+What the chip sees at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - behaviour
+   * - reset pulses
+     - however short the pulse on ``core_rst_n`` or ``ring_rst_n``, the logic of its domain stays in reset for at least
+       two cycles, and it leaves reset one cycle later than in release 1.5 (three to four cycles after the pin rises).
+       The top bench ran pulses that one clock edge samples (runs ``core_pulse``, ``core_pulses``, ``ring_pulse``).
+   * - status reads
+     - a read of a status register during a core reset is answered, with 0, and a read answered before a core reset
+       returns the word it was answered with, so the register ring never waits on a core in reset
+   * - after a reset
+     - the node starts the reset update and status reads only after the core's acknowledges have been low for seven
+       ring cycles, and the core raises error events only after the node's have been low for 63 core cycles
+   * - credits
+     - a tile's credit comes at least one cycle after the done of the block whose bank it frees
+   * - throughput
+     - 0.9760 decisions per tile per cycle on the workload (release 1.5 0.9937) and 7.2050 a cycle on ``top_mixed6``;
+       0.9935 on the long-tailed workload at the reset budget and 0.9482 at 4,000 bytes, against the goal of 0.973
+
+The views are written without the input driver, which the views' writer does not count in any case: release 1.0's
+top at SS and release 1.6's top at FF came out byte-identical with the driver and without it. The insertion delays
+quoted above for releases 1.0 to 1.2 therefore stand (``make clock-insertion``). Against release 1.5's views, the
+top's Liberty at SS has ``ring_out_ready``'s setup 40.0 ps and the minimum periods of ``core_clk`` and ``ring_clk``
+16.5 and 39.9 ps longer, three output delays up to 13.7 ps longer (``scan_out[17]``), and 0.007 fF more on
+``ring_clk``; every other arc and each clock's insertion is within 5 ps (``scripts/compare_timing_model.py`` with
+release 1.5's views as the reference). Against release 1.4's views, as ``make VARIANT=x8_1g_repair timing-model``
+compares them, the insertion stays within 8.9 ps and the clock loads are no larger, and 150 constraint arcs and 188
+output delays at SS are over 5 ps worse, up to 153.6 ps on ``ring_out_ready`` and 842.9 ps on ``scan_out[3]``. That
+item stays open in ``signoff/pending``.
+
 Estimates and unchecked items
 =============================
 

@@ -61,3 +61,5 @@ top-area-7,fergana_t1,final,"top-area-6 with the ports held on setup alone: 923 
 top-area-8,fergana_t1,final,"top-area-5 with the tree delayed to release 1.4's latency (one BUFx8 at core_clk) and a final setup margin of 11 ps: 37,376 cells, 5,551.5 um2; every recovery try undone on setup",8.5,0,7.7,none,0,105087,731605
 top-area-9,fergana_t1,final,"recovery repairs setup before a try is judged: 33,964 cells, 5,262.3 um2; recovery took 4,515 buffers and put 1,103 back, and the sign-off failed electrical with 37 pins over 320 ps",11.9,0,6.2,none,0,,
 top-area-10,fergana_t1,final,"top-area-9 with design repair keeping 20% of the slew limit in hand from global routing on: 35,028 cells, 5,353.3 um2; recovery took 3,561 buffers and put 1,405 back, the layout of release 1.5",11.3,0,7.7,none,0,104889,735632
+tile-repair-1,t1_tile,eco,"release 1.6's repairs patched at registers onto tile-seg-1 (the bank count held until done): 26 cells added, 6 removed, none moved, 49 nets routed again",5.6,0,10.4,none,0,7146,196887
+top-repair-1,fergana_t1,eco,"release 1.6's repairs patched at registers onto top-area-10 with tile-repair-1's views (resets, handshakes, status word, work estimate): 933 patch cells and 18 repair cells added, 885 removed, none moved, 2999 nets routed again",12.5,0,7.6,none,0,104903,735193
