@@ -35,6 +35,10 @@ FROZEN_TILE := signoff/$(TILE_SIGNOFF).repair.frozen.toml
 FROZEN_TOP := signoff/$(TOP_SIGNOFF).repair.frozen.toml
 FROZEN_TILE_WHAT := release 1.6's repairs patched at registers onto release 1.4's routed tile
 FROZEN_TOP_WHAT := release 1.6's repairs patched at registers onto release 1.5's routed top
+# The top's patch changes the pins of about 2,500 nets (the status word's read select, the tile choice's
+# size logic, and a header cone that the two syntheses build apart), so its table sets no bound on the
+# nets routed again, where release 1.4's small ECOs held themselves to 5%.
+FROZEN_TOP_REROUTE := 0
 
 # The floorplans are release 1.3's tile and release 1.5's top, which the ECOs kept.
 TARGETS_FLOORPLAN_LOG := build/x8_1g_lp/$(TILE)/floorplan/floorplan.log

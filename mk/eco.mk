@@ -98,17 +98,20 @@ eco-equiv-top: $(ECO_TOP_NETLIST).v
 # register, from the change lists, with the start's count of nets for the rerouting goal
 FROZEN_TILE ?= signoff/$(TILE_SIGNOFF).frozen.toml
 FROZEN_TOP ?= signoff/$(TOP_SIGNOFF).frozen.toml
-frozen_table = $(PYTHON) scripts/frozen_except.py --changes $(1).tsv --start $(2).def --start-def $(2).def --what "$(3)"
+FROZEN_TILE_REROUTE ?= 0.05
+FROZEN_TOP_REROUTE ?= 0.05
+frozen_table = $(PYTHON) scripts/frozen_except.py --changes $(1).tsv --start $(2).def --start-def $(2).def --what "$(3)" \
+    --reroute-bound $(4)
 FROZEN_TILE_WHAT ?= segmentation symbols patched at registers onto release 1.3's routed tile
 FROZEN_TOP_WHAT ?= the style register patched at registers onto release 1.3's routed top
 .PHONY: frozen-except frozen-except-check
 frozen-except: $(ECO_TILE_NETLIST).tsv $(ECO_TOP_NETLIST).tsv
-	$(call frozen_table,$(ECO_TILE_NETLIST),$(ECO_START_TILE),$(FROZEN_TILE_WHAT)) > $(FROZEN_TILE)
-	$(call frozen_table,$(ECO_TOP_NETLIST),$(ECO_START_TOP),$(FROZEN_TOP_WHAT)) > $(FROZEN_TOP)
+	$(call frozen_table,$(ECO_TILE_NETLIST),$(ECO_START_TILE),$(FROZEN_TILE_WHAT),$(FROZEN_TILE_REROUTE)) > $(FROZEN_TILE)
+	$(call frozen_table,$(ECO_TOP_NETLIST),$(ECO_START_TOP),$(FROZEN_TOP_WHAT),$(FROZEN_TOP_REROUTE)) > $(FROZEN_TOP)
 frozen-except-check: $(ECO_TILE_NETLIST).tsv $(ECO_TOP_NETLIST).tsv
-	$(call frozen_table,$(ECO_TILE_NETLIST),$(ECO_START_TILE),$(FROZEN_TILE_WHAT)) | diff - $(FROZEN_TILE) \
+	$(call frozen_table,$(ECO_TILE_NETLIST),$(ECO_START_TILE),$(FROZEN_TILE_WHAT),$(FROZEN_TILE_REROUTE)) | diff - $(FROZEN_TILE) \
 	    || { echo "$(FROZEN_TILE) is stale: run make frozen-except"; exit 1; }
-	$(call frozen_table,$(ECO_TOP_NETLIST),$(ECO_START_TOP),$(FROZEN_TOP_WHAT)) | diff - $(FROZEN_TOP) \
+	$(call frozen_table,$(ECO_TOP_NETLIST),$(ECO_START_TOP),$(FROZEN_TOP_WHAT),$(FROZEN_TOP_REROUTE)) | diff - $(FROZEN_TOP) \
 	    || { echo "$(FROZEN_TOP) is stale: run make frozen-except"; exit 1; }
 
 # The ECO's hand-off adds its patches and each level's changes, netlist and layout, beside the views.

@@ -11,6 +11,8 @@ def main():
     parser.add_argument("--start", required=True, help="the start's final DEF, as the configuration names it")
     parser.add_argument("--what", required=True, help="what the ECO does, for the table's reason")
     parser.add_argument("--start-def", required=True, help="the start's DEF as a path from here, for its count of nets")
+    parser.add_argument("--reroute-bound", type=float, default=0.05,
+                        help="share of the start's nets that the ECO may route again; 0 sets no bound")
     args = parser.parse_args()
 
     removed, registers = [], []
@@ -45,12 +47,13 @@ def main():
     for name in removed + registers:
         print(f'    "{name}",')
     print("]")
-    print()
-    print(f"# The ECO routes again at most 5% of the start's {nets:,} nets.")
-    print("[[goal]]")
-    print('figure = "eco_nets_rerouted_share"')
-    print(f'value = "nets_rerouted / {nets}"')
-    print("max = 0.05")
+    if args.reroute_bound:
+        print()
+        print(f"# The ECO routes again at most {100 * args.reroute_bound:g}% of the start's {nets:,} nets.")
+        print("[[goal]]")
+        print('figure = "eco_nets_rerouted_share"')
+        print(f'value = "nets_rerouted / {nets}"')
+        print(f"max = {args.reroute_bound:g}")
 
 
 if __name__ == "__main__":
