@@ -98,43 +98,43 @@ fergana_t1_x8_1g,setup_slack_ns,0.013257
 fergana_t1_x8_1g,synth_cells,30770
 fergana_t1_x8_1g,timed_endpoints,39816
 fergana_t1_x8_1g,wire_length_um,484060
-fergana_t1_x8_1g_area,bench_decisions_per_cycle,7.9493
-fergana_t1_x8_1g_area,bench_decisions_per_cycle_whole_run,7.2428
-fergana_t1_x8_1g_area,bench_entries_per_cycle,7.969
-fergana_t1_x8_1g_area,bench_mixed3_decisions_per_cycle,2.8902
-fergana_t1_x8_1g_area,bench_mixed3_decisions_per_tile_cycle,0.9634
+fergana_t1_x8_1g_area,bench_decisions_per_cycle,7.8076
+fergana_t1_x8_1g_area,bench_decisions_per_cycle_whole_run,7.057
+fergana_t1_x8_1g_area,bench_entries_per_cycle,7.827
+fergana_t1_x8_1g_area,bench_mixed3_decisions_per_cycle,2.931
+fergana_t1_x8_1g_area,bench_mixed3_decisions_per_tile_cycle,0.977
 fergana_t1_x8_1g_area,bench_mixed3_tiles,3
-fergana_t1_x8_1g_area,bench_mixed3_window_cycles,40850
-fergana_t1_x8_1g_area,bench_mixed5_decisions_per_cycle,4.1799
-fergana_t1_x8_1g_area,bench_mixed5_decisions_per_tile_cycle,0.836
+fergana_t1_x8_1g_area,bench_mixed3_window_cycles,39854
+fergana_t1_x8_1g_area,bench_mixed5_decisions_per_cycle,4.0567
+fergana_t1_x8_1g_area,bench_mixed5_decisions_per_tile_cycle,0.8113
 fergana_t1_x8_1g_area,bench_mixed5_tiles,5
-fergana_t1_x8_1g_area,bench_mixed5_window_cycles,43440
-fergana_t1_x8_1g_area,bench_mixed6_decisions_per_cycle,7.2121
-fergana_t1_x8_1g_area,bench_mixed6_decisions_per_tile_cycle,0.9015
+fergana_t1_x8_1g_area,bench_mixed5_window_cycles,44008
+fergana_t1_x8_1g_area,bench_mixed6_decisions_per_cycle,7.205
+fergana_t1_x8_1g_area,bench_mixed6_decisions_per_tile_cycle,0.9006
 fergana_t1_x8_1g_area,bench_mixed6_tiles,8
-fergana_t1_x8_1g_area,bench_mixed6_window_cycles,37772
-fergana_t1_x8_1g_area,bench_segmark_decisions_per_cycle,3.4869
-fergana_t1_x8_1g_area,bench_segmark_decisions_per_tile_cycle,0.4359
+fergana_t1_x8_1g_area,bench_mixed6_window_cycles,37603
+fergana_t1_x8_1g_area,bench_segmark_decisions_per_cycle,3.48
+fergana_t1_x8_1g_area,bench_segmark_decisions_per_tile_cycle,0.435
 fergana_t1_x8_1g_area,bench_segmark_tiles,8
-fergana_t1_x8_1g_area,bench_segmark_window_cycles,16441
-fergana_t1_x8_1g_area,bench_steady_from_ns,10770.2
-fergana_t1_x8_1g_area,bench_steady_to_ns,79907.2
+fergana_t1_x8_1g_area,bench_segmark_window_cycles,16449
+fergana_t1_x8_1g_area,bench_steady_from_ns,10870.2
+fergana_t1_x8_1g_area,bench_steady_to_ns,78782.2
 fergana_t1_x8_1g_area,bench_tiles,8
-fergana_t1_x8_1g_area,bench_window_cycles,69135
-fergana_t1_x8_1g_area,cell_area_um2,5353.31
+fergana_t1_x8_1g_area,bench_window_cycles,67910
+fergana_t1_x8_1g_area,cell_area_um2,5367.67
 fergana_t1_x8_1g_area,core_area_um2,134089
-fergana_t1_x8_1g_area,decisions_per_tile_cycle,0.993663
+fergana_t1_x8_1g_area,decisions_per_tile_cycle,0.97595
 fergana_t1_x8_1g_area,die_area_um2,134097
-fergana_t1_x8_1g_area,excepted_endpoints,18700
+fergana_t1_x8_1g_area,excepted_endpoints,18800
 fergana_t1_x8_1g_area,exceptions,8
-fergana_t1_x8_1g_area,hold_slack_ns,0.006813
+fergana_t1_x8_1g_area,hold_slack_ns,0.006798
 fergana_t1_x8_1g_area,max_delays_ns,11
 fergana_t1_x8_1g_area,period_ns,1
-fergana_t1_x8_1g_area,power_mw,194.775
-fergana_t1_x8_1g_area,setup_slack_ns,0.01507
-fergana_t1_x8_1g_area,synth_cells,30752
-fergana_t1_x8_1g_area,timed_endpoints,39836
-fergana_t1_x8_1g_area,wire_length_um,494872
+fergana_t1_x8_1g_area,power_mw,194.984
+fergana_t1_x8_1g_area,setup_slack_ns,0.016604
+fergana_t1_x8_1g_area,synth_cells,30356
+fergana_t1_x8_1g_area,timed_endpoints,40086
+fergana_t1_x8_1g_area,wire_length_um,521117
 fergana_t1_x8_1g_lp,bench_decisions_per_cycle,7.9493
 fergana_t1_x8_1g_lp,bench_decisions_per_cycle_whole_run,7.2428
 fergana_t1_x8_1g_lp,bench_entries_per_cycle,7.969
@@ -275,19 +275,19 @@ t1_tile_1g_lp,wire_length_um,165618
 t1_tile_1g_segmark,bench_decisions_per_cycle,0.9952
 t1_tile_1g_segmark,bench_tiles,1
 t1_tile_1g_segmark,bench_window_cycles,83781
-t1_tile_1g_segmark,cell_area_um2,4798.57
+t1_tile_1g_segmark,cell_area_um2,4800.29
 t1_tile_1g_segmark,core_area_um2,12422.4
 t1_tile_1g_segmark,decisions_per_tile_cycle,0.9952
 t1_tile_1g_segmark,die_area_um2,12422.4
-t1_tile_1g_segmark,eco_cells_added_share,0.0171753
-t1_tile_1g_segmark,eco_cells_removed_share,0.00268071
-t1_tile_1g_segmark,eco_nets_rerouted_share,0.034229
+t1_tile_1g_segmark,eco_cells_added_share,0.000809944
+t1_tile_1g_segmark,eco_cells_removed_share,0.00018691
+t1_tile_1g_segmark,eco_nets_rerouted_share,0.00170706
 t1_tile_1g_segmark,excepted_endpoints,0
 t1_tile_1g_segmark,exceptions,1
 t1_tile_1g_segmark,hold_slack_ns,0.009909
 t1_tile_1g_segmark,period_ns,1
-t1_tile_1g_segmark,power_mw,22.886
+t1_tile_1g_segmark,power_mw,22.8972
 t1_tile_1g_segmark,setup_slack_ns,0.027508
-t1_tile_1g_segmark,synth_cells,27731
+t1_tile_1g_segmark,synth_cells,27985
 t1_tile_1g_segmark,timed_endpoints,33225
-t1_tile_1g_segmark,wire_length_um,169697
+t1_tile_1g_segmark,wire_length_um,169909
