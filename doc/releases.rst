@@ -2,6 +2,46 @@
 Releases
 ========
 
+Release 1.6
+===========
+
+Release 1.6 mends seven faults of release 1.5 at its ports and in its views, as ECOs on release 1.5's routed tile
+(tile-seg-1, release 1.4's) and top (top-area-10). It is built by ``make VARIANT=x8_1g_repair`` under
+``build/x8_1g_repair/`` from release 1.5's sources with the patches in ``eco/repair/``, and signed off under release
+1.5's names, ``t1_tile_1g_segmark`` and ``fergana_t1_x8_1g_area`` (run record "Run record: repairs of release 1.5").
+Its layouts are tile-repair-1 and top-repair-1.
+
+Closed for the release:
+
+- A tile's credit no longer comes back before its block reports done, so the allocator's done FIFO can no longer
+  overflow and hang the cluster.
+- A core reset pulse that one edge samples resets the tiles together with the top, and the status counters read 0
+  after it.
+- After a reset of either side, a requester waits out the acknowledge of a request from before it, so the reset
+  configuration reaches the core and ``EPOCH`` counts it only then.
+- The status word is held across a core reset, and a status read during a core reset is answered with 0, so the
+  register ring never waits on a core in reset.
+- The tile choice counts each beat's own planes, which takes the long-tailed workload at the reset budget from 0.9524
+  to 0.9935 decisions per tile per cycle.
+- The top's views are written without the input driver. They were byte-identical with it, so no figure changed.
+- Both levels sign off (SIGNOFF PASS, ``--record``, at ``2769ef2``). The tile keeps tile-seg-1's +27.5 ps setup and +9.9 ps
+  hold at 22.90 mW. The top has +16.6 ps setup and +6.8 ps hold, 194.98 mW against the goal of 195.0 mW, and 35,094
+  placed cells and 5,367.7 um2 against 41,000 and 5,850 um2.
+
+Open for the release:
+
+- The long-tailed workload at a 4,000-byte budget gives 0.9482 decisions per tile per cycle against 0.973, because the
+  tiles wait for output ring space while the header builder reads older precincts back. The workload's own figure
+  fell from 0.9937 to 0.9760 in the same way. The run stands outside CI (``make VARIANT=x8_1g_repair
+  throughput-wavelet``).
+- The top's ECO added 2.35% and removed 2.19% of its cells, above the 2% that release 1.4's ECOs set themselves, and
+  it leaves 78 registers of the old estimate in place.
+- The port arcs against release 1.4's views and the tree's clock power stay open in ``signoff/pending``, and what
+  release 1.5 left open stays open.
+- Release 1.4's and 1.5's own sign-off targets (``make signoff-1g-segmark``, ``make signoff-1g-area``) run at commit
+  ``d920e46``. At this commit their tile and top configurations name the repaired levels, while their builds still
+  make release 1.4's and 1.5's layouts, which are the ECOs' starts.
+
 Release 1.5
 ===========
 
@@ -39,6 +79,92 @@ Open for the release:
 - Long nets on the upper layers (top-area-1 and top-area-3) and a placer kept from buffering (top-area-4) were tried
   and not taken, and synthesis for area kept the balanced netlist, which it rated 0.2% better.
 - What release 1.4 left open stays open.
+
+Targets of release 1.5
+----------------------
+
+The top's figures are from the sign-off run on top-area-10 at commit ``0e63614`` (code), recorded at ``69d27f7``, and the
+tile is release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - run
+   * - sign-off, top
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, ``levels`` on ``t1_tile_1g_segmark`` and six goals; with ``--release`` in a clean clone 30 passed, record 39 of 39
+     - ``signoff run signoff/fergana_t1_x8_1g_area.toml --record`` on ``top-area-10``, ``--release`` in the release run
+   * - sign-off, tile
+     - SIGNOFF PASS
+     - release 1.4's tile, SIGNOFF PASS with ``--release`` in the release run
+     - ``make VARIANT=x8_1g_segmark signoff-tile``
+   * - placed cells at the top
+     - 41,000 at most
+     - 35,028 (top-seg-1 45,836)
+     - sign-off run (goals)
+   * - cell area at the top
+     - 5,850 um2 at most
+     - 5,353.3 um2 (top-seg-1 6,205.6)
+     - sign-off run (goals)
+   * - power
+     - 195.0 mW at most, on the workload
+     - 194.77 mW (clock group 3.339 mW against 3.172, open in ``signoff/pending``)
+     - sign-off run (goals, power)
+   * - throughput
+     - 0.973 decisions per tile per cycle on the workload; 7.0 a cycle on the mixed-size load ``top_mixed6`` (Throughput in doc/verification.rst)
+     - 0.9937; 7.2121
+     - sign-off run (goals)
+   * - die area, pins
+     - 138,000 um2 at most; release 1.4's die, pins and order
+     - 134,097 um2; abstract, pins and shapes equal to release 1.4's
+     - ``make VARIANT=x8_1g_area pins-against-segmark timing-model``
+   * - top timing
+     - setup and hold met in both modes at every corner
+     - +15.1 ps setup, +6.8 ps hold (top-seg-1 +38.2, +5.4)
+     - top sign-off run
+   * - flow against sign-off
+     - no margin under the flow's optimism
+     - setup 10.6 ps at most on top-seg-1 and 1.5 ps on top-area-10, under the final margin of 11 ps; hold 3.0 and 4.7 ps, under 5 ps
+     - ``make VARIANT=x8_1g_segmark correlation``, ``make VARIANT=x8_1g_area correlation``
+   * - timing model at the chip
+     - insertion within 10 ps, no more clock load, no port arc 5 ps worse
+     - insertion +8.4 ps at most, clock load equal or less; 335 port arcs at SS over 5 ps worse (open)
+     - ``make VARIANT=x8_1g_area timing-model``
+   * - clock tree
+     - no more cells or clock power than top-seg-1
+     - 367 cells and one delay cell against 372; 3.339 mW against 3.172 (open)
+     - CTS log, sign-off power
+   * - recovery
+     - no port, hold, clock or scan enable cell taken; hold kept
+     - 3,561 buffers removed, 1,405 put back, every protected count equal, hold +7.7 ps at FF in both modes
+     - final stage, ``reports/recovery.txt``
+   * - IR drop
+     - 2% at the top
+     - 1.64%
+     - sign-off run
+   * - size
+     - listed, against the requirements' 208,000
+     - 8 x 34,247 + 40,377 = 314,353 instances, 51.1% over (design review D1)
+     - taps counted as in release 1.4
+   * - threshold shares, layout targets
+     - SLVT 28% at most
+     - not yet measured on the area build: the release run's ``targets`` waits on its top sign-off
+     - ``make VARIANT=x8_1g_area targets``
+   * - flat timing
+     - the whole hierarchy, both modes, SS and FF
+     - +5.6 ps setup (func, SS: the tile's decision FIFO), +7.7 ps hold (FF); tile port registers 7.9 ps after the top's at SS, 1.4 ps before at FF
+     - ``make VARIANT=x8_1g_area flat-timing``
+   * - scan, reset
+     - every chain shifts in order; no control output unknown
+     - 2 chains in the tile, 18 at the top, each in the order of its description; no control output unknown after reset
+     - ``make VARIANT=x8_1g_area scan-top reset-x-top``
+   * - hand-off views
+     - read back equal to the flow within 1 ps
+     - ``HANDOFF TIMING PASS`` and ``SUPPLY PINS PASS`` in the release run
+     - ``make VARIANT=x8_1g_area handoff``
 
 Release 1.4
 ===========

@@ -6,7 +6,7 @@ hands each 32x32 code-block of quantized wavelet coefficients from the west edge
 byte budget, and a header builder sends one packet per precinct on the east edge. Configuration and status ride a
 daisy-chained register ring.
 
-![Routed top of release 1.5, the top laid out again for area, run top-area-10](runs/fergana_t1_x8_1g_area_final.png)
+![Routed top of release 1.6, release 1.5's top with the repairs patched in, run top-repair-1](runs/fergana_t1_x8_1g_area_final.png)
 
 | build (release) | variant | core period | layouts | sign-off, release bars | top power, mW (run) | commit |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -15,54 +15,57 @@ daisy-chained register ring.
 | 1.0 GHz grade (1.2) | `x8_1g` | 1.000 ns | `tile-1g-2` / `top-1g-8` | SIGNOFF PASS (`t1_tile_1g`, `fergana_t1_x8_1g`) | 298.1 (`top-1g-8`) | `b2dbdb0` |
 | low-power revision of the grade (1.3) | `x8_1g_lp` | 1.000 ns | `tile-lp-3` / `top-lp-2` | SIGNOFF PASS (`t1_tile_1g_lp`, `fergana_t1_x8_1g_lp`) | 194.1 (`top-lp-2`) | `8b6ed0d` |
 | segmentation symbols, ECO on 1.3 (1.4) | `x8_1g_segmark` | 1.000 ns | `tile-seg-1` / `top-seg-1` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_segmark`) | 194.8 (`top-seg-1`) | `add6471` |
-| area recovery of the top (1.5) | `x8_1g_area` | 1.000 ns | `tile-seg-1` / `top-area-10` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area`) | 194.77 (`top-area-10`) | `ecb4d89` |
+| area recovery of the top (1.5) | `x8_1g_area` | 1.000 ns | `tile-seg-1` / `top-area-10` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area`), at `d920e46` | 194.77 (`top-area-10`) | `ecb4d89` |
+| repairs of release 1.5, ECO on 1.5 (1.6) | `x8_1g_repair` | 1.000 ns | `tile-repair-1` / `top-repair-1` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area`) | 194.98 (`top-repair-1`) | `2769ef2` |
 
 Each release's history, with its closed and open items, and the older builds' target tables are in
-[doc/releases.rst](doc/releases.rst). Release 1.5 lays the eight-tile top out again from synthesis of release 1.4's
-RTL, on release 1.4's tile, die, pins and clocks, and takes it from 45,836 to 35,028 placed cells
-([runs/area_top.rst](runs/area_top.rst)). Its repairs keep to the sign-off's own limits, where the layout tool had
-buffered 7,843 nets over the tiles against disturbance that no limit asks about, and a recovery stage takes repair
-buffers off paths with time to spare. Each clock keeps release 1.4's insertion within 10 ps, but the ports' arcs in the
-top's Liberty moved with the new placement, up to 843 ps on a scan output: that item is open in `signoff/pending`. The
-release also leaves open what release 1.4 left open (the west inputs' hold buffers, now 354, the core scan chain
-crossing between the strips, the equality with release 1.3 while the feature is off resting on simulation, and the
-tile's decision FIFO with a few picoseconds of the flow's slack), and the build is 51.1% over the requirements'
-208,000 instances.
+[doc/releases.rst](doc/releases.rst). Release 1.6 mends seven faults of release 1.5 at its ports and in its views, as
+ECOs on release 1.5's routed tile and top ([runs/repairs.rst](runs/repairs.rst)). A tile's credit no longer comes back
+before its block reports done, a reset pulse that one edge samples resets the tiles with the top, a requester waits
+out an acknowledge from before its own reset, the status word is held across a core reset and a read during one is
+answered, the tile choice counts each beat's own planes, and the top's views are written without the input driver.
+The RTL and bench changes are the patches in `eco/repair/`, on release 1.5's sources. The release leaves open the
+long-tailed workload at a 4,000-byte budget (0.9482 decisions per tile per cycle against 0.973, lost to output ring
+space while older precincts are read back), the top's port arcs against release 1.4's views and the tree's clock power
+(`signoff/pending`), and what release 1.5 left open. Release 1.4's and 1.5's own sign-off targets run at commit
+`d920e46`, since their configurations now name the repaired levels.
 
 ## Targets and results
 
 Timing is on extracted wires, setup at the slow corner (SS) and hold at the fast corner (FF), with 5% derates (10% on
 the memories) and 33 ps setup uncertainty, in the functional mode unless a row says otherwise. Figures that rest on the
-memories' typical-only timing views and power estimates are estimates. The table is the current build's, release 1.5:
-release 1.4's tile and RTL with the top laid out again for area. Its top figures are from the sign-off run on
-`top-area-10` at commit `0e63614` (code) under `signoff/fergana_t1_x8_1g_area.limits.toml`, recorded at `69d27f7`
-([runs/area_top.rst](runs/area_top.rst)); the tile is release 1.4's, whose rows are in the release history. The RTL is
-release 1.3's with the patches in `eco/`, which make applies to a copy; `rtl/` and `tb/` stay locked.
+memories' typical-only timing views and power estimates are estimates. The table is the current build's, release 1.6:
+release 1.5 with the repairs, as ECOs on its routed tile and top. Its figures are from the whole sign-off runs of
+`t1_tile_1g_segmark` and `fergana_t1_x8_1g_area` on tile-repair-1 and top-repair-1 at commit `ec88e6a`
+(code; the tile's run at `294313d`, with the same tile), recorded at `2769ef2` ([runs/repairs.rst](runs/repairs.rst)), and from `make signoff-1g-repair`'s other steps.
+Release 1.5's table is in the release history. The RTL is release 1.3's with the patches in `eco/` and then in
+`eco/repair/`, which make applies to a copy; `rtl/` and `tb/` stay locked.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `levels` on `t1_tile_1g_segmark` and six goals; with `--release` in a clean clone 30 passed, record 39 of 39 | `signoff run signoff/fergana_t1_x8_1g_area.toml --record` on `top-area-10`, `--release` in the release run |
-| sign-off, tile | SIGNOFF PASS | release 1.4's tile, SIGNOFF PASS with `--release` in the release run | `make VARIANT=x8_1g_segmark signoff-tile` |
-| placed cells at the top | 41,000 at most | 35,028 (top-seg-1 45,836) | sign-off run (goals) |
-| cell area at the top | 5,850 um2 at most | 5,353.3 um2 (top-seg-1 6,205.6) | sign-off run (goals) |
-| power | 195.0 mW at most, on the workload | 194.77 mW (clock group 3.339 mW against 3.172, open in `signoff/pending`) | sign-off run (goals, power) |
-| throughput | 0.973 decisions per tile per cycle on the workload; 7.0 a cycle on the mixed-size load `top_mixed6` (Throughput in [doc/verification.rst](doc/verification.rst#throughput)) | 0.9937; 7.2121 | sign-off run (goals) |
-| die area, pins | 138,000 um2 at most; release 1.4's die, pins and order | 134,097 um2; abstract, pins and shapes equal to release 1.4's | `make VARIANT=x8_1g_area pins-against-segmark timing-model` |
-| top timing | setup and hold met in both modes at every corner | +15.1 ps setup, +6.8 ps hold (top-seg-1 +38.2, +5.4) | top sign-off run |
-| flow against sign-off | no margin under the flow's optimism | setup 10.6 ps at most on top-seg-1 and 1.5 ps on top-area-10, under the final margin of 11 ps; hold 3.0 and 4.7 ps, under 5 ps | `make VARIANT=x8_1g_segmark correlation`, `make VARIANT=x8_1g_area correlation` |
-| timing model at the chip | insertion within 10 ps, no more clock load, no port arc 5 ps worse | insertion +8.4 ps at most, clock load equal or less; 335 port arcs at SS over 5 ps worse (open) | `make VARIANT=x8_1g_area timing-model` |
-| clock tree | no more cells or clock power than top-seg-1 | 367 cells and one delay cell against 372; 3.339 mW against 3.172 (open) | CTS log, sign-off power |
-| recovery | no port, hold, clock or scan enable cell taken; hold kept | 3,561 buffers removed, 1,405 put back, every protected count equal, hold +7.7 ps at FF in both modes | final stage, `reports/recovery.txt` |
-| IR drop | 2% at the top | 1.64% | sign-off run |
-| size | listed, against the requirements' 208,000 | 8 x 34,247 + 40,377 = 314,353 instances, 51.1% over (design review D1) | taps counted as in release 1.4 |
-| threshold shares, layout targets | SLVT 28% at most | not yet measured on the area build: the release run's `targets` waits on its top sign-off | `make VARIANT=x8_1g_area targets` |
-| flat timing | the whole hierarchy, both modes, SS and FF | +5.6 ps setup (func, SS: the tile's decision FIFO), +7.7 ps hold (FF); tile port registers 7.9 ps after the top's at SS, 1.4 ps before at FF | `make VARIANT=x8_1g_area flat-timing` |
-| scan, reset | every chain shifts in order; no control output unknown | 2 chains in the tile, 18 at the top, each in the order of its description; no control output unknown after reset | `make VARIANT=x8_1g_area scan-top reset-x-top` |
-| hand-off views | read back equal to the flow within 1 ps | `HANDOFF TIMING PASS` and `SUPPLY PINS PASS` in the release run | `make VARIANT=x8_1g_area handoff` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `levels` on `t1_tile_1g_segmark`, the frozen check against top-area-10 and six goals | `make VARIANT=x8_1g_repair signoff-top` (`signoff run signoff/fergana_t1_x8_1g_area.toml --record`) |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and six goals; +27.5 ps setup, +9.9 ps hold, 22.90 mW against 25.0, 0.9952 decisions per cycle | `make VARIANT=x8_1g_repair signoff-tile` |
+| placed cells at the top | 41,000 at most | 35,094 (top-area-10 35,028) | sign-off run (goals) |
+| cell area at the top | 5,850 um2 at most | 5,367.7 um2 (top-area-10 5,353.3) | sign-off run (goals) |
+| power | 195.0 mW at most, on the workload | 194.98 mW (clock group 3.364 mW against top-seg-1's 3.172, open in `signoff/pending`) | sign-off run (goals, power) |
+| throughput | 0.973 decisions per tile per cycle on the workload; 7.0 a cycle on the mixed-size load `top_mixed6` (Throughput in [doc/verification.rst](doc/verification.rst#throughput)) | 0.9760; 7.2050 (release 1.5 0.9937, 7.2121) | sign-off run (goals) |
+| long-tailed workload | 0.973 decisions per tile per cycle, whatever the magnitudes' distribution | 0.9935 at the reset budget; 0.9482 at 4,000 bytes, a listed miss (output ring space) | `make VARIANT=x8_1g_repair bench-repair throughput-wavelet` |
+| repairs | each fault's test fails on release 1.5 and passes | every repair run, the tile bench's credit check and the crossing unit bench pass; each failed on release 1.5 but two runs that cannot show their fault at the ports | `make VARIANT=x8_1g_repair bench-repair unit-repair` |
+| ECO | no released cell moved; the patch equal to the repaired RTL | tile: 26 cells added, 6 removed; top: 951 added, 885 removed (2.35%, 2.19%), nets routed again 10.6% at the top (sign-off count of the first whole run), without a bound; `eco-equiv-tile` and `eco-equiv-top` equivalent, frozen check PASS | `make VARIANT=x8_1g_repair eco-equiv-tile eco-equiv-top frozen-except-check` |
+| die area, pins | 138,000 um2 at most; release 1.5's die, pins and order | 134,097 um2; abstract pins equal to release 1.5's and 1.4's | `make VARIANT=x8_1g_repair pins-against-start timing-model` |
+| top timing | setup and hold met in both modes at every corner | +16.6 ps setup, +6.8 ps hold (top-area-10 +15.1, +6.8) | top sign-off run |
+| timing model at the chip | insertion within 10 ps, no more clock load, no port arc 5 ps worse | against release 1.4's views: insertion +8.9 ps at most, clock load equal or less; 150 constraint and 188 delay arcs at SS over 5 ps worse (open) | `make VARIANT=x8_1g_repair timing-model` |
+| clock tree | no more cells or clock power than top-seg-1 | 367 cells and one delay cell against 372; 3.364 mW against 3.172 (open) | sign-off power |
+| IR drop | 2% at the top, 1% in the tile, 3% a rail | 1.64% at the top, 0.29% in the tile, 1.93% summed on VSS | `make VARIANT=x8_1g_repair targets` |
+| threshold shares, layout targets | SLVT 28% at most | 2.08% SLVT over the chip; 23 items pass | `make VARIANT=x8_1g_repair targets` |
+| size | listed, against the requirements' 208,000 | 8 x 34,267 + 40,443 = 314,579 instances without fillers, 51.2% over (design review D1) | `make VARIANT=x8_1g_repair sizes` |
+| flat timing | the whole hierarchy, both modes, SS and FF | +5.6 ps setup (func, SS), +7.6 ps hold (FF) | `make VARIANT=x8_1g_repair flat-timing` |
+| scan, reset | every chain shifts in order; no control output unknown | 2 chains in the tile, 18 at the top, in order; no control output unknown after reset | `make VARIANT=x8_1g_repair scan-top reset-x-top` |
+| hand-off views | read back equal to the flow within 1 ps | `HANDOFF TIMING PASS` and `SUPPLY PINS PASS` | `make VARIANT=x8_1g_repair handoff` |
 
 ## Building and testing
 
-The test command is `make test`, which CI runs through `.ci/run`. `scripts/run_steps.sh` runs its 29 steps in three
+The test command is `make test`, which CI runs through `.ci/run`. `scripts/run_steps.sh` runs its 32 steps in three
 lanes side by side and a lane's steps in turn, keeps each step's time and log in `build/steps/`, and fails if any step
 fails. The steps that go through the flow's stamps are all in the flow lane, so no two make calls rebuild one stage
 at once. Every layout stage stops on any error, on a constraint that matches nothing, on a constraint gap, on an
@@ -70,15 +73,13 @@ unconnected supply and on any marker that the router leaves.
 
 | lane | steps | threads | time |
 | --- | --- | --- | --- |
-| mutants | `signoff run --only mutants` and `--only coverage` of the top, then `--only lock,design,bench` of `fergana_t1_x8_1g`, of `fergana_t1_x8_1g_lp` and of `fergana_t1_x8_1g_area` (about 150 s more) | 8, then 4 | 1,702 s |
-| flow | the tile through placement, its floorplan and scan check, equivalence of the placed tile with the RTL, `signoff run --early`, the read latency of the synthesized coefficient buffer, then the top through placement (the tile to its views first) with its checks and early sign-off, then both eight-tile builds' levels through placement with their floorplan and scan checks (`x8-check-tile`, `x8-check-top`, `x8_1g-check-tile`, `x8_1g-check-top`) | 4, and 6 during early sign-off | 1,861 s |
-| sources | model tests, both testbenches in Verilator, the ECO's patches applied to a copy of the sources (`x8_1g_segmark-eco-source`), `--only lock,design,bench` of both ECO levels, of both levels, of `fergana_t1_x8`, `t1_tile_1g` and `t1_tile_1g_lp`, coverage and mutants of the tile | 2, and 4 while the benches build | see below |
+| mutants | `signoff run --only mutants` and `--only coverage` of the top, then `--only lock,design,bench` of `fergana_t1_x8_1g`, of `fergana_t1_x8_1g_lp` and of release 1.6's top (`fergana_t1_x8_1g_area`) | 8, then 4 | 966 s |
+| flow | the tile through placement, its floorplan and scan check, equivalence of the placed tile with the RTL, `signoff run --early`, the read latency of the synthesized coefficient buffer, then the top through placement (the tile to its views first) with its checks and early sign-off, then both eight-tile builds' levels through placement with their floorplan and scan checks (`x8-check-tile`, `x8-check-top`, `x8_1g-check-tile`, `x8_1g-check-top`) | 4, and 6 during early sign-off | 661 s |
+| sources | model tests, both testbenches in Verilator, release 1.4's and 1.6's patches applied to copies of the sources (`x8_1g_segmark-eco-source`, `x8_1g_repair-eco-source`), release 1.6's repair runs and patched unit benches (`x8_1g_repair-bench-repair`, `x8_1g_repair-unit-repair`), `--only lock,design,bench` of release 1.6's tile (`t1_tile_1g_segmark`), of release 1.4's top, of both release 1.0 levels, of `fergana_t1_x8`, `t1_tile_1g` and `t1_tile_1g_lp`, coverage and mutants of the tile | 2, and 4 while the benches build | 991 s |
 
-The whole set passed all 28 steps in 1,522 s (25 min 22 s) by `.ci/run` on a clean clone of commit `9e34673` with an
-empty HOME, beside the release 1.4 run's layouts and sign-off (load about 20), so an idle machine takes less. The lane
-times above are from the release 1.3 measurement on commit `8b6ed0d` (25 steps in 31 min 1 s beside that release's run);
-the ECO's three steps came into the sources lane after it. Later commits change only the release 1.4 make target,
-which the CI set does not run, the sizes' generator, documents and records. The area build's step (`x8_1g_area-signoff-fast-top`) came into the first lane after that run; alone it passed lock, design and bench in about 150 s, and the whole set with it was not run on a clean clone before this release.
+The whole set passed all 32 steps in 991 s (16 min 31 s) by `.ci/run` on a clean clone of commit `ec88e6a` with an
+empty HOME, beside the release 1.6 top's sign-off run (load about 18), so an idle machine takes less. The lane times
+above are from that run. Later commits change only documents, records and `signoff/pending`.
 
 | command | result |
 | --- | --- |
@@ -88,13 +89,17 @@ which the CI set does not run, the sizes' generator, documents and records. The 
 | `make signoff-1g-lp` | the same for the low-power revision (`build/x8_1g_lp/`), with the grade's extra checks and the hold buffers in front of the memories (`memory-hold`, its bad input) |
 | `make signoff-1g-segmark` | release 1.4: release 1.3's layouts as make rebuilds them (`build/x8_1g_lp/`), the ECO's netlist and physical patches of both levels and their views (`build/x8_1g_segmark/`), then three lanes side by side: both whole sign-off runs, the low-power revision's checks on the patched layouts with the hand-off and the patch's own checks (`eco-netlist-same-tile`, `eco-netlist-bad-tile`, `eco-equiv-tile`, `eco-equiv-top`, `pins-against-lp`), and the equality with release 1.3 while the feature is off (`feature-off-tile`, `feature-off-top`, `feature-off-bad`) |
 | `make signoff-1g-area` | release 1.5: release 1.4's tile and the area build's top to GDS with their views (`build/x8_1g_area/`), then two lanes: both whole sign-off runs with the layout targets and the flow's correlation, and the grade's checks on the new top with its hand-off, `pins-against-segmark`, `timing-model`, `cause-table` and `sizes` |
+| `make signoff-1g-repair` | release 1.6: release 1.5's layouts as make rebuilds them (the ECOs' starts), the repairs' netlist and physical patches of both levels and their views (`build/x8_1g_repair/`), then two lanes: both whole sign-off runs with the layout targets, and the grade's other checks on the patched layouts with the hand-off, the patch's own checks (`eco-netlist-same-tile`, `eco-netlist-bad-tile`, `eco-equiv-tile`, `eco-equiv-top`, `frozen-except-check`), `pins-against-start`, `timing-model` against release 1.4's views and `sizes` |
+| `make VARIANT=x8_1g_repair bench-repair unit-repair` | the repair runs of `tests/runs/top_repair.txt` beside the design description's twelve, and the patched unit benches of the top and the tile |
+| `make VARIANT=x8_1g_repair throughput-wavelet` | the long-tailed workload at a 4,000-byte budget, a listed miss (0.9482 against 0.973), outside CI |
+| `make VARIANT=x8_1g_repair clock-insertion` | each clock's insertion in the top's views at SS, TT and FF, as the integration notes quote it |
 | `make VARIANT=x8_1g_area cause-table`, `make VARIANT=x8_1g_segmark cause-table` | every inserted cell of a top by stage, command, net, layers and setup slack at SS (`cause-table-bad` must fail) |
 | `make VARIANT=x8_1g_segmark correlation` | the flow's slack by path class against the sign-off's own sessions, on a top with a whole sign-off run (`correlation-bad` must fail) |
 | `make VARIANT=x8_1g_area port-targets` | each port's slack against its clock pin on release 1.4's top, and the tree latency that the area build's tree stage keeps |
 | `make VARIANT=x8_1g_segmark eco-source` | the patches in `eco/` applied to a copy of `rtl/`, `tb/` and the unit benches under the build folder, which the ECO levels read |
 | `make VARIANT=x8_1g_segmark power-segmark-on segmark-throughput` | power of both levels on the workload with every block marked, and decisions and samples per tile per cycle with the bit on beside off |
 | `make VARIANT=x8_1g_segmark frozen-except frozen-except-check` | the `[frozen]` tables' lists of removed cells and new registers from the patch's change lists, and their check against the committed tables |
-| `make VARIANT=x8 TARGET`, `make VARIANT=x8_1g TARGET`, `make VARIANT=x8_1g_lp TARGET`, `make VARIANT=x8_1g_segmark TARGET` | a target below on that build (also `make x8-TARGET`, `make x8_1g-TARGET`, `make x8_1g_lp-TARGET`, `make x8_1g_segmark-TARGET`) |
+| `make VARIANT=x8 TARGET`, `make VARIANT=x8_1g TARGET`, `make VARIANT=x8_1g_lp TARGET`, `make VARIANT=x8_1g_segmark TARGET`, `make VARIANT=x8_1g_area TARGET`, `make VARIANT=x8_1g_repair TARGET` | a target below on that build (also `make x8-TARGET` and so on for each variant) |
 | `make VARIANT=x8_1g_lp power-checks power-table` | power by group and by unit from the sign-off's power check on the final layouts (`power-table-bad` must fail); `POWER_TABLE_DIR=build/signoff` takes the whole runs' checks |
 | `python3 scripts/reader_assertions.py --level tile_1g_lp --work DIR [--mutants]` | the tile bench with the RTL's assertions on, and the six mutants that the memory readers' assertions must catch |
 | `make VARIANT=x8_1g path-classes` | worst setup and hold slack by path class at placement and on the final levels at SS and FF (`path-classes-bad` must fail) |
