@@ -325,3 +325,16 @@ The changed lines themselves:
 
 .. literalinclude:: ../eco/benches.patch
    :language: diff
+
+Release 1.6's ECO
+=================
+
+Release 1.6 patches release 1.5's repairs onto two starts of different builds, release 1.4's routed tile and release
+1.5's routed top (``ECO_START_TILE_BUILD``, ``ECO_START_TOP_BUILD``), with the same netlist patch, physical patch and
+frozen tables as above. Its cells and nets take the prefix ``repair_``, since the tile's start already holds this
+note's ``eco_`` names. Its tables are ``signoff/LEVEL.repair.frozen.toml``. At the top a changed cone is copied only
+down to the nets whose values on 32,768 patterns and whose leaves equal those of a net that the released layout still
+holds under its synthesis name (``--read-final-nets``). Equal values are no proof, so the equivalence check of the
+patched netlist against the new synthesis stands behind every such read. The tile copies whole cones, because with
+the reads its check found the patched tile unequal at the bank count. The top's table sets no bound on the nets routed
+again, because the patch changes the pins of about 2,500 nets, where this note's ECO changed 828.
