@@ -193,13 +193,14 @@ signoff-1g-area:
 # both levels and their views; then two lanes side by side: both whole sign-off runs with the layout
 # targets, and the grade's other checks on the patched layouts with the hand-off, the patch's own checks
 # (the patched netlists against the new synthesis, the start given as the new synthesis, a changed gate
-# seen), the pins against the starts' and the timing model against release 1.4's.
+# seen), the pins against the starts' and the timing model against release 1.4's. The sizes read both
+# sign-off reports, so they follow the runs in their lane.
 .PHONY: signoff-1g-repair
-REPAIR_LANES := --lane VARIANT=x8_1g_repair signoff-tile signoff-top targets targets-bad \
+REPAIR_LANES := --lane VARIANT=x8_1g_repair signoff-tile signoff-top targets targets-bad sizes \
                 --lane VARIANT=x8_1g_repair $(filter-out $(SEGMARK_LAYOUT_STEPS) signoff-tile signoff-top targets targets-bad,$(SIGNOFF_STEPS)) \
                        check-top scan-enable-final scan-enable-final-bad memory-hold memory-hold-bad handoff handoff-bad \
                        eco-netlist-same-tile eco-netlist-bad-tile eco-equiv-tile eco-equiv-top frozen-except-check \
-                       pins-against-start timing-model timing-model-bad sizes
+                       pins-against-start timing-model timing-model-bad
 signoff-1g-repair:
 	STEPS_DIR=build/x8_1g_repair/steps/layouts scripts/run_steps.sh VARIANT=x8_1g_repair $(SEGMARK_LAYOUT_STEPS)
 	STEPS_DIR=build/x8_1g_repair/steps scripts/run_steps.sh $(REPAIR_LANES)
