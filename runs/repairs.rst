@@ -202,6 +202,18 @@ chip, 23 items) and ``targets-bad``. ``timing-model`` fails against release 1.4'
 1.5 moved (150 constraint and 188 delay arcs at SS, the open item of ``signoff/pending``). ``sizes`` failed once on the
 tree's delay cell, which the count did not know, and passed after it learnt it.
 
+Release run
+===========
+
+In the working tree, ``make VARIANT=x8_1g_repair signoff-tile signoff-top SIGNOFF_FLAGS=--release`` passed both levels
+with the release bars at ``80b7b9f`` (tile 30 passed, top 31 passed, the record check included). A clean clone of
+``4521fa1`` with an empty HOME ran ``make signoff-1g-repair SIGNOFF_FLAGS=--release`` in 56 min 5 s. It rebuilt release
+1.3's, 1.4's and 1.5's layouts and both ECOs with every hash equal to the working tree's (tile DEF ``dbda2a23``, GDS
+``54d681ab``, ECO netlist ``e4f62d55``; top DEF ``64c9b9dd``, GDS ``3c675c84``, ECO netlist ``2b218936``), and both whole
+runs gave SIGNOFF PASS (29 and 30 passed; ``lock`` had no locked copy beside the clone to compare). Every other step
+passed but ``timing-model`` (the open port arcs) and ``sizes``, which started before the top's report existed and passed
+when run after it; the count now follows the sign-off runs in their lane.
+
 Not checked, and misses
 =======================
 

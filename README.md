@@ -43,8 +43,8 @@ Release 1.5's table is in the release history. The RTL is release 1.3's with the
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `levels` on `t1_tile_1g_segmark`, the frozen check against top-area-10 and six goals | `make VARIANT=x8_1g_repair signoff-top` (`signoff run signoff/fergana_t1_x8_1g_area.toml --record`) |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and six goals; +27.5 ps setup, +9.9 ps hold, 22.90 mW against 25.0, 0.9952 decisions per cycle | `make VARIANT=x8_1g_repair signoff-tile` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `levels` on `t1_tile_1g_segmark`, the frozen check against top-area-10 and six goals; with `--release` in the working tree 31 passed, record included | `make VARIANT=x8_1g_repair signoff-top` (`signoff run signoff/fergana_t1_x8_1g_area.toml --record`) |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and six goals, 30 with `--release`; +27.5 ps setup, +9.9 ps hold, 22.90 mW against 25.0, 0.9952 decisions per cycle | `make VARIANT=x8_1g_repair signoff-tile` |
 | placed cells at the top | 41,000 at most | 35,094 (top-area-10 35,028) | sign-off run (goals) |
 | cell area at the top | 5,850 um2 at most | 5,367.7 um2 (top-area-10 5,353.3) | sign-off run (goals) |
 | power | 195.0 mW at most, on the workload | 194.98 mW (clock group 3.364 mW against top-seg-1's 3.172, open in `signoff/pending`) | sign-off run (goals, power) |
