@@ -79,7 +79,8 @@ unconnected supply and on any marker that the router leaves.
 
 The whole set passed all 32 steps in 991 s (16 min 31 s) by `.ci/run` on a clean clone of commit `ec88e6a` with an
 empty HOME, beside the release 1.6 top's sign-off run (load about 18), so an idle machine takes less. The lane times
-above are from that run. Later commits change only documents, records and `signoff/pending`.
+above are from that run. Later commits change only documents, records, `signoff/pending` and the release 1.6 make
+target's lanes, which the CI set does not run.
 
 | command | result |
 | --- | --- |
