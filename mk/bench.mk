@@ -61,21 +61,18 @@ latency-rtl: $(LATENCY_HARNESS)
 	@grep -E '^(FIGURE|LATENCY|ERROR)' $(LATENCY_DIR)/rtl.log
 	@grep -q '^LATENCY PASS$$' $(LATENCY_DIR)/rtl.log
 
-# Release 1.6's runs of its repairs, beside the design description's twelve, which are as many as the
-# sign-off's bench takes; the patched unit benches; and the long-tailed workload, whose goal the
-# release misses, so it stands outside the CI set.
-.PHONY: bench-repair unit-repair throughput-wavelet
+# The repair build's runs of its repairs and of the long-tailed workload at its 4,000-byte budget (six
+# draws), beside the design description's twelve, which are as many as the sign-off's bench takes; and
+# the patched unit benches.
+.PHONY: bench-repair unit-repair
 ifeq ($(VARIANT),x8_1g_repair)
 bench-repair: $(ECO_SOURCE)/applied
 	BENCH_RUNS=tests/runs/top_repair.txt BENCH_OUT=$(BUILD)/bench_repair scripts/run_bench.sh $(BENCH_TOP)
-
-throughput-wavelet: $(ECO_SOURCE)/applied
-	BENCH_RUNS=tests/runs/top_wavelet.txt BENCH_OUT=$(BUILD)/bench_wavelet scripts/run_bench.sh $(BENCH_TOP)
 
 unit-repair: $(ECO_SOURCE)/applied
 	bash $(ECO_SOURCE)/tb/unit/top/run.sh
 	PYTHONPATH=$(CURDIR) bash $(ECO_SOURCE)/tb/unit/tile/run.sh $(CURDIR)/tests/cases/tile_*
 else
-bench-repair unit-repair throughput-wavelet:
+bench-repair unit-repair:
 	$(error $@ runs with VARIANT=x8_1g_repair, not "$(VARIANT)")
 endif

@@ -174,11 +174,11 @@ def workload_case():
                           "decisions a sample", precincts, writes, n_tiles=TILES)
 
 
-def wavelet_case(name="top_wavelet", budget=4000, count=18):
+def wavelet_case(name="top_wavelet", budget=4000, count=18, seed=1501):
     # Most coefficients lie far below their block's top plane, as in real subbands. The count is kept to what the
     # bench's time allows: at one decision a tile and cycle the input lasts through 20,000 cycles of warm-up and a
     # window of 60,000.
-    rng = random.Random(1501)
+    rng = random.Random(seed)
     means = [300.0, 12.0, 1.5]
     precincts = []
     for sequence in range(count):
@@ -192,6 +192,14 @@ def wavelet_case(name="top_wavelet", budget=4000, count=18):
     return write_top_case(name, f"{count} full 6-block precincts at random levels with exponential magnitudes "
                           f"of means 300, 12 and 1.5 in HL, LH and HH, M_b 31 and a budget of {budget}", precincts,
                           writes, n_tiles=TILES)
+
+
+# Five more draws of the long-tailed workload, at eight tiles only, as the seeds after the case's own.
+WAVELET_DRAWS = tuple(range(1502, 1507))
+
+
+def wavelet_draw_case(seed):
+    return wavelet_case(f"top_wavelet_draw{seed}", seed=seed)
 
 
 def wavelet_reset_budget_case():
@@ -766,6 +774,7 @@ CASE_WRITERS = {
     "top_workload": workload_case,
     "top_wavelet": wavelet_case,
     "top_wavelet_reset_budget": wavelet_reset_budget_case,
+    **{f"top_wavelet_draw{seed}": (lambda seed=seed: wavelet_draw_case(seed)) for seed in WAVELET_DRAWS},
     "top_config_change": config_change_case,
     "top_three_tiles": three_tile_case,
     "top_edges": edge_case,
@@ -802,6 +811,8 @@ def main():
             selected = selected or [name for name in CASE_WRITERS if name.startswith("top_")]
     for name, case in CASE_WRITERS.items():
         if selected and name not in selected:
+            continue
+        if TILES == 6 and name.startswith("top_wavelet_draw"):
             continue
         case()
         print(f"wrote {name}")
