@@ -21,6 +21,11 @@ proc repair_routed {setup_margin hold_margin rules {missed_only 0}} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] {*}$hold_args {*}$design_args
 }
 
+# setup repair on a placement that moves no placed cell, for an ECO's new cells
+proc repair_placed_setup {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+}
+
 # hold repair that pads no end already meeting the margin
 proc repair_hold_missed {hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
