@@ -103,6 +103,25 @@ set moved [dict get [frozen_figures $start] moved]
 if {[llength $moved]} { error "eco: released cells moved: [lrange $moved 0 9]" }
 step_done "placement"
 
+# With ECO_PLACED_REPAIR set to a margin in ps, a setup repair of the patch on its placement, before
+# routing. Copied cones keep the sizes that synthesis gave them on ideal wires, and a large patch of
+# deep logic (the readback's scan in the repair build) kept setup misses of 440 ps through the routed
+# repair alone. Released cells are untouchable here, so only the new cells are sized and their nets
+# buffered; the new cells are legalised again around the held ones.
+if {[info exists ::env(ECO_PLACED_REPAIR)] && $::env(ECO_PLACED_REPAIR) > 0} {
+    set held [lmap inst [$block getInsts] { if {![dict exists $released [$inst getName]]} continue; set inst }]
+    foreach inst $held { $inst setDoNotTouch 1 }
+    load_mode func
+    estimate_parasitics -placement
+    repair_placed_setup $::env(ECO_PLACED_REPAIR)
+    foreach inst $held { $inst setDoNotTouch 0 }
+    detailed_placement
+    check_placement -verbose
+    set moved [dict get [frozen_figures $start] moved]
+    if {[llength $moved]} { error "eco: released cells moved: [lrange $moved 0 9]" }
+    step_done "placed repair"
+}
+
 # Incremental routing. The router takes off only the parts of a changed net's wire that no longer
 # serve, and keeps the rest: destroying those wires first rerouted half of a clock leaf that had
 # gained one register.

@@ -875,11 +875,25 @@ def supports(model, bits):
     return support
 
 
+def levels(model):
+    """The number of logic cells on the longest path from a leaf to every net driven by a logic cell."""
+    level = {key: 0 for key in model.leaf_of_net}
+    for name, output, key in model.gates:
+        instance = model.netlist.instances[name]
+        value = 0
+        for pin in model.library[instance.master].inputs:
+            for net in instance.pins[pin]:
+                value = max(value, level.get(net, 0))
+        level[key] = value + 1
+    return level
+
+
 def shared_nets(old, new, library, final_nets, seed, words=256):
     """Nets of the new synthesis whose values equal, on every pattern, those of a net of the old synthesis
-    with the same leaves in its fan-in, that the final netlist still holds under its name. The patch reads
-    such a net in place of copying its cone. Equal values over the patterns are no proof; the equivalence
-    check of the patched netlist is."""
+    with the same leaves in its fan-in, that the final netlist still holds under its name, and that lies no
+    more logic cells from the leaves than the new net does, so that reading it lengthens no path of the new
+    synthesis. The patch reads such a net in place of copying its cone. Equal values over the patterns are
+    no proof; the equivalence check of the patched netlist is."""
     leaves = sorted(old.leaf_ids() | new.leaf_ids())
     bits = {leaf: 1 << position for position, leaf in enumerate(leaves)}
     old_support, new_support = supports(old, bits), supports(new, bits)
@@ -894,15 +908,18 @@ def shared_nets(old, new, library, final_nets, seed, words=256):
             for key, value in model.net_values(values, evaluator).items():
                 parts[key].append(value.tobytes())
     constant = {evaluator.zero.tobytes() * 2, evaluator.one.tobytes() * 2}
+    old_level, new_level = levels(old), levels(new)
     by_value = {}
     for key, parts in old_parts.items():
         value = b"".join(parts)
         if key in final_nets and value not in constant:
-            by_value.setdefault((value, old_support[key]), key)
+            found = by_value.get((value, old_support[key]))
+            if found is None or old_level.get(key, 0) < old_level.get(found, 0):
+                by_value[(value, old_support[key])] = key
     shared = {}
     for key, parts in new_parts.items():
         found = by_value.get((b"".join(parts), new_support[key]))
-        if found:
+        if found and old_level.get(found, 0) <= new_level.get(key, 0):
             shared[key] = found
     return shared
 
