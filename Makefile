@@ -99,7 +99,8 @@ x8_1g_segmark-%:
 x8_1g_area-%:
 	$(MAKE) --no-print-directory VARIANT=x8_1g_area $*
 
-# a step of release 1.6, the repairs of release 1.5 as an ECO, in its own build folder: make x8_1g_repair-TARGET
+# a step of the repair build (release 1.7), the repairs and the throughput mend of release 1.5 as an ECO, in its own
+# build folder: make x8_1g_repair-TARGET
 x8_1g_repair-%:
 	$(MAKE) --no-print-directory VARIANT=x8_1g_repair $*
 

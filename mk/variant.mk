@@ -9,10 +9,10 @@
 # on the revision's routed layouts and signed off as t1_tile_1g_segmark and fergana_t1_x8_1g_segmark;
 # its settings are in flow/x8_1g_segmark.mk and its patches in eco/. VARIANT=x8_1g_area builds release 1.5
 # under build/x8_1g_area/: release 1.4's RTL and routed tile, with the top laid out again from synthesis
-# for area; its settings are in flow/x8_1g_area.mk. VARIANT=x8_1g_repair builds release 1.6 under
-# build/x8_1g_repair/: release 1.5 with the repairs in eco/repair/, made as an ECO on release 1.5's routed
-# layouts and signed off under release 1.5's names, t1_tile_1g_segmark and fergana_t1_x8_1g_area; its
-# settings are in flow/x8_1g_repair.mk.
+# for area; its settings are in flow/x8_1g_area.mk. VARIANT=x8_1g_repair builds release 1.7 under
+# build/x8_1g_repair/: release 1.5 with the repairs and the readback's read-ahead in eco/repair/, made as
+# an ECO on release 1.4's routed tile and release 1.5's routed top and signed off as t1_tile_1g_repair and
+# fergana_t1_x8_1g_repair; its settings are in flow/x8_1g_repair.mk.
 
 VARIANT ?=
 ifeq ($(VARIANT),)
@@ -72,11 +72,11 @@ BENCH_TOP := top_x8_1g_segmark
 BENCH_TILE := tile_1g_segmark
 else ifeq ($(VARIANT),x8_1g_repair)
 BUILD := build/x8_1g_repair
-TILE_SIGNOFF := t1_tile_1g_segmark
-TOP_SIGNOFF := fergana_t1_x8_1g_area
+TILE_SIGNOFF := t1_tile_1g_repair
+TOP_SIGNOFF := fergana_t1_x8_1g_repair
 TOP_DESIGN := designs/fergana_t1_x8_1g_repair.json
 TILE_DESIGN := designs/t1_tile_1g_repair.json
-TILE_LIMITS := signoff/t1_tile_1g_segmark.limits.toml
+TILE_LIMITS := signoff/t1_tile_1g_repair.limits.toml
 BENCH_TOP := top_x8_1g_repair
 BENCH_TILE := tile_1g_repair
 else

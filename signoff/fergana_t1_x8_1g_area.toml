@@ -1,13 +1,12 @@
-# The eight-tile cluster top of release 1.5 with release 1.6's repairs, patched at registers onto release 1.5's routed top
-include = ["signoff/fergana_t1_x8_1g_area.limits.toml", "signoff/fergana_t1_x8_1g_area.bumps.toml",
-           "signoff/fergana_t1_x8_1g_area.repair.frozen.toml"]
-design = "designs/fergana_t1_x8_1g_repair.json"
+# The eight-tile cluster top of release 1.4's RTL, laid out again from synthesis for area, on release 1.4's tile
+include = ["signoff/fergana_t1_x8_1g_area.limits.toml", "signoff/fergana_t1_x8_1g_area.bumps.toml"]
+design = "designs/fergana_t1_x8_1g_area.json"
 patience = 4
 
 [files]
-synth = "build/x8_1g_repair/fergana_t1/synth/fergana_t1.v"
-def = "build/x8_1g_repair/fergana_t1/final/fergana_t1.def"
-gds = "build/x8_1g_repair/fergana_t1/final/fergana_t1.gds"
+synth = "build/x8_1g_area/fergana_t1/synth/fergana_t1.v"
+def = "build/x8_1g_area/fergana_t1/final/fergana_t1.def"
+gds = "build/x8_1g_area/fergana_t1/final/fergana_t1.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -19,9 +18,9 @@ model = ["tb/models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "t1_tile"
-lef = "build/x8_1g_repair/t1_tile/views/t1_tile.lef"
-gds = "build/x8_1g_repair/t1_tile/final/t1_tile.gds"
-lib = { slow = "build/x8_1g_repair/t1_tile/views/t1_tile_SS.lib", typical = "build/x8_1g_repair/t1_tile/views/t1_tile_TT.lib", fast = "build/x8_1g_repair/t1_tile/views/t1_tile_FF.lib" }
+lef = "build/x8_1g_segmark/t1_tile/views/t1_tile.lef"
+gds = "build/x8_1g_segmark/t1_tile/final/t1_tile.gds"
+lib = { slow = "build/x8_1g_segmark/t1_tile/views/t1_tile_SS.lib", typical = "build/x8_1g_segmark/t1_tile/views/t1_tile_TT.lib", fast = "build/x8_1g_segmark/t1_tile/views/t1_tile_FF.lib" }
 report = "build/signoff/t1_tile_1g_segmark/report.json"
 
 [[mode]]
@@ -66,4 +65,3 @@ from = ["u_status.stat_data"]
 to = ["u_ring_node.ring_out_data"]
 reason = "status word held by the core with its acknowledge until the request falls; the ring node takes it on the synchronized acknowledge"
 
-# The ECO's start and what it may change are in the .repair.frozen.toml beside this file.

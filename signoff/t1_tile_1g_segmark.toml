@@ -1,11 +1,11 @@
-# The coder tile with segmentation symbols and release 1.6's repairs, patched at registers onto release 1.4's routed tile
-include = ["signoff/t1_tile_1g_segmark.limits.toml", "signoff/t1_tile_1g_segmark.repair.frozen.toml"]
-design = "designs/t1_tile_1g_repair.json"
+# The coder tile with segmentation symbols: release 1.3's tile patched at registers, as an ECO on its routed layout
+include = ["signoff/t1_tile_1g_segmark.limits.toml", "signoff/t1_tile_1g_segmark.frozen.toml"]
+design = "designs/t1_tile_1g_segmark.json"
 
 [files]
-synth = "build/x8_1g_repair/t1_tile/synth/t1_tile.v"
-def = "build/x8_1g_repair/t1_tile/final/t1_tile.def"
-gds = "build/x8_1g_repair/t1_tile/final/t1_tile.gds"
+synth = "build/x8_1g_segmark/t1_tile/synth/t1_tile.v"
+def = "build/x8_1g_segmark/t1_tile/final/t1_tile.def"
+gds = "build/x8_1g_segmark/t1_tile/final/t1_tile.gds"
 
 [[macro]]
 name = "fakeram_256x64"
