@@ -1,6 +1,6 @@
 diff -ruN a/rtl/tile/t1_block_table.sv b/rtl/tile/t1_block_table.sv
---- a/rtl/tile/t1_block_table.sv	2026-12-23 18:35:52.929447840 +0000
-+++ b/rtl/tile/t1_block_table.sv	2026-12-23 18:35:52.931993854 +0000
+--- a/rtl/tile/t1_block_table.sv	2026-12-23 20:35:30.862821827 +0000
++++ b/rtl/tile/t1_block_table.sv	2026-12-23 20:35:30.863889359 +0000
 @@ -53,6 +53,7 @@
    output logic [5:0]  entry_valid,
    output logic [5:0]  entry_ready,
@@ -18,8 +18,8 @@ diff -ruN a/rtl/tile/t1_block_table.sv b/rtl/tile/t1_block_table.sv
    assign retire = retire_view.valid && retire_view.released && retire_view.records_freed;
  
 diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
---- a/rtl/tile/t1_readback.sv	2026-12-23 18:35:52.916101173 +0000
-+++ b/rtl/tile/t1_readback.sv	2026-12-23 18:35:52.919360535 +0000
+--- a/rtl/tile/t1_readback.sv	2026-12-23 20:35:30.862665774 +0000
++++ b/rtl/tile/t1_readback.sv	2026-12-23 20:42:13.420845131 +0000
 @@ -3,7 +3,10 @@
  // passing response beat is held until the sums are added. INFO returns the block's counts and pass lengths.
  // DATA returns the body in pass order: the block's ring words are read in ring order and a word is sent when
@@ -27,8 +27,8 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
 -// pass starts at its first word or at the frontier of words already seen, and the scan stays linear.
 +// pass starts at its first word or at the frontier of words already seen, and the scan stays linear. While a
 +// pass is sent, the records of the next two passes are read ahead, so that the next pass's scan starts in the
-+// cycle after the last word of the pass; a ring word is judged in the cycle in which the ring gives it; and an
-+// INFO or DATA request that finds the controller idle is looked up as it passes.
++// cycle after the last word of the pass, and an INFO or DATA request that finds the controller idle is looked
++// up as it passes.
  module t1_readback (
    input  logic        clk,
    input  logic        rst_n,
@@ -71,7 +71,7 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
        req_valid <= 1'b1;
      end else if (req_taken) begin
        req_valid <= 1'b0;
-@@ -240,6 +263,22 @@
+@@ -240,6 +263,26 @@
    logic        word_budget_end;
    logic        scan_exhausted;
  
@@ -86,6 +86,10 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
 +  logic [6:0]  prefetch_pass;
 +  logic [1:0]  prefetch_ask;
 +  logic        prefetch_take;
++  logic        ahead_settled;
++  logic        ahead_valid;
++  logic [6:0]  ahead_first;
++  logic [1:0]  ahead_ask;
 +  logic        next_pop;
 +  logic [10:0] next_length;
 +  logic        next_direct;
@@ -94,7 +98,7 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
    // own beats
    logic        own_valid;
    logic        own_last;
-@@ -255,12 +294,13 @@
+@@ -255,12 +298,13 @@
      end
    end
  
@@ -110,7 +114,7 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
          match_found = 1'b1;
          match_entry = 3'(e);
        end
-@@ -318,9 +358,19 @@
+@@ -318,9 +362,19 @@
    assign word_new = {1'b0, word_position} >= frontier;
    assign word_match = word_valid && word_tag == scan_pass;
    assign word_bytes = pass_left > 11'd7 ? 3'd7 : pass_left[2:0];
@@ -123,7 +127,7 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
    assign word_budget_end = beats_left == 4'd1;
 +  assign next_length = next_lengths[0];
 +  assign next_direct = next_count != '0 && next_nonzero[0];
-+  assign take_length = record_cumulative - (next_count == 2'd0 ? previous_cumulative : next_cumulative[0]);
++  assign take_length = next_count == 2'd0 ? pass_length : record_cumulative - next_cumulative[0];
 +  assign prefetch_pass = {1'b0, scan_pass} + 7'd1 + {5'b0, next_count};
 +  assign prefetch_ask = (next_count == 2'd0 && prefetch_pass + 7'd1 < {1'b0, work_count}) ? 2'd2 : 2'd1;
 +  assign prefetch_take = state == DATA_SCAN && prefetch_pending != '0 && record_valid;
@@ -132,7 +136,7 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
    assign scan_exhausted = state == DATA_SCAN && issue_position >= scan_ring_count && !issued_valid
                         && !fetched_valid && !word_valid;
  
-@@ -345,6 +395,7 @@
+@@ -345,6 +399,7 @@
      info_entry = work_entry;
      release_valid = 1'b0;
      release_entry = scan_entry;
@@ -140,7 +144,7 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
  
      case (state)
        IDLE: begin
-@@ -447,14 +498,27 @@
+@@ -447,14 +502,27 @@
            if (word_body_end || word_pass_end || word_budget_end) begin
              ring_abort = 1'b1;
            end
@@ -159,17 +163,17 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
            release_valid = 1'b1;
 +          reader_abort = 1'b1;
 +        end
-+        // read ahead only in a cycle without a ring word, so that no pass or request can end in it
-+        if (!fetched_valid && !scan_exhausted && next_count != 2'd2 && prefetch_pending == '0
-+            && prefetch_pass < {1'b0, work_count}) begin
++        // Read ahead only in a cycle without a ring word, so that no pass or request can end in it, and
++        // only from the record and count formed in the cycle before, when nothing has moved since.
++        if (!word_valid && !scan_exhausted && ahead_settled && ahead_valid && prefetch_pending == '0) begin
 +          prefetch_start = 1'b1;
 +          reader_start = 1'b1;
-+          reader_first = work_base + prefetch_pass;
-+          reader_count = {4'b0, prefetch_ask};
++          reader_first = ahead_first;
++          reader_count = {4'b0, ahead_ask};
          end
        end
  
-@@ -480,6 +544,8 @@
+@@ -480,6 +548,8 @@
          IDLE: begin
            if (req_valid) begin
              state <= req_search ? SEARCH_NEXT : LOOKUP;
@@ -178,7 +182,7 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
            end
          end
  
-@@ -546,7 +612,7 @@
+@@ -546,7 +616,7 @@
                scan_valid <= 1'b0;
              end else if (word_budget_end) begin
                state <= IDLE;
@@ -187,7 +191,7 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
                state <= DATA_LENGTH;
              end
            end else if (scan_exhausted) begin
-@@ -571,8 +637,8 @@
+@@ -571,8 +641,8 @@
  
      case (state)
        IDLE: begin
@@ -198,7 +202,18 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
          search_mask <= '0;
          for (int e = 0; e < 6; e++) begin
            if (entry_valid[e] && entry_ready[e] && entry_slot[e] == req_slot) begin
-@@ -686,6 +752,17 @@
+@@ -678,14 +748,26 @@
+           end
+         end
+         if (word_match) begin
+-          pass_left <= pass_left - {8'b0, word_bytes};
+-          body_left <= body_left - {8'b0, word_bytes};
++          // a word that ends its pass leaves nothing of it; any other word takes seven bytes
++          pass_left <= word_pass_end ? 11'd0 : pass_left - 11'd7;
++          body_left <= word_pass_end ? body_left - {8'b0, pass_left[2:0]} : body_left - 11'd7;
+           beats_left <= beats_left - 4'd1;
+           resume_position <= {1'b0, word_position} + 9'd1;
+           if (word_pass_end) begin
              scan_pass <= scan_pass + 6'd1;
              in_pass <= 1'b0;
            end
@@ -216,10 +231,27 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
          end
        end
  
-@@ -694,6 +771,46 @@
+@@ -694,6 +776,63 @@
      endcase
    end
  
++  // The next read-ahead's record and count, formed a cycle early. They hold in the next cycle when the scan
++  // stays in DATA_SCAN and neither a pass ends nor a record arrives, which are all that move the pass, the
++  // queue's count or the block.
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      ahead_settled <= 1'b0;
++    end else begin
++      ahead_settled <= state == DATA_SCAN && !(word_match && word_pass_end) && !prefetch_take;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    ahead_valid <= next_count != 2'd2 && prefetch_pass < {1'b0, work_count};
++    ahead_first <= work_base + prefetch_pass;
++    ahead_ask <= prefetch_ask;
++  end
++
 +  // read-ahead of the next two passes' records
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -263,42 +295,9 @@ diff -ruN a/rtl/tile/t1_readback.sv b/rtl/tile/t1_readback.sv
    // ring reads of the body scan
    assign ring_req = state == DATA_SCAN && issue_position < scan_ring_count && !ring_abort;
    assign ring_addr = scan_ring_start + issue_position[7:0];
-@@ -703,14 +820,12 @@
-       ring_epoch <= '0;
-       issued_valid <= 1'b0;
-       fetched_valid <= 1'b0;
--      word_valid <= 1'b0;
-     end else begin
-       if (ring_abort) begin
-         ring_epoch <= ring_epoch + 2'd1;
-       end
-       issued_valid <= ring_req && ring_grant;
-       fetched_valid <= issued_valid;
--      word_valid <= fetched_valid && fetched_epoch == ring_epoch && !ring_abort;
-     end
-   end
- 
-@@ -719,12 +834,13 @@
-     issued_epoch <= ring_epoch;
-     fetched_position <= issued_position;
-     fetched_epoch <= issued_epoch;
--    if (fetched_valid) begin
--      word <= ring_data;
--      word_position <= fetched_position;
--    end
-   end
- 
-+  // the word is used in the cycle in which the ring gives it
-+  assign word_valid = fetched_valid && fetched_epoch == ring_epoch;
-+  assign word = ring_data;
-+  assign word_position = fetched_position;
-+
-   ring_read_after_grant: assert property (@(posedge clk) disable iff (!rst_n)
-     fetched_valid |-> $past(ring_req && ring_grant, 2));
- 
 diff -ruN a/rtl/tile/t1_tile.sv b/rtl/tile/t1_tile.sv
---- a/rtl/tile/t1_tile.sv	2026-12-23 18:35:52.941342724 +0000
-+++ b/rtl/tile/t1_tile.sv	2026-12-23 18:35:52.943789432 +0000
+--- a/rtl/tile/t1_tile.sv	2026-12-23 20:35:30.862972870 +0000
++++ b/rtl/tile/t1_tile.sv	2026-12-23 20:35:30.863994816 +0000
 @@ -265,6 +265,7 @@
    logic [5:0]  entry_valid;
    logic [5:0]  entry_ready;
@@ -324,8 +323,8 @@ diff -ruN a/rtl/tile/t1_tile.sv b/rtl/tile/t1_tile.sv
      .entry_slot       (entry_slot),
      .entry_number     (entry_number),
 diff -ruN a/rtl/top/ft_chain_master.sv b/rtl/top/ft_chain_master.sv
---- a/rtl/top/ft_chain_master.sv	2026-12-23 18:35:52.962966151 +0000
-+++ b/rtl/top/ft_chain_master.sv	2026-12-23 18:35:52.964979567 +0000
+--- a/rtl/top/ft_chain_master.sv	2026-12-23 20:35:30.863315112 +0000
++++ b/rtl/top/ft_chain_master.sv	2026-12-23 20:35:30.864355823 +0000
 @@ -1,7 +1,9 @@
  // Request and response chain master for both tile rows. The allocator's THRESH and FINAL go to both rows at
  // once and wait until both are idle; the header builder's INFO and DATA go to the row of the block's tile,
@@ -408,8 +407,8 @@ diff -ruN a/rtl/top/ft_chain_master.sv b/rtl/top/ft_chain_master.sv
        end
      end
 diff -ruN a/rtl/top/ft_header_builder.sv b/rtl/top/ft_header_builder.sv
---- a/rtl/top/ft_header_builder.sv	2026-12-23 18:35:52.953353646 +0000
-+++ b/rtl/top/ft_header_builder.sv	2026-12-23 18:35:52.955061819 +0000
+--- a/rtl/top/ft_header_builder.sv	2026-12-23 20:35:30.863121138 +0000
++++ b/rtl/top/ft_header_builder.sv	2026-12-23 20:35:30.864150999 +0000
 @@ -2,7 +2,10 @@
  // point and pass lengths) from its tile, code the packet header from them while the later INFO answers arrive,
  // and then read the body of each included block with DATA requests. Header and body bytes are packed into
