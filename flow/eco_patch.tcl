@@ -331,15 +331,19 @@ proc distance {a b} {
 
 # A register on the root net of its clock moves to the leaf of the same tree whose buffer stands
 # nearest. Returns the leaf net.
+# With ECO_LEAF_ADD_LIMIT, a leaf takes at most that many new registers, so that a patch of many registers in
+# one place spreads over the leaves around it rather than loading one leaf past the clock slew limit.
 proc hang_on_leaf {flop} {
     set clock [$flop findITerm CLK]
     set root [$clock getNet]
     if {$root eq "NULL"} { error "eco: [$flop getName] has no clock" }
     set at [inst_center $flop]
+    set limit [expr {[info exists ::env(ECO_LEAF_ADD_LIMIT)] ? $::env(ECO_LEAF_ADD_LIMIT) : 0}]
     set best ""
     foreach leaf [clock_leaves $root] {
         set driver [net_driver $leaf]
         if {$driver eq "NULL"} continue
+        if {$limit > 0 && [dict exists $::leaf_added [$leaf getName]] && [dict get $::leaf_added [$leaf getName]] >= $limit} continue
         set gap [distance $at [inst_center $driver]]
         if {$best eq "" || $gap < $best} {
             set best $gap
@@ -351,8 +355,10 @@ proc hang_on_leaf {flop} {
         $clock disconnect
         $clock connect $chosen
     }
+    dict incr ::leaf_added [$chosen getName]
     return $chosen
 }
+set ::leaf_added [dict create]
 
 # The scan enable net nearest a point that drives fewer than limit enables, among the given flops
 # and then among every released scan flop of the block, since a leaf's own nets can all be full

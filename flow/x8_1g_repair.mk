@@ -64,3 +64,7 @@ pins-against-start: start-views
 # copied cones, whose first ECOs ended at -38.9 and -77.1 ps with a first form of the readback's patch.
 TILE_FINAL_SETTINGS += ECO_PLACED_REPAIR=60
 TOP_FINAL_SETTINGS += ECO_PLACED_REPAIR=11
+# A clock leaf takes at most eight of a patch's new registers: the tile's 61 new readback registers on
+# their two nearest leaves gave 69 ps of clock slew at TT against 60.
+TILE_FINAL_SETTINGS += ECO_LEAF_ADD_LIMIT=8
+TOP_FINAL_SETTINGS += ECO_LEAF_ADD_LIMIT=8

@@ -116,7 +116,7 @@ frozen-except-check: $(ECO_TILE_NETLIST).tsv $(ECO_TOP_NETLIST).tsv
 
 # The ECO's hand-off adds its patches and each level's changes, netlist and layout, beside the views.
 HANDOFF_ECO := $(BUILD)/handoff/eco
-HANDOFF_ECO_FILES := $(addprefix $(HANDOFF_ECO)/,$(notdir $(ECO_PATCHES)) $(TILE).netlist_changes.tsv \
+HANDOFF_ECO_FILES := $(addprefix $(HANDOFF_ECO)/,$(ECO_PATCHES:eco/%=%) $(TILE).netlist_changes.tsv \
     $(TOP).netlist_changes.tsv $(TILE).layout_changes.txt $(TOP).layout_changes.txt)
 HANDOFF_MANIFEST_OPTIONS := --final-script flow/eco.tcl --eco
 $(HANDOFF_ECO)/%.patch: eco/%.patch
