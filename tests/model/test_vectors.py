@@ -34,7 +34,8 @@ def test_committed_vectors_are_current(name, tmp_path, monkeypatch):
 
 @pytest.mark.parametrize("name", sorted(gen_vectors.CASE_WRITERS))
 def test_vector_files_follow_the_formats(name):
-    folder = CASES / name
+    # the long-tailed workload's extra draws are written for eight tiles only
+    folder = CASES / ("tiles8" if name.startswith("top_wavelet_draw") else "") / name
     counts = summary(folder)
     formats = TOP_FILES if name.startswith("top_") else TILE_FILES
     for file_name, (digits, key) in formats.items():
