@@ -105,9 +105,12 @@ A row takes its next request only after the last beat of its previous response. 
 per row and knows the last beat from the request it sent: the single answer beat of THRESH and FINAL, the beat
 with ``rs_last`` for INFO, and for DATA the beat with ``rs_last`` or the beat that completes the requested count.
 A DATA response ends early only at the end of the block's body, so ``rs_last`` on DATA means the body is done.
+One exception: while a DATA response is answered, a second DATA request to the same row is taken and queued with
+its count, and when the first response ends the row stays busy with the second (see Body reads).
 
 The allocator is granted when both rows are idle, the header builder when its row is idle, the allocator does
-not ask and no other read is outstanding. Because the allocator asks only once per step, the header builder gets
+not ask and no other read is outstanding, or, for a second DATA request, when the outstanding one is a DATA request
+to the same row and none is queued. Because the allocator asks only once per step, the header builder gets
 a request in during every step, and neither side can hold the other off. Requests leave from registers and
 responses are registered on arrival.
 
@@ -184,7 +187,7 @@ known to be last when it is sent. An ending input that overflows the eight bytes
 the rest in the next cycle, and the input waits for that cycle. Bytes past the end of a packet are zero, and
 ``pkt_bytes`` is 0 on every word but the last, where 0 stands for 8.
 
-Words enter the 11-word packet queue through a register. The head of the queue is prefetched into a register,
+Words enter the 15-word packet queue through a register. The head of the queue is prefetched into a register,
 and the ``pkt_`` output register loads from it when it is empty or its word is taken. ``pkt_ready`` arrives
 500 ps into the cycle, and it only selects between hold and load in these two registers and the read pointer.
 The queue's level comes from its pointers, and the space flag the funnel sees is registered and may lag one
@@ -199,8 +202,17 @@ input register, one from the bytes the funnel keeps, one for the lag of the spac
 beat (7 bytes or fewer each). A request therefore asks for min(8, f - 3) beats and goes out only when f is 4 or
 more. An assertion checks that no body beat ever finds the funnel unable to take it.
 
-One DATA request moves at most 56 bytes and takes the row's round trip R plus the beats and about three cycles, so
-the body comes in at no more than 56 bytes every R + 11 cycles.
+One DATA request moves at most 56 bytes and takes the row's round trip R plus the beats and about three cycles. So
+that the tile need not wait out R between requests, a second DATA request for the same block is sent ahead once the
+first beat of the first has arrived, which shows that the tile has taken the first request. It asks for
+min(8, f - 3 - b) beats, where b is the first request's beats still to come, and goes out only when that is 2 or more;
+the chain master passes it to the same row while the first is answered, and the tile holds it until it has sent the
+first's beats. At most two DATA requests are out at once. A request sent ahead may find the body already sent, when
+the first request's beats end it: the tile then answers with one empty last beat, which the header builder drops,
+and only then moves on to the next block, so that the next tile's beats never meet the last of these. On the
+long-tailed workload at its 4,000-byte budget these requests, with the tile's read-ahead (see the tile's DATA), cut the
+time that a precinct's bodies take to read back, and with it the time that the tiles wait for ring space, as the run
+record of release 1.7 gives.
 
 Events
 ------

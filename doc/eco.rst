@@ -326,15 +326,24 @@ The changed lines themselves:
 .. literalinclude:: ../eco/benches.patch
    :language: diff
 
-Release 1.6's ECO
-=================
+The repair build's ECO
+======================
 
-Release 1.6 patches release 1.5's repairs onto two starts of different builds, release 1.4's routed tile and release
-1.5's routed top (``ECO_START_TILE_BUILD``, ``ECO_START_TOP_BUILD``), with the same netlist patch, physical patch and
-frozen tables as above. Its cells and nets take the prefix ``repair_``, since the tile's start already holds this
-note's ``eco_`` names. Its tables are ``signoff/LEVEL.repair.frozen.toml``. At the top a changed cone is copied only
-down to the nets whose values on 32,768 patterns and whose leaves equal those of a net that the released layout still
-holds under its synthesis name (``--read-final-nets``). Equal values are no proof, so the equivalence check of the
-patched netlist against the new synthesis stands behind every such read. The tile copies whole cones, because with
-the reads its check found the patched tile unequal at the bank count. The top's table sets no bound on the nets routed
-again, because the patch changes the pins of about 2,500 nets, where this note's ECO changed 828.
+The repair build (releases 1.6 and 1.7) patches its changes onto two starts of different builds, release 1.4's routed
+tile and release 1.5's routed top (``ECO_START_TILE_BUILD``, ``ECO_START``), with the same netlist patch, physical
+patch and frozen tables as above. Since release 1.7 the patch holds release 1.5's repairs and the throughput mend
+together, and the levels are signed off as ``t1_tile_1g_repair`` and ``fergana_t1_x8_1g_repair`` with the tables
+``signoff/LEVEL.frozen.toml`` and release 1.4's ECO targets: at most 5% of the start's nets routed again and 2% of its
+cells added and 2% removed. Its cells and nets take the prefix ``repair_``, since the tile's start already holds this
+note's ``eco_`` names.
+
+At the top a changed cone is copied only down to the nets whose values on 32,768 patterns and whose leaves equal those
+of a net that the released layout still holds under its synthesis name, and that lie no more logic cells from the
+leaves than the new synthesis's net (``--read-final-nets``): a read of a deeper net would lengthen the new paths.
+Equal values are no proof, so the equivalence check of the patched netlist against the new synthesis stands behind
+every such read. The tile copies whole cones: with the reads its check found the patched tile unequal, at the bank
+count in release 1.6 and at the output ring's enable in release 1.7.
+
+Copied cones keep the sizes that synthesis gave them on ideal wires. Both levels therefore repair setup on the patch's
+placement before routing (``ECO_PLACED_REPAIR``, the margin in ps), with every released cell held as it is, so that
+only new cells are sized and new nets buffered; the routed repair then follows as before.

@@ -1329,6 +1329,30 @@ compares them, the insertion stays within 8.9 ps and the clock loads are no larg
 output delays at SS are over 5 ps worse, up to 153.6 ps on ``ring_out_ready`` and 842.9 ps on ``scan_out[3]``. That
 item stays open in ``signoff/pending``.
 
+Throughput of the repair build (release 1.7)
+============================================
+
+Release 1.7 is the repair build laid out again with release 1.6's repairs and a mend of its throughput together, as
+ECOs on the same starts (release 1.4's routed tile and release 1.5's routed top), built by ``make VARIANT=x8_1g_repair``
+and signed off as ``t1_tile_1g_repair`` and ``fergana_t1_x8_1g_repair`` (run record "Run record: throughput of the
+repair build"). The die, the tile places, the pins and their order, the bumps, the clocks and the constraints stay
+release 1.5's, and no released cell moved. The ports behave as in release 1.6, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - behaviour
+   * - packets
+     - the same words in the same order; the bodies are read back faster, so a precinct's packet follows its header
+       sooner, and the packet queue holds 15 words where it held 11, so up to 15 words wait behind a low ``pkt_ready``
+   * - throughput
+     - 0.9820 decisions per tile per cycle on the workload and 7.1195 a cycle on ``top_mixed6``; 0.9802 to 0.9903 on
+       the long-tailed workload at 4,000 bytes (six draws) and 0.9938 at the reset budget, on the RTL
+
+Release 1.7's layouts are not signed off (the release history lists why), so its views are not for the chip yet; its
+timing model was not compared with release 1.4's. Release 1.6's views stay the ones to integrate.
+
 Estimates and unchecked items
 =============================
 

@@ -2,6 +2,40 @@
 Releases
 ========
 
+Release 1.7
+===========
+
+Release 1.7 is the repair build (``make VARIANT=x8_1g_repair``, ``build/x8_1g_repair/``) laid out again with a mend of
+its throughput on the long-tailed workload, and signed off under the repair build's own names, ``t1_tile_1g_repair``
+and ``fergana_t1_x8_1g_repair``, whose limits are release 1.5's. Both levels are ECOs of release 1.5's repairs and the
+mend together, on the same starts as release 1.6: release 1.4's routed tile and release 1.5's routed top (run record
+"Run record: throughput of the repair build"). Its layouts are tile-repair-2 and top-repair-2.
+
+Closed for the release:
+
+- The long-tailed workload at its 4,000-byte budget meets 0.973 decisions per tile per cycle on all six draws of the
+  repair runs (0.9844 to 0.9904; release 1.6 0.9482 to 0.9705). The tile reads the next passes' records ahead and looks
+  an idle request up as it passes; the header builder sends the next DATA
+  request to a tile before its last beat of the one before, and the packet queue holds 15 words. The runs stand in the
+  repair runs, which CI runs.
+- The repair build has sign-off configurations of its own, each with its frozen table and the ECO targets of release
+  1.4's ECOs (at most 5% of the start's nets routed again, 2% of the cells added and 2% removed). Release 1.4's and
+  1.5's configurations read their own levels again, so ``make signoff-1g-segmark`` and ``make signoff-1g-area`` run at
+  the current commit.
+
+Open for the release:
+
+- Release 1.7 is not signed off. In tile-repair-2 the netlist patch of the readback leaves 72 registers whose next
+  states differ from the new synthesis's (the equivalence check of the patched netlist is inconclusive on them); the
+  tile's whole run fails ``equiv``, ``rtl`` and ``gatesim``, and ``power`` and ``ir`` cannot run because the workload
+  hangs on the final netlist, while its timing (+43.5 ps setup, +9.9 ps hold), mutants, coverage and frozen check
+  pass. The top's whole run on top-repair-2 was not made. Release 1.6 stays the release of record.
+- The ECO targets are missed: the tile adds 4.46% of its cells and routes 8.67% of its nets again (sign-off), the top
+  adds 7.66%, removes 3.86% and routes 17.71% again (flow's count). The tile copies whole cones because reads of the
+  layout's nets gave an unequal netlist, and the top's patch rebuilds the packet queue for 15 words.
+- ``top_mixed6`` gives 7.1195 decisions a cycle against 7.2050 in release 1.6 (goal 7.0).
+- What release 1.6 left open stays open.
+
 Release 1.6
 ===========
 
@@ -32,15 +66,15 @@ Open for the release:
 
 - The long-tailed workload at a 4,000-byte budget gives 0.9482 decisions per tile per cycle against 0.973, because the
   tiles wait for output ring space while the header builder reads older precincts back. The workload's own figure
-  fell from 0.9937 to 0.9760 in the same way. The run stands outside CI (``make VARIANT=x8_1g_repair
-  throughput-wavelet``).
+  fell from 0.9937 to 0.9760 in the same way. The run stood outside CI (release 1.7 mends it).
 - The top's ECO added 2.35% and removed 2.19% of its cells, above the 2% that release 1.4's ECOs set themselves, and
   it leaves 78 registers of the old estimate in place.
 - The port arcs against release 1.4's views and the tree's clock power stay open in ``signoff/pending``, and what
   release 1.5 left open stays open.
-- Release 1.4's and 1.5's own sign-off targets (``make signoff-1g-segmark``, ``make signoff-1g-area``) run at commit
-  ``d920e46``. At this commit their tile and top configurations name the repaired levels, while their builds still
-  make release 1.4's and 1.5's layouts, which are the ECOs' starts.
+- Release 1.4's and 1.5's own sign-off targets (``make signoff-1g-segmark``, ``make signoff-1g-area``) ran at commit
+  ``d920e46`` while release 1.6 was current; release 1.7 gives them back their own levels.
+- Release 1.6's own layouts and sign-off (``make signoff-1g-repair`` under release 1.5's names) run at its last commit,
+  ``c0f9938``; from release 1.7 on the repair build lays out the repairs together with the throughput mend.
 
 Release 1.5
 ===========

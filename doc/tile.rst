@@ -299,12 +299,25 @@ it has not looked at before, and it keeps the frontier, one past the furthest wo
 starts at its noted first word, or at the frontier when none was seen. When the scanner moves on, it begins to note pass
 j + 4, and by the second fact none of its words lies behind the frontier. For example, the three passes of a plane are
 each scanned over the plane's window of words, so a plane costs about three reads a word, and no pass goes back to
-earlier planes. In the tile bench run on ``tile_sequence`` the bodies of 631 ring words took 1,495 ring reads.
+earlier planes. In the tile bench run on ``tile_sequence`` with release 1.6's readback, the bodies of 631 ring words took 1,495
+ring reads.
 
-The ring reads are pipelined one a cycle, and reads still in flight when a pass ends are dropped. A DATA request asks
-for 1 to 8 beats. When that many are sent the scanner stops and keeps its place, and the next DATA request for the same
-block goes on from there. After the body's last beat the entry is released. A DATA request for a block whose truncation
-point is 0, whose body is empty or which the tile no longer holds is answered with one beat of count 0 and ``rs_last``.
+The ring reads are pipelined one a cycle, and reads still in flight when a pass ends are dropped; the next pass's reads
+start in the next cycle. While a pass is sent the record reader, which the scan does not otherwise use, reads ahead the records of the next
+two passes into a queue of two, with each record's pass length formed as it arrives. The read-ahead starts only in a
+cycle without a ring word, so that no pass or request can end in it, from the record and count formed in the
+cycle before. A pass then follows the one before it at once,
+without a record read between them; only when its length is not yet in the queue, or is zero, is its record read as for
+the first pass. A word ends its pass when at most seven bytes of the pass are left, and it ends the body when, besides,
+the pass holds all that is left of the body, so both flags come from registers ahead of the word.
+
+A DATA request asks for 1 to 8 beats. When that many are sent the scanner stops and keeps its place, and the next DATA
+request for the same block goes on from there. An INFO or DATA request that finds the controller idle is looked up in the
+cycle in which it passes, one cycle earlier than one that waits behind another. After the body's last beat the entry is
+released, and a released entry is no longer found. A DATA request for a block whose truncation point is 0, whose body is
+empty or has been sent, or which the tile no longer holds is answered with one beat of count 0 and ``rs_last``. The
+header builder sends a second DATA request to the same tile while the first is answered (see the east edge's Body
+reads), which the request register holds until the controller is idle again.
 
 Meeting points inside the tile
 ==============================

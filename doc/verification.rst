@@ -130,15 +130,17 @@ tile-components have about 15 times the share of partial blocks of a 3840 x 2160
 A second workload has a long tail, as real subbands do, so most coefficients lie far below their block's top plane.
 The case ``top_wavelet`` (seed 1501) holds 18 full precincts of three 64 x 32 slots at random levels 1 to 7. Magnitudes
 are exponential with random signs, of mean 300 in HL, 12 in LH and 1.5 in HH (807,292 decisions in all), under M_b 31,
-a budget of 4,000 bytes and band weights of 16 at every level. It is streamed as a load on all eight tiles of the 1.0
-GHz grade, with a window of 60,000 cycles that opens 20,000 cycles after the load's first descriptor, and the run fails
-below the goal of 0.973 (``+warmup``, ``+window`` and ``+goal``). ``make VARIANT=x8_1g_repair throughput-wavelet`` runs
-it. It gives 0.9482 decisions per tile per cycle (7.5853 a cycle), which misses the goal. The run stands outside the
-design description and CI for that reason. The tiles lose the missing cycles with their output rings full: an HL block
-holds about 220 of a ring's 256 words, and at this budget the header builder reads an older precinct's bodies back for
-about 3,000 cycles, so the tile's next block waits for ring space while the tile choice and the credits cost almost
-nothing. The same precincts at ``BUDGET``'s reset value of 2,048 bytes (case ``top_wavelet_reset_budget``) give 0.9935
-and pass the goal in the repair runs below.
+a budget of 4,000 bytes and band weights of 16 at every level. The cases ``top_wavelet_draw1502`` to
+``top_wavelet_draw1506`` are five more draws of the same workload, from seeds 1502 to 1506, at eight tiles only. Each is
+streamed as a load on all eight tiles of the 1.0 GHz grade, with a window of 60,000 cycles that opens 20,000 cycles
+after the load's first descriptor, and the run fails below the goal of 0.973 (``+warmup``, ``+window`` and ``+goal``).
+The six runs stand among the repair runs below, which CI runs. They give 0.9805, 0.9802, 0.9877, 0.9903, 0.9804 and
+0.9882 decisions per tile per cycle (the repair runs at commit 9e933c2, with the RTL's assertions on). At this budget
+the header builder reads each precinct's bodies back while the tiles code the next ones, and a tile whose 256-word
+output ring still holds an older precinct's block waits for ring space; an HL block holds about 220 of the words. The
+body reads are therefore as fast as the readback can make them: the tile reads the next passes' records ahead, and the header builder sends the next DATA request before the last beat of the one
+before it. Without these (release 1.6) the six runs give 0.9482 to 0.9705 and all fail. The same precincts at
+``BUDGET``'s reset value of 2,048 bytes (case ``top_wavelet_reset_budget``) give 0.9938.
 
 The 1.0 GHz grade runs the same benches with the period of its design descriptions (``make VARIANT=x8_1g bench``, run
 levels ``top_x8_1g`` and ``tile_1g`` of ``scripts/run_bench.sh``). The figures are in core cycles, so they match the
@@ -277,6 +279,10 @@ the sign-off's bench takes, and ``make VARIANT=x8_1g_repair bench-repair`` runs 
      - ``top_corners``, then the load ``top_wavelet_reset_budget``
      - the long-tailed workload at 2,048 bytes, with the window and goal of ``top_wavelet``; at least 0.973 decisions
        per tile per cycle
+   * - ``stream``
+     - ``top_corners``, then the load ``top_wavelet`` or one of ``top_wavelet_draw1502`` to ``top_wavelet_draw1506``
+     - the long-tailed workload at its 4,000-byte budget, six draws in six runs, with all packets; at least 0.973
+       decisions per tile per cycle in the window. Each failed on release 1.6's RTL
 
 ``ring_pulse_status`` and ``core_pulse_errors`` cannot place a stale acknowledge where it does harm at the ports with the
 specified clocks, so they pass on a design without the settle rule of the top's crossings too. The crossing unit bench
@@ -512,8 +518,8 @@ Running
 ``scripts/run_bench.sh`` builds both benches as the sign-off command does and runs every run that the design
 descriptions (``designs/fergana_t1.json``, ``designs/t1_tile.json``) list with ``+period_ns=1.111``, printing each verdict, the figures and the time of all runs together.
 The runs of each bench must stay under 40 seconds together. The ECO levels take their runs from their own design
-descriptions. ``make VARIANT=x8_1g_repair bench-repair`` and ``make VARIANT=x8_1g_repair throughput-wavelet`` run the
-lists of ``tests/runs`` in the same way, and ``make VARIANT=x8_1g_repair unit-repair`` runs the patched unit benches.
+descriptions. ``make VARIANT=x8_1g_repair bench-repair`` runs the list
+``tests/runs/top_repair.txt`` in the same way, and ``make VARIANT=x8_1g_repair unit-repair`` runs the patched unit benches.
 
 Coverage
 ========

@@ -63,3 +63,5 @@ top-area-9,fergana_t1,final,"recovery repairs setup before a try is judged: 33,9
 top-area-10,fergana_t1,final,"top-area-9 with design repair keeping 20% of the slew limit in hand from global routing on: 35,028 cells, 5,353.3 um2; recovery took 3,561 buffers and put 1,405 back, the layout of release 1.5",11.3,0,7.7,none,0,104889,735632
 tile-repair-1,t1_tile,eco,"release 1.6's repairs patched at registers onto tile-seg-1 (the bank count held until done): 26 cells added, 6 removed, none moved, 49 nets routed again",5.6,0,10.4,none,0,7146,196887
 top-repair-1,fergana_t1,eco,"release 1.6's repairs patched at registers onto top-area-10 with tile-repair-1's views (resets, handshakes, status word, work estimate): 933 patch cells and 18 repair cells added, 885 removed, none moved, 2999 nets routed again",12.5,0,7.6,none,0,104903,735193
+tile-repair-2,t1_tile,eco,"release 1.7: release 1.6's repairs and the readback's read-ahead, idle lookup and released-entry answer patched at registers onto tile-seg-1, whole cones, setup repaired on the placement with 60 ps in hand, at most eight new registers a clock leaf: 1487 cells added (1326 patch cells, 61 new registers), 247 removed, none moved, 2578 nets routed again",34.5,0,10.4,none,0,7274,193694
+top-repair-2,fergana_t1,eco,"release 1.7: release 1.6's repairs and the header builder's body requests sent ahead with a 15-word packet queue patched at registers onto top-area-10 with tile-repair-2's views, setup repaired on the placement with 11 ps in hand: 3094 cells added (2695 patch cells, 347 new registers), 1557 removed, none moved, 6824 nets routed again",8.4,0,5.0,none,0,105112,729557

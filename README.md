@@ -6,7 +6,7 @@ hands each 32x32 code-block of quantized wavelet coefficients from the west edge
 byte budget, and a header builder sends one packet per precinct on the east edge. Configuration and status ride a
 daisy-chained register ring.
 
-![Routed top of release 1.6, release 1.5's top with the repairs patched in, run top-repair-1](runs/fergana_t1_x8_1g_area_final.png)
+![Routed top of release 1.7, release 1.5's top with the repairs and the throughput mend patched in, run top-repair-2](runs/fergana_t1_x8_1g_repair_final.png)
 
 | build (release) | variant | core period | layouts | sign-off, release bars | top power, mW (run) | commit |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -15,53 +15,49 @@ daisy-chained register ring.
 | 1.0 GHz grade (1.2) | `x8_1g` | 1.000 ns | `tile-1g-2` / `top-1g-8` | SIGNOFF PASS (`t1_tile_1g`, `fergana_t1_x8_1g`) | 298.1 (`top-1g-8`) | `b2dbdb0` |
 | low-power revision of the grade (1.3) | `x8_1g_lp` | 1.000 ns | `tile-lp-3` / `top-lp-2` | SIGNOFF PASS (`t1_tile_1g_lp`, `fergana_t1_x8_1g_lp`) | 194.1 (`top-lp-2`) | `8b6ed0d` |
 | segmentation symbols, ECO on 1.3 (1.4) | `x8_1g_segmark` | 1.000 ns | `tile-seg-1` / `top-seg-1` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_segmark`) | 194.8 (`top-seg-1`) | `add6471` |
-| area recovery of the top (1.5) | `x8_1g_area` | 1.000 ns | `tile-seg-1` / `top-area-10` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area`), at `d920e46` | 194.77 (`top-area-10`) | `ecb4d89` |
-| repairs of release 1.5, ECO on 1.5 (1.6) | `x8_1g_repair` | 1.000 ns | `tile-repair-1` / `top-repair-1` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area`) | 194.98 (`top-repair-1`) | `2769ef2` |
+| area recovery of the top (1.5) | `x8_1g_area` | 1.000 ns | `tile-seg-1` / `top-area-10` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area`) | 194.77 (`top-area-10`) | `ecb4d89` |
+| repairs of release 1.5, ECO on 1.5 (1.6) | `x8_1g_repair` at `c0f9938` | 1.000 ns | `tile-repair-1` / `top-repair-1` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area` at `c0f9938`) | 194.98 (`top-repair-1`) | `2769ef2` |
+| repairs and throughput of release 1.5, ECO on 1.5 (1.7) | `x8_1g_repair` | 1.000 ns | `tile-repair-2` / `top-repair-2` | not signed off: tile SIGNOFF FAIL (`t1_tile_1g_repair`), top not run (`fergana_t1_x8_1g_repair`) | not measured | none |
 
 Each release's history, with its closed and open items, and the older builds' target tables are in
-[doc/releases.rst](doc/releases.rst). Release 1.6 mends seven faults of release 1.5 at its ports and in its views, as
-ECOs on release 1.5's routed tile and top ([runs/repairs.rst](runs/repairs.rst)). A tile's credit no longer comes back
-before its block reports done, a reset pulse that one edge samples resets the tiles with the top, a requester waits
-out an acknowledge from before its own reset, the status word is held across a core reset and a read during one is
-answered, the tile choice counts each beat's own planes, and the top's views are written without the input driver.
-The RTL and bench changes are the patches in `eco/repair/`, on release 1.5's sources. The release leaves open the
-long-tailed workload at a 4,000-byte budget (0.9482 decisions per tile per cycle against 0.973, lost to output ring
-space while older precincts are read back), the top's port arcs against release 1.4's views and the tree's clock power
-(`signoff/pending`), and what release 1.5 left open. Release 1.4's and 1.5's own sign-off targets run at commit
-`d920e46`, since their configurations now name the repaired levels.
+[doc/releases.rst](doc/releases.rst). Release 1.7 is the repair build laid out again: release 1.5 with release 1.6's
+seven repairs and a mend of its throughput on the long-tailed workload, as ECOs on release 1.4's routed tile and release
+1.5's routed top ([runs/throughput_repair.rst](runs/throughput_repair.rst)), signed off under the build's own names,
+`t1_tile_1g_repair` and `fergana_t1_x8_1g_repair`. The tile reads the next passes' records ahead while a pass is sent
+and looks an idle request up as it passes, and the header builder sends a second body request to a tile before the
+first is answered, with a packet queue of 15 words; the long-tailed workload at its 4,000-byte budget now meets the goal
+on six draws in the repair runs, which CI runs. The RTL and bench changes are the patches in `eco/repair/`, on release
+1.5's sources. Release 1.7 is not signed off: in tile-repair-2 the netlist patch of the readback leaves 72 registers
+with next states other than the synthesis's (the sign-off's equivalence, RTL and gate-level checks fail, and so its
+power and IR runs, whose workload hangs), and the top's whole run was not made on top-repair-2. Both levels' ECOs miss
+release 1.4's ECO targets. These items are open in `signoff/pending`, and release 1.6 stays the release of record for
+integration.
+Release 1.6's own layouts and sign-off run at its last commit, `c0f9938`; release 1.4's and 1.5's run at this one.
 
 ## Targets and results
 
 Timing is on extracted wires, setup at the slow corner (SS) and hold at the fast corner (FF), with 5% derates (10% on
 the memories) and 33 ps setup uncertainty, in the functional mode unless a row says otherwise. Figures that rest on the
-memories' typical-only timing views and power estimates are estimates. The table is the current build's, release 1.6:
-release 1.5 with the repairs, as ECOs on its routed tile and top. Its figures are from the whole sign-off runs of
-`t1_tile_1g_segmark` and `fergana_t1_x8_1g_area` on tile-repair-1 and top-repair-1 at commit `ec88e6a`
-(code; the tile's run at `294313d`, with the same tile), recorded at `2769ef2` ([runs/repairs.rst](runs/repairs.rst)), and from `make signoff-1g-repair`'s other steps.
-Release 1.5's table is in the release history. The RTL is release 1.3's with the patches in `eco/` and then in
-`eco/repair/`, which make applies to a copy; `rtl/` and `tb/` stay locked.
+memories' typical-only timing views and power estimates are estimates. The table is the current build's, release 1.7:
+release 1.5 with the repairs and the throughput mend, as ECOs on release 1.4's routed tile and release 1.5's routed top
+(tile-repair-2, top-repair-2). Its sign-off figures are from the tile's whole run (`make signoff-1g-repair
+SIGNOFF_FLAGS=--record`, stopped after the tile's run and the first lane-2 steps) at commit `f9b09b5`, and its
+throughput from the repair runs and the design description's runs at commit `9e933c2`, with the RTL's assertions on
+([runs/throughput_repair.rst](runs/throughput_repair.rst)). Release 1.6's table, the last signed off, is in the release
+history. The RTL is release 1.3's with the patches in `eco/` and then in `eco/repair/`, which make applies to a copy;
+`rtl/` and `tb/` stay locked.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `levels` on `t1_tile_1g_segmark`, the frozen check against top-area-10 and six goals; with `--release` in the working tree 31 passed, record included | `make VARIANT=x8_1g_repair signoff-top` (`signoff run signoff/fergana_t1_x8_1g_area.toml --record`) |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and six goals, 30 with `--release`; +27.5 ps setup, +9.9 ps hold, 22.90 mW against 25.0, 0.9952 decisions per cycle | `make VARIANT=x8_1g_repair signoff-tile` |
-| placed cells at the top | 41,000 at most | 35,094 (top-area-10 35,028) | sign-off run (goals) |
-| cell area at the top | 5,850 um2 at most | 5,367.7 um2 (top-area-10 5,353.3) | sign-off run (goals) |
-| power | 195.0 mW at most, on the workload | 194.98 mW (clock group 3.364 mW against top-seg-1's 3.172, open in `signoff/pending`) | sign-off run (goals, power) |
-| throughput | 0.973 decisions per tile per cycle on the workload; 7.0 a cycle on the mixed-size load `top_mixed6` (Throughput in [doc/verification.rst](doc/verification.rst#throughput)) | 0.9760; 7.2050 (release 1.5 0.9937, 7.2121) | sign-off run (goals) |
-| long-tailed workload | 0.973 decisions per tile per cycle, whatever the magnitudes' distribution | 0.9935 at the reset budget; 0.9482 at 4,000 bytes, a listed miss (output ring space) | `make VARIANT=x8_1g_repair bench-repair throughput-wavelet` |
-| repairs | each fault's test fails on release 1.5 and passes | every repair run, the tile bench's credit check and the crossing unit bench pass; each failed on release 1.5 but two runs that cannot show their fault at the ports | `make VARIANT=x8_1g_repair bench-repair unit-repair` |
-| ECO | no released cell moved; the patch equal to the repaired RTL | tile: 26 cells added, 6 removed; top: 951 added, 885 removed (2.35%, 2.19%), nets routed again 10.6% at the top (sign-off count of the first whole run), without a bound; `eco-equiv-tile` and `eco-equiv-top` equivalent, frozen check PASS | `make VARIANT=x8_1g_repair eco-equiv-tile eco-equiv-top frozen-except-check` |
-| die area, pins | 138,000 um2 at most; release 1.5's die, pins and order | 134,097 um2; abstract pins equal to release 1.5's and 1.4's | `make VARIANT=x8_1g_repair pins-against-start timing-model` |
-| top timing | setup and hold met in both modes at every corner | +16.6 ps setup, +6.8 ps hold (top-area-10 +15.1, +6.8) | top sign-off run |
-| timing model at the chip | insertion within 10 ps, no more clock load, no port arc 5 ps worse | against release 1.4's views: insertion +8.9 ps at most, clock load equal or less; 150 constraint and 188 delay arcs at SS over 5 ps worse (open) | `make VARIANT=x8_1g_repair timing-model` |
-| clock tree | no more cells or clock power than top-seg-1 | 367 cells and one delay cell against 372; 3.364 mW against 3.172 (open) | sign-off power |
-| IR drop | 2% at the top, 1% in the tile, 3% a rail | 1.64% at the top, 0.29% in the tile, 1.93% summed on VSS | `make VARIANT=x8_1g_repair targets` |
-| threshold shares, layout targets | SLVT 28% at most | 2.08% SLVT over the chip; 23 items pass | `make VARIANT=x8_1g_repair targets` |
-| size | listed, against the requirements' 208,000 | 8 x 34,267 + 40,443 = 314,579 instances without fillers, 51.2% over (design review D1) | `make VARIANT=x8_1g_repair sizes` |
-| flat timing | the whole hierarchy, both modes, SS and FF | +5.6 ps setup (func, SS), +7.6 ps hold (FF) | `make VARIANT=x8_1g_repair flat-timing` |
-| scan, reset | every chain shifts in order; no control output unknown | 2 chains in the tile, 18 at the top, in order; no control output unknown after reset | `make VARIANT=x8_1g_repair scan-top reset-x-top` |
-| hand-off views | read back equal to the flow within 1 ps | `HANDOFF TIMING PASS` and `SUPPLY PINS PASS` | `make VARIANT=x8_1g_repair handoff` |
+| sign-off, top | SIGNOFF PASS | not run on top-repair-2 (open) | `make VARIANT=x8_1g_repair signoff-top` (`signoff run signoff/fergana_t1_x8_1g_repair.toml --record`) |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed (mutants, coverage, frozen, slack, clocks among them); `equiv`, `rtl` and `gatesim` fail on 72 readback registers of the patched netlist, `power` and `ir` cannot run since the workload hangs on it, and the ECO goals miss (all open); +43.5 ps setup, +9.9 ps hold | `make VARIANT=x8_1g_repair signoff-tile` |
+| throughput | 0.973 decisions per tile per cycle on the workload; 7.0 a cycle on the mixed-size load `top_mixed6` (Throughput in [doc/verification.rst](doc/verification.rst#throughput)) | 0.9820; 7.1195 on the RTL (release 1.6 0.9760, 7.2050) | `make VARIANT=x8_1g_repair bench` |
+| long-tailed workload | 0.973 decisions per tile per cycle, whatever the magnitudes' distribution | 0.9805, 0.9802, 0.9877, 0.9903, 0.9804 and 0.9882 on six draws at 4,000 bytes (release 1.6 0.9482 to 0.9705); 0.9938 at the reset budget | `make VARIANT=x8_1g_repair bench-repair` |
+| repairs | each fault's test fails on release 1.5 and passes | every repair run, the tile bench's credit check and the crossing unit bench pass | `make VARIANT=x8_1g_repair bench-repair unit-repair` |
+| ECO | no released cell moved; at most 5% of the start's nets routed again, 2% of its cells added and 2% removed; the patch equal to the RTL | no released cell moved or resized (frozen check PASS in the tile); tile 4.46% added, 0.74% removed, 8.67% routed again (sign-off); top 7.66% added, 3.86% removed, 17.71% routed again (flow's count); all but the tile's removed share missed (open); the tile's patched netlist is not proved equal to its synthesis (eqcheck inconclusive, sign-off's equivalence fails, open) | `make VARIANT=x8_1g_repair eco-equiv-tile eco-equiv-top frozen-except-check` |
+| flat timing | the whole hierarchy, both modes, SS and FF | +3.1 ps setup (func, SS), +5.0 ps hold (FF) on tile-repair-2 and top-repair-2 | `make VARIANT=x8_1g_repair flat-timing` |
+| scan, reset | every chain shifts in order; no control output unknown | 2 chains in the tile, 18 at the top, in order; no control output unknown after reset; the faults' runs fail as they must | `make VARIANT=x8_1g_repair scan-top reset-x-top` |
+| top timing, power, area, IR, SLVT, timing model, clock tree, size, hand-off | as release 1.6's table gives | not measured on release 1.7's layouts: the top's whole run, `targets`, `timing-model`, `pins-against-start`, `sizes` and `handoff` were not run to their end (flow's top slack +8.4 ps setup, +5.0 ps hold) | `make signoff-1g-repair` |
 
 ## Building and testing
 
@@ -90,9 +86,8 @@ target's lanes, which the CI set does not run.
 | `make signoff-1g-lp` | the same for the low-power revision (`build/x8_1g_lp/`), with the grade's extra checks and the hold buffers in front of the memories (`memory-hold`, its bad input) |
 | `make signoff-1g-segmark` | release 1.4: release 1.3's layouts as make rebuilds them (`build/x8_1g_lp/`), the ECO's netlist and physical patches of both levels and their views (`build/x8_1g_segmark/`), then three lanes side by side: both whole sign-off runs, the low-power revision's checks on the patched layouts with the hand-off and the patch's own checks (`eco-netlist-same-tile`, `eco-netlist-bad-tile`, `eco-equiv-tile`, `eco-equiv-top`, `pins-against-lp`), and the equality with release 1.3 while the feature is off (`feature-off-tile`, `feature-off-top`, `feature-off-bad`) |
 | `make signoff-1g-area` | release 1.5: release 1.4's tile and the area build's top to GDS with their views (`build/x8_1g_area/`), then two lanes: both whole sign-off runs with the layout targets and the flow's correlation, and the grade's checks on the new top with its hand-off, `pins-against-segmark`, `timing-model`, `cause-table` and `sizes` |
-| `make signoff-1g-repair` | release 1.6: release 1.5's layouts as make rebuilds them (the ECOs' starts), the repairs' netlist and physical patches of both levels and their views (`build/x8_1g_repair/`), then two lanes: both whole sign-off runs with the layout targets, and the grade's other checks on the patched layouts with the hand-off, the patch's own checks (`eco-netlist-same-tile`, `eco-netlist-bad-tile`, `eco-equiv-tile`, `eco-equiv-top`, `frozen-except-check`), `pins-against-start`, `timing-model` against release 1.4's views and `sizes` |
-| `make VARIANT=x8_1g_repair bench-repair unit-repair` | the repair runs of `tests/runs/top_repair.txt` beside the design description's twelve, and the patched unit benches of the top and the tile |
-| `make VARIANT=x8_1g_repair throughput-wavelet` | the long-tailed workload at a 4,000-byte budget, a listed miss (0.9482 against 0.973), outside CI |
+| `make signoff-1g-repair` | release 1.7 (release 1.6 at `c0f9938`): release 1.5's layouts as make rebuilds them (the ECOs' starts), the repairs' netlist and physical patches of both levels and their views (`build/x8_1g_repair/`), then two lanes: both whole sign-off runs with the layout targets, and the grade's other checks on the patched layouts with the hand-off, the patch's own checks (`eco-netlist-same-tile`, `eco-netlist-bad-tile`, `eco-equiv-tile`, `eco-equiv-top`, `frozen-except-check`), `pins-against-start`, `timing-model` against release 1.4's views and `sizes` |
+| `make VARIANT=x8_1g_repair bench-repair unit-repair` | the repair runs of `tests/runs/top_repair.txt` (the repairs and the long-tailed workload at 4,000 bytes on six draws) beside the design description's twelve, and the patched unit benches of the top and the tile |
 | `make VARIANT=x8_1g_repair clock-insertion` | each clock's insertion in the top's views at SS, TT and FF, as the integration notes quote it |
 | `make VARIANT=x8_1g_area cause-table`, `make VARIANT=x8_1g_segmark cause-table` | every inserted cell of a top by stage, command, net, layers and setup slack at SS (`cause-table-bad` must fail) |
 | `make VARIANT=x8_1g_segmark correlation` | the flow's slack by path class against the sign-off's own sessions, on a top with a whole sign-off run (`correlation-bad` must fail) |
