@@ -332,7 +332,7 @@ The repair build's ECO
 The repair build (releases 1.6 and 1.7) patches its changes onto two starts of different builds, release 1.4's routed
 tile and release 1.5's routed top (``ECO_START_TILE_BUILD``, ``ECO_START``), with the same netlist patch, physical
 patch and frozen tables as above. Since release 1.7 the patch holds release 1.5's repairs and the throughput mend
-together, and the levels are signed off as ``t1_tile_1g_repair`` and ``fergana_t1_x8_1g_repair`` with the tables
+together, and the levels' sign-off configurations are ``t1_tile_1g_repair`` and ``fergana_t1_x8_1g_repair``, with the tables
 ``signoff/LEVEL.frozen.toml`` and release 1.4's ECO targets: at most 5% of the start's nets routed again and 2% of its
 cells added and 2% removed. Its cells and nets take the prefix ``repair_``, since the tile's start already holds this
 note's ``eco_`` names.

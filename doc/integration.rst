@@ -1333,8 +1333,8 @@ Throughput of the repair build (release 1.7)
 ============================================
 
 Release 1.7 is the repair build laid out again with release 1.6's repairs and a mend of its throughput together, as
-ECOs on the same starts (release 1.4's routed tile and release 1.5's routed top), built by ``make VARIANT=x8_1g_repair``
-and signed off as ``t1_tile_1g_repair`` and ``fergana_t1_x8_1g_repair`` (run record "Run record: throughput of the
+ECOs on the same starts (release 1.4's routed tile and release 1.5's routed top), built by ``make VARIANT=x8_1g_repair``,
+with the sign-off configurations ``t1_tile_1g_repair`` and ``fergana_t1_x8_1g_repair`` (run record "Run record: throughput of the
 repair build"). The die, the tile places, the pins and their order, the bumps, the clocks and the constraints stay
 release 1.5's, and no released cell moved. The ports behave as in release 1.6, with these differences:
 

@@ -6,15 +6,15 @@ Release 1.7
 ===========
 
 Release 1.7 is the repair build (``make VARIANT=x8_1g_repair``, ``build/x8_1g_repair/``) laid out again with a mend of
-its throughput on the long-tailed workload, and signed off under the repair build's own names, ``t1_tile_1g_repair``
-and ``fergana_t1_x8_1g_repair``, whose limits are release 1.5's. Both levels are ECOs of release 1.5's repairs and the
+its throughput on the long-tailed workload. Its sign-off configurations are ``t1_tile_1g_repair`` and
+``fergana_t1_x8_1g_repair``, whose limits are release 1.5's. Both levels are ECOs of release 1.5's repairs and the
 mend together, on the same starts as release 1.6: release 1.4's routed tile and release 1.5's routed top (run record
 "Run record: throughput of the repair build"). Its layouts are tile-repair-2 and top-repair-2.
 
 Closed for the release:
 
 - The long-tailed workload at its 4,000-byte budget meets 0.973 decisions per tile per cycle on all six draws of the
-  repair runs (0.9844 to 0.9904; release 1.6 0.9482 to 0.9705). The tile reads the next passes' records ahead and looks
+  repair runs (0.9802 to 0.9903 at commit ``9e933c2``; release 1.6 0.9482 to 0.9705). The tile reads the next passes' records ahead and looks
   an idle request up as it passes; the header builder sends the next DATA
   request to a tile before its last beat of the one before, and the packet queue holds 15 words. The runs stand in the
   repair runs, which CI runs.

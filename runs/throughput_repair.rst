@@ -3,7 +3,7 @@ Run record: throughput of the repair build
 ===============================================
 
 Release 1.7 is the repair build (``make VARIANT=x8_1g_repair``) laid out again with a mend of its throughput on the
-long-tailed workload at its 4,000-byte budget, and signed off under the build's own names, ``t1_tile_1g_repair`` and
+long-tailed workload at its 4,000-byte budget. Its sign-off configurations are ``t1_tile_1g_repair`` and
 ``fergana_t1_x8_1g_repair``. The RTL change is ``eco/repair/throughput.patch``, applied after release 1.6's patches.
 Both levels are ECOs of all of ``eco/repair/`` on release 1.6's starts, rebuilt by make first (tile-seg-1's DEF
 ``a5dea824``, equal to the recorded one).

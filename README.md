@@ -22,8 +22,8 @@ daisy-chained register ring.
 Each release's history, with its closed and open items, and the older builds' target tables are in
 [doc/releases.rst](doc/releases.rst). Release 1.7 is the repair build laid out again: release 1.5 with release 1.6's
 seven repairs and a mend of its throughput on the long-tailed workload, as ECOs on release 1.4's routed tile and release
-1.5's routed top ([runs/throughput_repair.rst](runs/throughput_repair.rst)), signed off under the build's own names,
-`t1_tile_1g_repair` and `fergana_t1_x8_1g_repair`. The tile reads the next passes' records ahead while a pass is sent
+1.5's routed top ([runs/throughput_repair.rst](runs/throughput_repair.rst)). Its sign-off configurations are `t1_tile_1g_repair` and
+`fergana_t1_x8_1g_repair`. The tile reads the next passes' records ahead while a pass is sent
 and looks an idle request up as it passes, and the header builder sends a second body request to a tile before the
 first is answered, with a packet queue of 15 words; the long-tailed workload at its 4,000-byte budget now meets the goal
 on six draws in the repair runs, which CI runs. The RTL and bench changes are the patches in `eco/repair/`, on release
