@@ -85,6 +85,8 @@ eco-netlist-bad-tile: $(ECO_START_TILE).v $(TILE_NETLIST)
 	@mkdir -p $(TILE_DIR)/eco_netlist/bad
 	$(PYTHON) scripts/eco_netlist.py $(call eco_patch_inputs,$(ECO_START_TILE),$(ECO_START_TILE_SYNTH),$(TILE),$(ECO_TILE_LIBS)) \
 	    --new $(TILE_NETLIST) --new-registers $(TILE_DIR)/synth/registers.txt --bad-copy $(TILE_DIR)/eco_netlist/bad/$(TILE).v
+	$(PYTHON) scripts/eco_netlist.py $(call eco_patch_inputs,$(ECO_START_TILE),$(ECO_START_TILE_SYNTH),$(TILE),$(ECO_TILE_LIBS)) \
+	    --new $(TILE_NETLIST) --new-registers $(TILE_DIR)/synth/registers.txt --bad-rare $(TILE_DIR)/eco_netlist/bad/$(TILE).rare.v
 eco-equiv-tile: $(ECO_TILE_NETLIST).v
 	$(equivalence) --top $(TILE) --netlist $(ECO_TILE_NETLIST).v --golden $(TILE_NETLIST) --lib $(ECO_TILE_LIBS) \
 	    --clock core_clk --reset rst_n=0 --hold scan_en=0 --remove-port scan_out --ignore-cells TAPCELL_ASAP7_75t_L \

@@ -862,6 +862,159 @@ def compare(old, new, library, patterns, seed, chunk_words=512):
     return changed, words_total * 64
 
 
+class Aig:
+    """An and-inverter graph with structural hashing; a literal is 2 * variable + inversion, 0 and 1 the constants."""
+
+    def __init__(self):
+        self.variables = 0
+        self.inputs = []
+        self.ands = []
+        self.table = {}
+
+    def input(self):
+        self.variables += 1
+        self.inputs.append(2 * self.variables)
+        return 2 * self.variables
+
+    def conj(self, a, b):
+        if a > b:
+            a, b = b, a
+        if a == 0 or a ^ 1 == b:
+            return 0
+        if a == 1 or a == b:
+            return b
+        found = self.table.get((a, b))
+        if found is None:
+            self.variables += 1
+            found = 2 * self.variables
+            self.ands.append((found, b, a))
+            self.table[(a, b)] = found
+        return found
+
+    def write(self, path, outputs):
+        """Binary AIGER; the inputs come first, and every AND reads only literals made before it."""
+        if self.inputs != [2 * (index + 1) for index in range(len(self.inputs))]:
+            raise EcoError("AIG: the inputs are not the first variables")
+
+        def number(value):
+            data = bytearray()
+            while value >= 0x80:
+                data.append((value & 0x7F) | 0x80)
+                value >>= 7
+            data.append(value)
+            return data
+
+        with open(path, "wb") as handle:
+            handle.write(f"aig {self.variables} {len(self.inputs)} 0 {len(outputs)} {len(self.ands)}\n".encode())
+            for literal in outputs:
+                handle.write(f"{literal}\n".encode())
+            body = bytearray()
+            for lhs, rhs0, rhs1 in self.ands:
+                body += number(lhs - rhs0)
+                body += number(rhs0 - rhs1)
+            handle.write(bytes(body))
+
+
+def read_aiger_outputs(path):
+    """The output literals of a binary or ASCII AIGER file, and its AND count."""
+    with open(path, "rb") as handle:
+        header = handle.readline().split()
+        if len(header) < 6 or header[0] not in (b"aig", b"aag"):
+            raise EcoError(f"{path}: no AIGER header")
+        latches, count, ands = int(header[3]), int(header[4]), int(header[5])
+        if header[0] == b"aag":
+            for _ in range(int(header[2])):
+                handle.readline()
+        for _ in range(latches):
+            handle.readline()
+        outputs = []
+        for _ in range(count):
+            line = handle.readline().split()
+            if not line:
+                raise EcoError(f"{path}: fewer outputs than its header gives")
+            outputs.append(int(line[0]))
+    return outputs, ands
+
+
+class AigLiteral:
+    __slots__ = ("aig", "value")
+
+    def __init__(self, aig, value):
+        self.aig = aig
+        self.value = value
+
+    def __invert__(self):
+        return AigLiteral(self.aig, self.value ^ 1)
+
+    def __and__(self, other):
+        return AigLiteral(self.aig, self.aig.conj(self.value, other.value))
+
+    def __or__(self, other):
+        return AigLiteral(self.aig, self.aig.conj(self.value ^ 1, other.value ^ 1) ^ 1)
+
+    def __xor__(self, other):
+        return (self & ~other) | (~self & other)
+
+
+def model_literals(model, aig, leaf_literals, wanted, nets=()):
+    """The AIG literal of each wanted endpoint of a model, and of each net named in nets, over the shared
+    leaf literals."""
+    one, zero = AigLiteral(aig, 1), AigLiteral(aig, 0)
+    functions = {}
+    values = {"1'b0": zero, "1'b1": one}
+    for key, leaf in model.leaf_of_net.items():
+        values[key] = AigLiteral(aig, leaf_literals[leaf])
+    for name, output, key in model.gates:
+        instance = model.netlist.instances[name]
+        function = functions.get((instance.master, output))
+        if function is None:
+            cell = model.library[instance.master]
+            expression = compile_function(cell.functions[output], cell.inputs, instance.master)
+            arguments = ", ".join("v_" + re.sub(r"\W", "_", pin) for pin in cell.inputs)
+            function = (eval(f"lambda {arguments}: {expression}", {"ONE": one, "ZERO": zero}), list(cell.inputs))
+            functions[(instance.master, output)] = function
+        values[key] = function[0](*[values[instance.pins[pin][0]] for pin in function[1]])
+    literals = {endpoint: values[model.endpoints[endpoint]].value for endpoint in wanted}
+    literals.update((key, values[key].value) for key in nets)
+    return literals
+
+
+def prove_unchanged(old, new, endpoints, work, prover, conflicts, pairs=()):
+    """Endpoints whose old and new functions the prover shows equal: a miter output per endpoint, each
+    the XOR of the two, over leaves shared by name; the prover sweeps the miter, and an output that it
+    leaves at constant 0 is proved. An output it cannot reduce, for a difference or for its limits, counts
+    as changed, so that its cone is copied."""
+    import os
+    import subprocess
+    aig = Aig()
+    leaves = sorted(old.leaf_ids() | new.leaf_ids())
+    leaf_literals = {leaf: aig.input() for leaf in leaves}
+    endpoints = sorted(endpoints)
+    pairs = sorted(pairs)
+    old_literals = model_literals(old, aig, leaf_literals, endpoints, [old_key for _, old_key in pairs])
+    new_literals = model_literals(new, aig, leaf_literals, endpoints, [new_key for new_key, _ in pairs])
+    outputs = []
+    for a, b in [(old_literals[endpoint], new_literals[endpoint]) for endpoint in endpoints] + \
+            [(old_literals[old_key], new_literals[new_key]) for new_key, old_key in pairs]:
+        outputs.append(aig.conj(aig.conj(a, b ^ 1) ^ 1, aig.conj(a ^ 1, b) ^ 1) ^ 1)
+    os.makedirs(work, exist_ok=True)
+    miter, swept, log = (os.path.join(work, name) for name in ("miter.aig", "swept.aig", "prover.log"))
+    aig.write(miter, outputs)
+    if os.path.exists(swept):
+        os.remove(swept)
+    script = f"&r {miter}; &fraig -C {conflicts}; &w {swept}"
+    with open(log, "w") as handle:
+        result = subprocess.run([prover, "-c", script], stdout=handle, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.exists(swept):
+        raise EcoError(f"the prover failed (exit {result.returncode}); see {log}")
+    swept_outputs, _ = read_aiger_outputs(swept)
+    if len(swept_outputs) != len(outputs):
+        raise EcoError(f"the prover returned {len(swept_outputs)} outputs for {len(outputs)}; see {log}")
+    unproved = {endpoint for endpoint, literal in zip(endpoints, swept_outputs) if literal != 0}
+    unproved_pairs = {pair for pair, literal in zip(pairs, swept_outputs[len(endpoints):]) if literal != 0}
+    return unproved, unproved_pairs, len(aig.ands)
+
+
 def supports(model, bits):
     """The leaves in the fan-in of every net driven by a logic cell, as a bit set over the leaves."""
     support = {key: bits[leaf] for key, leaf in model.leaf_of_net.items()}
@@ -1255,6 +1408,49 @@ def write_bad_copy(new, library, path):
     raise EcoError("no AND2 or OR2 gate drives a register's data input in the new synthesis")
 
 
+def write_rare_copy(new, library, path, width=40):
+    """A copy of the new netlist in which one register's data is inverted only where 40 register outputs
+    take one given value, half of them 1 and half 0: random and leaning patterns almost never meet that
+    case, so only the prover finds the change."""
+    def master(prefix):
+        names = sorted(name for name in library if name.startswith(prefix) and library[name].kind == "logic")
+        if not names:
+            raise EcoError(f"bad copy: the library has no {prefix} cell")
+        return names[0]
+    inverter, conjunction, difference = master("INVx1_"), master("AND2x2_"), master("XOR2xp5_")
+    outputs = sorted(key for key, leaf in new.leaf_of_net.items() if leaf[0] == "reg")
+    endpoints = [endpoint for endpoint in sorted(new.endpoints, key=show)
+                 if endpoint[0] == "reg" and new.endpoints[endpoint] not in CONSTANTS
+                 and new.endpoints[endpoint] not in new.leaf_of_net]
+    if len(outputs) < width or not endpoints:
+        raise EcoError("bad copy: too few registers for the rare change")
+    endpoint = endpoints[len(endpoints) // 2]
+    register = new.netlist.instances[new.sequential[endpoint[:2]]]
+    original = register.pins[endpoint[2]][endpoint[3]]
+    step = max(1, len(outputs) // width)
+    chosen = outputs[::step][:width]
+    added = []
+
+    def cell(kind, pins):
+        name = f"bad_rare_{len(added)}"
+        net = f"bad_rare_net_{len(added)}"
+        new.netlist.instances[name] = Instance(name, kind, dict(pins, Y=[net]))
+        added.append(name)
+        return net
+
+    terms = [key if index % 2 == 0 else cell(inverter, {"A": [key]}) for index, key in enumerate(chosen)]
+    while len(terms) > 1:
+        terms = [cell(conjunction, {"A": [terms[index]], "B": [terms[index + 1]]}) if index + 1 < len(terms)
+                 else terms[index] for index in range(0, len(terms), 2)]
+    flipped = cell(difference, {"A": [original], "B": [terms[0]]})
+    register.pins[endpoint[2]][endpoint[3]] = flipped
+    new.netlist.write(path)
+    register.pins[endpoint[2]][endpoint[3]] = original
+    for name in added:
+        del new.netlist.instances[name]
+    return endpoint, len(added)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--final", required=True, help="the released layout netlist")
@@ -1269,10 +1465,17 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--patterns", type=int, default=1 << 18)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prover", default="yosys-abc",
+                        help="the AIG prover (ABC) that shows the endpoints that the patterns find equal to be equal")
+    parser.add_argument("--prover-conflicts", type=int, default=100000)
+    parser.add_argument("--work", help="folder for the prover's miter and log (default: beside --out)")
     parser.add_argument("--read-final-nets", action="store_true",
                         help="stop a changed cone's copy at nets that the final netlist holds with equal values")
     parser.add_argument("--expect-unchanged", action="store_true",
                         help="fail unless nothing changed and the patched netlist equals the final one")
+    parser.add_argument("--bad-rare", metavar="FILE",
+                        help="write a copy of the new netlist with a change that the patterns miss, and check "
+                             "that the prover reports its endpoint as changed")
     parser.add_argument("--bad-copy", metavar="FILE",
                         help="write a copy of --new with one gate changed in a register's cone, "
                              "compare that, and fail unless the register is reported")
@@ -1287,6 +1490,10 @@ def main():
         bad = write_bad_copy(new, library, args.bad_copy)
         print(f"bad copy: {bad[1]} changed from {bad[2]} to {bad[3]}, in the cone of {show(bad[0])}")
         new = Model(Netlist(args.bad_copy), library, read_registers(args.new_registers), "bad copy")
+    elif args.bad_rare:
+        bad = write_rare_copy(new, library, args.bad_rare)
+        print(f"bad copy: {show(bad[0])} inverted where 40 register outputs take one value ({bad[1]} cells added)")
+        new = Model(Netlist(args.bad_rare), library, read_registers(args.new_registers), "bad copy")
 
     # pairing
     if set(old.netlist.port_direction.items()) != set(new.netlist.port_direction.items()):
@@ -1324,6 +1531,20 @@ def main():
 
     # functions
     changed, patterns = compare(old, new, library, args.patterns, args.seed)
+    # Equal values on the patterns are no proof: a function changed only where many leaves take given
+    # values escapes them, and its endpoint would keep its old cone. Every shared endpoint that the
+    # patterns find equal goes to the prover, and one that it does not show equal counts as changed.
+    import os
+    written = args.out or args.bad_copy or args.bad_rare or "."
+    work = args.work or os.path.join(os.path.dirname(os.path.abspath(written)), "eco_prover")
+    candidates = [endpoint for endpoint in new.endpoints if endpoint in old.endpoints and endpoint not in changed]
+    unproved, _, miter_size = prove_unchanged(old, new, candidates, work, args.prover, args.prover_conflicts)
+    print(f"eco: {len(changed)} endpoints differ on the patterns; of the other {len(candidates)}, the prover shows "
+          f"{len(candidates) - len(unproved)} equal and not {len(unproved)} (miter of {miter_size} ANDs)")
+    for endpoint in sorted(unproved, key=show):
+        print(f"  not shown equal {show(endpoint)}")
+    simulated_changes = len(changed)
+    changed = set(changed) | unproved
     widths = {}
     for endpoint in new.endpoints:
         if endpoint[0] != "port":
@@ -1352,7 +1573,10 @@ def main():
     if bad:
         if bad[0] not in changed:
             raise EcoError(f"bad copy: {show(bad[0])} is not reported as changed")
-        print(f"bad copy: {show(bad[0])} reported as changed, as it must be")
+        if args.bad_rare and bad[0] not in unproved:
+            raise EcoError(f"bad copy: the patterns found the rare change at {show(bad[0])}, so the prover went untried")
+        print(f"bad copy: {show(bad[0])} reported as changed"
+              f"{' by the prover' if args.bad_rare else ''}, as it must be")
         return
 
     # patch
@@ -1366,7 +1590,13 @@ def main():
     patch.new_registers = set(new_registers)
     if args.read_final_nets:
         driven = {key for key, driver in patch.links.drivers.items() if driver[0] is not None}
-        patch.shared = shared_nets(old, new, library, driven, args.seed)
+        shared = shared_nets(old, new, library, driven, args.seed)
+        # equal values on the patterns are no proof here either: a pair the prover does not show equal is dropped
+        _, unproved_pairs, _ = prove_unchanged(old, new, [], os.path.join(work, "shared"), args.prover,
+                                               args.prover_conflicts, shared.items())
+        patch.shared = {key: found for key, found in shared.items() if (key, found) not in unproved_pairs}
+        print(f"eco: of {len(shared)} nets of the new synthesis equal on the patterns to nets of the old, the prover "
+              f"shows {len(patch.shared)} equal and drops {len(unproved_pairs)}")
     targets = [(endpoint, label(endpoint)) for endpoint in changed + new_endpoints]
     registers_added = {source: patch.add_register(source, source) for source in new_registers}
     patch.copy_cones(targets)
@@ -1431,6 +1661,8 @@ def main():
             return f"{100.0 * count / logic:.2f}%" if logic else "-"
         rows = [
             ("changed endpoints", len(changed) + len(clock_moves)),
+            ("  of them differing on the patterns", simulated_changes),
+            ("  of them not shown equal by the prover", len(unproved)),
             ("new endpoints", len(new_endpoints)),
             ("new registers", len(new_registers)),
             ("removed registers (left in place)", len(removed_registers)),
