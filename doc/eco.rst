@@ -80,7 +80,10 @@ No tool computes a functional patch, and both levels are synthesized flat, so on
 synthesis and final netlist and the new RTL's synthesis (same script and settings). It pairs registers by their source
 names and compares every endpoint (register data inputs, clock gate enables, memory and tile inputs, output ports) of
 the old and the new synthesis by bit-parallel simulation of its cone over the paired leaves, 262,144 patterns, half of
-them biased. For every endpoint that differs, and every new register, it copies the new synthesis's whole input cone
+them biased. Equal values on the patterns are no proof: every endpoint that they find equal goes to an AIG prover
+(ABC's SAT sweeping, ``&fraig``, of a miter with one output per endpoint, the XOR of its old and new function over the
+shared leaves), and an endpoint whose output it does not reduce to 0 counts as changed. For every changed endpoint,
+and every new register, it copies the new synthesis's whole input cone
 into the final netlist (cells named ``eco_*``), fed from the final netlist's nets of the named registers, ports and
 macro outputs, and sweeps the cells left without a load. The change list (``eco_netlist/LEVEL.tsv``) names every added
 and removed cell with the endpoint it serves or served.
@@ -109,8 +112,10 @@ and removed cell with the endpoint it serves or served.
 
 Three checks stand beside the patch. Given release 1.3's own synthesis as the new one it finds nothing and writes the
 final netlist back byte for byte (``eco-netlist-same-tile``). Given a copy of the new synthesis with one gate changed in
-a register's cone it reports that register (``eco-netlist-bad-tile``). The patched netlist of each level is proved
-equal to the new synthesis with scan held off (``eco-equiv-tile``, ``eco-equiv-top``: eqcheck, exit 0 on both).
+a register's cone it reports that register, and given a copy in which one register's data is inverted only where 40
+register outputs take one value, which the patterns miss, the prover reports it (``eco-netlist-bad-tile``, both
+copies). The patched netlist of each level is proved equal to the new synthesis with scan held off
+(``eco-equiv-tile``, ``eco-equiv-top``: the equivalence checker's exit 0).
 
 Physical patch
 ==============
@@ -201,11 +206,11 @@ Equivalence
      - pass in both sign-off runs
    * - ``make eco-equiv-tile eco-equiv-top``
      - the patched netlist before layout with the new synthesis (``tools/equivalence.py --golden``)
-     - eqcheck exit 0 on both, proved with free registers after the reset
+     - the equivalence checker's exit 0 on both, proved with free registers after the reset
    * - feature-off proof, tile
      - release 1.3's tile RTL and the new tile's synthesis, both behind the wrapper that clears descriptor bit 31 on
        descriptor beats, free registers, mode ``reset``; run once by hand in a scratch folder
-     - no answer: eqcheck exit 2 after 889 s, 94 points resting on registers without a partner
+     - no answer: the equivalence checker's exit 2 after 889 s, 94 points resting on registers without a partner
    * - ``make feature-off-tile``
      - release 1.3's 6 tile runs on tile-lp-3's and tile-seg-1's final netlists side by side
      - pass: every run equal on every edge (release run, 489 s)
@@ -340,9 +345,11 @@ note's ``eco_`` names.
 At the top a changed cone is copied only down to the nets whose values on 32,768 patterns and whose leaves equal those
 of a net that the released layout still holds under its synthesis name, and that lie no more logic cells from the
 leaves than the new synthesis's net (``--read-final-nets``): a read of a deeper net would lengthen the new paths.
-Equal values are no proof, so the equivalence check of the patched netlist against the new synthesis stands behind
-every such read. The tile copies whole cones: with the reads its check found the patched tile unequal, at the bank
-count in release 1.6 and at the output ring's enable in release 1.7.
+Each such pair of nets goes to the same prover as the endpoints, and a pair it does not show equal is copied; the
+equivalence check of the patched netlist against the new synthesis stands behind every read, since a layout net need
+not keep its synthesis function. The tile copies whole cones: its start is itself an ECO, release 1.4's patch on
+release 1.3's layout, whose nets carry release 1.3's synthesis names, so a net of the old synthesis's name there need
+not hold that net's function.
 
 Copied cones keep the sizes that synthesis gave them on ideal wires. Both levels therefore repair setup on the patch's
 placement before routing (``ECO_PLACED_REPAIR``, the margin in ps), with every released cell held as it is, so that

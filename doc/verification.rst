@@ -572,6 +572,9 @@ nothing that a legal stimulus can show, and are left as survivors:
      - packets do not depend on the tile, and the bench checks only the sum of ``DECISIONS``
    * - the ring scan bound that the readback loads for DATA (``t1_readback``), when flops start at all ones
      - the bound then stays at 511, which a correct scan never reaches; from a start of zeros every DATA run fails
+   * - the reset value of the read-ahead's settled flag (``t1_readback``, ``ahead_settled``)
+     - the flag is read only in ``DATA_SCAN``, which the readback reaches two cycles after the reset at the soonest
+       (``IDLE``, then ``LOOKUP``), and it is written in every cycle, so the reset value is gone before it is read
 
 The eight-tile derivative draws its own mutants, since its top has other instances. Its whole run of
 ``fergana_t1_x8`` on top-x8-6 caught 28 of 30 and 16 of 20 in control logic, and every survivor is of a kind above: three
