@@ -45,8 +45,8 @@ TARGETS_FLOORPLAN_LOG := build/x8_1g_lp/$(TILE)/floorplan/floorplan.log
 SIZES_OPTIONS = --start-netlists build/x8_1g_lp/$(TILE)/synth/$(TILE).v $(ECO_START)/$(TOP)/synth/$(TOP).v \
     --eco-changes $(ECO_START_TILE_BUILD)/$(TILE)/final/reports/eco_changes.txt,$(TILE_DIR)/final/reports/eco_changes.txt \
     $(TOP_DIR)/final/reports/eco_changes.txt
-SIZES_TILE_RUN := tile-repair-2
-SIZES_TOP_RUN := top-repair-2
+SIZES_TILE_RUN := tile-repair-3
+SIZES_TOP_RUN := top-repair-3
 
 # The timing model that the chip has is release 1.4's, as for release 1.5, and the abstracts' pins
 # are held to the starts'.

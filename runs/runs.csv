@@ -65,3 +65,5 @@ tile-repair-1,t1_tile,eco,"release 1.6's repairs patched at registers onto tile-
 top-repair-1,fergana_t1,eco,"release 1.6's repairs patched at registers onto top-area-10 with tile-repair-1's views (resets, handshakes, status word, work estimate): 933 patch cells and 18 repair cells added, 885 removed, none moved, 2999 nets routed again",12.5,0,7.6,none,0,104903,735193
 tile-repair-2,t1_tile,eco,"release 1.7: release 1.6's repairs and the readback's read-ahead, idle lookup and released-entry answer patched at registers onto tile-seg-1, whole cones, setup repaired on the placement with 60 ps in hand, at most eight new registers a clock leaf: 1487 cells added (1326 patch cells, 61 new registers), 247 removed, none moved, 2578 nets routed again",34.5,0,10.4,none,0,7274,193694
 top-repair-2,fergana_t1,eco,"release 1.7: release 1.6's repairs and the header builder's body requests sent ahead with a 15-word packet queue patched at registers onto top-area-10 with tile-repair-2's views, setup repaired on the placement with 11 ps in hand: 3094 cells added (2695 patch cells, 347 new registers), 1557 removed, none moved, 6824 nets routed again",8.4,0,5.0,none,0,105112,729557
+tile-repair-3,t1_tile,eco,"release 1.7: tile-repair-2's patch with every endpoint that the patterns find equal proved by an AIG prover and the 72 readback endpoints it does not show equal copied whole: 1816 cells added (1669 patch cells with 61 new registers, 147 repair cells), 565 removed, none moved, 3097 nets routed again",25.9,0,9.1,none,0,7277,193568
+top-repair-3,fergana_t1,eco,"release 1.7: top-repair-2's patch (unchanged by the prover) with tile-repair-3's views: 3134 cells added (2710 patch cells with 347 new registers, 424 repair cells), 1559 removed, none moved, 6714 nets routed again",8.5,0,5.0,none,0,105115,729554
