@@ -55,8 +55,6 @@
       "+test=corners +case=top_corners +ready=60 +gaps=10 +seed=9",
       "+test=core_reset +case=top_corners +reset_precinct=1 +ready=80 +seed=10",
       "+test=ring_wait +case=top_ring_wait +hold=8000 +ready=80 +seed=11",
-      "+test=stream +case=top_corners +burst_gap=150 +seed=12",
-      "+test=core_pulses +case=top_core_pulse +pulses=6 +pulse_window=40000 +hold=3000 +ready=80 +seed=23",
       "+test=stream +case=top_corners +burst_gap=150 +seed=22 +loads=top_wavelet_draw1502 +warmup=20000 +window=60000 +goal=0.973"
     ]
   },

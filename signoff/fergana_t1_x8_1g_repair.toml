@@ -10,6 +10,13 @@ synth = "build/x8_1g_repair/fergana_t1/synth/fergana_t1.v"
 def = "build/x8_1g_repair/fergana_t1/final/fergana_t1.def"
 gds = "build/x8_1g_repair/fergana_t1/final/fergana_t1.gds"
 
+# The design description holds as many runs as the bench may take; this run of the same bench, one of the
+# repair runs, resets the core six times while headers are being built
+[[extra_bench]]
+top = "fergana_t1_tb"
+files = ["build/x8_1g_repair/source/tb/fergana_t1_tb.sv"]
+plusargs = ["+test=core_pulses +case=top_core_pulse +pulses=6 +pulse_window=40000 +hold=3000 +ready=80 +seed=23"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
