@@ -168,6 +168,50 @@ fergana_t1_x8_1g_lp,setup_slack_ns,0.036866
 fergana_t1_x8_1g_lp,synth_cells,30874
 fergana_t1_x8_1g_lp,timed_endpoints,39816
 fergana_t1_x8_1g_lp,wire_length_um,497687
+fergana_t1_x8_1g_repair,bench_decisions_per_cycle,7.8557
+fergana_t1_x8_1g_repair,bench_decisions_per_cycle_whole_run,7.1978
+fergana_t1_x8_1g_repair,bench_entries_per_cycle,7.8752
+fergana_t1_x8_1g_repair,bench_mixed3_decisions_per_cycle,2.9325
+fergana_t1_x8_1g_repair,bench_mixed3_decisions_per_tile_cycle,0.9775
+fergana_t1_x8_1g_repair,bench_mixed3_tiles,3
+fergana_t1_x8_1g_repair,bench_mixed3_window_cycles,39814
+fergana_t1_x8_1g_repair,bench_mixed5_decisions_per_cycle,4.0828
+fergana_t1_x8_1g_repair,bench_mixed5_decisions_per_tile_cycle,0.8166
+fergana_t1_x8_1g_repair,bench_mixed5_tiles,5
+fergana_t1_x8_1g_repair,bench_mixed5_window_cycles,43729
+fergana_t1_x8_1g_repair,bench_mixed6_decisions_per_cycle,7.1195
+fergana_t1_x8_1g_repair,bench_mixed6_decisions_per_tile_cycle,0.8899
+fergana_t1_x8_1g_repair,bench_mixed6_tiles,8
+fergana_t1_x8_1g_repair,bench_mixed6_window_cycles,38390
+fergana_t1_x8_1g_repair,bench_segmark_decisions_per_cycle,3.6103
+fergana_t1_x8_1g_repair,bench_segmark_decisions_per_tile_cycle,0.4513
+fergana_t1_x8_1g_repair,bench_segmark_tiles,8
+fergana_t1_x8_1g_repair,bench_segmark_window_cycles,15020
+fergana_t1_x8_1g_repair,bench_steady_from_ns,10870.2
+fergana_t1_x8_1g_repair,bench_steady_to_ns,78782.2
+fergana_t1_x8_1g_repair,bench_tiles,8
+fergana_t1_x8_1g_repair,bench_wavelet_draw1502_decisions_per_cycle,7.8416
+fergana_t1_x8_1g_repair,bench_wavelet_draw1502_decisions_per_tile_cycle,0.9802
+fergana_t1_x8_1g_repair,bench_wavelet_draw1502_tiles,8
+fergana_t1_x8_1g_repair,bench_wavelet_draw1502_window_cycles,60001
+fergana_t1_x8_1g_repair,bench_window_cycles,67910
+fergana_t1_x8_1g_repair,cell_area_um2,5579.24
+fergana_t1_x8_1g_repair,core_area_um2,134089
+fergana_t1_x8_1g_repair,decisions_per_tile_cycle,0.981962
+fergana_t1_x8_1g_repair,die_area_um2,134097
+fergana_t1_x8_1g_repair,eco_cells_added_share,0.0856214
+fergana_t1_x8_1g_repair,eco_cells_removed_share,0.0425921
+fergana_t1_x8_1g_repair,eco_nets_rerouted_share,0.224811
+fergana_t1_x8_1g_repair,excepted_endpoints,19394
+fergana_t1_x8_1g_repair,exceptions,8
+fergana_t1_x8_1g_repair,hold_slack_ns,0.004981
+fergana_t1_x8_1g_repair,max_delays_ns,11
+fergana_t1_x8_1g_repair,period_ns,1
+fergana_t1_x8_1g_repair,power_mw,196.695
+fergana_t1_x8_1g_repair,setup_slack_ns,0.012799
+fergana_t1_x8_1g_repair,synth_cells,31144
+fergana_t1_x8_1g_repair,timed_endpoints,41571
+fergana_t1_x8_1g_repair,wire_length_um,559339
 fergana_t1_x8_1g_segmark,bench_decisions_per_cycle,7.9493
 fergana_t1_x8_1g_segmark,bench_decisions_per_cycle_whole_run,7.2428
 fergana_t1_x8_1g_segmark,bench_entries_per_cycle,7.969
@@ -272,6 +316,25 @@ t1_tile_1g_lp,setup_slack_ns,0.047523
 t1_tile_1g_lp,synth_cells,27982
 t1_tile_1g_lp,timed_endpoints,33175
 t1_tile_1g_lp,wire_length_um,165618
+t1_tile_1g_repair,bench_decisions_per_cycle,0.9952
+t1_tile_1g_repair,bench_tiles,1
+t1_tile_1g_repair,bench_window_cycles,83781
+t1_tile_1g_repair,cell_area_um2,4931.7
+t1_tile_1g_repair,core_area_um2,12422.4
+t1_tile_1g_repair,decisions_per_tile_cycle,0.9952
+t1_tile_1g_repair,die_area_um2,12422.4
+t1_tile_1g_repair,eco_cells_added_share,0.0544822
+t1_tile_1g_repair,eco_cells_removed_share,0.0169507
+t1_tile_1g_repair,eco_nets_rerouted_share,0.111873
+t1_tile_1g_repair,excepted_endpoints,0
+t1_tile_1g_repair,exceptions,1
+t1_tile_1g_repair,hold_slack_ns,0.00991
+t1_tile_1g_repair,period_ns,1
+t1_tile_1g_repair,power_mw,23.0479
+t1_tile_1g_repair,setup_slack_ns,0.038398
+t1_tile_1g_repair,synth_cells,27577
+t1_tile_1g_repair,timed_endpoints,33530
+t1_tile_1g_repair,wire_length_um,180574
 t1_tile_1g_segmark,bench_decisions_per_cycle,0.9952
 t1_tile_1g_segmark,bench_tiles,1
 t1_tile_1g_segmark,bench_window_cycles,83781
