@@ -1350,8 +1350,12 @@ release 1.5's, and no released cell moved. The ports behave as in release 1.6, w
      - 0.9820 decisions per tile per cycle on the workload and 7.1195 a cycle on ``top_mixed6``; 0.9802 to 0.9903 on
        the long-tailed workload at 4,000 bytes (six draws) and 0.9938 at the reset budget, on the RTL
 
-Release 1.7's layouts are not signed off (the release history lists why), so its views are not for the chip yet; its
-timing model was not compared with release 1.4's. Release 1.6's views stay the ones to integrate.
+Release 1.7's layouts, tile-repair-3 and top-repair-3, are not signed off (both sign-off runs end SIGNOFF OPEN; the
+release history lists why), so its views are not for the chip yet. Against release 1.4's views, as ``make
+VARIANT=x8_1g_repair timing-model`` compares them, each clock's insertion stays within 8.8 ps, the clock loads are no
+larger and the pins and abstract are the same, and 151 constraint arcs and 187 output delays at SS are over 5 ps worse,
+up to 144.4 ps on ``ring_out_ready`` and 843.0 ps on ``scan_out[3]``. The top draws 196.70 mW on the workload (release
+1.6 194.98 mW). Release 1.6's views stay the ones to integrate.
 
 Estimates and unchecked items
 =============================

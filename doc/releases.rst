@@ -9,32 +9,38 @@ Release 1.7 is the repair build (``make VARIANT=x8_1g_repair``, ``build/x8_1g_re
 its throughput on the long-tailed workload. Its sign-off configurations are ``t1_tile_1g_repair`` and
 ``fergana_t1_x8_1g_repair``, whose limits are release 1.5's. Both levels are ECOs of release 1.5's repairs and the
 mend together, on the same starts as release 1.6: release 1.4's routed tile and release 1.5's routed top (run record
-"Run record: throughput of the repair build"). Its layouts are tile-repair-2 and top-repair-2.
+"Run record: throughput of the repair build"). Its layouts are tile-repair-3 and top-repair-3, and its sign-off runs
+were made at commits ``8508b8b`` (tile) and ``3854dfd`` (top).
 
 Closed for the release:
 
 - The long-tailed workload at its 4,000-byte budget meets 0.973 decisions per tile per cycle on all six draws of the
-  repair runs (0.9802 to 0.9903 at commit ``9e933c2``; release 1.6 0.9482 to 0.9705). The tile reads the next passes' records ahead and looks
-  an idle request up as it passes; the header builder sends the next DATA
-  request to a tile before its last beat of the one before, and the packet queue holds 15 words. The runs stand in the
-  repair runs, which CI runs.
+  repair runs (0.9802 to 0.9903 at commit ``9e933c2``; release 1.6 0.9482 to 0.9705). The tile reads the next passes'
+  records ahead and looks an idle request up as it passes; the header builder sends the next DATA request to a tile
+  before its last beat of the one before, and the packet queue holds 15 words. The runs stand in the repair runs,
+  which CI runs, and draw 1502 is also among the top sign-off's runs, where it passes on the RTL and on both netlists.
 - The repair build has sign-off configurations of its own, each with its frozen table and the ECO targets of release
   1.4's ECOs (at most 5% of the start's nets routed again, 2% of the cells added and 2% removed). Release 1.4's and
   1.5's configurations read their own levels again, so ``make signoff-1g-segmark`` and ``make signoff-1g-area`` run at
   the current commit.
+- The netlist patch proves every endpoint that its random patterns find unchanged, and copies the cone of each one that
+  its prover does not show equal; both patched netlists are proved equal to their synthesis, and both levels pass the
+  sign-off's equivalence, RTL, gate-level, power and IR checks.
 
 Open for the release:
 
-- Release 1.7 is not signed off. In tile-repair-2 the netlist patch of the readback leaves 72 registers whose next
-  states differ from the new synthesis's (the equivalence check of the patched netlist is inconclusive on them); the
-  tile's whole run fails ``equiv``, ``rtl`` and ``gatesim``, and ``power`` and ``ir`` cannot run because the workload
-  hangs on the final netlist, while its timing (+43.5 ps setup, +9.9 ps hold), mutants, coverage and frozen check
-  pass. The top's whole run on top-repair-2 was not made. Release 1.6 stays the release of record.
-- The ECO targets are missed: the tile adds 4.46% of its cells and routes 8.67% of its nets again (sign-off), the top
-  adds 7.66%, removes 3.86% and routes 17.71% again (flow's count). The tile copies whole cones because reads of the
-  layout's nets gave an unequal netlist, and the top's patch rebuilds the packet queue for 15 words.
+- Release 1.7 is not signed off: both levels' whole runs end SIGNOFF OPEN on the goals below, every other check
+  passing. The tile has +38.4 ps setup and +9.9 ps hold at 23.05 mW; the top has +12.8 ps setup and +5.0 ps hold,
+  36,603 placed cells and 5,579.2 um2 of cells, 0.9820 decisions per tile per cycle on the workload and 7.1195 on
+  ``top_mixed6``. Release 1.6 stays the release of record.
+- The ECO targets are missed but the tile's removed share: the tile adds 5.45% of its cells and routes 11.19% of its
+  nets again, and the top adds 8.56%, removes 4.26% and routes 22.48% again (sign-off). The tile copies whole cones, since
+  its start's nets carry release 1.3's synthesis names, and the top's patch rebuilds the packet queue for 15 words.
+- The top draws 196.70 mW against 195.0 mW: 1.21 mW more in the eight tiles for the readback's read-ahead and 0.50 mW
+  more in the top's own logic for the packet queue's new words and the requests sent ahead.
 - ``top_mixed6`` gives 7.1195 decisions a cycle against 7.2050 in release 1.6 (goal 7.0).
-- What release 1.6 left open stays open.
+- The top's port arcs against release 1.4's views stay open as in release 1.6 (151 constraint and 187 delay arcs at SS
+  over 5 ps worse), and what release 1.6 left open stays open.
 
 Release 1.6
 ===========

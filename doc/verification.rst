@@ -233,7 +233,11 @@ Runs
      - 1
 
 The runs below stand in ``tests/runs/top_repair.txt`` beside the twelve of the design description, which are as many as
-the sign-off's bench takes, and ``make VARIANT=x8_1g_repair bench-repair`` runs them on the grade's eight tiles.
+the sign-off's bench takes, and ``make VARIANT=x8_1g_repair bench-repair`` runs them on the grade's eight tiles. The
+repair build's own design description (``fergana_t1_x8_1g_repair``) has two of them in the sign-off's runs: its last
+run is the long-tailed run on draw 1502 (seed 22) in place of the plain ``stream`` of ``top_corners`` at seed 12, whose
+stream it begins with, and ``core_pulses`` with seed 23 stands as an extra run of the same bench in its sign-off
+configuration (Mutation check).
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +599,20 @@ so they cannot tell a reader that takes the word late. The readers' assertions d
 builds the tile bench with the RTL's concurrent assertions on (Verilator's ``--assert``, which the sign-off's build
 leaves out), passes all six tile runs, and then six mutants, each of which moves one reader's capture or one memory's
 read enable by an edge, must each fail on its own assertion. All six did.
+
+The repair build draws them again. ``fergana_t1_x8_1g_repair`` on top-repair-3 caught 28 of 30 (27 by the design
+description's runs alone) and 16 of 20 in control logic, with survivors of the kinds above: the hull stack's push and
+pop, the descriptor term of the load strobe, the linger count of a coder's clock gate and the MQ coder's valid and
+stall terms. Its coverage is 98.4% of lines and 97.4% of branches. Three kinds of mutant that the twelve runs of the
+earlier builds do not catch have runs of their own there. Turning the requests sent ahead off (the header builder's
+``body_seen`` cleared in every cycle, the chain master's ``read_second`` never granted, or ``body_left`` reloaded in
+every cycle) only slows the bodies; the long-tailed run at 4,000 bytes on draw 1502 with seed 22 then gives 0.9685
+against its goal of 0.973, so it is the design description's last run. With seed 12 the same mutants give 0.9778 and
+pass, so the goal catches them only where a draw leaves less margin, and a change that costs less than that margin is
+not caught. The header bit packer without its reset shows only when a core reset meets a header in progress, which the
+six pulses of ``core_pulses`` with seed 23 do; the bench takes at most twelve runs, so that run is an extra run of the
+same bench in the sign-off configuration, which counts for mutants and coverage but not at a release. ``t1_tile_1g_repair``
+on tile-repair-3 caught 30 of 30 and 18 of 20, with 97.9% of lines and 97.3% of branches.
 
 The header builder (``ft_header_builder``) asks a tile for three DATA beats fewer than the free words of its packet
 queue, or for eight beats when the queue is empty, so that the answer fits even if ``pkt_ready`` stays low. A wrong size

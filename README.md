@@ -6,7 +6,7 @@ hands each 32x32 code-block of quantized wavelet coefficients from the west edge
 byte budget, and a header builder sends one packet per precinct on the east edge. Configuration and status ride a
 daisy-chained register ring.
 
-![Routed top of release 1.7, release 1.5's top with the repairs and the throughput mend patched in, run top-repair-2](runs/fergana_t1_x8_1g_repair_final.png)
+![Routed top of release 1.7, release 1.5's top with the repairs and the throughput mend patched in, run top-repair-3](runs/fergana_t1_x8_1g_repair_final.png)
 
 | build (release) | variant | core period | layouts | sign-off, release bars | top power, mW (run) | commit |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -17,7 +17,7 @@ daisy-chained register ring.
 | segmentation symbols, ECO on 1.3 (1.4) | `x8_1g_segmark` | 1.000 ns | `tile-seg-1` / `top-seg-1` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_segmark`) | 194.8 (`top-seg-1`) | `add6471` |
 | area recovery of the top (1.5) | `x8_1g_area` | 1.000 ns | `tile-seg-1` / `top-area-10` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area`) | 194.77 (`top-area-10`) | `ecb4d89` |
 | repairs of release 1.5, ECO on 1.5 (1.6) | `x8_1g_repair` at `c0f9938` | 1.000 ns | `tile-repair-1` / `top-repair-1` | SIGNOFF PASS (`t1_tile_1g_segmark`, `fergana_t1_x8_1g_area` at `c0f9938`) | 194.98 (`top-repair-1`) | `2769ef2` |
-| repairs and throughput of release 1.5, ECO on 1.5 (1.7) | `x8_1g_repair` | 1.000 ns | `tile-repair-2` / `top-repair-2` | not signed off: tile SIGNOFF FAIL (`t1_tile_1g_repair`), top not run (`fergana_t1_x8_1g_repair`) | not measured | none |
+| repairs and throughput of release 1.5, ECO on 1.5 (1.7) | `x8_1g_repair` | 1.000 ns | `tile-repair-3` / `top-repair-3` | not signed off: SIGNOFF OPEN (`t1_tile_1g_repair`, `fergana_t1_x8_1g_repair`) on the ECO targets and the top's power | 196.70 (`top-repair-3`) | `3854dfd` |
 
 Each release's history, with its closed and open items, and the older builds' target tables are in
 [doc/releases.rst](doc/releases.rst). Release 1.7 is the repair build laid out again: release 1.5 with release 1.6's
@@ -27,10 +27,9 @@ seven repairs and a mend of its throughput on the long-tailed workload, as ECOs 
 and looks an idle request up as it passes, and the header builder sends a second body request to a tile before the
 first is answered, with a packet queue of 15 words; the long-tailed workload at its 4,000-byte budget now meets the goal
 on six draws in the repair runs, which CI runs. The RTL and bench changes are the patches in `eco/repair/`, on release
-1.5's sources. Release 1.7 is not signed off: in tile-repair-2 the netlist patch of the readback leaves 72 registers
-with next states other than the synthesis's (the sign-off's equivalence, RTL and gate-level checks fail, and so its
-power and IR runs, whose workload hangs), and the top's whole run was not made on top-repair-2. Both levels' ECOs miss
-release 1.4's ECO targets. These items are open in `signoff/pending`, and release 1.6 stays the release of record for
+1.5's sources. Release 1.7 is not signed off: both levels' whole runs end SIGNOFF OPEN. Every check passes but
+the goals: both ECOs miss release 1.4's ECO targets (all but the tile's removed share), and the top draws 196.70 mW
+against 195.0 mW. These items are open in `signoff/pending`, and release 1.6 stays the release of record for
 integration.
 Release 1.6's own layouts and sign-off run at its last commit, `c0f9938`; release 1.4's and 1.5's run at this one.
 
@@ -40,24 +39,29 @@ Timing is on extracted wires, setup at the slow corner (SS) and hold at the fast
 the memories) and 33 ps setup uncertainty, in the functional mode unless a row says otherwise. Figures that rest on the
 memories' typical-only timing views and power estimates are estimates. The table is the current build's, release 1.7:
 release 1.5 with the repairs and the throughput mend, as ECOs on release 1.4's routed tile and release 1.5's routed top
-(tile-repair-2, top-repair-2). Its sign-off figures are from the tile's whole run (`make signoff-1g-repair
-SIGNOFF_FLAGS=--record`, stopped after the tile's run and the first lane-2 steps) at commit `f9b09b5`, and its
-throughput from the repair runs and the design description's runs at commit `9e933c2`, with the RTL's assertions on
+(tile-repair-3, top-repair-3). Its sign-off figures are from `make signoff-1g-repair SIGNOFF_FLAGS=--record` on a
+clean build folder at commit `8508b8b` (the layouts, the tile's whole run and the other checks) and the top's whole run
+again at commit `3854dfd` (`make VARIANT=x8_1g_repair signoff-top SIGNOFF_FLAGS=--record`), and its long-tailed
+figures from the repair runs at commit `9e933c2`, with the RTL's assertions on
 ([runs/throughput_repair.rst](runs/throughput_repair.rst)). Release 1.6's table, the last signed off, is in the release
 history. The RTL is release 1.3's with the patches in `eco/` and then in `eco/repair/`, which make applies to a copy;
 `rtl/` and `tb/` stay locked.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sign-off, top | SIGNOFF PASS | not run on top-repair-2 (open) | `make VARIANT=x8_1g_repair signoff-top` (`signoff run signoff/fergana_t1_x8_1g_repair.toml --record`) |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed (mutants, coverage, frozen, slack, clocks among them); `equiv`, `rtl` and `gatesim` fail on 72 readback registers of the patched netlist, `power` and `ir` cannot run since the workload hangs on it, and the ECO goals miss (all open); +43.5 ps setup, +9.9 ps hold | `make VARIANT=x8_1g_repair signoff-tile` |
-| throughput | 0.973 decisions per tile per cycle on the workload; 7.0 a cycle on the mixed-size load `top_mixed6` (Throughput in [doc/verification.rst](doc/verification.rst#throughput)) | 0.9820; 7.1195 on the RTL (release 1.6 0.9760, 7.2050) | `make VARIANT=x8_1g_repair bench` |
-| long-tailed workload | 0.973 decisions per tile per cycle, whatever the magnitudes' distribution | 0.9805, 0.9802, 0.9877, 0.9903, 0.9804 and 0.9882 on six draws at 4,000 bytes (release 1.6 0.9482 to 0.9705); 0.9938 at the reset budget | `make VARIANT=x8_1g_repair bench-repair` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed (mutants 28 of 30 and 16 of 20, coverage, equivalence, gate-level, DRC among them); `levels` open on the tile's OPEN, and the goals of power and the ECO shares missed (open); +12.8 ps setup, +5.0 ps hold | `make VARIANT=x8_1g_repair signoff-top` (`signoff run signoff/fergana_t1_x8_1g_repair.toml --record`) |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed (equivalence, RTL, gate-level, power, IR, mutants and frozen among them); the ECO goals of cells added and nets routed again missed (open); +38.4 ps setup, +9.9 ps hold, 23.05 mW | `make VARIANT=x8_1g_repair signoff-tile` |
+| throughput | 0.973 decisions per tile per cycle on the workload; 7.0 a cycle on the mixed-size load `top_mixed6` (Throughput in [doc/verification.rst](doc/verification.rst#throughput)) | 0.9820; 7.1195 (release 1.6 0.9760, 7.2050) | top sign-off run (bench) |
+| long-tailed workload | 0.973 decisions per tile per cycle, whatever the magnitudes' distribution | 0.9805, 0.9802, 0.9877, 0.9903, 0.9804 and 0.9882 on six draws at 4,000 bytes (release 1.6 0.9482 to 0.9705); 0.9938 at the reset budget; draw 1502 also among the top sign-off's runs, on the RTL and both netlists | `make VARIANT=x8_1g_repair bench-repair` |
 | repairs | each fault's test fails on release 1.5 and passes | every repair run, the tile bench's credit check and the crossing unit bench pass | `make VARIANT=x8_1g_repair bench-repair unit-repair` |
-| ECO | no released cell moved; at most 5% of the start's nets routed again, 2% of its cells added and 2% removed; the patch equal to the RTL | no released cell moved or resized (frozen check PASS in the tile); tile 4.46% added, 0.74% removed, 8.67% routed again (sign-off); top 7.66% added, 3.86% removed, 17.71% routed again (flow's count); all but the tile's removed share missed (open); the tile's patched netlist is not proved equal to its synthesis (eqcheck inconclusive, sign-off's equivalence fails, open) | `make VARIANT=x8_1g_repair eco-equiv-tile eco-equiv-top frozen-except-check` |
-| flat timing | the whole hierarchy, both modes, SS and FF | +3.1 ps setup (func, SS), +5.0 ps hold (FF) on tile-repair-2 and top-repair-2 | `make VARIANT=x8_1g_repair flat-timing` |
+| ECO | no released cell moved; at most 5% of the start's nets routed again, 2% of its cells added and 2% removed; the patch equal to the RTL | no released cell moved or resized (frozen check PASS at both levels); tile 5.45% added, 1.70% removed, 11.19% routed again; top 8.56% added, 4.26% removed, 22.48% routed again (sign-off); all but the tile's removed share missed (open); both patched netlists proved equal to their synthesis, and the sign-off's equivalence passes at both levels | `make VARIANT=x8_1g_repair eco-equiv-tile eco-equiv-top frozen-except-check` |
+| flat timing | the whole hierarchy, both modes, SS and FF | +3.1 ps setup (func, SS), +5.0 ps hold (FF) on tile-repair-3 and top-repair-3 | `make VARIANT=x8_1g_repair flat-timing` |
 | scan, reset | every chain shifts in order; no control output unknown | 2 chains in the tile, 18 at the top, in order; no control output unknown after reset; the faults' runs fail as they must | `make VARIANT=x8_1g_repair scan-top reset-x-top` |
-| top timing, power, area, IR, SLVT, timing model, clock tree, size, hand-off | as release 1.6's table gives | not measured on release 1.7's layouts: the top's whole run, `targets`, `timing-model`, `pins-against-start`, `sizes` and `handoff` were not run to their end (flow's top slack +8.4 ps setup, +5.0 ps hold) | `make signoff-1g-repair` |
+| top power | 195.0 mW at most, on the workload | 196.70 mW: the eight tiles 184.38, the top's own logic 12.31 (release 1.6 194.98); missed (open) | top sign-off run (goals, power) |
+| top area | 41,000 placed cells and 5,850 um2 of cells at most; 138,000 um2 of die | 36,603 cells, 5,579.2 um2; 134,097 um2 | top sign-off run (goals) |
+| IR, SLVT, channels, memories | as release 1.6's table gives | VDD 2.017% and VSS 1.939% over both levels, chip SLVT 2.78%, every channel and memory count as specified | `make VARIANT=x8_1g_repair targets` |
+| timing model at the chip | insertion within 10 ps of release 1.4's, no more clock load, no port arc 5 ps worse | insertion within 8.8 ps, clock loads no larger, pins and abstract the same; 151 constraint arcs and 187 delay arcs at SS over 5 ps worse (open) | `make VARIANT=x8_1g_repair timing-model` |
+| hand-off, pins | every view read back; the starts' pins | hand-off and its bad inputs pass; every signal pin on the start's edge, layer and place | `make VARIANT=x8_1g_repair handoff pins-against-start` |
 
 ## Building and testing
 
