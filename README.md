@@ -73,12 +73,12 @@ unconnected supply and on any marker that the router leaves.
 
 | lane | steps | threads | time |
 | --- | --- | --- | --- |
-| mutants | `signoff run --only mutants` and `--only coverage` of the top, then `--only lock,design,bench` of `fergana_t1_x8_1g`, of `fergana_t1_x8_1g_lp` and of the repair build's top (`fergana_t1_x8_1g_repair`) | 8, then 4 | 798 s |
-| flow | the tile through placement, its floorplan and scan check, equivalence of the placed tile with the RTL, `signoff run --early`, the read latency of the synthesized coefficient buffer, then the top through placement (the tile to its views first) with its checks and early sign-off, then both eight-tile builds' levels through placement with their floorplan and scan checks (`x8-check-tile`, `x8-check-top`, `x8_1g-check-tile`, `x8_1g-check-top`) | 4, and 6 during early sign-off | 495 s |
-| sources | model tests, both testbenches in Verilator, release 1.4's and the repair build's patches applied to copies of the sources (`x8_1g_segmark-eco-source`, `x8_1g_repair-eco-source`), the repair build's repair runs (with the long-tailed workload at 4,000 bytes) and patched unit benches (`x8_1g_repair-bench-repair`, `x8_1g_repair-unit-repair`), `--only lock,design,bench` of the repair build's tile (`t1_tile_1g_repair`), of release 1.4's top, of both release 1.0 levels, of `fergana_t1_x8`, `t1_tile_1g` and `t1_tile_1g_lp`, coverage and mutants of the tile | 2, and 4 while the benches build | 941 s |
+| mutants | `signoff run --only mutants` and `--only coverage` of the top, then `--only lock,design,bench` of `fergana_t1_x8_1g`, of `fergana_t1_x8_1g_lp` and of the repair build's top (`fergana_t1_x8_1g_repair`) | 8, then 4 | 779 s |
+| flow | the tile through placement, its floorplan and scan check, equivalence of the placed tile with the RTL, `signoff run --early`, the read latency of the synthesized coefficient buffer, then the top through placement (the tile to its views first) with its checks and early sign-off, then both eight-tile builds' levels through placement with their floorplan and scan checks (`x8-check-tile`, `x8-check-top`, `x8_1g-check-tile`, `x8_1g-check-top`) | 4, and 6 during early sign-off | 428 s |
+| sources | model tests, both testbenches in Verilator, release 1.4's and the repair build's patches applied to copies of the sources (`x8_1g_segmark-eco-source`, `x8_1g_repair-eco-source`), the repair build's repair runs (with the long-tailed workload at 4,000 bytes) and patched unit benches (`x8_1g_repair-bench-repair`, `x8_1g_repair-unit-repair`), `--only lock,design,bench` of the repair build's tile (`t1_tile_1g_repair`), of release 1.4's top, of both release 1.0 levels, of `fergana_t1_x8`, `t1_tile_1g` and `t1_tile_1g_lp`, coverage and mutants of the tile | 2, and 4 while the benches build | 883 s |
 
-The whole set passed all 32 steps in 941 s (15 min 41 s) by `.ci/run` on a clean clone of commit `d29b3a1` with an
-empty HOME, on an otherwise idle machine (load 0.3 at the start). The lane times above are from that run. Later
+The whole set passed all 32 steps in 883 s (14 min 43 s) by `.ci/run` on a clean clone of commit `37c21e7` with an
+empty HOME, on an otherwise idle machine (load 0.03 at the start). The lane times above are from that run. Later
 commits change only the README.
 
 | command | result |
